@@ -1,0 +1,472 @@
+=================
+Cumbrae-HACC plan
+=================
+
+Cumbrae-HACC accumulates the per-zone SPAD histograms of the flash-lidar processor from frame to frame,
+with motion compensation. The passive intensity image is 64 x 32 pixels, split into 16 x 8 zones of
+4 x 4 pixels, and every zone has a 128-bin histogram. For each zone the top level matches the zone's
+pixels against the previous intensity frame, rounds the best offset to whole zones and looks up a keep
+weight. During the histogram burst, four identical partitions (``hacc_partition``, instances
+``u_partition0`` to ``u_partition3`` from west to east) read the previous accumulated histogram of the
+source zone, scale it by the weight, add the new counts, saturate to 16 bits and write the result to
+the other bank. The result also leaves on the accumulated-out port at a fixed latency.
+
+The block is built in IHP SG13G2 for a core clock of 115 MHz. We plan about 76,000 placed cells
+(estimates: 15,000 in each partition and 16,000 in the top's own logic) and 20 SRAM macros. Every port
+and register is specified in *Cumbrae-HACC ports and registers*.
+
+Frames and bursts
+=================
+
+Zone z = 16 zy + zx (zx from 0 to 15, zy from 0 to 7) covers pixels x = 4 zx to 4 zx + 3 and
+y = 4 zy to 4 zy + 3. A frame has 128 zones. The histogrammer sends a frame's histograms in one burst of
+512 beats, four beats a zone and one beat a cycle, so the partitions take a zone every 4 cycles.
+Matching takes 4 x ceil(49/n) cycles a zone, where n is the parameter ``SAD_ELEMENTS``.
+
+=====  ===============  ================
+n      cycles a zone    cycles a frame
+=====  ===============  ================
+7      28               3,584
+9      24               3,072
+10     20               2,560
+13     16               2,048
+=====  ===============  ================
+
+The specification asks for a frame every 3,584 cycles, which n = 7 meets with no slack. The other values
+of n change no rate (8 gives 28 cycles, 11 and 12 give 20), so n is restricted to these four and the
+settings check rejects any other. After the first synthesis we take the value whose total cell count is
+nearest the planned size.
+
+Stream order
+------------
+
+Complete intensity frames and bursts are numbered from 0 after a core reset or an enable. A frame is
+complete when its 256th word is taken, and a burst ends as given under Beats and banks. The system keeps
+this order for every k:
+
+- Frame k+1 is complete at least 64 ``clk`` cycles before the first beat of burst k.
+- Burst k ends before frame k+2 is complete.
+- Successive frames complete at least 3,584 cycles apart.
+
+At n = 7 the matching of a frame takes exactly the frame period, and it can start only when the frame is
+complete. Set k is therefore complete a fixed time after frame k+1 is complete. That time is the sum of
+four parts:
+
+- the first window fetch of frame k (up to 10 reference reads, in parallel with 4 current reads),
+- the array's pipeline after its last round (minimum tree, running minimum, rounding, weight lookup),
+- the last motion-store write, which can wait one cycle behind a sequencer read,
+- the read of the zone-0 descriptor into the descriptor registers.
+
+The RTL keeps this sum below 64 cycles. With frames exactly 3,584 cycles apart the array starts frame
+k+1 on the cycle it finishes frame k, because the first fetch of frame k+1 overlaps the last round of
+frame k, so the sum does not build up from frame to frame. Without the minimum delay, a burst that
+starts just after its frame is complete finds its set incomplete at every frame. At n = 9 or more the
+matching ends at least 512 cycles before the next frame is complete, and the delay only matters at
+n = 7. At n = 7, frames that come closer together make the matching fall behind, and bursts then run
+late under the set rules below.
+
+Burst-to-set pairing
+--------------------
+
+Burst k uses set N-1, where N is the newest complete frame at the edge that takes the burst's first beat.
+Under the stream order N = k+1, so burst k takes set k, the motion from frame k-1 to frame k. The pairing
+counts no bursts, so it settles by itself after a reset, an enable or a lost frame.
+
+Set rules
+---------
+
+Set j is the result of matching frame j against frame j-1. It holds an offset, ``source_valid`` and a
+weight for every zone, and fills one half of the motion store. These rules decide every burst, and the
+reference model implements exactly these.
+
+- **Zero set.** A frame without a valid reference (the first complete frame after a reset or enable, or
+  the first after a discarded frame) gives a zero set. It is complete at once with weight 0 and
+  ``source_valid`` 0 for every zone. It needs no matching and nothing is written to the store, but it
+  takes one half in the set records like any other set.
+- **Matching start.** Frame j is matched when frames j and j-1 are stored, the array is free and frame j
+  is not skipped. Frames are matched in order. If several are waiting, only the newest complete frame
+  with a valid reference is matched and the older ones are skipped.
+- **Store half.** Matching writes into the half that holds neither the set a running burst reads nor the
+  newest complete, valid and unused set. Under the stream order at most one half is protected. If both
+  are, matching waits.
+- **Descriptor form.** Between bursts the top presents the zone-0 descriptor of set N-1 (the set form)
+  while that set is complete, valid and unused. Otherwise it presents the weight-0 form (weight 0,
+  ``source_valid`` 0). The form that the partitions take with the first beat decides the whole burst.
+- **One burst per set.** A burst that takes the set form marks its set used. A zero set is taken in the
+  set form, with all weights 0, and is then used too.
+- **Late burst.** A burst that takes the weight-0 form while the array is matching frame N-1 (the
+  burst's own set) abandons that matching. Frame N, already stored, is skipped and the array waits for
+  the next complete frame. ``LATE_BURSTS`` counts the burst.
+- **No-set burst.** Any other burst that takes the weight-0 form runs with weight 0 and leaves the array
+  and the later frames alone. This covers a set that was skipped, invalidated, already used or never
+  made. ``NOSET_BURSTS`` counts the burst.
+- **Discarded frame.** A short intensity frame is discarded. Every set that exists at that moment is
+  invalidated for later bursts, including a set whose matching is still running (that matching is
+  abandoned), and the next complete frame is a first frame. A burst that is already running keeps its
+  decision.
+
+A late frame costs at most two bursts at weight 0 at any n: the late burst itself, and the next one,
+whose set was skipped. Abandoning only on the burst's own frame keeps the second burst from starting the
+cycle again.
+
+Beats and banks
+---------------
+
+The top takes a beat when the core is out of reset, the block is enabled, BIST is idle, the input is
+armed and fewer than 512 beats of the current burst have been taken. The input is armed after 8
+consecutive cycles with ``hist_in_valid`` low while the other conditions hold. It is disarmed whenever a
+condition fails or a beat is dropped for overrun. Only taken beats reach the partitions and the
+out-valid line, and a dropped beat gives no output.
+
+- A burst ends after 8 consecutive cycles without a taken beat. The top and the partitions then restart
+  at zone 0, beat 0. Fewer idle cycles inside a burst do not end it.
+- A burst that ends with fewer than 512 beats is short. ``SHORT_BURSTS`` counts it, and its write bank
+  is marked invalid.
+- A 513th beat before the burst ends is dropped and disarms the input. ``OVERRUN_BURSTS`` counts the
+  burst once.
+- The sequencer keeps ``write_bank`` and ``bank_valid[1:0]``. A burst writes ``write_bank`` and reads
+  the other bank. The ``zone_source_valid`` sent to the partitions is the set entry's ``source_valid``
+  and ``bank_valid`` of the read bank. At the end of every burst ``write_bank`` toggles, and the bank
+  just written becomes valid only if the burst had 512 beats. Reset and enable clear both bits.
+- Bursts come at least 8 idle cycles apart, since that gap is what ends a burst. The first read of a
+  burst (E1 of its first beat) then comes 4 cycles after the last write of the previous burst (E6), and
+  no bank macro sees a read and a write in one cycle.
+
+Every bin is accumulated as::
+
+    scaled = (prev x weight) >> 8, truncated
+    out = min(65,535, scaled + count)
+
+where prev is the same bin of the source zone in the read bank, or 0 when ``zone_source_valid`` is 0.
+Truncation makes every nonzero bin decay at every weight, because a weight of 8 bits stays below 256
+(prev 128 at weight 255 gives 127, prev 1 at weight 128 gives 0).
+
+Enable, disable and drain
+-------------------------
+
+Setting ``CTRL.enable`` from 0 to 1 starts the stream afresh. The frame store, both sets and both banks
+become invalid, frame numbering restarts, intensity framing waits for the next ``intensity_first`` and
+the beat input waits to be armed. Clearing it drops beats from the next edge, holds ``intensity_ready``
+low and abandons the matching.
+
+The partitions' root clock gates are enabled by ``clock_enable``, which the top drives high while the
+block is enabled, while BIST runs and during an 8-cycle drain after the last taken beat. The drain
+covers the six pipeline edges of that beat, so beats taken before a disable leave with correct data,
+``hist_out_valid`` and their writes at the fixed latency. The top's out-valid line runs on the same
+condition. BIST starts only while the block is disabled and after the drain.
+
+Matching
+========
+
+- Candidates dx and dy run from -3 to 3. SAD(dx, dy) is the sum over the zone's 16 pixels of
+  \|cur(x, y) - ref(x+dx, y+dy)\|, and reference pixels outside the 64 x 32 frame read as 0. A SAD has
+  12 bits (at most 4,080).
+- The best candidate has the smallest SAD. Ties go to the smallest \|dx\| + \|dy\| and then to the first
+  candidate in raster order, dy then dx ascending. With candidate number c = 7 (dy+3) + (dx+3) the array
+  compares (SAD, \|dx\| + \|dy\|, c) in that order.
+- The zone offset is ox = +1 for dx >= 2, -1 for dx <= -2 and 0 otherwise, and oy likewise. A source
+  zone (zx+ox, zy+oy) outside the 16 x 8 grid gives ``source_valid`` 0 and source index 0.
+- The weight is ``WEIGHT[i]`` with i = best SAD >> 8 (bits 11 to 8). The specification's min(15, ...)
+  never clips, because the SAD stays below 4,096.
+
+Each processing element takes one candidate a round and one zone row of 4 pixels a cycle, so a round
+is 4 cycles. Round r handles candidates r n to r n + n - 1 (up to 48). A minimum tree over the n
+elements and a running minimum over the rounds keep the tie order.
+
+The window unit holds 10 rows of two 64-bit reference words (rows 4 zy - 3 to 4 zy + 6). An even zone
+2k uses words k-1 and k, an odd zone 2k+1 uses words k and k+1. Words and rows outside the frame are
+forced to zero without a read. An odd zone therefore reads only word k+1 (10 reads), and the next even
+zone has the same window and reads nothing. A zone needs at most 10 reference reads and 4 current reads
+(rows 4 zy to 4 zy + 3 of word zx/2), and the two frames are in different macros and are read in
+parallel. The window is double-buffered, so the fetch for zone z+1 overlaps the compute of zone z, also
+across frames, and the array never waits for the window once a frame's matching has started.
+
+Partition pipeline
+==================
+
+Partition p holds lanes 8p to 8p+7 of every beat (8 bins).
+
+====  ======================================================================================
+edge  stage
+====  ======================================================================================
+E0    port registers: ``hist_in_data`` (gated by ``hist_in_valid``), ``hist_in_valid``, and the
+      zone descriptor, which is sampled at every edge
+E1    beat counter advances, the zone register loads the descriptor at beat 0, SRAM read of
+      the read bank at {source zone, beat}
+E2    read data captured in the pin channel beside the macros
+E3    read data moved to the logic region
+E4    multiply and truncate, 8 lanes of 16 x 8 bits
+E5    add and saturate into the result register
+E6    SRAM write of the write bank at {zone, beat}, output registers drive ``hist_out_data``
+====  ======================================================================================
+
+The latency is six edges against the specification's limit of 8 cycles. The read path sets it: the
+macro's clock-to-Q is 6.4 to 6.6 ns at the slow corner, which leaves about 1 ns of the 8.695 ns period
+at E2 (an estimate from the Liberty), so the capture needs its own stage beside the macro and the move
+to the logic region a second one. Two zones are in the pipeline at once. Weight, ``source_valid``, zone
+index, beat, bank and count therefore travel down the pipeline with every beat, and beats 1 to 3 of a
+zone use the zone register, not the port. The partition counts beats itself and restarts after 8 cycles
+without a taken beat, on the same edge as the top.
+
+Memories
+========
+
+Every macro sits behind a wrapper (``hacc_sram_512x64``, ``hacc_sram_256x64``, ``hacc_sram_64x64``) with
+``A_DLY`` tied to 1 and the BIST port wired to the BIST controller. A macro never gets a read and a
+write in one cycle, which the wrappers assert.
+
+=================  ===============================  =====  ================================================
+memory             macro                            count  address map
+=================  ===============================  =====  ================================================
+histogram banks    RM_IHPSG13_1P_512x64_c2_bm_bist  16     word = 4 zone + beat, lane j%4 in bits
+                                                           [16 (j%4) + 15 : 16 (j%4)]
+frame store        RM_IHPSG13_1P_256x64_c2_bm_bist  3      word = 8 row + x/8, pixel x in bits
+                                                           [8 (x%8) + 7 : 8 (x%8)]
+motion store       RM_IHPSG13_1P_64x64_c2_bm_bist   1      word = 32 half + zone/4, zone entry in bits
+                                                           [16 (zone%4) + 15 : 16 (zone%4)]
+=================  ===============================  =====  ================================================
+
+- **Histogram banks.** Each partition has four: bank A lo, bank B lo, bank A hi and bank B hi. Lanes 0
+  to 3 of the partition are in the lo macros and lanes 4 to 7 in the hi macros. A bank holds 128 zones
+  x 32 bins x 16 bits of the partition's quarter.
+- **Frame store.** Each macro holds one 64 x 32 frame of 8-bit pixels. The roles rotate. A new frame is
+  written into a macro that holds neither the newest complete frame nor a frame that a running matching
+  still needs (its current or reference frame, until its last window fetch). If none is free the write
+  waits.
+- **Motion store.** Two halves of 32 words hold two sets. A zone entry has weight in bits [7:0],
+  ``source_valid`` in [8], ox in [10:9] and oy in [12:11] (two's complement, -1 to 1), and zeros in
+  [15:13]. Matching writes one entry at a time with the bit mask, through a one-word write buffer. The
+  macro is single-port and the sequencer's reads go first, so a matching write waits at most one cycle.
+  A second write never finds the buffer full, because writes come at least 16 cycles apart and a burst
+  reads one word every 16 cycles.
+
+Clocks and clock gating
+=======================
+
+=========  ========  ==============================  =================  ================
+clock      period    source                          setup uncertainty  hold uncertainty
+=========  ========  ==============================  =================  ================
+``clk``    8.695 ns  north edge, core                260 ps             50 ps
+``hclk``   20 ns     west edge, AHB, asynchronous    600 ps             50 ps
+shift      50 ns     both clocks in mode ``shift``   as above           as above
+=========  ========  ==============================  =================  ================
+
+Setup is timed at slow_1p08V_125C and hold also at fast_1p32V_m40C, both with 5% OCV. The macros have no
+m40C view, so the fast corner uses their fast_1p32V_m55C Liberty. Hold at the macro inputs is larger at
+the slow corner (1.05 ns at ``A_DIN``) than at the fast one, so the pin-channel hold buffers are sized
+at slow. The modes are ``func`` (BIST included) and ``shift``.
+
+``clk`` feeds the top's registers and macros and the ``clk`` pin of each partition. ``hclk`` clocks only
+the AHB slave and the request side of the register bridge. Three things cross between the clocks: the
+register bridge's four-phase request and acknowledge, with address and data held while the request is
+up, the interrupt, and the core reset seen by the ``hclk`` side. Each crossing goes through a two-flop
+synchronizer in ``hacc_sync``. Crossing paths keep a maximum delay of at most 8.0 ns (the specification's
+limit), shorter than one ``clk`` period, so held data are settled before the synchronized request is
+seen.
+
+Clock gating is hierarchical, with every gate in ``hacc_clock_gate``:
+
+- Each partition has a root gate at its ``clk`` pin, enabled by ``clock_enable``. Inside it, second-level
+  gates clock the port data registers on ``hist_in_valid`` and each pipeline stage's data on the valid of
+  the stage before.
+- The top gates the matching units (enabled while matching is busy or starting), the intensity write
+  path (while intensity words arrive) and the sequencer with the out-valid line (during a burst, its
+  drain and a descriptor refresh).
+- In mode ``shift`` every gate's test enable is ``scan_en``.
+
+The root gates sit early in the partitions' clock trees, and ``clock_enable`` is launched in the top, so
+its path has the partition pin budget of *Cumbrae-HACC ports and registers*. Flat timing of both levels
+with their parasitics checks the split of every boundary path.
+
+Resets
+======
+
+``rst_n`` resets the core. It asserts asynchronously and is released through the two-flop synchronizer
+``hacc_reset_sync`` in the top. The synchronized reset goes to all core logic and, as a timed input, to
+the partitions' ``rst_n``, so the five beat and zone counters leave reset on the same edge. ``hresetn``
+resets the ``hclk`` side and is used directly. It is released synchronously to ``hclk``.
+
+- **Core reset alone.** All core state is cleared: registers (the weight table to 0 and the block
+  disabled), counters, and frame, set and bank state. Histogram beats are dropped, ``intensity_ready``
+  is low and every AHB access ends with ERROR. The ``hclk`` side keeps its state.
+- **AHB reset alone.** The AHB slave and the bridge's request side return to idle. A core-side access
+  already under way completes whole or not at all. The core keeps running, bursts and matching included.
+
+Each reset lasts at least 10 ``hclk`` cycles (200 ns, 23 ``clk`` cycles) with both clocks running. The
+length covers the handshake that each reset must clear, with a margin of more than three:
+
+- During a core reset the ``hclk`` side sees the reset at once (asynchronous assert), ends a pending
+  access with its two-cycle ERROR and drops the request, within 3 ``hclk`` cycles (60 ns).
+- During an AHB reset the request drops at once. The core side sees it within 3 ``clk`` cycles and drops
+  its acknowledge one cycle later (35 ns), so the acknowledge synchronizer reads 0 when the reset ends
+  and an access in the first cycle after it is taken normally.
+
+Scan and BIST
+=============
+
+The design has full scan with the kit's scan flops. Chains stay inside one clock domain and one level:
+two chains in each partition, four core chains and one ``hclk`` chain in the top, 13 in all. Chains are
+stitched by location after the first global placement. ``test_mode`` bypasses the reset synchronizer and
+holds every macro disabled (``A_MEN``, ``A_BIST_MEN`` and ``A_BIST_EN`` low), and the scan outputs are
+gated by ``test_mode`` so that they are constant in ``func``.
+
+BIST runs March C- at ``clk`` on all 20 macros in parallel, with all-0 and all-1 words as the data:
+up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is 10 operations a word, so a
+histogram bank takes 5,120 cycles (45 us), a frame macro 2,560 and the motion store 640, plus a few
+cycles at each ``A_BIST_EN`` change. Each partition's controller runs its four banks and the top's
+controller runs its four macros. Each controller holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle
+either side of every ``A_BIST_EN`` change, as the macro datasheets require. Every macro has its own done
+and fail status. BIST overwrites every macro, and the next enable starts the stream afresh.
+
+Floorplan
+=========
+
+Utilization is OpenROAD's figure from ``report_design_area``: standard cells and macros over the core
+area. The outlines below are the first cut and are fixed at RTL freeze from the trial layouts by the same
+rule. The die area then joins the locked limits.
+
+Partition
+---------
+
+The partition is about 1,045 x 1,570 um (1:1.5). From the south:
+
+=============================  ==========  =================================================
+region                         height, um  contents
+=============================  ==========  =================================================
+logic region                   725         port registers along the south edge, datapath
+bank A lo (MX, pins north)     191.34
+pin channel 1                  40          read capture, write drivers, hold buffers
+bank B lo (R0, pins south)     191.34
+bank A hi (MX, pins north)     191.34
+pin channel 2                  40          as pin channel 1
+bank B hi (R0, pins south)     191.34
+=============================  ==========  =================================================
+
+The macros are 784.48 um wide, which leaves side gaps of 130 um. Vertical buses from the pin channels
+and the north pins reach the logic region through the side gaps on Metal2 and Metal4, because the macros
+block Metal1 to Metal4. The histogram ports never cross a macro.
+
+South pins carry the 8 lanes in lane order from west to east, each lane's 12 input bits beside its 16
+output bits, with ``hist_in_valid`` at the centre. The descriptor, control and test pins are on the north
+edge.
+
+Die
+---
+
+The die is about 4,520 x 2,220 um (2.04:1).
+
+- The partitions stand in a row 25 um above the south edge, at x = 90 um, with 30 um channels between
+  them. The strip below them holds the top's port buffers and the valid qualifier.
+- The east corridor (160 um) holds the intensity input registers in the south-east corner and the bus
+  north.
+- The top region above the partitions (625 um) has the four top macros along the north edge, pins facing
+  south, from west to east the motion store and frame macros 0, 1 and 2. The AHB unit is in the
+  north-west, the sequencer under the motion store, and the window and SAD array under the frame store.
+- The channels carry only the top's power straps and a few top nets to the south strip (the accept term
+  of the valid qualifier, ``hist_out_valid``). ``hist_in_valid`` and ``hist_out_valid`` have their pins
+  in the channel between partitions 1 and 2, between lanes 15 and 16.
+
+Die pins by edge:
+
+=====  ====  ====================================================================================
+edge   pins  ports
+=====  ====  ====================================================================================
+south  965   lanes 0 to 31 west to east, each lane's input bits beside its output bits and centred
+             over its partition lane, the two valids between lanes 15 and 16, then the intensity port
+west   89    AHB, ``hclk``, ``hresetn``, ``irq``
+north  2     ``clk``, ``rst_n``
+east   28    ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=====  ====  ====================================================================================
+
+Power plan
+==========
+
+- **Partition grid.** Metal1 rails, horizontal Metal5 straps over the logic and the macros (crossing the
+  macros' Metal4 supply pins), and vertical TopMetal1 straps that are the partition's supply pins.
+- **Top grid.** A TopMetal1 and TopMetal2 mesh, Metal5 straps over the top macros, and TopMetal2 joined
+  to each partition's TopMetal1 pins.
+- **Supply taps.** Six a rail on TopMetal2, three on the north edge and three on the south edge at 1/6,
+  1/2 and 5/6 of the width. These are the top's power sources.
+
+The static IR limit is 2% at 1.25 times full load, and the drops of the two levels add. At the full-load
+workload we hold the top to 1.0% and each partition to 0.6%, since 1.25 x (1.0% + 0.6%) = 2.0%. The top
+gets the larger share because it carries the whole block's current from six edge taps over distances of
+up to about a millimetre, while a partition spreads its quarter of the macro current from its own
+TopMetal1 pins.
+
+Full load is a burst over matching, with 16 histogram macro accesses a cycle (in every partition a read
+of two macros and a write of two). Power is measured on routed netlists from three bench runs: full load
+(the workload, with the power window on the burst), matching only, and idle (block enabled, both clocks
+running, no traffic). The idle target compares idle standard-cell power with full-load standard-cell
+power. Our estimates, all at the typical corner:
+
+============================  ==================  ==============================================
+figure                        estimate            basis
+============================  ==================  ==============================================
+histogram macros, full load   137 mW              8 reads at 68.9 pJ and 8 writes at 80.0 pJ a
+                                                  cycle, the 512x64 macro's typical Liberty
+top macros, matching only     2.5 mW              592 reference and 512 current reads, 256
+                                                  intensity writes and 128 store writes a frame
+block, full load              200 to 250 mW       macros plus standard cells, rough
+matching only / full load     about 20%           SAD array and window busy, partition stages gated
+idle / full load, cells       well under 15%      stage and top unit gates closed, no data toggles
+============================  ==================  ==============================================
+
+The macro figures rest on the typical SRAM Liberty and are estimates until the bench runs measure them.
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - item
+     - derivation
+     - result
+   * - partition cells and macros
+     - 4 x 150,102 um2 = 600,410 um2 of macros, plus 15,000 cells at about 18 um2 = 270,000 um2
+     - 870,410 um2
+   * - partition outline
+     - 870,410 um2 / 0.53 = 1.64 mm2, taken as 1,045 x 1,570 um = 1,640,650 um2
+     - 53.1%
+   * - partition height
+     - 725 + 4 x 191.34 + 2 x 40
+     - 1,570 um
+   * - logic region
+     - 270,000 um2 of cells in 725 x 1,045 um
+     - about 36% filled
+   * - side gaps
+     - (1,045 - 784.48) / 2
+     - 130 um each
+   * - side-gap tracks
+     - 2 gaps x 2 layers x 130 um / 0.48 um, for about 380 nets (per pin channel 64 read, 64 write,
+       18 address and a few control bits, plus the 39 north pins and the BIST bundle)
+     - 1,084 tracks, 35% used
+   * - partition pins
+     - south 96 + 128 + 1 (about 4.6 um apart), north 24 + 9 + 6
+     - 225 south, 39 north
+   * - die width
+     - 90 + 4 x 1,045 + 3 x 30 + 160
+     - 4,520 um
+   * - die height
+     - 25 + 1,570 + 625
+     - 2,220 um
+   * - channels
+     - set by the top's straps and the few nets to the south strip
+     - 30 um, the specification's limit
+   * - top utilization
+     - 6.56 mm2 of partitions, 0.33 mm2 of top macros and 0.29 mm2 of top cells over 10.03 mm2
+     - about 72%
+
+The top's own cells fill about 18% of the area outside the partitions. The die is set by the row of
+partitions and the 2:1 outline, not by the top's logic. The timing margins (latency, frame time, set
+completion and burst gap) and the IR split are derived in their own sections above.
+
+Measured
+--------
+
+No layout, power or IR run has been made yet. The trial layouts of both levels and the CI floorplan
+check will fill in utilization, channel widths and pin counts, the workload bench run the frame time and
+latency, and the routed sign-off runs with the full-load, matching and idle bench runs the timing, IR
+drop and power ratios.
