@@ -1,0 +1,85 @@
+export DESIGN_NAME = hacc
+export DESIGN_NICKNAME = hacc
+export PLATFORM = ihp-sg13g2
+
+HACC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export HACC_SCRIPTS := $(HACC_ROOT)/flow/scripts
+HACC_BUILD ?= $(HACC_ROOT)/build
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FRAME := RM_IHPSG13_1P_256x64_c2_bm_bist
+MOTION := RM_IHPSG13_1P_64x64_c2_bm_bist
+PARTITION_VIEWS := $(HACC_BUILD)/hacc_partition/flow/results/ihp-sg13g2/hacc_partition/base
+
+# INPUTS
+# The test pins stay free in the flow, so that shift paths are repaired for hold as well.
+export SDC_FILE = $(HACC_ROOT)/constraints/hacc.func.sdc
+export FLOW_FREE_TEST_PINS = 1
+export HACC_MODE_SDC_FILES = $(HACC_ROOT)/constraints/hacc.func.sdc $(HACC_ROOT)/constraints/hacc.shift.sdc
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(FRAME).lef $(SRAM_DIR)/lef/$(MOTION).lef \
+                         $(PARTITION_VIEWS)/hacc_partition.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FRAME).gds $(SRAM_DIR)/gds/$(MOTION).gds
+
+# CORNERS
+# The macros have no m40C view, so the fast corner takes their m55C Liberty. The partitions come as
+# timing views of the placed partition, one for each corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(FRAME)_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(MOTION)_slow_1p08V_125C.lib \
+                        $(PARTITION_VIEWS)/hacc_partition_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(FRAME)_fast_1p32V_m55C.lib \
+                        $(SRAM_DIR)/lib/$(MOTION)_fast_1p32V_m55C.lib \
+                        $(PARTITION_VIEWS)/hacc_partition_fast.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+# Core of 2:1 at 53% of cells and macros: four partitions, the four top macros and the top's own
+# cells, 6,557,104 um2 after placement (outline.py --area 6557104 --aspect 0.5).
+export DIE_AREA = 0 0 4979.52 2494.80
+export CORE_AREA = 2.40 3.78 4977.12 2491.02
+export HACC_PARTITION_MASTER = hacc_partition
+export HACC_PARTITION_BOTTOM = 25.0
+export HACC_PARTITION_CHANNEL = 30.0
+# Top macros along the north edge, west to east; each pattern picks one instance by name.
+export HACC_TOP_MACRO_ORDER = *motion_store* *frame0* *frame1* *frame2*
+export HACC_TOP_MACRO_MASTERS = $(MOTION) $(FRAME)
+export HACC_MACRO_HALO = 2.0
+export MACRO_PLACEMENT_TCL = $(HACC_SCRIPTS)/top_macros.tcl
+export TAPCELL_TCL = $(HACC_SCRIPTS)/keepout.tcl
+export POST_FLOORPLAN_TCL = $(HACC_SCRIPTS)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(HACC_SCRIPTS)/top_pins.tcl
+export PDN_TCL = $(HACC_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(HACC_SCRIPTS)/supply_taps.tcl
+export MAKE_TRACKS = $(HACC_SCRIPTS)/tracks.tcl
+
+# PINS
+export HACC_PIN_PITCH = 2.40
+
+# SCAN
+# Four core chains and one hclk chain; chains 5 to 12 are the partitions' own.
+export HACC_SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3 hclk:4
+export POST_GLOBAL_PLACE_TCL = $(HACC_SCRIPTS)/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 also binds the tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HACC_SCRIPTS)/post_cts.tcl
+export HACC_FLOW_SDC = $(SDC_FILE)
+
+# REPAIR
+# Hold into the SRAM inputs is larger at slow than at fast, so the margin is kept at both corners.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(HACC_SCRIPTS)/layer_adjust.tcl

@@ -1,0 +1,74 @@
+export DESIGN_NAME = hacc_partition
+export DESIGN_NICKNAME = hacc_partition
+export PLATFORM = ihp-sg13g2
+
+HACC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export HACC_SCRIPTS := $(HACC_ROOT)/flow/scripts
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_BANK := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# INPUTS
+# The test pins stay free in the flow, so that shift paths are repaired for hold as well.
+export SDC_FILE = $(HACC_ROOT)/constraints/hacc_partition.func.sdc
+export FLOW_FREE_TEST_PINS = 1
+export HACC_MODE_SDC_FILES = $(HACC_ROOT)/constraints/hacc_partition.func.sdc \
+                             $(HACC_ROOT)/constraints/hacc_partition.shift.sdc
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_BANK).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_BANK).gds
+
+# CORNERS
+# The macros have no m40C view, so the fast corner takes their m55C Liberty.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_BANK)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_BANK)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# FLOORPLAN
+# Core of 1:1.5 at 53% of cells and macros (760,674 um2 after placement, with scan flops):
+# outline.py --area 760674 --aspect 1.5. The banks are centred, which leaves side gaps of 97 um for
+# the vertical buses.
+export DIE_AREA = 0 0 983.04 1477.98
+export CORE_AREA = 2.40 3.78 980.64 1474.20
+export HACC_PIN_CHANNEL = 40.0
+export HACC_BANK_MASTER = $(SRAM_BANK)
+# Banks from the south: A lo, B lo, A hi, B hi. Each pattern picks one instance by name.
+export HACC_BANK_ORDER = *u_a_lo* *u_b_lo* *u_a_hi* *u_b_hi*
+export HACC_MACRO_HALO = 2.0
+export MACRO_PLACEMENT_TCL = $(HACC_SCRIPTS)/partition_macros.tcl
+export TAPCELL_TCL = $(HACC_SCRIPTS)/keepout.tcl
+export POST_FLOORPLAN_TCL = $(HACC_SCRIPTS)/partition_floorplan.tcl
+export PDN_TCL = $(HACC_SCRIPTS)/partition_pdn.tcl
+export MAKE_TRACKS = $(HACC_SCRIPTS)/tracks.tcl
+
+# PINS
+export HACC_PIN_LAYER = Metal4
+export HACC_PIN_PITCH = 2.40
+
+# SCAN
+export HACC_SCAN_CHAINS = clk:0 clk:1
+export POST_GLOBAL_PLACE_TCL = $(HACC_SCRIPTS)/scan_stitch.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 also binds the tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HACC_SCRIPTS)/post_cts.tcl
+export HACC_FLOW_SDC = $(SDC_FILE)
+
+# REPAIR
+# Hold into the SRAM inputs is larger at slow than at fast, so the margin is kept at both corners.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL = $(HACC_SCRIPTS)/layer_adjust.tcl

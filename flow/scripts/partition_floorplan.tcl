@@ -1,0 +1,2 @@
+source $::env(HACC_SCRIPTS)/scan_swap.tcl
+source $::env(HACC_SCRIPTS)/partition_pins.tcl
