@@ -1,0 +1,99 @@
+# Layout flow: OpenROAD-flow-scripts on the router laypnr, from the synthesized netlist of each level.
+# make -f tools/flow.mk hacc_partition-place hacc-place check-floorplan
+
+PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD_DIR ?= $(PROJECT_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_PNR ?= /usr/local/bin/laypnr
+FLOW_THREADS ?= 8
+FLOW_VARIANT ?= base
+SIGNOFF ?= signoff
+
+FLOW_LEVELS = hacc_partition hacc
+
+# flow_results LEVEL: the flow's result folder of a level
+flow_results = $(BUILD_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/$(FLOW_VARIANT)
+
+# flow_make LEVEL: the flow's own make, pinned to the router and the thread count, with synthesis
+# taken from build/LEVEL/synth.v (or NETLIST_LEVEL). Both yosys outputs are named old, so make never
+# runs synthesis again.
+flow_netlist = $(or $(NETLIST_$(1)),$(BUILD_DIR)/$(1)/synth.v)
+flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+	WORK_HOME=$(BUILD_DIR)/$(1)/flow FLOW_VARIANT=$(FLOW_VARIANT) \
+	OPENROAD_EXE=$(FLOW_PNR) NUM_CORES=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(call flow_netlist,$(1)) HACC_BUILD=$(BUILD_DIR) \
+	-o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+
+# flow_run LEVEL SCRIPT: a script of our own in a router session with the level's settings
+flow_run = $(call flow_make,$(1)) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) run
+
+.PHONY: $(addsuffix -synth,$(FLOW_LEVELS)) $(addsuffix -floorplan,$(FLOW_LEVELS)) \
+	$(addsuffix -gp,$(FLOW_LEVELS)) $(addsuffix -place,$(FLOW_LEVELS)) \
+	$(addsuffix -early,$(FLOW_LEVELS)) hacc_partition-abstract check-floorplan check-floorplan-fails \
+	check-stage-fails \
+	flow-clean
+
+# NETLIST INTO THE FLOW
+$(addsuffix -synth,$(FLOW_LEVELS)): %-synth:
+	@test -f $(call flow_netlist,$*) || { echo "no netlist $(call flow_netlist,$*)"; exit 1; }
+	mkdir -p $(call flow_results,$*)
+	cp $(call flow_netlist,$*) $(call flow_results,$*)/1_2_yosys.v
+	cp $(PROJECT_ROOT)/constraints/$*.func.sdc $(call flow_results,$*)/1_2_yosys.sdc
+	$(call flow_make,$*) $(call flow_results,$*)/1_synth.odb
+
+# FLOORPLAN
+# Floorplan, macros, keep-outs and grid, with the flops swapped for scan flops and the pins placed.
+$(addsuffix -floorplan,$(FLOW_LEVELS)): %-floorplan: %-synth
+	$(call flow_make,$*) floorplan
+
+# GLOBAL PLACEMENT AND ITS CHECK
+# The stage that every landing runs: through global placement and the scan stitch, then the
+# constraint, macro and supply check of each mode.
+$(addsuffix -gp,$(FLOW_LEVELS)): %-gp: %-floorplan
+	$(call flow_make,$*) $(call flow_results,$*)/3_3_place_gp.odb
+	$(call flow_run,$*,$(PROJECT_ROOT)/flow/scripts/check_stage.tcl) HACC_STAGE_DB=3_3_place_gp.odb
+
+# PLACEMENT
+# Through detailed placement, then the DEF that the early sign-off reads.
+$(addsuffix -place,$(FLOW_LEVELS)): %-place: %-gp
+	$(call flow_make,$*) place
+	$(call flow_run,$*,$(PROJECT_ROOT)/flow/scripts/write_placed.tcl) HACC_STAGE_DB=3_place.odb \
+		HACC_DEF=$(BUILD_DIR)/$*/placed.def
+
+# PARTITION VIEWS FOR THE TOP
+# From the placed partition, with constraints that leave out the port drivers: these name the slow
+# library, and the timing model would count the clock driver into every arc. One session a corner, so
+# that each view has its own corner's clock-to-output.
+ABSTRACT_RESULTS = $(call flow_results,hacc_partition)
+hacc_partition-abstract:
+	cp $(ABSTRACT_RESULTS)/3_place.odb $(ABSTRACT_RESULTS)/3_views.odb
+	grep -v '^set_driving_cell' $(ABSTRACT_RESULTS)/3_place.sdc > $(ABSTRACT_RESULTS)/3_views.sdc
+	$(call flow_make,hacc_partition) ABSTRACT_SOURCE=3_views CORNERS=slow do-generate_abstract
+	$(call flow_make,hacc_partition) ABSTRACT_SOURCE=3_views CORNERS=fast do-generate_abstract
+
+hacc-floorplan: hacc_partition-abstract
+
+# EARLY SIGN-OFF ON THE PLACED DEF
+$(addsuffix -early,$(FLOW_LEVELS)): %-early:
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$*.toml --early $(BUILD_DIR)/$*/placed.def
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan:
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --build $(BUILD_DIR) --variant $(FLOW_VARIANT)
+
+# The same check on a partition with a turned bank, misplaced pins and no chains must fail.
+check-floorplan-fails:
+	! python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level hacc_partition \
+		--def $(PROJECT_ROOT)/tests/cases/floorplan_bad/hacc_partition.def \
+		--report $(PROJECT_ROOT)/tests/cases/floorplan_bad/3_5_place_dp.log \
+		--config $(PROJECT_ROOT)/flow/hacc_partition/config.mk
+
+# The stage check on constraints with an unmatched port and missing output delays must fail.
+check-stage-fails: hacc_partition-gp
+	! $(call flow_run,hacc_partition,$(PROJECT_ROOT)/flow/scripts/check_stage.tcl) \
+		HACC_STAGE_DB=3_3_place_gp.odb \
+		HACC_MODE_SDC_FILES=$(PROJECT_ROOT)/tests/cases/stage_check_bad/hacc_partition.func.sdc
+
+flow-clean:
+	rm -rf $(addprefix $(BUILD_DIR)/,$(addsuffix /flow,$(FLOW_LEVELS)))
