@@ -1,0 +1,23 @@
+# SIMULATION
+
+SIM_SEED ?= 1
+RESET_BENCH_TOP ?= hacc_reset_tb
+RESET_BENCH_FILE ?= tb/hacc_reset_tb.sv
+
+.PHONY: sim-hacc sim-hacc_partition sim-netlist-hacc sim-netlist-hacc_partition sim-reset
+
+sim-hacc sim-hacc_partition: sim-%:
+	python3 tools/sim.py $* --seed $(SIM_SEED)
+
+sim-netlist-hacc_partition: build/hacc_partition/synth.v
+	python3 tools/sim.py hacc_partition --seed $(SIM_SEED) --log-dir build/hacc_partition/sim_netlist \
+	  --netlist hacc_partition=build/hacc_partition/synth.v
+
+sim-netlist-hacc: build/hacc/synth.v build/hacc_partition/synth.v
+	python3 tools/sim.py hacc --seed $(SIM_SEED) --log-dir build/hacc/sim_netlist \
+	  --netlist hacc=build/hacc/synth.v --netlist hacc_partition=build/hacc_partition/synth.v
+
+# No control output may be unknown after reset
+sim-reset:
+	python3 tools/sim.py hacc --seed $(SIM_SEED) --log-dir build/hacc/sim_reset \
+	  --bench $(RESET_BENCH_TOP) $(RESET_BENCH_FILE)
