@@ -1,0 +1,2375 @@
+`timescale 1ns/1ps
+
+package hacc_tb_pkg;
+
+  // SIZES
+  localparam int ZONES        = 128;
+  localparam int BINS         = 128;
+  localparam int BEATS        = 512;
+  localparam int FRAME_WORDS  = 256;
+  localparam int FRAME_CYCLES = 3584;   // 128 zones x 4 x ceil(49 / 7)
+  localparam int SET_MARGIN   = 64;     // stream order: frame k+1 complete this long before burst k
+  localparam int LATENCY      = 6;
+  localparam int BURST_GAP    = 8;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CTRL         = 12'h004;
+  localparam logic [11:0] REG_STATUS       = 12'h008;
+  localparam logic [11:0] REG_BIST_DONE    = 12'h00C;
+  localparam logic [11:0] REG_BIST_FAIL    = 12'h010;
+  localparam logic [11:0] REG_IRQ_STATUS   = 12'h014;
+  localparam logic [11:0] REG_IRQ_ENABLE   = 12'h018;
+  localparam logic [11:0] REG_LATE         = 12'h020;
+  localparam logic [11:0] REG_NOSET        = 12'h024;
+  localparam logic [11:0] REG_SHORT_BURSTS = 12'h028;
+  localparam logic [11:0] REG_OVERRUN      = 12'h02C;
+  localparam logic [11:0] REG_SHORT_FRAMES = 12'h030;
+  localparam logic [11:0] REG_FRAMES       = 12'h034;
+  localparam logic [11:0] REG_BURSTS       = 12'h038;
+  localparam logic [11:0] REG_WEIGHT       = 12'h040;
+  localparam logic [31:0] ID_VALUE         = 32'h4843_0100;
+
+  // AHB RESPONSES
+  localparam int RESP_OKAY  = 0;
+  localparam int RESP_ERROR = 1;
+  localparam int RESP_ABORT = 2;
+
+  // BURST FORMS
+  localparam int FORM_SET    = 1;
+  localparam int FORM_ZERO   = 2;
+  localparam int FORM_EITHER = 3;
+
+  // EXPECTED OUTCOMES
+  localparam int EXPECT_ANY     = 0;
+  localparam int EXPECT_SET     = 1;
+  localparam int EXPECT_LATE    = 2;
+  localparam int EXPECT_NOSET   = 3;
+  localparam int EXPECT_DROPPED = 4;
+
+  // SET STATES
+  localparam int SET_NONE     = 0;
+  localparam int SET_ZERO     = 1;
+  localparam int SET_MATCHING = 2;
+  localparam int SET_READY    = 3;
+  localparam int SET_PENDING  = 4;
+
+  // COUNTERS, IN REGISTER ORDER FROM 0x020
+  localparam int CNT_LATE         = 0;
+  localparam int CNT_NOSET        = 1;
+  localparam int CNT_SHORT_BURSTS = 2;
+  localparam int CNT_OVERRUN      = 3;
+  localparam int CNT_SHORT_FRAMES = 4;
+  localparam int CNT_FRAMES       = 5;
+  localparam int CNT_BURSTS       = 6;
+
+  // FRAME CONTENTS
+  localparam int KIND_TEXTURE = 0;
+  localparam int KIND_STRIPES = 1;
+  localparam int KIND_FLAT    = 2;
+  localparam int KIND_RANDOM  = 3;
+
+  // COUNT PATTERNS
+  localparam int COUNT_MIXED  = 0;
+  localparam int COUNT_RANDOM = 1;
+  localparam int COUNT_MAX    = 2;
+  localparam int COUNT_ZERO   = 3;
+  localparam int COUNT_ARITH  = 4;
+
+  function automatic int accumulate(int prev, int weight, int count);
+    int sum;
+    sum = ((prev * weight) >> 8) + count;
+    return (sum > 65535) ? 65535 : sum;
+  endfunction
+
+  function automatic int unsigned mix32(int unsigned value);
+    value = value ^ (value >> 16);
+    value = value * 32'h7feb352d;
+    value = value ^ (value >> 15);
+    value = value * 32'h846ca68b;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
+endpackage
+
+module hacc_tb;
+  import hacc_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  clk_period_ns = 8.695;
+  logic clk     = 1'b0;
+  logic hclk    = 1'b0;
+  logic rst_n   = 1'b0;
+  logic hresetn = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 8.695;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // hclk starts 3.7 ns late so that its edges walk across the clk edges
+  initial begin
+    #3.7;
+    forever #10.0 hclk = ~hclk;
+  end
+
+  // DUT
+  logic [383:0] hist_in_data    = '0;
+  logic         hist_in_valid   = 1'b0;
+  logic [511:0] hist_out_data;
+  logic         hist_out_valid;
+  logic [63:0]  intensity_data  = '0;
+  logic         intensity_first = 1'b0;
+  logic         intensity_valid = 1'b0;
+  logic         intensity_ready;
+  logic         hsel            = 1'b0;
+  logic [11:0]  haddr           = '0;
+  logic [1:0]   htrans          = 2'b00;
+  logic         hwrite          = 1'b0;
+  logic [2:0]   hsize           = 3'd2;
+  logic [31:0]  hwdata          = '0;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         irq;
+  logic [12:0]  scan_out;
+
+  // A second slave on the bus can hold hready low during its own data phase
+  logic other_phase = 1'b0;
+  logic other_ready = 1'b1;
+  assign hready = other_phase ? other_ready : hreadyout;
+
+  hacc dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .hist_in_data    (hist_in_data),
+    .hist_in_valid   (hist_in_valid),
+    .hist_out_data   (hist_out_data),
+    .hist_out_valid  (hist_out_valid),
+    .intensity_data  (intensity_data),
+    .intensity_first (intensity_first),
+    .intensity_valid (intensity_valid),
+    .intensity_ready (intensity_ready),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hreadyout       (hreadyout),
+    .hresp           (hresp),
+    .hrdata          (hrdata),
+    .irq             (irq),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (13'd0),
+    .scan_out        (scan_out)
+  );
+
+  // TEST SELECTION
+  string test_name = "workload";
+  int    seed      = 1;
+  int    errors    = 0;
+  bit    debug     = 1'b0;
+  int    reported  = 0;
+  longint cycle    = 0;      // index of the last clk edge
+
+  // RANDOM NUMBERS
+  int unsigned random_state = 32'h1234_5678;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  // ERRORS
+  function automatic void fail(string message);
+    errors++;
+    if (reported < 60) begin
+      reported++;
+      $display("BENCH ERROR at %0t ns, cycle %0d (%s): %s", $realtime, cycle, test_name, message);
+    end
+    $error("%s", message);
+  endfunction
+
+  // CYCLE MONITOR
+  localparam int RING = 16;
+
+  bit           ring_valid [RING];
+  logic [383:0] ring_data  [RING];
+  int           ring_id    [RING];
+  int           ring_beat  [RING];
+  bit           ring_reset [RING];
+  bit           ring_take  [RING];
+  bit           ring_first [RING];
+  logic [63:0]  ring_word  [RING];
+  real          ring_ns    [RING];
+  bit           intensity_took = 1'b0;   // word taken at the last edge
+  int           drive_id   = -1;
+  int           drive_beat = -1;
+
+  bit           measure_latency = 1'b0;
+  longint       latency_edges [$];
+  int           latency_value = -1;
+  bit           latency_mismatch = 1'b0;
+
+  always @(posedge clk) begin
+    int slot;
+    cycle = cycle + 1;
+    slot = int'(cycle % RING);
+    ring_valid[slot] = (hist_in_valid === 1'b1);
+    ring_data[slot]  = hist_in_data;
+    ring_id[slot]    = hist_in_valid ? drive_id : -1;
+    ring_beat[slot]  = hist_in_valid ? drive_beat : -1;
+    ring_reset[slot] = (rst_n !== 1'b1);
+    intensity_took   = (intensity_valid === 1'b1) && (intensity_ready === 1'b1);
+    ring_take[slot]  = intensity_took;
+    ring_first[slot] = intensity_first;
+    ring_word[slot]  = intensity_data;
+    ring_ns[slot]    = $realtime;
+
+    if (measure_latency && hist_in_valid === 1'b1)
+      latency_edges.push_back(cycle);
+    if (measure_latency && hist_out_valid === 1'b1 && latency_edges.size() > 0) begin
+      int latency;
+      latency = int'((cycle - 1) - latency_edges.pop_front());
+      if (latency_value < 0)
+        latency_value = latency;
+      else if (latency != latency_value)
+        latency_mismatch = 1'b1;
+    end
+
+    if (cycle > LATENCY + 1)
+      model_step(cycle - LATENCY - 1, hist_out_valid, hist_out_data);
+  end
+
+  // AHB MONITOR
+  longint      hcycle        = 0;
+  logic        h_ready_q     = 1'b1;
+  logic        h_readyout_q  = 1'b1;
+  logic        h_resp_q      = 1'b0;
+  logic [31:0] h_rdata_q     = '0;
+  bit          ahb_dphase    = 1'b0;
+  bit          ahb_busy      = 1'b0;
+
+  always @(posedge hclk) begin
+    hcycle++;
+    h_ready_q    = hready;
+    h_readyout_q = hreadyout;
+    h_resp_q     = hresp;
+    h_rdata_q    = hrdata;
+    if (hresetn === 1'b1 && !ahb_dphase && !other_phase && hcycle > 2)
+      if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail($sformatf("slave not idle outside a data phase: hreadyout %b hresp %b", hreadyout, hresp));
+  end
+
+  // REFERENCE MODEL STATE
+  typedef logic [7:0] frame_t [2048];
+
+  typedef struct {
+    int     id;
+    int     beats;
+    int     form;
+    bit     late;
+    bit     noset;
+    int     set_tag;
+    longint first_edge;
+    longint set_start;
+    real    first_ns;
+    real    last_ns;
+  } burst_record_t;
+
+  typedef struct {
+    longint at_edge;
+    int     kind;
+    int     a;
+    int     b;
+  } model_event_t;
+
+  localparam int EVENT_CTRL      = 0;
+  localparam int EVENT_WEIGHT    = 1;
+  localparam int EVENT_CLEAR     = 2;
+  localparam int EVENT_IRQ_CLEAR = 3;
+  localparam int EVENT_IRQ_SET   = 4;
+  localparam int EVENT_IRQ_ENABLE = 5;
+
+  localparam longint SET_EARLIEST = FRAME_CYCLES + 1;
+  localparam longint SET_LATEST   = FRAME_CYCLES + SET_MARGIN;
+
+  model_event_t model_events [$];
+  burst_record_t burst_log [$];
+  int          accepted [int];
+
+  bit          model_enable = 1'b0;
+  logic [7:0]  model_weights [16];
+  int          counters [7];
+  logic [3:0]  irq_status = '0;
+  logic [3:0]  irq_enable = '0;
+
+  // intensity framing
+  bit          framing = 1'b0;
+  int          word_count = 0;
+  frame_t      collect_pix;
+  frame_t      frame_pix [8];
+  longint      frame_edge [8];
+  int          next_tag = 0;
+  int          newest_tag = -1;
+  bit          chain_valid = 1'b0;
+
+  // sets and the array
+  int          set_state   [8];
+  bit          set_used    [8];
+  bit          set_invalid [8];
+  bit          set_held    [8];
+  longint      set_start   [8];
+  bit          set_from_idle [8];
+  bit          last_start_from_idle = 1'b1;
+  logic [7:0]  set_weight  [8][ZONES];
+  bit          set_source_valid [8][ZONES];
+  int          set_source  [8][ZONES];
+  int          array_tag = -1;
+  int          pending_tag = -1;
+  longint      last_start = -1000000;
+  bit          calibrated = 1'b0;
+  longint      set_latency = 0;
+
+  // banks
+  logic [15:0] bank [2][ZONES*BINS];
+  bit          bank_valid [2];
+  int          write_bank = 0;
+
+  // current burst
+  bit          in_burst = 1'b0;
+  int          burst_beats = 0;
+  int          burst_gap = BURST_GAP;
+  int          burst_form = 0;
+  int          burst_tag = -1;
+  bit          burst_late = 1'b0;
+  bit          burst_noset = 1'b0;
+  bit          burst_set_ok = 1'b0;
+  bit          burst_zero_ok = 1'b0;
+  bit          burst_overrun = 1'b0;
+  int          burst_id = -1;
+  int          burst_mismatches = 0;
+  longint      burst_first_edge = 0;
+  real         burst_first_ns = 0.0;
+  real         burst_last_ns = 0.0;
+  int          read_bank = 1;
+  logic [15:0] result_set  [ZONES*BINS];
+  logic [15:0] result_zero [ZONES*BINS];
+  logic [511:0] last_out_data = '0;
+  bit          out_seen = 1'b0;
+
+  // REFERENCE MODEL
+  function automatic void count_event(int index);
+    if (counters[index] < 65535)
+      counters[index]++;
+  endfunction
+
+  function automatic void model_fresh();
+    framing     = 1'b0;
+    word_count  = 0;
+    next_tag    = 0;
+    newest_tag  = -1;
+    chain_valid = 1'b0;
+    array_tag   = -1;
+    pending_tag = -1;
+    last_start  = -1000000;
+    for (int i = 0; i < 8; i++) begin
+      set_state[i]   = SET_NONE;
+      set_used[i]    = 1'b0;
+      set_invalid[i] = 1'b0;
+      set_held[i]    = 1'b0;
+    end
+    bank_valid[0] = 1'b0;
+    bank_valid[1] = 1'b0;
+  endfunction
+
+  function automatic void model_reset();
+    model_fresh();
+    model_enable = 1'b0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++)
+      model_weights[i] = '0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 7; i++)
+      counters[i] = 0;
+    irq_status = '0;
+    irq_enable = '0;
+    in_burst = 1'b0;
+    burst_gap = BURST_GAP;
+    out_seen = 1'b0;
+  endfunction
+
+  function automatic void match_frame(int tag);
+    int cur;
+    int previous;
+    cur = tag % 8;
+    previous = (tag + 7) % 8;
+    /*verilator unroll_disable*/
+    for (int zone = 0; zone < ZONES; zone++) begin
+      int zx;
+      int zy;
+      int best_sad;
+      int best_distance;
+      int best_dx;
+      int best_dy;
+      int ox;
+      int oy;
+      int sx;
+      int sy;
+      zx = zone % 16;
+      zy = zone / 16;
+      best_sad = 1 << 20;
+      best_distance = 99;
+      best_dx = 0;
+      best_dy = 0;
+      // candidates in raster order, so that a later one wins only if strictly better
+      /*verilator unroll_disable*/
+      for (int candidate = 0; candidate < 49; candidate++) begin
+        int dx;
+        int dy;
+        int sad;
+        int distance;
+        dx = candidate % 7 - 3;
+        dy = candidate / 7 - 3;
+        sad = 0;
+        /*verilator unroll_disable*/
+        for (int pixel = 0; pixel < 16; pixel++) begin
+          int x;
+          int y;
+          int c;
+          int r;
+          x = 4 * zx + pixel % 4;
+          y = 4 * zy + pixel / 4;
+          c = int'(frame_pix[cur][y * 64 + x]);
+          if (x + dx >= 0 && x + dx < 64 && y + dy >= 0 && y + dy < 32)
+            r = int'(frame_pix[previous][(y + dy) * 64 + x + dx]);
+          else
+            r = 0;
+          sad += (c > r) ? c - r : r - c;
+        end
+        distance = ((dx < 0) ? -dx : dx) + ((dy < 0) ? -dy : dy);
+        if (sad < best_sad || (sad == best_sad && distance < best_distance)) begin
+          best_sad = sad;
+          best_distance = distance;
+          best_dx = dx;
+          best_dy = dy;
+        end
+      end
+      ox = (best_dx >= 2) ? 1 : (best_dx <= -2) ? -1 : 0;
+      oy = (best_dy >= 2) ? 1 : (best_dy <= -2) ? -1 : 0;
+      sx = zx + ox;
+      sy = zy + oy;
+      set_source_valid[cur][zone] = (sx >= 0 && sx < 16 && sy >= 0 && sy < 8);
+      set_source[cur][zone] = set_source_valid[cur][zone] ? sy * 16 + sx : 0;
+      set_weight[cur][zone] = model_weights[(best_sad >> 8) > 15 ? 15 : (best_sad >> 8)];
+    end
+  endfunction
+
+  function automatic void start_matching(int tag, bit from_idle);
+    longint start;
+    set_from_idle[tag % 8] = from_idle;
+    last_start_from_idle = from_idle;
+    start = frame_edge[tag % 8];
+    if (last_start + FRAME_CYCLES > start)
+      start = last_start + FRAME_CYCLES;
+    last_start = start;
+    set_start[tag % 8] = start;
+    set_state[tag % 8] = SET_MATCHING;
+    array_tag = tag;
+    match_frame(tag);
+  endfunction
+
+  // A first beat between these bounds may find the set complete or not; the burst's output then decides
+  function automatic longint ready_offset(int tag);
+    return SET_LATEST;
+  endfunction
+
+  function automatic longint earliest_offset(int tag);
+    return SET_EARLIEST;
+  endfunction
+
+  function automatic void finish_matching();
+    set_state[array_tag % 8] = SET_READY;
+    set_held[array_tag % 8] = 1'b0;
+    array_tag = -1;
+    if (pending_tag >= 0) begin
+      start_matching(pending_tag, 1'b0);
+      pending_tag = -1;
+    end
+  endfunction
+
+  function automatic void abandon_matching(int tag);
+    set_state[tag % 8] = SET_NONE;
+    set_held[tag % 8] = 1'b0;
+    array_tag = -1;
+    last_start = -1000000;
+    if (pending_tag >= 0) begin
+      set_state[pending_tag % 8] = SET_NONE;
+      pending_tag = -1;
+    end
+  endfunction
+
+  function automatic void frame_complete(longint n);
+    int tag;
+    tag = next_tag;
+    next_tag++;
+    newest_tag = tag;
+    frame_pix[tag % 8] = collect_pix;
+    frame_edge[tag % 8] = n;
+    set_used[tag % 8] = 1'b0;
+    set_invalid[tag % 8] = 1'b0;
+    set_held[tag % 8] = 1'b0;
+    count_event(CNT_FRAMES);
+    if (debug)
+      $display("model: frame %0d complete at edge %0d%s, array on %0d", tag, n, chain_valid ? "" : " (no reference)", array_tag);
+    if (!chain_valid) begin
+      set_state[tag % 8] = SET_ZERO;
+      /*verilator unroll_disable*/
+      for (int zone = 0; zone < ZONES; zone++) begin
+        set_weight[tag % 8][zone] = '0;
+        set_source_valid[tag % 8][zone] = 1'b0;
+        set_source[tag % 8][zone] = 0;
+      end
+    end else if (array_tag < 0) begin
+      start_matching(tag, 1'b1);
+    end else begin
+      if (pending_tag >= 0)
+        set_state[pending_tag % 8] = SET_NONE;
+      pending_tag = tag;
+      set_state[tag % 8] = SET_PENDING;
+    end
+    chain_valid = 1'b1;
+  endfunction
+
+  function automatic void frame_discard();
+    if (debug)
+      $display("model: short frame of %0d words discarded", word_count);
+    count_event(CNT_SHORT_FRAMES);
+    irq_status[3] = 1'b1;
+    chain_valid = 1'b0;
+    for (int i = 0; i < 8; i++)
+      set_invalid[i] = 1'b1;
+  endfunction
+
+  function automatic void intensity_word(bit first, logic [63:0] word, longint n);
+    if (first) begin
+      if (framing)
+        frame_discard();
+      framing = 1'b1;
+      word_count = 0;
+    end
+    if (framing) begin
+      for (int i = 0; i < 8; i++)
+        collect_pix[(word_count / 8) * 64 + (word_count % 8) * 8 + i] = word[8 * i +: 8];
+      word_count++;
+      if (word_count == FRAME_WORDS) begin
+        framing = 1'b0;
+        frame_complete(n);
+      end
+    end
+  endfunction
+
+  function automatic void burst_start(longint n, int id);
+    int tag;
+    in_burst = 1'b1;
+    burst_beats = 0;
+    burst_overrun = 1'b0;
+    burst_id = id;
+    burst_mismatches = 0;
+    burst_first_edge = n;
+    burst_late = 1'b0;
+    burst_noset = 1'b0;
+    burst_set_ok = 1'b1;
+    burst_zero_ok = 1'b1;
+    read_bank = 1 - write_bank;
+    tag = newest_tag - 1;
+    burst_tag = tag;
+    burst_form = FORM_ZERO;
+    if (newest_tag >= 1) begin
+      case (set_state[tag % 8])
+        SET_ZERO, SET_READY:
+          if (!set_used[tag % 8] && !set_invalid[tag % 8])
+            burst_form = FORM_SET;
+        SET_MATCHING:
+          if (!set_invalid[tag % 8]) begin
+            if (n - set_start[tag % 8] < earliest_offset(tag))
+              burst_late = 1'b1;
+            else
+              burst_form = FORM_EITHER;
+          end
+        default: ;
+      endcase
+    end
+    if (debug)
+      $display("model: burst %0d first beat at edge %0d, newest frame %0d, set %0d state %0d, %0d cycles after its start%s, form %0d",
+               id, n, newest_tag, tag, (tag >= 0) ? set_state[tag % 8] : -1, (tag >= 0) ? n - set_start[tag % 8] : 0,
+               (tag >= 0 && set_from_idle[tag % 8]) ? " from idle" : "", burst_form);
+    if (burst_form == FORM_SET)
+      set_used[tag % 8] = 1'b1;
+    else if (burst_form == FORM_EITHER)
+      set_held[tag % 8] = 1'b1;
+    else if (burst_late)
+      late_burst(tag);
+    else begin
+      burst_noset = 1'b1;
+      count_event(CNT_NOSET);
+    end
+  endfunction
+
+  function automatic void late_burst(int tag);
+    burst_late = 1'b1;
+    count_event(CNT_LATE);
+    irq_status[2] = 1'b1;
+    abandon_matching(tag);
+  endfunction
+
+  function automatic void burst_beat(logic [383:0] data, logic [511:0] out_data, longint n);
+    int zone;
+    int quarter;
+    bit set_match;
+    bit zero_match;
+    int mismatch_lane;
+    zone = burst_beats / 4;
+    quarter = burst_beats % 4;
+    set_match = 1'b1;
+    zero_match = 1'b1;
+    mismatch_lane = -1;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 32; lane++) begin
+      int bin;
+      int count;
+      int previous;
+      int expect_set;
+      int seen;
+      bit source_valid;
+      bin = 32 * quarter + lane;
+      count = int'(data[12 * lane +: 12]);
+      source_valid = (burst_tag >= 0) && set_source_valid[burst_tag % 8][zone] && bank_valid[read_bank];
+      previous = source_valid ? int'(bank[read_bank][set_source[burst_tag % 8][zone] * BINS + bin]) : 0;
+      expect_set = (burst_tag >= 0) ? accumulate(previous, int'(set_weight[burst_tag % 8][zone]), count) : count;
+      seen = int'(out_data[16 * lane +: 16]);
+      result_set[zone * BINS + bin] = 16'(expect_set);
+      result_zero[zone * BINS + bin] = 16'(count);
+      if (seen != expect_set)
+        set_match = 1'b0;
+      if (seen != count)
+        zero_match = 1'b0;
+      if (mismatch_lane < 0 && ((burst_form == FORM_SET && seen != expect_set) || (burst_form == FORM_ZERO && seen != count)))
+        mismatch_lane = lane;
+    end
+    if (!set_match)
+      burst_set_ok = 1'b0;
+    if (!zero_match)
+      burst_zero_ok = 1'b0;
+    if (mismatch_lane >= 0)
+      burst_mismatches++;
+    if (mismatch_lane >= 0 && burst_mismatches <= 3) begin
+      int bin;
+      int count;
+      bin = 32 * quarter + mismatch_lane;
+      count = int'(data[12 * mismatch_lane +: 12]);
+      fail($sformatf("burst %0d beat %0d (zone %0d bin %0d): out %0d, expected %0d (%s form, weight %0d, source %0d valid %0b, count %0d)",
+        burst_id, burst_beats, zone, bin, out_data[16 * mismatch_lane +: 16],
+        (burst_form == FORM_SET) ? result_set[zone * BINS + bin] : result_zero[zone * BINS + bin],
+        (burst_form == FORM_SET) ? "set" : "weight-0",
+        (burst_tag >= 0) ? set_weight[burst_tag % 8][zone] : 8'd0,
+        (burst_tag >= 0) ? set_source[burst_tag % 8][zone] : 0,
+        (burst_tag >= 0) ? set_source_valid[burst_tag % 8][zone] && bank_valid[read_bank] : 1'b0,
+        count));
+    end
+    burst_beats++;
+  endfunction
+
+  function automatic void burst_end();
+    burst_record_t record;
+    if (burst_form == FORM_EITHER) begin
+      if (burst_set_ok && !burst_zero_ok) begin
+        burst_form = FORM_SET;
+        set_used[burst_tag % 8] = 1'b1;
+        finish_matching();
+      end else if (burst_zero_ok && !burst_set_ok) begin
+        burst_form = FORM_ZERO;
+        late_burst(burst_tag);
+      end else begin
+        fail($sformatf("burst %0d: output fits %s", burst_id, burst_set_ok ? "both forms, so the set decision cannot be seen" : "neither the set nor the weight-0 form"));
+        burst_form = FORM_ZERO;
+        late_burst(burst_tag);
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int index = 0; index < burst_beats * 32; index++) begin
+      int zone;
+      int bin;
+      zone = index / (4 * 32);
+      bin = index % (4 * 32);
+      bank[write_bank][zone * BINS + bin] = (burst_form == FORM_SET) ? result_set[zone * BINS + bin] : result_zero[zone * BINS + bin];
+    end
+    bank_valid[write_bank] = (burst_beats == BEATS);
+    write_bank = 1 - write_bank;
+    if (burst_beats == BEATS)
+      count_event(CNT_BURSTS);
+    else begin
+      count_event(CNT_SHORT_BURSTS);
+      irq_status[1] = 1'b1;
+    end
+    if (burst_mismatches > 0)
+      fail($sformatf("burst %0d: %0d of %0d beats differ from the model", burst_id, burst_mismatches, burst_beats));
+    record.id = burst_id;
+    record.beats = burst_beats;
+    record.form = burst_form;
+    record.late = burst_late;
+    record.noset = burst_noset;
+    record.set_tag = burst_tag;
+    record.first_edge = burst_first_edge;
+    record.set_start = (burst_tag >= 0) ? set_start[burst_tag % 8] : 0;
+    record.first_ns = burst_first_ns;
+    record.last_ns = burst_last_ns;
+    burst_log.push_back(record);
+    in_burst = 1'b0;
+  endfunction
+
+  function automatic void apply_event(model_event_t item);
+    case (item.kind)
+      EVENT_CTRL: begin
+        if (item.a[0] && !model_enable)
+          model_fresh();
+        if (!item.a[0] && model_enable && array_tag >= 0)
+          abandon_matching(array_tag);
+        if (!item.a[0])
+          framing = 1'b0;
+        model_enable = item.a[0];
+      end
+      EVENT_WEIGHT:    model_weights[item.a] = 8'(item.b);
+      EVENT_CLEAR:     counters[item.a] = 0;
+      EVENT_IRQ_CLEAR: irq_status = irq_status & ~4'(item.a);
+      EVENT_IRQ_SET:   irq_status = irq_status | 4'(item.a);
+      EVENT_IRQ_ENABLE: irq_enable = 4'(item.a);
+      default: ;
+    endcase
+  endfunction
+
+  // One step of the model at edge n, with the output that edge n + LATENCY drove
+  function automatic void model_step(longint n, logic out_valid, logic [511:0] out_data);
+    int slot;
+    bit qualified;
+    slot = int'(n % RING);
+    qualified = (out_valid === 1'b1);
+
+    // a core reset after edge n clears the pipeline, so the sample belongs to the reset
+    for (int k = 1; k <= LATENCY + 1; k++)
+      if (ring_reset[int'((n + k) % RING)]) begin
+        if (qualified)
+          fail("hist_out_valid high after a core reset was asserted");
+        qualified = 1'b0;
+        out_seen = 1'b0;
+      end
+
+    if (ring_reset[slot]) begin
+      model_reset();
+      while (model_events.size() > 0 && model_events[0].at_edge <= n)
+        void'(model_events.pop_front());
+      return;
+    end
+
+    while (model_events.size() > 0 && model_events[0].at_edge <= n)
+      apply_event(model_events.pop_front());
+
+    if (array_tag >= 0 && !set_held[array_tag % 8] && n - set_start[array_tag % 8] >= ready_offset(array_tag))
+      finish_matching();
+
+    if (ring_take[slot])
+      intensity_word(ring_first[slot], ring_word[slot], n);
+
+    if (qualified) begin
+      if (!ring_valid[slot])
+        fail("hist_out_valid with no beat taken six edges before");
+      else begin
+        if (!in_burst || burst_gap >= BURST_GAP) begin
+          if (in_burst)
+            burst_end();
+          burst_start(n, ring_id[slot]);
+          burst_first_ns = ring_ns[slot];
+        end
+        if (burst_beats >= BEATS)
+          fail($sformatf("burst %0d: beat %0d accepted before a gap", burst_id, burst_beats));
+        else
+          burst_beat(ring_data[slot], out_data, n);
+        burst_last_ns = ring_ns[int'((n + LATENCY) % RING)];
+        if (accepted.exists(ring_id[slot]))
+          accepted[ring_id[slot]]++;
+        else
+          accepted[ring_id[slot]] = 1;
+      end
+      burst_gap = 0;
+      last_out_data = out_data;
+      out_seen = 1'b1;
+    end else begin
+      if (out_seen && out_data !== last_out_data)
+        fail("hist_out_data changed with hist_out_valid low");
+      if (in_burst && ring_valid[slot] && burst_beats == BEATS && !burst_overrun) begin
+        burst_overrun = 1'b1;
+        count_event(CNT_OVERRUN);
+        irq_status[1] = 1'b1;
+      end
+      if (burst_gap < BURST_GAP)
+        burst_gap++;
+      if (in_burst && burst_gap == BURST_GAP)
+        burst_end();
+    end
+  endfunction
+
+  function automatic void push_event(int kind, int a, int b);
+    model_event_t item;
+    item.at_edge = cycle;
+    item.kind = kind;
+    item.a = a;
+    item.b = b;
+    model_events.push_back(item);
+  endfunction
+
+  // AHB MASTER
+  // The master, the sources and the stream runner are persistent processes fed by request queues, because a
+  // simulator that inlines every task call would otherwise copy their bodies into every caller.
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests [$];
+  int           ahb_issued = 0;
+  int           ahb_completed = 0;
+  logic [31:0]  ahb_result_data [int];
+  int           ahb_result_resp [int];
+
+  task automatic ahb_idle();
+    hsel   = 1'b0;
+    htrans = 2'b00;
+    ahb_dphase = 1'b0;
+  endtask
+
+  initial begin : ahb_master
+    forever begin
+      ahb_request_t request;
+      int          waits;
+      bit          error_first;
+      bit          aborted;
+      logic [31:0] rdata;
+      int          resp;
+      wait (ahb_requests.size() > 0);
+      request = ahb_requests[0];
+      waits = 0;
+      error_first = 1'b0;
+      aborted = 1'b0;
+      rdata = '0;
+      resp = RESP_OKAY;
+
+      // address phase
+      @(negedge hclk);
+      if (hresetn !== 1'b1)
+        aborted = 1'b1;
+      else begin
+        hsel   = 1'b1;
+        htrans = 2'b10;
+        haddr  = request.address;
+        hwrite = request.write;
+        hsize  = request.size;
+        do begin
+          @(negedge hclk);
+          if (hresetn !== 1'b1)
+            aborted = 1'b1;
+          else if (++waits > 400) begin
+            fail("AHB address phase never taken");
+            aborted = 1'b1;
+          end
+        end while (!aborted && h_ready_q !== 1'b1);
+      end
+
+      // data phase
+      if (!aborted) begin
+        hsel   = 1'b0;
+        htrans = 2'b00;
+        hwdata = request.write ? request.wdata : random32();
+        ahb_dphase = 1'b1;
+        waits = 0;
+        while (!aborted) begin
+          @(negedge hclk);
+          if (hresetn !== 1'b1)
+            aborted = 1'b1;
+          else if (h_readyout_q === 1'b1)
+            break;
+          else begin
+            if (h_resp_q === 1'b1)
+              error_first = 1'b1;
+            else if (error_first)
+              fail("ERROR response dropped before its second cycle");
+            if (++waits > 400) begin
+              fail($sformatf("AHB data phase at 0x%03h never completed", request.address));
+              aborted = 1'b1;
+            end
+          end
+        end
+      end
+      ahb_idle();
+
+      if (aborted)
+        resp = RESP_ABORT;
+      else begin
+        rdata = h_rdata_q;
+        if (h_resp_q === 1'b1) begin
+          resp = RESP_ERROR;
+          if (!error_first)
+            fail($sformatf("one-cycle ERROR response at 0x%03h", request.address));
+        end else begin
+          resp = RESP_OKAY;
+          if (error_first)
+            fail($sformatf("ERROR first cycle followed by OKAY at 0x%03h", request.address));
+          if (!request.write && $isunknown(rdata))
+            fail($sformatf("unknown read data at 0x%03h", request.address));
+        end
+      end
+      ahb_result_data[ahb_completed] = rdata;
+      ahb_result_resp[ahb_completed] = resp;
+      void'(ahb_requests.pop_front());
+      ahb_completed++;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input logic [2:0] size, output logic [31:0] rdata, output int resp);
+    ahb_request_t request;
+    int ticket;
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    request.size = size;
+    ticket = ahb_issued;
+    ahb_issued++;
+    ahb_requests.push_back(request);
+    wait (ahb_completed > ticket);
+    rdata = ahb_result_data[ticket];
+    resp = ahb_result_resp[ticket];
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value, input bit expect_okay = 1'b1);
+    logic [31:0] rdata;
+    int resp;
+    ahb_transfer(1'b1, address, value, 3'd2, rdata, resp);
+    if (expect_okay && resp != RESP_OKAY)
+      fail($sformatf("write 0x%08h to 0x%03h: response %0d", value, address, resp));
+    if (resp == RESP_OKAY) begin
+      if (address == REG_CTRL)
+        push_event(EVENT_CTRL, int'(value), 0);
+      else if (address >= REG_WEIGHT && address < REG_WEIGHT + 64)
+        push_event(EVENT_WEIGHT, int'((address - REG_WEIGHT) / 4), int'(value[7:0]));
+      else if (address >= REG_LATE && address <= REG_BURSTS)
+        push_event(EVENT_CLEAR, int'((address - REG_LATE) / 4), 0);
+      else if (address == REG_IRQ_STATUS)
+        push_event(EVENT_IRQ_CLEAR, int'(value[3:0]), 0);
+      else if (address == REG_IRQ_ENABLE)
+        push_event(EVENT_IRQ_ENABLE, int'(value[3:0]), 0);
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value, input bit expect_okay = 1'b1);
+    int resp;
+    ahb_transfer(1'b0, address, '0, 3'd2, value, resp);
+    if (expect_okay && resp != RESP_OKAY)
+      fail($sformatf("read of 0x%03h: response %0d", address, resp));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s (0x%03h): read 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  // STIMULUS
+  task automatic wait_cycles(input int count);
+    /*verilator unroll_disable*/
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Returns at the negedge that drives inputs for edge 'target'
+  task automatic wait_slot(input longint target, input string what);
+    @(negedge clk);
+    while (cycle < target - 1)
+      @(negedge clk);
+    if (cycle > target - 1)
+      fail($sformatf("%s: slot for edge %0d missed", what, target));
+  endtask
+
+  task automatic wait_until(input longint target);
+    @(negedge clk);
+    while (cycle < target - 1)
+      @(negedge clk);
+  endtask
+
+  function automatic logic [7:0] texture(int x, int y, int seed_value);
+    int unsigned hash;
+    logic [7:0] mask;
+    hash = mix32(int'(x * 7919 + y * 104729) ^ (seed_value * 32'h9e3779b9));
+    case (((x >>> 4) + (y >>> 3)) & 3)
+      0:       mask = 8'hFF;
+      1:       mask = 8'h3F;
+      2:       mask = 8'h0F;
+      default: mask = 8'h03;
+    endcase
+    return 8'(32 + (hash & mask));
+  endfunction
+
+  function automatic void make_frame(output frame_t pix, input int kind, input int shift_x, input int shift_y,
+                                     input int noise, input int seed_value);
+    /*verilator unroll_disable*/
+    for (int y = 0; y < 32; y++)
+      for (int x = 0; x < 64; x++) begin
+        int value;
+        case (kind)
+          KIND_TEXTURE: value = int'(texture(x + shift_x, y + shift_y, seed_value));
+          KIND_STRIPES: value = ((((x + shift_x) % 4) + 4) % 4 < 2) ? 200 : 40;
+          KIND_FLAT:    value = 100 + shift_x;
+          default:      value = int'(random32() & 32'hFF);
+        endcase
+        if (noise > 0)
+          value = value + random_range(-noise, noise);
+        if (value < 0)
+          value = 0;
+        if (value > 255)
+          value = 255;
+        pix[y * 64 + x] = 8'(value);
+      end
+  endfunction
+
+  function automatic logic [63:0] frame_word(const ref frame_t pix, input int word);
+    logic [63:0] value;
+    for (int i = 0; i < 8; i++)
+      value[8 * i +: 8] = pix[(word / 8) * 64 + (word % 8) * 8 + i];
+    return value;
+  endfunction
+
+  bit stop_intensity = 1'b0;
+
+  task automatic intensity_idle();
+    intensity_valid = 1'b0;
+    intensity_first = 1'(random32() & 1);
+    intensity_data  = {random32(), random32()};
+  endtask
+
+  // INTENSITY SOURCE
+  typedef struct {
+    int     kind;
+    int     shift_x;
+    int     shift_y;
+    int     noise;
+    int     seed_value;
+    int     first_word;
+    int     count;
+    bit     mark;
+    longint last_edge;   // the last word is taken no earlier than this edge
+    int     step;        // cycles between words when on schedule
+  } words_request_t;
+
+  words_request_t words_requests [$];
+  int             words_issued = 0;
+  int             words_completed = 0;
+  longint         words_done_edge [int];
+  frame_t         source_pix;
+
+  initial begin : intensity_source
+    forever begin
+      words_request_t request;
+      int     index;
+      longint target;
+      longint done;
+      wait (words_requests.size() > 0);
+      request = words_requests[0];
+      make_frame(source_pix, request.kind, request.shift_x, request.shift_y, request.noise, request.seed_value);
+      index = 0;
+      done = 0;
+      @(negedge clk);
+      while (index < request.count && !stop_intensity) begin
+        if (intensity_valid && intensity_took) begin
+          index++;
+          if (index == request.count)
+            done = cycle;
+          intensity_idle();
+          if (index == request.count)
+            break;
+        end
+        target = request.last_edge - longint'(request.count - 1 - index) * request.step;
+        if (!intensity_valid && cycle + 1 >= target) begin
+          intensity_valid = 1'b1;
+          intensity_first = request.mark && (index == 0);
+          intensity_data  = frame_word(source_pix, request.first_word + index);
+        end else if (!intensity_valid)
+          intensity_idle();
+        @(negedge clk);
+      end
+      intensity_idle();
+      words_done_edge[words_completed] = done;
+      void'(words_requests.pop_front());
+      words_completed++;
+    end
+  end
+
+  task automatic send_words(input int kind, input int shift_x, input int shift_y, input int noise, input int seed_value,
+                            input int first_word, input int count, input bit mark, input longint last_edge,
+                            input int step, output longint done_edge);
+    words_request_t request;
+    int ticket;
+    request.kind = kind;
+    request.shift_x = shift_x;
+    request.shift_y = shift_y;
+    request.noise = noise;
+    request.seed_value = seed_value;
+    request.first_word = first_word;
+    request.count = count;
+    request.mark = mark;
+    request.last_edge = last_edge;
+    request.step = step;
+    ticket = words_issued;
+    words_issued++;
+    words_requests.push_back(request);
+    wait (words_completed > ticket);
+    done_edge = words_done_edge[ticket];
+  endtask
+
+  int arith_quiet_burst = -1;
+
+  function automatic logic [383:0] make_counts(int mode, int burst, int beat);
+    logic [383:0] data;
+    int zone;
+    zone = beat / 4;
+    /*verilator unroll_disable*/
+    for (int lane = 0; lane < 32; lane++) begin
+      int bin;
+      int value;
+      bin = 32 * (beat % 4) + lane;
+      case (mode)
+        COUNT_RANDOM: value = int'(random32() & 12'hFFF);
+        COUNT_MAX:    value = 4095;
+        COUNT_ZERO:   value = 0;
+        COUNT_ARITH: begin
+          case (bin)
+            0:       value = (burst == 0) ? 128 : 0;
+            1:       value = (burst == 0) ? 1 : 0;
+            2, 3:    value = 4095;
+            4:       value = 0;
+            5:       value = (burst == arith_quiet_burst) ? 0 : 1;
+            default: value = int'(random32() & 12'hFFF);
+          endcase
+        end
+        default: begin
+          case ((zone + burst) % 8)
+            0:       value = 4095;
+            1:       value = 0;
+            2:       value = int'(random32() & 12'h00F);
+            3:       value = (lane == 0 || lane == 31) ? 4095 : int'(random32() & 12'h0FF);
+            default: value = int'(random32() & 12'hFFF);
+          endcase
+        end
+      endcase
+      data[12 * lane +: 12] = 12'(value);
+    end
+    return data;
+  endfunction
+
+  // HISTOGRAM SOURCE
+  typedef struct {
+    int     id;
+    longint first_edge;  // edge that takes beat 0, or 0 for the next one
+    int     beats;
+    int     mode;
+  } burst_request_t;
+
+  burst_request_t burst_requests [$];
+  int             bursts_issued = 0;
+  int             bursts_completed = 0;
+
+  initial begin : histogram_source
+    forever begin
+      burst_request_t request;
+      wait (burst_requests.size() > 0);
+      request = burst_requests[0];
+      @(negedge clk);
+      if (request.first_edge > 0) begin
+        while (cycle < request.first_edge - 1)
+          @(negedge clk);
+        if (cycle > request.first_edge - 1)
+          fail($sformatf("burst %0d: slot for edge %0d missed", request.id, request.first_edge));
+      end
+      /*verilator unroll_disable*/
+      for (int beat = 0; beat < request.beats; beat++) begin
+        hist_in_valid = 1'b1;
+        hist_in_data  = make_counts(request.mode, request.id, beat);
+        drive_id      = request.id;
+        drive_beat    = beat;
+        @(negedge clk);
+      end
+      hist_in_valid = 1'b0;
+      hist_in_data  = {12{random32()}};
+      drive_id      = -1;
+      drive_beat    = -1;
+      void'(burst_requests.pop_front());
+      bursts_completed++;
+    end
+  end
+
+  task automatic send_burst(input int id, input longint first_edge, input int beats, input int mode);
+    burst_request_t request;
+    int ticket;
+    request.id = id;
+    request.first_edge = first_edge;
+    request.beats = beats;
+    request.mode = mode;
+    ticket = bursts_issued;
+    bursts_issued++;
+    burst_requests.push_back(request);
+    wait (bursts_completed > ticket);
+  endtask
+
+  // Waits until the model has logged burst 'id'; returns its index in the log or -1
+  task automatic wait_burst(input int id, input int limit, output int index);
+    index = -1;
+    /*verilator unroll_disable*/
+    for (int waited = 0; waited < limit && index < 0; waited++) begin
+      @(negedge clk);
+      /*verilator unroll_disable*/
+      foreach (burst_log[i])
+        if (burst_log[i].id == id)
+          index = i;
+    end
+  endtask
+
+  task automatic check_outcome(input int id, input int expected, output int index);
+    string seen;
+    wait_burst(id, BEATS + 64, index);
+    if (index < 0) begin
+      if (expected != EXPECT_DROPPED)
+        fail($sformatf("burst %0d: no beat accepted", id));
+      return;
+    end
+    seen = (burst_log[index].form == FORM_SET) ? "set" : burst_log[index].late ? "late" : "noset";
+    case (expected)
+      EXPECT_SET:     if (burst_log[index].form != FORM_SET) fail($sformatf("burst %0d took the %s form, expected the set form", id, seen));
+      EXPECT_LATE:    if (!burst_log[index].late) fail($sformatf("burst %0d: %s, expected a late burst", id, seen));
+      EXPECT_NOSET:   if (!burst_log[index].noset) fail($sformatf("burst %0d: %s, expected a burst with no set", id, seen));
+      EXPECT_DROPPED: fail($sformatf("burst %0d: %0d beats accepted, expected none", id, burst_log[index].beats));
+      default: ;
+    endcase
+  endtask
+
+  task automatic expect_accepted(input int id, input int beats);
+    int seen;
+    seen = accepted.exists(id) ? accepted[id] : 0;
+    if (seen != beats)
+      fail($sformatf("burst %0d: %0d beats accepted, expected %0d", id, seen, beats));
+  endtask
+
+  // CONFIGURATION AND CHECKS
+  logic [7:0] weight_table [16] = '{255, 250, 240, 224, 200, 176, 160, 128, 112, 96, 64, 48, 32, 16, 1, 0};
+
+  task automatic write_weights(input logic [7:0] table_values [16]);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++)
+      reg_write(REG_WEIGHT + 12'(4 * i), {24'h5A5A5A, table_values[i]});
+  endtask
+
+  task automatic core_reset(input real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic power_on_reset();
+    rst_n   = 1'b0;
+    hresetn = 1'b0;
+    /*verilator unroll_disable*/
+    repeat (12) @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    rst_n   = 1'b1;
+    /*verilator unroll_disable*/
+    repeat (6) @(posedge hclk);
+    if ($isunknown({hreadyout, hresp, intensity_ready, hist_out_valid, irq}))
+      fail("control output unknown after reset");
+  endtask
+
+  task automatic configure(input bit enable = 1'b1);
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    write_weights(weight_table);
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+    if (enable)
+      reg_write(REG_CTRL, 32'h1);
+    wait_cycles(40);
+  endtask
+
+  task automatic check_counters(input string where);
+    logic [31:0] value;
+    wait_cycles(2 * LATENCY + 24);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 7; i++) begin
+      reg_read(REG_LATE + 12'(4 * i), value);
+      if (value !== 32'(counters[i]))
+        fail($sformatf("%s: counter at 0x%03h reads %0d, expected %0d", where, REG_LATE + 12'(4 * i), value, counters[i]));
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (value !== {28'd0, irq_status})
+      fail($sformatf("%s: IRQ_STATUS reads 0x%0h, expected 0x%0h", where, value, irq_status));
+    /*verilator unroll_disable*/
+    repeat (6) @(negedge hclk);
+    if (irq !== |(irq_status & irq_enable))
+      fail($sformatf("%s: irq is %b with IRQ_STATUS 0x%0h and IRQ_ENABLE 0x%0h", where, irq, irq_status, irq_enable));
+  endtask
+
+  task automatic clear_irq();
+    reg_write(REG_IRQ_STATUS, 32'hF);
+  endtask
+
+  // STREAM RUNNER
+  typedef struct {
+    int kind;
+    int shift_x;
+    int shift_y;
+    int noise;
+    int delay;        // this frame alone completes later by this many cycles
+    int hold;         // this frame and all later ones complete later by this many cycles
+    int table_index;  // weight table written before this frame completes, or -1
+  } frame_plan_t;
+
+  typedef struct {
+    int code;         // delay after the frame's completion, or one of the codes below
+    int expected;
+    int beats;
+    int mode;
+  } burst_plan_t;
+
+  localparam int NO_BURST   = -1;
+  localparam int SEARCH     = -2;
+  localparam int AFTER_LATE = -3;
+  localparam int SETTLE     = -4;
+  localparam int SEARCH_END = -5;   // steps down from the measured delay until a burst is late
+  localparam int AT_SET     = -1000;  // AT_SET + o: o cycles after the measured set delay
+
+  frame_plan_t frame_plan [$];
+  burst_plan_t burst_plan [$];
+  longint      frame_done [$];
+  int          stream_ids [$];       // per frame from the second: burst id sent after it, or -1
+  int          stream_codes [$];
+  int          stream_delays [$];
+  int          search_low = 0;
+  int          search_high = SET_MARGIN;
+  int          end_high = 0;
+  bit          end_done = 1'b0;
+  longint      search_latency_high = 0;
+  longint      search_latency_low = 0;
+  bit          stream_stop = 1'b0;
+  int          stream_period = FRAME_CYCLES;
+  int          stream_step = 13;
+  logic [7:0]  tables [4][16];
+
+  function automatic void plan_frame(int kind, int shift_x, int shift_y, int noise = 0, int table_index = -1, int hold = 0);
+    frame_plan_t item;
+    item.kind = kind;
+    item.shift_x = shift_x;
+    item.shift_y = shift_y;
+    item.noise = noise;
+    item.delay = 0;
+    item.hold = hold;
+    item.table_index = table_index;
+    frame_plan.push_back(item);
+  endfunction
+
+  function automatic void plan_burst(int code, int expected = EXPECT_ANY, int beats = BEATS, int mode = COUNT_MIXED);
+    burst_plan_t item;
+    item.code = code;
+    item.expected = expected;
+    item.beats = beats;
+    item.mode = mode;
+    burst_plan.push_back(item);
+  endfunction
+
+  function automatic longint frame_end(longint first_end, int k);
+    longint result;
+    result = first_end + longint'(k) * stream_period + frame_plan[k].delay;
+    /*verilator unroll_disable*/
+    for (int i = 0; i <= k; i++)
+      result += frame_plan[i].hold;
+    return result;
+  endfunction
+
+  bit     stream_start_intensity = 1'b0;
+  bit     stream_start_tables = 1'b0;
+  bit     stream_start_bursts = 1'b0;
+  int     stream_parts_done = 0;
+  longint stream_first_end = 0;
+  int     stream_first_id = 0;
+  int     stream_seed = 0;
+
+  initial begin : stream_intensity
+    forever begin
+      longint done;
+      wait (stream_start_intensity);
+      stream_start_intensity = 1'b0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < frame_plan.size() && !stream_stop; k++) begin
+        send_words(frame_plan[k].kind, frame_plan[k].shift_x, frame_plan[k].shift_y, frame_plan[k].noise, stream_seed,
+                   0, FRAME_WORDS, 1'b1, frame_end(stream_first_end, k), stream_step, done);
+        frame_done.push_back(done);
+      end
+      stream_parts_done++;
+    end
+  end
+
+  // A new table is written after the previous matching has ended and before its frame completes
+  initial begin : stream_tables
+    forever begin
+      wait (stream_start_tables);
+      stream_start_tables = 1'b0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < frame_plan.size() && !stream_stop; k++)
+        if (frame_plan[k].table_index >= 0) begin
+          wait_until(frame_end(stream_first_end, k) - 520);
+          if (!stream_stop) begin
+            write_weights(tables[frame_plan[k].table_index]);
+            if (frame_done.size() > k)
+              fail("weight table written after its frame completed");
+          end
+        end
+      stream_parts_done++;
+    end
+  end
+
+  initial begin : stream_bursts
+    forever begin
+      int  next_burst;
+      bit  after_late;
+      wait (stream_start_bursts);
+      stream_start_bursts = 1'b0;
+      next_burst = 0;
+      after_late = 1'b0;
+      /*verilator unroll_disable*/
+      for (int k = 1; k < frame_plan.size(); k++) begin
+        burst_plan_t item;
+        int delay;
+        int expected;
+        bit probe;
+        int index;
+        int id;
+        if (!after_late && next_burst >= burst_plan.size())
+          break;
+        while (frame_done.size() <= k)
+          @(negedge clk);
+        probe = 1'b0;
+        if (after_late) begin
+          // the frame after a late burst is skipped, so this burst has no set
+          item.code = AFTER_LATE;
+          item.expected = EXPECT_NOSET;
+          item.beats = BEATS;
+          item.mode = COUNT_MIXED;
+          after_late = 1'b0;
+        end else if (last_start_from_idle && (burst_plan[next_burst].code == SEARCH || burst_plan[next_burst].code == SEARCH_END
+                                              || burst_plan[next_burst].code <= AT_SET + 100)) begin
+          // a probe needs a set queued behind another matching, so the set from idle goes to a burst of its own
+          item.code = SETTLE;
+          item.expected = EXPECT_SET;
+          item.beats = BEATS;
+          item.mode = COUNT_MIXED;
+        end else begin
+          item = burst_plan[next_burst];
+          next_burst++;
+        end
+        stream_codes.push_back(item.code);
+        if (item.code == NO_BURST) begin
+          stream_ids.push_back(-1);
+          stream_delays.push_back(-1);
+          continue;
+        end
+        expected = item.expected;
+        if (item.code == SEARCH) begin
+          if (search_high - search_low > 1) begin
+            delay = (search_low + search_high) / 2;
+            probe = 1'b1;
+          end else begin
+            delay = search_high;
+            expected = EXPECT_SET;
+          end
+        end else if (item.code == SEARCH_END) begin
+          if (!calibrated)
+            fail("set delay used before it was measured");
+          if (end_high == 0)
+            end_high = search_high;
+          if (end_done)
+            delay = SET_MARGIN;
+          else begin
+            delay = end_high - 1;
+            probe = 1'b1;
+          end
+        end else if (item.code == AFTER_LATE || item.code == SETTLE)
+          delay = SET_MARGIN;
+        else if (item.code <= AT_SET + 100) begin
+          delay = search_high + (item.code - AT_SET);
+          if (!calibrated)
+            fail("set delay used before it was measured");
+        end else
+          delay = item.code;
+        id = stream_first_id + k - 1;
+        stream_ids.push_back(id);
+        stream_delays.push_back(delay);
+        send_burst(id, frame_done[k] + delay, item.beats, item.mode);
+        check_outcome(id, expected, index);
+        if (index >= 0)
+          $display("burst %0d, %0d cycles after frame %0d: %0s", id, delay, k,
+                   (burst_log[index].form == FORM_SET) ? "set form" : burst_log[index].late ? "late" : "no set");
+        if (index >= 0 && burst_log[index].late)
+          after_late = 1'b1;
+        if (probe && index >= 0 && item.code == SEARCH_END) begin
+          if (burst_log[index].form == FORM_SET)
+            end_high = delay;
+          else
+            end_done = 1'b1;
+        end else if (probe && index >= 0) begin
+          if (burst_log[index].form == FORM_SET) begin
+            search_high = delay;
+            search_latency_high = burst_log[index].first_edge - burst_log[index].set_start;
+          end else begin
+            search_low = delay;
+            search_latency_low = burst_log[index].first_edge - burst_log[index].set_start;
+          end
+          if (search_high - search_low == 1) begin
+            if (search_latency_high == 0)
+              fail("set delay search ended without a burst in the set form");
+            calibrated = 1'b1;
+            set_latency = search_latency_high;
+            $display("set delay: set k usable %0d cycles after frame k+1 completes (%0d after frame k)", search_high, set_latency);
+          end
+        end
+      end
+      stream_stop = 1'b1;
+      stream_parts_done++;
+    end
+  end
+
+  // Starts 'lead' cycles after the array is idle, so that the stream's first set is not queued behind an old one
+  task automatic run_stream(input int lead, input int first_id, input int seed_value);
+    wait (array_tag < 0 && pending_tag < 0);
+    frame_done.delete();
+    stream_ids.delete();
+    stream_codes.delete();
+    stream_delays.delete();
+    stream_stop = 1'b0;
+    stream_first_end = cycle + lead;
+    stream_first_id = first_id;
+    stream_seed = seed_value;
+    stream_parts_done = 0;
+    stream_start_intensity = 1'b1;
+    stream_start_tables = 1'b1;
+    stream_start_bursts = 1'b1;
+    wait (stream_parts_done == 3);
+    stream_stop = 1'b0;
+    wait_cycles(2 * LATENCY + 2 * BURST_GAP);
+  endtask
+
+  function automatic void clear_plans();
+    frame_plan.delete();
+    burst_plan.delete();
+  endfunction
+
+  // Scene shifts of up to three pixels each way between frames
+  int motion_x [10] = '{0, 1, 3, 0, -3, -1, 2, 0, -2, 3};
+  int motion_y [10] = '{0, 0, 1, 3, 0, -3, -2, 2, 0, -1};
+
+  function automatic void plan_moving_frames(int count, int noise, int start = 0);
+    int sx;
+    int sy;
+    sx = 0;
+    sy = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < count; k++) begin
+      sx += motion_x[(start + k) % 10];
+      sy += motion_y[(start + k) % 10];
+      plan_frame(KIND_TEXTURE, sx, sy, noise);
+    end
+  endfunction
+
+  function automatic void print_figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    int steady [$];
+    int last_search;
+    longint longest;
+    int window;
+    power_on_reset();
+    configure();
+    measure_latency = 1'b1;
+
+    // zero set, delay search, steady stretch at the minimum delay, then the delay again from above
+    clear_plans();
+    plan_moving_frames(34, 6);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    for (int i = 0; i < 6; i++)
+      plan_burst(SEARCH);
+    for (int i = 0; i < 8; i++)
+      plan_burst(SET_MARGIN, EXPECT_SET);
+    for (int i = 0; i < 4; i++)
+      plan_burst(SEARCH_END);
+    end_high = 0;
+    end_done = 1'b0;
+    run_stream(600, 0, seed);
+    measure_latency = 1'b0;
+
+    if (debug)
+      foreach (frame_done[k])
+        if (k > 0)
+          $display("frame %0d completed at edge %0d, %0d after the one before", k, frame_done[k], frame_done[k] - frame_done[k - 1]);
+    last_search = -1;
+    foreach (stream_codes[i])
+      if (stream_codes[i] == SEARCH)
+        last_search = i;
+    foreach (stream_codes[i])
+      if (i > last_search && stream_codes[i] == SET_MARGIN)
+        steady.push_back(i);
+    if (!calibrated || !end_done || steady.size() < 6)
+      fail($sformatf("delay not measured at both ends of a steady stretch (%0d bursts in it)", steady.size()));
+    else begin
+      // set i completes within a cycle of frame_done[i + 1] plus the measured delay; a later delay at the end
+      // of the stretch would mean that matching fell behind the frames, so it is added to the longest interval
+      longest = 0;
+      for (int j = 0; j + 1 < steady.size(); j++)
+        if (frame_done[steady[j + 1] + 1] - frame_done[steady[j] + 1] > longest)
+          longest = frame_done[steady[j + 1] + 1] - frame_done[steady[j] + 1];
+      $display("set delay %0d cycles before the steady stretch, %0d after it", search_high, end_high);
+      if (end_high > search_high)
+        longest += end_high - search_high;
+      print_figure("frame_cycles", longest);
+      window = -1;
+      foreach (burst_log[i])
+        if (burst_log[i].id == stream_ids[steady[3]])
+          window = i;
+      if (window < 0)
+        fail("no burst for the full-load window");
+      else begin
+        print_figure("full_load_from_ns", longint'(burst_log[window].first_ns));
+        print_figure("full_load_to_ns", longint'(burst_log[window].last_ns) + 1);
+      end
+    end
+    if (latency_value < 0)
+      fail("latency not measured");
+    else begin
+      print_figure("latency_cycles", latency_value);
+      if (latency_mismatch)
+        fail("latency differs between beats");
+      if (latency_value != LATENCY)
+        fail($sformatf("latency %0d cycles, specified %0d", latency_value, LATENCY));
+    end
+    check_counters("workload");
+  endtask
+
+  task automatic test_matching();
+    power_on_reset();
+    configure();
+    clear_plans();
+    plan_moving_frames(7, 4);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 5; i++)
+      plan_burst(NO_BURST);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    fork
+      run_stream(400, 0, seed);
+      begin
+        while (frame_done.size() < 2)
+          @(negedge clk);
+        print_figure("matching_from_ns", longint'($realtime));
+        while (frame_done.size() < 6)
+          @(negedge clk);
+        print_figure("matching_to_ns", longint'($realtime));
+        check_counters("matching before the burst");
+      end
+    join
+    check_counters("matching");
+  endtask
+
+  task automatic test_idle();
+    power_on_reset();
+    configure();
+    reg_expect(REG_STATUS, 32'h1, "STATUS while enabled and idle");
+    wait_cycles(100);
+    print_figure("idle_from_ns", longint'($realtime));
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3000; i++) begin
+      @(negedge clk);
+      if (hist_out_valid !== 1'b0)
+        fail("hist_out_valid while idle");
+      if (intensity_ready !== 1'b1)
+        fail("intensity_ready low while enabled and idle");
+    end
+    print_figure("idle_to_ns", longint'($realtime));
+    reg_expect(REG_STATUS, 32'h1, "STATUS after idle");
+    check_counters("idle");
+  endtask
+
+  task automatic run_bist(input bit check_irq);
+    logic [31:0] value;
+    int polls;
+    bit seen_running;
+    reg_write(REG_CTRL, 32'h2);
+    seen_running = 1'b0;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      if (value[1])
+        seen_running = 1'b1;
+      if (!value[1] && !value[2] && polls > 20)
+        fail("STATUS shows BIST neither running nor done");
+      polls++;
+    end while (!value[2] && polls < 3000);
+    if (!value[2])
+      fail("BIST never reported done");
+    if (!seen_running)
+      fail("STATUS never showed BIST running");
+    if (value[5:0] !== 6'b000100)
+      fail($sformatf("STATUS after BIST 0x%02h, expected done, passed, idle and disabled", value[5:0]));
+    reg_expect(REG_BIST_DONE, 32'h000F_FFFF, "BIST_DONE");
+    reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL");
+    reg_expect(REG_CTRL, 32'h0, "CTRL after BIST start");
+    push_event(EVENT_IRQ_SET, 1, 0);
+    if (check_irq) begin
+      reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after BIST");
+      /*verilator unroll_disable*/
+      repeat (6) @(negedge hclk);
+      if (irq !== 1'b1)
+        fail("irq low after BIST done");
+    end
+  endtask
+
+  task automatic test_bist();
+    power_on_reset();
+    reg_expect(REG_BIST_DONE, 32'h0, "BIST_DONE after reset");
+    reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after reset");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after reset");
+    configure();
+
+    // ignored while enabled
+    reg_write(REG_CTRL, 32'h3);
+    wait_cycles(200);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a BIST start while enabled");
+    reg_expect(REG_BIST_DONE, 32'h0, "BIST_DONE after a BIST start while enabled");
+
+    reg_write(REG_CTRL, 32'h0);
+    run_bist(1'b1);
+    clear_irq();
+    /*verilator unroll_disable*/
+    repeat (6) @(negedge hclk);
+    if (irq !== 1'b0)
+      fail("irq high after clearing IRQ_STATUS");
+
+    // the block works after BIST
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(40);
+    reg_expect(REG_STATUS, 32'h5, "STATUS enabled after BIST");
+    clear_plans();
+    plan_moving_frames(3, 4);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(400, 0, seed);
+    check_counters("bist");
+  endtask
+
+  // Releases the resets just after a rising hclk edge, so that the next address phase falls in the first cycle
+  task automatic release_resets(input bit core, input bit bus);
+    /*verilator unroll_disable*/
+    repeat (10) @(negedge hclk);
+    @(posedge hclk);
+    #1.0;
+    if (bus)
+      hresetn = 1'b1;
+    if (core)
+      rst_n = 1'b1;
+  endtask
+
+  task automatic first_access(input bit core);
+    logic [31:0] rdata;
+    int resp;
+    ahb_transfer(1'b0, REG_ID, '0, 3'd2, rdata, resp);
+    if (core && resp != RESP_ERROR)
+      fail($sformatf("access in the first cycle after a core reset: response %0d, expected ERROR", resp));
+    if (!core && (resp != RESP_OKAY || rdata !== ID_VALUE))
+      fail($sformatf("access in the first cycle after an AHB reset: response %0d data 0x%08h", resp, rdata));
+    if (core) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8 && resp != RESP_OKAY; i++)
+        ahb_transfer(1'b0, REG_ID, '0, 3'd2, rdata, resp);
+      if (resp != RESP_OKAY || rdata !== ID_VALUE)
+        fail("registers never came out of core reset");
+      wait_cycles(8);
+    end
+  endtask
+
+  // A reset that starts offset_ns after the address phase of a register write
+  task automatic reset_sweep(input int kind, input int offset_ns);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    int resp;
+    logic [7:0] old_weight;
+    logic [7:0] new_weight;
+    bit core;
+    bit bus;
+    core = (kind != 1);
+    bus = (kind != 0);
+    old_weight = model_weights[5];
+    new_weight = 8'(random32());
+    fork
+      ahb_transfer(1'b1, REG_WEIGHT + 12'd20, {24'd0, new_weight}, 3'd2, rdata, resp);
+      begin
+        @(negedge hclk);
+        #(offset_ns);
+        if (core)
+          rst_n = 1'b0;
+        if (bus)
+          hresetn = 1'b0;
+      end
+    join
+    if (resp == RESP_OKAY && !core)
+      push_event(EVENT_WEIGHT, 5, int'(new_weight));
+    release_resets(core, bus);
+    first_access(core);
+
+    // the write completed whole or not at all
+    reg_read(REG_WEIGHT + 12'd20, value);
+    if (core) begin
+      if (value !== 32'd0)
+        fail($sformatf("WEIGHT[5] 0x%08h after a core reset, expected 0", value));
+    end else if (value !== {24'd0, old_weight} && value !== {24'd0, new_weight})
+      fail($sformatf("WEIGHT[5] 0x%08h after an AHB reset in a write of 0x%02h over 0x%02h", value, new_weight, old_weight));
+    else if (value[7:0] != model_weights[5])
+      push_event(EVENT_WEIGHT, 5, int'(value[7:0]));
+  endtask
+
+  // A burst, a frame and a register write in flight, then a reset of minimum length
+  task automatic traffic_reset(input int kind, input int id);
+    longint done;
+    logic [31:0] rdata;
+    int resp;
+    int start;
+    bit core;
+    bit bus;
+    core = (kind != 1);
+    bus = (kind != 0);
+    start = random_range(20, 480);
+    fork
+      send_burst(id, 0, BEATS, COUNT_MIXED);
+      send_words(KIND_TEXTURE, id, 0, 3, seed, 0, FRAME_WORDS, 1'b1, 0, 2, done);
+      begin
+        wait_cycles(start - 8);
+        // the same value as before, so that an AHB reset leaves the table as the model has it
+        ahb_transfer(1'b1, REG_WEIGHT + 12'd8, {24'd0, weight_table[2]}, 3'd2, rdata, resp);
+      end
+      begin
+        wait_cycles(start);
+        @(negedge hclk);
+        #(random_range(0, 19));
+        if (core)
+          rst_n = 1'b0;
+        if (bus)
+          hresetn = 1'b0;
+        release_resets(core, bus);
+        first_access(core);
+        wait_cycles(600);
+        stop_intensity = 1'b1;
+      end
+    join
+    stop_intensity = 1'b0;
+    if (!core)
+      expect_accepted(id, BEATS);
+  endtask
+
+  task automatic test_resets();
+    power_on_reset();
+    configure();
+
+    clear_plans();
+    plan_moving_frames(3, 4);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(300, 0, seed);
+
+    // core alone, AHB alone, then both, each in mid-traffic
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 3; kind++) begin
+      traffic_reset(kind, 100 + kind);
+      wait_cycles(40);
+      if (kind != 1) begin
+        reg_expect(REG_CTRL, 32'h0, "CTRL after core reset");
+        reg_expect(REG_WEIGHT, 32'h0, "WEIGHT[0] after core reset");
+        check_counters("after core reset");
+        configure();
+      end else begin
+        check_counters("after AHB reset");
+        // the frame sent in traffic waits behind the stream's last matching, so two matchings must end first
+        wait_cycles(2 * FRAME_CYCLES);
+      end
+      clear_plans();
+      plan_moving_frames(3, 4, kind);
+      plan_burst(SET_MARGIN, EXPECT_SET);
+      plan_burst(SET_MARGIN, EXPECT_SET);
+      run_stream(300, 200 + 10 * kind, seed + kind);
+    end
+
+    // a reset at each point of one register write
+    /*verilator unroll_disable*/
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 240; offset += 7)
+        reset_sweep(kind, offset);
+    configure();
+    check_counters("resets");
+  endtask
+
+  // Limits: first frames after reset, bursts without a set, minimum gap, overrun
+  task automatic test_first();
+    int index;
+    power_on_reset();
+    configure();
+
+    // a burst before any frame has no set
+    send_burst(1, 0, BEATS, COUNT_MIXED);
+    check_outcome(1, EXPECT_NOSET, index);
+
+    // zero set first, then edges of the frame, stripes for ties, flat frames
+    clear_plans();
+    plan_frame(KIND_TEXTURE, 0, 0, 2);
+    plan_frame(KIND_TEXTURE, 3, 3, 2);
+    plan_frame(KIND_STRIPES, 0, 0, 0);
+    plan_frame(KIND_STRIPES, 2, 0, 0);
+    plan_frame(KIND_FLAT, 0, 0, 0);
+    plan_frame(KIND_FLAT, 20, 0, 0);
+    plan_frame(KIND_TEXTURE, -3, -3, 2);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++)
+      plan_burst(SET_MARGIN, EXPECT_SET);
+    frame_done.delete();
+    fork
+      begin
+        // a burst after frame 0 alone has no set either
+        while (frame_done.size() < 1)
+          @(negedge clk);
+        send_burst(2, frame_done[0] + 200, BEATS, COUNT_MIXED);
+        check_outcome(2, EXPECT_NOSET, index);
+      end
+      run_stream(300, 10, seed);
+    join
+
+    // back-to-back bursts at the minimum gap
+    send_burst(20, 0, BEATS, COUNT_RANDOM);
+    wait_cycles(BURST_GAP - 1);
+    send_burst(21, 0, BEATS, COUNT_RANDOM);
+    check_outcome(20, EXPECT_NOSET, index);
+    check_outcome(21, EXPECT_NOSET, index);
+    expect_accepted(20, BEATS);
+    expect_accepted(21, BEATS);
+
+    // a gap of seven joins the bursts: the 513th beat and the rest until a full gap are dropped
+    send_burst(22, 0, BEATS, COUNT_RANDOM);
+    wait_cycles(BURST_GAP - 2);
+    send_burst(23, 0, 40, COUNT_RANDOM);
+    wait_cycles(BURST_GAP - 2);
+    send_burst(24, 0, 40, COUNT_RANDOM);
+    wait_cycles(3 * BURST_GAP);
+    expect_accepted(22, BEATS);
+    expect_accepted(23, 0);
+    expect_accepted(24, 0);
+    send_burst(25, 0, BEATS, COUNT_RANDOM);
+    check_outcome(25, EXPECT_NOSET, index);
+    expect_accepted(25, BEATS);
+    check_counters("first frames");
+  endtask
+
+  // Limits: one late frame and the recovery after it, then first beats around the set's completion
+  task automatic test_late();
+    power_on_reset();
+    configure();
+    clear_plans();
+    plan_moving_frames(40, 6, 3);
+    // frame 4 is 600 cycles late: burst 4 is late, burst 5 has no set, burst 6 has its set again
+    frame_plan[4].delay = 600;
+    for (int i = 0; i < 4; i++)
+      plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_LATE);
+    for (int i = 0; i < 2; i++)
+      plan_burst(SET_MARGIN, EXPECT_SET);
+    for (int i = 0; i < 6; i++)
+      plan_burst(SEARCH);
+    // the delay moves by a cycle with the stream's history, so only the outer points have a fixed outcome
+    for (int offset = -3; offset <= 3; offset++)
+      plan_burst(AT_SET + offset, (offset <= -2) ? EXPECT_LATE : (offset >= 1) ? EXPECT_SET : EXPECT_ANY);
+    run_stream(300, 0, seed);
+    if (stream_codes.size() < 6 || stream_codes[5] != AFTER_LATE)
+      fail("no burst without a set after the late burst");
+    check_counters("late");
+  endtask
+
+  // Limits: short bursts, and core resets at given beats
+  task automatic test_beats();
+    int index;
+    int reset_beats [5] = '{0, 1, 3, 200, 511};
+    int short_lengths [4] = '{1, 3, 200, 511};
+    power_on_reset();
+    configure();
+    clear_plans();
+    plan_moving_frames(3, 4);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(300, 0, seed);
+
+    // short bursts mark their bank invalid, so the next full burst reads zeros
+    /*verilator unroll_disable*/
+    foreach (short_lengths[i]) begin
+      send_burst(10 + i, 0, short_lengths[i], COUNT_RANDOM);
+      wait_cycles(2 * BURST_GAP);
+      expect_accepted(10 + i, short_lengths[i]);
+    end
+    send_burst(20, 0, BEATS, COUNT_RANDOM);
+    check_outcome(20, EXPECT_NOSET, index);
+    send_burst(21, 0, BEATS, COUNT_RANDOM);
+    check_outcome(21, EXPECT_NOSET, index);
+    check_counters("short bursts");
+
+    // a core reset of minimum length from the falling edge before beat b; the rest of that burst is dropped
+    /*verilator unroll_disable*/
+    foreach (reset_beats[i]) begin
+      fork
+        send_burst(30 + i, 0, BEATS, COUNT_MIXED);
+        begin
+          wait_cycles(reset_beats[i] + 1);
+          core_reset(200.0);
+        end
+      join
+      wait_cycles(20);
+      expect_accepted(30 + i, reset_beats[i] > LATENCY ? reset_beats[i] - LATENCY - 1 : 0);
+      configure();
+      send_burst(40 + i, 0, BEATS, COUNT_RANDOM);
+      check_outcome(40 + i, EXPECT_NOSET, index);
+      expect_accepted(40 + i, BEATS);
+    end
+    clear_plans();
+    plan_moving_frames(3, 4, 2);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(300, 50, seed);
+    check_counters("beats");
+  endtask
+
+  // Limits: intensity framing, an early marker, a discarded frame, core resets around frames
+  task automatic test_intensity();
+    longint done;
+    int index;
+    power_on_reset();
+    configure();
+
+    // words before the first marker are dropped
+    send_words(KIND_RANDOM, 0, 0, 0, seed, 0, 40, 1'b0, 0, 1, done);
+    clear_plans();
+    plan_moving_frames(3, 4);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(400, 0, seed);
+
+    // unmarked words after a complete frame are dropped; an early marker ends a short frame
+    send_words(KIND_RANDOM, 0, 0, 0, seed, 0, 30, 1'b0, 0, 2, done);
+    send_words(KIND_RANDOM, 0, 0, 0, seed, 0, 100, 1'b1, 0, 1, done);
+    clear_plans();
+    plan_moving_frames(3, 4, 2);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    frame_done.delete();
+    fork
+      begin
+        // the set of the frame before the discard is invalid
+        while (frame_done.size() < 1)
+          @(negedge clk);
+        send_burst(9, frame_done[0] + SET_MARGIN, BEATS, COUNT_MIXED);
+        check_outcome(9, EXPECT_NOSET, index);
+      end
+      run_stream(400, 10, seed);
+    join
+    check_counters("early marker");
+
+    // a set that is complete and unused when the discard comes is not used
+    clear_plans();
+    plan_moving_frames(2, 4, 4);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(400, 20, seed);
+    wait_cycles(FRAME_CYCLES);
+    send_words(KIND_RANDOM, 0, 0, 0, seed, 0, 60, 1'b1, 0, 1, done);
+    clear_plans();
+    plan_moving_frames(3, 4, 5);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    frame_done.delete();
+    fork
+      begin
+        while (frame_done.size() < 1)
+          @(negedge clk);
+        send_burst(29, frame_done[0] + SET_MARGIN, BEATS, COUNT_MIXED);
+        check_outcome(29, EXPECT_NOSET, index);
+      end
+      run_stream(400, 30, seed);
+    join
+    check_counters("discarded frame");
+
+    // core reset inside a frame
+    fork
+      send_words(KIND_RANDOM, 0, 0, 0, seed, 0, FRAME_WORDS, 1'b1, 0, 2, done);
+      begin
+        wait_cycles(200);
+        core_reset(200.0);
+        wait_cycles(100);
+        stop_intensity = 1'b1;
+      end
+    join
+    stop_intensity = 1'b0;
+    configure();
+
+    // core reset between a frame and its burst: that burst is dropped, the next stream starts afresh
+    clear_plans();
+    plan_moving_frames(3, 4, 6);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_DROPPED);
+    frame_done.delete();
+    fork
+      run_stream(400, 40, seed);
+      begin
+        while (frame_done.size() < 3)
+          @(negedge clk);
+        wait_cycles(20);
+        core_reset(200.0);
+      end
+    join
+    configure();
+    clear_plans();
+    plan_moving_frames(4, 4, 7);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++)
+      plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(400, 50, seed);
+    check_counters("intensity");
+  endtask
+
+  // Limits: disable in a burst, BIST over bursts, AHB errors and register behaviour
+  task automatic test_control();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    int resp;
+    longint issued;
+    logic [11:0] bad_address [6] = '{12'h01C, 12'h03C, 12'h080, 12'hFFC, 12'h100, 12'h046};
+    power_on_reset();
+    configure();
+    clear_plans();
+    plan_moving_frames(3, 4);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(400, 0, seed);
+
+    // disable in mid-burst: accepted beats leave at the fixed latency, no stale beat after them
+    fork
+      send_burst(10, 0, BEATS, COUNT_MIXED);
+      begin
+        wait_cycles(150);
+        issued = cycle;
+        reg_write(REG_CTRL, 32'h0);
+      end
+    join
+    wait_cycles(40);
+    if (!accepted.exists(10) || accepted[10] < 150 - LATENCY || accepted[10] >= BEATS)
+      fail($sformatf("disable in a burst: %0d beats accepted", accepted.exists(10) ? accepted[10] : 0));
+    check_counters("disable in a burst");
+
+    // BIST with a burst inside it and a long one over its end, all dropped while disabled
+    fork
+      run_bist(1'b0);
+      begin
+        wait_cycles(100);
+        send_burst(11, 0, BEATS, COUNT_RANDOM);
+        wait_cycles(3000);
+        send_burst(12, 0, 4 * BEATS, COUNT_RANDOM);
+      end
+    join
+    wait_cycles(40);
+    expect_accepted(11, 0);
+    expect_accepted(12, 0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(40);
+    check_counters("after BIST");
+    clear_irq();
+    clear_plans();
+    plan_moving_frames(3, 4, 3);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(400, 20, seed);
+
+    // unmapped addresses, other sizes and misalignment give ERROR and change nothing
+    /*verilator unroll_disable*/
+    foreach (bad_address[i]) begin
+      ahb_transfer(1'b1, bad_address[i], 32'hFFFF_FFFF, 3'd2, rdata, resp);
+      if (resp != RESP_ERROR)
+        fail($sformatf("write to 0x%03h: response %0d, expected ERROR", bad_address[i], resp));
+      ahb_transfer(1'b0, bad_address[i], '0, 3'd2, rdata, resp);
+      if (resp != RESP_ERROR)
+        fail($sformatf("read of 0x%03h: response %0d, expected ERROR", bad_address[i], resp));
+    end
+    ahb_transfer(1'b1, REG_WEIGHT + 12'd4, 32'hFFFF_FFFF, 3'd0, rdata, resp);
+    if (resp != RESP_ERROR)
+      fail("byte write: expected ERROR");
+    ahb_transfer(1'b1, REG_WEIGHT + 12'd4, 32'hFFFF_FFFF, 3'd1, rdata, resp);
+    if (resp != RESP_ERROR)
+      fail("halfword write: expected ERROR");
+    ahb_transfer(1'b0, REG_ID, '0, 3'd3, rdata, resp);
+    if (resp != RESP_ERROR)
+      fail("doubleword read: expected ERROR");
+    reg_expect(REG_WEIGHT + 12'd4, {24'd0, weight_table[1]}, "WEIGHT[1] after rejected writes");
+    reg_expect(REG_WEIGHT + 12'd4, {24'd0, weight_table[1]}, "WEIGHT[1] after rejected writes");
+
+    // read-back, unused bits, read-only registers
+    reg_write(REG_WEIGHT + 12'd60, 32'hFFFF_FF5A);
+    reg_expect(REG_WEIGHT + 12'd60, 32'h0000_005A, "WEIGHT[15]");
+    reg_write(REG_WEIGHT + 12'd60, {24'd0, weight_table[15]});
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFF5);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_0005, "IRQ_ENABLE");
+    reg_write(REG_IRQ_ENABLE, 32'hF);
+    ahb_transfer(1'b1, REG_ID, 32'h0, 3'd2, rdata, resp);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    ahb_transfer(1'b1, REG_BIST_DONE, 32'h0, 3'd2, rdata, resp);
+    reg_expect(REG_BIST_DONE, 32'h000F_FFFF, "BIST_DONE after a write");
+
+    // an address phase held off by another slave's wait states is taken only when hready rises
+    @(negedge hclk);
+    other_phase = 1'b1;
+    other_ready = 1'b0;
+    fork
+      begin
+        ahb_transfer(1'b0, REG_ID, '0, 3'd2, rdata, resp);
+        if (resp != RESP_OKAY || rdata !== ID_VALUE)
+          fail($sformatf("read behind another slave's wait states: response %0d data 0x%08h", resp, rdata));
+      end
+      begin
+        /*verilator unroll_disable*/
+        repeat (4) @(negedge hclk);
+        other_ready = 1'b1;
+        @(negedge hclk);
+        other_phase = 1'b0;
+      end
+    join
+
+    // IDLE and BUSY transfers with the slave selected
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b01;
+    haddr = REG_CTRL;
+    hwrite = 1'b1;
+    hwdata = 32'h0;
+    /*verilator unroll_disable*/
+    repeat (3) @(negedge hclk);
+    htrans = 2'b00;
+    /*verilator unroll_disable*/
+    repeat (3) @(negedge hclk);
+    ahb_idle();
+    reg_expect(REG_CTRL, 32'h1, "CTRL after IDLE and BUSY transfers");
+
+    // counters clear on write
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 7; i++)
+      reg_write(REG_LATE + 12'(4 * i), 32'h0);
+    clear_irq();
+    check_counters("counter clear");
+  endtask
+
+  // Limits: truncation, saturation, weight 0 and every weight table entry
+  task automatic test_arith();
+    power_on_reset();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 16; i++) begin
+      tables[0][i] = 8'd255;
+      tables[1][i] = 8'd128;
+      tables[2][i] = 8'd0;
+      tables[3][i] = weight_table[i];
+    end
+    configure();
+    clear_plans();
+    // a still scene keeps every zone on its own source, so counts build up burst after burst
+    plan_frame(KIND_TEXTURE, 0, 0, 0);
+    plan_frame(KIND_TEXTURE, 0, 0, 0, 0, 700);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 17; k++)
+      plan_frame(KIND_TEXTURE, 0, 0, 0);
+    plan_frame(KIND_TEXTURE, 0, 0, 0, 1, 700);
+    plan_frame(KIND_TEXTURE, 0, 0, 0, 2, 700);
+    plan_frame(KIND_RANDOM, 0, 0, 0, 3, 700);
+    plan_frame(KIND_TEXTURE, 1, -1, 40);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < frame_plan.size() - 1; k++)
+      plan_burst(SET_MARGIN, EXPECT_SET, BEATS, COUNT_ARITH);
+    arith_quiet_burst = 19;
+    run_stream(400, 0, seed);
+    check_counters("arith");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #30ms;
+    fail("watchdog: test did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    random_state = mix32(32'(seed) ^ 32'h5EED_0001);
+    if (random_state == 0)
+      random_state = 1;
+    model_reset();
+    intensity_idle();
+    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, clk_period_ns);
+    case (test_name)
+      "workload":  test_workload();
+      "matching":  test_matching();
+      "idle":      test_idle();
+      "bist":      test_bist();
+      "resets":    test_resets();
+      "first":     test_first();
+      "late":      test_late();
+      "beats":     test_beats();
+      "intensity": test_intensity();
+      "control":   test_control();
+      "arith":     test_arith();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
