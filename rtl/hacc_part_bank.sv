@@ -153,10 +153,10 @@ module hacc_part_bank (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) !(read_a && write_a))
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_a && write_a))
     else $error("hacc_part_bank: read and write on bank A in one cycle");
 
-  assert property (@(posedge clk) !(read_b && write_b))
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_b && write_b))
     else $error("hacc_part_bank: read and write on bank B in one cycle");
 
 endmodule

@@ -167,7 +167,7 @@ module hacc_partition (
     shadow_e5 <= shadow_e4;
   end
 
-  assert property (@(posedge core_clk) !valid_e5 || (zone_e5 == shadow_e5))
+  assert property (@(posedge core_clk) disable iff (!rst_n) !valid_e5 || (zone_e5 == shadow_e5))
     else $error("hacc_partition: zone written at E6 differs from the beat's zone");
 
 endmodule

@@ -58,13 +58,13 @@ module hacc_set_control (
   logic       newest_set_valid;
   logic       read_valid;                 // running burst took a set
   logic       read_half;
-  logic       decision_writing;           // set N-1 was being matched at the last edge
+  logic       decision_own;               // set N-1 was started and not used at the last edge
   logic [2:0] decision_tag;               // N-1 at the last edge
 
   // HALF SELECTION
   logic [2:0] wanted_tag;
   logic [1:0] set_match;
-  logic [1:0] target_writing;
+  logic [1:0] target_own;
   logic [1:0] half_protected;
   logic [1:0] half_free;
   logic       free_half;
@@ -79,7 +79,8 @@ module hacc_set_control (
     for (int h = 0; h < 2; h++) begin
       set_match[h]      = newest_valid & record_valid[h] & record_complete[h] & ~record_used[h]
                           & (record_tag[h] == wanted_tag);
-      target_writing[h] = newest_valid & record_writing[h] & (record_tag[h] == wanted_tag);
+      target_own[h]     = newest_valid & record_valid[h] & ~record_used[h] & (record_tag[h] == wanted_tag)
+                          & ~record_zero[h];
       half_protected[h] = record_writing[h]
                           | (burst_first & burst_took_set & (burst_half == 1'(h)))
                           | (burst_active & read_valid & (read_half == 1'(h)))
@@ -93,8 +94,10 @@ module hacc_set_control (
   assign free_half = half_free[~newest_set_half] ? ~newest_set_half : newest_set_half;
 
   // The burst pulses come in the cycle after the first-beat edge, so the state of the cycle before
-  // that edge decides. A weight-0 burst abandons the matching of its own set and skips frame N.
-  assign late    = burst_first & ~burst_took_set & decision_writing;
+  // that edge decides. A weight-0 burst whose own set was started is late: it drops that set even
+  // when the last store write has just been taken but the descriptor was not yet presented, and it
+  // skips frame N, so that the next set comes in time.
+  assign late    = burst_first & ~burst_took_set & decision_own;
   assign abandon = late;
 
   assign query_valid = pending;
@@ -130,7 +133,7 @@ module hacc_set_control (
       newest_set_valid <= 1'b0;
       read_valid       <= 1'b0;
       read_half        <= 1'b0;
-      decision_writing <= 1'b0;
+      decision_own     <= 1'b0;
       decision_tag     <= 3'd0;
       late_pulse       <= 1'b0;
       noset_pulse      <= 1'b0;
@@ -146,14 +149,14 @@ module hacc_set_control (
       record_writing   <= 2'd0;
       newest_set_valid <= 1'b0;
       read_valid       <= 1'b0;
-      decision_writing <= 1'b0;
+      decision_own     <= 1'b0;
       late_pulse       <= 1'b0;
       noset_pulse      <= 1'b0;
     end else begin
-      decision_writing <= |target_writing;
+      decision_own     <= |target_own;
       decision_tag     <= wanted_tag;
       late_pulse       <= late;
-      noset_pulse      <= burst_first & ~burst_took_set & ~decision_writing;
+      noset_pulse      <= burst_first & ~burst_took_set & ~decision_own;
 
       // Burst bookkeeping
       if (burst_first) begin
