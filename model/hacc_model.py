@@ -508,11 +508,11 @@ class HaccModel:
                 protected.add(motion.half)
         if self.burst is not None and self.burst.form == "set":
             protected.add(self.sets[self.burst.set_tag].half)
-        complete = [tag for tag, motion in self.sets.items() if motion.state == "complete"]
-        if complete:
-            newest = self.sets[max(complete)]
-            if newest.valid and not newest.used:
-                protected.add(newest.half)
+        # only set N-1 can still be selected, so an older unused set is free
+        if self.newest_frame is not None and self.newest_frame > 0:
+            wanted = self.sets.get(self.newest_frame - 1)
+            if wanted is not None and wanted.valid and not wanted.used and wanted.state in ("running", "complete"):
+                protected.add(wanted.half)
         return protected
 
     def _free_half(self):

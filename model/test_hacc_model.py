@@ -360,8 +360,10 @@ class SetTest(unittest.TestCase):
         self.assertEqual([motion.tag for motion in result.sets], [0, 1, 4])
         self.assertTrue(model.frames[2].skipped and model.frames[3].skipped)
 
-        # set 0 is unused and set 1 is still being written: frame 4 waits for a half
-        self.assertEqual(result.sets[2].start, result.sets[1].complete_edge)
+        # set 0 can no longer be selected once frame 4 is complete, so frame 4 takes its half as soon
+        # as the array is free, ahead of set 1's last store writes
+        self.assertLess(result.sets[2].start, result.sets[1].complete_edge)
+        self.assertTrue(result.sets[2].half != result.sets[1].half)
 
     def test_discard_runs_old_sets_with_weight_zero(self):
         # a short frame after set 2 is complete, before frame 3

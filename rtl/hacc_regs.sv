@@ -120,7 +120,7 @@ module hacc_regs (
     case (access_address[4:0])
       5'd0:    access_rdata = ID_VALUE;
       5'd1:    access_rdata = {31'd0, enable};
-      5'd2:    access_rdata = {26'd0, burst_active, matching_busy, |bist_fail, &bist_done, bist_busy, enable};
+      5'd2:    access_rdata = {26'd0, burst_active, matching_busy, |bist_fail, &bist_done & ~bist_busy, bist_busy, enable};
       5'd3:    access_rdata = {12'd0, bist_done};
       5'd4:    access_rdata = {12'd0, bist_fail};
       5'd5:    access_rdata = {28'd0, irq_status};

@@ -75,6 +75,8 @@ module hacc_set_control (
   assign wanted_tag = newest_tag - 3'd1;
   assign done_tag   = next_tag;
 
+  // A burst only ever selects set N-1, so an older unused set is free once frame N is complete. The
+  // next matching then never waits for the last store writes of the set before it.
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       set_match[h]      = newest_valid & record_valid[h] & record_complete[h] & ~record_used[h]
@@ -84,8 +86,7 @@ module hacc_set_control (
       half_protected[h] = record_writing[h]
                           | (burst_first & burst_took_set & (burst_half == 1'(h)))
                           | (burst_active & read_valid & (read_half == 1'(h)))
-                          | (newest_set_valid & (newest_set_half == 1'(h)) & record_valid[h]
-                             & record_complete[h] & ~record_used[h]);
+                          | (newest_valid & record_valid[h] & ~record_used[h] & (record_tag[h] == wanted_tag));
       half_free[h]      = ~half_protected[h];
     end
   end

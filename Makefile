@@ -1,0 +1,39 @@
+# Cumbrae-HACC: synthesis, layout, the project's own checks and sign-off.
+
+.DEFAULT_GOAL := all
+SIGNOFF_CORES ?= 8
+LEVELS := hacc_partition hacc
+
+include tools/synth.mk
+include tools/flow.mk
+include tools/sim.mk
+
+.PHONY: all test model-test function-check early-check layout-check equivalence-check
+
+all: synth hacc_partition-place hacc-place
+
+# CONTINUOUS INTEGRATION
+# The README's test command: what every landing must pass.
+test: model-test function-check synth layout-check equivalence-check early-check
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+# Bench and design description of each level, from the sources alone
+function-check:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	done
+
+# Partition through global placement with its stage check, then the floorplan and scan check,
+# each seen to fail on a bad input
+layout-check: hacc_partition-place check-floorplan-hacc_partition check-floorplan-fails check-stage-fails
+
+# The last netlist of that flow against the RTL
+equivalence-check: hacc_partition-netlist
+	$(MAKE) --no-print-directory eqcheck-hacc_partition NETLIST=build/hacc_partition/placed.v SCAN=1 STAGES=
+
+# Constraints and taps of each level: the partition on its placed database, the top on its netlist
+early-check: hacc_partition-place
+	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES) --early build/hacc_partition/placed.def
+	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES) --early build/hacc/synth.v
