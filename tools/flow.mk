@@ -97,3 +97,23 @@ check-stage-fails: hacc_partition-gp
 
 flow-clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,$(addsuffix /flow,$(FLOW_LEVELS)))
+
+# NETLIST OF THE PLACED LEVEL
+# The last netlist of the flow, with scan flops and chains, for the equivalence proof.
+$(addsuffix -netlist,$(FLOW_LEVELS)): %-netlist: %-place
+	$(call flow_run,$*,$(PROJECT_ROOT)/flow/scripts/write_netlist.tcl) HACC_STAGE_DB=3_place.odb \
+		HACC_NETLIST=$(BUILD_DIR)/$*/placed.v
+
+# The floorplan and scan check of one level
+$(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%:
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level $* --def $(BUILD_DIR)/$*/placed.def \
+		--report $(BUILD_DIR)/$*/flow/logs/ihp-sg13g2/$*/$(FLOW_VARIANT)/3_5_place_dp.log \
+		--config $(PROJECT_ROOT)/flow/$*/config.mk
+
+.PHONY: $(addsuffix -netlist,$(FLOW_LEVELS)) $(addprefix check-floorplan-,$(FLOW_LEVELS)) tools-present
+
+# The tools that the flow and the checks call
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
