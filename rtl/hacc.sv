@@ -1,6 +1,6 @@
 // Motion-compensated histogram accumulator: top level.
 module hacc #(
-  parameter int SAD_ELEMENTS = 7
+  parameter int SAD_ELEMENTS = 13
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,6 +1,6 @@
 // Matching sub-top: intensity input, frame store, window fetch, SAD array and set control.
 module hacc_matcher #(
-  parameter int SAD_ELEMENTS = 7
+  parameter int SAD_ELEMENTS = 13
 ) (
   input  logic        clk,
   input  logic        rst_n,

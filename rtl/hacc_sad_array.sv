@@ -1,6 +1,6 @@
 // SAD array: SAD_ELEMENTS elements, a pipelined minimum tree and the running minimum of a zone.
 module hacc_sad_array #(
-  parameter int SAD_ELEMENTS = 7,
+  parameter int SAD_ELEMENTS = 13,
   localparam int BAND = (SAD_ELEMENTS % 7 == 0) ? SAD_ELEMENTS / 7 : SAD_ELEMENTS / 7 + 2
 ) (
   input  logic                  clk,      // matching gated clock

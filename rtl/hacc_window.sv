@@ -1,6 +1,6 @@
 // Reference window and current zone fetch, double buffered, with the compute round sequencer.
 module hacc_window #(
-  parameter int SAD_ELEMENTS = 7,
+  parameter int SAD_ELEMENTS = 13,
   // Rows spanned by the candidates of one round
   localparam int BAND = (SAD_ELEMENTS % 7 == 0) ? SAD_ELEMENTS / 7 : SAD_ELEMENTS / 7 + 2
 ) (
