@@ -22,6 +22,9 @@ if {![info exists ::env(FLOW_FREE_TEST_PINS)]} {
 } else {
   # Both pins are static in every mode, so the flow times only the scan paths between flops.
   set_false_path -from [get_ports {scan_en test_mode}]
+  # With test_mode free the reset bypass would carry rst_n to every core flop. That path exists only
+  # in shift, where rst_n is held released, so the flow does not buffer the reset tree for it.
+  set_false_path -from [get_ports rst_n] -through [get_pins -hierarchical *u_bypass/A1]
 }
 
 # DRIVERS AND LOADS

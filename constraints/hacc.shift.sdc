@@ -19,6 +19,10 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Shifting needs every flop out of reset, so the tester holds rst_n released for the whole of shift.
+# With the synchronizers bypassed the pin would otherwise reach every core reset.
+set_case_analysis 1 [get_ports rst_n]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
@@ -55,8 +59,3 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks h
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-
-# With the reset synchronizers bypassed, rst_n reaches the core resets directly. It is asynchronous
-# to both clocks, so its paths are bounded in length and have no hold check.
-set_max_delay 8.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]

@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/hacc/config.mk",
     "sdc": [
-      "constraints/hacc.func.sdc",
-      "constraints/hacc.shift.sdc"
+      "constraints/hacc.func.sdc"
     ]
   },
   "goal": {

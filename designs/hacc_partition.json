@@ -64,8 +64,7 @@
   "flow": {
     "config": "flow/hacc_partition/config.mk",
     "sdc": [
-      "constraints/hacc_partition.func.sdc",
-      "constraints/hacc_partition.shift.sdc"
+      "constraints/hacc_partition.func.sdc"
     ]
   },
   "goal": {

@@ -19,7 +19,12 @@ module hacc_reset_sync (
     end
   end
 
-  // Scan takes the reset straight from the pin
-  assign rst_n_sync = test_mode ? rst_n : held;
+  // Scan takes the reset straight from the pin. A kit mux keeps the select from glitching the reset.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (held),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule
