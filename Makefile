@@ -16,8 +16,12 @@ all: synth hacc_partition-place hacc-place
 # The README's test command: what every landing must pass.
 test: model-test function-check synth layout-check equivalence-check early-check
 
+# The model's own cases; discovering no test is a failure
 model-test:
-	python3 -m pytest -q -p no:cacheprovider model
+	mkdir -p build
+	python3 -m unittest discover -s model -v 2>&1 | tee build/model-test.log | tail -3
+	grep -Eq '^Ran [1-9][0-9]* tests?' build/model-test.log
+	grep -q '^OK' build/model-test.log
 
 # Bench and design description of each level, from the sources alone
 function-check:
