@@ -7,6 +7,7 @@ LEVELS := hacc_partition hacc
 include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
+include tools/checks.mk
 
 .PHONY: all test model-test function-check early-check layout-check equivalence-check
 

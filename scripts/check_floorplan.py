@@ -8,6 +8,7 @@ import sys
 
 UTILIZATION = 53.0
 UTILIZATION_BAND = 1.0
+CHANNEL_LIMIT = 30.0
 SAD_ELEMENTS = {7, 9, 10, 13}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAINS = {"hacc_partition": 2, "hacc": 5}
@@ -88,6 +89,7 @@ class Check:
     def __init__(self, level):
         self.level = level
         self.faults = []
+        self.figures = []
 
     def expect(self, condition, message):
         if not condition:
@@ -254,7 +256,7 @@ def check_partition(check, design, config):
         check.expect(spans[3][1] < x < spans[4][0], "hist_in_valid is not between lanes 3 and 4")
 
 
-def check_top(check, design, config, root):
+def check_top(check, design, config, root, sizes):
     check.macro_masters = set(config["HACC_TOP_MACRO_MASTERS"].split()) | {config["HACC_PARTITION_MASTER"]}
     components = design["components"]
     die = design["die"]
@@ -262,6 +264,16 @@ def check_top(check, design, config, root):
     check.expect(len(partitions) == 4, f"{len(partitions)} partitions, expected 4")
     check.expect([name for _, name in partitions] == sorted(name for _, name in partitions),
                  "partitions are not in name order west to east")
+
+    # CHANNELS
+    if config["HACC_PARTITION_MASTER"] not in sizes:
+        raise Failed(f"no LEF size of {config['HACC_PARTITION_MASTER']}")
+    boxes = [Check.box(components[name], sizes) for _, name in partitions]
+    widths = [east[0] - west[2] for west, east in zip(boxes, boxes[1:])]
+    for (_, west), (_, east), width in zip(partitions, partitions[1:], widths):
+        check.expect(0 < width <= CHANNEL_LIMIT + 1e-6,
+                     f"channel between {west} and {east} is {width:.2f} um, limit {CHANNEL_LIMIT} um")
+    check.figures.append("channels " + ", ".join(f"{width:.2f}" for width in widths) + " um")
     for _, name in partitions:
         check.expect(abs(components[name][3] - die[1] - float(config["HACC_PARTITION_BOTTOM"])) < 3.78,
                      f"partition {name} is not {config['HACC_PARTITION_BOTTOM']} um above the south edge")
@@ -314,11 +326,12 @@ def check_level(level, def_path, report_path, config_path, root):
     platform = "/opt/orfs/flow/platforms/ihp-sg13g2"
     lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
     lefs += config.get("ADDITIONAL_LEFS", "").split()
+    sizes = lef_sizes(lefs)
     if level == "hacc_partition":
         check_partition(check, design, config)
     else:
-        check_top(check, design, config, root)
-    check.keepouts(design, lef_sizes(lefs), float(config["HACC_MACRO_HALO"]))
+        check_top(check, design, config, root, sizes)
+    check.keepouts(design, sizes, float(config["HACC_MACRO_HALO"]))
     check.chains(design, CHAINS[level])
     check.expect(len(config.get("HACC_SCAN_CHAINS", "").split()) == CHAINS[level],
                  f"the flow stitches {len(config.get('HACC_SCAN_CHAINS', '').split())} chains, expected {CHAINS[level]}")
@@ -362,7 +375,8 @@ def main():
             print(f"FAIL {level}: {fault}")
         if len(check.faults) > 40:
             print(f"FAIL {level}: {len(check.faults) - 40} more")
-        print(f"{'PASS' if not check.faults else 'FAIL'} {level}: utilization {percent:.2f}%, {len(check.faults)} faults")
+        figures = "".join(f", {figure}" for figure in check.figures)
+        print(f"{'PASS' if not check.faults else 'FAIL'} {level}: utilization {percent:.2f}%{figures}, {len(check.faults)} faults")
         failed += bool(check.faults)
     sys.exit(1 if failed else 0)
 

@@ -7,7 +7,8 @@ package hacc_tb_pkg;
   localparam int BINS         = 128;
   localparam int BEATS        = 512;
   localparam int FRAME_WORDS  = 256;
-  localparam int FRAME_CYCLES = 3584;   // 128 zones x 4 x ceil(49 / 7)
+  localparam int FRAME_CYCLES = 3584;   // stream order: frames complete at least this far apart
+  localparam int ROUND_CYCLES = 512;    // one round of every zone, 128 x 4
   localparam int SET_MARGIN   = 64;     // stream order: frame k+1 complete this long before burst k
   localparam int LATENCY      = 6;
   localparam int BURST_GAP    = 8;
@@ -46,6 +47,7 @@ package hacc_tb_pkg;
   localparam int EXPECT_LATE    = 2;
   localparam int EXPECT_NOSET   = 3;
   localparam int EXPECT_DROPPED = 4;
+  localparam int EXPECT_NOT_LATE = 5;
 
   // SET STATES
   localparam int SET_NONE     = 0;
@@ -305,9 +307,6 @@ module hacc_tb;
   localparam int EVENT_IRQ_SET   = 4;
   localparam int EVENT_IRQ_ENABLE = 5;
 
-  localparam longint SET_EARLIEST = FRAME_CYCLES + 1;
-  localparam longint SET_LATEST   = FRAME_CYCLES + SET_MARGIN;
-
   model_event_t model_events [$];
   burst_record_t burst_log [$];
   int          accepted [int];
@@ -343,7 +342,9 @@ module hacc_tb;
   int          pending_tag = -1;
   longint      last_start = -1000000;
   bit          calibrated = 1'b0;
-  longint      set_latency = 0;
+  longint      set_latency = 0;           // cycles from the start of a matching until its set is taken
+  longint      match_cycles = FRAME_CYCLES;   // array time of a frame, an upper bound until measured
+  bit          match_measured = 1'b0;
 
   // banks
   logic [15:0] bank [2][ZONES*BINS];
@@ -358,6 +359,7 @@ module hacc_tb;
   int          burst_tag = -1;
   bit          burst_late = 1'b0;
   bit          burst_noset = 1'b0;
+  bit          burst_descriptor = 1'b0;   // the set is complete, but its frame completed too recently
   bit          burst_set_ok = 1'b0;
   bit          burst_zero_ok = 1'b0;
   bit          burst_overrun = 1'b0;
@@ -484,8 +486,8 @@ module hacc_tb;
     set_from_idle[tag % 8] = from_idle;
     last_start_from_idle = from_idle;
     start = frame_edge[tag % 8];
-    if (last_start + FRAME_CYCLES > start)
-      start = last_start + FRAME_CYCLES;
+    if (last_start + match_cycles > start)
+      start = last_start + match_cycles;
     last_start = start;
     set_start[tag % 8] = start;
     set_state[tag % 8] = SET_MATCHING;
@@ -493,13 +495,14 @@ module hacc_tb;
     match_frame(tag);
   endfunction
 
-  // A first beat between these bounds may find the set complete or not; the burst's output then decides
+  // A first beat between these bounds may find the set complete or not; the burst's output then decides.
+  // Until the array time is measured, any beat before its upper bound may find either.
   function automatic longint ready_offset(int tag);
-    return SET_LATEST;
+    return match_cycles + SET_MARGIN;
   endfunction
 
   function automatic longint earliest_offset(int tag);
-    return SET_EARLIEST;
+    return match_measured ? match_cycles + 1 : 1;
   endfunction
 
   function automatic void finish_matching();
@@ -593,6 +596,7 @@ module hacc_tb;
     burst_first_edge = n;
     burst_late = 1'b0;
     burst_noset = 1'b0;
+    burst_descriptor = 1'b0;
     burst_set_ok = 1'b1;
     burst_zero_ok = 1'b1;
     read_bank = 1 - write_bank;
@@ -602,8 +606,14 @@ module hacc_tb;
     if (newest_tag >= 1) begin
       case (set_state[tag % 8])
         SET_ZERO, SET_READY:
-          if (!set_used[tag % 8] && !set_invalid[tag % 8])
-            burst_form = FORM_SET;
+          if (!set_used[tag % 8] && !set_invalid[tag % 8]) begin
+            // the zone-0 descriptor of set N-1 can be read only once frame N is complete
+            if (set_state[tag % 8] == SET_READY && n - frame_edge[newest_tag % 8] < SET_MARGIN) begin
+              burst_form = FORM_EITHER;
+              burst_descriptor = 1'b1;
+            end else
+              burst_form = FORM_SET;
+          end
         SET_MATCHING:
           if (!set_invalid[tag % 8]) begin
             if (n - set_start[tag % 8] < earliest_offset(tag))
@@ -620,9 +630,10 @@ module hacc_tb;
                (tag >= 0 && set_from_idle[tag % 8]) ? " from idle" : "", burst_form);
     if (burst_form == FORM_SET)
       set_used[tag % 8] = 1'b1;
-    else if (burst_form == FORM_EITHER)
-      set_held[tag % 8] = 1'b1;
-    else if (burst_late)
+    else if (burst_form == FORM_EITHER) begin
+      if (!burst_descriptor)
+        set_held[tag % 8] = 1'b1;
+    end else if (burst_late)
       late_burst(tag);
     else begin
       burst_noset = 1'b1;
@@ -696,7 +707,18 @@ module hacc_tb;
 
   function automatic void burst_end();
     burst_record_t record;
-    if (burst_form == FORM_EITHER) begin
+    if (burst_form == FORM_EITHER && burst_descriptor) begin
+      if (burst_set_ok && !burst_zero_ok) begin
+        burst_form = FORM_SET;
+        set_used[burst_tag % 8] = 1'b1;
+      end else begin
+        if (!burst_zero_ok || burst_set_ok)
+          fail($sformatf("burst %0d: output fits %s", burst_id, burst_set_ok ? "both forms, so the set decision cannot be seen" : "neither the set nor the weight-0 form"));
+        burst_form = FORM_ZERO;
+        burst_noset = 1'b1;
+        count_event(CNT_NOSET);
+      end
+    end else if (burst_form == FORM_EITHER) begin
       if (burst_set_ok && !burst_zero_ok) begin
         burst_form = FORM_SET;
         set_used[burst_tag % 8] = 1'b1;
@@ -1271,6 +1293,7 @@ module hacc_tb;
       EXPECT_LATE:    if (!burst_log[index].late) fail($sformatf("burst %0d: %s, expected a late burst", id, seen));
       EXPECT_NOSET:   if (!burst_log[index].noset) fail($sformatf("burst %0d: %s, expected a burst with no set", id, seen));
       EXPECT_DROPPED: fail($sformatf("burst %0d: %0d beats accepted, expected none", id, burst_log[index].beats));
+      EXPECT_NOT_LATE: if (burst_log[index].late) fail($sformatf("burst %0d: late, expected the set form or a burst with no set", id));
       default: ;
     endcase
   endtask
@@ -1348,8 +1371,9 @@ module hacc_tb;
     int shift_x;
     int shift_y;
     int noise;
-    int delay;        // this frame alone completes later by this many cycles
+    int delay;        // this frame alone completes later by this many cycles (earlier if negative)
     int hold;         // this frame and all later ones complete later by this many cycles
+    bit late;         // this frame alone completes late, so that the next one follows it too soon for its set
     int table_index;  // weight table written before this frame completes, or -1
   } frame_plan_t;
 
@@ -1364,8 +1388,10 @@ module hacc_tb;
   localparam int SEARCH     = -2;
   localparam int AFTER_LATE = -3;
   localparam int SETTLE     = -4;
-  localparam int SEARCH_END = -5;   // steps down from the measured delay until a burst is late
+  localparam int SEARCH_END = -5;     // steps down from the measured delay until a burst is late
   localparam int AT_SET     = -1000;  // AT_SET + o: o cycles after the measured set delay
+  localparam int SOON       = -2000;  // SOON + g: g cycles after a frame that completes long after its set
+  localparam int LATE_MARGIN = 600;   // a late frame is followed this much sooner than its matching needs
 
   frame_plan_t frame_plan [$];
   burst_plan_t burst_plan [$];
@@ -1373,15 +1399,14 @@ module hacc_tb;
   int          stream_ids [$];       // per frame from the second: burst id sent after it, or -1
   int          stream_codes [$];
   int          stream_delays [$];
-  int          search_low = 0;
-  int          search_high = SET_MARGIN;
+  int          search_low = 0;       // search bounds, in cycles from the start of the probed set's matching
+  int          search_high = 0;
   int          end_high = 0;
   bit          end_done = 1'b0;
-  longint      search_latency_high = 0;
-  longint      search_latency_low = 0;
   bit          stream_stop = 1'b0;
   int          stream_period = FRAME_CYCLES;
   int          stream_step = 13;
+  int          frames_planned = 0;   // frames whose completion time is fixed
   logic [7:0]  tables [4][16];
 
   function automatic void plan_frame(int kind, int shift_x, int shift_y, int noise = 0, int table_index = -1, int hold = 0);
@@ -1392,6 +1417,7 @@ module hacc_tb;
     item.noise = noise;
     item.delay = 0;
     item.hold = hold;
+    item.late = 1'b0;
     item.table_index = table_index;
     frame_plan.push_back(item);
   endfunction
@@ -1405,13 +1431,75 @@ module hacc_tb;
     burst_plan.push_back(item);
   endfunction
 
-  function automatic longint frame_end(longint first_end, int k);
+  function automatic longint planned_end(longint first_end, int k);
     longint result;
-    result = first_end + longint'(k) * stream_period + frame_plan[k].delay;
+    result = first_end + longint'(k) * stream_period;
     /*verilator unroll_disable*/
     for (int i = 0; i <= k; i++)
       result += frame_plan[i].hold;
     return result;
+  endfunction
+
+  function automatic longint frame_end(longint first_end, int k);
+    longint result;
+    result = planned_end(first_end, k) + frame_plan[k].delay;
+    if (frame_plan[k].late) begin
+      if (!match_measured)
+        fail("late frame planned before the array time was measured");
+      result += FRAME_CYCLES - match_cycles + LATE_MARGIN;
+    end
+    return result;
+  endfunction
+
+  function automatic bit is_at_set(int code);
+    return code >= AT_SET - 100 && code <= AT_SET + 100;
+  endfunction
+
+  function automatic bit is_soon(int code);
+    return code >= SOON && code < SOON + SET_MARGIN;
+  endfunction
+
+  // A probe places the set's next frame early, so that the burst 64 cycles after it comes a planned time after
+  // the start of the set's matching
+  function automatic bit is_probe(int code);
+    return code == SEARCH || (code == SEARCH_END && !end_done) || is_at_set(code);
+  endfunction
+
+  // A probe or a burst soon after its frame needs its frame placed one frame ahead
+  function automatic bit is_placed(int code);
+    return is_probe(code) || is_soon(code);
+  endfunction
+
+  // Start of the matching of the newest frame as the model has it, or -1 if it is not matched
+  function automatic longint model_start(int tag, output bit from_idle);
+    from_idle = 1'b0;
+    if (tag < 0 || set_invalid[tag % 8])
+      return -1;
+    if (set_state[tag % 8] == SET_MATCHING) begin
+      from_idle = set_from_idle[tag % 8];
+      return set_start[tag % 8];
+    end
+    if (set_state[tag % 8] == SET_PENDING) begin
+      if (frame_edge[tag % 8] > last_start + match_cycles)
+        return frame_edge[tag % 8];
+      return last_start + match_cycles;
+    end
+    return -1;
+  endfunction
+
+  function automatic int probe_latency(int code, output int expected);
+    expected = EXPECT_ANY;
+    if (!calibrated && code != SEARCH)
+      fail("set delay used before it was measured");
+    if (code == SEARCH) begin
+      if (search_high - search_low > 1)
+        return (search_low + search_high) / 2;
+      expected = EXPECT_SET;
+      return search_high;
+    end
+    if (code == SEARCH_END)
+      return end_high - 1;
+    return int'(set_latency) + (code - AT_SET);
   endfunction
 
   bit     stream_start_intensity = 1'b0;
@@ -1429,6 +1517,9 @@ module hacc_tb;
       stream_start_intensity = 1'b0;
       /*verilator unroll_disable*/
       for (int k = 0; k < frame_plan.size() && !stream_stop; k++) begin
+        wait (frames_planned > k || stream_stop);
+        if (stream_stop)
+          break;
         send_words(frame_plan[k].kind, frame_plan[k].shift_x, frame_plan[k].shift_y, frame_plan[k].noise, stream_seed,
                    0, FRAME_WORDS, 1'b1, frame_end(stream_first_end, k), stream_step, done);
         frame_done.push_back(done);
@@ -1460,10 +1551,16 @@ module hacc_tb;
     forever begin
       int  next_burst;
       bit  after_late;
+      bit  probe_next;
+      int  probe_planned;
+      int  probe_expected;
       wait (stream_start_bursts);
       stream_start_bursts = 1'b0;
       next_burst = 0;
       after_late = 1'b0;
+      probe_next = 1'b0;
+      probe_planned = 0;
+      probe_expected = EXPECT_ANY;
       /*verilator unroll_disable*/
       for (int k = 1; k < frame_plan.size(); k++) begin
         burst_plan_t item;
@@ -1472,11 +1569,15 @@ module hacc_tb;
         bit probe;
         int index;
         int id;
+        longint start;
+        bit from_idle;
+        int latency;
         if (!after_late && next_burst >= burst_plan.size())
           break;
         while (frame_done.size() <= k)
           @(negedge clk);
-        probe = 1'b0;
+        probe = probe_next;
+        probe_next = 1'b0;
         if (after_late) begin
           // the frame after a late burst is skipped, so this burst has no set
           item.code = AFTER_LATE;
@@ -1484,9 +1585,9 @@ module hacc_tb;
           item.beats = BEATS;
           item.mode = COUNT_MIXED;
           after_late = 1'b0;
-        end else if (last_start_from_idle && (burst_plan[next_burst].code == SEARCH || burst_plan[next_burst].code == SEARCH_END
-                                              || burst_plan[next_burst].code <= AT_SET + 100)) begin
-          // a probe needs a set queued behind another matching, so the set from idle goes to a burst of its own
+          probe = 1'b0;
+        end else if (is_placed(burst_plan[next_burst].code) && !probe) begin
+          // a probe needs a set that started as in the steady stream, after a burst that cannot be late
           item.code = SETTLE;
           item.expected = EXPECT_SET;
           item.beats = BEATS;
@@ -1495,6 +1596,28 @@ module hacc_tb;
           item = burst_plan[next_burst];
           next_burst++;
         end
+
+        // the next burst can be a probe if its set's matching has started as in the steady stream; its next
+        // frame is then placed now, once the model has taken frame k (LATENCY + 1 edges after the port).
+        // Before a burst soon after its frame, that frame comes late, so that its set is long complete.
+        if (!probe && (item.code == NO_BURST || item.expected == EXPECT_SET || item.expected == EXPECT_NOSET)
+            && !is_soon(item.code) && next_burst < burst_plan.size() && is_soon(burst_plan[next_burst].code)
+            && k + 1 < frame_plan.size()) begin
+          frame_plan[k + 1].hold = LATE_MARGIN;
+          probe_next = 1'b1;
+        end else if (!probe && (item.code == NO_BURST || item.expected == EXPECT_SET || item.expected == EXPECT_NOSET)
+            && !is_soon(item.code) && match_measured && next_burst < burst_plan.size()
+            && is_probe(burst_plan[next_burst].code) && k + 1 < frame_plan.size()) begin
+          wait_until(frame_done[k] + LATENCY + 3);
+          start = model_start(newest_tag, from_idle);
+          if (start >= 0 && from_idle == (match_cycles < FRAME_CYCLES)) begin
+            probe_planned = probe_latency(burst_plan[next_burst].code, probe_expected);
+            frame_plan[k + 1].delay = int'(start + probe_planned - SET_MARGIN - planned_end(stream_first_end, k + 1));
+            probe_next = 1'b1;
+          end
+        end
+        frames_planned = k + 2;
+
         stream_codes.push_back(item.code);
         if (item.code == NO_BURST) begin
           stream_ids.push_back(-1);
@@ -1502,65 +1625,49 @@ module hacc_tb;
           continue;
         end
         expected = item.expected;
-        if (item.code == SEARCH) begin
-          if (search_high - search_low > 1) begin
-            delay = (search_low + search_high) / 2;
-            probe = 1'b1;
-          end else begin
-            delay = search_high;
-            expected = EXPECT_SET;
-          end
-        end else if (item.code == SEARCH_END) begin
-          if (!calibrated)
-            fail("set delay used before it was measured");
-          if (end_high == 0)
-            end_high = search_high;
-          if (end_done)
-            delay = SET_MARGIN;
-          else begin
-            delay = end_high - 1;
-            probe = 1'b1;
-          end
-        end else if (item.code == AFTER_LATE || item.code == SETTLE)
+        if (is_soon(item.code))
+          delay = item.code - SOON;
+        else if (probe) begin
           delay = SET_MARGIN;
-        else if (item.code <= AT_SET + 100) begin
-          delay = search_high + (item.code - AT_SET);
-          if (!calibrated)
-            fail("set delay used before it was measured");
-        end else
+          expected = (item.code == SEARCH) ? probe_expected : item.expected;
+        end
+        else if (item.code < 0)
+          delay = SET_MARGIN;
+        else
           delay = item.code;
         id = stream_first_id + k - 1;
         stream_ids.push_back(id);
         stream_delays.push_back(delay);
         send_burst(id, frame_done[k] + delay, item.beats, item.mode);
         check_outcome(id, expected, index);
+        latency = (index >= 0) ? int'(burst_log[index].first_edge - burst_log[index].set_start) : 0;
         if (index >= 0)
-          $display("burst %0d, %0d cycles after frame %0d: %0s", id, delay, k,
+          $display("burst %0d, %0d cycles after frame %0d%0s: %0s", id, delay, k,
+                   (probe && !is_soon(item.code)) ? $sformatf(" and %0d after the start of its set", latency) : "",
                    (burst_log[index].form == FORM_SET) ? "set form" : burst_log[index].late ? "late" : "no set");
         if (index >= 0 && burst_log[index].late)
           after_late = 1'b1;
         if (probe && index >= 0 && item.code == SEARCH_END) begin
           if (burst_log[index].form == FORM_SET)
-            end_high = delay;
+            end_high = latency;
           else
             end_done = 1'b1;
-        end else if (probe && index >= 0) begin
-          if (burst_log[index].form == FORM_SET) begin
-            search_high = delay;
-            search_latency_high = burst_log[index].first_edge - burst_log[index].set_start;
-          end else begin
-            search_low = delay;
-            search_latency_low = burst_log[index].first_edge - burst_log[index].set_start;
-          end
-          if (search_high - search_low == 1) begin
-            if (search_latency_high == 0)
-              fail("set delay search ended without a burst in the set form");
+        end else if (probe && index >= 0 && item.code == SEARCH && probe_expected == EXPECT_ANY) begin
+          if (burst_log[index].form == FORM_SET && latency < search_high)
+            search_high = latency;
+          else if (burst_log[index].form != FORM_SET && latency > search_low)
+            search_low = latency;
+          if (search_high <= search_low)
+            fail($sformatf("set delay search: set form at %0d cycles but not at %0d", search_high, search_low));
+          else if (search_high - search_low == 1) begin
             calibrated = 1'b1;
-            set_latency = search_latency_high;
-            $display("set delay: set k usable %0d cycles after frame k+1 completes (%0d after frame k)", search_high, set_latency);
+            set_latency = search_high;
+            end_high = search_high;
+            $display("set delay: set k usable %0d cycles after its matching starts", search_high);
           end
         end
       end
+      frames_planned = frame_plan.size();
       stream_stop = 1'b1;
       stream_parts_done++;
     end
@@ -1574,6 +1681,7 @@ module hacc_tb;
     stream_codes.delete();
     stream_delays.delete();
     stream_stop = 1'b0;
+    frames_planned = 2;
     stream_first_end = cycle + lead;
     stream_first_id = first_id;
     stream_seed = seed_value;
@@ -1612,6 +1720,58 @@ module hacc_tb;
     $display("FIGURE %s %0d", name, value);
   endfunction
 
+  // The array time of a frame, from STATUS[4] while frame 1 of a stream is matched from idle. Matching takes
+  // whole rounds of 512 cycles and its set follows the last round by less than 64, so the busy time is rounded.
+  task automatic measure_matching();
+    logic [31:0] value;
+    longint started;
+    longint last_busy;
+    longint busy_cycles;
+    longint read_start;
+    longint burst_first;
+    bit seen_busy;
+    while (frame_done.size() < 1)
+      @(negedge clk);
+    wait_cycles(40);
+    reg_read(REG_STATUS, value);
+    if (value[5:0] !== 6'b000001)
+      fail($sformatf("STATUS 0x%02h after a first frame, expected enabled with no matching and no burst", value[5:0]));
+
+    // burst 0 is placed 64 cycles after frame 1, so STATUS[5] is checked well inside and well after it
+    while (frame_done.size() < 2)
+      @(negedge clk);
+    started = frame_done[1];
+    burst_first = started + SET_MARGIN;
+    seen_busy = 1'b0;
+    last_busy = started;
+    do begin
+      read_start = cycle;
+      reg_read(REG_STATUS, value);
+      if (value[4] === 1'b1) begin
+        seen_busy = 1'b1;
+        last_busy = cycle;
+      end
+      if (read_start > burst_first + 16 && cycle < burst_first + BEATS - 1 && value[5] !== 1'b1)
+        fail($sformatf("STATUS 0x%02h inside a burst, burst active low", value[5:0]));
+      if (read_start > burst_first + BEATS + 2 * SET_MARGIN && value[5] !== 1'b0)
+        fail($sformatf("STATUS 0x%02h after a burst, burst active high", value[5:0]));
+    end while ((value[4] !== 1'b0 || !seen_busy) && cycle < started + FRAME_CYCLES + 4 * SET_MARGIN);
+    if (!seen_busy || value[4] !== 1'b0) begin
+      fail("STATUS[4] did not show the matching of a frame from idle");
+      return;
+    end
+    busy_cycles = (last_busy + cycle) / 2 - started;
+    match_cycles = ROUND_CYCLES * ((busy_cycles + ROUND_CYCLES / 2) / ROUND_CYCLES);
+    if (match_cycles < ROUND_CYCLES || match_cycles > FRAME_CYCLES) begin
+      fail($sformatf("STATUS[4] high for %0d cycles of a matching", busy_cycles));
+      match_cycles = FRAME_CYCLES;
+    end
+    match_measured = 1'b1;
+    search_low = int'(match_cycles);
+    search_high = int'(match_cycles) + SET_MARGIN;
+    $display("matching busy for about %0d cycles: %0d cycles of rounds a frame", busy_cycles, match_cycles);
+  endtask
+
   // TESTS
   task automatic test_workload();
     int steady [$];
@@ -1622,9 +1782,11 @@ module hacc_tb;
     configure();
     measure_latency = 1'b1;
 
-    // zero set, delay search, steady stretch at the minimum delay, then the delay again from above
+    // zero set, array time, delay search, steady stretch at the minimum delay, then the delay again from above.
+    // Frame 2 comes late, so that the matching of frame 1 ends before it.
     clear_plans();
-    plan_moving_frames(34, 6);
+    plan_moving_frames(48, 6);
+    frame_plan[2].hold = 400;
     plan_burst(SET_MARGIN, EXPECT_SET);
     for (int i = 0; i < 6; i++)
       plan_burst(SEARCH);
@@ -1632,9 +1794,11 @@ module hacc_tb;
       plan_burst(SET_MARGIN, EXPECT_SET);
     for (int i = 0; i < 4; i++)
       plan_burst(SEARCH_END);
-    end_high = 0;
     end_done = 1'b0;
-    run_stream(600, 0, seed);
+    fork
+      measure_matching();
+      run_stream(600, 0, seed);
+    join
     measure_latency = 1'b0;
 
     if (debug)
@@ -1651,13 +1815,13 @@ module hacc_tb;
     if (!calibrated || !end_done || steady.size() < 6)
       fail($sformatf("delay not measured at both ends of a steady stretch (%0d bursts in it)", steady.size()));
     else begin
-      // set i completes within a cycle of frame_done[i + 1] plus the measured delay; a later delay at the end
-      // of the stretch would mean that matching fell behind the frames, so it is added to the longest interval
+      // the delays count from the start of each set's matching; a later delay at the end of the stretch would
+      // mean that matching fell behind the frames, so it is added to the longest interval
       longest = 0;
       for (int j = 0; j + 1 < steady.size(); j++)
         if (frame_done[steady[j + 1] + 1] - frame_done[steady[j] + 1] > longest)
           longest = frame_done[steady[j + 1] + 1] - frame_done[steady[j] + 1];
-      $display("set delay %0d cycles before the steady stretch, %0d after it", search_high, end_high);
+      $display("set delay %0d cycles after the start of matching before the steady stretch, %0d after it", search_high, end_high);
       if (end_high > search_high)
         longest += end_high - search_high;
       print_figure("frame_cycles", longest);
@@ -2002,14 +2166,17 @@ module hacc_tb;
     check_counters("first frames");
   endtask
 
-  // Limits: one late frame and the recovery after it, then first beats around the set's completion
+  // Limits: one late frame and the recovery after it, bursts soon after a frame whose set is long complete,
+  // then first beats around the set's completion
   task automatic test_late();
     power_on_reset();
     configure();
     clear_plans();
-    plan_moving_frames(40, 6, 3);
-    // frame 4 is 600 cycles late: burst 4 is late, burst 5 has no set, burst 6 has its set again
-    frame_plan[4].delay = 600;
+    plan_moving_frames(64, 6, 3);
+    frame_plan[2].hold = 400;
+    // frame 4 is late, so that frame 5 follows it 600 cycles sooner than its matching needs: burst 4 is late,
+    // burst 5 has no set, burst 6 has its set again
+    frame_plan[4].late = 1'b1;
     for (int i = 0; i < 4; i++)
       plan_burst(SET_MARGIN, EXPECT_SET);
     plan_burst(SET_MARGIN, EXPECT_LATE);
@@ -2020,7 +2187,18 @@ module hacc_tb;
     // the delay moves by a cycle with the stream's history, so only the outer points have a fixed outcome
     for (int offset = -3; offset <= 3; offset++)
       plan_burst(AT_SET + offset, (offset <= -2) ? EXPECT_LATE : (offset >= 1) ? EXPECT_SET : EXPECT_ANY);
-    run_stream(300, 0, seed);
+    // a frame that completes 600 cycles after its set, and a burst 4 or 12 cycles after it: the descriptor
+    // may not be presented yet, but the array is not on the burst's set, so the burst is not late and the
+    // next one has its set
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SOON + 4, EXPECT_NOT_LATE);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SOON + 12, EXPECT_NOT_LATE);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    fork
+      measure_matching();
+      run_stream(300, 0, seed);
+    join
     if (stream_codes.size() < 6 || stream_codes[5] != AFTER_LATE)
       fail("no burst without a set after the late burst");
     check_counters("late");

@@ -31,16 +31,24 @@ flow_run = $(call flow_make,$(1)) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $
 .PHONY: $(addsuffix -synth,$(FLOW_LEVELS)) $(addsuffix -floorplan,$(FLOW_LEVELS)) \
 	$(addsuffix -gp,$(FLOW_LEVELS)) $(addsuffix -place,$(FLOW_LEVELS)) \
 	$(addsuffix -early,$(FLOW_LEVELS)) hacc_partition-abstract check-floorplan check-floorplan-fails \
+	$(addsuffix -cts,$(FLOW_LEVELS)) $(addsuffix -grt,$(FLOW_LEVELS)) $(addsuffix -route,$(FLOW_LEVELS)) \
+	$(addsuffix -final,$(FLOW_LEVELS)) hacc_partition-views \
 	check-stage-fails \
 	flow-clean
 
 # NETLIST INTO THE FLOW
+# Because both inputs are named old, the flow would keep a stale 1_synth.odb after a new netlist or
+# new constraints: the database is read again whenever either differs from the copy it was made from.
 $(addsuffix -synth,$(FLOW_LEVELS)): %-synth:
 	@test -f $(call flow_netlist,$*) || { echo "no netlist $(call flow_netlist,$*)"; exit 1; }
 	mkdir -p $(call flow_results,$*)
-	cp $(call flow_netlist,$*) $(call flow_results,$*)/1_2_yosys.v
-	cp $(PROJECT_ROOT)/constraints/$*.func.sdc $(call flow_results,$*)/1_2_yosys.sdc
-	$(call flow_make,$*) $(call flow_results,$*)/1_synth.odb
+	if ! cmp -s $(call flow_netlist,$*) $(call flow_results,$*)/1_2_yosys.v \
+	    || ! cmp -s $(PROJECT_ROOT)/constraints/$*.func.sdc $(call flow_results,$*)/1_2_yosys.sdc \
+	    || ! test -f $(call flow_results,$*)/1_synth.odb; then \
+	  cp $(call flow_netlist,$*) $(call flow_results,$*)/1_2_yosys.v && \
+	  cp $(PROJECT_ROOT)/constraints/$*.func.sdc $(call flow_results,$*)/1_2_yosys.sdc && \
+	  $(call flow_make,$*) do-1_synth; \
+	fi
 
 # FLOORPLAN
 # Floorplan, macros, keep-outs and grid, with the flops swapped for scan flops and the pins placed.
@@ -61,10 +69,11 @@ $(addsuffix -place,$(FLOW_LEVELS)): %-place: %-gp
 	$(call flow_run,$*,$(PROJECT_ROOT)/flow/scripts/write_placed.tcl) HACC_STAGE_DB=3_place.odb \
 		HACC_DEF=$(BUILD_DIR)/$*/placed.def
 
-# PARTITION VIEWS FOR THE TOP
+# EARLY PARTITION VIEWS
 # From the placed partition, with constraints that leave out the port drivers: these name the slow
 # library, and the timing model would count the clock driver into every arc. One session a corner, so
-# that each view has its own corner's clock-to-output.
+# that each view has its own corner's clock-to-output. They stay in the flow's results; the top reads
+# the views of the routed partition.
 ABSTRACT_RESULTS = $(call flow_results,hacc_partition)
 hacc_partition-abstract:
 	cp $(ABSTRACT_RESULTS)/3_place.odb $(ABSTRACT_RESULTS)/3_views.odb
@@ -72,7 +81,43 @@ hacc_partition-abstract:
 	$(call flow_make,hacc_partition) ABSTRACT_SOURCE=3_views CORNERS=slow do-generate_abstract
 	$(call flow_make,hacc_partition) ABSTRACT_SOURCE=3_views CORNERS=fast do-generate_abstract
 
-hacc-floorplan: hacc_partition-abstract
+# CLOCK TREE, ROUTING AND FINISHING
+# Each stage saves its database in the flow's results; a later target restarts from the first stage
+# whose inputs changed.
+$(addsuffix -cts,$(FLOW_LEVELS)): %-cts: %-place
+	$(call flow_make,$*) cts
+
+$(addsuffix -grt,$(FLOW_LEVELS)): %-grt: %-cts
+	$(call flow_make,$*) $(call flow_results,$*)/5_1_grt.odb
+
+$(addsuffix -route,$(FLOW_LEVELS)): %-route: %-grt
+	$(call flow_make,$*) route
+
+# The final database, its DEF and the merged GDS, with copies where sign-off reads them
+$(addsuffix -final,$(FLOW_LEVELS)): %-final: %-route
+	$(call flow_make,$*) finish
+	cp $(call flow_results,$*)/6_final.def $(BUILD_DIR)/$*/final.def
+	cp $(call flow_results,$*)/6_final.gds $(BUILD_DIR)/$*/final.gds
+
+# PARTITION VIEWS FOR THE TOP
+# From the routed partition with its extracted parasitics, and from constraints without the port
+# drivers, as above, and without the flow's own hold margin at the SRAMs. One session a corner.
+VIEW_CORNERS = fast typ slow
+VIEWS_DIR = $(BUILD_DIR)/hacc_partition/views
+hacc_partition-views: hacc_partition-final
+	mkdir -p $(VIEWS_DIR)
+	cp $(ABSTRACT_RESULTS)/6_final.odb $(ABSTRACT_RESULTS)/6_views.odb
+	cp $(ABSTRACT_RESULTS)/6_final.spef $(ABSTRACT_RESULTS)/6_views.spef
+	grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty .*A_CLK' $(ABSTRACT_RESULTS)/6_final.sdc \
+		> $(ABSTRACT_RESULTS)/6_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(call flow_make,hacc_partition) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract \
+	    || exit 1; \
+	  cp $(ABSTRACT_RESULTS)/hacc_partition_$$corner.lib $(VIEWS_DIR)/ || exit 1; \
+	done
+	cp $(ABSTRACT_RESULTS)/hacc_partition.lef $(VIEWS_DIR)/
+
+hacc-floorplan: hacc_partition-views
 
 # EARLY SIGN-OFF ON THE PLACED DEF
 $(addsuffix -early,$(FLOW_LEVELS)): %-early:
@@ -117,3 +162,32 @@ tools-present:
 	@for tool in gatesyn laypnr poppy eqcheck; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# TIMING OF A SAVED STAGE
+# make hacc-timing STAGE=3_place CORNER=slow: figures and worst paths at one corner into
+# build/LEVEL/timing/VARIANT/STAGE_CORNER.log; EXTRACT=1 reads extracted parasitics on a routed stage.
+STAGE ?= 3_place
+CORNER ?= slow
+timing_log = $(BUILD_DIR)/$(1)/timing/$(FLOW_VARIANT)/$(STAGE)_$(CORNER).log
+$(addsuffix -timing,$(FLOW_LEVELS)): %-timing:
+	mkdir -p $(BUILD_DIR)/$*/timing/$(FLOW_VARIANT)
+	$(call flow_run,$*,$(PROJECT_ROOT)/flow/scripts/report_stage.tcl) HACC_STAGE_DB=$(STAGE).odb \
+		HACC_CORNER=$(CORNER) $(if $(EXTRACT),HACC_EXTRACT=1) > $(call timing_log,$*) 2>&1
+	grep '^STAGE' $(call timing_log,$*)
+
+.PHONY: $(addsuffix -timing,$(FLOW_LEVELS))
+
+# PICTURE OF A ROUTED LEVEL
+# OpenROAD draws it from the final DEF, since the router writes no picture (um per pixel below).
+PICTURE_RESOLUTION_hacc_partition = 3.0
+PICTURE_RESOLUTION_hacc = 8.0
+OPENROAD_GUI ?= openroad
+$(addsuffix -picture,$(FLOW_LEVELS)): %-picture:
+	rm -f $(PROJECT_ROOT)/runs/$*_routed.png
+	QT_QPA_PLATFORM=offscreen $(call flow_make,$*) OPENROAD_EXE=$$(command -v $(OPENROAD_GUI)) \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=save_picture run \
+		HACC_PICTURE_DEF=$(BUILD_DIR)/$*/final.def HACC_PICTURE=$(PROJECT_ROOT)/runs/$*_routed.png \
+		HACC_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*)
+	test -s $(PROJECT_ROOT)/runs/$*_routed.png
+
+.PHONY: $(addsuffix -picture,$(FLOW_LEVELS))

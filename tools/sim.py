@@ -16,12 +16,13 @@ CELL_MODELS = [
 SRAM_CORE = KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 
-def file_list(design, netlists):
+def file_list(design, netlists, bench=None):
     """RTL and bench in the design's order; a netlist takes the place of the file of its module."""
+    bench = bench or design["bench"]
     replaced = {f"rtl/{module}.sv": path for module, path in netlists}
     files = [replaced.get(name, name) for name in design["files"]]
-    files += [name for name in design["bench"]["files"] if name not in design["files"]]
-    missing = set(replaced) - set(design["files"]) - set(design["bench"]["files"])
+    files += [name for name in bench["files"] if name not in design["files"]]
+    missing = set(replaced) - set(design["files"]) - set(bench["files"])
     if missing:
         sys.exit(f"sim.py: no file {', '.join(sorted(missing))} among the sources")
     # Models of every kit SRAM that a source names, also those of the other level in a partition's bench
@@ -71,7 +72,7 @@ def main():
     period = design["clocks"][0]["period_ns"]
 
     with tempfile.NamedTemporaryFile("w", suffix=".f", delete=False) as listing:
-        listing.write("\n".join(file_list(design, netlists)) + "\n")
+        listing.write("\n".join(file_list(design, netlists, bench)) + "\n")
     failed = 0
     for plusargs in args.run or bench["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",") or "default"

@@ -8,7 +8,7 @@ HACC_BUILD ?= $(HACC_ROOT)/build
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FRAME := RM_IHPSG13_1P_256x64_c2_bm_bist
 MOTION := RM_IHPSG13_1P_64x64_c2_bm_bist
-PARTITION_VIEWS := $(HACC_BUILD)/hacc_partition/flow/results/ihp-sg13g2/hacc_partition/base
+PARTITION_VIEWS := $(HACC_BUILD)/hacc_partition/views
 
 # INPUTS
 # The test pins stay free in the flow, so that shift paths are repaired for hold as well.
@@ -21,7 +21,7 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FRAME).gds $(SRAM_DIR)/gds/$(MOTION).g
 
 # CORNERS
 # The macros have no m40C view, so the fast corner takes their m55C Liberty. The partitions come as
-# timing views of the placed partition, one for each corner.
+# timing views of the routed partition, one for each corner.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(FRAME)_slow_1p08V_125C.lib \
@@ -60,6 +60,7 @@ export HACC_PIN_PITCH = 2.40
 # Four core chains and one hclk chain; chains 5 to 12 are the partitions' own.
 export HACC_SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3 hclk:4
 export POST_GLOBAL_PLACE_TCL = $(HACC_SCRIPTS)/scan_stitch.tcl
+export HACC_SCAN_PORT_BUFFER = sg13g2_buf_1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -78,6 +79,12 @@ export HACC_FLOW_SDC = $(SDC_FILE)
 # Hold into the SRAM inputs is larger at slow than at fast, so the margin is kept at both corners.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+# Hold uncertainty at the SRAM clock pins in the flow: the clock's 0.05 ns and 0.15 ns for the
+# estimates, which see the SRAMs' write data later than extraction does.
+export HACC_SRAM_HOLD_UNCERTAINTY = 0.20
+# Sign-off extracts about a tenth more capacitance than the flow estimates, which put three SRAM
+# outputs over their 64 fF limit, so the repairs keep a fifth in hand.
+export CAP_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2

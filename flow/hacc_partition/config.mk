@@ -23,6 +23,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_BANK)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/$(SRAM_BANK)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(SRAM_DIR)/lib/$(SRAM_BANK)_typ_1p20V_25C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # FLOORPLAN
@@ -49,6 +51,7 @@ export HACC_PIN_PITCH = 2.40
 # SCAN
 export HACC_SCAN_CHAINS = clk:0 clk:1
 export POST_GLOBAL_PLACE_TCL = $(HACC_SCRIPTS)/scan_stitch.tcl
+export HACC_SCAN_PORT_BUFFER = sg13g2_buf_1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -67,8 +70,18 @@ export HACC_FLOW_SDC = $(SDC_FILE)
 # Hold into the SRAM inputs is larger at slow than at fast, so the margin is kept at both corners.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
+# Hold uncertainty at the SRAM clock pins in the flow: the clock's 0.05 ns and 0.15 ns for the
+# estimates, which see the SRAMs' write data later than extraction does.
+export HACC_SRAM_HOLD_UNCERTAINTY = 0.20
+# Sign-off extracts about a tenth more capacitance than the flow estimates, which put three SRAM
+# outputs over their 64 fF limit, so the repairs keep a fifth in hand.
+export CAP_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(HACC_SCRIPTS)/layer_adjust.tcl
+
+# FINISHING
+# Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

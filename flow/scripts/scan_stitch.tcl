@@ -19,7 +19,7 @@ proc drivers {net} {
 }
 
 proc output_net {inst} {
-  global block
+  set block [ord::get_db_block]
   set q [$inst findITerm Q]
   set net [$q getNet]
   if {$net eq "NULL"} {
@@ -27,6 +27,20 @@ proc output_net {inst} {
     $q connect $net
   }
   return $net
+}
+
+# The port buffers were inserted before the chains existed, so each scan port gets its own buffer
+# here, next to its pin.
+proc port_buffer {input output name box} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HACC_SCAN_PORT_BUFFER)] $name]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # CLOCK DOMAINS
@@ -116,11 +130,13 @@ dict for {clock indexes} $chains_of {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     if {$scan_in eq "NULL" || $scan_out eq "NULL"} { utl::error FLW 933 "no scan port for chain $index" }
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in_$index"]
-      $scan_in connect $previous
+    set in_net [$scan_in getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in_$index"]
+      $scan_in connect $in_net
     }
+    set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+    port_buffer $in_net $previous "scan_in_buffer_$index" [$scan_in getBBox]
     foreach inst $ordered {
       set scd [$inst findITerm SCD]
       if {[$scd getNet] ne "NULL"} { $scd disconnect }
@@ -139,12 +155,14 @@ dict for {clock indexes} $chains_of {
       }
     }
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect $test_mode
-    [$gate findITerm X] connect $out_net
+    [$gate findITerm X] connect $gated
     set last_box [[lindex $ordered end] getBBox]
     $gate setLocation [$last_box xMin] [$last_box yMin]
     $gate setPlacementStatus PLACED
+    port_buffer $gated $out_net "scan_out_buffer_$index" [$scan_out getBBox]
     utl::info FLW 934 "chain $index on $clock: [llength $ordered] flops"
   }
 }
