@@ -1,0 +1,159 @@
+# Project checks that sign-off does not make: scan shift, reset, channels, power ratios and flat timing.
+# Each has a target that shows it failing on a bad input.
+
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 2
+CHECK_STA ?= sta -no_init -no_splash -threads $(CHECK_THREADS)
+export CHECK_SIM_THREADS := $(CHECK_THREADS)
+
+PDK_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_LIB_DIR := /opt/orfs/flow/platforms/ihp-sg13g2/lib
+SRAM_LIB_DIR := $(PDK_LIB)/sg13g2_sram/lib
+PARTITION_RESULTS := build/hacc_partition/flow/results/ihp-sg13g2/hacc_partition/base
+
+.PHONY: check-scan-hacc_partition check-scan-hacc check-scan-fails sim-reset-fails check-channels \
+	check-channels-fails check-power check-power-fails check-flat-timing check-flat-timing-fails
+
+# SCAN SHIFT
+# scan_check NETLISTS TOP FOLDER: trace the chains, then shift the pattern through them. An open chain
+# is still shifted, so that both steps report it.
+define scan_check
+	@mkdir -p $(3)
+	@rm -f $(3)/scan_flush_tb.sv
+	status=0; \
+	python3 scripts/scan_chains.py $(1) --top $(2) --design designs/$(2).json \
+	  --bench $(3)/scan_flush_tb.sv --json $(3)/chains.json || status=1; \
+	test -f $(3)/scan_flush_tb.sv && python3 tools/check_sim.py scan $(addprefix --netlist ,$(1)) \
+	  --bench $(3)/scan_flush_tb.sv --log $(3)/sim.log || status=1; \
+	exit $$status
+endef
+
+SCAN_NETLIST_hacc_partition ?= build/hacc_partition/placed.v
+SCAN_NETLIST_hacc ?= build/hacc/placed.v
+
+check-scan-hacc_partition:
+	$(call scan_check,$(SCAN_NETLIST_hacc_partition),hacc_partition,$(CHECKS_DIR)/scan/hacc_partition)
+
+check-scan-hacc:
+	$(call scan_check,$(SCAN_NETLIST_hacc) $(SCAN_NETLIST_hacc_partition),hacc,$(CHECKS_DIR)/scan/hacc)
+
+# One link of the first chain broken at its middle flop: with its scan enable tied low the trace passes
+# and the shift fails; with its scan input tied low both fail.
+check-scan-fails:
+	@for pin in SCE SCD; do \
+	  python3 tests/cases/scan_break/break_link.py $(SCAN_NETLIST_hacc_partition) --top hacc_partition \
+	    --pin $$pin -o $(CHECKS_DIR)/scan_bad/$$pin/hacc_partition.v || exit 1; \
+	  if $(MAKE) --no-print-directory check-scan-hacc_partition CHECKS_DIR=$(CHECKS_DIR)/scan_bad/$$pin \
+	      SCAN_NETLIST_hacc_partition=$(CHECKS_DIR)/scan_bad/$$pin/hacc_partition.v; then \
+	    echo "FAIL the scan check passed a chain with $$pin of one flop tied low"; exit 1; \
+	  fi; \
+	done
+	@echo "PASS the scan check failed on both broken links"
+
+# RESET
+# The interrupt register without its reset must leave irq unknown while the resets are applied.
+sim-reset-fails:
+	mkdir -p $(CHECKS_DIR)/reset_bad
+	sed "s/irq <= 1'b0;/irq <= irq;/" rtl/hacc_ahb_slave.sv > $(CHECKS_DIR)/reset_bad/hacc_ahb_slave.sv
+	! cmp -s rtl/hacc_ahb_slave.sv $(CHECKS_DIR)/reset_bad/hacc_ahb_slave.sv
+	! python3 tools/sim.py hacc --seed $(SIM_SEED) --log-dir $(CHECKS_DIR)/reset_bad \
+	  --bench $(RESET_BENCH_TOP) $(RESET_BENCH_FILE) --netlist hacc_ahb_slave=$(CHECKS_DIR)/reset_bad/hacc_ahb_slave.sv
+	grep -m3 'RESET ERROR' $(CHECKS_DIR)/reset_bad/default.log
+
+# CHANNELS AND UTILIZATION
+# Channel widths are judged on the top's DEF, utilization on each level's placement report.
+CHANNEL_DEF ?= build/hacc/placed.def
+check-channels:
+	python3 scripts/check_floorplan.py --level hacc_partition --def build/hacc_partition/placed.def \
+	  --report build/hacc_partition/flow/logs/ihp-sg13g2/hacc_partition/base/3_5_place_dp.log \
+	  --config flow/hacc_partition/config.mk
+	python3 scripts/check_floorplan.py --level hacc --def $(CHANNEL_DEF) \
+	  --report build/hacc/flow/logs/ihp-sg13g2/hacc/base/3_5_place_dp.log --config flow/hacc/config.mk
+
+# The top with its east partition 20.16 um further east
+check-channels-fails:
+	mkdir -p $(CHECKS_DIR)/channel_bad
+	python3 tests/cases/channel_bad/move_partition.py $(CHANNEL_DEF) -o $(CHECKS_DIR)/channel_bad/hacc.def
+	! python3 scripts/check_floorplan.py --level hacc --def $(CHECKS_DIR)/channel_bad/hacc.def \
+	  --report build/hacc/flow/logs/ihp-sg13g2/hacc/base/3_5_place_dp.log --config flow/hacc/config.mk \
+	  > $(CHECKS_DIR)/channel_bad/check.log
+	grep 'channel between u_partition2 and u_partition3' $(CHECKS_DIR)/channel_bad/check.log
+
+# POWER RATIOS
+# Until both levels are routed, the figures are an estimate for one partition: its routed netlist and
+# the flow's parasitics, with activity from the bench runs of that netlist inside the top's RTL. The
+# top's own cells and macros are then left out.
+POWER_LEVEL ?= hacc_partition
+POWER_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
+POWER_PARTITION_SPEF ?= $(PARTITION_RESULTS)/6_final.spef
+POWER_DIR ?= $(CHECKS_DIR)/power
+POWER_WINDOWS = --window workload:full_load_from_ns:full_load_to_ns \
+	--window matching:matching_from_ns:matching_to_ns --window idle:idle_from_ns:idle_to_ns
+POWER_LABEL_hacc_partition = estimate: u_partition0 alone, routed netlist with the flow's parasitics, top not included
+POWER_LIBERTY = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+
+# power_run SAIF_DIR NETLIST SPEF LOG: the ratios of the partition from the activity in SAIF_DIR
+define power_run
+	mkdir -p $(1)/pins; \
+	for run in workload:full_load matching:matching idle:idle; do \
+	  python3 scripts/saif_pins.py $(1)/$${run%%:*}.saif $(2) --top hacc_partition \
+	    --scope hacc_tb/dut/u_partition0 -o $(1)/pins/$${run##*:}.saif || exit 1; \
+	done; \
+	POWER_LIBERTY="$(POWER_LIBERTY)" POWER_NETLISTS="$(2)" POWER_TOP=hacc_partition \
+	  POWER_SPEF="$(3)" POWER_SDC=constraints/hacc_partition.func.sdc POWER_SAIF_DIR=$(1)/pins \
+	  POWER_SAIF_SCOPE=hacc_tb/dut/u_partition0 POWER_LABEL="$(POWER_LABEL_hacc_partition)" \
+	  $(CHECK_STA) -exit scripts/power_ratios.tcl > $(4) 2>&1; \
+	status=$$?; grep -E '^(POWER|PASS|FAIL)' $(4); \
+	test $$status -eq 0 && grep -q '^PASS power idle' $(4) && grep -q '^PASS power matching' $(4)
+endef
+
+check-power:
+	@test -f $(POWER_PARTITION_NETLIST) || { echo "FAIL power: missing $(POWER_PARTITION_NETLIST)"; exit 1; }
+	python3 tools/check_sim.py activity hacc --netlist hacc_partition=$(POWER_PARTITION_NETLIST) \
+	  $(POWER_WINDOWS) --out $(POWER_DIR)
+	$(call power_run,$(POWER_DIR),$(POWER_PARTITION_NETLIST),$(POWER_PARTITION_SPEF),$(POWER_DIR)/power.log)
+
+# The same activity without the idle window must fail.
+check-power-fails:
+	rm -rf $(CHECKS_DIR)/power_bad && mkdir -p $(CHECKS_DIR)/power_bad
+	cp $(POWER_DIR)/workload.saif $(POWER_DIR)/matching.saif $(CHECKS_DIR)/power_bad/
+	! ( $(call power_run,$(CHECKS_DIR)/power_bad,$(POWER_PARTITION_NETLIST),$(POWER_PARTITION_SPEF),$(CHECKS_DIR)/power_bad/power.log) )
+
+# FLAT TIMING
+# Both levels' final netlists and parasitics from their sign-off runs, one session a mode with the
+# slow and fast corners.
+FLAT_SIGNOFF_TOP ?= build/signoff/hacc
+FLAT_SIGNOFF_BLOCK ?= build/signoff/hacc_partition
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+FLAT_LIBERTY_slow := $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,512x64 256x64 64x64,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+FLAT_LIBERTY_fast := $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach m,512x64 256x64 64x64,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(m)_c2_bm_bist_fast_1p32V_m55C.lib)
+
+# flat_run MODE TOP_FOLDER BLOCK_FOLDER LOG
+define flat_run
+	FLAT_MODE=$(1) FLAT_SDC=constraints/hacc.$(1).sdc FLAT_CORNERS="slow fast" FLAT_TOP=hacc \
+	  FLAT_TOP_NETLIST=$(2)/layout/final.v FLAT_BLOCK=hacc_partition FLAT_BLOCK_NETLIST=$(3)/layout/final.v \
+	  FLAT_LIBERTY_slow="$(FLAT_LIBERTY_slow)" FLAT_LIBERTY_fast="$(FLAT_LIBERTY_fast)" \
+	  FLAT_TOP_SPEF_slow=$(2)/parasitics/$(FLAT_CORNER_slow).spef FLAT_TOP_SPEF_fast=$(2)/parasitics/$(FLAT_CORNER_fast).spef \
+	  FLAT_BLOCK_SPEF_slow=$(3)/parasitics/$(FLAT_CORNER_slow).spef FLAT_BLOCK_SPEF_fast=$(3)/parasitics/$(FLAT_CORNER_fast).spef \
+	  $(CHECK_STA) -exit scripts/flat_timing.tcl > $(4) 2>&1; \
+	  status=$$?; grep -E '^(FLAT|PASS|FAIL)' $(4); \
+	  test $$status -eq 0 && test $$(grep -c '^PASS flat timing' $(4)) -eq 2
+endef
+
+check-flat-timing:
+	mkdir -p $(CHECKS_DIR)/flat
+	$(call flat_run,func,$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat/func.log)
+	$(call flat_run,shift,$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat/shift.log)
+
+# A top folder without its parasitics must fail.
+check-flat-timing-fails:
+	rm -rf $(CHECKS_DIR)/flat_bad && mkdir -p $(CHECKS_DIR)/flat_bad/top/layout
+	touch $(CHECKS_DIR)/flat_bad/top/layout/final.v
+	! ( $(call flat_run,func,$(CHECKS_DIR)/flat_bad/top,$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat_bad/func.log) )
+	grep '^FAIL flat timing: missing' $(CHECKS_DIR)/flat_bad/func.log
