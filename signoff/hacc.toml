@@ -39,3 +39,30 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 mode = "func"
 from_ns = "full_load_from_ns"
 to_ns = "full_load_to_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request", "u_bridge_core.acknowledge", "u_regs.irq_core"]
+reason = "the bridge's four-phase request and acknowledge, and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset pin, asynchronous, reaches only the core reset synchronizer and the hclk-side view of the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_wdata"]
+reason = "address, direction and write data are held by the hclk side from before the request rises until the acknowledge is seen, and the core side uses them only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.response_rdata", "u_bridge_core.response_error"]
+reason = "read data and the error flag are held by the core side from before the acknowledge rises until the request falls, and the hclk side uses them only behind the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[31]", "hwdata[30]", "hwdata[29]", "hwdata[28]", "hwdata[27]", "hwdata[26]", "hwdata[25]", "hwdata[24]", "hwdata[23]", "hwdata[22]", "hwdata[21]", "hwdata[20]", "hwdata[19]", "hwdata[18]", "hwdata[17]", "hwdata[16]", "hwdata[15]", "hwdata[14]", "hwdata[13]", "hwdata[12]", "hwdata[11]", "hwdata[10]", "hwdata[9]", "hwdata[8]"]
+reason = "AHB-Lite's full buses: no writable register field lies above bit 7, and the slave treats sequential and non-sequential transfers alike, so htrans[0] is not needed"
