@@ -35,7 +35,10 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 4.3 [get_ports hist_in_data*]
 set_input_delay {*}$outside -min 0.0 [get_ports hist_in_data*]
 set_output_delay {*}$outside -max 3.9 [get_ports hist_out_data*]
-set_output_delay {*}$outside -min 0.0 [get_ports hist_out_data*]
+# The top's port paths are a buffer long, and its tree and derates bring the partition's outputs up to
+# 0.1 ns early against the top's own registers at the fast corner. The partition keeps 0.2 ns of hold
+# in hand at these outputs, where its logic region has room for the delay, rather than the strip.
+set_output_delay {*}$outside -min -0.2 [get_ports hist_out_data*]
 
 # The valid is qualified at the die port and fanned out along the row to all four partitions.
 set_input_delay {*}$outside -max 5.0 [get_ports hist_in_valid]

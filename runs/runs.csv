@@ -1,1 +1,25 @@
 run,date,level,stage,commit,sad_elements,wns_ns,tns_ns,hold_ns,overflow,drc,utilization_pct,cell_area_um2,note
+part-place-1,2026-12-23,hacc_partition,place,e982cc9,13,0.233,0.000,-0.518,,,53.3,166708,slow corner; ideal clocks; hold before any repair
+top-place-1,2026-12-23,hacc,place,e982cc9,13,-0.047,-0.088,-0.600,,,53.4,470452,slow corner; ideal clocks; worst path intensity_valid to u_intensity_in.ready
+part-route-a,2026-12-23,hacc_partition,final,81151a4,13,0.718,0.000,0.030,756,0,54.0,176924,first route; sign-off slack 0.716/0.022; electrical fails on 3 SRAM outputs and 2 scan ports
+part-route-b,2026-12-23,hacc_partition,final,425ff03,13,0.786,0.000,-0.019,1021,0,,,scan port buffers and CAP_MARGIN 20; hold into bank A lo misses after extraction
+part-hold30,2026-12-23,hacc_partition,route,425ff03,13,0.791,0.000,0.136,1004,0,55.8,202144,HOLD_SLACK_MARGIN 0.3; 1957 hold buffers; not kept
+part-hold20,2026-12-23,hacc_partition,route,425ff03,13,0.798,0.000,0.056,991,0,55.0,190564,HOLD_SLACK_MARGIN 0.2; 1260 hold buffers; not kept
+part-sramhold,2026-12-23,hacc_partition,final,425ff03,13,0.799,0.000,0.080,782,0,54.3,180280,hold uncertainty 0.20 at the SRAM clocks in the flow; 424 hold buffers; sign-off slack 0.803/0.068 and electrical pass
+part-buf400,2026-12-23,hacc_partition,final,e557b15,13,0.767,0.000,0.100,795,0,54.1,177457,CTS_BUF_DISTANCE 400; 404 clock buffers in place of 618; sign-off slack 0.755/0.087 and electrical pass
+part-rootpin,2026-12-23,hacc_partition,cts,e557b15,13,,,,,,,,root gate fixed at the clk pin; latency 2.03 to 2.71 ns in place of 1.48 to 2.17; 814 clock buffers; not kept
+part-skew15,2026-12-23,hacc_partition,cts,e557b15,13,0.396,0.000,0.104,,,,,max_skew 0.15; latency 2.80 to 2.86 ns; not kept
+top-cts-1,2026-12-23,hacc,cts,425ff03,13,-1.703,-6.352,0.091,,,,,routed partition views; latency 1.31 to 4.30 ns; 1501 clock buffers; only rst_n recovery fails
+top-buf400,2026-12-23,hacc,cts,e557b15,13,-1.275,-4.307,0.284,,,,,CTS_BUF_DISTANCE 400; register mean 3.98 ns; 1065 clock buffers; hold at the slow corner only
+top-grt-1,2026-12-23,hacc,grt,7db9aff,13,-0.696,-6.104,0.096,462,,,,1767 hold buffers; hist_out outputs and rst_n fail
+top-skew30,2026-12-23,hacc,grt,7db9aff,13,-0.448,-2.892,0.101,,,,,max_skew 0.3; register mean 3.32 ns
+top-skew15,2026-12-23,hacc,grt,7db9aff,13,-0.488,-2.069,0.102,,,,,max_skew 0.15; register mean 3.48 ns; 471 hold chains on hist_out_data
+top-lat,2026-12-23,hacc,grt,7db9aff,13,-0.781,-5.946,0.100,,,,,reset synchronizers at the rst_n pin and partition latency step; register mean 3.70 ns
+top-lat05,2026-12-23,hacc,grt,7db9aff,13,-0.647,-4.085,0.063,,,,,HOLD_SLACK_MARGIN 0.05; still 478 hold chains on hist_out_data; not kept
+part-outhold,2026-12-23,hacc_partition,final,7db9aff,13,0.688,0.000,0.101,945,0,54.2,179531,hist_out_data -min -0.2 in the partition constraints; 448 hold buffers; sign-off slack 0.663/0.099 and electrical pass; the delivered partition
+top-lat2,2026-12-23,hacc,grt,7db9aff,13,-0.062,-0.247,0.103,307,,,,with the new partition views; 70 hold chains on hist_out_data; only rst_n fails
+top-lat3,2026-12-23,hacc,grt,7db9aff,13,-0.314,-1.255,0.091,,,,,max_skew 0.3 with the new views; register mean 3.56 ns; not kept
+top-route-1,2026-12-23,hacc,final,7db9aff,13,-0.013,-0.051,0.093,307,0,53.7,506932,first routed top; sign-off fails rst_n recovery by 0.21 and rst_n to the reset bypass by 1.95; hist_in_valid without a port buffer
+top-route-2,2026-12-23,hacc,final,7db9aff,13,0.094,0.000,0.079,,,53.7,,reset bypass at the rst_n pin and port buffers kept; sign-off misses only rst_n recovery by 0.065; electrical pass
+top-route-3,2026-12-23,hacc,final,7db9aff,13,0.525,0.000,0.085,300,0,53.7,501137,CTS_BUF_DISTANCE 600; register mean 2.96 ns; sign-off slack 0.359/0.096; channels 30.24 um fail the floorplan check
+top-route-4,2026-12-23,hacc,final,7db9aff,13,0.379,0.000,0.065,19,0,53.7,498630,partitions stepped down to the site grid; channels 29.76 um; sign-off slack 0.203/0.069 and electrical pass; the delivered top

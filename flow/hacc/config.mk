@@ -8,7 +8,9 @@ HACC_BUILD ?= $(HACC_ROOT)/build
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FRAME := RM_IHPSG13_1P_256x64_c2_bm_bist
 MOTION := RM_IHPSG13_1P_64x64_c2_bm_bist
-PARTITION_VIEWS := $(HACC_BUILD)/hacc_partition/views
+HACC_PARTITION_VIEWS ?= $(HACC_BUILD)/hacc_partition/views
+HACC_MERGE_GDS ?= $(HACC_BUILD)/hacc/merge
+PARTITION_VIEWS := $(HACC_PARTITION_VIEWS)
 
 # INPUTS
 # The test pins stay free in the flow, so that shift paths are repaired for hold as well.
@@ -17,7 +19,10 @@ export FLOW_FREE_TEST_PINS = 1
 export HACC_MODE_SDC_FILES = $(HACC_ROOT)/constraints/hacc.func.sdc $(HACC_ROOT)/constraints/hacc.shift.sdc
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(FRAME).lef $(SRAM_DIR)/lef/$(MOTION).lef \
                          $(PARTITION_VIEWS)/hacc_partition.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FRAME).gds $(SRAM_DIR)/gds/$(MOTION).gds
+# The motion store and the partitions come as copies for the merge, without the cells that the
+# files before them define.
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(FRAME).gds $(HACC_MERGE_GDS)/$(MOTION).gds \
+                        $(HACC_MERGE_GDS)/hacc_partition.gds
 
 # CORNERS
 # The macros have no m40C view, so the fast corner takes their m55C Liberty. The partitions come as
@@ -59,7 +64,7 @@ export HACC_PIN_PITCH = 2.40
 # SCAN
 # Four core chains and one hclk chain; chains 5 to 12 are the partitions' own.
 export HACC_SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3 hclk:4
-export POST_GLOBAL_PLACE_TCL = $(HACC_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HACC_SCRIPTS)/top_global_place.tcl
 export HACC_SCAN_PORT_BUFFER = sg13g2_buf_1
 
 # PLACEMENT
@@ -67,10 +72,29 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 
+# RESET AND PORTS
+# After global placement the cells on rst_n are moved to its pin, and lost port buffers are put back.
+export HACC_RESET_PORT = rst_n
+export HACC_CLOCK_PORTS = clk hclk
+export HACC_PORT_BUFFER = sg13g2_buf_1
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 also binds the tree.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree builder keeps its cells at least 151 um apart whatever is asked. Across this die, cells
+# up to 600 um apart gave the top's registers a mean latency of 3.0 ns at the slow corner, against
+# 4.4 ns at the default distance.
+export CTS_BUF_DISTANCE = 600
+# Unbounded, the tree builder spends 2.9 ns of skew on timing, which also makes the tree later; the
+# bound keeps the top's registers and the partitions' insides together. CTS_ARGS takes the place of
+# the two settings above, which it repeats.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
+# The partitions' clk pins are delayed after the tree to the top's mean latency, less the views'
+# insertion delay, by up to 8 clock buffers each (a step of about 0.1 ns at the slow corner).
+export HACC_PARTITION_LATENCY_CELL = sg13g2_buf_8
+export HACC_PARTITION_LATENCY_STEP = 0.1
+export HACC_PARTITION_LATENCY_BUFFERS = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HACC_SCRIPTS)/post_cts.tcl
 export HACC_FLOW_SDC = $(SDC_FILE)

@@ -61,7 +61,9 @@ export GPL_TIMING_DRIVEN = 1
 # CLOCK TREE
 # Liberty's fanout limit of 8 also binds the tree.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree builder keeps its cells at least 151 um apart whatever is asked. At 400 um the tree took
+# 404 buffers in place of 618 at the same latency.
+export CTS_BUF_DISTANCE = 400
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HACC_SCRIPTS)/post_cts.tcl
 export HACC_FLOW_SDC = $(SDC_FILE)

@@ -14,6 +14,10 @@ if {[info exists ::env(HACC_SRAM_HOLD_UNCERTAINTY)]} {
   set_clock_uncertainty -hold $::env(HACC_SRAM_HOLD_UNCERTAINTY) [get_pins -hierarchical */A_CLK]
 }
 
+if {[info exists ::env(HACC_PARTITION_LATENCY_CELL)]} {
+  source $::env(HACC_SCRIPTS)/partition_latency.tcl
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -28,9 +28,10 @@ set channel $::env(HACC_PARTITION_CHANNEL)
 set row [expr {4 * $width + 3 * $channel}]
 set x [on_grid [expr {$core_x0 + ($core_x1 - $core_x0 - $row) / 2}] 0.48]
 set y [expr {$core_y0 + ceil(($die_y0 + $::env(HACC_PARTITION_BOTTOM) - $core_y0) / 3.78) * 3.78}]
+# Each step is rounded down to the site grid, so that no channel exceeds its width.
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-  set x [on_grid [expr {$x + $width + $channel}] 0.48]
+  set x [expr {floor(($x + $width + $channel) / 0.48 + 1e-6) * 0.48}]
 }
 
 # TOP MACROS

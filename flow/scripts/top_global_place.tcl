@@ -1,0 +1,3 @@
+source $::env(HACC_SCRIPTS)/reset_sync.tcl
+source $::env(HACC_SCRIPTS)/scan_stitch.tcl
+source $::env(HACC_SCRIPTS)/port_buffers.tcl

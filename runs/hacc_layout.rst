@@ -1,0 +1,94 @@
+Top layout to GDS
+=================
+
+The top is laid out on the routed partition's views: the four partitions as hardened blocks with
+their LEF and one Liberty view a corner, the four top SRAMs and the top's own logic. Its clock tree
+balances the partitions' clk pins, with the insertion delay of the views, against the top's registers
+and SRAMs. The delivered layout is run top-route-4 in ``runs.csv`` (commit 7db9aff with the flow
+changes described here and in *Partition layout to GDS*).
+
+=====================================  =========================================================
+target                                 files
+=====================================  =========================================================
+``make hacc-route``                    flow results through ``5_route.odb`` (filled)
+``make hacc-merge-gds``                ``build/hacc/merge/``: the partition and motion-store GDS
+                                       for the merge
+``make hacc-final``                    ``build/hacc/final.def``, ``final.gds`` (whole die)
+``make hacc-picture``                  ``runs/hacc_routed.png``
+=====================================  =========================================================
+
+Results
+-------
+
+==========================================  ===================================================
+figure                                      value
+==========================================  ===================================================
+setup slack, flow extraction, slow / fast   +0.379 / +2.240 ns
+hold slack, flow extraction, slow / fast    +0.191 / +0.065 ns
+setup / hold slack, sign-off                +0.203 / +0.069 ns
+cell area, utilization                      498,630 um2 (27,327 cells), 53.7%
+clk tree                                    973 buffers, mean register latency 3.04 ns at slow
+partition clk pins                          0.93 to 0.97 ns, 2.21 ns inside by the views
+hold buffers                                1,138
+global route overflow                       19 tracks on 19 edges, all with free tracks
+detailed route                              0 violations, 2,280,683 um of wire, 215,280 vias
+channels                                    29.76 um
+==========================================  ===================================================
+
+``signoff run signoff/hacc.toml --only slack,electrical`` passed on this layout (electrical 19 of
+19, slack 48 of 48), timed by the partitions' views, not flat. ``make check-floorplan-hacc`` passes.
+
+Decisions
+---------
+
+**Clock latency and the reset bound (runs top-cts-1 to top-route-3).** The rst_n input delay counts
+from the mean arrival at the top's registers, and its ``set_max_delay 8.0 -ignore_clock_latency`` does
+not take that arrival out again. The reset path therefore has 8.0 - 4.35 ns, less recovery, for the
+tree's mean latency and the wire together. The first tree reached a mean of 4.4 ns and missed by
+1.70 ns. The path itself was 0.73 ns, so the cells on rst_n (the two reset synchronizers and the
+reset bypass) are now moved to the rst_n pin after global placement, which leaves a port buffer of
+0.13 ns. Moving the flops alone left the bypass mux 2 ns of wire away (-1.95 ns at sign-off, run
+top-route-1). The tree itself came down with a skew bound and a longer distance between its cells:
+
+================  ============================  ========================  ===============
+run               tree                          mean latency, slow        rst_n slack
+================  ============================  ========================  ===============
+top-cts-1         151 um, no skew bound         4.4 ns                    -1.70 ns (flow)
+top-buf400        400 um, no skew bound         3.98 ns                   -1.28 ns (flow)
+top-route-2       400 um, skew 0.15 ns          3.38 ns                   -0.065 ns (sign-off)
+top-route-4       600 um, skew 0.15 ns          3.04 ns                   met, +0.20 ns worst
+================  ============================  ========================  ===============
+
+**Hold at the histogram outputs (runs top-skew15 to top-lat2).** With the partitions 0.1 ns early at
+the fast corner, the top padded 478 of its 512 ``hist_out_data`` ports with hold buffers. The 21 um
+strip below the partitions could not hold them, so they stood up to 270 um away and one port net
+reached 0.68 pF, which failed setup at those ports by 0.65 ns. A lower flow hold margin (0.05 ns,
+run top-lat05) still left 478 chains. The partition now keeps 0.2 ns of output hold itself, and the
+top kept 70 chains and met setup.
+
+**Partition latency step.** After the tree, buffers can be put ahead of each partition's clk pin
+until the pin arrival plus the view's insertion delay reaches the top's mean. It added one buffer in
+run top-lat and none in the delivered run, where the partitions' insides stand 0.1 to 0.15 ns after
+the top's mean.
+
+**Port buffers (run top-route-1).** Timing-driven placement rebuffered ``hist_in_valid`` and dropped
+its port buffer, and repair after the tree rebuilt logic onto the port net, which failed electrical.
+Lost port buffers are put back after global placement, and every net between a port and its buffer
+is kept from later changes.
+
+**GDS merge.** The merge reads the kit's cell GDS and then each macro GDS into one layout, and a
+cell defined twice gets its shapes twice: the partition's GDS holds the 47 kit cells it uses, and the
+SRAMs share sub-cells. Copies for the merge leave those cells empty. All 190 shared cells had equal
+geometry in every file, and the partition cell in the merged top of run top-route-1 differed from
+``build/hacc_partition/final.gds`` on none of its 34 layers.
+
+**Channels.** Rounding each partition's position to the site grid made the channels 30.24 um, over
+the 30 um limit. The positions are now rounded down, which gives 29.76 um.
+
+Not checked
+-----------
+
+DRC, LVS, antenna, power, IR drop, the clock checks and the rest of sign-off were not run on this
+layout, and neither was flat timing across the levels. The antenna values of the partition's abstract
+are absent, so nets into the partitions are not protected against antenna faults. The rst_n bound
+keeps only 0.20 ns at sign-off, and a later tree with a higher mean latency would miss it again.
