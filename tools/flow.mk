@@ -23,7 +23,12 @@ flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 	WORK_HOME=$(BUILD_DIR)/$(1)/flow FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(FLOW_PNR) NUM_CORES=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(call flow_netlist,$(1)) HACC_BUILD=$(BUILD_DIR) \
+	HACC_PARTITION_VIEWS=$(call level_out,hacc_partition)/views \
+	HACC_MERGE_GDS=$(call level_out,hacc)/merge \
 	-o $(call flow_results,$(1))/1_2_yosys.v -o $(call flow_results,$(1))/1_2_yosys.sdc
+
+# level_out LEVEL: where a level's final files and views go; a variant other than base keeps its own
+level_out = $(BUILD_DIR)/$(1)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VARIANT))
 
 # flow_run LEVEL SCRIPT: a script of our own in a router session with the level's settings
 flow_run = $(call flow_make,$(1)) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) run
@@ -32,7 +37,7 @@ flow_run = $(call flow_make,$(1)) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $
 	$(addsuffix -gp,$(FLOW_LEVELS)) $(addsuffix -place,$(FLOW_LEVELS)) \
 	$(addsuffix -early,$(FLOW_LEVELS)) hacc_partition-abstract check-floorplan check-floorplan-fails \
 	$(addsuffix -cts,$(FLOW_LEVELS)) $(addsuffix -grt,$(FLOW_LEVELS)) $(addsuffix -route,$(FLOW_LEVELS)) \
-	$(addsuffix -final,$(FLOW_LEVELS)) hacc_partition-views \
+	$(addsuffix -final,$(FLOW_LEVELS)) hacc_partition-views hacc-merge-gds \
 	check-stage-fails \
 	flow-clean
 
@@ -93,31 +98,65 @@ $(addsuffix -grt,$(FLOW_LEVELS)): %-grt: %-cts
 $(addsuffix -route,$(FLOW_LEVELS)): %-route: %-grt
 	$(call flow_make,$*) route
 
-# The final database, its DEF and the merged GDS, with copies where sign-off reads them
+# The final database, its DEF and the merged GDS, with copies where sign-off reads them. The flow
+# merges the GDS again at every call, so it is called only when the routed database or a merge input
+# is newer than the GDS, and a copy is only renewed when it differs; the top is then not laid out
+# again for nothing.
+final_gds = $(call flow_results,$(1))/6_final.gds
 $(addsuffix -final,$(FLOW_LEVELS)): %-final: %-route
-	$(call flow_make,$*) finish
-	cp $(call flow_results,$*)/6_final.def $(BUILD_DIR)/$*/final.def
-	cp $(call flow_results,$*)/6_final.gds $(BUILD_DIR)/$*/final.gds
+	if [ ! -f $(call final_gds,$*) ] || [ $(call flow_results,$*)/5_route.odb -nt $(call final_gds,$*) ] \
+	    $(if $(filter hacc,$*),|| [ -n "$$(find $(MERGE_DIR) -newer $(call final_gds,$*))" ]); then \
+	  $(call flow_make,$*) finish; \
+	fi
+	mkdir -p $(call level_out,$*)
+	cmp -s $(call flow_results,$*)/6_final.def $(call level_out,$*)/final.def \
+	  || cp $(call flow_results,$*)/6_final.def $(call level_out,$*)/final.def
+	cmp -s $(call final_gds,$*) $(call level_out,$*)/final.gds || cp $(call final_gds,$*) $(call level_out,$*)/final.gds
 
 # PARTITION VIEWS FOR THE TOP
 # From the routed partition with its extracted parasitics, and from constraints without the port
-# drivers, as above, and without the flow's own hold margin at the SRAMs. One session a corner.
+# drivers, as above, and without the flow's own hold margin at the SRAMs. One session a corner, and
+# only when the final database is newer than the views.
 VIEW_CORNERS = fast typ slow
-VIEWS_DIR = $(BUILD_DIR)/hacc_partition/views
+VIEWS_DIR = $(call level_out,hacc_partition)/views
 hacc_partition-views: hacc_partition-final
 	mkdir -p $(VIEWS_DIR)
-	cp $(ABSTRACT_RESULTS)/6_final.odb $(ABSTRACT_RESULTS)/6_views.odb
-	cp $(ABSTRACT_RESULTS)/6_final.spef $(ABSTRACT_RESULTS)/6_views.spef
-	grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty .*A_CLK' $(ABSTRACT_RESULTS)/6_final.sdc \
-		> $(ABSTRACT_RESULTS)/6_views.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  $(call flow_make,hacc_partition) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract \
-	    || exit 1; \
-	  cp $(ABSTRACT_RESULTS)/hacc_partition_$$corner.lib $(VIEWS_DIR)/ || exit 1; \
-	done
-	cp $(ABSTRACT_RESULTS)/hacc_partition.lef $(VIEWS_DIR)/
+	if [ ! -f $(VIEWS_DIR)/hacc_partition.lef ] \
+	    || [ $(ABSTRACT_RESULTS)/6_final.odb -nt $(VIEWS_DIR)/hacc_partition.lef ]; then \
+	  cp $(ABSTRACT_RESULTS)/6_final.odb $(ABSTRACT_RESULTS)/6_views.odb && \
+	  cp $(ABSTRACT_RESULTS)/6_final.spef $(ABSTRACT_RESULTS)/6_views.spef && \
+	  grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty .*A_CLK' $(ABSTRACT_RESULTS)/6_final.sdc \
+	    > $(ABSTRACT_RESULTS)/6_views.sdc && \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(call flow_make,hacc_partition) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract \
+	      && cp $(ABSTRACT_RESULTS)/hacc_partition_$$corner.lib $(VIEWS_DIR)/ || exit 1; \
+	  done && \
+	  cp $(ABSTRACT_RESULTS)/hacc_partition.lef $(VIEWS_DIR)/; \
+	fi
 
 hacc-floorplan: hacc_partition-views
+
+# GDS FOR THE TOP'S MERGE
+# The merge reads every file into one layout, and a cell that two files define gets its shapes twice:
+# the kit's SRAMs share sub-cells, and the partition's GDS holds the kit's cells. These copies leave
+# empty each cell that a file read before them defines; the shared cells' geometry was seen to be
+# equal in every file.
+KIT_CELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+KIT_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+FRAME_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+MOTION_SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
+MERGE_DIR = $(call level_out,hacc)/merge
+hacc-merge-gds: hacc_partition-final
+	mkdir -p $(MERGE_DIR)
+	[ $(MERGE_DIR)/$(MOTION_SRAM).gds -nt $(KIT_SRAM_GDS)/$(MOTION_SRAM).gds ] \
+	  || python3 $(PROJECT_ROOT)/scripts/merge_gds.py --gds $(KIT_SRAM_GDS)/$(MOTION_SRAM).gds \
+	       --library $(KIT_CELL_GDS) $(KIT_SRAM_GDS)/$(FRAME_SRAM).gds --out $(MERGE_DIR)/$(MOTION_SRAM).gds
+	[ $(MERGE_DIR)/hacc_partition.gds -nt $(call level_out,hacc_partition)/final.gds ] \
+	  || python3 $(PROJECT_ROOT)/scripts/merge_gds.py --gds $(call level_out,hacc_partition)/final.gds \
+	       --library $(KIT_CELL_GDS) $(KIT_SRAM_GDS)/$(FRAME_SRAM).gds $(KIT_SRAM_GDS)/$(MOTION_SRAM).gds \
+	       --out $(MERGE_DIR)/hacc_partition.gds
+
+hacc-final: hacc-merge-gds
 
 # EARLY SIGN-OFF ON THE PLACED DEF
 $(addsuffix -early,$(FLOW_LEVELS)): %-early:
@@ -186,7 +225,7 @@ $(addsuffix -picture,$(FLOW_LEVELS)): %-picture:
 	rm -f $(PROJECT_ROOT)/runs/$*_routed.png
 	QT_QPA_PLATFORM=offscreen $(call flow_make,$*) OPENROAD_EXE=$$(command -v $(OPENROAD_GUI)) \
 		RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/save_picture.tcl RUN_LOG_NAME_STEM=save_picture run \
-		HACC_PICTURE_DEF=$(BUILD_DIR)/$*/final.def HACC_PICTURE=$(PROJECT_ROOT)/runs/$*_routed.png \
+		HACC_PICTURE_DEF=$(call level_out,$*)/final.def HACC_PICTURE=$(PROJECT_ROOT)/runs/$*_routed.png \
 		HACC_PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$*)
 	test -s $(PROJECT_ROOT)/runs/$*_routed.png
 
