@@ -99,13 +99,15 @@ module hacc_set_control (
   // when the last store write has just been taken but the descriptor was not yet presented, and it
   // skips frame N, so that the next set comes in time.
   assign late    = burst_first & ~burst_took_set & decision_own;
-  assign abandon = late;
+
+  // A discarded frame also ends a matching under way, whose set could no longer be used.
+  assign abandon = late | (frame_discard & |record_writing);
 
   assign query_valid = pending;
   assign query_tag   = pending_tag;
 
   assign zero_start       = enable & zero_pending & any_half;
-  assign match_start      = enable & pending & query_found & fetch_idle & ~zero_start & any_half & ~late;
+  assign match_start      = enable & pending & query_found & fetch_idle & ~zero_start & any_half & ~abandon;
   assign match_start_half = free_half;
 
   assign set_ready     = |set_match;
@@ -213,10 +215,12 @@ module hacc_set_control (
         end
       end
 
-      // A short frame breaks the chain and invalidates every set
+      // A short frame breaks the chain, invalidates every set and skips a frame waiting for the array
       if (frame_discard) begin
-        chain_valid  <= 1'b0;
-        record_valid <= 2'd0;
+        chain_valid    <= 1'b0;
+        record_valid   <= 2'd0;
+        record_writing <= 2'd0;
+        pending        <= 1'b0;
       end
 
       // Frame completion
