@@ -7,6 +7,9 @@ It does not look inside the design, override a parameter, use DPI or write files
 ``+test=NAME``, ``+seed=N`` changes the stimulus, and ``+period_ns=`` sets the clk period (8.695 ns by default).
 hclk runs at 20 ns and starts 3.7 ns after clk, so its edges walk across the clk edges.
 
+The bench does not assume a value of ``SAD_ELEMENTS``. The runs that need the matching time measure it from the
+ports first, and every other run holds only to bounds that are valid at any of the four allowed values.
+
 Testbench
 ---------
 
@@ -17,10 +20,12 @@ Inputs change on the falling edge of their clock and outputs are sampled on the 
 * The AHB master issues one transfer at a time, checks the two-cycle ERROR form, OKAY with no wait state whenever
   no data phase is under way, and stops a transfer when ``hresetn`` falls.
 * The intensity source sends 256-word frames with ``intensity_first`` on word 0, one word every 13 cycles so that
-  the last word is taken on a planned edge, and honours ``intensity_ready``. Idle cycles carry random data and a
-  random ``intensity_first``.
-* The histogram source sends bursts of any length on a planned edge, with random data on idle cycles.
-* The stream runner sends frame k+1, then burst k a planned number of cycles after its last word.
+  the last word is taken on a planned edge, and honours ``intensity_ready``. When it is behind its plan it sends a
+  word every cycle. Idle cycles carry random data and a random ``intensity_first``.
+* The histogram source sends bursts of any length on a planned edge, optionally with 1 to 7 idle cycles inside,
+  and random data on idle cycles.
+* The stream runner sends frame k+1, then burst k a planned number of cycles after its last word. Every frame of
+  a stream must complete on its planned edge, because a stream always leaves a free frame-store macro.
 
 The reference model runs seven edges behind the ports, so that each step sees the beat taken at edge n together
 with the output that edge n+6 drove. It holds:
@@ -29,6 +34,7 @@ with the output that edge n+6 drove. It holds:
   short frames), frame numbering and the chain of valid references,
 * matching of each frame against the one before: SAD over the 49 candidates with zero outside the image, the tie
   order, rounding to whole zones, the source zone and the weight lookup,
+* the start of each matching, which waits for the array when frames come faster than it,
 * set selection at the first beat: set form, weight-0 form with a late burst (abandon and skip) or with no set,
 * the two banks with their validity, and accumulation with truncating scale and saturation,
 * beat qualification inferred from ``hist_out_valid``, burst ends after eight idle cycles, short and overrun
@@ -38,19 +44,41 @@ Every ``hist_out_valid`` must have a beat six edges before it, every output lane
 ``hist_out_data`` must hold while ``hist_out_valid`` is low (except in the cycles cleared by a core reset). Which
 beats are accepted is checked per burst against the rule that applies (all of them, none, or a prefix).
 
-The model cannot know the exact cycle at which a set completes. A first beat between 3,585 and 3,647 cycles after
-its frame completed can therefore find the set complete or not. The model then computes both forms for every
-beat and decides at the end of the burst from the output, which must fit exactly one of them for all 512 beats.
-The consequences of that decision (the set marked used, or the matching abandoned and the next frame skipped)
-are then checked through the following bursts and the counters. A first beat 64 or more cycles after frame k+1
-must find set k complete, as the stream order requires.
+Set timing
+----------
+
+The matching of a frame takes P cycles of rounds, a whole number of 512-cycle rounds (4 cycles a zone for each
+round of candidates), and its set follows the last round by less than 64 cycles. The ``workload`` and ``late``
+runs measure P at their start. Frame 1 of the stream is matched from idle and frame 2 comes 400 cycles late, so
+STATUS[4] is high for one matching alone. The bench polls STATUS, takes the time from the completion of frame 1
+until STATUS[4] falls, and rounds it to whole rounds. Every other run uses 3,584 cycles, the largest P that the
+stream order allows, as an upper bound.
+
+The model cannot know the exact cycle at which a set completes. A first beat from P+1 to P+63 cycles after the
+start of the set's matching (from 1 to 3,647 before P is measured) can therefore find the set complete or not.
+The model then computes both forms for every beat and decides at the end of the burst from the output, which must
+fit exactly one of them for all 512 beats. The consequences of that decision (the set marked used, or the
+matching abandoned and the next frame skipped) are then checked through the following bursts and the counters.
+A first beat P+64 or more cycles after the start must find the set complete.
+
+The zone-0 descriptor of set N-1 is read only once frame N is complete, so a burst that starts less than 64
+cycles after its frame may take the weight-0 form although its set is complete. The model accepts either form
+there. The weight-0 form means that the set was not presented yet, so the burst is late: it drops the set and
+the matching of frame N, and frame N is skipped.
+
+The set delay is measured by probes. A probe on set k places frame k+1 early, so that burst k, 64 cycles after
+frame k+1, comes a planned number of cycles after the start of the matching of set k. Probes go to every other
+set, because the next frame is placed before the outcome of the burst before it is known, and only to a set whose
+matching started as in the steady stream (queued behind the previous one when P is 3,584, from idle when it is
+smaller). A binary search over P to P+64 gives the set delay, the smallest delay at which the set form is taken.
 
 Runs
 ----
 
 Each run is one entry of the bench's plusargs in design.json, with ``+period_ns`` added last. Times are wall-clock seconds of the
 Verilator binary (built with ``--binary --timing -j 2`` against the kit's SRAM and cell models with ``FUNCTIONAL``
-defined) and of the four-state simulator, seed 1, for a complete run.
+defined) and of the four-state simulator, seed 1, four runs at a time, on the RTL as committed (``SAD_ELEMENTS``
+13). The ``intensity`` times are up to its failing last step, where Verilator stops.
 
 .. list-table::
    :header-rows: 1
@@ -61,108 +89,116 @@ defined) and of the four-state simulator, seed 1, for a complete run.
      - Verilator s
      - four-state s
    * - ``test=workload``
-     - Full load: frames every 3,584 cycles, each burst overlapping the next frame's matching. A search for the
-       set delay, a steady stretch with every burst 64 cycles after its frame, then the delay again from above.
-       Gives the figures below and the power activity.
-     - fails (fault 1)
-     - 2.9
-     - 1.8
+     - Full load: frames every 3,584 cycles, each burst overlapping the next frame's matching. P from STATUS[4]
+       and STATUS[5] inside and after a burst, a search for the set delay, a steady stretch with every burst 64
+       cycles after its frame, then the delay again from above. Gives the figures below and the power activity.
+       Then two bursts with idle cycles inside, BIST with each macro's done time, and frames at a word a cycle,
+       one of them sent while a queued matching runs.
+     - passes
+     - 3.7
+     - 2.6
    * - ``test=matching``
      - Seven frames with no burst, then one burst that must take set 5. Gives ``matching_from_ns`` and
        ``matching_to_ns``.
-     - fails (fault 2)
+     - passes
      - 0.6
-     - 0.7
+     - 0.9
    * - ``test=idle``
      - Enabled with clocks running and no traffic for 3,000 cycles: no output beat, ``intensity_ready`` high,
        STATUS 0x1. Gives ``idle_from_ns`` and ``idle_to_ns``.
      - passes
      - 0.1
-     - 0.2
+     - 0.3
    * - ``test=bist``
-     - BIST start ignored while enabled, BIST on all 20 macros, STATUS while running and after, BIST_DONE 0xFFFFF,
-       BIST_FAIL 0, IRQ_STATUS[0] and ``irq``, then normal operation.
+     - BIST start ignored while enabled, BIST on all 20 macros with each done bit against its March length,
+       STATUS while running and after, BIST_DONE 0xFFFFF, BIST_FAIL 0, IRQ_STATUS[0] and ``irq``, then normal
+       operation.
      - passes
      - 0.4
-     - 0.5
+     - 0.7
    * - ``test=resets``
      - Core reset, AHB reset and both, each 200 ns from a random point of a burst, a frame and a register write,
        an access in the first hclk cycle after each release (ERROR after a core reset, OKAY after an AHB reset),
        register and counter values after the reset, and recovery of the stream. Then each reset kind started at
        35 points, 7 ns apart, across one register write: the write completes whole or not at all.
      - passes
-     - 1.4
-     - 0.9
+     - 1.5
+     - 1.3
    * - ``test=first``
      - Bursts before any frame and after frame 0 (no set), the zero set, zones at the frame edges, stripes that
        tie candidates, flat frames, bursts at the minimum gap of 8, a gap of 7 (513th beat dropped, overrun
        counted, beats dropped until a full gap).
      - passes
      - 0.7
-     - 0.7
+     - 0.9
    * - ``test=late``
-     - One frame 600 cycles late (one late burst, one with no set, then the set again), the set delay search,
-       and first beats from 3 cycles before to 3 after the measured delay, each burst on one set with the late
-       counter agreeing.
-     - fails (fault 1)
-     - 3.1
-     - 1.9
+     - P from STATUS[4], then frame 4 late so that frame 5 follows it 600 cycles sooner than matching needs (one
+       late burst, one with no set, then the set again), the set delay search, first beats from 3 cycles before
+       to 3 after the measured delay with fixed outcomes 2 or more cycles away, and last two bursts 4 and 12
+       cycles after a frame that completes 600 cycles after its set (set form or late, a late one followed by
+       one burst with no set).
+     - passes
+     - 4.1
+     - 2.3
    * - ``test=beats``
      - Short bursts of 1, 3, 200 and 511 beats (their banks read as invalid), and a core reset of 200 ns at beats
        0, 1, 3, 200 and 511: the rest of that burst is dropped, the next one is checked in full.
      - passes
      - 0.7
-     - 0.6
+     - 0.8
    * - ``test=intensity``
      - Words before the first marker and after a complete frame, an early marker (short frame counted, chain
        broken, complete unused sets no longer used), a core reset inside a frame and between a frame and its
-       burst, then a fresh stream.
-     - passes
-     - 1.6
-     - 1.2
+       burst, a fresh stream, and last a short frame while a matching runs, followed by two frames at a word a
+       cycle (neither may wait, and STATUS[4] must be low).
+     - fails (fault 1)
+     - 1.9
+     - 1.9
    * - ``test=control``
      - Disable in mid-burst (accepted beats leave at the fixed latency, nothing stale after them, short burst
        counted), BIST with one burst inside it and one over its end (all dropped), ERROR for unmapped addresses,
        byte, halfword and doubleword sizes and misalignment, unused register bits, read-only registers, an
        address phase held off by another slave's wait states, IDLE and BUSY transfers, counter clear on write.
      - passes
-     - 0.6
-     - 0.6
+     - 0.7
+     - 0.7
    * - ``test=arith``
      - A still scene over 22 frames: truncation (prev 128, weight 255, count 0 gives 127; prev 1, weight 128
        gives 0), saturation of bins fed 4,095 every burst at weight 255, a table of weight 0, a random frame
        that uses the whole table.
      - passes
-     - 2.1
-     - 1.4
+     - 2.4
+     - 1.5
 
-The eleven runs take about 14 s together in Verilator. In the four-state simulator every run also reports 14
-failed RTL assertions at 4.348 ns (fault 3), so every run fails there.
+The eleven runs take about 17 s together in Verilator. The four-state simulator gives the same results
+with seeds 1 and 2, and no RTL assertion fails in it. We also ran all eleven runs in Verilator against a copy of
+the RTL with ``SAD_ELEMENTS`` set to 7, and in the four-state simulator with seed 1. Ten pass in each, and
+``intensity`` fails on fault 1 at the same step.
 
 The bench was seen to fail on a throw-away stand-in for ``hacc`` whose output came one cycle early: the first
-output beat was reported as having no beat six edges before it.
+output beat was reported as having no beat six edges before it. The two checks after a short frame during
+matching fail on the RTL itself (fault 1). The checks of BIST timing, of frames on their planned edges and of
+bursts with idle cycles were each seen to fail on a mutant (see Mutants). No mutant reached the STATUS[5] checks,
+so they were seen to fail only in a scratch copy of the bench with their expected values inverted.
 
 Figures
 -------
 
-The set delay is measured from outside. Burst k is placed D cycles after the last word of frame k+1, and its
-output shows whether set k was complete at its first beat. A binary search over D from 0 to 64 finds the
-smallest D at which the set form is taken, with each probe on a set whose matching was queued behind the one
-before, as in the steady stream. After the steady stretch the delay is searched again downwards from that value.
-Every burst of the stretch takes its set 64 cycles after its frame. If the delay at the end were larger than at
-the start, matching would have fallen behind the frames over the stretch, and the difference is added to the
-longest interval between successive frame completions in the stretch, which is reported as ``frame_cycles``.
-The delay of each single set inside the stretch is not measured, so one longer interval balanced by a shorter
-one would not be seen.
+Burst k is placed so that its first beat comes D cycles after the start of the matching of set k, and its output
+shows whether set k was complete. After the steady stretch the delay is searched again downwards from its first
+value. If the delay at the end were larger than at the start, matching would have fallen behind the frames over
+the stretch, and the difference is added to the longest interval between successive frame completions in the
+stretch, which is reported as ``frame_cycles``. The delay of each single set inside the stretch is not measured,
+so one longer interval balanced by a shorter one would not be seen.
 
 ``latency_cycles`` is the number of edges from the edge that takes each beat to the edge that drives its result,
-taken over every beat of the workload, which accepts all of them. The run fails if it differs between beats or
-from the specified 6.
+taken over every beat of the stream part of the workload, which accepts all of them. The run fails if it differs
+between beats or from the specified 6.
 
 The full-load window is the fourth burst of the steady stretch, from the edge that takes its first beat to the
 edge that drives its last result. That burst overlaps the matching of the next frame.
 
-Figures from ``test=workload``, seed 1 (a failing run, see fault 1):
+Figures from ``test=workload``, seed 1, Verilator, ``SAD_ELEMENTS`` 13:
 
 .. list-table::
    :header-rows: 1
@@ -174,33 +210,100 @@ Figures from ``test=workload``, seed 1 (a failing run, see fault 1):
    * - ``latency_cycles``
      - 6
    * - ``full_load_from_ns``
-     - 633047
+     - 543026
    * - ``full_load_to_ns``
-     - 637544
-   * - set delay before the steady stretch
-     - 31 cycles after frame k+1 (3,615 after frame k)
-   * - set delay after the steady stretch
-     - 29 cycles after frame k+1
+     - 547523
+   * - STATUS[4] high for one matching from idle
+     - about 2,080 cycles, so P = 2,048
+   * - set delay before and after the steady stretch
+     - 2,077 cycles after the start of the matching
+
+The same run against the copy with ``SAD_ELEMENTS`` 7 gives P = 3,584, a set delay of 3,613 cycles before and
+after the stretch (29 after frame k+1) and ``frame_cycles`` 3584. At 13 every set of the steady stream is
+complete long before its burst, so the search and the figures show that matching keeps up, not how much margin
+the frame period has.
 
 Open faults
 -----------
 
-These stand in ``tb/pending``.
+This stands in the pending list, with the mutant and coverage checks that it stops.
 
-1. A burst whose first beat comes 28 cycles after frame k+1 completes, one to three cycles before set k becomes
-   usable, takes the weight-0 form but is counted in NOSET_BURSTS, and matching of frame k is not abandoned.
-   Set k then completes, frame k+1 is matched, and the next burst takes set k+1, where the specification skips
-   frame k+1 and runs that burst with weight 0. First beats 16, 24, 29 and 30 cycles after the frame give the
-   late burst that the specification describes. In ``test=workload`` bursts 9 and 26 show it (LATE_BURSTS reads
-   3, expected 5), in ``test=late`` bursts 15 and 22.
-2. In ``test=matching`` six frames pass with no burst. The burst 64 cycles after frame 6 takes set 5 in the set
-   form with correct data, yet LATE_BURSTS becomes 1 and IRQ_STATUS[2] is set. LATE_BURSTS read 0 after frame 5.
-3. In the four-state simulator the bank, partition and motion-store assertions fire at the first clk edge while
-   ``rst_n`` is low and the state is still unknown.
+1. ``test=intensity``, seed 1, last step (613.6 us at ``SAD_ELEMENTS`` 13, 626.8 us at 7). A short frame ends
+   about 700 cycles into the matching of a frame. The set rules abandon that matching (*Cumbrae-HACC plan*,
+   section Set rules, Discarded frame). Instead STATUS[4] stays high until 2,090 cycles after the frame, its
+   normal end and 1,399 cycles after the short frame, and the frame store keeps the two frames of the matching.
+   Of the two frames sent at a word a cycle right after the short one, the second completes 1,346 cycles after
+   the first (2,858 at 7) where about 256 are expected, because ``intensity_ready`` holds it back.
 
-The set delay also moves with the stream's history: 31 cycles after a matching that started from idle, 29 after
-a long steady stretch. The specification allows any delay under 64, so this is not a fault, but it is why the
-sweep in ``test=late`` fixes the outcome only 2 or more cycles away from the measured delay.
+Mutants
+-------
+
+The mutant check needs every run to pass with no mutant on. On this tree it stops at that point because of fault
+1, so the figures for the top come from a copy of the tree whose bench leaves out the last step of
+``test=intensity`` and is otherwise the same. The partition's bench is ``test=workload`` alone, which passes, and
+its figures come from the tree itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules
+     - control logic
+     - bench
+   * - ``hacc``
+     - 24 of 30 (bar 26), fails
+     - 18 of 20 (bar 14), passes
+     - copy without the failing step
+   * - ``hacc_partition``
+     - 29 of 30 (bar 26), passes
+     - 15 of 20 (bar 14), passes
+     - this tree
+
+Before the checks below were added, the same draw gave 24 and 17 for the top, and 20 and 4 for the partition,
+whose workload then had no BIST and no idle cycle inside a burst. These additions each caught mutants:
+
+* BIST done times, each done bit against its March length: the frame-store march starting in the wrong phase
+  (top 101), and partition march mutants that end early, late or never (partition 16, 20, 35, 91, 94, 96, 97,
+  98 and 105 to 108),
+* BIST in the workload, through the older checks of its result: partition 0, 17, 18, 27, 37 and 104,
+* bursts with idle cycles inside: partition 14 and 99,
+* frames of a stream on their planned edges: the newest frame-store macro bit stuck (top 11, which an older
+  check caught before).
+
+Survivors, and what was done for each:
+
+* Top 2, the motion-store macro enable stuck on. It adds reads at the address already held, which changes power
+  only, but it was not proved equivalent.
+* Top 8, every frame-store macro protected at a matching start. Frames on their planned edges in every stream,
+  and a frame sent while a queued matching runs, did not expose it. No other stimulus was found.
+* Top 10, the motion-store BIST fail flag without reset. It shows only with a macro that fails BIST, which no
+  port can cause.
+* Top 12, the read half of the set control without reset. The mutant runs start with it at 1, and the core
+  resets in mid-stream of ``resets``, ``beats`` and ``intensity`` do not expose it. No stimulus was found.
+* Top 20 and 111, the SAD array's sum valid set by a flush and the window's job zone kept by a flush. Every
+  flush in the runs (late bursts and disables while matching) is followed by a fresh matching, and no run
+  exposes them.
+* Top 26, the sequencer running during BIST. It needs the block enabled while BIST runs, which software must
+  not do (*Cumbrae-HACC ports and registers*, section Registers), so no test makes it.
+* Top 100, the window's issue flag without reset. A core reset during a window fetch (``intensity``, a reset
+  between a frame and its burst) does not expose it.
+* Partition 30, 95 and 102, a bank read strobe or macro enable stuck on. They add reads whose data no output
+  uses, a change of power only.
+* Partition 101 and 103, the march read strobe stuck on and a march element case stuck. BIST still passes with
+  the right done times, and no effect was seen at the ports.
+* Partition 90, a condition of the partition's idle counter. ``test=control`` catches it in the top's bench, but
+  the partition's bench runs only ``test=workload``. Copying the disable, BIST and stream steps of ``control``
+  into the workload did not catch it.
+
+Coverage
+--------
+
+From the same copy of the tree as the top's mutants (the coverage check also needs every run to pass): lines
+99.4% (1,035 of 1,041) and branches 98.5% (395 of 401), against bars of 90%. The unreached branches are:
+
+* the AHB slave's default state and its wait for the acknowledge to fall,
+* the BIST controller's wait for the drain and the branch where no macro is done,
+* two branches of the frame-store allocation that choose macro 0 or macro 1 as the free one.
 
 Not covered
 -----------
@@ -209,11 +312,10 @@ Not covered
 * No run makes a macro fail BIST, so BIST_FAIL and STATUS[3] are seen only at 0.
 * The bench keeps weight-table writes away from matching, so a write while the lookup reads the table is not
   exercised.
-* A short frame while a matching is in progress, and the wait of a matching when both halves of the motion store
-  are protected, are not exercised.
+* The wait of a matching when both halves of the motion store are protected is not exercised.
 * Counters are not driven to saturation, and a counter increment in the same cycle as its clearing write is not
   aimed at.
-* STATUS[4] and STATUS[5] are read only while idle.
+* The exact cycle at which a set becomes usable is measured for the probed sets only.
 * The random start state is the random point of traffic at which each reset starts. Runs from a random register
   state are left to the netlist simulations.
 * Scan, ``test_mode`` and ``scan_en`` are held at 0.

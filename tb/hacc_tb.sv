@@ -47,7 +47,6 @@ package hacc_tb_pkg;
   localparam int EXPECT_LATE    = 2;
   localparam int EXPECT_NOSET   = 3;
   localparam int EXPECT_DROPPED = 4;
-  localparam int EXPECT_NOT_LATE = 5;
 
   // SET STATES
   localparam int SET_NONE     = 0;
@@ -564,6 +563,8 @@ module hacc_tb;
     count_event(CNT_SHORT_FRAMES);
     irq_status[3] = 1'b1;
     chain_valid = 1'b0;
+    if (array_tag >= 0)
+      abandon_matching(array_tag);
     for (int i = 0; i < 8; i++)
       set_invalid[i] = 1'b1;
   endfunction
@@ -607,7 +608,7 @@ module hacc_tb;
       case (set_state[tag % 8])
         SET_ZERO, SET_READY:
           if (!set_used[tag % 8] && !set_invalid[tag % 8]) begin
-            // the zone-0 descriptor of set N-1 can be read only once frame N is complete
+            // the zone-0 descriptor of set N-1 is read only once frame N is complete
             if (set_state[tag % 8] == SET_READY && n - frame_edge[newest_tag % 8] < SET_MARGIN) begin
               burst_form = FORM_EITHER;
               burst_descriptor = 1'b1;
@@ -714,9 +715,18 @@ module hacc_tb;
       end else begin
         if (!burst_zero_ok || burst_set_ok)
           fail($sformatf("burst %0d: output fits %s", burst_id, burst_set_ok ? "both forms, so the set decision cannot be seen" : "neither the set nor the weight-0 form"));
+        // the set was not presented yet, so the burst is late: it drops the set and the matching of frame N
         burst_form = FORM_ZERO;
-        burst_noset = 1'b1;
-        count_event(CNT_NOSET);
+        burst_late = 1'b1;
+        set_used[burst_tag % 8] = 1'b1;
+        count_event(CNT_LATE);
+        irq_status[2] = 1'b1;
+        if (array_tag == burst_tag + 1)
+          abandon_matching(array_tag);
+        else if (pending_tag == burst_tag + 1) begin
+          set_state[pending_tag % 8] = SET_NONE;
+          pending_tag = -1;
+        end
       end
     end else if (burst_form == FORM_EITHER) begin
       if (burst_set_ok && !burst_zero_ok) begin
@@ -1218,6 +1228,7 @@ module hacc_tb;
     longint first_edge;  // edge that takes beat 0, or 0 for the next one
     int     beats;
     int     mode;
+    int     idle;        // after every idle-th beat, 1 to 7 idle cycles; 0 for none
   } burst_request_t;
 
   burst_request_t burst_requests [$];
@@ -1243,6 +1254,15 @@ module hacc_tb;
         drive_id      = request.id;
         drive_beat    = beat;
         @(negedge clk);
+        if (request.idle > 0 && beat % request.idle == request.idle - 1 && beat + 1 < request.beats) begin
+          hist_in_valid = 1'b0;
+          hist_in_data  = {12{random32()}};
+          drive_id      = -1;
+          drive_beat    = -1;
+          /*verilator unroll_disable*/
+          repeat (1 + (beat / request.idle) % (BURST_GAP - 1))
+            @(negedge clk);
+        end
       end
       hist_in_valid = 1'b0;
       hist_in_data  = {12{random32()}};
@@ -1253,13 +1273,14 @@ module hacc_tb;
     end
   end
 
-  task automatic send_burst(input int id, input longint first_edge, input int beats, input int mode);
+  task automatic send_burst(input int id, input longint first_edge, input int beats, input int mode, input int idle = 0);
     burst_request_t request;
     int ticket;
     request.id = id;
     request.first_edge = first_edge;
     request.beats = beats;
     request.mode = mode;
+    request.idle = idle;
     ticket = bursts_issued;
     bursts_issued++;
     burst_requests.push_back(request);
@@ -1293,7 +1314,6 @@ module hacc_tb;
       EXPECT_LATE:    if (!burst_log[index].late) fail($sformatf("burst %0d: %s, expected a late burst", id, seen));
       EXPECT_NOSET:   if (!burst_log[index].noset) fail($sformatf("burst %0d: %s, expected a burst with no set", id, seen));
       EXPECT_DROPPED: fail($sformatf("burst %0d: %0d beats accepted, expected none", id, burst_log[index].beats));
-      EXPECT_NOT_LATE: if (burst_log[index].late) fail($sformatf("burst %0d: late, expected the set form or a burst with no set", id));
       default: ;
     endcase
   endtask
@@ -1382,6 +1402,7 @@ module hacc_tb;
     int expected;
     int beats;
     int mode;
+    int idle;
   } burst_plan_t;
 
   localparam int NO_BURST   = -1;
@@ -1422,12 +1443,13 @@ module hacc_tb;
     frame_plan.push_back(item);
   endfunction
 
-  function automatic void plan_burst(int code, int expected = EXPECT_ANY, int beats = BEATS, int mode = COUNT_MIXED);
+  function automatic void plan_burst(int code, int expected = EXPECT_ANY, int beats = BEATS, int mode = COUNT_MIXED, int idle = 0);
     burst_plan_t item;
     item.code = code;
     item.expected = expected;
     item.beats = beats;
     item.mode = mode;
+    item.idle = idle;
     burst_plan.push_back(item);
   endfunction
 
@@ -1513,6 +1535,7 @@ module hacc_tb;
   initial begin : stream_intensity
     forever begin
       longint done;
+      longint planned;
       wait (stream_start_intensity);
       stream_start_intensity = 1'b0;
       /*verilator unroll_disable*/
@@ -1520,8 +1543,12 @@ module hacc_tb;
         wait (frames_planned > k || stream_stop);
         if (stream_stop)
           break;
+        planned = frame_end(stream_first_end, k);
         send_words(frame_plan[k].kind, frame_plan[k].shift_x, frame_plan[k].shift_y, frame_plan[k].noise, stream_seed,
-                   0, FRAME_WORDS, 1'b1, frame_end(stream_first_end, k), stream_step, done);
+                   0, FRAME_WORDS, 1'b1, planned, stream_step, done);
+        // a free frame-store macro exists for every frame of a stream, so intensity_ready never holds one back
+        if (done != planned && !stream_stop)
+          fail($sformatf("stream frame %0d completed at edge %0d, planned for %0d", k, done, planned));
         frame_done.push_back(done);
       end
       stream_parts_done++;
@@ -1584,6 +1611,7 @@ module hacc_tb;
           item.expected = EXPECT_NOSET;
           item.beats = BEATS;
           item.mode = COUNT_MIXED;
+          item.idle = 0;
           after_late = 1'b0;
           probe = 1'b0;
         end else if (is_placed(burst_plan[next_burst].code) && !probe) begin
@@ -1592,6 +1620,7 @@ module hacc_tb;
           item.expected = EXPECT_SET;
           item.beats = BEATS;
           item.mode = COUNT_MIXED;
+          item.idle = 0;
         end else begin
           item = burst_plan[next_burst];
           next_burst++;
@@ -1638,7 +1667,7 @@ module hacc_tb;
         id = stream_first_id + k - 1;
         stream_ids.push_back(id);
         stream_delays.push_back(delay);
-        send_burst(id, frame_done[k] + delay, item.beats, item.mode);
+        send_burst(id, frame_done[k] + delay, item.beats, item.mode, item.idle);
         check_outcome(id, expected, index);
         latency = (index >= 0) ? int'(burst_log[index].first_edge - burst_log[index].set_start) : 0;
         if (index >= 0)
@@ -1774,6 +1803,9 @@ module hacc_tb;
 
   // TESTS
   task automatic test_workload();
+    longint done;
+    longint started;
+    longint rushed [4];
     int steady [$];
     int last_search;
     longint longest;
@@ -1846,6 +1878,72 @@ module hacc_tb;
         fail($sformatf("latency %0d cycles, specified %0d", latency_value, LATENCY));
     end
     check_counters("workload");
+
+    // bursts with 1 to 7 idle cycles after every 29th or 13th beat, each on its set
+    clear_plans();
+    plan_moving_frames(3, 6, 5);
+    plan_burst(SET_MARGIN, EXPECT_SET, BEATS, COUNT_MIXED, 29);
+    plan_burst(SET_MARGIN, EXPECT_SET, BEATS, COUNT_RANDOM, 13);
+    run_stream(600, 100, seed);
+    expect_accepted(100, BEATS);
+    expect_accepted(101, BEATS);
+    check_counters("bursts with idle cycles");
+
+    // disable in a burst, then BIST, then the stream again
+    fork
+      send_burst(110, 0, BEATS, COUNT_MIXED);
+      begin
+        wait_cycles(150);
+        reg_write(REG_CTRL, 32'h0);
+      end
+    join
+    wait_cycles(40);
+    if (!accepted.exists(110) || accepted[110] < 150 - LATENCY || accepted[110] >= BEATS)
+      fail($sformatf("disable in a burst: %0d beats accepted", accepted.exists(110) ? accepted[110] : 0));
+    // BIST with a burst inside it and a long one over its end, all dropped
+    fork
+      run_bist(1'b0);
+      begin
+        wait_cycles(100);
+        send_burst(111, 0, BEATS, COUNT_RANDOM);
+        wait_cycles(3000);
+        send_burst(112, 0, 4 * BEATS, COUNT_RANDOM);
+      end
+    join
+    wait_cycles(40);
+    expect_accepted(111, 0);
+    expect_accepted(112, 0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(40);
+    check_counters("workload after BIST");
+
+    // the stream again after BIST
+    clear_plans();
+    plan_moving_frames(3, 6, 7);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(400, 120, seed);
+    check_counters("stream after BIST");
+
+    // a fresh start for the frames at full rate
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(40);
+    // three frames at a word a cycle with no burst, so that frame 2 is matched right after frame 1, then a
+    // fourth once that matching runs: it goes into the macro of frame 0 and never waits
+    for (int k = 0; k < 4; k++) begin
+      if (k == 3)
+        wait_until(rushed[1] + match_cycles + SET_MARGIN);
+      started = cycle;
+      send_words(KIND_TEXTURE, 2 * k, k, 4, seed, 0, FRAME_WORDS, 1'b1, 0, 1, done);
+      rushed[k] = done;
+    end
+    $display("frames at full rate: frame 2 %0d cycles after frame 1, frame 3 taken in %0d cycles", rushed[2] - rushed[1],
+             rushed[3] - started);
+    if (rushed[3] - started > FRAME_WORDS + 8)
+      fail($sformatf("frame sent while a queued matching runs took %0d cycles", rushed[3] - started));
+    wait_cycles(2 * FRAME_CYCLES);
+    check_counters("frames at full rate");
   endtask
 
   task automatic test_matching();
@@ -1891,25 +1989,40 @@ module hacc_tb;
     check_counters("idle");
   endtask
 
+  // March C- takes 10 cycles a word, so each macro's done bit is checked against its word count. BIST can
+  // start up to BIST_EARLY cycles before the OKAY of the write that starts it.
+  localparam int BIST_EARLY = 24;
+  localparam int BIST_SLACK = 100;
+
   task automatic run_bist(input bit check_irq);
     logic [31:0] value;
     int polls;
-    bit seen_running;
+    longint started;
+    longint seen [20];
+    int words;
     reg_write(REG_CTRL, 32'h2);
-    seen_running = 1'b0;
+    started = cycle;
+    for (int i = 0; i < 20; i++)
+      seen[i] = -1;
+    reg_read(REG_STATUS, value);
+    if (value[2:1] !== 2'b01)
+      fail($sformatf("STATUS 0x%02h just after a BIST start, expected running", value[5:0]));
     polls = 0;
     do begin
-      reg_read(REG_STATUS, value);
-      if (value[1])
-        seen_running = 1'b1;
-      if (!value[1] && !value[2] && polls > 20)
-        fail("STATUS shows BIST neither running nor done");
+      reg_read(REG_BIST_DONE, value);
+      for (int i = 0; i < 20; i++)
+        if (value[i] && seen[i] < 0)
+          seen[i] = cycle;
       polls++;
-    end while (!value[2] && polls < 3000);
-    if (!value[2])
-      fail("BIST never reported done");
-    if (!seen_running)
-      fail("STATUS never showed BIST running");
+    end while (value[19:0] !== 20'hFFFFF && polls < 3000);
+    for (int i = 0; i < 20; i++) begin
+      words = (i < 16) ? 512 : (i == 16) ? 64 : 256;
+      if (seen[i] < 0)
+        fail($sformatf("BIST_DONE bit %0d never set", i));
+      else if (seen[i] - started < 10 * words - BIST_EARLY || seen[i] - started > 10 * words + BIST_SLACK)
+        fail($sformatf("BIST_DONE bit %0d seen %0d cycles after the start, expected about %0d", i, seen[i] - started, 10 * words));
+    end
+    reg_read(REG_STATUS, value);
     if (value[5:0] !== 6'b000100)
       fail($sformatf("STATUS after BIST 0x%02h, expected done, passed, idle and disabled", value[5:0]));
     reg_expect(REG_BIST_DONE, 32'h000F_FFFF, "BIST_DONE");
@@ -2166,8 +2279,8 @@ module hacc_tb;
     check_counters("first frames");
   endtask
 
-  // Limits: one late frame and the recovery after it, bursts soon after a frame whose set is long complete,
-  // then first beats around the set's completion
+  // Limits: one late frame and the recovery after it, first beats around the set's completion, then bursts
+  // soon after a frame whose set is long complete
   task automatic test_late();
     power_on_reset();
     configure();
@@ -2187,13 +2300,12 @@ module hacc_tb;
     // the delay moves by a cycle with the stream's history, so only the outer points have a fixed outcome
     for (int offset = -3; offset <= 3; offset++)
       plan_burst(AT_SET + offset, (offset <= -2) ? EXPECT_LATE : (offset >= 1) ? EXPECT_SET : EXPECT_ANY);
-    // a frame that completes 600 cycles after its set, and a burst 4 or 12 cycles after it: the descriptor
-    // may not be presented yet, but the array is not on the burst's set, so the burst is not late and the
-    // next one has its set
+    // a frame that completes 600 cycles after its set, and a burst 4 or 12 cycles after it: the set may not be
+    // presented yet, and the burst is then late and drops the matching of that frame
     plan_burst(SET_MARGIN, EXPECT_SET);
-    plan_burst(SOON + 4, EXPECT_NOT_LATE);
+    plan_burst(SOON + 4);
     plan_burst(SET_MARGIN, EXPECT_SET);
-    plan_burst(SOON + 12, EXPECT_NOT_LATE);
+    plan_burst(SOON + 12);
     plan_burst(SET_MARGIN, EXPECT_SET);
     fork
       measure_matching();
@@ -2258,7 +2370,9 @@ module hacc_tb;
   // Limits: intensity framing, an early marker, a discarded frame, core resets around frames
   task automatic test_intensity();
     longint done;
+    longint first_done;
     int index;
+    logic [31:0] value;
     power_on_reset();
     configure();
 
@@ -2349,6 +2463,33 @@ module hacc_tb;
       plan_burst(SET_MARGIN, EXPECT_SET);
     run_stream(400, 50, seed);
     check_counters("intensity");
+
+    // a short frame while a matching runs abandons that matching
+    clear_plans();
+    plan_moving_frames(2, 4, 8);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(400, 35, seed);
+    reg_read(REG_STATUS, value);
+    if (value[4] !== 1'b1)
+      fail($sformatf("STATUS 0x%02h while a matching runs", value[5:0]));
+    send_words(KIND_RANDOM, 0, 0, 0, seed, 0, 50, 1'b1, 0, 1, done);
+    // the marker of the next frame discards the short one; two frames at a word a cycle then find free macros
+    fork
+      begin
+        send_words(KIND_RANDOM, 0, 0, 0, seed, 0, FRAME_WORDS, 1'b1, 0, 1, done);
+        first_done = done;
+        send_words(KIND_TEXTURE, 1, 0, 0, seed, 0, FRAME_WORDS, 1'b1, 0, 1, done);
+      end
+      begin
+        wait_cycles(60);
+        reg_read(REG_STATUS, value);
+      end
+    join
+    if (done - first_done > FRAME_WORDS + 4)
+      fail($sformatf("second frame after a short frame completed %0d cycles after the first", done - first_done));
+    if (value[4] !== 1'b0)
+      fail($sformatf("STATUS 0x%02h after a short frame abandoned the matching", value[5:0]));
+    check_counters("short frame in a matching");
   endtask
 
   // Limits: disable in a burst, BIST over bursts, AHB errors and register behaviour
