@@ -55,7 +55,17 @@
     "instance": "dut.u_partition0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=matching",
+      "+test=idle",
+      "+test=bist",
+      "+test=resets",
+      "+test=first",
+      "+test=late",
+      "+test=beats",
+      "+test=intensity",
+      "+test=control",
+      "+test=arith"
     ]
   },
   "macros": [

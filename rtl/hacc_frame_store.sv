@@ -179,6 +179,7 @@ module hacc_frame_store (
 
   hacc_sram_256x64 u_frame0 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .enable    (macro_enable[0]),
     .write     (macro_write[0]),
@@ -196,6 +197,7 @@ module hacc_frame_store (
 
   hacc_sram_256x64 u_frame1 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .enable    (macro_enable[1]),
     .write     (macro_write[1]),
@@ -213,6 +215,7 @@ module hacc_frame_store (
 
   hacc_sram_256x64 u_frame2 (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .enable    (macro_enable[2]),
     .write     (macro_write[2]),

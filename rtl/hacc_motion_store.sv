@@ -55,6 +55,7 @@ module hacc_motion_store (
   // MACRO
   hacc_sram_64x64 u_sram (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .enable    ((rd_en | buffer_full) & ~bist_busy),
     .write     (~rd_en),

@@ -52,6 +52,7 @@ module hacc_part_bank (
   // MACROS
   hacc_sram_512x64 u_a_lo (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .enable    (enable_a),
     .write     (write_a),
@@ -69,6 +70,7 @@ module hacc_part_bank (
 
   hacc_sram_512x64 u_b_lo (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .enable    (enable_b),
     .write     (write_b),
@@ -86,6 +88,7 @@ module hacc_part_bank (
 
   hacc_sram_512x64 u_a_hi (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .enable    (enable_a),
     .write     (write_a),
@@ -103,6 +106,7 @@ module hacc_part_bank (
 
   hacc_sram_512x64 u_b_hi (
     .clk       (clk),
+    .rst_n     (rst_n),
     .test_mode (test_mode),
     .enable    (enable_b),
     .write     (write_b),

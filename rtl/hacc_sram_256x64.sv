@@ -1,6 +1,7 @@
 // Wrapper around the 256x64 single-port SRAM macro with its BIST port.
 module hacc_sram_256x64 (
   input  logic        clk,
+  input  logic        rst_n,               // for the assertions only
   input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
@@ -50,11 +51,11 @@ module hacc_sram_256x64 (
   );
 
   // ASSERTIONS
-  // The wrapper has no reset, so unknown enables before the user's reset count as idle here.
-  assert property (@(posedge clk) !((macro_wen & macro_ren) === 1'b1))
+  // The wrapper has no reset of its own: the checks start once the user's reset is released.
+  assert property (@(posedge clk) disable iff (!rst_n) !((macro_wen & macro_ren) === 1'b1))
     else $error("hacc_sram_256x64: read and write in one cycle");
 
-  assert property (@(posedge clk) !((macro_bist_men & bist_wen & bist_ren) === 1'b1))
+  assert property (@(posedge clk) disable iff (!rst_n) !((macro_bist_men & bist_wen & bist_ren) === 1'b1))
     else $error("hacc_sram_256x64: BIST read and write in one cycle");
 
   // The macro needs both enables low in the cycle before and the cycle after a BIST_EN change.
@@ -66,7 +67,7 @@ module hacc_sram_256x64 (
     last_enabled <= macro_men | macro_bist_men;
   end
 
-  assert property (@(posedge clk) !((macro_bist_en !== last_bist_en) && ((macro_men | macro_bist_men | last_enabled) === 1'b1)))
+  assert property (@(posedge clk) disable iff (!rst_n) !((macro_bist_en !== last_bist_en) && ((macro_men | macro_bist_men | last_enabled) === 1'b1)))
     else $error("hacc_sram_256x64: A_BIST_EN changed with the macro enabled");
 
 endmodule
