@@ -71,6 +71,7 @@ module hacc_set_control (
   logic       any_half;
   logic       late;
   logic       zero_start;
+  logic       discard_start;              // a matching started on a discard's edge
 
   assign wanted_tag = newest_tag - 3'd1;
   assign done_tag   = next_tag;
@@ -100,14 +101,15 @@ module hacc_set_control (
   // skips frame N, so that the next set comes in time.
   assign late    = burst_first & ~burst_took_set & decision_own;
 
-  // A discarded frame also ends a matching under way, whose set could no longer be used.
-  assign abandon = late | (frame_discard & |record_writing);
+  // A discarded frame also ends a matching under way, whose set could no longer be used. One that
+  // starts on the discard's own edge is ended on the next edge, since the start feeds the framing.
+  assign abandon = late | (frame_discard & |record_writing) | discard_start;
 
   assign query_valid = pending;
   assign query_tag   = pending_tag;
 
   assign zero_start       = enable & zero_pending & any_half;
-  assign match_start      = enable & pending & query_found & fetch_idle & ~zero_start & any_half & ~abandon;
+  assign match_start      = enable & pending & query_found & fetch_idle & ~zero_start & any_half & ~late;
   assign match_start_half = free_half;
 
   assign set_ready     = |set_match;
@@ -140,7 +142,9 @@ module hacc_set_control (
       decision_tag     <= 3'd0;
       late_pulse       <= 1'b0;
       noset_pulse      <= 1'b0;
+      discard_start    <= 1'b0;
     end else if (!enable) begin
+      discard_start    <= 1'b0;
       next_tag         <= 3'd0;
       newest_valid     <= 1'b0;
       chain_valid      <= 1'b0;
@@ -159,6 +163,7 @@ module hacc_set_control (
       decision_own     <= |target_own;
       decision_tag     <= wanted_tag;
       late_pulse       <= late;
+      discard_start    <= frame_discard & match_start;
       noset_pulse      <= burst_first & ~burst_took_set & ~decision_own;
 
       // Burst bookkeeping
