@@ -24,10 +24,10 @@ model-test:
 	grep -Eq '^Ran [1-9][0-9]* tests?' build/model-test.log
 	grep -q '^OK' build/model-test.log
 
-# Bench and design description of each level, from the sources alone
+# Bench, design description and mutants of each level, from the sources alone
 function-check:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/$$level.function || exit 1; \
 	done
 
 # Partition through global placement with its stage check, then the floorplan and scan check,

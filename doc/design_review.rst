@@ -2,11 +2,10 @@
 Cumbrae-HACC design review
 ==========================
 
-The plan was reviewed before any design work, by engineers who had no part in it and were given only the
-requirements and the plan. They worked concrete cases through it and reported only faults they could
-show, each with its failing case. A second review took the revised set rules, stream order and enable
-handling in the same way. Every finding below is fixed in the plan. Status is "open" until the covering
-run has been made and passes.
+The plan was reviewed before any design work, from the requirements and the plan alone, by working
+concrete cases through it. Only faults shown by a failing case were reported. A second review took the
+revised set rules, stream order and enable handling in the same way. Every finding below is fixed in the
+plan, and the status names the run that covers each row.
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +26,10 @@ run has been made and passes.
      - Eight idle cycles end a burst and restart every beat and zone counter. After a reset, an enable
        or BIST, beats are taken only from the first such gap. A short burst is counted and its write bank
        marked invalid.
-     - resets bench run (core resets at beats 0, 1, 3, 200 and 511), limits bench run (short and
-       overrun bursts), limits bench run (enable and disable), wrapper assertion on one access a macro
-       a cycle
-     - open
+     - ``beats`` bench run (core resets of 200 ns at beats 0, 1, 3, 200 and 511, short bursts of 1,
+       3, 200 and 511 beats), ``first`` run (overrun and the minimum gap), ``control`` run (disable
+       in a burst), wrapper assertion on one access a macro a cycle
+     - passes on the RTL (run record *Testbench on the RTL*)
    * - R2
      - A core reset after 100 of 256 intensity words. The front end resumes at word 100, which is stored
        as word 0, and every later frame is out of phase. A reset between frame k+1 and burst k also moves
@@ -38,9 +37,10 @@ run has been made and passes.
      - serious
      - ``intensity_first`` marks word 0, words before the first marker are dropped and an early marker
        ends a short frame. A burst finds its set from the newest complete frame, with no count.
-     - resets bench run (core resets inside an intensity frame and between a frame and its burst,
-       outputs from the third burst after the reset against the model)
-     - open
+     - ``intensity`` bench run (words before the first marker, early marker, core resets inside a
+       frame and between a frame and its burst, outputs against the model afterwards), ``resets``
+       run
+     - passes on the RTL
    * - R3
      - Frames every 3,584 cycles at n = 7, one of them 400 cycles late. Matching runs exactly at the
        frame rate and never catches up, so every later burst has weight 0, and zone 0 can take a
@@ -49,9 +49,9 @@ run has been made and passes.
      - The zone-0 descriptor of a set is presented only once the set is complete. A late burst abandons
        its matching and the stored frame is skipped, so a late frame costs at most two bursts. S1 and S2
        amend this rule.
-     - limits bench run (late frame): one frame 600 cycles late in a sustained run, the late counter
-       stops within two frames and outputs match the model after that
-     - open
+     - ``late`` bench run: one frame delayed so that its set is late, one late and one no-set burst,
+       then full weights and outputs that match the model
+     - passes on the RTL at n = 13 and at n = 7
    * - R4
      - BIST on a bank lasts longer than a frame, so a running histogrammer overlaps it. Beats then toggle
        the functional ``A_MEN`` around ``A_BIST_EN`` changes, which the datasheets forbid, and the
@@ -60,10 +60,10 @@ run has been made and passes.
      - Beats are taken only with the block enabled, BIST idle and the core out of reset, and
        ``hist_out_valid`` stays low otherwise. The BIST controllers hold ``A_MEN`` and ``A_BIST_MEN``
        low a cycle either side of every ``A_BIST_EN`` change. S3 adds the drain.
-     - bist bench run (BIST started 100 cycles before a burst, a second burst over its end, counters
-       agree afterwards, all 20 macros pass), wrapper assertion on the ``A_BIST_EN`` rule, BIST in the
-       final-netlist simulation at sign-off
-     - open
+     - ``bist`` bench run (all 20 macros, per-macro done time and pass), ``control`` and
+       ``workload`` runs (BIST with a burst inside it and one over its end), wrapper assertion on
+       the ``A_BIST_EN`` rule; BIST in the final-netlist simulation at sign-off
+     - passes on the RTL; the netlist simulation is open (signoff/pending)
    * - R5
      - Zones 5 and 6 back to back with different sources and weights. The descriptor port register holds
        zone 5 for two edges, but beats 2 and 3 read, and all four beats write, with zone 6's fields.
@@ -71,10 +71,9 @@ run has been made and passes.
      - The partition loads the descriptor into a zone register at beat 0 and carries weight,
        ``source_valid``, zone, beat and bank down the pipeline with each beat. The top holds the
        descriptor until the edge after beat 0.
-     - workload bench run (back-to-back zones with different sources, weights and banks, including the
-       last zone of a burst and the first of the next), partition assertion that the zone written at E6
-       is that beat's zone
-     - open
+     - ``workload`` bench run (every zone with its own source, weight and bank, checked on every
+       lane of every beat), partition assertion that the zone written at E6 is that beat's zone
+     - passes on the RTL
    * - R6
      - The first partition outline, 980 x 1,450 um, gives 61% with cells and macros over the core or 33%
        with cells over the free area, not 53%. Sizing to 53% of the free area would leave 38 um side gaps
@@ -82,50 +81,52 @@ run has been made and passes.
      - serious
      - Utilization is OpenROAD's figure, cells and macros over the core. The partition outline, side gaps
        and die were sized again from it (*Cumbrae-HACC plan*, section Sizes and margins).
-     - CI floorplan utilization check (partition at 53% within 1 point until the outline is frozen),
-       global-route overflow report on the side gaps from the first placed run
-     - open
+     - CI floorplan check (partition utilization 53% within 1 point), global-route overflow in the
+       side gaps on the first routed partition
+     - passes: 53.3% at placement; overflow 945 tracks against derated capacity (west gap 324, east
+       181, pin channels 366) and no router violation (run record *Partition layout to GDS*)
    * - R7
      - Scaling with rounding, (prev x weight + 128) >> 8, keeps a bin of 128 at weight 255 at 128 for
        ever, and a single count never decays at weight 128.
      - moderate
      - Scaling truncates, (prev x weight) >> 8.
-     - reference model directed cases from *Cumbrae-HACC plan*, section Beats and banks, and the
-       workload bench run against the model
-     - open
+     - reference model cases (prev 128, weight 255, count 0 gives 127; prev 1, weight 128 gives 0),
+       ``arith`` bench run with the same cases and saturation
+     - passes
    * - R8
      - The last entry of set k written at edge t and the first beat at edge t+1. The partitions took the
        weight-0 descriptor while a rule based on set completion would apply set k.
      - moderate
      - The form that the partitions take with the first beat decides the burst, in the RTL and in the
        model.
-     - limits bench run (set timing): first beat from 3 cycles before to 3 after the last write of set
-       k, every zone of the burst uses one set and the late counter agrees
-     - open
+     - ``late`` bench run: first beat from 3 cycles before to 3 after the measured set delay, every
+       zone of a burst on one set, the late counter agreeing
+     - passes on the RTL
    * - R9
      - 4 x ceil(49/n) is 28 for n = 7 and 8 and 20 for n = 10 to 12, so choosing n by size could add
        elements that change no rate.
      - moderate
      - n is one of 7, 9, 10 and 13.
-     - synthesis at each allowed n with cell count and frame time, CI settings check rejecting any other
-       value
-     - open
+     - synthesis at each allowed n (run record *First synthesis and the choice of SAD_ELEMENTS*),
+       elaboration refusing any other value, CI settings check
+     - passes: 13 chosen
    * - R10
      - The plan counted 20 reference reads for the first zone of a row and added a stall for it. Words
        outside the frame are zero and need no read.
      - moderate
      - A zone needs at most 10 reference and 4 current reads, and the stall clause was removed.
-     - workload bench run (frame time exactly 128 x 4 x ceil(49/n)), window assertion that no compute
-       round starts without its window
-     - open
+     - ``workload`` bench run (frame_cycles 3,584 with matching at 2,048 cycles a frame), window
+       assertion that no compute round starts without its window
+     - passes on the RTL
    * - R11
      - The kit's SRAMs have no fast_1p32V_m40C view, so a fast corner built from the standard cells'
        name finds no macro view. Hold at the macro inputs is also larger at the slow corner.
      - moderate
      - The fast corner uses the macros' fast_1p32V_m55C view, and hold buffers are sized at slow.
-     - fast-corner sign-off run loading the fast views of all three macro types, with hold at ``A_DIN``
-       and ``A_ADDR`` reported at both corners
-     - open
+     - partition sign-off at the fast corner with the fast_1p32V_m55C views of the macros, hold at
+       every macro input at both corners
+     - partition: hold slack +0.099 ns at fast and +0.312 ns at slow over all endpoints, macro
+       inputs included; the top is open
    * - S1
      - Burst k is late, so the matching of frame k is abandoned and frame k+1 skipped. Burst k+1 then
        finds no set and, under the first rule, abandons the matching of frame k+2 and skips frame k+3,
@@ -133,27 +134,28 @@ run has been made and passes.
      - serious
      - A weight-0 burst abandons matching only when the array works on the burst's own frame. Any other
        weight-0 burst counts as a no-set burst and leaves the array and later frames alone.
-     - limits bench run (late frame): one late and one no-set burst per late frame, full weights again
-       from the third burst
-     - open
+     - ``late`` bench run: one late and one no-set burst per late frame, full weights again from the
+       third burst
+     - passes on the RTL
    * - S2
      - At n = 7 with frames every 3,584 cycles, set k completes a fixed time after frame k+1. A burst
        that starts just after frame k+1, as the first stream order allowed, is late at every frame.
      - serious
      - The stream order asks for frame k+1 to be complete at least 64 cycles before burst k, and the RTL
        completes the set within that time.
-     - workload bench run with every burst exactly 64 cycles after its frame, no late or no-set burst in
-       the steady state
-     - open
+     - ``workload`` bench run with every burst exactly 64 cycles after its frame, frames every 3,584
+       cycles, no late or no-set burst in the steady state
+     - passes on the RTL (set delay about 29 cycles at n = 7, measured by the bench)
    * - S3
      - Disabling during a burst stops the partitions' root clocks while the top's out-valid line runs on,
        so ``hist_out_valid`` marks stale data and the last writes are lost.
      - serious
      - ``clock_enable`` stays high through an 8-cycle drain after the last taken beat, the out-valid line
        runs on the same condition, and BIST starts only after the drain.
-     - limits bench run (enable and disable): disable at several beats of a burst, every taken beat
-       leaves with correct data, a BIST start during the drain waits for it
-     - open
+     - ``control`` and ``workload`` bench runs: disable in a burst, every taken beat leaves with
+       correct data at the fixed latency and nothing stale follows, a BIST start during the drain
+       waits for it
+     - passes on the RTL
    * - S4
      - One short intensity frame is discarded. The next complete frame is matched against the frame
        before the discard and the pairing moves by one frame, so bursts apply the wrong motion at full
@@ -161,9 +163,9 @@ run has been made and passes.
      - serious
      - A discard invalidates every set, including one still being matched, and the next complete frame
        is a first frame with a zero set.
-     - limits bench run (discarded frame): no burst after the discard uses a set made before it, outputs
-       match the model
-     - open
+     - ``intensity`` bench run: short frames before and during a matching, no burst after the
+       discard uses a set made before it, outputs match the model
+     - passes on the RTL (the discard during a matching was fixed after this run first failed)
 
 The first review also recomputed these and found them to hold: the SRAM read path at E2, the port
 budgets, the clock-gate enable paths, the die pin counts per edge, the macro power, the IR split, the
