@@ -72,6 +72,26 @@ set, because the next frame is placed before the outcome of the burst before it 
 matching started as in the steady stream (queued behind the previous one when P is 3,584, from idle when it is
 smaller). A binary search over P to P+64 gives the set delay, the smallest delay at which the set form is taken.
 
+Abandoned matchings
+-------------------
+
+The sweeps check that a matching abandoned at any point leaves nothing behind in the next sets. Each point starts
+afresh (disable, enable) and sends frames 0 and 1 at a word a cycle, frame 2 once set 1 is complete at any
+``SAD_ELEMENTS`` (3,664 cycles after frame 1), and a burst on set 1 64 cycles after frame 2. The matching of
+frame 2 then runs, and it is abandoned in one of four ways:
+
+* a core reset inside that burst, at beat 5 + 149 i mod 505 (``beats``, eight points),
+* a disable written from 700 + 37 i cycles after frame 2 (``control``, six points),
+* a short frame of 20 words ended by a marker taken 700 + 37 i cycles after frame 2 (``intensity``, six points),
+  after which STATUS[4] must be low,
+* frame 3 at a word a cycle, then a late burst 1,000 + 37 i cycles after frame 2 (``late``, six points). Frame 4
+  follows at a word a cycle once the late burst has ended, so its matching against frame 3 starts about 790
+  cycles after the abandon, and the burst after frame 5 must take set 4.
+
+The step of 37 cycles puts each point at a different phase of a zone's rounds. The next point's burst on set 1,
+and a last one after the final point, must take the set form and match the model in full. A frame at a word a
+cycle while a frame-store macro is free must take 256 cycles, or complete on its planned edge.
+
 Runs
 ----
 
@@ -95,13 +115,13 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
        Then two bursts with idle cycles inside, BIST with each macro's done time, and frames at a word a cycle,
        one of them sent while a queued matching runs.
      - passes
-     - 3.7
+     - 4.2
      - 2.6
    * - ``test=matching``
      - Seven frames with no burst, then one burst that must take set 5. Gives ``matching_from_ns`` and
        ``matching_to_ns``.
      - passes
-     - 0.6
+     - 0.7
      - 0.9
    * - ``test=idle``
      - Enabled with clocks running and no traffic for 3,000 cycles: no output beat, ``intensity_ready`` high,
@@ -112,73 +132,81 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
    * - ``test=bist``
      - BIST start ignored while enabled, BIST on all 20 macros with each done bit against its March length,
        STATUS while running and after, BIST_DONE 0xFFFFF, BIST_FAIL 0, IRQ_STATUS[0] and ``irq``, then normal
-       operation.
+       operation. Then enable written while BIST runs: a burst sent after it is dropped, ``intensity_ready``
+       stays low, BIST ends with BIST_DONE 0xFFFFF and BIST_FAIL 0, and a fresh enable gives a normal stream.
      - passes
-     - 0.4
-     - 0.7
+     - 1.0
+     - 3
    * - ``test=resets``
      - Core reset, AHB reset and both, each 200 ns from a random point of a burst, a frame and a register write,
        an access in the first hclk cycle after each release (ERROR after a core reset, OKAY after an AHB reset),
        register and counter values after the reset, and recovery of the stream. Then each reset kind started at
        35 points, 7 ns apart, across one register write: the write completes whole or not at all.
      - passes
-     - 1.5
+     - 1.6
      - 1.3
    * - ``test=first``
      - Bursts before any frame and after frame 0 (no set), the zero set, zones at the frame edges, stripes that
        tie candidates, flat frames, bursts at the minimum gap of 8, a gap of 7 (513th beat dropped, overrun
        counted, beats dropped until a full gap).
      - passes
-     - 0.7
+     - 0.9
      - 0.9
    * - ``test=late``
      - P from STATUS[4], then frame 4 late so that frame 5 follows it 600 cycles sooner than matching needs (one
        late burst, one with no set, then the set again), the set delay search, first beats from 3 cycles before
        to 3 after the measured delay with fixed outcomes 2 or more cycles away, and last two bursts 4 and 12
        cycles after a frame that completes 600 cycles after its set (set form or late, a late one followed by
-       one burst with no set).
+       one burst with no set). Then six late bursts at points of a matching (see Abandoned matchings).
      - passes
-     - 4.1
-     - 2.3
+     - 6.5
+     - 7
    * - ``test=beats``
      - Short bursts of 1, 3, 200 and 511 beats (their banks read as invalid), and a core reset of 200 ns at beats
-       0, 1, 3, 200 and 511: the rest of that burst is dropped, the next one is checked in full.
+       0, 1, 3, 200 and 511: the rest of that burst is dropped, the next one is checked in full. Then eight
+       core resets inside bursts that took their set (see Abandoned matchings).
      - passes
-     - 0.7
-     - 0.8
+     - 2.2
+     - 2
    * - ``test=intensity``
      - Words before the first marker and after a complete frame, an early marker (short frame counted, chain
        broken, complete unused sets no longer used), a core reset inside a frame and between a frame and its
        burst, a fresh stream, and last a short frame while a matching runs, followed by two frames at a word a
-       cycle (neither may wait, and STATUS[4] must be low).
-     - fails (fault 1)
-     - 1.9
-     - 1.9
+       cycle (neither may wait, and STATUS[4] must be low). Then six short frames at other points of a
+       matching.
+     - passes
+     - 3.2
+     - 4
    * - ``test=control``
      - Disable in mid-burst (accepted beats leave at the fixed latency, nothing stale after them, short burst
        counted), BIST with one burst inside it and one over its end (all dropped), ERROR for unmapped addresses,
        byte, halfword and doubleword sizes and misalignment, unused register bits, read-only registers, an
        address phase held off by another slave's wait states, IDLE and BUSY transfers, counter clear on write.
+       Then six disables at points of a matching.
      - passes
-     - 0.7
-     - 0.7
+     - 1.9
+     - 3
    * - ``test=arith``
      - A still scene over 22 frames: truncation (prev 128, weight 255, count 0 gives 127; prev 1, weight 128
        gives 0), saturation of bins fed 4,095 every burst at weight 255, a table of weight 0, a random frame
        that uses the whole table.
      - passes
-     - 2.4
+     - 2.7
      - 1.5
 
-The eleven runs take about 17 s together in Verilator. The four-state simulator gives the same results
-with seeds 1 and 2, and no RTL assertion fails in it. We also ran all eleven runs in Verilator against a copy of
-the RTL with ``SAD_ELEMENTS`` set to 7, and in the four-state simulator with seed 1. Ten pass in each, and
-``intensity`` fails on fault 1 at the same step.
+The Verilator times come from the unmutated runs of the top's mutant check (below). The eleven runs take
+about 25 s together there. Before the abandon sweeps and the BIST-enable step, the four-state simulator gave the
+same results with seeds 1 and 2, and no RTL assertion failed in it. After them we reran ``bist``, ``beats``,
+``intensity``, ``control`` and ``late`` in it with seed 1 only, one run at a time (times with the compile), and
+all five pass. Also before the sweeps, all eleven runs were run in Verilator against a copy of the RTL with
+``SAD_ELEMENTS`` set to 7, and in the four-state simulator with seed 1. Ten passed in each, and ``intensity``
+failed on fault 1 at the same step. The new steps have not been run at 7.
 
 The bench was seen to fail on a throw-away stand-in for ``hacc`` whose output came one cycle early: the first
 output beat was reported as having no beat six edges before it. The two checks after a short frame during
-matching fail on the RTL itself (fault 1). The checks of BIST timing, of frames on their planned edges and of
-bursts with idle cycles were each seen to fail on a mutant (see Mutants). No mutant reached the STATUS[5] checks,
+matching failed on the RTL before its fix (fault 1 below). The check that a burst sent while BIST runs with
+enable written is dropped was seen to fail on top mutant 26. The checks of BIST timing, of frames on their
+planned edges and of bursts with idle cycles were each seen to fail on a mutant (see Mutants). No mutant reached the STATUS[5] checks,
 so they were seen to fail only in a scratch copy of the bench with their expected values inverted.
 
 Figures
@@ -226,22 +254,17 @@ the frame period has.
 Open faults
 -----------
 
-This stands in the pending list, with the mutant and coverage checks that it stops.
-
-1. ``test=intensity``, seed 1, last step (613.6 us at ``SAD_ELEMENTS`` 13, 626.8 us at 7). A short frame ends
-   about 700 cycles into the matching of a frame. The set rules abandon that matching (*Cumbrae-HACC plan*,
-   section Set rules, Discarded frame). Instead STATUS[4] stays high until 2,090 cycles after the frame, its
-   normal end and 1,399 cycles after the short frame, and the frame store keeps the two frames of the matching.
-   Of the two frames sent at a word a cycle right after the short one, the second completes 1,346 cycles after
-   the first (2,858 at 7) where about 256 are expected, because ``intensity_ready`` holds it back.
+None is open. Fault 1 was found by ``test=intensity`` at its last step: a short frame about 700 cycles into a
+matching left that matching running for 1,399 more cycles, and the second of two frames sent at a word a
+cycle after it completed 1,346 cycles after the first instead of about 256. It is fixed in the RTL, and the
+step passes.
 
 Mutants
 -------
 
-The mutant check needs every run to pass with no mutant on. On this tree it stops at that point because of fault
-1, so the figures for the top come from a copy of the tree whose bench leaves out the last step of
-``test=intensity`` and is otherwise the same. The partition's bench is ``test=workload`` alone, which passes, and
-its figures come from the tree itself.
+The top's figures come from ``signoff run signoff/hacc.toml -j 4 --only mutants`` on this tree with the
+abandon sweeps and the BIST-enable step. The partition's come from its own check before those were added, and
+it has not been rerun since.
 
 .. list-table::
    :header-rows: 1
@@ -251,17 +274,19 @@ its figures come from the tree itself.
      - control logic
      - bench
    * - ``hacc``
-     - 24 of 30 (bar 26), fails
+     - 26 of 30 (bar 26), passes
      - 18 of 20 (bar 14), passes
-     - copy without the failing step
+     - this tree
    * - ``hacc_partition``
      - 29 of 30 (bar 26), passes
      - 15 of 20 (bar 14), passes
-     - this tree
+     - before the sweeps
 
-Before the checks below were added, the same draw gave 24 and 17 for the top, and 20 and 4 for the partition,
-whose workload then had no BIST and no idle cycle inside a burst. These additions each caught mutants:
+Before the sweeps and the BIST-enable step, the same draw gave 25 and 18 for the top. Earlier, before the
+checks below were added, it gave 24 and 17 for the top, and 20 and 4 for the partition, whose workload then had
+no BIST and no idle cycle inside a burst. These additions each caught mutants:
 
+* a burst sent while BIST runs with enable written: the sequencer running during BIST (top 26),
 * BIST done times, each done bit against its March length: the frame-store march starting in the wrong phase
   (top 101), and partition march mutants that end early, late or never (partition 16, 20, 35, 91, 94, 96, 97,
   98 and 105 to 108),
@@ -270,23 +295,24 @@ whose workload then had no BIST and no idle cycle inside a burst. These addition
 * frames of a stream on their planned edges: the newest frame-store macro bit stuck (top 11, which an older
   check caught before).
 
-Survivors, and what was done for each:
+Survivors of the top (2, 8, 12 and 20 of all modules, 100 and 111 of control logic), and what was done for
+each. Top 10, the motion-store BIST fail flag without reset, is now proved equivalent, and top 22 is set aside
+by rule.
 
 * Top 2, the motion-store macro enable stuck on. It adds reads at the address already held, which changes power
   only, but it was not proved equivalent.
 * Top 8, every frame-store macro protected at a matching start. Frames on their planned edges in every stream,
-  and a frame sent while a queued matching runs, did not expose it. No other stimulus was found.
-* Top 10, the motion-store BIST fail flag without reset. It shows only with a macro that fails BIST, which no
-  port can cause.
-* Top 12, the read half of the set control without reset. The mutant runs start with it at 1, and the core
-  resets in mid-stream of ``resets``, ``beats`` and ``intensity`` do not expose it. No stimulus was found.
-* Top 20 and 111, the SAD array's sum valid set by a flush and the window's job zone kept by a flush. Every
-  flush in the runs (late bursts and disables while matching) is followed by a fresh matching, and no run
-  exposes them.
-* Top 26, the sequencer running during BIST. It needs the block enabled while BIST runs, which software must
-  not do (*Cumbrae-HACC ports and registers*, section Registers), so no test makes it.
-* Top 100, the window's issue flag without reset. A core reset during a window fetch (``intensity``, a reset
-  between a frame and its burst) does not expose it.
+  a frame sent while a queued matching runs, and in the sweeps frames at a word a cycle into a free macro (each
+  must take 256 cycles, or complete on a planned edge while a matching runs) did not expose it.
+* Top 12, the read half of the set control without reset. The mutant runs start with it at 1. Neither the core
+  resets in mid-stream of ``resets``, ``beats`` and ``intensity`` nor the eight resets inside set-form bursts
+  of the sweep expose it.
+* Top 20 and 111, the SAD array's sum valid set by a flush and the window's job zone kept by a flush. The sweeps
+  abandon a matching at 24 points (core resets, disables, short frames and late bursts, at different phases of
+  a zone), and the late-burst points start the next matching about 790 cycles after the abandon. Every next
+  set was exact with either mutant on, in all eleven runs of the mutant check.
+* Top 100, the window's issue flag without reset. Core resets during a window fetch (``intensity``, a reset
+  between a frame and its burst, and the eight resets of the sweep while a matching runs) do not expose it.
 * Partition 30, 95 and 102, a bank read strobe or macro enable stuck on. They add reads whose data no output
   uses, a change of power only.
 * Partition 101 and 103, the march read strobe stuck on and a march element case stuck. BIST still passes with
@@ -298,7 +324,8 @@ Survivors, and what was done for each:
 Coverage
 --------
 
-From the same copy of the tree as the top's mutants (the coverage check also needs every run to pass): lines
+From a copy of the tree before the fix of fault 1 and before the abandon sweeps (the coverage check also needs
+every run to pass), not rerun since: lines
 99.4% (1,035 of 1,041) and branches 98.5% (395 of 401), against bars of 90%. The unreached branches are:
 
 * the AHB slave's default state and its wait for the acknowledge to fall,
@@ -310,6 +337,10 @@ Not covered
 
 * The reference model's vectors in ``tests/cases`` are not read by any run.
 * No run makes a macro fail BIST, so BIST_FAIL and STATUS[3] are seen only at 0.
+* Enable written while BIST runs is checked only for what the specification states: beats are dropped,
+  ``intensity_ready`` is low and BIST ends with every done bit. What the write does otherwise (whether
+  CTRL.enable and STATUS[0] read 1, and the state of the stream when BIST ends) is not specified, so the bench
+  reads none of it and starts afresh with a disable and an enable.
 * The bench keeps weight-table writes away from matching, so a write while the lookup reads the table is not
   exercised.
 * The wait of a matching when both halves of the motion store are protected is not exercised.

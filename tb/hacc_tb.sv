@@ -1801,6 +1801,103 @@ module hacc_tb;
     $display("matching busy for about %0d cycles: %0d cycles of rounds a frame", busy_cycles, match_cycles);
   endtask
 
+  // ABANDONED MATCHINGS
+  localparam int ABANDON_RESET   = 0;
+  localparam int ABANDON_DISABLE = 1;
+  localparam int ABANDON_SHORT   = 2;
+  localparam int ABANDON_LATE    = 3;
+  localparam int SET_WAIT = FRAME_CYCLES + SET_MARGIN + 16;   // a set is complete this long after its frame at any n
+
+  // A frame at a word a cycle while a frame-store macro is free is never held back
+  task automatic rushed_frame(input int shift_x, input int shift_y, input int seed_value, input longint first_edge,
+                              input string what, output longint done);
+    longint started;
+    started = cycle;
+    send_words(KIND_TEXTURE, shift_x, shift_y, 5, seed_value, 0, FRAME_WORDS, 1'b1, first_edge + FRAME_WORDS - 1, 1, done);
+    if (first_edge > 0 && done != first_edge + FRAME_WORDS - 1)
+      fail($sformatf("%s: completed at edge %0d, planned for %0d", what, done, first_edge + FRAME_WORDS - 1));
+    else if (first_edge <= 0 && done - started > FRAME_WORDS + 8)
+      fail($sformatf("%s: took %0d cycles at a word a cycle", what, done - started));
+  endtask
+
+  // A fresh stream up to frame 2, with set 1 complete and the matching of frame 2 just started
+  task automatic prime_sets(input int index, output longint frame2_done);
+    longint done;
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(40);
+    rushed_frame(index, 0, seed + index, 0, "frame 0 after a fresh enable", done);
+    rushed_frame(index + 2, 1, seed + index, 0, "frame 1 after a fresh enable", done);
+    wait_until(done + SET_WAIT - FRAME_WORDS);
+    rushed_frame(index + 3, 3, seed + index, 0, "frame 2 after a fresh enable", frame2_done);
+  endtask
+
+  // Matching abandoned at a given point by a core reset in a burst that took its set, a disable, a short frame
+  // or a late burst; the next sets must be exact
+  task automatic abandon_sweep(input int kind, input int points, input int first_id);
+    longint frame2_done;
+    longint done;
+    logic [31:0] value;
+    int index;
+    int id;
+    /*verilator unroll_disable*/
+    for (int point = 0; point < points; point++) begin
+      int offset;
+      id = first_id + 10 * point;
+      prime_sets(point, frame2_done);
+      if (kind == ABANDON_RESET) begin
+        // beats 5 to 509, at a different phase of the zone each time
+        offset = 5 + (point * 149) % 505;
+        fork
+          send_burst(id, frame2_done + SET_MARGIN, BEATS, COUNT_MIXED);
+          begin
+            wait_slot(frame2_done + SET_MARGIN + offset, "core reset in a burst");
+            core_reset(200.0);
+          end
+        join
+        wait_cycles(20);
+        if (accepted.exists(id) && accepted[id] > offset)
+          fail($sformatf("burst %0d: %0d beats accepted before a core reset at beat %0d", id, accepted[id], offset));
+        configure(1'b0);
+      end else begin
+        send_burst(id, frame2_done + SET_MARGIN, BEATS, COUNT_MIXED);
+        check_outcome(id, EXPECT_SET, index);
+        offset = ((kind == ABANDON_LATE) ? 1000 : 700) + 37 * point;
+        if (kind == ABANDON_DISABLE) begin
+          wait_until(frame2_done + offset);
+          reg_write(REG_CTRL, 32'h0);
+        end else if (kind == ABANDON_SHORT) begin
+          send_words(KIND_RANDOM, 0, 0, 0, seed, 0, 20, 1'b1, 0, 1, done);
+          send_words(KIND_RANDOM, 0, 0, 0, seed, 0, 1, 1'b1, frame2_done + offset, 1, done);
+          if (done != frame2_done + offset)
+            fail($sformatf("marker after a short frame taken at edge %0d, planned for %0d", done, frame2_done + offset));
+          wait_cycles(2 * LATENCY);
+          reg_read(REG_STATUS, value);
+          if (value[4] !== 1'b0)
+            fail($sformatf("STATUS 0x%02h after a short frame abandoned the matching", value[5:0]));
+        end else begin
+          // frame 3 while set 2 is matched, then a late burst that drops set 2; frame 4 is matched against frame 3
+          rushed_frame(point + 5, 2, seed, frame2_done + offset - SET_MARGIN - FRAME_WORDS + 1, "frame 3 in a matching", done);
+          send_burst(id + 1, frame2_done + offset, BEATS, COUNT_MIXED);
+          check_outcome(id + 1, EXPECT_LATE, index);
+          rushed_frame(point + 6, 0, seed, 0, "frame 4 after a late burst", done);
+          wait_until(done + SET_WAIT - FRAME_WORDS);
+          rushed_frame(point + 8, 1, seed, 0, "frame 5 after a late burst", done);
+          send_burst(id + 2, done + SET_MARGIN, BEATS, COUNT_RANDOM);
+          check_outcome(id + 2, EXPECT_SET, index);
+        end
+      end
+      check_counters($sformatf("matching abandoned at point %0d", point));
+    end
+
+    // the last point is followed by a checked set
+    prime_sets(points, frame2_done);
+    id = first_id + 10 * points;
+    send_burst(id, frame2_done + SET_MARGIN, BEATS, COUNT_MIXED);
+    check_outcome(id, EXPECT_SET, index);
+    check_counters("after the abandoned matchings");
+  endtask
+
   // TESTS
   task automatic test_workload();
     longint done;
@@ -2039,6 +2136,8 @@ module hacc_tb;
   endtask
 
   task automatic test_bist();
+    logic [31:0] value;
+    int polls;
     power_on_reset();
     reg_expect(REG_BIST_DONE, 32'h0, "BIST_DONE after reset");
     reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after reset");
@@ -2069,6 +2168,47 @@ module hacc_tb;
     plan_burst(SET_MARGIN, EXPECT_SET);
     run_stream(400, 0, seed);
     check_counters("bist");
+
+    // an enable written while BIST runs: beats and intensity words are still refused until BIST is idle
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h2);
+    reg_write(REG_CTRL, 32'h1);
+    fork
+      send_burst(60, 0, BEATS, COUNT_RANDOM);
+      begin
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 2000; i++) begin
+          @(negedge clk);
+          if (intensity_ready !== 1'b0) begin
+            fail("intensity_ready high while BIST runs");
+            break;
+          end
+        end
+      end
+    join
+    wait_cycles(40);
+    expect_accepted(60, 0);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end while (value[1] !== 1'b0 && polls < 1000);
+    if (value[1] !== 1'b0)
+      fail("BIST with an enable written during it never ended");
+    push_event(EVENT_IRQ_SET, 1, 0);
+    reg_expect(REG_BIST_DONE, 32'h000F_FFFF, "BIST_DONE after an enable written during BIST");
+    reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after an enable written during BIST");
+
+    // a fresh enable after it
+    clear_plans();
+    plan_moving_frames(3, 4, 4);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(40);
+    run_stream(400, 70, seed);
+    check_counters("bist with an enable written during it");
   endtask
 
   // Releases the resets just after a rising hclk edge, so that the next address phase falls in the first cycle
@@ -2314,6 +2454,9 @@ module hacc_tb;
     if (stream_codes.size() < 6 || stream_codes[5] != AFTER_LATE)
       fail("no burst without a set after the late burst");
     check_counters("late");
+
+    // late bursts at points of a matching, each followed by a frame matched soon after the abandon
+    abandon_sweep(ABANDON_LATE, 6, 300);
   endtask
 
   // Limits: short bursts, and core resets at given beats
@@ -2365,6 +2508,9 @@ module hacc_tb;
     plan_burst(SET_MARGIN, EXPECT_SET);
     run_stream(300, 50, seed);
     check_counters("beats");
+
+    // core resets in bursts that took their set
+    abandon_sweep(ABANDON_RESET, 8, 300);
   endtask
 
   // Limits: intensity framing, an early marker, a discarded frame, core resets around frames
@@ -2490,6 +2636,9 @@ module hacc_tb;
     if (value[4] !== 1'b0)
       fail($sformatf("STATUS 0x%02h after a short frame abandoned the matching", value[5:0]));
     check_counters("short frame in a matching");
+
+    // short frames at other points of a matching
+    abandon_sweep(ABANDON_SHORT, 6, 300);
   endtask
 
   // Limits: disable in a burst, BIST over bursts, AHB errors and register behaviour
@@ -2618,6 +2767,9 @@ module hacc_tb;
       reg_write(REG_LATE + 12'(4 * i), 32'h0);
     clear_irq();
     check_counters("counter clear");
+
+    // disables at points of a matching
+    abandon_sweep(ABANDON_DISABLE, 6, 300);
   endtask
 
   // Limits: truncation, saturation, weight 0 and every weight table entry
