@@ -4,8 +4,8 @@ Top layout to GDS
 The top is laid out on the routed partition's views: the four partitions as hardened blocks with
 their LEF and one Liberty view a corner, the four top SRAMs and the top's own logic. Its clock tree
 balances the partitions' clk pins, with the insertion delay of the views, against the top's registers
-and SRAMs. The delivered layout is run top-route-4 in ``runs.csv`` (commit 7db9aff with the flow
-changes described here and in *Partition layout to GDS*).
+and SRAMs. The delivered layout is run top-nwell in ``runs.csv`` (commit b9810b6 with the flow
+changes described here, in *Partition layout to GDS* and in *Bank spacing and rule NW.b1*).
 
 =====================================  =========================================================
 target                                 files
@@ -23,15 +23,15 @@ Results
 ==========================================  ===================================================
 figure                                      value
 ==========================================  ===================================================
-setup slack, flow extraction, slow / fast   +0.379 / +2.240 ns
-hold slack, flow extraction, slow / fast    +0.191 / +0.065 ns
-setup / hold slack, sign-off                +0.203 / +0.069 ns
-cell area, utilization                      498,630 um2 (27,327 cells), 53.7%
-clk tree                                    973 buffers, mean register latency 3.04 ns at slow
-partition clk pins                          0.93 to 0.97 ns, 2.21 ns inside by the views
-hold buffers                                1,138
-global route overflow                       19 tracks on 19 edges, all with free tracks
-detailed route                              0 violations, 2,280,683 um of wire, 215,280 vias
+setup slack, flow extraction, slow / fast   +0.497 / +2.340 ns
+hold slack, flow extraction, slow / fast    +0.222 / +0.088 ns
+setup / hold slack, sign-off                +0.358 / +0.078 ns
+cell area, utilization                      496,728 um2 (27,246 cells), 53.7%
+clk tree                                    998 buffers, mean register latency 2.96 ns at slow
+partition clk pins                          1.19 to 1.25 ns, 1.75 ns inside by the views
+hold buffers                                933
+global route overflow                       13 tracks on 13 edges, all with free tracks
+detailed route                              0 violations, 2,253,057 um of wire, 215,173 vias
 channels                                    29.76 um
 ==========================================  ===================================================
 
@@ -68,8 +68,8 @@ top kept 70 chains and met setup.
 
 **Partition latency step.** After the tree, buffers can be put ahead of each partition's clk pin
 until the pin arrival plus the view's insertion delay reaches the top's mean. It added one buffer in
-run top-lat and none in the delivered run, where the partitions' insides stand 0.1 to 0.15 ns after
-the top's mean.
+run top-lat, none in run top-route-4 and one each at partitions 2 and 3 in the delivered run, where
+the partitions' insides stand from 0.01 ns before to 0.05 ns after the top's mean.
 
 **Port buffers (run top-route-1).** Timing-driven placement rebuffered ``hist_in_valid`` and dropped
 its port buffer, and repair after the tree rebuilt logic onto the port net, which failed electrical.
@@ -89,6 +89,7 @@ Not checked
 -----------
 
 DRC, LVS, antenna, power, IR drop, the clock checks and the rest of sign-off were not run on this
-layout, and neither was flat timing across the levels. The antenna values of the partition's abstract
+layout, and neither was flat timing across the levels. Only rule NW.b1 was checked, with the kit's
+deck outside sign-off (*Bank spacing and rule NW.b1*). The antenna values of the partition's abstract
 are absent, so nets into the partitions are not protected against antenna faults. The rst_n bound
-keeps only 0.20 ns at sign-off, and a later tree with a higher mean latency would miss it again.
+keeps only 0.36 ns at sign-off, and a later tree with a higher mean latency would miss it again.

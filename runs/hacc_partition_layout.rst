@@ -3,8 +3,8 @@ Partition layout to GDS
 
 The partition goes from placement through the clock tree, timing repair at the slow and fast corners,
 global and detailed routing, fill and GDS, and then gives the top its abstract and one timing view a
-corner. The delivered layout is run part-outhold in ``runs.csv``, made on commit 7db9aff with the flow
-changes described here.
+corner. The delivered layout is run part-nwell in ``runs.csv``, made on commit b9810b6 with the flow
+changes described here and the bank spacing of *Bank spacing and rule NW.b1*.
 
 =====================================  =========================================================
 target                                 files
@@ -23,21 +23,22 @@ Results
 ==========================================  ===================================================
 figure                                      value
 ==========================================  ===================================================
-setup slack, flow extraction, slow / fast   +0.688 / +2.709 ns
-hold slack, flow extraction, slow / fast    +0.293 / +0.101 ns
-setup / hold slack, sign-off                +0.663 / +0.099 ns
-cell area, utilization                      179,531 um2, 54.2%
-clock tree                                  404 buffers, latency 1.65 to 2.33 ns at slow
-hold buffers                                448
-global route overflow                       945 tracks on 682 edges, all with free tracks
-detailed route                              0 violations, 874,883 um of wire, 78,283 vias
+setup slack, flow extraction, slow / fast   +0.776 / +2.745 ns
+hold slack, flow extraction, slow / fast    +0.277 / +0.084 ns
+setup / hold slack, sign-off                +0.729 / +0.105 ns
+cell area, utilization                      176,775 um2, 54.0%
+clock tree                                  380 buffers, latency 1.42 to 1.84 ns at slow
+hold buffers                                446
+global route overflow                       728 tracks on 528 edges, all with free tracks
+detailed route                              0 violations, 863,472 um of wire, 78,688 vias
 ==========================================  ===================================================
 
 ``signoff run signoff/hacc_partition.toml --only slack,electrical`` passed on this layout (electrical
-19 of 19, slack 42 of 42). No other sign-off check was run here. The router's own report lines are
-in *tools/log/route.txt*.
+19 of 19, slack 42 of 42), and so did ``--only drc`` (3 of 3). No other sign-off check was run here.
+The router's own report lines are in *tools/log/route.txt*.
 
-The global-route overflow is counted against the derated capacity. By region of the partition:
+The global-route overflow is counted against the derated capacity. By region of the partition, in
+run part-outhold:
 
 =============  ======================  ========================
 region         tracks over, vertical   tracks over, horizontal
@@ -50,8 +51,9 @@ logic region   41                      0
 =============  ======================  ========================
 
 The side gaps are 97 um wide in this outline (the plan's first cut had 130 um), and the tightest
-area is at the west end of pin channel 1 (111% of what detailed routing can fill). Every edge still
-has free tracks, and detailed routing ends clean in its fifth pass.
+area is at the west end of pin channel 1 (113% of what detailed routing can fill in run part-nwell).
+Every edge still has free tracks, and detailed routing ends with no violation. In run part-nwell its
+passes left two Metal5 spacing faults, which the router's repair in small windows then cleared.
 
 Decisions
 ---------
@@ -95,5 +97,5 @@ in its logic region and left the top 70 such chains.
 Not checked
 -----------
 
-DRC, LVS, antenna, power, IR drop, the clock checks and the rest of sign-off were not run on this
-layout. The flow's own antenna check found no violation.
+LVS, antenna, power, IR drop, the clock checks and the rest of sign-off were not run on this layout.
+DRC is recorded in *Bank spacing and rule NW.b1*. The flow's own antenna check found no violation.

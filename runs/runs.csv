@@ -23,3 +23,5 @@ top-route-1,2026-12-23,hacc,final,7db9aff,13,-0.013,-0.051,0.093,307,0,53.7,5069
 top-route-2,2026-12-23,hacc,final,7db9aff,13,0.094,0.000,0.079,,,53.7,,reset bypass at the rst_n pin and port buffers kept; sign-off misses only rst_n recovery by 0.065; electrical pass
 top-route-3,2026-12-23,hacc,final,7db9aff,13,0.525,0.000,0.085,300,0,53.7,501137,CTS_BUF_DISTANCE 600; register mean 2.96 ns; sign-off slack 0.359/0.096; channels 30.24 um fail the floorplan check
 top-route-4,2026-12-23,hacc,final,7db9aff,13,0.379,0.000,0.065,19,0,53.7,498630,partitions stepped down to the site grid; channels 29.76 um; sign-off slack 0.203/0.069 and electrical pass; the delivered top
+part-nwell,2026-12-23,hacc_partition,final,b9810b6,13,0.776,0.000,0.084,728,0,54.0,176775,B lo kept 1.8 um or more below A hi (HACC_BANK_SPACE); 5.22 um between them in place of 1.44; sign-off drc NW.b1 260 to 0 and drc pass; sign-off slack 0.729/0.105 and electrical pass; the delivered partition
+top-nwell,2026-12-23,hacc,final,b9810b6,13,0.497,0.000,0.088,13,0,53.7,496728,new top netlist on the part-nwell views; whole-die GDS; sign-off slack 0.358/0.078 and electrical pass; NW.b1 not run by sign-off at the top; the delivered top

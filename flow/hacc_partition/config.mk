@@ -38,6 +38,10 @@ export HACC_BANK_MASTER = $(SRAM_BANK)
 # Banks from the south: A lo, B lo, A hi, B hi. Each pattern picks one instance by name.
 export HACC_BANK_ORDER = *u_a_lo* *u_b_lo* *u_a_hi* *u_b_hi*
 export HACC_MACRO_HALO = 2.0
+# The banks' NWell reaches their edge, so B lo and A hi, which face each other, keep at least the
+# 1.8 um of PWell that rule NW.b1 asks between NWells of different nets. Sign-off keeps a kit
+# macro's NWell without its taps and so sees the two banks' wells as different nets.
+export HACC_BANK_SPACE = 1.8
 export MACRO_PLACEMENT_TCL = $(HACC_SCRIPTS)/partition_macros.tcl
 export TAPCELL_TCL = $(HACC_SCRIPTS)/keepout.tcl
 export POST_FLOORPLAN_TCL = $(HACC_SCRIPTS)/partition_floorplan.tcl

@@ -42,7 +42,7 @@ proc snap_to_row {y} {
 }
 set y_b_hi [snap_to_row [expr {$core_y1 - $height}]]
 set y_a_hi [snap_to_row [expr {$y_b_hi - $channel - $height}]]
-set y_b_lo [snap_to_row [expr {$y_a_hi - $height}]]
+set y_b_lo [snap_to_row [expr {$y_a_hi - $height - $::env(HACC_BANK_SPACE)}]]
 set y_a_lo [snap_to_row [expr {$y_b_lo - $channel - $height}]]
 
 foreach inst $ordered y [list $y_a_lo $y_b_lo $y_a_hi $y_b_hi] orient {MX R0 MX R0} {
