@@ -306,7 +306,8 @@ Registers
   nothing.
 - ``CTRL.bist_start`` acts only when the same write leaves enable at 0 and BIST is not running. BIST then
   starts once the drain is over. ``STATUS.bist_running`` is high from the start until all 20 macros are
-  done. Software keeps enable at 0 while BIST runs.
+  done. Software keeps enable at 0 while BIST runs. A write of enable = 1 during BIST is taken, but the
+  block still takes no beat and no intensity word until BIST ends, and BIST runs to its end.
 - ``BIST_DONE`` and ``BIST_FAIL`` clear when BIST starts. Bit 4p + m is macro m of partition p (0 bank A
   lo, 1 bank B lo, 2 bank A hi, 3 bank B hi), bit 16 the motion store and bits 17 to 19 frame-store
   macros 0 to 2.

@@ -333,23 +333,29 @@ rule. The die area then joins the locked limits.
 Partition
 ---------
 
-The partition is about 1,045 x 1,570 um (1:1.5). From the south:
+The first cut was about 1,045 x 1,570 um (1:1.5), sized from the estimate of 15,000 cells. The trial
+layout re-derived the outline from the real cell area: 760,674 um2 of cells and macros after placement
+with scan flops gives 983.04 x 1,477.98 um (1:1.50) at 53%. From the south:
 
 =============================  ==========  =================================================
 region                         height, um  contents
 =============================  ==========  =================================================
-logic region                   725         port registers along the south edge, datapath
+logic region                   612.4       port registers along the south edge, datapath
 bank A lo (MX, pins north)     191.34
-pin channel 1                  40          read capture, write drivers, hold buffers
+pin channel 1                  43.02       read capture, write drivers, hold buffers
 bank B lo (R0, pins south)     191.34
+gap                            5.22        no cells
 bank A hi (MX, pins north)     191.34
-pin channel 2                  40          as pin channel 1
+pin channel 2                  43.02       as pin channel 1
 bank B hi (R0, pins south)     191.34
 =============================  ==========  =================================================
 
-The macros are 784.48 um wide, which leaves side gaps of 130 um. Vertical buses from the pin channels
-and the north pins reach the logic region through the side gaps on Metal2 and Metal4, because the macros
-block Metal1 to Metal4. The histogram ports never cross a macro.
+The macros are 784.48 um wide, which leaves side gaps of 99.3 um in the trial outline (130 um in the
+first cut). Vertical buses from the pin channels and the north pins reach the logic region through the
+side gaps on Metal2 and Metal4, because the macros block Metal1 to Metal4. The histogram ports never
+cross a macro. Banks B lo and A hi face each other with their NWells at the shared edge. The kit's
+abstract of an SRAM shows its wells without their taps, so the wells count as different nets and must
+stand 1.8 um apart: the gap keeps at least that before rounding to the rows.
 
 South pins carry the 8 lanes in lane order from west to east, each lane's 12 input bits beside its 16
 output bits, with ``hist_in_valid`` at the centre. The descriptor, control and test pins are on the north
@@ -358,13 +364,17 @@ edge.
 Die
 ---
 
-The die is about 4,520 x 2,220 um (2.04:1).
+The first cut was about 4,520 x 2,220 um (2.04:1). The trial layout sized the die at 53% with the
+partitions counted as macros: 4,979.52 x 2,494.80 um (2.0:1), with channels of 29.76 um between the
+partitions, which is the site grid's step below the 30 um limit.
 
-- The partitions stand in a row 25 um above the south edge, at x = 90 um, with 30 um channels between
-  them. The strip below them holds the top's port buffers and the valid qualifier.
-- The east corridor (160 um) holds the intensity input registers in the south-east corner and the bus
-  north.
-- The top region above the partitions (625 um) has the four top macros along the north edge, pins facing
+- The partitions stand in a row 26.46 um above the south edge (25 um in the first cut), centred, from
+  x = 478.56 um in the trial layout (90 um in the first cut), with the channels between them. The strip
+  below them holds the top's port buffers and the valid qualifier.
+- The east corridor (479 um in the trial layout, 160 um in the first cut) holds the intensity input
+  registers in the south-east corner and the bus north.
+- The top region above the partitions (990 um in the trial layout, 625 um in the first cut) has the four
+  top macros along the north edge, pins facing
   south, from west to east the motion store and frame macros 0, 1 and 2. The AHB unit is in the
   north-west, the sequencer under the motion store, and the window and SAD array under the frame store.
 - The channels carry only the top's power straps and a few top nets to the south strip (the accept term
