@@ -101,8 +101,10 @@ module hacc_tb;
   real  clk_period_ns = 8.695;
   logic clk     = 1'b0;
   logic hclk    = 1'b0;
-  logic rst_n   = 1'b0;
-  logic hresetn = 1'b0;
+  // Both resets start released, so that power-on gives a falling edge and the asynchronous resets act
+  // at once, from any start state, ahead of the first clock edge.
+  logic rst_n   = 1'b1;
+  logic hresetn = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
