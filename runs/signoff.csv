@@ -1,0 +1,21 @@
+name,figure,value
+hacc_partition,bench_frame_cycles,3584
+hacc_partition,bench_full_load_from_ns,543026
+hacc_partition,bench_full_load_to_ns,547523
+hacc_partition,bench_idle_from_ns,4992
+hacc_partition,bench_idle_to_ns,31080
+hacc_partition,bench_latency_cycles,6
+hacc_partition,bench_matching_from_ns,38602
+hacc_partition,bench_matching_to_ns,163267
+hacc_partition,cell_area_um2,176775
+hacc_partition,core_area_um2,1.43842e+06
+hacc_partition,die_area_um2,1.45291e+06
+hacc_partition,excepted_endpoints,0
+hacc_partition,exceptions,4
+hacc_partition,hold_slack_ns,0.105477
+hacc_partition,period_ns,8.695
+hacc_partition,power_mw,50.874
+hacc_partition,setup_slack_ns,0.728916
+hacc_partition,synth_cells,7317
+hacc_partition,timed_endpoints,7124
+hacc_partition,wire_length_um,863473

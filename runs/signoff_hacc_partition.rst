@@ -1,0 +1,65 @@
+Sign-off of hacc_partition
+==========================
+
+``signoff run signoff/hacc_partition.toml -j 8 --record`` on commit "Testbench: resets start released
+so that power-on gives a falling edge", with the layout of run part-nwell (*Partition layout to GDS*
+and *Bank spacing and rule NW.b1*), gave SIGNOFF PASS: 28 checks passed, and frozen,
+rebuilt, levels, goals and faults had nothing to judge. The figures are in ``runs/signoff.csv``.
+
+=======================================  =================================
+figure                                   value
+=======================================  =================================
+setup slack, func, slow                  +0.729 ns
+hold slack, func, fast / slow            +0.105 / +0.327 ns
+clock latency, skew                      1.83 ns, 0.188 ns
+power at full load (typical)             50.87 mW, of which SRAMs 34.35 mW
+static IR drop at full load              0.035% (limit 0.6%)
+utilization                              54.0%
+logic cells                              7,230 (planned 30,000 at most)
+mutants, all / control                   96.7% / 85%
+coverage, lines / branches               100% / 100%
+DRC, router violations                   0, 0
+=======================================  =================================
+
+Lines of the run:
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 3 s
+    PASS  placement    3 of 3 items passed, 7 s
+    PASS  crossings    2 of 2 items passed, 8 s
+    PASS  antenna      1 of 1 items passed, 14 s
+    PASS  grid         7 of 7 items passed, 15 s
+    PASS  equiv        6 of 6 items passed, 32 s
+    PASS  parasitics   3 of 3 items passed, 44 s
+    PASS  corners      12 of 12 items passed, 44 s
+    PASS  electrical   19 of 19 items passed, 46 s
+    PASS  slack        42 of 42 items passed, 46 s
+    PASS  macros       7 of 7 items passed, 69 s
+    PASS  constrained  19 of 19 items passed, 81 s
+    PASS  clocks       10 of 10 items passed, 81 s
+    PASS  exceptions   3 of 3 items passed, 83 s
+    PASS  sdc          20 of 20 items passed, 87 s
+    PASS  coverage     3 of 3 items passed, 87 s
+    PASS  bench        14 of 14 items passed, 131 s
+    PASS  routing      6 of 6 items passed, 149 s
+    PASS  power        3 of 3 items passed, 160 s
+    PASS  gatesim      22 of 22 items passed, 172 s
+    PASS  rtl          7 of 7 items passed, 187 s
+    PASS  lvs          10 of 10 items passed, 190 s
+    PASS  ir           2 of 2 items passed, 196 s
+    PASS  mutants      2 of 2 items passed, 316 s
+    PASS  drc          3 of 3 items passed, 387 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+
+The two runs before it failed. The first failed DRC (260 NW.b1 markers between banks B lo and A hi),
+branch coverage (89.7%, with only the workload run at this level) and the netlist simulation (an SRAM
+wrapper's check from a random start). The second, after those fixes, failed only the netlist
+simulation from the all-ones start, where the motion store's assertion sampled a full buffer before
+the first clock edge had applied the power-on reset; the bench now gives the reset a falling edge.
