@@ -42,3 +42,20 @@ equivalence-check: hacc_partition-netlist
 early-check: hacc_partition-place
 	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES) --early build/hacc_partition/placed.def
 	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES) --early build/hacc/synth.v
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, then the project's own checks on
+# the sign-off outputs: scan shift through every chain, the four-state reset check, channels and
+# utilization, flat timing across the levels and the power ratios.
+.PHONY: signoff own-checks
+
+signoff: synth hacc-final
+	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	$(MAKE) --no-print-directory check-scan-hacc SCAN_NETLIST_hacc=build/signoff/hacc/layout/final.v \
+	  SCAN_NETLIST_hacc_partition=build/signoff/hacc_partition/layout/final.v
+	$(MAKE) --no-print-directory sim-reset check-channels CHANNEL_DEF=build/hacc/final.def
+	$(MAKE) --no-print-directory check-flat-timing check-power
