@@ -4,8 +4,9 @@ Top layout to GDS
 The top is laid out on the routed partition's views: the four partitions as hardened blocks with
 their LEF and one Liberty view a corner, the four top SRAMs and the top's own logic. Its clock tree
 balances the partitions' clk pins, with the insertion delay of the views, against the top's registers
-and SRAMs. The delivered layout is run top-nwell in ``runs.csv`` (commit b9810b6 with the flow
-changes described here, in *Partition layout to GDS* and in *Bank spacing and rule NW.b1*).
+and SRAMs. The delivered layout is run top-antenna in ``runs.csv`` (commit e6b498c with the flow
+changes described here, in *Partition layout to GDS*, in *Bank spacing and rule NW.b1* and in
+*Antenna diodes at the partitions*).
 
 =====================================  =========================================================
 target                                 files
@@ -23,20 +24,22 @@ Results
 ==========================================  ===================================================
 figure                                      value
 ==========================================  ===================================================
-setup slack, flow extraction, slow / fast   +0.497 / +2.340 ns
-hold slack, flow extraction, slow / fast    +0.222 / +0.088 ns
-setup / hold slack, sign-off                +0.358 / +0.078 ns
-cell area, utilization                      496,728 um2 (27,246 cells), 53.7%
+setup slack, flow extraction, slow / fast   +0.446 / +2.351 ns
+hold slack, flow extraction, slow / fast    +0.227 / +0.079 ns
+setup / hold slack, sign-off                +0.366 / +0.064 ns
+cell area, utilization                      501,171 um2 (28,162 cells), 53.8%
+antenna diodes                              1,062, at partition inputs and the gates they drive
 clk tree                                    998 buffers, mean register latency 2.96 ns at slow
 partition clk pins                          1.19 to 1.25 ns, 1.75 ns inside by the views
-hold buffers                                933
-global route overflow                       13 tracks on 13 edges, all with free tracks
-detailed route                              0 violations, 2,253,057 um of wire, 215,173 vias
+hold buffers                                808
+global route overflow                       3 edges with more wires than free tracks
+detailed route                              0 violations, 2,402,510 um of wire, 220,680 vias
 channels                                    29.76 um
 ==========================================  ===================================================
 
 ``signoff run signoff/hacc.toml --only slack,electrical`` passed on this layout (electrical 19 of
-19, slack 48 of 48), timed by the partitions' views, not flat. ``make check-floorplan-hacc`` passes.
+19, slack 48 of 48), timed by the partitions' views, not flat, and so did ``--only antenna``. ``make
+check-floorplan-hacc`` passes on the placement, which the diodes after the tree leave as it was.
 
 Decisions
 ---------
@@ -82,14 +85,21 @@ SRAMs share sub-cells. Copies for the merge leave those cells empty. All 190 sha
 geometry in every file, and the partition cell in the merged top of run top-route-1 differed from
 ``build/hacc_partition/final.gds`` on none of its 34 layers.
 
+**Antenna diodes (runs top-diode-in and top-antenna).** The partition's LEF states the gate area of
+many inputs on Metal5 only, and the router's repair left a 340 um Metal4 wire from
+``u_partition2/scan_en`` that sign-off failed (ratio 376.51 against 200). A diode now stands beside
+every partition input and every gate that a partition drives, placed before global routing. This
+added 6.6% to the wire, against 1.9% for diodes at the inputs alone. The run is recorded in
+*Antenna diodes at the partitions*.
+
 **Channels.** Rounding each partition's position to the site grid made the channels 30.24 um, over
 the 30 um limit. The positions are now rounded down, which gives 29.76 um.
 
 Not checked
 -----------
 
-DRC, LVS, antenna, power, IR drop, the clock checks and the rest of sign-off were not run on this
-layout, and neither was flat timing across the levels. Only rule NW.b1 was checked, with the kit's
-deck outside sign-off (*Bank spacing and rule NW.b1*). The antenna values of the partition's abstract
-are absent, so nets into the partitions are not protected against antenna faults. The rst_n bound
+DRC, LVS, power, IR drop, the clock checks and the rest of sign-off were not run on this layout,
+and neither was flat timing across the levels. Only rule NW.b1 was checked, with the kit's
+deck outside sign-off (*Bank spacing and rule NW.b1*). The kit's antenna deck was not run on the
+top's GDS, so the diodes at the gates that the partitions drive are unchecked. The rst_n bound
 keeps only 0.36 ns at sign-off, and a later tree with a higher mean latency would miss it again.

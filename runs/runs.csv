@@ -25,3 +25,5 @@ top-route-3,2026-12-23,hacc,final,7db9aff,13,0.525,0.000,0.085,300,0,53.7,501137
 top-route-4,2026-12-23,hacc,final,7db9aff,13,0.379,0.000,0.065,19,0,53.7,498630,partitions stepped down to the site grid; channels 29.76 um; sign-off slack 0.203/0.069 and electrical pass; the delivered top
 part-nwell,2026-12-23,hacc_partition,final,b9810b6,13,0.776,0.000,0.084,728,0,54.0,176775,B lo kept 1.8 um or more below A hi (HACC_BANK_SPACE); 5.22 um between them in place of 1.44; sign-off drc NW.b1 260 to 0 and drc pass; sign-off slack 0.729/0.105 and electrical pass; the delivered partition
 top-nwell,2026-12-23,hacc,final,b9810b6,13,0.497,0.000,0.088,13,0,53.7,496728,new top netlist on the part-nwell views; whole-die GDS; sign-off slack 0.358/0.078 and electrical pass; NW.b1 not run by sign-off at the top; the delivered top
+top-diode-in,2026-12-23,hacc,final,e6b498c,13,,,,15,0,53.7,,diodes at the 516 partition inputs before global routing; 2296538 um of wire; sign-off antenna pass; slack not run; not kept
+top-antenna,2026-12-23,hacc,final,e6b498c,13,0.446,0.000,0.079,3,0,53.8,501171,diodes at the partition inputs and the 546 gates they drive (1062 in all); sign-off antenna 1 net to 0; sign-off slack 0.366/0.064 and electrical pass; 2402510 um of wire; 3 gcell edges over their free tracks after global routing; the delivered top

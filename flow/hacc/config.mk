@@ -114,3 +114,7 @@ export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(HACC_SCRIPTS)/layer_adjust.tcl
+# Diodes beside the partitions' inputs and the gates they drive, placed before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(HACC_SCRIPTS)/partition_diodes.tcl
+export HACC_DIODE_CELL = sg13g2_antennanp
+export HACC_DIODE_PIN = A
