@@ -93,9 +93,10 @@ Targets run: ``hacc-final`` from global routing, after touching ``4_cts.odb`` an
 Not checked
 -----------
 
-The kit's antenna deck, in the stricter form that counts a driver only where a lower metal joins it,
-was not run on the top's GDS, so the diodes at the gates that the partitions drive have not been
-judged by any check. Why the router's check passed the partition inputs was not established beyond
-the layer of the stated gate area. Sign-off's routing check did not finish (see above). The rest of
-sign-off (DRC, LVS and the others) was not run on this layout.
+The kit's antenna deck was run once on the top's GDS of run top-antenna (``final.gds``, 21 minutes),
+in a stricter form that counts no diode through a higher metal. It gave no marker on any of its 31
+rules. It was not run on run top-nwell, and it was not seen to fail on a bad layout, so this result
+alone does not show what the diodes at the gates protect. Why the router's check passed the partition
+inputs was not established beyond the layer of the stated gate area. Sign-off's routing check did not
+finish (see above). The rest of sign-off (DRC, LVS and the others) was not run on this layout.
 The crowding in the strip below the partitions leaves less room there for later repairs.

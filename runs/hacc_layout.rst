@@ -100,6 +100,7 @@ Not checked
 
 DRC, LVS, power, IR drop, the clock checks and the rest of sign-off were not run on this layout,
 and neither was flat timing across the levels. Only rule NW.b1 was checked, with the kit's
-deck outside sign-off (*Bank spacing and rule NW.b1*). The kit's antenna deck was not run on the
-top's GDS, so the diodes at the gates that the partitions drive are unchecked. The rst_n bound
+deck outside sign-off (*Bank spacing and rule NW.b1*). The kit's antenna deck, in a stricter form,
+gave no marker on the top's GDS, but it was not seen to fail on a bad layout (*Antenna diodes at the
+partitions*). Sign-off's routing check did not finish on this layout. The rst_n bound
 keeps only 0.36 ns at sign-off, and a later tree with a higher mean latency would miss it again.
