@@ -33,10 +33,12 @@ module hacc_clock_reset (
   );
 
   // PARTITION CLOCK ENABLE
-  // Launched from a register because the partitions budget it as a timed input.
+  // Launched from a register because the partitions budget it as a timed input. It is high in reset,
+  // so the partitions' clocks run and their registers also see the reset on a clock edge: a simulator
+  // that models an asynchronous reset by its falling edge then resets them from any start state.
   always_ff @(posedge clk or negedge rst_n_core) begin
     if (!rst_n_core) begin
-      clock_enable <= 1'b0;
+      clock_enable <= 1'b1;
     end else begin
       clock_enable <= enable | bist_busy | drain;
     end

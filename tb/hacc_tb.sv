@@ -1343,6 +1343,9 @@ module hacc_tb;
   endtask
 
   task automatic power_on_reset();
+    // A falling edge after time 0, which every simulator sees as an event
+    if ($realtime == 0.0)
+      #1.0;
     rst_n   = 1'b0;
     hresetn = 1'b0;
     /*verilator unroll_disable*/
