@@ -12,37 +12,74 @@ proc required {name} {
   return $::env($name)
 }
 
+proc optional {name} {
+  return [expr {[info exists ::env($name)] ? [string trim $::env($name)] : ""}]
+}
+
 proc existing {path} {
   if {![file isfile $path]} { fail "missing $path" }
   return $path
 }
 
 # INPUTS
+# Every file is checked before the first is read, so that a missing one never leaves a partial run.
 set saif_dir [required POWER_SAIF_DIR]
 set runs {full_load matching idle}
 foreach run $runs { existing [file join $saif_dir $run.saif] }
+set scope [required POWER_SAIF_SCOPE]
 set label [required POWER_LABEL]
+set liberties [lmap liberty [required POWER_LIBERTY] { existing $liberty }]
+set netlists [lmap netlist [required POWER_NETLISTS] { existing $netlist }]
+set top [required POWER_TOP]
+set top_spef [existing [required POWER_SPEF]]
+set block [optional POWER_BLOCK]
+if {$block ne ""} { set block_spef [existing [required POWER_BLOCK_SPEF]] }
+set sdc [existing [required POWER_SDC]]
 
-foreach liberty [required POWER_LIBERTY] { read_liberty [existing $liberty] }
-foreach netlist [required POWER_NETLISTS] { read_verilog [existing $netlist] }
-link_design [required POWER_TOP]
+# DESIGN
+foreach liberty $liberties { read_liberty $liberty }
+foreach netlist $netlists { read_verilog $netlist }
+link_design $top
 
-foreach item [required POWER_SPEF] {
-  if {[regexp {^([^=]+)=(.+)$} $item -> instance path]} {
-    read_spef -path $instance [existing $path]
-  } else {
-    read_spef [existing $item]
-  }
+# PARASITICS
+# The top's file first, then the block's under each of its instances.
+read_spef $top_spef
+if {$block ne ""} {
+  set instances [get_cells -filter "ref_name == $block" *]
+  if {[llength $instances] == 0} { fail "$top has no instance of $block" }
+  foreach cell $instances { read_spef -path [get_full_name $cell] $block_spef }
+  puts "POWER $top with $block parasitics under [lmap cell $instances { get_full_name $cell }]"
+}
+
+# Only top ports without loads may lack parasitics. A driver inside the design without them means a
+# file was not read or does not match its netlist.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} \
+        $annotation -> unannotated listed partial]} {
+  fail "no parasitic annotation report"
+}
+set inner [lsearch -all -inline [lmap name [split $listed \n] { string trim $name }] */*]
+puts "POWER parasitics missing on $unannotated drivers, [llength $inner] of them inside the design, partial on $partial"
+if {[llength $inner] > 0 || $partial > 0} {
+  fail "drivers without parasitics: [join [lrange $inner 0 4] {, }]"
 }
 
 set ::clock_tree_built 1
-source [existing [required POWER_SDC]]
+source $sdc
 set_propagated_clock [all_clocks]
 
+set srams [lmap cell [get_cells -hierarchical -filter "is_memory == 1"] { get_full_name $cell }]
+set others [lmap cell [get_cells -hierarchical -filter "is_macro == 1"] {
+  expr {[get_full_name $cell] in $srams ? [continue] : [get_full_name $cell]}
+}]
+puts "POWER [llength $srams] SRAM instances, [llength $others] other macros"
+if {[llength $others] > 0} { fail "macros other than SRAMs would count as SRAM power: [lrange $others 0 4]" }
+
 # WINDOWS
-# Standard cells are everything but macros and pads.
+# The Macro group holds the SRAMs, and standard cells are everything but macros and pads.
 package require json
-set scope [required POWER_SAIF_SCOPE]
 foreach run $runs {
   read_saif -scope $scope [file join $saif_dir $run.saif]
   sta::redirect_string_begin
@@ -61,17 +98,25 @@ foreach run $runs {
   if {$pct < $least_annotated_pct} { fail "$run: activity on [format %.1f $pct]% of the pins, at least $least_annotated_pct% needed" }
 
   sta::redirect_string_begin
-  report_power -format json
+  report_power -format json -digits 6
   set groups [json::json2dict [sta::redirect_string_end]]
   foreach group {Total Macro Pad} {
     if {![dict exists $groups $group total]} { fail "$run: no $group power" }
   }
   set total($run) [dict get $groups Total total]
-  set macro($run) [dict get $groups Macro total]
-  set cells($run) [expr {$total($run) - $macro($run) - [dict get $groups Pad total]}]
+  set sram($run) [dict get $groups Macro total]
+  set cells($run) [expr {$total($run) - $sram($run) - [dict get $groups Pad total]}]
   if {!($total($run) > 0)} { fail "$run: no power" }
-  puts [format "POWER %s total %.3f mW, standard cells %.3f mW, macros %.3f mW" \
-          $run [expr {1e3 * $total($run)}] [expr {1e3 * $cells($run)}] [expr {1e3 * $macro($run)}]]
+  puts [format "POWER %s total %.3f mW, standard cells %.3f mW, SRAMs %.3f mW" \
+          $run [expr {1e3 * $total($run)}] [expr {1e3 * $cells($run)}] [expr {1e3 * $sram($run)}]]
+  if {$block ne ""} {
+    sta::redirect_string_begin
+    report_power -instances $instances -format json -digits 6
+    set shares [json::json2dict [sta::redirect_string_end]]
+    if {[llength $shares] != [llength $instances]} { fail "$run: no power of the $block instances" }
+    set line [lmap share $shares { format "%s %.3f" [dict get $share name] [expr {1e3 * [dict get $share total]}] }]
+    puts "POWER $run by $block instance, mW: [join $line {, }]"
+  }
 }
 
 # RATIOS
@@ -79,7 +124,7 @@ set idle_ratio [expr {$cells(idle) / $cells(full_load)}]
 set matching_ratio [expr {$total(matching) / $total(full_load)}]
 set failed 0
 foreach {name ratio limit} [list "idle cells / full-load cells" $idle_ratio $idle_limit \
-                                 "matching / full load, macros included" $matching_ratio $matching_limit] {
+                                 "matching / full load, SRAMs included" $matching_ratio $matching_limit] {
   set verdict [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} { set failed 1 }
   puts [format "%s power %s: %.1f%%, limit %.0f%% (%s)" $verdict $name [expr {100 * $ratio}] \

@@ -59,9 +59,17 @@ def entry_text(name, values):
     return "(" + escape(name) + " " + " ".join("(" + " ".join(value) + ")" for value in values) + ")"
 
 
+def unknown(values):
+    """A net that was X or Z for the whole window: no level time and no toggles."""
+    times = {value[0]: value[1] for value in values if len(value) == 2}
+    return times.get("T0") == "0" and times.get("T1") == "0"
+
+
 def convert(modules, module_name, node, out, counts):
     module = scan_chains.resolved(modules, modules[module_name])
     nets, children = scope_nets(node)
+    counts["nets"] += len(nets)
+    counts["unknown"] += sum(1 for values in nets.values() if unknown(values))
     ports = [bit for direction in ("input", "output", "inout") for bit in module.port_bits(direction)]
     out.append("(NET")
     out += [entry_text(port, nets[port]) for port in ports if port in nets]
@@ -111,7 +119,7 @@ def main():
             return 1
         node = children[name]
 
-    counts = {"pins": 0, "unmatched": 0, "missing scopes": []}
+    counts = {"pins": 0, "unmatched": 0, "nets": 0, "unknown": 0, "missing scopes": []}
     body = []
     convert(modules, args.top, node, body, counts)
     if counts["missing scopes"]:
@@ -125,7 +133,8 @@ def main():
             handle.write(f"(INSTANCE {escape(name)}\n")
         handle.write("\n".join(body) + "\n")
         handle.write(")" * len(path) + "\n)\n")
-    print(f"{args.output}: {counts['pins']} cell pins from their nets, {counts['unmatched']} pins on nets without activity")
+    print(f"{args.output}: {counts['pins']} cell pins from their nets, {counts['unmatched']} pins on nets without activity, "
+          f"{counts['unknown']} of {counts['nets']} nets unknown for the whole window")
     return 0
 
 
