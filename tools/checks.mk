@@ -9,7 +9,6 @@ export CHECK_SIM_THREADS := $(CHECK_THREADS)
 PDK_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB_DIR := /opt/orfs/flow/platforms/ihp-sg13g2/lib
 SRAM_LIB_DIR := $(PDK_LIB)/sg13g2_sram/lib
-PARTITION_RESULTS := build/hacc_partition/flow/results/ihp-sg13g2/hacc_partition/base
 
 .PHONY: check-scan-hacc_partition check-scan-hacc check-scan-fails sim-reset-fails check-channels \
 	check-channels-fails check-power check-power-fails check-flat-timing check-flat-timing-fails
@@ -80,47 +79,84 @@ check-channels-fails:
 	grep 'channel between u_partition2 and u_partition3' $(CHECKS_DIR)/channel_bad/check.log
 
 # POWER RATIOS
-# Until both levels are routed, the figures are an estimate for one partition: its routed netlist and
-# the flow's parasitics, with activity from the bench runs of that netlist inside the top's RTL. The
-# top's own cells and macros are then left out.
-POWER_LEVEL ?= hacc_partition
-POWER_PARTITION_NETLIST ?= $(PARTITION_RESULTS)/6_final.v
-POWER_PARTITION_SPEF ?= $(PARTITION_RESULTS)/6_final.spef
-POWER_DIR ?= $(CHECKS_DIR)/power
+# The whole block from the sign-off outputs of both levels: the top's netlist and parasitics, and the
+# partition's under each of its instances. POWER_LEVEL=hacc_partition gives an estimate for
+# u_partition0 alone, its netlist inside the top's RTL, with the top's own cells and macros left out.
+POWER_LEVEL ?= hacc
+POWER_SIGNOFF_TOP ?= build/signoff/hacc
+POWER_SIGNOFF_BLOCK ?= build/signoff/hacc_partition
+POWER_CORNER := typ_1p20V_25C
+POWER_DIR ?= $(CHECKS_DIR)/power/$(POWER_LEVEL)
 POWER_WINDOWS = --window workload:full_load_from_ns:full_load_to_ns \
 	--window matching:matching_from_ns:matching_to_ns --window idle:idle_from_ns:idle_to_ns
-POWER_LABEL_hacc_partition = estimate: u_partition0 alone, routed netlist with the flow's parasitics, top not included
-POWER_LIBERTY = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(SRAM_LIB_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-	$(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib \
-	$(SRAM_LIB_DIR)/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+POWER_LIBERTY = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(POWER_CORNER).lib \
+	$(foreach m,512x64 256x64 64x64,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(m)_c2_bm_bist_$(POWER_CORNER).lib)
+POWER_BLOCK_NETLIST = $(POWER_SIGNOFF_BLOCK)/layout/final.v
+POWER_BLOCK_SPEF = $(POWER_SIGNOFF_BLOCK)/parasitics/$(POWER_CORNER).spef
 
-# power_run SAIF_DIR NETLIST SPEF LOG: the ratios of the partition from the activity in SAIF_DIR
+POWER_TOP_hacc := hacc
+POWER_NETLISTS_hacc = $(POWER_BLOCK_NETLIST) $(POWER_SIGNOFF_TOP)/layout/final.v
+POWER_SIM_hacc = hacc=$(POWER_SIGNOFF_TOP)/layout/final.v hacc_partition=$(POWER_BLOCK_NETLIST)
+POWER_SPEF_hacc = $(POWER_SIGNOFF_TOP)/parasitics/$(POWER_CORNER).spef
+POWER_BLOCK_hacc := hacc_partition
+POWER_SCOPE_hacc := hacc_tb/dut
+POWER_LABEL_hacc := whole block, both levels routed, typical corner
+
+POWER_TOP_hacc_partition := hacc_partition
+POWER_NETLISTS_hacc_partition = $(POWER_BLOCK_NETLIST)
+POWER_SIM_hacc_partition = hacc_partition=$(POWER_BLOCK_NETLIST)
+POWER_SPEF_hacc_partition = $(POWER_BLOCK_SPEF)
+POWER_BLOCK_hacc_partition :=
+POWER_SCOPE_hacc_partition := hacc_tb/dut/u_partition0
+POWER_LABEL_hacc_partition := estimate: u_partition0 alone, top not included
+
+# power_run SAIF_DIR TOP_SPEF BLOCK LOG: the ratios from the activity in SAIF_DIR
 define power_run
 	mkdir -p $(1)/pins; \
 	for run in workload:full_load matching:matching idle:idle; do \
-	  python3 scripts/saif_pins.py $(1)/$${run%%:*}.saif $(2) --top hacc_partition \
-	    --scope hacc_tb/dut/u_partition0 -o $(1)/pins/$${run##*:}.saif || exit 1; \
+	  python3 scripts/saif_pins.py $(1)/$${run%%:*}.saif $(POWER_NETLISTS_$(POWER_LEVEL)) \
+	    --top $(POWER_TOP_$(POWER_LEVEL)) --scope $(POWER_SCOPE_$(POWER_LEVEL)) -o $(1)/pins/$${run##*:}.saif || exit 1; \
 	done; \
-	POWER_LIBERTY="$(POWER_LIBERTY)" POWER_NETLISTS="$(2)" POWER_TOP=hacc_partition \
-	  POWER_SPEF="$(3)" POWER_SDC=constraints/hacc_partition.func.sdc POWER_SAIF_DIR=$(1)/pins \
-	  POWER_SAIF_SCOPE=hacc_tb/dut/u_partition0 POWER_LABEL="$(POWER_LABEL_hacc_partition)" \
+	POWER_LIBERTY="$(POWER_LIBERTY)" POWER_NETLISTS="$(POWER_NETLISTS_$(POWER_LEVEL))" \
+	  POWER_TOP=$(POWER_TOP_$(POWER_LEVEL)) POWER_SPEF="$(2)" POWER_BLOCK="$(3)" POWER_BLOCK_SPEF="$(POWER_BLOCK_SPEF)" \
+	  POWER_SDC=constraints/$(POWER_TOP_$(POWER_LEVEL)).func.sdc POWER_SAIF_DIR=$(1)/pins \
+	  POWER_SAIF_SCOPE=$(POWER_SCOPE_$(POWER_LEVEL)) POWER_LABEL="$(POWER_LABEL_$(POWER_LEVEL))" \
 	  $(CHECK_STA) -exit scripts/power_ratios.tcl > $(4) 2>&1; \
 	status=$$?; grep -E '^(POWER|PASS|FAIL)' $(4); \
 	test $$status -eq 0 && grep -q '^PASS power idle' $(4) && grep -q '^PASS power matching' $(4)
 endef
 
 check-power:
-	@test -f $(POWER_PARTITION_NETLIST) || { echo "FAIL power: missing $(POWER_PARTITION_NETLIST)"; exit 1; }
-	python3 tools/check_sim.py activity hacc --netlist hacc_partition=$(POWER_PARTITION_NETLIST) \
+	@test -n "$(POWER_TOP_$(POWER_LEVEL))" || { echo "FAIL power: no level $(POWER_LEVEL)"; exit 1; }
+	@for file in $(POWER_NETLISTS_$(POWER_LEVEL)) $(POWER_SPEF_$(POWER_LEVEL)) \
+	    $(if $(POWER_BLOCK_$(POWER_LEVEL)),$(POWER_BLOCK_SPEF)); do \
+	  test -f $$file || { echo "FAIL power: missing $$file"; exit 1; }; \
+	done
+	python3 tools/check_sim.py activity hacc $(addprefix --netlist ,$(POWER_SIM_$(POWER_LEVEL))) \
 	  $(POWER_WINDOWS) --out $(POWER_DIR)
-	$(call power_run,$(POWER_DIR),$(POWER_PARTITION_NETLIST),$(POWER_PARTITION_SPEF),$(POWER_DIR)/power.log)
+	$(call power_run,$(POWER_DIR),$(POWER_SPEF_$(POWER_LEVEL)),$(POWER_BLOCK_$(POWER_LEVEL)),$(POWER_DIR)/power.log)
 
-# The same activity without the idle window must fail.
+# On the activity of the last check-power run: idle taken from the full-load window must fail its ratio,
+# and a run without the idle activity or without the top's parasitics must stop at the missing file.
+# At the top level, the partitions left without their parasitics must fail as well.
+POWER_BAD_DIR = $(CHECKS_DIR)/power_bad/$(POWER_LEVEL)
 check-power-fails:
-	rm -rf $(CHECKS_DIR)/power_bad && mkdir -p $(CHECKS_DIR)/power_bad
-	cp $(POWER_DIR)/workload.saif $(POWER_DIR)/matching.saif $(CHECKS_DIR)/power_bad/
-	! ( $(call power_run,$(CHECKS_DIR)/power_bad,$(POWER_PARTITION_NETLIST),$(POWER_PARTITION_SPEF),$(CHECKS_DIR)/power_bad/power.log) )
+	rm -rf $(POWER_BAD_DIR) && mkdir -p $(POWER_BAD_DIR)/busy $(POWER_BAD_DIR)/no_idle $(POWER_BAD_DIR)/all
+	cp $(POWER_DIR)/workload.saif $(POWER_DIR)/matching.saif $(POWER_BAD_DIR)/busy/
+	cp $(POWER_DIR)/workload.saif $(POWER_BAD_DIR)/busy/idle.saif
+	! ( $(call power_run,$(POWER_BAD_DIR)/busy,$(POWER_SPEF_$(POWER_LEVEL)),$(POWER_BLOCK_$(POWER_LEVEL)),$(POWER_BAD_DIR)/busy.log) )
+	grep '^FAIL power idle' $(POWER_BAD_DIR)/busy.log
+	cp $(POWER_DIR)/workload.saif $(POWER_DIR)/matching.saif $(POWER_BAD_DIR)/no_idle/
+	! ( $(call power_run,$(POWER_BAD_DIR)/no_idle,$(POWER_SPEF_$(POWER_LEVEL)),$(POWER_BLOCK_$(POWER_LEVEL)),$(POWER_BAD_DIR)/no_idle.log) ) > $(POWER_BAD_DIR)/no_idle.out
+	grep '^FAIL.*idle.saif' $(POWER_BAD_DIR)/no_idle.out
+	cp $(POWER_DIR)/workload.saif $(POWER_DIR)/matching.saif $(POWER_DIR)/idle.saif $(POWER_BAD_DIR)/all/
+	! ( $(call power_run,$(POWER_BAD_DIR)/all,$(POWER_BAD_DIR)/none.spef,$(POWER_BLOCK_$(POWER_LEVEL)),$(POWER_BAD_DIR)/no_spef.log) )
+	grep '^FAIL power: missing .*none.spef' $(POWER_BAD_DIR)/no_spef.log
+ifneq ($(POWER_BLOCK_$(POWER_LEVEL)),)
+	! ( $(call power_run,$(POWER_BAD_DIR)/all,$(POWER_SPEF_$(POWER_LEVEL)),,$(POWER_BAD_DIR)/no_block_spef.log) )
+	grep '^FAIL power: drivers without parasitics' $(POWER_BAD_DIR)/no_block_spef.log
+endif
+	@echo "PASS the power check failed on each bad input"
 
 # FLAT TIMING
 # Both levels' final netlists and parasitics from their sign-off runs, one session a mode with the
