@@ -66,3 +66,7 @@ reason = "read data and the error flag are held by the core side from before the
 what = "unread_input"
 names = ["htrans[0]", "hwdata[31]", "hwdata[30]", "hwdata[29]", "hwdata[28]", "hwdata[27]", "hwdata[26]", "hwdata[25]", "hwdata[24]", "hwdata[23]", "hwdata[22]", "hwdata[21]", "hwdata[20]", "hwdata[19]", "hwdata[18]", "hwdata[17]", "hwdata[16]", "hwdata[15]", "hwdata[14]", "hwdata[13]", "hwdata[12]", "hwdata[11]", "hwdata[10]", "hwdata[9]", "hwdata[8]"]
 reason = "AHB-Lite's full buses: no writable register field lies above bit 7, and the slave treats sequential and non-sequential transfers alike, so htrans[0] is not needed"
+
+# DECKS
+[decks]
+extra_rules = false

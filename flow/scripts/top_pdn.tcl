@@ -8,11 +8,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# TopMetal1 and TopMetal2 mesh, with the Metal1 rails joined straight to TopMetal1.
+# TopMetal1 and TopMetal2 mesh, with the Metal1 rails joined straight to TopMetal1. The TopMetal2
+# straps carry the supply from the six edge taps across the die, so they are four times as wide as
+# TopMetal1's: at 6 um the drop reached 3.1% at the centre of partition 1. Wider TopMetal1 straps
+# would take their via stacks through the strip below the partitions, which global routing needs.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 60.0 -offset 15.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 15.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 24.0 -pitch 60.0 -offset 15.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
