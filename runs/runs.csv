@@ -27,3 +27,4 @@ part-nwell,2026-12-23,hacc_partition,final,b9810b6,13,0.776,0.000,0.084,728,0,54
 top-nwell,2026-12-23,hacc,final,b9810b6,13,0.497,0.000,0.088,13,0,53.7,496728,new top netlist on the part-nwell views; whole-die GDS; sign-off slack 0.358/0.078 and electrical pass; NW.b1 not run by sign-off at the top; the delivered top
 top-diode-in,2026-12-23,hacc,final,e6b498c,13,,,,15,0,53.7,,diodes at the 516 partition inputs before global routing; 2296538 um of wire; sign-off antenna pass; slack not run; not kept
 top-antenna,2026-12-23,hacc,final,e6b498c,13,0.446,0.000,0.079,3,0,53.8,501171,diodes at the partition inputs and the 546 gates they drive (1062 in all); sign-off antenna 1 net to 0; sign-off slack 0.366/0.064 and electrical pass; 2402510 um of wire; 3 gcell edges over their free tracks after global routing; the delivered top
+top-grid,2026-12-23,hacc,final,aa7b443,13,0.450,0.000,,15,0,,,TopMetal2 straps 24 um in place of 6; clock_enable high in reset; TopMetal1 12 um tried first and stopped global routing (GRT-0116); the delivered top
