@@ -18,27 +18,34 @@ Run records and the run table are in `runs/`.
 ## Targets and results
 
 Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32V_m40C with the
-SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level.
+SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
+are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.695 ns | partition setup +0.663 ns, hold +0.099 ns; top +0.203 / +0.069 ns | partition sign-off; top `--only slack,electrical` (runs: *Partition layout to GDS*, *Top layout to GDS*) |
+| core clock, partition | 8.695 ns | setup +0.729 ns, hold +0.105 ns | partition sign-off (*Sign-off of hacc_partition*) |
+| core clock, top (partitions by their views) | 8.695 ns | setup +0.366 ns, hold +0.064 ns on run top-antenna; the slack check passes on run top-grid | `--only slack,electrical`, whole top sign-off (*Top layout to GDS*) |
 | placed timing within 5% of the period | WNS >= -0.43 ns | partition +0.233 ns, top -0.047 ns | *Placement of both levels on the real netlists* |
 | latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | bench run `workload` |
 | matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | bench run `workload` |
+| static IR at full load, partition | 0.6% | 0.035% | partition sign-off |
+| static IR at full load, top | 1.0% | 0.30% on VDD, 0.24% on VSS | top sign-off on run top-grid (*Top supply grid and the static drop*) |
+| idle standard-cell power against full load | at most 15% | 9.8% | `make check-power` on the sign-off netlists of run top-antenna |
+| matching-only block power against full load | at most 35% | 8.6% (19.5 against 227.4 mW) | same |
+| channels between partitions | at most 30 um | 29.76 um | `make check-floorplan-hacc` |
+| partition utilization | 53% +/- 1 at the outline | 53.3% placed, 54.0% routed | floorplan check, partition sign-off |
+| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels (bench run `bist`) | sign-off gatesim of each level |
 | partition cells | 30,000 | 7,230 logic cells | *First synthesis and the choice of SAD_ELEMENTS* |
 | top cells | 32,000 | 19,412 logic cells | same |
-| partition utilization | 53% +/- 1 at the outline | 53.3% placed, 54.2% routed | `make check-floorplan-hacc_partition`, partition sign-off |
-| channels between partitions | at most 30 um | 29.76 um | `make check-floorplan-hacc` |
-| partition static IR at full load | 0.6% | 0.053% | partition sign-off |
-| top static IR, idle and matching-only power ratios, BIST on the final netlist | see the plan | not measured yet | open |
 
 ## Status
 
-The design is not signed off. The partition's whole sign-off run passed 25 checks and failed DRC
-(260 markers of NW.b1 beside the banks), coverage (89.7% of branches when the partition's bench ran
-only the workload; 3 of 3 since all runs are used) and the netlist simulation (an SRAM wrapper's check
-fired from a random start, since fixed). Every open item stands in `signoff/pending` with its figure.
+`hacc_partition` signs off: SIGNOFF PASS with 28 checks. The top is not signed off. Its whole run on
+run top-grid passed every check up to DRC, LVS, IR, power, the netlist simulation and the mutants,
+and failed DRC on one TopMetal1 sliver (rule TM1.a at the north edge above frame macro 0). Its
+DRC leaves out the kit's extra rules, as a release run does for a design of over 10,000 cells. Flat
+timing across the levels has not been run, and the RTL is not frozen. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Building and testing
 
@@ -46,7 +53,8 @@ The test command, which continuous integration calls, is
 
     make test
 
-It runs the reference model's cases, `signoff run --only lock,design,bench,mutants` on both levels,
+It runs the reference model's cases, `signoff run --only lock,design,bench` on both levels (with the
+partition's mutants),
 synthesis of both levels, the partition through placement with the stage check and the floorplan and
 scan check (each of these checks is also run on a bad input that it must reject), the equivalence
 proof of the placed partition against the RTL, and `signoff run --early` on both levels.
