@@ -63,7 +63,7 @@ plan, and the status names the run that covers each row.
      - ``bist`` bench run (all 20 macros, per-macro done time and pass), ``control`` and
        ``workload`` runs (BIST with a burst inside it and one over its end), wrapper assertion on
        the ``A_BIST_EN`` rule; BIST in the final-netlist simulation at sign-off
-     - passes on the RTL; the netlist simulation is open (signoff/pending)
+     - passes on the RTL, and in the sign-off netlist simulation of both levels from every start (*Sign-off of hacc_partition*)
    * - R5
      - Zones 5 and 6 back to back with different sources and weights. The descriptor port register holds
        zone 5 for two edges, but beats 2 and 3 read, and all four beats write, with zone 6's fields.
@@ -125,8 +125,8 @@ plan, and the status names the run that covers each row.
      - The fast corner uses the macros' fast_1p32V_m55C view, and hold buffers are sized at slow.
      - partition sign-off at the fast corner with the fast_1p32V_m55C views of the macros, hold at
        every macro input at both corners
-     - partition: hold slack +0.099 ns at fast and +0.312 ns at slow over all endpoints, macro
-       inputs included; the top is open
+     - partition sign-off: hold slack +0.105 ns at fast and +0.327 ns at slow over all endpoints, macro inputs included; the top's slack check passes with all three macro types' fast views
+
    * - S1
      - Burst k is late, so the matching of frame k is abandoned and frame k+1 skipped. Burst k+1 then
        finds no set and, under the first rule, abandons the matching of frame k+2 and skips frame k+3,
