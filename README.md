@@ -41,10 +41,12 @@ are in `runs/`.
 ## Status
 
 `hacc_partition` signs off: SIGNOFF PASS with 28 checks. The top is not signed off. Its whole run on
-run top-grid passed every check up to DRC, LVS, IR, power, the netlist simulation and the mutants,
-and failed DRC on one TopMetal1 sliver (rule TM1.a at the north edge above frame macro 0). Its
-DRC leaves out the kit's extra rules, as a release run does for a design of over 10,000 cells. Flat
-timing across the levels has not been run, and the RTL is not frozen. Every open item stands in
+run top-grid passed 28 checks (bench, netlist simulation, equivalence, crossings, slack, electrical,
+clocks, antenna, routing, LVS, power, IR and mutants among them) and failed two: DRC on one TopMetal1
+sliver (rule TM1.a at the north edge above frame macro 0), and levels, because the partition's PASS
+predates a change to a top RTL file that its bench reads. Its DRC leaves out the kit's extra rules, as
+a release run does for a design of over 10,000 cells. Flat timing across the levels misses hold by
+0.802 ns and is not yet diagnosed, and the RTL is not frozen. Every open item stands in
 `signoff/pending` with its figure.
 
 ## Building and testing
