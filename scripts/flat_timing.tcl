@@ -24,25 +24,23 @@ proc figure {command} {
 }
 
 # INPUTS
+# One corner a session, as sign-off times each corner: with several corners loaded in one session,
+# the parasitics read with -corner left most nets unannotated and mixed the clock latencies.
 # Every file is checked before the first is read, so that a missing one never leaves a partial run.
 set mode [required FLAT_MODE]
 set sdc [existing [required FLAT_SDC]]
-set corners [required FLAT_CORNERS]
+set corner [required FLAT_CORNER]
 set top [required FLAT_TOP]
 set top_netlist [existing [required FLAT_TOP_NETLIST]]
 set block [required FLAT_BLOCK]
 set block_netlist [existing [required FLAT_BLOCK_NETLIST]]
-foreach corner $corners {
-  foreach liberty [required FLAT_LIBERTY_$corner] { existing $liberty }
-  existing [required FLAT_TOP_SPEF_$corner]
-  existing [required FLAT_BLOCK_SPEF_$corner]
-}
+set liberties [required FLAT_LIBERTY]
+foreach liberty $liberties { existing $liberty }
+set top_spef [existing [required FLAT_TOP_SPEF]]
+set block_spef [existing [required FLAT_BLOCK_SPEF]]
 
 # DESIGN
-define_corners {*}$corners
-foreach corner $corners {
-  foreach liberty $::env(FLAT_LIBERTY_$corner) { read_liberty -corner $corner $liberty }
-}
+foreach liberty $liberties { read_liberty $liberty }
 read_verilog $block_netlist
 read_verilog $top_netlist
 link_design $top
@@ -53,13 +51,30 @@ puts "FLAT $top with [llength $instances] instances of $block: [lmap cell $insta
 
 # PARASITICS
 # The top's file first, then each copy of the block under its instance.
-foreach corner $corners {
-  read_spef -corner $corner $::env(FLAT_TOP_SPEF_$corner)
-  foreach cell $instances {
-    read_spef -corner $corner -path [get_full_name $cell] $::env(FLAT_BLOCK_SPEF_$corner)
+read_spef $top_spef
+foreach cell $instances {
+  read_spef -path [get_full_name $cell] $block_spef
+}
+# Every driver but a top-level port (some inputs are unread) must be annotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set counted 0
+set missing {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers} $line -> count]} {
+    incr counted
+  } elseif {[regexp {^\s+(\S+)} $line -> driver]} {
+    if {[string first / $driver] >= 0 || [llength [get_ports -quiet $driver]] == 0} { lappend missing $driver }
+  } elseif {[string trim $line] ne ""} {
+    fail "unparsed annotation line: $line"
   }
 }
-report_parasitic_annotation
+if {$counted != 2} { fail "annotation report without its two counts" }
+if {[llength $missing]} {
+  fail "[llength $missing] drivers without parasitics, the first [lrange $missing 0 4]"
+}
+puts "FLAT parasitics on every driver but unread top-level ports"
 
 # CONSTRAINTS
 set ::clock_tree_built 1
@@ -75,18 +90,16 @@ foreach {kind flag} {setup -max hold -min} {
   set verdict PASS
   if {$slack eq "INF" || $slack eq "-INF"} {
     set verdict FAIL
-    puts "FAIL flat timing $mode $kind: no constrained path"
+    puts "FAIL flat timing $mode $corner $kind: no constrained path"
   } elseif {$slack < 0} {
     set verdict FAIL
   }
   if {$verdict eq "FAIL"} { set failed 1 }
-  puts "$verdict flat timing $mode $kind over corners $corners: worst slack $slack ns, total negative slack $tns ns"
+  puts "$verdict flat timing $mode $corner $kind: worst slack $slack ns, total negative slack $tns ns"
 }
 
-foreach corner $corners {
-  puts "WORST PATHS $mode $corner"
-  report_checks -path_delay min_max -corner $corner -group_path_count 3 -format end
-}
+puts "WORST PATHS $mode $corner"
+report_checks -path_delay min_max -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap input_pins} -digits 3
 report_checks -path_delay min -group_path_count 1 -fields {slew cap input_pins} -digits 3
 exit $failed
