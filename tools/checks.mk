@@ -159,37 +159,43 @@ endif
 	@echo "PASS the power check failed on each bad input"
 
 # FLAT TIMING
-# Both levels' final netlists and parasitics from their sign-off runs, one session a mode with the
-# slow and fast corners.
+# Both levels' final netlists and parasitics from their sign-off runs, one session a mode and corner,
+# as sign-off times them (a session with several corners loaded mixed their parasitics).
 FLAT_SIGNOFF_TOP ?= build/signoff/hacc
 FLAT_SIGNOFF_BLOCK ?= build/signoff/hacc_partition
-FLAT_CORNER_slow := slow_1p08V_125C
-FLAT_CORNER_fast := fast_1p32V_m40C
-FLAT_LIBERTY_slow := $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach m,512x64 256x64 64x64,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
-FLAT_LIBERTY_fast := $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(foreach m,512x64 256x64 64x64,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(m)_c2_bm_bist_fast_1p32V_m55C.lib)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# The SRAMs' fast view is at -55 C, the cells' at -40 C.
+flat_sram_corner = $(if $(filter fast_%,$(1)),fast_1p32V_m55C,$(1))
+flat_liberty = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(1).lib \
+	$(foreach m,512x64 256x64 64x64,$(SRAM_LIB_DIR)/RM_IHPSG13_1P_$(m)_c2_bm_bist_$(call flat_sram_corner,$(1)).lib)
 
-# flat_run MODE TOP_FOLDER BLOCK_FOLDER LOG
+# flat_run MODE CORNER TOP_FOLDER BLOCK_FOLDER LOG [BLOCK_SPEF]
 define flat_run
-	FLAT_MODE=$(1) FLAT_SDC=constraints/hacc.$(1).sdc FLAT_CORNERS="slow fast" FLAT_TOP=hacc \
-	  FLAT_TOP_NETLIST=$(2)/layout/final.v FLAT_BLOCK=hacc_partition FLAT_BLOCK_NETLIST=$(3)/layout/final.v \
-	  FLAT_LIBERTY_slow="$(FLAT_LIBERTY_slow)" FLAT_LIBERTY_fast="$(FLAT_LIBERTY_fast)" \
-	  FLAT_TOP_SPEF_slow=$(2)/parasitics/$(FLAT_CORNER_slow).spef FLAT_TOP_SPEF_fast=$(2)/parasitics/$(FLAT_CORNER_fast).spef \
-	  FLAT_BLOCK_SPEF_slow=$(3)/parasitics/$(FLAT_CORNER_slow).spef FLAT_BLOCK_SPEF_fast=$(3)/parasitics/$(FLAT_CORNER_fast).spef \
-	  $(CHECK_STA) -exit scripts/flat_timing.tcl > $(4) 2>&1; \
-	  status=$$?; grep -E '^(FLAT|PASS|FAIL)' $(4); \
-	  test $$status -eq 0 && test $$(grep -c '^PASS flat timing' $(4)) -eq 2
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/hacc.$(1).sdc FLAT_TOP=hacc \
+	  FLAT_TOP_NETLIST=$(3)/layout/final.v FLAT_BLOCK=hacc_partition FLAT_BLOCK_NETLIST=$(4)/layout/final.v \
+	  FLAT_LIBERTY="$(call flat_liberty,$(2))" \
+	  FLAT_TOP_SPEF=$(3)/parasitics/$(2).spef FLAT_BLOCK_SPEF=$(if $(6),$(6),$(4)/parasitics/$(2).spef) \
+	  $(CHECK_STA) -exit scripts/flat_timing.tcl > $(5) 2>&1; \
+	  status=$$?; grep -E '^(FLAT|PASS|FAIL)' $(5); \
+	  test $$status -eq 0 && test $$(grep -c '^PASS flat timing' $(5)) -eq 2
 endef
 
+# Every mode and corner runs; the target fails after the last if any failed.
 check-flat-timing:
 	mkdir -p $(CHECKS_DIR)/flat
-	$(call flat_run,func,$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat/func.log)
-	$(call flat_run,shift,$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat/shift.log)
+	@failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  if ( $(call flat_run,$(mode),$(corner),$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat/$(mode)_$(corner).log) ); \
+	  then :; else failed=1; fi;)) \
+	  test $$failed -eq 0 && echo "PASS flat timing in every mode and corner" || { echo "FAIL flat timing"; exit 1; }
 
-# A top folder without its parasitics must fail.
+# A top folder without its parasitics must fail, and so must a block file that annotates one net only.
 check-flat-timing-fails:
 	rm -rf $(CHECKS_DIR)/flat_bad && mkdir -p $(CHECKS_DIR)/flat_bad/top/layout
 	touch $(CHECKS_DIR)/flat_bad/top/layout/final.v
-	! ( $(call flat_run,func,$(CHECKS_DIR)/flat_bad/top,$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat_bad/func.log) )
+	! ( $(call flat_run,func,slow_1p08V_125C,$(CHECKS_DIR)/flat_bad/top,$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat_bad/func.log) )
 	grep '^FAIL flat timing: missing' $(CHECKS_DIR)/flat_bad/func.log
+	awk '{ print } /^\*END/ { exit }' $(FLAT_SIGNOFF_BLOCK)/parasitics/slow_1p08V_125C.spef > $(CHECKS_DIR)/flat_bad/no_nets.spef
+	! ( $(call flat_run,func,slow_1p08V_125C,$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat_bad/no_nets.log,$(CHECKS_DIR)/flat_bad/no_nets.spef) )
+	grep '^FAIL flat timing: [0-9]* drivers without parasitics' $(CHECKS_DIR)/flat_bad/no_nets.log
+	@echo "PASS the flat timing check failed on each bad input"
