@@ -50,6 +50,11 @@ export HACC_PARTITION_CHANNEL = 30.0
 export HACC_TOP_MACRO_ORDER = *motion_store* *frame0* *frame1* *frame2*
 export HACC_TOP_MACRO_MASTERS = $(MOTION) $(FRAME)
 export HACC_MACRO_HALO = 2.0
+# The core grid's TopMetal1 straps (top_pdn.tcl), from the core's west edge. The top macros are
+# placed so that no halo edge runs through one of them (top_macros.tcl).
+export HACC_TOP_TM1_WIDTH = 6.0
+export HACC_TOP_TM1_PITCH = 60.0
+export HACC_TOP_TM1_OFFSET = 15.0
 export MACRO_PLACEMENT_TCL = $(HACC_SCRIPTS)/top_macros.tcl
 export TAPCELL_TCL = $(HACC_SCRIPTS)/keepout.tcl
 export POST_FLOORPLAN_TCL = $(HACC_SCRIPTS)/scan_swap.tcl

@@ -50,10 +50,43 @@ foreach pattern $::env(HACC_TOP_MACRO_ORDER) {
 }
 set widths [lmap inst $ordered { expr {[[$inst getMaster] getWidth] / double($dbu)} }]
 set gap [expr {($core_x1 - $core_x0 - [tcl::mathop::+ {*}$widths]) / ([llength $ordered] + 1)}]
+
+# A halo edge that runs through a core TopMetal1 strap cuts the strap short, and the grid then leaves a
+# piece of it narrower than the layer's minimum width between the halo and the core's north edge
+# (TM1.a, seen at sign-off on frame macro 0). Each macro therefore moves east, a site at a time, until
+# both halo edges clear every strap by the layer's minimum spacing.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set tm1_space [expr {[$tm1 getSpacing] / double($dbu)}]
+set halo $::env(HACC_MACRO_HALO)
+proc clear_of_straps {edge} {
+  upvar core_x0 core_x0 tm1_space space
+  set pitch $::env(HACC_TOP_TM1_PITCH)
+  set half [expr {$::env(HACC_TOP_TM1_WIDTH) / 2.0}]
+  set centre [expr {$core_x0 + $::env(HACC_TOP_TM1_OFFSET)}]
+  set k [expr {round(($edge - $centre) / $pitch)}]
+  foreach j [list [expr {$k - 1}] $k [expr {$k + 1}]] {
+    set strap [expr {$centre + $j * $pitch}]
+    if {abs($edge - $strap) < $half + $space} { return 0 }
+  }
+  return 1
+}
 set x [expr {$core_x0 + $gap}]
 foreach inst $ordered width $widths {
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   set y [expr {$core_y0 + floor(($core_y1 - $height - $core_y0) / 3.78) * 3.78}]
-  place_macro -macro_name [$inst getName] -location [list [on_grid $x 0.48] $y] -orientation R0
+  # place_macro aligns the macro's pins to the tracks, so each trial is read back from the database.
+  set wanted [on_grid $x 0.48]
+  set moves 0
+  while 1 {
+    # place_macro locks what it places: unlock before a further trial.
+    if {$moves} { $inst setPlacementStatus PLACED }
+    place_macro -macro_name [$inst getName] -location [list [expr {$wanted + $moves * 0.48}] $y] -orientation R0
+    set placed [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+    if {[clear_of_straps [expr {$placed - $halo}]] && [clear_of_straps [expr {$placed + $width + $halo}]]} break
+    if {[incr moves] > 40} { utl::error FLW 942 "no place for [$inst getName] clear of the TopMetal1 straps" }
+  }
+  if {$moves} {
+    utl::info FLW 943 "[$inst getName] at x [format %.2f $placed], [format %.2f [expr {$moves * 0.48}]] um east, clear of the TopMetal1 straps"
+  }
   set x [expr {$x + $width + $gap}]
 }

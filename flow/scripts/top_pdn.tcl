@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # would take their via stacks through the strip below the partitions, which global routing needs.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 60.0 -offset 15.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(HACC_TOP_TM1_WIDTH) \
+  -pitch $::env(HACC_TOP_TM1_PITCH) -offset $::env(HACC_TOP_TM1_OFFSET)
 add_pdn_stripe -grid core -layer TopMetal2 -width 24.0 -pitch 60.0 -offset 15.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
