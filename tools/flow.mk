@@ -5,7 +5,10 @@ PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD_DIR ?= $(PROJECT_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_PNR ?= /usr/local/bin/laypnr
-FLOW_THREADS ?= 8
+# Threads of each level's runs, pinned, since the placer's result depends on them: the delivered
+# partition (run part-nwell) was built on 4 and the delivered top (run top-strip) on 8.
+FLOW_THREADS_hacc_partition ?= 4
+FLOW_THREADS_hacc ?= 8
 FLOW_VARIANT ?= base
 SIGNOFF ?= signoff
 
@@ -21,7 +24,7 @@ flow_netlist = $(or $(NETLIST_$(1)),$(BUILD_DIR)/$(1)/synth.v)
 flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
 	WORK_HOME=$(BUILD_DIR)/$(1)/flow FLOW_VARIANT=$(FLOW_VARIANT) \
-	OPENROAD_EXE=$(FLOW_PNR) NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(FLOW_PNR) NUM_CORES=$(FLOW_THREADS_$(1)) \
 	SYNTH_NETLIST_FILES=$(call flow_netlist,$(1)) HACC_BUILD=$(BUILD_DIR) \
 	HACC_PARTITION_VIEWS=$(call level_out,hacc_partition)/views \
 	HACC_MERGE_GDS=$(call level_out,hacc)/merge \
