@@ -11,7 +11,8 @@ STDCELL_LIB_DIR := /opt/orfs/flow/platforms/ihp-sg13g2/lib
 SRAM_LIB_DIR := $(PDK_LIB)/sg13g2_sram/lib
 
 .PHONY: check-scan-hacc_partition check-scan-hacc check-scan-fails sim-reset-fails check-channels \
-	check-channels-fails check-power check-power-fails check-flat-timing check-flat-timing-fails
+	check-channels-fails check-power check-power-fails check-flat-timing check-flat-timing-fails \
+	check-clock-tree check-clock-tree-fails
 
 # SCAN SHIFT
 # scan_check NETLISTS TOP FOLDER: trace the chains, then shift the pattern through them. An open chain
@@ -188,6 +189,35 @@ check-flat-timing:
 	  if ( $(call flat_run,$(mode),$(corner),$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat/$(mode)_$(corner).log) ); \
 	  then :; else failed=1; fi;)) \
 	  test $$failed -eq 0 && echo "PASS flat timing in every mode and corner" || { echo "FAIL flat timing"; exit 1; }
+
+# CLOCK TREES
+# Insertion delay and skew of each clock at each level's registers and macros, and the clock-gate
+# enables that cross the levels, on the same flat design, one session a mode and corner.
+# clock_run MODE CORNER TOP_FOLDER BLOCK_FOLDER LOG [SDC]
+define clock_run
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(if $(6),$(6),constraints/hacc.$(1).sdc) FLAT_TOP=hacc \
+	  FLAT_TOP_NETLIST=$(3)/layout/final.v FLAT_BLOCK=hacc_partition FLAT_BLOCK_NETLIST=$(4)/layout/final.v \
+	  FLAT_LIBERTY="$(call flat_liberty,$(2))" \
+	  FLAT_TOP_SPEF=$(3)/parasitics/$(2).spef FLAT_BLOCK_SPEF=$(4)/parasitics/$(2).spef \
+	  FLAT_CLOCK_TSV=$(basename $(5)).tsv \
+	  $(CHECK_STA) -exit scripts/clock_tree.tcl > $(5) 2>&1; \
+	  status=$$?; grep -E '^(CLOCK|PASS|FAIL)' $(5); \
+	  test $$status -eq 0 && grep -q '^PASS clock tree' $(5)
+endef
+
+check-clock-tree:
+	mkdir -p $(CHECKS_DIR)/clock
+	@failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  if ( $(call clock_run,$(mode),$(corner),$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/clock/$(mode)_$(corner).log) ); \
+	  then :; else failed=1; fi;)) \
+	  test $$failed -eq 0 && echo "PASS clock trees in every mode and corner" || { echo "FAIL clock trees"; exit 1; }
+
+# Constraints without a clock must fail.
+check-clock-tree-fails:
+	rm -rf $(CHECKS_DIR)/clock_bad && mkdir -p $(CHECKS_DIR)/clock_bad
+	! ( $(call clock_run,func,slow_1p08V_125C,$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/clock_bad/no_clock.log,tests/cases/clock_tree_bad/no_clock.sdc) )
+	grep '^FAIL clock tree: no clock' $(CHECKS_DIR)/clock_bad/no_clock.log
+	@echo "PASS the clock tree check failed on its bad input"
 
 # A top folder without its parasitics must fail, and so must a block file that annotates one net only.
 check-flat-timing-fails:
