@@ -11,7 +11,8 @@ include tools/checks.mk
 
 .PHONY: all test model-test function-check early-check layout-check equivalence-check
 
-all: synth hacc_partition-place hacc-place
+# Both levels from the sources to GDS, with the partition's views and the whole die's merged GDS
+all: synth hacc-final
 
 # CONTINUOUS INTEGRATION
 # The README's test command: what every landing must pass.
@@ -24,12 +25,12 @@ model-test:
 	grep -Eq '^Ran [1-9][0-9]* tests?' build/model-test.log
 	grep -q '^OK' build/model-test.log
 
-# Bench and design description of each level from the sources alone, and the partition's mutants.
-# The top's mutant figure still lands on 25 or 26 of 30 from one run to the next (signoff/pending), so
-# it stays out of this gate until a better test settles it.
+# Bench, design description and coverage of each level from the sources alone (coverage since the RTL
+# freeze), and the partition's mutants. The top's mutant figure still lands on 25 or 26 of 30 from one
+# run to the next (signoff/pending), so it stays out of this gate until a better test settles it.
 function-check:
-	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/hacc_partition.function
-	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/hacc.function
+	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/hacc_partition.function
+	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/hacc.function
 
 # Partition through global placement with its stage check, then the floorplan and scan check,
 # each seen to fail on a bad input
@@ -47,8 +48,9 @@ early-check: hacc_partition-place
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then the project's own checks on
 # the sign-off outputs: scan shift through every chain, the four-state reset check, channels and
-# utilization, flat timing across the levels and the power ratios.
-.PHONY: signoff own-checks
+# utilization, flat timing and the clock trees across the levels, and the power ratios. own-checks-fails
+# runs each of those checks on its bad inputs, where each must fail.
+.PHONY: signoff own-checks own-checks-fails
 
 signoff: synth hacc-final
 	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES)
@@ -59,4 +61,8 @@ own-checks:
 	$(MAKE) --no-print-directory check-scan-hacc SCAN_NETLIST_hacc=build/signoff/hacc/layout/final.v \
 	  SCAN_NETLIST_hacc_partition=build/signoff/hacc_partition/layout/final.v
 	$(MAKE) --no-print-directory sim-reset check-channels CHANNEL_DEF=build/hacc/final.def
-	$(MAKE) --no-print-directory check-flat-timing check-power
+	$(MAKE) --no-print-directory check-flat-timing check-clock-tree check-power
+
+own-checks-fails:
+	$(MAKE) --no-print-directory check-scan-fails sim-reset-fails check-channels-fails \
+	  check-flat-timing-fails check-clock-tree-fails check-power-fails
