@@ -134,6 +134,8 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
        STATUS while running and after, BIST_DONE 0xFFFFF, BIST_FAIL 0, IRQ_STATUS[0] and ``irq``, then normal
        operation. Then enable written while BIST runs: a burst sent after it is dropped, ``intensity_ready``
        stays low, BIST ends with BIST_DONE 0xFFFFF and BIST_FAIL 0, and a fresh enable gives a normal stream.
+       Last, BIST with ``test_mode`` high, which holds every macro disabled: BIST_DONE and BIST_FAIL 0xFFFFF
+       and STATUS 0x0C; after a reset, BIST_FAIL, BIST_DONE and STATUS read 0.
      - passes
      - 1.0
      - 3
@@ -336,7 +338,8 @@ Not covered
 -----------
 
 * The reference model's vectors in ``tests/cases`` are not read by any run.
-* No run makes a macro fail BIST, so BIST_FAIL and STATUS[3] are seen only at 0.
+* BIST fails only in the ``bist`` run's test-mode step, where every macro fails at once; a single failing
+  macro, or one failing bit, is not made.
 * Enable written while BIST runs is checked only for what the specification states: beats are dropped,
   ``intensity_ready`` is low and BIST ends with every done bit. What the write does otherwise (whether
   CTRL.enable and STATUS[0] read 1, and the state of the stream when BIST ends) is not specified, so the bench
@@ -349,4 +352,4 @@ Not covered
 * The exact cycle at which a set becomes usable is measured for the probed sets only.
 * The random start state is the random point of traffic at which each reset starts. Runs from a random register
   state are left to the netlist simulations.
-* Scan, ``test_mode`` and ``scan_en`` are held at 0.
+* Scan and ``scan_en`` are held at 0, and ``test_mode`` is high only in the ``bist`` run's failing step.

@@ -139,6 +139,7 @@ module hacc_tb;
   logic [31:0]  hrdata;
   logic         irq;
   logic [12:0]  scan_out;
+  logic         test_mode = 1'b0;     // high only in the bist run's failing step
 
   // A second slave on the bus can hold hready low during its own data phase
   logic other_phase = 1'b0;
@@ -170,7 +171,7 @@ module hacc_tb;
     .hrdata          (hrdata),
     .irq             (irq),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (13'd0),
     .scan_out        (scan_out)
   );
@@ -2214,6 +2215,40 @@ module hacc_tb;
     wait_cycles(40);
     run_stream(400, 70, seed);
     check_counters("bist with an enable written during it");
+
+    // BIST with test_mode high, which holds every macro disabled (interface, Test): every march reads
+    // back data that it never wrote, so each macro's fail bit sets. A reset then clears every fail and
+    // done bit before any later BIST starts.
+    reg_write(REG_CTRL, 32'h0);
+    wait_cycles(40);
+    @(negedge clk);
+    test_mode = 1'b1;
+    run_bist_failing();
+    @(negedge clk);
+    test_mode = 1'b0;
+    power_on_reset();
+    reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after a reset that follows a failed BIST");
+    reg_expect(REG_BIST_DONE, 32'h0, "BIST_DONE after a reset that follows a failed BIST");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a reset that follows a failed BIST");
+  endtask
+
+  // BIST that must fail on every macro: each done bit sets, as does each fail bit and STATUS[3]
+  task automatic run_bist_failing();
+    logic [31:0] value;
+    int polls;
+    reg_write(REG_CTRL, 32'h2);
+    polls = 0;
+    do begin
+      reg_read(REG_BIST_DONE, value);
+      polls++;
+    end while (value[19:0] !== 20'hFFFFF && polls < 3000);
+    if (value[19:0] !== 20'hFFFFF)
+      fail($sformatf("BIST_DONE 0x%05h in test mode, expected every macro done", value[19:0]));
+    reg_read(REG_STATUS, value);
+    if (value[5:0] !== 6'b001100)
+      fail($sformatf("STATUS after BIST in test mode 0x%02h, expected done, failed, idle and disabled", value[5:0]));
+    reg_expect(REG_BIST_FAIL, 32'h000F_FFFF, "BIST_FAIL after BIST in test mode");
+    push_event(EVENT_IRQ_SET, 1, 0);
   endtask
 
   // Releases the resets just after a rising hclk edge, so that the next address phase falls in the first cycle
