@@ -175,35 +175,42 @@ class Check:
         for (component, pin), net in pin_net.items():
             loads.setdefault(net, []).append((component, pin))
 
-        def next_link(net):
-            """The scan flop whose SCD the net reaches, directly or through buffers, and the net before it."""
-            seen, front = set(), [net]
-            while front:
-                current = front.pop(0)
-                if current in seen:
-                    continue
-                seen.add(current)
-                if len(by_scd.get(current, [])) == 1:
-                    return by_scd[current][0]
-                for component, pin in loads.get(current, []):
-                    master = components.get(component, ("",))[0]
-                    if re.match(r"sg13g2_(buf|dlygate|dlyb)", master) and pin == "A":
-                        front.append(pin_net.get((component, "X")))
+        def passes(component, pin):
+            """The output net of a buffer, delay cell or inverter driven at its input (repair after the tree
+            puts inverter pairs on scan links; the shift simulation checks the data)."""
+            master = components.get(component, ("",))[0]
+            if pin != "A":
+                return None
+            if re.match(r"sg13g2_(buf|dlygate|dlyb)", master):
+                return pin_net.get((component, "X"))
+            if re.match(r"sg13g2_inv_", master):
+                return pin_net.get((component, "Y"))
             return None
 
-        def reaches(net, target):
-            seen, front = set(), [net]
+        def walk(net):
+            """Every net that the net reaches through buffers, delay cells and inverters."""
+            seen, front, found = set(), [net], []
             while front:
                 current = front.pop(0)
                 if current is None or current in seen:
                     continue
-                if current == target:
-                    return True
                 seen.add(current)
+                found.append(current)
                 for component, pin in loads.get(current, []):
-                    if re.match(r"sg13g2_(buf|dlygate|dlyb)", components.get(component, ("",))[0]) and pin == "A":
-                        front.append(pin_net.get((component, "X")))
-            return False
+                    following = passes(component, pin)
+                    if following is not None:
+                        front.append(following)
+            return found
+
+        def next_link(net):
+            """The scan flop whose SCD the net reaches, directly or through buffers and inverters."""
+            for current in walk(net):
+                if len(by_scd.get(current, [])) == 1:
+                    return by_scd[current][0]
+            return None
+
+        def reaches(net, target):
+            return target is not None and target in walk(net)
 
         covered = set()
         for gate in gates:
