@@ -137,7 +137,8 @@ hacc_partition-views: hacc_partition-final
 	  cp $(ABSTRACT_RESULTS)/hacc_partition.lef $(VIEWS_DIR)/; \
 	fi
 
-hacc-floorplan: hacc_partition-views
+# The top's first database already reads the partition's views.
+hacc-synth: hacc_partition-views
 
 # GDS FOR THE TOP'S MERGE
 # The merge reads every file into one layout, and a cell that two files define gets its shapes twice:
