@@ -125,7 +125,11 @@ plan, and the status names the run that covers each row.
      - The fast corner uses the macros' fast_1p32V_m55C view, and hold buffers are sized at slow.
      - partition sign-off at the fast corner with the fast_1p32V_m55C views of the macros, hold at
        every macro input at both corners
-     - partition sign-off: hold slack +0.105 ns at fast and +0.327 ns at slow over all endpoints, macro inputs included; the top's slack check passes with all three macro types' fast views
+     - passes: partition sign-off, hold +0.105 ns at fast and +0.327 ns at slow over all endpoints,
+       macro inputs included; top sign-off on run top-strip, hold +0.072 ns at fast, +0.153 ns at
+       typical and +0.265 ns at slow with all three macro types' fast views; flat timing across the
+       levels, hold +0.065 ns at fast and +0.265 ns at slow (run record *Flat timing and clock trees
+       across the levels*)
 
    * - S1
      - Burst k is late, so the matching of frame k is abandoned and frame k+1 skipped. Burst k+1 then

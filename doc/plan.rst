@@ -381,6 +381,61 @@ partitions, which is the site grid's step below the 30 um limit.
   of the valid qualifier, ``hist_out_valid``). ``hist_in_valid`` and ``hist_out_valid`` have their pins
   in the channel between partitions 1 and 2, between lanes 15 and 16.
 
+Outlines at RTL freeze
+----------------------
+
+The RTL froze at commit 43bef2d, the last change to ``rtl/``. The outlines below are fixed from then
+on. Each was derived by the rule above from a placed layout and checked against the placement of the
+frozen RTL (runs part-nwell and top-strip in the run table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - item
+     - derivation
+     - frozen value
+   * - partition core
+     - 760,674 um2 of cells and macros placed in the trial layout, at 53% and 1:1.5
+     - 978.24 x 1,470.42 um
+   * - partition die
+     - core plus 2.40 um a side in x and 3.78 um in y
+     - 983.04 x 1,477.98 um
+   * - partition die area
+     - product of the above
+     - 1,452,913 um2
+   * - partition utilization
+     - 766,195 um2 placed from the frozen RTL, over the core
+     - 53.3%
+   * - partition row
+     - 4 x 983.04 um with three channels of 29.76 um
+     - 4,021.44 um
+   * - west region and east corridor
+     - core edge to the row on each side
+     - 476.16 and 477.12 um
+   * - strip below the row
+     - core's south edge to the partitions
+     - 22.68 um
+   * - top region above the row
+     - partitions' north edge to the core's north edge
+     - 986.58 um
+   * - top core
+     - 6,557,104 um2 placed with the partitions as macros, at 53% and 2:1
+     - 4,974.72 x 2,487.24 um
+   * - top die
+     - core plus 2.40 um a side in x and 3.78 um in y; aspect 2.00:1
+     - 4,979.52 x 2,494.80 um
+   * - top die area
+     - product of the above
+     - 12,422,906 um2
+   * - top utilization
+     - 6,614,104 um2 placed from the frozen RTL, over the core
+     - 53.5%
+
+Both placements of the frozen RTL stand within one point of 53%, so the outlines were not derived
+again: a new derivation would move the partition's edges by under 4 um and the die's by under 22 um,
+and would only repeat both layouts. The die area is ready to join the locked limits.
+
 Die pins by edge:
 
 =====  ====  ====================================================================================
@@ -481,7 +536,8 @@ completion and burst gap) and the IR split are derived in their own sections abo
 Measured
 --------
 
-No layout, power or IR run has been made yet. The trial layouts of both levels and the CI floorplan
-check will fill in utilization, channel widths and pin counts, the workload bench run the frame time and
-latency, and the routed sign-off runs with the full-load, matching and idle bench runs the timing, IR
-drop and power ratios.
+The trial and frozen layouts measured utilization, channels and pins (run records *Placement of both
+levels on the real netlists*, *Partition layout to GDS* and *Top layout to GDS*), the workload bench run
+the frame time and latency, and the sign-off runs and the project's own checks the timing, IR drop and
+power ratios (*Sign-off of hacc_partition* and *Sign-off of hacc*). The README's table gives each figure
+with its run.

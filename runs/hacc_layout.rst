@@ -4,9 +4,12 @@ Top layout to GDS
 The top is laid out on the routed partition's views: the four partitions as hardened blocks with
 their LEF and one Liberty view a corner, the four top SRAMs and the top's own logic. Its clock tree
 balances the partitions' clk pins, with the insertion delay of the views, against the top's registers
-and SRAMs. The delivered layout is run top-antenna in ``runs.csv`` (commit e6b498c with the flow
-changes described here, in *Partition layout to GDS*, in *Bank spacing and rule NW.b1* and in
-*Antenna diodes at the partitions*).
+and SRAMs. The figures and decisions below are those of run top-antenna in ``runs.csv`` (commit
+e6b498c with the flow changes described here, in *Partition layout to GDS*, in *Bank spacing and rule
+NW.b1* and in *Antenna diodes at the partitions*). The delivered layout is run top-strip, which adds
+the wider TopMetal2 straps (*Top supply grid and the static drop*), the top macros clear of the
+TopMetal1 straps and the fixed histogram port buffers (*Top macros, the TopMetal1 straps and the strip
+below the partitions*).
 
 =====================================  =========================================================
 target                                 files
@@ -71,7 +74,7 @@ top kept 70 chains and met setup.
 
 **Partition latency step.** After the tree, buffers can be put ahead of each partition's clk pin
 until the pin arrival plus the view's insertion delay reaches the top's mean. It added one buffer in
-run top-lat, none in run top-route-4 and one each at partitions 2 and 3 in the delivered run, where
+run top-lat, none in run top-route-4 and one each at partitions 2 and 3 in run top-antenna, where
 the partitions' insides stand from 0.01 ns before to 0.05 ns after the top's mean.
 
 **Port buffers (run top-route-1).** Timing-driven placement rebuffered ``hist_in_valid`` and dropped

@@ -22,9 +22,11 @@ top-lat3,2026-12-23,hacc,grt,7db9aff,13,-0.314,-1.255,0.091,,,,,max_skew 0.3 wit
 top-route-1,2026-12-23,hacc,final,7db9aff,13,-0.013,-0.051,0.093,307,0,53.7,506932,first routed top; sign-off fails rst_n recovery by 0.21 and rst_n to the reset bypass by 1.95; hist_in_valid without a port buffer
 top-route-2,2026-12-23,hacc,final,7db9aff,13,0.094,0.000,0.079,,,53.7,,reset bypass at the rst_n pin and port buffers kept; sign-off misses only rst_n recovery by 0.065; electrical pass
 top-route-3,2026-12-23,hacc,final,7db9aff,13,0.525,0.000,0.085,300,0,53.7,501137,CTS_BUF_DISTANCE 600; register mean 2.96 ns; sign-off slack 0.359/0.096; channels 30.24 um fail the floorplan check
-top-route-4,2026-12-23,hacc,final,7db9aff,13,0.379,0.000,0.065,19,0,53.7,498630,partitions stepped down to the site grid; channels 29.76 um; sign-off slack 0.203/0.069 and electrical pass; the delivered top
+top-route-4,2026-12-23,hacc,final,7db9aff,13,0.379,0.000,0.065,19,0,53.7,498630,partitions stepped down to the site grid; channels 29.76 um; sign-off slack 0.203/0.069 and electrical pass; the delivered top then
 part-nwell,2026-12-23,hacc_partition,final,b9810b6,13,0.776,0.000,0.084,728,0,54.0,176775,B lo kept 1.8 um or more below A hi (HACC_BANK_SPACE); 5.22 um between them in place of 1.44; sign-off drc NW.b1 260 to 0 and drc pass; sign-off slack 0.729/0.105 and electrical pass; the delivered partition
-top-nwell,2026-12-23,hacc,final,b9810b6,13,0.497,0.000,0.088,13,0,53.7,496728,new top netlist on the part-nwell views; whole-die GDS; sign-off slack 0.358/0.078 and electrical pass; NW.b1 not run by sign-off at the top; the delivered top
+top-nwell,2026-12-23,hacc,final,b9810b6,13,0.497,0.000,0.088,13,0,53.7,496728,new top netlist on the part-nwell views; whole-die GDS; sign-off slack 0.358/0.078 and electrical pass; NW.b1 not run by sign-off at the top; the delivered top then
 top-diode-in,2026-12-23,hacc,final,e6b498c,13,,,,15,0,53.7,,diodes at the 516 partition inputs before global routing; 2296538 um of wire; sign-off antenna pass; slack not run; not kept
-top-antenna,2026-12-23,hacc,final,e6b498c,13,0.446,0.000,0.079,3,0,53.8,501171,diodes at the partition inputs and the 546 gates they drive (1062 in all); sign-off antenna 1 net to 0; sign-off slack 0.366/0.064 and electrical pass; 2402510 um of wire; 3 gcell edges over their free tracks after global routing; the delivered top
-top-grid,2026-12-23,hacc,final,aa7b443,13,0.450,0.000,,15,0,,,TopMetal2 straps 24 um in place of 6; clock_enable high in reset; TopMetal1 12 um tried first and stopped global routing (GRT-0116); the delivered top
+top-antenna,2026-12-23,hacc,final,e6b498c,13,0.446,0.000,0.079,3,0,53.8,501171,diodes at the partition inputs and the 546 gates they drive (1062 in all); sign-off antenna 1 net to 0; sign-off slack 0.366/0.064 and electrical pass; 2402510 um of wire; 3 gcell edges over their free tracks after global routing; the delivered top then
+top-grid,2026-12-23,hacc,final,aa7b443,13,0.450,0.000,,15,0,,,TopMetal2 straps 24 um in place of 6; clock_enable high in reset; TopMetal1 12 um tried first and stopped global routing (GRT-0116); the delivered top then
+top-tm1,2026-12-23,hacc,grt,049719e,13,,,,2739,,53.5,,top macros moved clear of the TopMetal1 straps (TM1.a sliver); global routing stopped in the strip below the partitions (GRT-0116); not kept
+top-strip,2026-12-23,hacc,final,049719e,13,0.400,0.000,,11,0,54.0,,histogram port buffers fixed above their pins; 8 threads; sign-off slack 0.280/0.072 and electrical and clocks pass; the delivered top

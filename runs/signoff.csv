@@ -7,19 +7,19 @@ hacc,bench_idle_to_ns,31080
 hacc,bench_latency_cycles,6
 hacc,bench_matching_from_ns,38602
 hacc,bench_matching_to_ns,163267
-hacc,cell_area_um2,504439
+hacc,cell_area_um2,510129
 hacc,core_area_um2,1.23733e+07
 hacc,die_area_um2,1.24229e+07
 hacc,excepted_endpoints,1262
 hacc,exceptions,15
-hacc,hold_slack_ns,0.07148
+hacc,hold_slack_ns,0.072293
 hacc,max_delays_ns,8
 hacc,period_ns,8.695
-hacc,power_mw,230.051
-hacc,setup_slack_ns,0.308551
+hacc,power_mw,230.153
+hacc,setup_slack_ns,0.280459
 hacc,synth_cells,20617
 hacc,timed_endpoints,21522
-hacc,wire_length_um,2.39605e+06
+hacc,wire_length_um,2.26231e+06
 hacc_partition,bench_frame_cycles,3584
 hacc_partition,bench_full_load_from_ns,543026
 hacc_partition,bench_full_load_to_ns,547523

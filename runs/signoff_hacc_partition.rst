@@ -1,10 +1,10 @@
 Sign-off of hacc_partition
 ==========================
 
-``signoff run signoff/hacc_partition.toml -j 8 --record`` on commit "Testbench: resets start released
-so that power-on gives a falling edge", with the layout of run part-nwell (*Partition layout to GDS*
-and *Bank spacing and rule NW.b1*), gave SIGNOFF PASS: 28 checks passed, and frozen,
-rebuilt, levels, goals and faults had nothing to judge. The figures are in ``runs/signoff.csv``.
+``signoff run signoff/hacc_partition.toml -j 8 --record`` on the sources of commit "Bench: BIST with
+test_mode high fails on all 20 macros, and a reset then clears every fail and done bit", with the layout
+of run part-nwell (*Partition layout to GDS* and *Bank spacing and rule NW.b1*), gave SIGNOFF PASS: 28
+checks passed, and frozen, rebuilt, levels, goals and faults had nothing to judge. The figures are in ``runs/signoff.csv``.
 
 =======================================  =================================
 figure                                   value

@@ -1,0 +1,75 @@
+Sign-off of hacc
+================
+
+``signoff run signoff/hacc.toml -j 8 --record`` on commit "Bench: BIST with test_mode high fails on all
+20 macros, and a reset then clears every fail and done bit", with the layout of run top-strip (*Top
+macros, the TopMetal1 straps and the strip below the partitions*) on the partition of run part-nwell,
+gave SIGNOFF PASS: 30 checks passed, and frozen, rebuilt and faults had nothing to judge. The
+partition's own whole run, repeated on the same sources, gave SIGNOFF PASS with 28 checks, which the
+levels check read. The figures are in ``runs/signoff.csv``.
+
+Earlier whole runs of the top: run top-antenna failed ir (3.1% on VDD, *Top supply grid and the static
+drop*); run top-grid failed drc on one TM1.a marker and levels on a partition run that predated an RTL
+change (*Top macros, the TopMetal1 straps and the strip below the partitions*).
+
+==========================================  =======================================================
+figure                                      value
+==========================================  =======================================================
+setup slack, func, slow                     +0.280 ns (recovery, rst_n to the core-ready
+                                            synchronizer); register setup +0.356 ns
+hold slack, func, fast / typical / slow     +0.072 / +0.153 / +0.265 ns
+setup / hold slack, shift, slow / fast      +2.957 / +0.072 ns
+power at full load (typical)                230.15 mW
+static IR drop at full load                 0.271% on VDD, 0.236% on VSS (limit 1.0%)
+logic cells after synthesis                 20,617 (limit 32,000)
+cell area, die area                         510,129 um2, 12,422,906 um2
+wire                                        2,262,310 um; 0 opens, shorts or rule violations of 28,866
+                                            signal nets; 0 antenna nets
+DRC, LVS                                    0 markers (590 KLayout rules; the kit's extra rules not
+                                            run, as for a design of over 10,000 cells); LVS clean
+                                            with the partition and the kit's SRAMs as black boxes
+mutants, all / control                      26 of 30 (bar 26) / 18 of 20 (bar 14)
+coverage, lines / branches                  99.4% / 98.8%
+==========================================  =======================================================
+
+Lines of the run:
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    7 of 7 items passed, 16 s
+    PASS  equiv        6 of 6 items passed, 87 s
+    PASS  bench        15 of 15 items passed, 94 s
+    PASS  crossings    6 of 6 items passed, 112 s
+    PASS  parasitics   3 of 3 items passed, 123 s
+    PASS  electrical   19 of 19 items passed, 125 s
+    PASS  slack        48 of 48 items passed, 126 s
+    PASS  corners      12 of 12 items passed, 132 s
+    PASS  placement    3 of 3 items passed, 134 s
+    PASS  coverage     3 of 3 items passed, 140 s
+    PASS  antenna      1 of 1 items passed, 143 s
+    PASS  clocks       16 of 16 items passed, 354 s
+    PASS  constrained  19 of 19 items passed, 357 s
+    PASS  exceptions   3 of 3 items passed, 362 s
+    PASS  sdc          23 of 23 items passed, 365 s
+    PASS  grid         7 of 7 items passed, 411 s
+    PASS  gatesim      22 of 22 items passed, 581 s
+    PASS  rtl          6 of 6 items passed, 627 s
+    PASS  power        4 of 4 items passed, 637 s
+    PASS  macros       15 of 15 items passed, 833 s
+    PASS  lvs          12 of 12 items passed, 1587 s
+    PASS  drc          3 of 3 items passed, 1684 s
+    PASS  ir           2 of 2 items passed, 1852 s
+    PASS  mutants      2 of 2 items passed, 1971 s
+    PASS  routing      6 of 6 items passed, 3246 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+
+Mutant survivors (all modules): 2, the motion-store enable held on while idle; 8, every frame macro
+protected at a matching start; 12, set control's read half without its reset; 20, a flush that leaves a
+zone result in the SAD array. In control logic: 100, the window's issue flag without its reset, and
+111, a flush that leaves a job zone in the window. They stand in ``signoff/pending``.

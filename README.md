@@ -19,35 +19,44 @@ Run records and the run table are in `runs/`.
 
 Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32V_m40C with the
 SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
-are in `runs/`.
+are in `runs/`. The delivered layouts are runs part-nwell (partition) and top-strip (top).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, partition | 8.695 ns | setup +0.729 ns, hold +0.105 ns | partition sign-off (*Sign-off of hacc_partition*) |
-| core clock, top (partitions by their views) | 8.695 ns | setup +0.366 ns, hold +0.064 ns on run top-antenna; the slack check passes on run top-grid | `--only slack,electrical`, whole top sign-off (*Top layout to GDS*) |
+| core clock, top (partitions by their views) | 8.695 ns | setup +0.280 ns, hold +0.072 ns | top sign-off (*Sign-off of hacc*) |
+| core clock, flat across the levels | 8.695 ns | setup +0.280 ns, hold +0.065 ns; every mode and corner passes | `make check-flat-timing` (*Flat timing and clock trees across the levels*) |
 | placed timing within 5% of the period | WNS >= -0.43 ns | partition +0.233 ns, top -0.047 ns | *Placement of both levels on the real netlists* |
 | latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | bench run `workload` |
 | matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | bench run `workload` |
 | static IR at full load, partition | 0.6% | 0.035% | partition sign-off |
-| static IR at full load, top | 1.0% | 0.30% on VDD, 0.24% on VSS | top sign-off on run top-grid (*Top supply grid and the static drop*) |
-| idle standard-cell power against full load | at most 15% | 9.8% | `make check-power` on the sign-off netlists of run top-antenna |
-| matching-only block power against full load | at most 35% | 8.6% (19.5 against 227.4 mW) | same |
-| channels between partitions | at most 30 um | 29.76 um | `make check-floorplan-hacc` |
+| static IR at full load, top | 1.0% | 0.271% on VDD, 0.236% on VSS | top sign-off |
+| idle standard-cell power against full load | at most 15% | 10.3% (9.2 against 89.5 mW of cells) | `make check-power` on the sign-off netlists of run top-strip |
+| matching-only block power against full load | at most 35% | 8.9% (20.3 against 227.7 mW) | same |
+| channels between partitions | at most 30 um | 29.76 um | `make check-channels` |
 | partition utilization | 53% +/- 1 at the outline | 53.3% placed, 54.0% routed | floorplan check, partition sign-off |
 | BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels (bench run `bist`) | sign-off gatesim of each level |
 | partition cells | 30,000 | 7,230 logic cells | *First synthesis and the choice of SAD_ELEMENTS* |
-| top cells | 32,000 | 19,412 logic cells | same |
+| top cells | 32,000 | 20,617 cells after synthesis | top sign-off |
+| coverage, lines and branches | 90% | top 99.4% / 98.8%, partition 100% / 100% | sign-off of each level |
+| mutants, all / control logic | 26 of 30 / 14 of 20 | top 26 / 18, partition 29 / 17 | same |
 
 ## Status
 
-`hacc_partition` signs off: SIGNOFF PASS with 28 checks. The top is not signed off. Its whole run on
-run top-grid passed 28 checks (bench, netlist simulation, equivalence, crossings, slack, electrical,
-clocks, antenna, routing, LVS, power, IR and mutants among them) and failed two: DRC on one TopMetal1
-sliver (rule TM1.a at the north edge above frame macro 0), and levels, because the partition's PASS
-predates a change to a top RTL file that its bench reads. Its DRC leaves out the kit's extra rules, as
-a release run does for a design of over 10,000 cells. Flat timing across the levels misses hold by
-0.802 ns and is not yet diagnosed, and the RTL is not frozen. Every open item stands in
-`signoff/pending` with its figure.
+Both levels sign off: `signoff run` gives SIGNOFF PASS on `hacc_partition` (28 checks) and on `hacc`
+(30 checks, levels included), recorded in `runs/signoff.csv`. The top's DRC runs without the kit's
+extra rules, as a release run does for a design of over 10,000 cells. The project's own checks pass on
+the sign-off outputs: scan shift through all 13 chains, the four-state reset check, channels and
+utilization, flat timing and the clock trees across the levels at every mode and corner, and the power
+ratios; each was seen to fail on its bad inputs (`make own-checks-fails`).
+
+**RTL freeze.** The RTL is frozen at commit 43bef2d (the last change to `rtl/`); from then on CI also
+runs coverage of both levels, and a later RTL change cites its reason. The outlines are fixed in the
+plan (*Cumbrae-HACC plan*, section Outlines at RTL freeze): partition 983.04 x 1,477.98 um, die
+4,979.52 x 2,494.80 um = 12,422,906 um2.
+
+Open items stand in `signoff/pending`: the top's mutant figure sits at its bar (26 of 30), so CI gates
+only the partition's mutants; the reference model's directed vectors are read by no bench run.
 
 ## Building and testing
 
@@ -55,15 +64,19 @@ The test command, which continuous integration calls, is
 
     make test
 
-It runs the reference model's cases, `signoff run --only lock,design,bench` on both levels (with the
-partition's mutants),
-synthesis of both levels, the partition through placement with the stage check and the floorplan and
-scan check (each of these checks is also run on a bad input that it must reject), the equivalence
-proof of the placed partition against the RTL, and `signoff run --early` on both levels.
+It runs the reference model's cases, `signoff run --only lock,design,bench,coverage` on both levels
+(with the partition's mutants), synthesis of both levels, the partition through placement with the
+stage check and the floorplan and scan check (each of these checks is also run on a bad input that it
+must reject), the equivalence proof of the placed partition against the RTL, and `signoff run --early`
+on both levels.
 
-`make` builds both levels through placement; `make hacc-final` takes both to GDS. Synthesis, the
-router, the simulator and equivalence are run by the tools named in [tools/README.rst](tools/README.rst),
-which also lists their versions and which tool runs each step.
+`make` builds both levels from the sources to GDS (`build/hacc/final.gds`, the whole die).
+`make signoff` does the same, runs the sign-off command on the partition and then on the top, and
+runs the project's own checks on the sign-off outputs (`make own-checks`); `make own-checks-fails`
+runs those checks on their bad inputs. Each level's layout runs on a pinned thread count, those of the
+delivered runs; a rebuild of the partition repeated its delivered DEF byte for byte. Synthesis, the router, the simulator and equivalence are run by
+the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool
+runs each step.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator, Yosys, KLayout and
