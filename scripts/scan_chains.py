@@ -225,6 +225,8 @@ class Tracer:
                 master, pins = self.module.instances[instance]
                 if PASS_CELL.match(master) and pin == "A":
                     front.append(pins.get("X"))
+                elif INVERTER.match(master) and pin == "A":
+                    front.append(pins.get("Y"))
         return False
 
     def chains(self):
