@@ -74,7 +74,8 @@ on both levels.
 `make signoff` does the same, runs the sign-off command on the partition and then on the top, and
 runs the project's own checks on the sign-off outputs (`make own-checks`); `make own-checks-fails`
 runs those checks on their bad inputs. Each level's layout runs on a pinned thread count, those of the
-delivered runs; a rebuild of the partition repeated its delivered DEF byte for byte. Synthesis, the router, the simulator and equivalence are run by
+delivered runs: `make signoff` from a clean checkout of commit b1597c5 repeated both levels' final DEF
+byte for byte. Synthesis, the router, the simulator and equivalence are run by
 the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool
 runs each step.
 
