@@ -62,7 +62,7 @@ Other own checks of the same run
   check-scan-hacc``); the check failed on a chain with one link's scan enable or scan input tied low.
 - Four-state reset check: no control output unknown after reset (``make sim-reset``); it failed on an
   AHB slave whose ``irq`` lost its reset.
-- Channels 29.76 um (three), utilization 53.27% (partition) and 53.46% (top) at placement (``make
+- Channels 29.76 um (three), utilization 53.27% (partition) and 53.45% (top) at placement (``make
   check-channels``); it failed on a top with partition 3 moved 20.16 um east.
 - Power at the typical corner on both levels' routed netlists and parasitics: full load 227.7 mW (cells
   89.5, SRAMs 138.2), matching 20.3 mW, idle 9.2 mW. Idle cells against full-load cells 10.3% (limit

@@ -7,6 +7,9 @@ reset falls after time 0", the last change to ``rtl/``. The results that stand o
 - Whole sign-off of both levels: SIGNOFF PASS on ``hacc_partition`` (28 checks) and on ``hacc`` (30
   checks), *Sign-off of hacc_partition* and *Sign-off of hacc*.
 - The project's own checks on those sign-off outputs, *Flat timing and clock trees across the levels*.
+- ``make signoff`` from a clean checkout of commit b1597c5 with an empty HOME: both levels rebuilt to GDS
+  with final DEFs equal byte for byte to the delivered ones, SIGNOFF PASS on both, and every own check
+  passed (exit 0).
 - Coverage at the freeze: top 99.4% of lines and 98.8% of branches, partition 100% and 100%; CI runs
   coverage of both levels from here on (``make function-check``).
 
