@@ -87,3 +87,9 @@ max = 3584
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze (die 4,979.52 x 2,494.80 um)
+[[goal]]
+figure = "die_area_um2"
+min = 12422000
+max = 12424000

@@ -20,3 +20,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline fixed at RTL freeze (partition 983.04 x 1,477.98 um)
+[[goal]]
+figure = "die_area_um2"
+min = 1452000
+max = 1454000
