@@ -9,6 +9,15 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
+# SITE AND ROW PITCH
+set rows [$block getRows]
+if {[llength $rows] == 0} {
+  utl::error FLW 904 "no rows in the floorplan"
+}
+set site [[lindex $rows 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
 # BANKS BY QUERY
 set banks {}
 foreach inst [$block getInsts] {
@@ -32,13 +41,13 @@ foreach pattern $::env(HACC_BANK_ORDER) {
 set master [[lindex $ordered 0] getMaster]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
-set x [expr {$core_x0 + round(($core_x1 - $core_x0 - $width) / 2 / 0.48) * 0.48}]
+set x [expr {$core_x0 + round(($core_x1 - $core_x0 - $width) / 2 / $site_width) * $site_width}]
 set channel $::env(HACC_PIN_CHANNEL)
 
 # Each position is rounded down to the row grid, working south from the top bank, so banks never overlap.
 proc snap_to_row {y} {
-  upvar core_y0 core_y0
-  expr {$core_y0 + floor(($y - $core_y0) / 3.78 + 1e-6) * 3.78}
+  upvar core_y0 core_y0 row_height row_height
+  expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}
 }
 set y_b_hi [snap_to_row [expr {$core_y1 - $height}]]
 set y_a_hi [snap_to_row [expr {$y_b_hi - $channel - $height}]]
