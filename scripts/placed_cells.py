@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+
+PARTITIONS = 4
+
+# CLASSES
+# Standard cells are told apart by the names that synthesis and the layout flow give them, macros and
+# physical-only cells by their masters. The first rule that matches decides.
+STANDARD = ["logic", "repair", "clock", "hold", "port", "antenna", "tie"]
+LABELS = {
+    "logic": "logic (synthesis, scan gates, logic rebuilt by timing repair)",
+    "repair": "repair buffers and inverters",
+    "clock": "clock tree buffers and inverters",
+    "hold": "hold buffers",
+    "port": "port buffers",
+    "antenna": "antenna diodes",
+    "tie": "tie cells",
+    "fill": "fill and decap cells",
+    "tap": "tap and endcap cells",
+    "macro": "macros",
+}
+CELL = r"sg13g2_\w+"
+BUFFER = r"sg13g2_(buf|inv|dlygate4sd[123])_\w+"
+RULES = [
+    ("fill", r".*", r"sg13g2_(fill|decap)_\d+"),
+    ("tap", r".*", r"\w*(tap|endcap)\w*"),
+    ("macro", r".*", r"RM_IHPSG13_1P_\w+|hacc_partition"),
+    ("antenna", r"ANTENNA_\d+|partition_diode_\d+", r"sg13g2_antennanp"),
+    ("tie", r".*", r"sg13g2_tie(hi|lo)"),
+    ("clock", r"clkbuf_\w+", r"sg13g2_(buf|inv)_\w+"),
+    ("hold", r"hold\d+", BUFFER),
+    ("port", r"(input|output|port_buffer)\d+|scan_(in|out)_buffer_\d+", BUFFER),
+    ("repair", r"(rebuffer|max_cap|load_slew|fanout|split|wire|max_length)\d+", BUFFER),
+    ("logic", r"_\d+_|remap\d+|scan_out_gate_\d+|u_\w+\..+", CELL),
+]
+RULES = [(kind, re.compile(name), re.compile(master)) for kind, name, master in RULES]
+
+
+def classify(name, master):
+    for kind, name_rule, master_rule in RULES:
+        if name_rule.fullmatch(name) and master_rule.fullmatch(master):
+            return kind
+    return None
+
+
+def components(path):
+    """Name, master and placement status of each component of a DEF."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"FAIL placed cells: {error}")
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"FAIL placed cells: no COMPONENTS section in {path}")
+    declared = int(section.group(1))
+    found = []
+    for entry in section.group(2).split(";"):
+        words = entry.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            sys.exit(f"FAIL placed cells: unparsed component in {path}: {' '.join(words)[:120]}")
+        status = next((word for word in words if word in ("PLACED", "FIXED", "COVER", "UNPLACED")), None)
+        found.append((words[1].replace("\\", ""), words[2], status))
+    if len(found) != declared:
+        sys.exit(f"FAIL placed cells: {path} declares {declared} components and holds {len(found)}")
+    return found
+
+
+def count(path):
+    counts = collections.Counter()
+    unknown = []
+    for name, master, status in components(path):
+        if status not in ("PLACED", "FIXED", "COVER"):
+            unknown.append(f"{name} ({master}) is not placed")
+            continue
+        kind = classify(name, master)
+        if kind is None:
+            unknown.append(f"{name} ({master})")
+        else:
+            counts[kind] += 1
+    if unknown:
+        for item in unknown[:20]:
+            print(f"FAIL placed cells: {path}: no class for {item}")
+        sys.exit(f"FAIL placed cells: {len(unknown)} instances of {path} have no class")
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--partition", required=True, help="final DEF of hacc_partition")
+    parser.add_argument("--top", required=True, help="final DEF of hacc")
+    parser.add_argument("--rst", help="table to write")
+    args = parser.parse_args()
+
+    partition = count(args.partition)
+    top = count(args.top)
+    total = collections.Counter({kind: top[kind] + PARTITIONS * partition[kind] for kind in LABELS})
+
+    rows = [(LABELS[kind], partition[kind], top[kind], total[kind]) for kind in STANDARD]
+    standard = [sum(level[kind] for kind in STANDARD) for level in (partition, top, total)]
+    rows.append(("placed standard cells", *standard))
+    rows += [(LABELS[kind], partition[kind], top[kind], total[kind]) for kind in ("fill", "tap", "macro")]
+
+    header = ("class", "hacc_partition", "hacc", f"hacc + {PARTITIONS} x hacc_partition")
+    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(4)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)), rule]
+    for row in rows:
+        lines.append("  ".join(str(row[0]).ljust(widths[0]) if column == 0 else
+                               f"{row[column]:,}".rjust(widths[column]) for column in range(4)))
+    lines.append(rule)
+    table = "\n".join(lines) + "\n"
+    print(table, end="")
+    if args.rst:
+        with open(args.rst, "w") as stream:
+            stream.write(table)
+    print(f"PASS placed cells: {standard[2]:,} placed standard cells in all, every instance classified")
+
+
+if __name__ == "__main__":
+    main()
