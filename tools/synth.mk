@@ -22,7 +22,8 @@ define synth_run
 	fi
 endef
 
-.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) cell-counts $(addprefix eqcheck-,$(SYNTH_LEVELS))
+.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS)) cell-counts $(addprefix equivalence-,$(SYNTH_LEVELS)) \
+	$(addprefix eqcheck-,$(SYNTH_LEVELS))
 
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
 
@@ -62,6 +63,9 @@ build/cell_counts.csv: tools/cell_counts.py build/hacc_partition/synth.v $(forea
 # NETLIST names another netlist, such as the last one of the layout flow. STAGES= gives no hints.
 # SCAN=1 once the chains are stitched.
 
-$(addprefix eqcheck-,$(SYNTH_LEVELS)): eqcheck-%: $(if $(NETLIST),,build/%/synth.v)
+# equivalence-LEVEL is the name that files outside tools/ use; eqcheck-LEVEL stays as its alias.
+$(addprefix equivalence-,$(SYNTH_LEVELS)): equivalence-%: $(if $(NETLIST),,build/%/synth.v)
 	SAD_ELEMENTS=$(SAD_ELEMENTS) SCAN=$(or $(SCAN),0) \
 	  tools/eqcheck.sh $* $(or $(NETLIST),build/$*/synth.v) $(if $(filter undefined,$(origin STAGES)),build/$*/stages,$(STAGES))
+
+$(addprefix eqcheck-,$(SYNTH_LEVELS)): eqcheck-%: equivalence-%
