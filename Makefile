@@ -39,7 +39,7 @@ layout-check: hacc_partition-place check-floorplan-hacc_partition check-floorpla
 
 # The last netlist of that flow against the RTL
 equivalence-check: hacc_partition-netlist
-	$(MAKE) --no-print-directory eqcheck-hacc_partition NETLIST=build/hacc_partition/placed.v SCAN=1 STAGES=
+	$(MAKE) --no-print-directory equivalence-hacc_partition NETLIST=build/hacc_partition/placed.v SCAN=1 STAGES=
 
 # Constraints and taps of each level: the partition on its placed database, the top on its netlist
 early-check: hacc_partition-place
