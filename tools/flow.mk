@@ -36,12 +36,23 @@ level_out = $(BUILD_DIR)/$(1)$(if $(filter-out base,$(FLOW_VARIANT)),/$(FLOW_VAR
 # flow_run LEVEL SCRIPT: a script of our own in a router session with the level's settings
 flow_run = $(call flow_make,$(1)) RUN_SCRIPT=$(2) RUN_LOG_NAME_STEM=$(basename $(notdir $(2))) run
 
+# CONTENT STAMPS
+# A step whose outputs are kept between calls is redone only when the checksums of its inputs differ
+# from those in its stamp, written beside the outputs once the step has passed, or when an output is
+# missing. File dates are not used, since a restored build folder or a fresh checkout gives them in no
+# order. The decision is taken when the recipe is expanded, so make -n shows it.
+content_sums = for file in $(1); do sha256sum < $$file || exit 1; done
+# content_changed STAMP INPUTS OUTPUTS: non-empty when the step must be redone
+content_changed = $(shell ( $(call content_sums,$(2)) ) 2>/dev/null | cmp -s - $(1) && ls $(3) >/dev/null 2>&1 || echo changed)
+# content_stamp STAMP INPUTS
+content_stamp = ( $(call content_sums,$(2)) ) > $(1)
+
 .PHONY: $(addsuffix -synth,$(FLOW_LEVELS)) $(addsuffix -floorplan,$(FLOW_LEVELS)) \
 	$(addsuffix -gp,$(FLOW_LEVELS)) $(addsuffix -place,$(FLOW_LEVELS)) \
 	$(addsuffix -early,$(FLOW_LEVELS)) hacc_partition-abstract check-floorplan check-floorplan-fails \
 	$(addsuffix -cts,$(FLOW_LEVELS)) $(addsuffix -grt,$(FLOW_LEVELS)) $(addsuffix -route,$(FLOW_LEVELS)) \
 	$(addsuffix -final,$(FLOW_LEVELS)) hacc_partition-views hacc-merge-gds \
-	check-stage-fails \
+	check-stage-fails flow-stamps \
 	flow-clean
 
 # NETLIST INTO THE FLOW
@@ -102,15 +113,16 @@ $(addsuffix -route,$(FLOW_LEVELS)): %-route: %-grt
 	$(call flow_make,$*) route
 
 # The final database, its DEF and the merged GDS, with copies where sign-off reads them. The flow
-# merges the GDS again at every call, so it is called only when the routed database or a merge input
-# is newer than the GDS, and a copy is only renewed when it differs; the top is then not laid out
-# again for nothing.
+# merges the GDS again at every call, so it is called only when the content of the routed database or
+# of a merge input has changed, and a copy is only renewed when it differs; the top is then not laid
+# out again for nothing.
 final_gds = $(call flow_results,$(1))/6_final.gds
+final_stamp = $(call final_gds,$(1)).sha256
+final_inputs = $(call flow_results,$(1))/5_route.odb $(if $(filter hacc,$(1)),$(sort $(wildcard $(MERGE_DIR)/*.gds)))
 $(addsuffix -final,$(FLOW_LEVELS)): %-final: %-route
-	if [ ! -f $(call final_gds,$*) ] || [ $(call flow_results,$*)/5_route.odb -nt $(call final_gds,$*) ] \
-	    $(if $(filter hacc,$*),|| [ -n "$$(find $(MERGE_DIR) -newer $(call final_gds,$*))" ]); then \
-	  $(call flow_make,$*) finish; \
-	fi
+	$(if $(call content_changed,$(call final_stamp,$*),$(call final_inputs,$*),$(call final_gds,$*)),\
+	  $(call flow_make,$*) finish && $(call content_stamp,$(call final_stamp,$*),$(call final_inputs,$*)),\
+	  echo "$*-final: routed database and merge inputs unchanged, GDS kept")
 	mkdir -p $(call level_out,$*)
 	cmp -s $(call flow_results,$*)/6_final.def $(call level_out,$*)/final.def \
 	  || cp $(call flow_results,$*)/6_final.def $(call level_out,$*)/final.def
@@ -119,13 +131,15 @@ $(addsuffix -final,$(FLOW_LEVELS)): %-final: %-route
 # PARTITION VIEWS FOR THE TOP
 # From the routed partition with its extracted parasitics, and from constraints without the port
 # drivers, as above, and without the flow's own hold margin at the SRAMs. One session a corner, and
-# only when the final database is newer than the views.
+# only when the content of the final database, parasitics or constraints has changed.
 VIEW_CORNERS = fast typ slow
 VIEWS_DIR = $(call level_out,hacc_partition)/views
+VIEWS_STAMP = $(VIEWS_DIR)/inputs.sha256
+VIEWS_INPUTS = $(addprefix $(ABSTRACT_RESULTS)/6_final.,odb spef sdc)
+VIEWS_OUTPUTS = $(VIEWS_DIR)/hacc_partition.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hacc_partition_$(corner).lib)
 hacc_partition-views: hacc_partition-final
 	mkdir -p $(VIEWS_DIR)
-	if [ ! -f $(VIEWS_DIR)/hacc_partition.lef ] \
-	    || [ $(ABSTRACT_RESULTS)/6_final.odb -nt $(VIEWS_DIR)/hacc_partition.lef ]; then \
+	$(if $(call content_changed,$(VIEWS_STAMP),$(VIEWS_INPUTS),$(VIEWS_OUTPUTS)),\
 	  cp $(ABSTRACT_RESULTS)/6_final.odb $(ABSTRACT_RESULTS)/6_views.odb && \
 	  cp $(ABSTRACT_RESULTS)/6_final.spef $(ABSTRACT_RESULTS)/6_views.spef && \
 	  grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty .*A_CLK' $(ABSTRACT_RESULTS)/6_final.sdc \
@@ -134,8 +148,9 @@ hacc_partition-views: hacc_partition-final
 	    $(call flow_make,hacc_partition) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract \
 	      && cp $(ABSTRACT_RESULTS)/hacc_partition_$$corner.lib $(VIEWS_DIR)/ || exit 1; \
 	  done && \
-	  cp $(ABSTRACT_RESULTS)/hacc_partition.lef $(VIEWS_DIR)/; \
-	fi
+	  cp $(ABSTRACT_RESULTS)/hacc_partition.lef $(VIEWS_DIR)/ && \
+	  $(call content_stamp,$(VIEWS_STAMP),$(VIEWS_INPUTS)),\
+	  echo "hacc_partition-views: final database, parasitics and constraints unchanged, views kept")
 
 # The top's first database already reads the partition's views.
 hacc-synth: hacc_partition-views
@@ -150,17 +165,36 @@ KIT_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
 FRAME_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 MOTION_SRAM = RM_IHPSG13_1P_64x64_c2_bm_bist
 MERGE_DIR = $(call level_out,hacc)/merge
+MERGE_SCRIPT = $(PROJECT_ROOT)/scripts/merge_gds.py
+MOTION_MERGE_INPUTS = $(MERGE_SCRIPT) $(KIT_SRAM_GDS)/$(MOTION_SRAM).gds $(KIT_CELL_GDS) $(KIT_SRAM_GDS)/$(FRAME_SRAM).gds
+PARTITION_MERGE_INPUTS = $(MERGE_SCRIPT) $(call level_out,hacc_partition)/final.gds $(KIT_CELL_GDS) \
+	$(KIT_SRAM_GDS)/$(FRAME_SRAM).gds $(KIT_SRAM_GDS)/$(MOTION_SRAM).gds
 hacc-merge-gds: hacc_partition-final
 	mkdir -p $(MERGE_DIR)
-	[ $(MERGE_DIR)/$(MOTION_SRAM).gds -nt $(KIT_SRAM_GDS)/$(MOTION_SRAM).gds ] \
-	  || python3 $(PROJECT_ROOT)/scripts/merge_gds.py --gds $(KIT_SRAM_GDS)/$(MOTION_SRAM).gds \
-	       --library $(KIT_CELL_GDS) $(KIT_SRAM_GDS)/$(FRAME_SRAM).gds --out $(MERGE_DIR)/$(MOTION_SRAM).gds
-	[ $(MERGE_DIR)/hacc_partition.gds -nt $(call level_out,hacc_partition)/final.gds ] \
-	  || python3 $(PROJECT_ROOT)/scripts/merge_gds.py --gds $(call level_out,hacc_partition)/final.gds \
-	       --library $(KIT_CELL_GDS) $(KIT_SRAM_GDS)/$(FRAME_SRAM).gds $(KIT_SRAM_GDS)/$(MOTION_SRAM).gds \
-	       --out $(MERGE_DIR)/hacc_partition.gds
+	$(if $(call content_changed,$(MERGE_DIR)/$(MOTION_SRAM).sha256,$(MOTION_MERGE_INPUTS),$(MERGE_DIR)/$(MOTION_SRAM).gds),\
+	  python3 $(MERGE_SCRIPT) --gds $(KIT_SRAM_GDS)/$(MOTION_SRAM).gds \
+	    --library $(KIT_CELL_GDS) $(KIT_SRAM_GDS)/$(FRAME_SRAM).gds --out $(MERGE_DIR)/$(MOTION_SRAM).gds && \
+	  $(call content_stamp,$(MERGE_DIR)/$(MOTION_SRAM).sha256,$(MOTION_MERGE_INPUTS)),\
+	  echo "hacc-merge-gds: $(MOTION_SRAM) inputs unchanged, copy kept")
+	$(if $(call content_changed,$(MERGE_DIR)/hacc_partition.sha256,$(PARTITION_MERGE_INPUTS),$(MERGE_DIR)/hacc_partition.gds),\
+	  python3 $(MERGE_SCRIPT) --gds $(call level_out,hacc_partition)/final.gds \
+	    --library $(KIT_CELL_GDS) $(KIT_SRAM_GDS)/$(FRAME_SRAM).gds $(KIT_SRAM_GDS)/$(MOTION_SRAM).gds \
+	    --out $(MERGE_DIR)/hacc_partition.gds && \
+	  $(call content_stamp,$(MERGE_DIR)/hacc_partition.sha256,$(PARTITION_MERGE_INPUTS)),\
+	  echo "hacc-merge-gds: partition GDS and kit inputs unchanged, copy kept")
 
 hacc-final: hacc-merge-gds
+
+# Stamps for a build whose outputs are known to belong to their inputs, such as a delivered build from
+# before the stamps: each output that exists gets its stamp, and nothing is redone.
+flow-stamps:
+	$(foreach level,$(FLOW_LEVELS),if test -f $(call final_gds,$(level)); then \
+	  $(call content_stamp,$(call final_stamp,$(level)),$(call final_inputs,$(level))); fi;)
+	if test -f $(VIEWS_DIR)/hacc_partition.lef; then $(call content_stamp,$(VIEWS_STAMP),$(VIEWS_INPUTS)); fi
+	if test -f $(MERGE_DIR)/$(MOTION_SRAM).gds; then \
+	  $(call content_stamp,$(MERGE_DIR)/$(MOTION_SRAM).sha256,$(MOTION_MERGE_INPUTS)); fi
+	if test -f $(MERGE_DIR)/hacc_partition.gds; then \
+	  $(call content_stamp,$(MERGE_DIR)/hacc_partition.sha256,$(PARTITION_MERGE_INPUTS)); fi
 
 # EARLY SIGN-OFF ON THE PLACED DEF
 $(addsuffix -early,$(FLOW_LEVELS)): %-early:
