@@ -11,7 +11,7 @@ PARTITIONS = 4
 # physical-only cells by their masters. The first rule that matches decides.
 STANDARD = ["logic", "repair", "clock", "hold", "port", "antenna", "tie"]
 LABELS = {
-    "logic": "logic (synthesis, scan gates, logic rebuilt by timing repair)",
+    "logic": "logic",
     "repair": "repair buffers and inverters",
     "clock": "clock tree buffers and inverters",
     "hold": "hold buffers",
