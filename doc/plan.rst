@@ -11,9 +11,15 @@ weight. During the histogram burst, four identical partitions (``hacc_partition`
 source zone, scale it by the weight, add the new counts, saturate to 16 bits and write the result to
 the other bank. The result also leaves on the accumulated-out port at a fixed latency.
 
-The block is built in IHP SG13G2 for a core clock of 115 MHz. We plan about 76,000 placed cells
-(estimates: 15,000 in each partition and 16,000 in the top's own logic) and 20 SRAM macros. Every port
-and register is specified in *Cumbrae-HACC ports and registers*.
+The block is built in IHP SG13G2 for a core clock of 115 MHz, with 20 SRAM macros and about 71,100
+placed standard cells: 10,628 in each partition and 28,607 in the top, fill, decap and macros apart
+(run record *Placed cells by class*, runs part-nwell and top-strip). The first plan said about 76,000,
+an estimate made before synthesis of 15,000 cells in each partition and 16,000 in the top's own logic.
+The partitions came out at less than half of that, since their datapath is eight lanes of a 16 x 8
+multiply, an adder and a saturation, and the banks are macros. The top came out larger, with 19,319
+logic cells at ``SAD_ELEMENTS`` 13 and 9,288 cells that the layout flow adds (repair, clock tree, hold
+and port buffers, 1,059 antenna diodes and tie cells). Every port and register is specified in
+*Cumbrae-HACC ports and registers*.
 
 Frames and bursts
 =================
@@ -35,7 +41,7 @@ n      cycles a zone    cycles a frame
 The specification asks for a frame every 3,584 cycles, which n = 7 meets with no slack. The other values
 of n change no rate (8 gives 28 cycles, 11 and 12 give 20), so n is restricted to these four and the
 settings check rejects any other. After the first synthesis we take the value whose total cell count is
-nearest the planned size. That value is 13, with 48,332 logic cells in all against the planned 76,000
+nearest the planned size. That value is 13, with 48,332 logic cells in all against the first plan's 76,000
 (run record "First synthesis and the choice of SAD_ELEMENTS").
 
 Stream order
@@ -463,6 +469,11 @@ workload we hold the top to 1.0% and each partition to 0.6%, since 1.25 x (1.0% 
 gets the larger share because it carries the whole block's current from six edge taps over distances of
 up to about a millimetre, while a partition spreads its quarter of the macro current from its own
 TopMetal1 pins.
+
+The requirement is checked per rail (VDD and VSS) on the sign-off runs' static analyses at full load:
+1.25 times the sum of the top's drop at the supply pins of the worst partition and the partition's own
+worst drop must stay within 2%. The top's analysis joins each partition's supply pins into one node,
+so it gives one voltage per partition instance.
 
 Full load is a burst over matching, with 16 histogram macro accesses a cycle (in every partition a read
 of two macros and a write of two). Power is measured on routed netlists from three bench runs: full load

@@ -29,8 +29,9 @@ are in `runs/`. The delivered layouts are runs part-nwell (partition) and top-st
 | placed timing within 5% of the period | WNS >= -0.43 ns | partition +0.233 ns, top -0.047 ns | *Placement of both levels on the real netlists* |
 | latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | bench run `workload` |
 | matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | bench run `workload` |
-| static IR at full load, partition | 0.6% | 0.035% | partition sign-off |
+| static IR at full load, partition | 0.6% | 0.035% on VDD, 0.023% on VSS | partition sign-off |
 | static IR at full load, top | 1.0% | 0.271% on VDD, 0.236% on VSS | top sign-off |
+| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.242%, VSS 0.323%; worst at the supply pins of u_partition2 (3,001.56, 765.45 um) on both rails | `make ir-budget` on the ir outputs of runs top-strip and part-nwell |
 | idle standard-cell power against full load | at most 15% | 10.3% (9.2 against 89.5 mW of cells) | `make check-power` on the sign-off netlists of run top-strip |
 | matching-only block power against full load | at most 35% | 8.9% (20.3 against 227.7 mW) | same |
 | channels between partitions | at most 30 um | 29.76 um | `make check-channels` |
@@ -38,7 +39,8 @@ are in `runs/`. The delivered layouts are runs part-nwell (partition) and top-st
 | BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels (bench run `bist`) | sign-off gatesim of each level |
 | partition cells | 30,000 | 7,230 logic cells | *First synthesis and the choice of SAD_ELEMENTS* |
 | top cells | 32,000 | 20,617 cells after synthesis | top sign-off |
-| coverage, lines and branches | 90% | top 99.4% / 98.8%, partition 100% / 100% | sign-off of each level |
+| placed standard cells, top + 4 x partition | about 76,000 planned | 71,119 (28,607 + 4 x 10,628) | `make placed-cells` on the final DEFs of runs top-strip and part-nwell (*Placed cells by class*) |
+| coverage, lines and branches | 90% | top 99.4% / 98.8%, partition 100% / 100% | sign-off runs top-strip and part-nwell |
 | mutants, all / control logic | 26 of 30 / 14 of 20 | top 26 / 18, partition 29 / 17 | same |
 
 ## Status
