@@ -326,13 +326,35 @@ by rule.
 Coverage
 --------
 
-From a copy of the tree before the fix of fault 1 and before the abandon sweeps (the coverage check also needs
-every run to pass), not rerun since: lines
-99.4% (1,035 of 1,041) and branches 98.5% (395 of 401), against bars of 90%. The unreached branches are:
+The figures below come from the coverage check of the last whole sign-off run of each level: run
+top-strip for ``hacc`` and run part-nwell for ``hacc_partition`` (``report.json`` and
+``coverage/uncovered.txt`` of each), on the frozen RTL with all eleven runs. The tables are generated
+by ``scripts/coverage_table.py`` (``make coverage-table``, which reads ``build/signoff/hacc`` and
+``build/signoff/hacc_partition``), so a later whole run refreshes them. The reasons after the tables are
+written by hand from the RTL and must be revised when the list changes.
 
-* the AHB slave's default state and its wait for the acknowledge to fall,
-* the BIST controller's wait for the drain and the branch where no macro is done,
-* two branches of the frame-store allocation that choose macro 0 or macro 1 as the free one.
+.. include:: coverage_table.inc
+
+The partition reaches every line and branch. The top leaves six lines and five branches, and the
+unreached lines are the bodies of three of those branches:
+
+* ``hacc_ahb_slave`` line 84, the implicit else (WAIT with the request low and the previous acknowledge
+  still high): the wait for the acknowledge to fall before a new request. The bench's master leaves an
+  idle cycle between transfers, and in every run the core side's acknowledge had already fallen when
+  the next access reached WAIT.
+* ``hacc_ahb_slave`` lines 91 and 92, the ``default`` of the state case: the state register has five
+  states in three bits, and no input leads to the three unused codes.
+* ``hacc_bist`` line 73, the else of ``if (!drain)`` (PENDING waits for the drain): a BIST start is a
+  write that also disables the block, and no run writes it while a burst is active, which includes the
+  8 idle cycles that end the burst.
+* ``hacc_frame_store`` lines 109 to 112, the branches that take macro 0 or macro 1 when every free macro
+  holds a frame that the queued matching wants. The stream order always leaves a free macro that no
+  matching wants, and the runs that send frames faster than that found only macro 2 free, or none,
+  at this fallback.
+
+The default of the BIST controller's state case (``hacc_bist`` lines 89 and 90) is not reached either
+and is not in the figures. Its four states fill the two-bit code, and we take its line and branch to be
+the two points that the check's note leaves out as code that constants switch off.
 
 Not covered
 -----------
