@@ -7,21 +7,21 @@ DEFs (``build/hacc_partition/final.def`` and ``build/hacc/final.def``, the files
 runs read). The script puts every instance into one class by the name that synthesis or the flow gave
 it and by its master, and it fails on any instance that no rule matches. The table below is its output.
 
-================================  ==============  ======  =========================
-class                             hacc_partition  hacc    hacc + 4 x hacc_partition
-================================  ==============  ======  =========================
-logic                                      7,074  19,319                     47,615
-repair buffers and inverters               1,724   4,070                     10,966
-clock tree buffers and inverters             380     978                      2,498
-hold buffers                                 446   1,196                      2,980
-port buffers                                 263     992                      2,044
-antenna diodes                                13   1,059                      1,111
-tie cells                                    728     993                      3,905
-placed standard cells                     10,628  28,607                     71,119
+================================  ==============  =======  =========================
+class                             hacc_partition  hacc     hacc + 4 x hacc_partition
+================================  ==============  =======  =========================
+logic                                      7,074   19,319                     47,615
+repair buffers and inverters               1,724    4,070                     10,966
+clock tree buffers and inverters             380      978                      2,498
+hold buffers                                 446    1,196                      2,980
+port buffers                                 263      992                      2,044
+antenna diodes                                13    1,059                      1,111
+tie cells                                    728      993                      3,905
+placed standard cells                     10,628   28,607                     71,119
 fill and decap cells                      50,104  459,465                    659,881
-tap and endcap cells                           0       0                          0
-macros                                         4       8                         24
-================================  ==============  ======  =========================
+tap and endcap cells                           0        0                          0
+macros                                         4        8                         24
+================================  ==============  =======  =========================
 
 The classes, from the names in the two DEFs:
 

@@ -106,12 +106,13 @@ def main():
     rows += [(LABELS[kind], partition[kind], top[kind], total[kind]) for kind in ("fill", "tap", "macro")]
 
     header = ("class", "hacc_partition", "hacc", f"hacc + {PARTITIONS} x hacc_partition")
-    widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(4)]
+    cells = [[row[0]] + [f"{number:,}" for number in row[1:]] for row in rows]
+    widths = [max(len(row[column]) for row in cells + [list(header)]) for column in range(4)]
     rule = "  ".join("=" * width for width in widths)
-    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)), rule]
-    for row in rows:
-        lines.append("  ".join(str(row[0]).ljust(widths[0]) if column == 0 else
-                               f"{row[column]:,}".rjust(widths[column]) for column in range(4)))
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
+    for row in cells:
+        lines.append("  ".join(row[0].ljust(widths[0]) if column == 0 else row[column].rjust(widths[column])
+                               for column in range(4)))
     lines.append(rule)
     table = "\n".join(lines) + "\n"
     print(table, end="")
