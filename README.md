@@ -50,7 +50,9 @@ Both levels sign off: `signoff run` gives SIGNOFF PASS on `hacc_partition` (28 c
 extra rules, as a release run does for a design of over 10,000 cells. The project's own checks pass on
 the sign-off outputs: scan shift through all 13 chains, the four-state reset check, channels and
 utilization, flat timing and the clock trees across the levels at every mode and corner, and the power
-ratios; each was seen to fail on its bad inputs (`make own-checks-fails`). `make signoff` from a clean
+ratios; each was seen to fail on its bad inputs (`make own-checks-fails`). The placed cells by class and
+the static IR of both levels at 1.25 times full load, added to the own checks later, pass on the
+delivered layouts and fail on their bad inputs. `make signoff` from a clean
 checkout with an empty HOME passed end to end (*RTL freeze*).
 
 **RTL freeze.** The RTL is frozen at commit 43bef2d (the last change to `rtl/`); from then on CI also
