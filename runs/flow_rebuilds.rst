@@ -36,6 +36,12 @@ merge copies. With nothing changed each step prints its decision, for example::
 
     echo "hacc_partition-views: final database, parasitics and constraints unchanged, views kept"
 
+We then ran ``make -f tools/flow.mk hacc_partition-views hacc-merge-gds`` in the same folder for real, on
+3 threads. The layout flow's own make redid every stage from ``2_2_floorplan_macro`` to
+``5_3_fillcell`` (25 s), since it compares dates and the macro script had just been edited (below).
+Every database came out byte for byte the delivered one, ``5_route.odb`` included, so the stamps kept
+the finishing, the views and both merge copies, and each step printed that its inputs were unchanged.
+
 Not covered: the layout flow's own stages (floorplan to route) are still redone by the dates that its
 own make compares, and the top's final GDS was not in the copied folder, so its stamp was not tried.
 
@@ -47,7 +53,8 @@ reads both from the floorplan's first row, as it already found the banks and the
 the partition's flow from the delivered netlist (``synth.v`` of run part-nwell) through the floorplan in
 a build folder of our own on 3 threads (``make -f tools/flow.mk hacc_partition-floorplan``). Every
 database from ``1_synth.odb`` to ``2_floorplan.odb`` is byte for byte the delivered one, and the banks
-stand where the delivered final DEF has them:
+stand where the delivered final DEF has them. The real run above, with the same script, also repeated
+the routed partition byte for byte.
 
 ==========  ===========  ===================  ===========
 bank        orientation  lower left, um       final DEF
