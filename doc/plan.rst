@@ -11,7 +11,7 @@ weight. During the histogram burst, four identical partitions (``hacc_partition`
 source zone, scale it by the weight, add the new counts, saturate to 16 bits and write the result to
 the other bank. The result also leaves on the accumulated-out port at a fixed latency.
 
-The block is built in IHP SG13G2 for a core clock of 115 MHz, with 20 SRAM macros and about 71,100
+The block is built in IHP SG13G2 for a core clock of 115 MHz, with 20 SRAM macros and 71,119
 placed standard cells: 10,628 in each partition and 28,607 in the top, fill, decap and macros apart
 (run record *Placed cells by class*, runs part-nwell and top-strip). The first plan said about 76,000,
 an estimate made before synthesis of 15,000 cells in each partition and 16,000 in the top's own logic.
