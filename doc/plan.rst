@@ -15,8 +15,8 @@ The block is built in IHP SG13G2 for a core clock of 115 MHz, with 20 SRAM macro
 placed standard cells: 10,628 in each partition and 28,607 in the top, fill, decap and macros apart
 (run record *Placed cells by class*, runs part-nwell and top-strip). The first plan said about 76,000,
 an estimate made before synthesis of 15,000 cells in each partition and 16,000 in the top's own logic.
-The partitions came out at less than half of that, since their datapath is eight lanes of a 16 x 8
-multiply, an adder and a saturation, and the banks are macros. The top came out larger, with 19,319
+The partitions came out smaller, with 7,074 logic cells and 3,554 that the layout flow adds, since their
+datapath is eight lanes of a 16 x 8 multiply, an adder and a saturation, and the banks are macros. The top came out larger, with 19,319
 logic cells at ``SAD_ELEMENTS`` 13 and 9,288 cells that the layout flow adds (repair, clock tree, hold
 and port buffers, 1,059 antenna diodes and tie cells). Every port and register is specified in
 *Cumbrae-HACC ports and registers*.

@@ -44,9 +44,9 @@ count under repair.
 
 The plan sized the block at about 76,000 placed cells from estimates made before synthesis: 15,000 in
 each partition and 16,000 in the top's own logic. The count is 71,119, 6% under. Each partition holds
-less than half its estimate (7,074 logic cells and 3,554 that the flow adds), and the top holds 28,607
-(19,319 logic cells at ``SAD_ELEMENTS`` 13, and 9,288 that the flow adds, among them 1,059 antenna
-diodes and 992 port buffers). Nothing was added or removed to approach the planned figure, and
+10,628 against its 15,000 (7,074 logic cells, under half, and 3,554 that the flow adds), and the top
+holds 28,607 (19,319 logic cells at ``SAD_ELEMENTS`` 13, and 9,288 that the flow adds, among them 1,059
+antenna diodes and 992 port buffers). Nothing was added or removed to approach the planned figure, and
 *Cumbrae-HACC plan* now gives the count.
 
 ``make placed-cells-fails`` runs the script on ``tests/cases/placed_cells_bad/hacc_partition.def``, a
