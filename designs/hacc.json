@@ -76,7 +76,8 @@
       "+test=beats",
       "+test=intensity",
       "+test=control",
-      "+test=arith"
+      "+test=arith",
+      "+test=vectors"
     ]
   },
   "macros": [

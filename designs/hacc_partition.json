@@ -65,7 +65,8 @@
       "+test=beats",
       "+test=intensity",
       "+test=control",
-      "+test=arith"
+      "+test=arith",
+      "+test=vectors"
     ]
   },
   "macros": [

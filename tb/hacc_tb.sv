@@ -211,6 +211,8 @@ module hacc_tb;
   // CYCLE MONITOR
   localparam int RING = 16;
 
+  bit           vectors_run = 1'b0;      // the model's vectors are checked on their own
+
   bit           ring_valid [RING];
   logic [383:0] ring_data  [RING];
   int           ring_id    [RING];
@@ -255,7 +257,7 @@ module hacc_tb;
         latency_mismatch = 1'b1;
     end
 
-    if (cycle > LATENCY + 1)
+    if (cycle > LATENCY + 1 && !vectors_run)
       model_step(cycle - LATENCY - 1, hist_out_valid, hist_out_data);
   end
 
@@ -2842,6 +2844,209 @@ module hacc_tb;
     check_counters("arith");
   endtask
 
+  // DIRECTED VECTORS
+  // The reference model's scenario from tests/cases, one line a cycle event. Vector edge c is the edge after
+  // which the bench's cycle count is c + 1.
+  localparam int VECTOR_LINES = 8192;
+  localparam logic [31:0] VECTOR_END = 32'hFFFF_FFFF;
+  localparam int VECTOR_RESET = 1;
+  localparam int VECTOR_WRITE = 2;
+  localparam int VECTOR_READ  = 3;
+  localparam int VECTOR_STOP  = 4;
+
+  logic [79:0]  vector_control   [VECTOR_LINES];
+  logic [99:0]  vector_intensity [VECTOR_LINES];
+  logic [415:0] vector_beats     [VECTOR_LINES];
+  logic [543:0] vector_expected  [VECTOR_LINES];
+  int           vector_reads = 0;
+  int           vector_reads_done = 0;
+
+  function automatic void vector_mismatch(string message);
+    $display("BENCH FAIL: first difference from the model's vectors: %s", message);
+    fail(message);
+    $finish;
+  endfunction
+
+  // Lines up to the end marker; cycles must rise (or not fall, for control lines)
+  function automatic int vector_length(string name, input logic [31:0] cycles [VECTOR_LINES], bit strict);
+    for (int i = 0; i < VECTOR_LINES; i++) begin
+      if (cycles[i] === VECTOR_END)
+        return i;
+      if ($isunknown(cycles[i]) || (i > 0 && (cycles[i] < cycles[i - 1] || (strict && cycles[i] == cycles[i - 1])))) begin
+        vector_mismatch($sformatf("%s: line %0d out of order or unreadable, or no end line", name, i + 1));
+        return 0;
+      end
+    end
+    vector_mismatch($sformatf("%s: no end line in %0d lines", name, VECTOR_LINES));
+    return 0;
+  endfunction
+
+  // Accesses run in a process of their own, so that the player keeps to its cycles
+  typedef struct {
+    int          line;
+    int          kind;
+    logic [11:0] address;
+    logic [31:0] value;
+  } vector_access_t;
+
+  vector_access_t vector_accesses [$];
+
+  initial begin : vector_bus
+    forever begin
+      vector_access_t access;
+      logic [31:0] rdata;
+      int resp;
+      wait (vector_accesses.size() > 0);
+      access = vector_accesses[0];
+      ahb_transfer(access.kind == VECTOR_WRITE, access.address, access.value, 3'd2, rdata, resp);
+      if (resp != RESP_OKAY)
+        vector_mismatch($sformatf("control line %0d: %s of 0x%03h, response %0d", access.line,
+                                  (access.kind == VECTOR_WRITE) ? "write" : "read", access.address, resp));
+      if (access.kind == VECTOR_READ) begin
+        if (rdata !== access.value)
+          vector_mismatch($sformatf("control line %0d: read of 0x%03h gave 0x%08h, expected 0x%08h", access.line,
+                                    access.address, rdata, access.value));
+        vector_reads_done++;
+      end
+      void'(vector_accesses.pop_front());
+    end
+  end
+
+  task automatic test_vectors();
+    string folder;
+    string expected_file;
+    logic [31:0] cycles [VECTOR_LINES];
+    int controls;
+    int words;
+    int beats;
+    int outputs;
+    int next_control;
+    int next_word;
+    int next_beat;
+    int next_output;
+    bit stopped;
+    longint edge_driven;
+    if (!$value$plusargs("vectors=%s", folder))
+      folder = "tests/cases";
+    if (!$value$plusargs("vectors_expected=%s", expected_file))
+      expected_file = {folder, "/hacc_directed_expected.hex"};
+    vectors_run = 1'b1;
+
+    // read and order
+    for (int i = 0; i < VECTOR_LINES; i++) begin
+      vector_control[i] = '0;
+      vector_intensity[i] = '0;
+      vector_beats[i] = '0;
+      vector_expected[i] = '0;
+    end
+    $readmemh({folder, "/hacc_directed_control.hex"}, vector_control);
+    $readmemh({folder, "/hacc_directed_intensity.hex"}, vector_intensity);
+    $readmemh({folder, "/hacc_directed_beats.hex"}, vector_beats);
+    $readmemh(expected_file, vector_expected);
+    for (int i = 0; i < VECTOR_LINES; i++)
+      cycles[i] = vector_control[i][79:48];
+    controls = vector_length("control", cycles, 1'b0);
+    for (int i = 0; i < VECTOR_LINES; i++)
+      cycles[i] = vector_intensity[i][99:68];
+    words = vector_length("intensity", cycles, 1'b1);
+    for (int i = 0; i < VECTOR_LINES; i++)
+      cycles[i] = vector_beats[i][415:384];
+    beats = vector_length("beats", cycles, 1'b1);
+    for (int i = 0; i < VECTOR_LINES; i++)
+      cycles[i] = vector_expected[i][543:512];
+    outputs = vector_length("expected", cycles, 1'b1);
+    $display("vectors from %s: %0d control lines, %0d words, %0d beats, %0d output beats expected (%s)",
+             folder, controls, words, beats, outputs, expected_file);
+    if (controls == 0 || vector_control[controls - 1][47:44] != 4'(VECTOR_STOP))
+      vector_mismatch("control: the last line before the end is not the end of the scenario");
+
+    // Power-on: both resets fall before edge 0, hresetn rises before the first access
+    #1.0;
+    hresetn = 1'b0;
+    next_control = 0;
+    next_word = 0;
+    next_beat = 0;
+    next_output = 0;
+    stopped = 1'b0;
+    while (!stopped) begin
+      // inputs for edge 'cycle'
+      while (next_control < controls && longint'(vector_control[next_control][79:48]) == cycle) begin
+        int kind;
+        kind = int'(vector_control[next_control][47:44]);
+        case (kind)
+          VECTOR_RESET: rst_n = vector_control[next_control][0];
+          VECTOR_WRITE, VECTOR_READ: begin
+            vector_access_t access;
+            access.line = next_control + 1;
+            access.kind = kind;
+            access.address = vector_control[next_control][43:32];
+            access.value = vector_control[next_control][31:0];
+            if (kind == VECTOR_READ)
+              vector_reads++;
+            vector_accesses.push_back(access);
+          end
+          VECTOR_STOP: stopped = 1'b1;
+          default: vector_mismatch($sformatf("control line %0d: kind %0d", next_control + 1, kind));
+        endcase
+        next_control++;
+      end
+      if (next_control < controls && longint'(vector_control[next_control][79:48]) < cycle)
+        vector_mismatch($sformatf("control line %0d: slot for edge %0d missed", next_control + 1, vector_control[next_control][79:48]));
+      if (cycle == 20)
+        hresetn = 1'b1;
+      if (next_word < words && longint'(vector_intensity[next_word][99:68]) == cycle) begin
+        intensity_valid = 1'b1;
+        intensity_first = vector_intensity[next_word][64];
+        intensity_data  = vector_intensity[next_word][63:0];
+        next_word++;
+      end else
+        intensity_idle();
+      if (next_beat < beats && longint'(vector_beats[next_beat][415:384]) == cycle) begin
+        hist_in_valid = 1'b1;
+        hist_in_data  = vector_beats[next_beat][383:0];
+        next_beat++;
+      end else begin
+        hist_in_valid = 1'b0;
+        hist_in_data  = {12{random32()}};
+      end
+      if (stopped)
+        break;
+
+      // what that edge took and drove
+      @(negedge clk);
+      edge_driven = cycle - 1;
+      if (intensity_valid && !intensity_took)
+        vector_mismatch($sformatf("intensity word %0d not taken at edge %0d", next_word, edge_driven));
+      if (hist_out_valid !== 1'b0 && hist_out_valid !== 1'b1)
+        vector_mismatch($sformatf("hist_out_valid unknown after edge %0d", edge_driven));
+      if (hist_out_valid === 1'b1) begin
+        if (next_output >= outputs || longint'(vector_expected[next_output][543:512]) != edge_driven)
+          vector_mismatch($sformatf("output beat from edge %0d, expected %s", edge_driven, (next_output < outputs)
+                                    ? $sformatf("beat %0d from edge %0d", next_output, vector_expected[next_output][543:512])
+                                    : "no more beats"));
+        else begin
+          for (int lane = 0; lane < 32; lane++)
+            if (hist_out_data[16 * lane +: 16] !== vector_expected[next_output][16 * lane +: 16])
+              vector_mismatch($sformatf("output beat %0d from edge %0d, lane %0d: 0x%04h, expected 0x%04h", next_output,
+                                        edge_driven, lane, hist_out_data[16 * lane +: 16], vector_expected[next_output][16 * lane +: 16]));
+          next_output++;
+        end
+      end else if (next_output < outputs && longint'(vector_expected[next_output][543:512]) == edge_driven)
+        vector_mismatch($sformatf("no output beat from edge %0d, expected beat %0d", edge_driven, next_output));
+    end
+    intensity_idle();
+    hist_in_valid = 1'b0;
+
+    // the whole scenario was played
+    if (next_word != words || next_beat != beats || next_output != outputs || next_control != controls)
+      vector_mismatch($sformatf("scenario ended with %0d of %0d words, %0d of %0d beats, %0d of %0d output beats and %0d of %0d control lines",
+                                next_word, words, next_beat, beats, next_output, outputs, next_control, controls));
+    wait_cycles(40);
+    if (vector_reads_done != vector_reads)
+      vector_mismatch($sformatf("%0d of %0d register reads completed", vector_reads_done, vector_reads));
+    $display("vectors: %0d output beats and %0d register reads equal to the model", next_output, vector_reads_done);
+  endtask
+
   // WATCHDOG
   initial begin
     #30ms;
@@ -2873,6 +3078,7 @@ module hacc_tb;
       "intensity": test_intensity();
       "control":   test_control();
       "arith":     test_arith();
+      "vectors":   test_vectors();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
