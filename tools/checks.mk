@@ -12,7 +12,7 @@ SRAM_LIB_DIR := $(PDK_LIB)/sg13g2_sram/lib
 
 .PHONY: check-scan-hacc_partition check-scan-hacc check-scan-fails sim-reset-fails check-channels \
 	check-channels-fails check-power check-power-fails check-flat-timing check-flat-timing-fails \
-	check-clock-tree check-clock-tree-fails
+	check-clock-tree check-clock-tree-fails sim-vectors-fails
 
 # SCAN SHIFT
 # scan_check NETLISTS TOP FOLDER: trace the chains, then shift the pattern through them. An open chain
@@ -59,6 +59,17 @@ sim-reset-fails:
 	! python3 tools/sim.py hacc --seed $(SIM_SEED) --log-dir $(CHECKS_DIR)/reset_bad \
 	  --bench $(RESET_BENCH_TOP) $(RESET_BENCH_FILE) --netlist hacc_ahb_slave=$(CHECKS_DIR)/reset_bad/hacc_ahb_slave.sv
 	grep -m3 'RESET ERROR' $(CHECKS_DIR)/reset_bad/default.log
+
+# DIRECTED VECTORS
+# The model's expected output beats with one word changed: the vectors run must stop at that word.
+VECTORS_BAD := tests/cases/vectors_bad/hacc_directed_expected.hex
+VECTORS_BAD_LOG := $(CHECKS_DIR)/vectors_bad/test=vectors,vectors_expected=$(subst /,_,$(VECTORS_BAD)).log
+sim-vectors-fails:
+	mkdir -p $(CHECKS_DIR)/vectors_bad
+	! python3 tools/sim.py hacc --seed $(SIM_SEED) --threads $(CHECK_THREADS) --log-dir $(CHECKS_DIR)/vectors_bad \
+	  --run "+test=vectors +vectors_expected=$(VECTORS_BAD)"
+	grep 'BENCH FAIL: first difference .*output beat 6000 from edge [0-9]*, lane 7:' $(VECTORS_BAD_LOG)
+	@echo "PASS the vectors run failed at the changed word"
 
 # CHANNELS AND UTILIZATION
 # Channel widths are judged on the top's DEF, utilization on each level's placement report.

@@ -37,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--run", action="append", help="plusargs of one run (default: every run of the design)")
     parser.add_argument("--netlist", action="append", default=[], metavar="MODULE=FILE")
     parser.add_argument("--random-start", type=int, metavar="N",
@@ -60,7 +61,7 @@ def main():
     log_dir = pathlib.Path(args.log_dir or f"build/{args.level}/sim")
     log_dir.mkdir(parents=True, exist_ok=True)
 
-    options = [f"--timescale={bench.get('timescale', '1ns/1ps')}", "--threads", "4", "--seed", str(args.seed)]
+    options = [f"--timescale={bench.get('timescale', '1ns/1ps')}", "--threads", str(args.threads), "--seed", str(args.seed)]
     for folder in design.get("inc", []) + bench.get("inc", []):
         options.append(f"+incdir+{folder}")
     for name, value in {**design.get("defines", {}), **bench.get("defines", {})}.items():
@@ -75,7 +76,7 @@ def main():
         listing.write("\n".join(file_list(design, netlists, bench)) + "\n")
     failed = 0
     for plusargs in args.run or bench["plusargs"]:
-        name = plusargs.replace("+", "").replace(" ", ",") or "default"
+        name = plusargs.replace("+", "").replace(" ", ",").replace("/", "_") or "default"
         command = ["poppy", "sim", "-f", listing.name, "--top", bench["top"], *options,
                    *plusargs.split(), f"+period_ns={period}"]
         result = subprocess.run(command, capture_output=True, text=True)
