@@ -1906,6 +1906,37 @@ module hacc_tb;
     check_counters("after the abandoned matchings");
   endtask
 
+  // FRAMES AT A MATCHING START
+  // A fresh stream whose frames rotate through the three frame-store macros. Frame 1 is matched from idle
+  // while frame 2 goes into the third macro, and frame 3, sent once both matchings have ended, is matched
+  // from idle while frame 4 goes into the macro of frame 1. Frames 2 and 4 come at a word a cycle with their
+  // marker taken 'gap' edges after the frame before, so that at one of the gaps each arrives with the start
+  // of a matching. A macro is free each time, so neither may wait.
+  task automatic frame_at_start_sweep(input int first_gap, input int last_gap);
+    longint done;
+    logic [31:0] value;
+    int polls;
+    /*verilator unroll_disable*/
+    for (int gap = first_gap; gap <= last_gap; gap++) begin
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_CTRL, 32'h1);
+      wait_cycles(40);
+      rushed_frame(gap, 0, seed + gap, 0, "frame 0 after a fresh enable", done);
+      rushed_frame(gap + 2, 1, seed + gap, 0, "frame 1 after a fresh enable", done);
+      rushed_frame(gap + 3, 3, seed + gap, done + gap, $sformatf("frame 2, %0d edges after frame 1", gap), done);
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, value);
+        polls++;
+      end while (value[4] !== 1'b0 && polls < 2 * FRAME_CYCLES);
+      if (value[4] !== 1'b0)
+        fail("STATUS[4] still high two frame periods after frame 2");
+      wait_cycles(SET_MARGIN);
+      rushed_frame(gap + 1, 2, seed + gap, 0, "frame 3 once matching is idle", done);
+      rushed_frame(gap + 2, 0, seed + gap, done + gap, $sformatf("frame 4, %0d edges after frame 3", gap), done);
+    end
+  endtask
+
   // TESTS
   task automatic test_workload();
     longint done;
@@ -2459,6 +2490,10 @@ module hacc_tb;
     check_outcome(25, EXPECT_NOSET, index);
     expect_accepted(25, BEATS);
     check_counters("first frames");
+
+    // a frame into the free macro while a matching starts
+    frame_at_start_sweep(2, 3);
+    check_counters("frames at a matching start");
   endtask
 
   // Limits: one late frame and the recovery after it, first beats around the set's completion, then bursts
