@@ -49,7 +49,8 @@ early-check: hacc_partition-place
 # Every level from its sources to GDS, the sign-off command on each, then the project's own checks on
 # the sign-off outputs: scan shift through every chain, the four-state reset check, channels and
 # utilization, flat timing and the clock trees across the levels, and the power ratios. own-checks-fails
-# runs each of those checks on its bad inputs, where each must fail.
+# runs each of those checks on its bad inputs, where each must fail, and the vectors bench run on its
+# copy of the expected beats with one word changed.
 .PHONY: signoff own-checks own-checks-fails
 
 signoff: synth hacc-final
@@ -64,5 +65,5 @@ own-checks:
 	$(MAKE) --no-print-directory check-flat-timing check-clock-tree check-power
 
 own-checks-fails:
-	$(MAKE) --no-print-directory check-scan-fails sim-reset-fails check-channels-fails \
+	$(MAKE) --no-print-directory check-scan-fails sim-reset-fails sim-vectors-fails check-channels-fails \
 	  check-flat-timing-fails check-clock-tree-fails check-power-fails

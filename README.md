@@ -57,7 +57,7 @@ plan (*Cumbrae-HACC plan*, section Outlines at RTL freeze): partition 983.04 x 1
 4,979.52 x 2,494.80 um = 12,422,906 um2.
 
 Open items stand in `signoff/pending`: the top's mutant figure sits at its bar (26 of 30), so CI gates
-only the partition's mutants; the reference model's directed vectors are read by no bench run.
+only the partition's mutants.
 
 ## Building and testing
 
@@ -74,7 +74,8 @@ on both levels.
 `make` builds both levels from the sources to GDS (`build/hacc/final.gds`, the whole die).
 `make signoff` does the same, runs the sign-off command on the partition and then on the top, and
 runs the project's own checks on the sign-off outputs (`make own-checks`); `make own-checks-fails`
-runs those checks on their bad inputs. Each level's layout runs on a pinned thread count, those of the
+runs those checks on their bad inputs, and the vectors bench run on a copy of the model's expected beats
+with one word changed. Each level's layout runs on a pinned thread count, those of the
 delivered runs: `make signoff` from a clean checkout of commit b1597c5 repeated both levels' final DEF
 byte for byte. Synthesis, the router, the simulator and equivalence are run by
 the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool
