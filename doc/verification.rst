@@ -10,6 +10,8 @@ hclk runs at 20 ns and starts 3.7 ns after clk, so its edges walk across the clk
 The bench does not assume a value of ``SAD_ELEMENTS``. The runs that need the matching time measure it from the
 ports first, and every other run holds only to bounds that are valid at any of the four allowed values.
 
+One run, ``test=vectors``, is checked against the Python reference model instead (see Directed vectors).
+
 Testbench
 ---------
 
@@ -150,10 +152,11 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
    * - ``test=first``
      - Bursts before any frame and after frame 0 (no set), the zero set, zones at the frame edges, stripes that
        tie candidates, flat frames, bursts at the minimum gap of 8, a gap of 7 (513th beat dropped, overrun
-       counted, beats dropped until a full gap).
+       counted, beats dropped until a full gap). Then frames at a word a cycle that arrive with the start of a
+       matching (see Frames at a matching start).
      - passes
-     - 0.9
-     - 0.9
+     - 1.1
+     - 2.0
    * - ``test=late``
      - P from STATUS[4], then frame 4 late so that frame 5 follows it 600 cycles sooner than matching needs (one
        late burst, one with no set, then the set again), the set delay search, first beats from 3 cycles before
@@ -195,9 +198,16 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
      - passes
      - 2.7
      - 1.5
+   * - ``test=vectors``
+     - The reference model's directed scenario from ``tests/cases``, every output beat and register read
+       compared with the model's expected values (see Directed vectors).
+     - passes
+     - 2.1
+     - 2.5
 
-The Verilator times come from the unmutated runs of the top's mutant check (below). The eleven runs take
-about 25 s together there. Before the abandon sweeps and the BIST-enable step, the four-state simulator gave the
+The Verilator times come from the unmutated runs of the top's mutant check (below). The twelve runs take
+about 27 s together there. The four-state times of ``first`` and ``vectors`` are for one run alone, with the
+compile. Before the abandon sweeps and the BIST-enable step, the four-state simulator gave the
 same results with seeds 1 and 2, and no RTL assertion failed in it. After them we reran ``bist``, ``beats``,
 ``intensity``, ``control`` and ``late`` in it with seed 1 only, one run at a time (times with the compile), and
 all five pass. Also before the sweeps, all eleven runs were run in Verilator against a copy of the RTL with
@@ -207,9 +217,45 @@ failed on fault 1 at the same step. The new steps have not been run at 7.
 The bench was seen to fail on a throw-away stand-in for ``hacc`` whose output came one cycle early: the first
 output beat was reported as having no beat six edges before it. The two checks after a short frame during
 matching failed on the RTL before its fix (fault 1 below). The check that a burst sent while BIST runs with
-enable written is dropped was seen to fail on top mutant 26. The checks of BIST timing, of frames on their
+enable written is dropped was seen to fail on top mutant 26. The vectors run was seen to fail on its copy of the
+expected beats with one word changed, and the frames at a matching start on top mutant 8. The checks of BIST timing, of frames on their
 planned edges and of bursts with idle cycles were each seen to fail on a mutant (see Mutants). No mutant reached the STATUS[5] checks,
 so they were seen to fail only in a scratch copy of the bench with their expected values inverted.
+
+Directed vectors
+----------------
+
+The reference model (``model/hacc_model.py``) plays one directed scenario of about 66,000 cycles: a set-up
+over the bus, frames 0 to 9 with their bursts (one frame early so that its burst is late, one frame sent at half
+rate, a short burst of 300 beats and an overrun), a short frame that breaks the chain, counter reads and IRQ clears, and a core reset
+in a pause inside a burst while a frame is under way, followed by a fresh set-up and stream. Its generator
+(``model/gen_vectors.py``) writes the stimulus and the expected outputs as ``$readmemh`` files into
+``tests/cases``, and the model's own tests check that the committed files are current.
+
+``test=vectors`` reads the four files, drives ``rst_n``, the AHB accesses, the intensity words and the histogram
+beats on the cycles that the files give, and puts random data on the idle cycles. It then compares each edge's
+``hist_out_valid`` with the expected cycles, every lane of every output beat, and the response and data of every
+register read. The first difference ends the run with ``BENCH FAIL`` and names the beat, edge and lane, or the
+control line. A word that is not taken, a file without its end line and a scenario not played to its end fail
+too. ``+vectors=FOLDER`` and ``+vectors_expected=FILE`` select other copies. The bench's own model is off in
+this run.
+
+On the RTL all 6,644 output beats and 50 register reads equal the model (Verilator and the four-state
+simulator, seed 1). ``make sim-vectors-fails`` runs it on a copy of the expected beats with lane 7 of output
+beat 6000 increased by one (``tests/cases/vectors_bad``), and passes only when the run stops at that word,
+which it does (``output beat 6000 from edge 60344, lane 7: 0x085c, expected 0x085d``). Given the model's own
+file, the target fails.
+
+Frames at a matching start
+--------------------------
+
+A frame sent at a word a cycle while a frame-store macro is free must never wait. The ``first`` run checks
+this at the start of a matching, where the matching takes its current and reference macros. After a fresh
+enable, frame 2 is sent 2 or 3 edges after frame 1, while frame 1 is matched from idle, and goes into the
+third macro. Once STATUS[4] shows matching idle, frame 3 is sent and matched from idle, and frame 4 follows 2
+or 3 edges after it into the macro that held frame 1. The frames rotate through the macros, so the macro that is free differs
+between the two starts. Each of frames 2 and 4 must complete on
+its planned edge.
 
 Figures
 -------
@@ -264,9 +310,9 @@ step passes.
 Mutants
 -------
 
-The top's figures come from ``signoff run signoff/hacc.toml -j 4 --only mutants`` on this tree with the
-abandon sweeps and the BIST-enable step. The partition's come from its own check before those were added, and
-it has not been rerun since.
+The top's figures come from ``signoff run signoff/hacc.toml --only lock,design,mutants -j 6`` on this tree
+with all twelve runs (run record *Surviving mutants of the top*). The partition's come from its own check
+before the abandon sweeps, and it has not been rerun since.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +322,7 @@ it has not been rerun since.
      - control logic
      - bench
    * - ``hacc``
-     - 26 of 30 (bar 26), passes
+     - 27 of 30 (bar 26), passes
      - 18 of 20 (bar 14), passes
      - this tree
    * - ``hacc_partition``
@@ -284,10 +330,13 @@ it has not been rerun since.
      - 15 of 20 (bar 14), passes
      - before the sweeps
 
-Before the sweeps and the BIST-enable step, the same draw gave 25 and 18 for the top. Earlier, before the
-checks below were added, it gave 24 and 17 for the top, and 20 and 4 for the partition, whose workload then had
-no BIST and no idle cycle inside a burst. These additions each caught mutants:
+Before the frames at a matching start were added, the same draw gave 25 or 26 and 18 for the top from one run
+to the next. Before the sweeps and the BIST-enable step it gave 25 and 18, and earlier, before the checks below
+were added, 24 and 17 for the top and 20 and 4 for the partition, whose workload then had no BIST and no idle
+cycle inside a burst. These additions each caught mutants:
 
+* frames at a matching start: frame-store macro 1 protected at every matching start (top 8), where frame 4
+  completed one edge late,
 * a burst sent while BIST runs with enable written: the sequencer running during BIST (top 26),
 * BIST done times, each done bit against its March length: the frame-store march starting in the wrong phase
   (top 101), and partition march mutants that end early, late or never (partition 16, 20, 35, 91, 94, 96, 97,
@@ -297,24 +346,29 @@ no BIST and no idle cycle inside a burst. These additions each caught mutants:
 * frames of a stream on their planned edges: the newest frame-store macro bit stuck (top 11, which an older
   check caught before).
 
-Survivors of the top (2, 8, 12 and 20 of all modules, 100 and 111 of control logic), and what was done for
-each. Top 10, the motion-store BIST fail flag without reset, is now proved equivalent, and top 22 is set aside
-by rule.
+The top's survivors are 2, 12 and 20 of all modules and 100 and 111 of control logic. Top 10 is proved
+equivalent and top 22 is set aside by rule. For 12, 20, 100 and 111 we found no input sequence that changes a
+port, and a scratch copy of the bench that watches the internal state shows that the existing runs reach each
+of them (1 to 6 times) without a difference at the ports.
 
 * Top 2, the motion-store macro enable stuck on. It adds reads at the address already held, which changes power
   only, but it was not proved equivalent.
-* Top 8, every frame-store macro protected at a matching start. Frames on their planned edges in every stream,
-  a frame sent while a queued matching runs, and in the sweeps frames at a word a cycle into a free macro (each
-  must take 256 cycles, or complete on a planned edge while a matching runs) did not expose it.
-* Top 12, the read half of the set control without reset. The mutant runs start with it at 1. Neither the core
-  resets in mid-stream of ``resets``, ``beats`` and ``intensity`` nor the eight resets inside set-form bursts
-  of the sweep expose it.
-* Top 20 and 111, the SAD array's sum valid set by a flush and the window's job zone kept by a flush. The sweeps
-  abandon a matching at 24 points (core resets, disables, short frames and late bursts, at different phases of
-  a zone), and the late-burst points start the next matching about 790 cycles after the abandon. Every next
-  set was exact with either mutant on, in all eleven runs of the mutant check.
-* Top 100, the window's issue flag without reset. Core resets during a window fetch (``intensity``, a reset
-  between a frame and its burst, and the eight resets of the sweep while a matching runs) do not expose it.
+* Top 12, the read half of the set control without reset. The half is only read while the read-valid flag is
+  set, and that flag is reset and is set in the same cycle that the half is loaded. A proof of the set control
+  module alone, with and without the reset, from any start state followed by a reset and any inputs after it,
+  finds its outputs equal.
+* Top 111, the window's job zone kept loading through a flush. A proof of the window module finds the job zone
+  equal to the original's at every read of it (a read issued for the job, the capture of current pixels, the
+  hand-over to the compute sequencer) after a reset.
+* Top 20, the SAD array's sum valid set by a flush. A flush in the last cycle of a zone's last round lets that
+  zone's result through, and the match control writes it into the motion-store half of the abandoned matching.
+  Every flush invalidates that half, and a later matching rewrites all 128 entries before a burst can read
+  them. Only zone 127 would also mark the half complete, and only a matching started on that half within about
+  five cycles could then be seen. No frame can complete that soon after the flush, because its frame-store
+  macro is held until the last window fetch.
+* Top 100, the window's issue flag without reset. A core reset during a window fetch can be followed by one
+  zone's compute and a write of zone 0 into half 0 of the motion store. No set exists after a reset, and the
+  first matching that writes half 0 rewrites zone 0 before any burst reads it.
 * Partition 30, 95 and 102, a bank read strobe or macro enable stuck on. They add reads whose data no output
   uses, a change of power only.
 * Partition 101 and 103, the march read strobe stuck on and a march element case stuck. BIST still passes with
@@ -337,7 +391,8 @@ every run to pass), not rerun since: lines
 Not covered
 -----------
 
-* The reference model's vectors in ``tests/cases`` are not read by any run.
+* The reference model's vectors are one fixed scenario (generator seed 2024), played against the RTL at its
+  default ``SAD_ELEMENTS`` of 13 only.
 * BIST fails only in the ``bist`` run's test-mode step, where every macro fails at once; a single failing
   macro, or one failing bit, is not made.
 * Enable written while BIST runs is checked only for what the specification states: beats are dropped,
