@@ -311,8 +311,8 @@ Mutants
 -------
 
 The top's figures come from ``signoff run signoff/hacc.toml --only lock,design,mutants -j 6`` on this tree
-with all twelve runs (run record *Surviving mutants of the top*). The partition's come from its own check
-before the abandon sweeps, and it has not been rerun since.
+with all twelve runs (run record *Surviving mutants of the top*), and the partition's from the same command
+on ``signoff/hacc_partition.toml``, whose draw has its own numbers.
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +327,8 @@ before the abandon sweeps, and it has not been rerun since.
      - this tree
    * - ``hacc_partition``
      - 29 of 30 (bar 26), passes
-     - 15 of 20 (bar 14), passes
-     - before the sweeps
+     - 17 of 20 (bar 14), passes
+     - this tree
 
 Before the frames at a matching start were added, the same draw gave 25 or 26 and 18 for the top from one run
 to the next. Before the sweeps and the BIST-enable step it gave 25 and 18, and earlier, before the checks below
@@ -371,21 +371,21 @@ of them (1 to 6 times) without a difference at the ports.
   first matching that writes half 0 rewrites zone 0 before any burst reads it.
 * Partition 30, 95 and 102, a bank read strobe or macro enable stuck on. They add reads whose data no output
   uses, a change of power only.
-* Partition 101 and 103, the march read strobe stuck on and a march element case stuck. BIST still passes with
-  the right done times, and no effect was seen at the ports.
-* Partition 90, a condition of the partition's idle counter. ``test=control`` catches it in the top's bench, but
-  the partition's bench runs only ``test=workload``. Copying the disable, BIST and stream steps of ``control``
-  into the workload did not catch it.
+* Partition 101, the march read strobe stuck on. BIST still passes with the right done times, and no effect
+  was seen at the ports.
+
+The partition's 90 (a condition of its idle counter) and 103 (a march element case stuck) survived an earlier
+check whose partition bench ran ``test=workload`` alone. The partition's bench now runs all twelve runs, and
+``test=control`` and ``test=bist`` catch them.
 
 Coverage
 --------
 
-From a copy of the tree before the fix of fault 1 and before the abandon sweeps (the coverage check also needs
-every run to pass), not rerun since: lines
-99.4% (1,035 of 1,041) and branches 98.5% (395 of 401), against bars of 90%. The unreached branches are:
+``signoff run signoff/hacc.toml --only lock,design,coverage`` on this tree with all twelve runs gives lines
+99.4% (1,040 of 1,046) and branches 98.8% (396 of 401), against bars of 90%. The unreached branches are:
 
 * the AHB slave's default state and its wait for the acknowledge to fall,
-* the BIST controller's wait for the drain and the branch where no macro is done,
+* the BIST controller's wait for the drain,
 * two branches of the frame-store allocation that choose macro 0 or macro 1 as the free one.
 
 Not covered

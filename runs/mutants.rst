@@ -86,4 +86,4 @@ Not done
 
 - The proofs for 12 and 111 ran in a scratch folder and are not part of the project's checks. 20 and 100
   rest on the reasoning above.
-- The top's check was run once. The partition's mutant check was not rerun with the twelve runs.
+- The top's check was run once.
