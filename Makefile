@@ -26,8 +26,8 @@ model-test:
 	grep -q '^OK' build/model-test.log
 
 # Bench, design description and coverage of each level from the sources alone (coverage since the RTL
-# freeze), and the partition's mutants. The top's mutant figure reached 27 of 30 in one run after landing on
-# 25 or 26 (signoff/pending), so it stays out of this gate until it is seen to hold from run to run.
+# freeze), and the partition's mutants. The top's mutant figure landed on 25 or 26 of 30 from run to run, and
+# on 27 in two runs since the frames at a matching start (signoff/pending); it is not yet part of this gate.
 function-check:
 	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/hacc_partition.function
 	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/hacc.function

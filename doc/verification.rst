@@ -311,7 +311,7 @@ Mutants
 -------
 
 The top's figures come from ``signoff run signoff/hacc.toml --only lock,design,mutants -j 6`` on this tree
-with all twelve runs (run record *Surviving mutants of the top*), and the partition's from the same command
+with all twelve runs, twice with the same verdicts (run record *Surviving mutants of the top*), and the partition's from the same command
 on ``signoff/hacc_partition.toml``, whose draw has its own numbers.
 
 .. list-table::

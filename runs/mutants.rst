@@ -22,7 +22,8 @@ this run                    27 of 30               18 of 20
 ==========================  =====================  =====================
 
 The draw is the same as before. Survivors are now 2, 12 and 20 of all modules and 100 and 111 of control
-logic. The check was run once on this tree, so whether the figure still moves between runs is not known.
+logic. A second run of the same command (``--out build/signoff/mut2``, 258 s) gave the same verdict for every
+mutant.
 
 Mutant 8
 --------
@@ -86,4 +87,5 @@ Not done
 
 - The proofs for 12 and 111 ran in a scratch folder and are not part of the project's checks. 20 and 100
   rest on the reasoning above.
-- The top's check was run once.
+- Two runs of the top's check agree, where the delivered figure had moved by one between runs, so two runs
+  do not rule out a further change.
