@@ -218,7 +218,8 @@ The bench was seen to fail on a throw-away stand-in for ``hacc`` whose output ca
 output beat was reported as having no beat six edges before it. The two checks after a short frame during
 matching failed on the RTL before its fix (fault 1 below). The check that a burst sent while BIST runs with
 enable written is dropped was seen to fail on top mutant 26. The vectors run was seen to fail on its copy of the
-expected beats with one word changed, and the frames at a matching start on top mutant 8. The checks of BIST timing, of frames on their
+expected beats with one word changed, and the frames at a matching start on top mutant 8. The checks of BIST
+timing, of frames on their
 planned edges and of bursts with idle cycles were each seen to fail on a mutant (see Mutants). No mutant reached the STATUS[5] checks,
 so they were seen to fail only in a scratch copy of the bench with their expected values inverted.
 
@@ -253,9 +254,8 @@ A frame sent at a word a cycle while a frame-store macro is free must never wait
 this at the start of a matching, where the matching takes its current and reference macros. After a fresh
 enable, frame 2 is sent 2 or 3 edges after frame 1, while frame 1 is matched from idle, and goes into the
 third macro. Once STATUS[4] shows matching idle, frame 3 is sent and matched from idle, and frame 4 follows 2
-or 3 edges after it into the macro that held frame 1. The frames rotate through the macros, so the macro that is free differs
-between the two starts. Each of frames 2 and 4 must complete on
-its planned edge.
+or 3 edges after it into the macro that held frame 1. The frames rotate through the macros, so the macro that
+is free differs between the two starts. Each of frames 2 and 4 must complete on its planned edge.
 
 Figures
 -------
@@ -349,7 +349,8 @@ cycle inside a burst. These additions each caught mutants:
 The top's survivors are 2, 12 and 20 of all modules and 100 and 111 of control logic. Top 10 is proved
 equivalent and top 22 is set aside by rule. For 12, 20, 100 and 111 we found no input sequence that changes a
 port, and a scratch copy of the bench that watches the internal state shows that the existing runs reach each
-of them (1 to 6 times) without a difference at the ports.
+of them (1 to 6 times) without a difference at the ports. The proofs below ran with SymbiYosys (``abc pdr``) in a scratch folder and
+are not among the project's checks.
 
 * Top 2, the motion-store macro enable stuck on. It adds reads at the address already held, which changes power
   only, but it was not proved equivalent.
