@@ -27,8 +27,8 @@ model-test:
 	grep -q '^OK' build/model-test.log
 
 # Bench, design description and coverage of each level from the sources alone (coverage since the RTL
-# freeze), and the partition's mutants. The top's mutant figure still lands on 25 or 26 of 30 from one
-# run to the next (signoff/pending), so it stays out of this gate until a better test settles it.
+# freeze), and the partition's mutants. The top's mutant figure landed on 25 or 26 of 30 from run to run, and
+# on 27 in two runs since the frames at a matching start (signoff/pending); it is not yet part of this gate.
 function-check:
 	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/hacc_partition.function
 	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/hacc.function
@@ -51,7 +51,8 @@ early-check: hacc_partition-place
 # the sign-off outputs: scan shift through every chain, the four-state reset check, channels and
 # utilization, flat timing and the clock trees across the levels, the power ratios, the placed cells by
 # class and the static IR of both levels at 1.25 times full load. own-checks-fails runs each of those
-# checks on its bad inputs, where each must fail.
+# checks on its bad inputs, where each must fail, and the vectors bench run on its copy of the expected
+# beats with one word changed.
 .PHONY: signoff own-checks own-checks-fails
 
 signoff: synth hacc-final
@@ -67,5 +68,5 @@ own-checks:
 	$(MAKE) --no-print-directory placed-cells ir-budget
 
 own-checks-fails:
-	$(MAKE) --no-print-directory check-scan-fails sim-reset-fails check-channels-fails \
+	$(MAKE) --no-print-directory check-scan-fails sim-reset-fails sim-vectors-fails check-channels-fails \
 	  check-flat-timing-fails check-clock-tree-fails check-power-fails placed-cells-fails ir-budget-fails
