@@ -229,9 +229,17 @@ module hacc_tb;
   int           latency_value = -1;
   bit           latency_mismatch = 1'b0;
 
+  // edge times, from which a register access is placed on a chosen clk edge
+  real          clk_edge_ns  = 0.0;
+  real          clk_step_ns  = 8.695;
+  real          hclk_edge_ns = 0.0;
+  real          hclk_step_ns = 20.0;
+
   always @(posedge clk) begin
     int slot;
     cycle = cycle + 1;
+    clk_step_ns = $realtime - clk_edge_ns;
+    clk_edge_ns = $realtime;
     slot = int'(cycle % RING);
     ring_valid[slot] = (hist_in_valid === 1'b1);
     ring_data[slot]  = hist_in_data;
@@ -270,6 +278,8 @@ module hacc_tb;
 
   always @(posedge hclk) begin
     hcycle++;
+    hclk_step_ns = $realtime - hclk_edge_ns;
+    hclk_edge_ns = $realtime;
     h_ready_q    = hready;
     h_readyout_q = hreadyout;
     h_resp_q     = hresp;
@@ -318,6 +328,14 @@ module hacc_tb;
   int          counters [7];
   logic [3:0]  irq_status = '0;
   logic [3:0]  irq_enable = '0;
+  longint      model_edge = 0;
+  longint      irq_short_edge = -1;        // edge at which the port sets IRQ_STATUS[1] for the last short burst
+
+  // weight probe: the set whose weights are read from the port, values written and each zone's weight
+  int          probe_tag = -1;
+  bit          probe_written [256];
+  int          probe_weight [ZONES];
+  longint      probe_edge [$];
 
   // intensity framing
   bit          framing = 1'b0;
@@ -663,6 +681,23 @@ module hacc_tb;
     set_match = 1'b1;
     zero_match = 1'b1;
     mismatch_lane = -1;
+
+    // a probed set's weight is read from lane 0 of each zone, and must be one of the values written
+    if (burst_tag >= 0 && burst_tag == probe_tag && quarter == 0) begin
+      int count;
+      int previous;
+      count = int'(data[11:0]);
+      previous = (set_source_valid[burst_tag % 8][zone] && bank_valid[read_bank])
+                 ? int'(bank[read_bank][set_source[burst_tag % 8][zone] * BINS]) : 0;
+      probe_weight[zone] = -1;
+      /*verilator unroll_disable*/
+      for (int w = 0; w < 256; w++)
+        if (probe_written[w] && accumulate(previous, w, count) == int'(out_data[15:0]))
+          probe_weight[zone] = w;
+      if (probe_weight[zone] >= 0)
+        set_weight[burst_tag % 8][zone] = 8'(probe_weight[zone]);
+    end
+
     /*verilator unroll_disable*/
     for (int lane = 0; lane < 32; lane++) begin
       int bin;
@@ -760,6 +795,7 @@ module hacc_tb;
     else begin
       count_event(CNT_SHORT_BURSTS);
       irq_status[1] = 1'b1;
+      irq_short_edge = model_edge + 1;
     end
     if (burst_mismatches > 0)
       fail($sformatf("burst %0d: %0d of %0d beats differ from the model", burst_id, burst_mismatches, burst_beats));
@@ -790,7 +826,8 @@ module hacc_tb;
       end
       EVENT_WEIGHT:    model_weights[item.a] = 8'(item.b);
       EVENT_CLEAR:     counters[item.a] = 0;
-      EVENT_IRQ_CLEAR: irq_status = irq_status & ~4'(item.a);
+      // the port sets bit 1 of a short burst one edge after the model ends it, and a set wins over a clear
+      EVENT_IRQ_CLEAR: irq_status = irq_status & ~(4'(item.a) & ((irq_short_edge == item.at_edge) ? 4'b1101 : 4'b1111));
       EVENT_IRQ_SET:   irq_status = irq_status | 4'(item.a);
       EVENT_IRQ_ENABLE: irq_enable = 4'(item.a);
       default: ;
@@ -802,6 +839,7 @@ module hacc_tb;
     int slot;
     bit qualified;
     slot = int'(n % RING);
+    model_edge = n;
     qualified = (out_valid === 1'b1);
 
     // a core reset after edge n clears the pipeline, so the sample belongs to the reset
@@ -868,8 +906,12 @@ module hacc_tb;
   endfunction
 
   function automatic void push_event(int kind, int a, int b);
+    push_event_at(cycle, kind, a, b);
+  endfunction
+
+  function automatic void push_event_at(longint at_edge, int kind, int a, int b);
     model_event_t item;
-    item.at_edge = cycle;
+    item.at_edge = at_edge;
     item.kind = kind;
     item.a = a;
     item.b = b;
@@ -1007,19 +1049,22 @@ module hacc_tb;
     ahb_transfer(1'b1, address, value, 3'd2, rdata, resp);
     if (expect_okay && resp != RESP_OKAY)
       fail($sformatf("write 0x%08h to 0x%03h: response %0d", value, address, resp));
-    if (resp == RESP_OKAY) begin
-      if (address == REG_CTRL)
-        push_event(EVENT_CTRL, int'(value), 0);
-      else if (address >= REG_WEIGHT && address < REG_WEIGHT + 64)
-        push_event(EVENT_WEIGHT, int'((address - REG_WEIGHT) / 4), int'(value[7:0]));
-      else if (address >= REG_LATE && address <= REG_BURSTS)
-        push_event(EVENT_CLEAR, int'((address - REG_LATE) / 4), 0);
-      else if (address == REG_IRQ_STATUS)
-        push_event(EVENT_IRQ_CLEAR, int'(value[3:0]), 0);
-      else if (address == REG_IRQ_ENABLE)
-        push_event(EVENT_IRQ_ENABLE, int'(value[3:0]), 0);
-    end
+    if (resp == RESP_OKAY)
+      model_write(address, value, cycle);
   endtask
+
+  function automatic void model_write(input logic [11:0] address, input logic [31:0] value, input longint at_edge);
+    if (address == REG_CTRL)
+      push_event_at(at_edge, EVENT_CTRL, int'(value), 0);
+    else if (address >= REG_WEIGHT && address < REG_WEIGHT + 64)
+      push_event_at(at_edge, EVENT_WEIGHT, int'((address - REG_WEIGHT) / 4), int'(value[7:0]));
+    else if (address >= REG_LATE && address <= REG_BURSTS)
+      push_event_at(at_edge, EVENT_CLEAR, int'((address - REG_LATE) / 4), 0);
+    else if (address == REG_IRQ_STATUS)
+      push_event_at(at_edge, EVENT_IRQ_CLEAR, int'(value[3:0]), 0);
+    else if (address == REG_IRQ_ENABLE)
+      push_event_at(at_edge, EVENT_IRQ_ENABLE, int'(value[3:0]), 0);
+  endfunction
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] value, input bit expect_okay = 1'b1);
     int resp;
@@ -1033,6 +1078,57 @@ module hacc_tb;
     reg_read(address, value);
     if (value !== expected)
       fail($sformatf("%s (0x%03h): read 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  // TIMED REGISTER ACCESS
+  // The slave raises its request two hclk edges after the address phase, and the access takes effect at the third
+  // clk edge after that: two synchronizer edges, then the edge that ends the access cycle. A write changes its
+  // register at that edge, and a read returns the value held before it. The disable step of the control run checks
+  // this against the last beat taken.
+  function automatic real request_phase(longint address_hedge);
+    real request_ns;
+    request_ns = hclk_edge_ns + real'(address_hedge + 2 - hcycle) * hclk_step_ns;
+    return (request_ns - clk_edge_ns) / clk_step_ns;
+  endfunction
+
+  function automatic longint access_edge(longint address_hedge);
+    return cycle + longint'($floor(request_phase(address_hedge))) + 3;
+  endfunction
+
+  // A request edge within 0.1 ns of a clk edge could be taken on either side of it
+  function automatic bit access_clear(longint address_hedge);
+    real fraction;
+    fraction = request_phase(address_hedge) - $floor(request_phase(address_hedge));
+    return fraction * clk_step_ns > 0.1 && (1.0 - fraction) * clk_step_ns > 0.1;
+  endfunction
+
+  // The first address phase whose access lands at or after 'earliest' (or exactly on it), with the bus idle and the
+  // previous handshake over
+  task automatic plan_access(input longint earliest, input bit exact, output longint address_hedge, output longint access_at,
+                             output bit found);
+    wait (ahb_requests.size() == 0);
+    /*verilator unroll_disable*/
+    repeat (4) @(negedge hclk);
+    address_hedge = hcycle + 2;
+    while (access_edge(address_hedge) < earliest || !access_clear(address_hedge))
+      address_hedge++;
+    access_at = access_edge(address_hedge);
+    found = !exact || access_at == earliest;
+  endtask
+
+  // A write's model event is queued for its edge before the access starts
+  task automatic issue_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              input longint address_hedge, input longint access_at, output logic [31:0] rdata);
+    int resp;
+    if (hcycle > address_hedge - 2)
+      fail($sformatf("access to 0x%03h: address phase at hclk edge %0d missed", address, address_hedge));
+    while (hcycle < address_hedge - 2)
+      @(negedge hclk);
+    if (write)
+      model_write(address, wdata, access_at);
+    ahb_transfer(write, address, wdata, 3'd2, rdata, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("timed access to 0x%03h: response %0d", address, resp));
   endtask
 
   // STIMULUS
@@ -1904,6 +2000,203 @@ module hacc_tb;
     check_counters("after the abandoned matchings");
   endtask
 
+  // REQUESTS THAT MEET
+  // A burst of one beat taken at edge b ends at b + 8, and SHORT_BURSTS and IRQ_STATUS[1] change at edge b + 9. The
+  // clearing write is placed 'offset' edges before that change.
+  localparam int SHORT_EVENT = BURST_GAP + 1;
+
+  task automatic clear_meets_event(input logic [11:0] address, input logic [31:0] wdata, input int offset, input int id,
+                                   input logic [31:0] expected, input string what);
+    longint address_hedge;
+    longint access_at;
+    bit found;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    wait_cycles(2 * BURST_GAP);
+    plan_access(cycle + 40, 1'b0, address_hedge, access_at, found);
+    fork
+      send_burst(id, access_at + offset - SHORT_EVENT, 1, COUNT_RANDOM);
+      issue_access(1'b1, address, wdata, address_hedge, access_at, rdata);
+    join
+    wait_cycles(2 * LATENCY + 2 * BURST_GAP);
+    expect_accepted(id, 1);
+    reg_read(address, value);
+    if (address == REG_IRQ_STATUS)
+      value = value & 32'h2;
+    if (value !== expected)
+      fail($sformatf("%s: read 0x%0h, expected 0x%0h", what, value, expected));
+  endtask
+
+  function automatic longint stretched_last_beat(longint first_edge, int idle);
+    longint beat_edge;
+    beat_edge = first_edge;
+    /*verilator unroll_disable*/
+    for (int beat = 0; beat + 1 < BEATS; beat++) begin
+      beat_edge++;
+      if (beat % idle == idle - 1)
+        beat_edge += 1 + (beat / idle) % (BURST_GAP - 1);
+    end
+    return beat_edge;
+  endfunction
+
+  // Frame 2 completes while the burst on set 0 still reads one half of the motion store and unused set 1 holds the
+  // other, with the array idle. Its matching must wait, and start on the edge after the burst ends, which the
+  // STATUS read on the edge after that shows.
+  task automatic both_halves_protected(input int id);
+    longint done;
+    longint frame1_done;
+    longint first_edge;
+    longint last_beat;
+    longint address_hedge;
+    longint access_at;
+    bit found;
+    int index;
+    logic [31:0] value;
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(40);
+    rushed_frame(0, 0, seed, 0, "frame 0 before both halves are protected", done);
+    rushed_frame(2, 1, seed, 0, "frame 1 before both halves are protected", frame1_done);
+
+    // up to 7 idle cycles after every beat stretch the burst past frame 2
+    first_edge = frame1_done + SET_WAIT - 1200;
+    found = 1'b0;
+    while (!found) begin
+      last_beat = stretched_last_beat(first_edge, 1);
+      plan_access(last_beat + BURST_GAP + 2, 1'b1, address_hedge, access_at, found);
+      if (!found)
+        first_edge++;
+    end
+    fork
+      send_burst(id, first_edge, BEATS, COUNT_MIXED, 1);
+      begin
+        rushed_frame(4, 3, seed, frame1_done + SET_WAIT + 100 - (FRAME_WORDS - 1), "frame 2 while both halves are protected", done);
+        wait_cycles(2 * LATENCY);
+        reg_read(REG_STATUS, value);
+        // bits 5, 4 and 0: burst active, matching busy, enabled
+        if ((value[5:0] & 6'h31) !== 6'h21)
+          fail($sformatf("STATUS 0x%02h with frame 2 waiting for a half, expected a burst and no matching", value[5:0]));
+        issue_access(1'b0, REG_STATUS, '0, address_hedge, access_at, value);
+        if ((value[5:0] & 6'h31) !== 6'h11)
+          fail($sformatf("STATUS 0x%02h two edges after the burst ended, expected the matching of frame 2 running", value[5:0]));
+      end
+    join
+    check_outcome(id, EXPECT_SET, index);
+    check_counters("matching that waited for a half");
+  endtask
+
+  // Weight-table writes on every reachable edge of a matching. Flat frames make every zone read WEIGHT[0], and the
+  // next burst shows which write each zone saw.
+
+  task automatic weight_meets_lookup(input int id);
+    longint done;
+    longint frame1_done;
+    longint address_hedge;
+    longint access_at;
+    bit found;
+    int index;
+    logic [31:0] rdata;
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_WEIGHT, 32'h0);
+    wait_cycles(40);
+    foreach (probe_written[w])
+      probe_written[w] = (w == 0);
+    probe_edge.delete();
+    send_words(KIND_FLAT, 0, 0, 0, seed, 0, FRAME_WORDS, 1'b1, 0, 1, done);
+    send_words(KIND_FLAT, 0, 0, 0, seed, 0, FRAME_WORDS, 1'b1, 0, 1, frame1_done);
+    probe_tag = 1;
+
+    // burst 0 takes the zero set and leaves 4,095 in every bin of its bank
+    fork
+      send_burst(id, frame1_done + SET_MARGIN, BEATS, COUNT_MAX);
+      while (cycle < frame1_done + SET_WAIT - 2 * FRAME_WORDS && probe_edge.size() < 254) begin
+        plan_access(cycle, 1'b0, address_hedge, access_at, found);
+        probe_written[probe_edge.size() + 1] = 1'b1;
+        issue_access(1'b1, REG_WEIGHT, 32'(probe_edge.size() + 1), address_hedge, access_at, rdata);
+        probe_edge.push_back(access_at);
+      end
+    join
+    wait_until(frame1_done + SET_WAIT - FRAME_WORDS);
+    send_words(KIND_FLAT, 0, 0, 0, seed, 0, FRAME_WORDS, 1'b1, 0, 1, done);
+    send_burst(id + 1, done + SET_MARGIN, BEATS, COUNT_ZERO);
+    check_outcome(id + 1, EXPECT_SET, index);
+    probe_tag = -1;
+    check_lookup_order();
+    reg_write(REG_WEIGHT, {24'd0, weight_table[0]});
+    check_counters("weight writes during a matching");
+  endtask
+
+  // Zone z is looked up at L0 + z * step, and a zone that shows write j was looked up after write j and not after
+  // write j+1, so E[j] < L <= E[j+1]. Which of a write and a lookup on one edge goes first cannot be told from the
+  // ports (it only moves L0 by one), so the check is that every zone took one whole written value, in write order,
+  // and that the writes pin L0 to a single edge: a write landed on each side of the switch of some zone.
+  task automatic check_lookup_order();
+    int steps [4] = '{16, 20, 24, 28};
+    longint low;
+    longint high;
+    int fitting;
+    fitting = 0;
+    foreach (probe_weight[z])
+      if (probe_weight[z] < 0)
+        fail($sformatf("zone %0d took a weight that was never written", z));
+    /*verilator unroll_disable*/
+    foreach (steps[s]) begin
+      low = -64'sd1000000000;
+      high = 64'sd1000000000;
+      /*verilator unroll_disable*/
+      for (int z = 0; z < ZONES; z++) begin
+        int j;
+        longint lower;
+        longint upper;
+        j = probe_weight[z] - 1;
+        lower = ((j >= 0) ? probe_edge[j] : -64'sd1000000000) - z * steps[s] + 1;
+        upper = ((j + 1 < probe_edge.size()) ? probe_edge[j + 1] : 64'sd1000000000) - z * steps[s];
+        if (lower > low)
+          low = lower;
+        if (upper < high)
+          high = upper;
+      end
+      if (low <= high) begin
+        fitting++;
+        $display("weight lookups every %0d cycles fit a first lookup from edge %0d to %0d, %0d writes", steps[s], low, high,
+                 probe_edge.size());
+        if (low != high)
+          fail("no weight write met a lookup on its edge");
+      end
+    end
+    if (fitting != 1)
+      fail($sformatf("weights seen fit %0d lookup periods, expected one", fitting));
+  endtask
+
+  // SHORT_FRAMES up to its ceiling: a marker taken every cycle ends a frame of one word every cycle
+  localparam int SATURATING_MARKERS = 65536 + 8;
+
+  task automatic saturate_short_frames();
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_SHORT_FRAMES, 32'h0);
+    wait_cycles(40);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < SATURATING_MARKERS; i++) begin
+      intensity_valid = 1'b1;
+      intensity_first = 1'b1;
+      intensity_data  = 64'(i);
+      @(negedge clk);
+      if (!intensity_took) begin
+        fail($sformatf("marker %0d of a run not taken", i));
+        break;
+      end
+    end
+    intensity_idle();
+    wait_cycles(2 * LATENCY + 8);
+    reg_expect(REG_SHORT_FRAMES, 32'd65535, "SHORT_FRAMES after more short frames than it holds");
+    check_counters("SHORT_FRAMES at its ceiling");
+    reg_write(REG_SHORT_FRAMES, 32'h0);
+    reg_expect(REG_SHORT_FRAMES, 32'h0, "SHORT_FRAMES cleared from its ceiling");
+    clear_irq();
+  endtask
+
   // TESTS
   task automatic test_workload();
     longint done;
@@ -2175,10 +2468,13 @@ module hacc_tb;
     run_stream(400, 0, seed);
     check_counters("bist");
 
-    // an enable written while BIST runs: beats and intensity words are still refused until BIST is idle
+    // an enable written while BIST runs is taken and read back, but beats and intensity words are still refused
+    // until BIST is idle
     reg_write(REG_CTRL, 32'h0);
     reg_write(REG_CTRL, 32'h2);
     reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_CTRL, 32'h1, "CTRL with an enable written during BIST");
+    reg_expect(REG_STATUS, 32'h3, "STATUS with an enable written during BIST");
     fork
       send_burst(60, 0, BEATS, COUNT_RANDOM);
       begin
@@ -2204,15 +2500,13 @@ module hacc_tb;
     push_event(EVENT_IRQ_SET, 1, 0);
     reg_expect(REG_BIST_DONE, 32'h000F_FFFF, "BIST_DONE after an enable written during BIST");
     reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after an enable written during BIST");
+    reg_expect(REG_STATUS, 32'h5, "STATUS after BIST with an enable written during it");
 
-    // a fresh enable after it
+    // the stream starts afresh when BIST ends, with no further write
     clear_plans();
     plan_moving_frames(3, 4, 4);
     plan_burst(SET_MARGIN, EXPECT_SET);
     plan_burst(SET_MARGIN, EXPECT_SET);
-    reg_write(REG_CTRL, 32'h0);
-    reg_write(REG_CTRL, 32'h1);
-    wait_cycles(40);
     run_stream(400, 70, seed);
     check_counters("bist with an enable written during it");
 
@@ -2686,7 +2980,10 @@ module hacc_tb;
     logic [31:0] value;
     logic [31:0] rdata;
     int resp;
-    longint issued;
+    longint first_edge;
+    longint address_hedge;
+    longint access_at;
+    bit found;
     logic [11:0] bad_address [6] = '{12'h01C, 12'h03C, 12'h080, 12'hFFC, 12'h100, 12'h046};
     power_on_reset();
     configure();
@@ -2696,18 +2993,16 @@ module hacc_tb;
     plan_burst(SET_MARGIN, EXPECT_SET);
     run_stream(400, 0, seed);
 
-    // disable in mid-burst: accepted beats leave at the fixed latency, no stale beat after them
+    // disable in mid-burst on a planned edge: the beat at that edge is the last taken, accepted beats leave at the
+    // fixed latency and nothing stale follows them
+    first_edge = cycle + 40;
+    plan_access(first_edge + 150, 1'b0, address_hedge, access_at, found);
     fork
-      send_burst(10, 0, BEATS, COUNT_MIXED);
-      begin
-        wait_cycles(150);
-        issued = cycle;
-        reg_write(REG_CTRL, 32'h0);
-      end
+      send_burst(10, first_edge, BEATS, COUNT_MIXED);
+      issue_access(1'b1, REG_CTRL, 32'h0, address_hedge, access_at, rdata);
     join
     wait_cycles(40);
-    if (!accepted.exists(10) || accepted[10] < 150 - LATENCY || accepted[10] >= BEATS)
-      fail($sformatf("disable in a burst: %0d beats accepted", accepted.exists(10) ? accepted[10] : 0));
+    expect_accepted(10, int'(access_at - first_edge + 1));
     check_counters("disable in a burst");
 
     // BIST with a burst inside it and a long one over its end, all dropped while disabled
@@ -2807,6 +3102,16 @@ module hacc_tb;
       reg_write(REG_LATE + 12'(4 * i), 32'h0);
     clear_irq();
     check_counters("counter clear");
+
+    // requests that meet on one edge
+    clear_meets_event(REG_SHORT_BURSTS, 32'h0, 1, 30, 32'h1, "SHORT_BURSTS cleared one edge before its increment");
+    clear_meets_event(REG_SHORT_BURSTS, 32'h0, 0, 31, 32'h0, "SHORT_BURSTS cleared on the edge of its increment");
+    clear_meets_event(REG_IRQ_STATUS, 32'h2, -1, 32, 32'h0, "IRQ_STATUS[1] cleared one edge after it was set");
+    clear_meets_event(REG_IRQ_STATUS, 32'h2, 0, 33, 32'h2, "IRQ_STATUS[1] cleared on the edge it is set");
+    check_counters("clears that meet events");
+    both_halves_protected(40);
+    weight_meets_lookup(50);
+    saturate_short_frames();
 
     // disables at points of a matching
     abandon_sweep(ABANDON_DISABLE, 6, 300);
