@@ -24,6 +24,7 @@ SAD_ELEMENT_CHOICES = (7, 9, 10, 13)
 ID_VALUE = 0x4843_0100
 ADDR_ID = 0x000
 ADDR_CTRL = 0x004
+ADDR_STATUS = 0x008
 ADDR_IRQ_STATUS = 0x014
 ADDR_IRQ_ENABLE = 0x018
 COUNTER_ADDRESSES = {
@@ -215,6 +216,8 @@ class HaccModel:
     after the edge that takes its last (or marker) word; a matching started at edge M
     frees the array at M + matching_cycles(n) and its set is taken by a first beat at
     M + set_lag or later.
+    On one edge a clearing write wins over a counter increment, an event wins over the
+    clear of its IRQ_STATUS bit, and a weight lookup reads the table before a write.
     """
 
     def __init__(self, sad_elements=7, set_overhead=0, set_lag=None, frame_lag=1):
@@ -242,6 +245,8 @@ class HaccModel:
         self.irq_enable = 0
         self.counters = {name: 0 for name in COUNTER_NAMES}
         self.weight_history = [[(-1, 0)] for _ in range(16)]
+        self.cleared_at = {}           # counter name: edge of its last clearing write
+        self.irq_set_at = (None, 0)    # edge and IRQ_STATUS bits set by events at that edge
 
     def _reset_banks(self):
         self.write_bank = 0
@@ -277,10 +282,14 @@ class HaccModel:
 
     # COUNTERS
     def _count(self, edge, name, irq=0):
-        value = min(0xFFFF, self.counters[name] + 1)
-        self.counters[name] = value
+        # a clearing write on the same edge wins over the increment, an event wins over a clear of its bit
+        if self.cleared_at.get(name) != edge:
+            value = min(0xFFFF, self.counters[name] + 1)
+            self.counters[name] = value
+            self.result.counter_log.append((edge, name, value))
         self.irq_status |= irq
-        self.result.counter_log.append((edge, name, value))
+        when, bits = self.irq_set_at
+        self.irq_set_at = (edge, bits | irq if when == edge else irq)
 
     def counters_at(self, edge):
         """Counter values as they stand after everything at edge has happened."""
@@ -292,9 +301,10 @@ class HaccModel:
         return values
 
     def weight_at(self, index, edge):
+        """Entry as a lookup at edge reads it: a write on that same edge is not seen yet."""
         value = 0
         for when, entry in self.weight_history[index]:
-            if when > edge:
+            if when >= edge:
                 break
             value = entry
         return value
@@ -305,6 +315,9 @@ class HaccModel:
             return ID_VALUE
         if addr == ADDR_CTRL:
             return int(self.enable)
+        if addr == ADDR_STATUS:
+            # enable and BIST running; the BIST result, matching and burst bits are not modelled
+            return int(self.enable) | int(self.bist) << 1
         if addr == ADDR_IRQ_STATUS:
             return self.irq_status
         if addr == ADDR_IRQ_ENABLE:
@@ -325,12 +338,15 @@ class HaccModel:
             self.enable = enable
             self._update_conditions(edge)
         elif addr == ADDR_IRQ_STATUS:
-            self.irq_status &= ~value & 0xF
+            when, bits = self.irq_set_at
+            kept = bits if when == edge else 0
+            self.irq_status &= ~(value & ~kept) & 0xF
         elif addr == ADDR_IRQ_ENABLE:
             self.irq_enable = value & 0xF
         elif addr in COUNTER_ADDRESSES:
             name = COUNTER_ADDRESSES[addr]
             self.counters[name] = 0
+            self.cleared_at[name] = edge
             self.result.counter_log.append((edge, name, 0))
         elif ADDR_WEIGHT <= addr < ADDR_WEIGHT + 64 and addr % 4 == 0:
             self.weight_history[(addr - ADDR_WEIGHT) // 4].append((edge, value & 0xFF))

@@ -6,7 +6,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from hacc_model import (ADDR_CTRL, ADDR_IRQ_STATUS, ADDR_WEIGHT, BEATS_PER_BURST, HEIGHT,
+from hacc_model import (ADDR_CTRL, ADDR_IRQ_STATUS, ADDR_STATUS, ADDR_WEIGHT, BEATS_PER_BURST, HEIGHT,
                         LANES, WIDTH, ZONES, HaccModel, accumulate, burst_events,
                         frame_events, frame_to_words, match_frame, matching_cycles,
                         pack_lanes, round_offset, sad_table, unpack_lanes, weight_events,
@@ -571,6 +571,103 @@ class BurstTest(unittest.TestCase):
         events += [(200, "read", 0x030), (300, "write", 0x030, 0), (301, "read", 0x030)]
         result = model.run(events)
         self.assertEqual(result.reads, [(200, 0x030, 0xFFFF), (301, 0x030, 0)])
+
+
+# REQUESTS THAT MEET
+class MeetingTest(unittest.TestCase):
+
+    def short_burst(self, extra):
+        """One-beat burst at edge 1000, which ends at 1009, with extra events."""
+        scenario = Scenario()
+        scenario.burst(1000, random_counts(3), 1)
+        scenario.events += extra
+        return scenario.run(1100)
+
+    def test_clear_wins_over_increment(self):
+        for clear, expected in [(1008, 1), (1009, 0), (1010, 0)]:
+            _, result = self.short_burst([(clear, "write", 0x028, 0), (1050, "read", 0x028)])
+            self.assertEqual(result.reads, [(1050, 0x028, expected)], clear)
+
+        # an overrun is counted at the edge of the dropped beat, after a write on that edge in event order
+        for clear, expected in [(1511, 1), (1512, 0)]:
+            scenario = Scenario()
+            scenario.burst(1000, random_counts(8, 513), 513)
+            scenario.events += [(clear, "write", 0x02C, 0), (1600, "read", 0x02C)]
+            _, result = scenario.run(1700)
+            self.assertEqual(result.reads, [(1600, 0x02C, expected)], clear)
+
+    def test_event_wins_over_irq_clear(self):
+        for clear, expected in [(1008, 2), (1009, 2), (1010, 0)]:
+            _, result = self.short_burst([(clear, "write", ADDR_IRQ_STATUS, 0xF),
+                                          (1050, "read", ADDR_IRQ_STATUS)])
+            self.assertEqual(result.reads, [(1050, ADDR_IRQ_STATUS, expected)], clear)
+
+    def test_counter_holds_at_ceiling_and_clears(self):
+        model = HaccModel()
+        for name in ("short_bursts", "noset_bursts"):
+            model.counters[name] = 0xFFFF
+        events = [(10, "write", ADDR_CTRL, 1)]
+        events += [(1000 + 20 * index, "beat", random_counts(index, 1)[0]) for index in range(3)]
+        events += [(1200, "read", 0x024), (1200, "read", 0x028), (1300, "write", 0x028, 0),
+                   (1301, "read", 0x028)]
+        result = model.run(events)
+        self.assertEqual(result.reads, [(1200, 0x024, 0xFFFF), (1200, 0x028, 0xFFFF), (1301, 0x028, 0)])
+
+    def test_weight_write_on_lookup_edge(self):
+        # identical frames give SAD 0 everywhere, so every zone looks up WEIGHT[0]
+        for offset, zone_five in [(0, 255), (-1, 100)]:
+            scenario, complete = regular_stream(3, 2)
+            model = HaccModel(set_overhead=OVERHEAD)
+            start = complete[1] + 1
+            lookup = start + 6 * model.zone_cycles
+            scenario.events.append((lookup + offset, "write", ADDR_WEIGHT, 100))
+            result = model.run(scenario.events, until=PERIOD * 5)
+            weights = result.sets[1].weights
+            self.assertEqual(result.sets[1].start, start)
+            self.assertEqual((weights[4], weights[5], weights[6]), (255, zone_five, 100), offset)
+            self.assertEqual(int(result.bursts[1].weight[5]), zone_five)
+
+    def test_enable_written_during_bist(self):
+        scenario = Scenario()
+        scenario.events += [(100, "write", ADDR_CTRL, 0), (200, "bist", True), (300, "write", ADDR_CTRL, 1),
+                            (310, "read", ADDR_CTRL), (310, "read", ADDR_STATUS), (2000, "bist", False),
+                            (2001, "read", ADDR_STATUS)]
+        scenario.burst(400, random_counts(4), 20)
+        scenario.events.append((500, "word", True, 0))
+        scenario.burst(2008, random_counts(5), 20)
+        scenario.frame(2100, random_image(6))
+        model, result = scenario.run(3000)
+        self.assertEqual(result.reads, [(310, ADDR_CTRL, 1), (310, ADDR_STATUS, 3), (2001, ADDR_STATUS, 1)])
+
+        # beats are taken from the eighth idle edge after BIST ends, and the stream starts afresh
+        self.assertEqual([(burst.first_edge, burst.beats) for burst in result.bursts], [(2008, 20)])
+        self.assertIn((500, "intensity word while intensity_ready is low"), result.warnings)
+        self.assertEqual([frame.tag for frame in result.frames], [0])
+
+    def test_matching_waits_for_a_free_half(self):
+        # frame 2 completes while the burst on zero set 0 reads one half and unused set 1 holds the other
+        scenario = Scenario()
+        first = scenario.frame(100, random_image(1))
+        second = scenario.frame(first + 10, random_image(2))
+        beats = random_counts(7)
+        start = second + 2000
+        scenario.events += [(start + 5 * index, "beat", beats[index]) for index in range(BEATS_PER_BURST)]
+        third = scenario.frame(second + 3800, random_image(3))
+        model, result = scenario.run(start + 8000)
+        burst = result.bursts[0]
+        self.assertEqual((burst.form, burst.set_tag), ("set", 0))
+        self.assertEqual(result.sets[1].state, "complete")
+        self.assertLess(third, burst.end_edge)
+        self.assertEqual(result.sets[2].start, burst.end_edge)
+        self.assertEqual(result.sets[2].half, result.sets[0].half)
+
+    def test_write_during_core_reset_is_ignored(self):
+        model = HaccModel()
+        events = [(10, "write", ADDR_WEIGHT, 7), (100, "reset", True), (110, "write", ADDR_WEIGHT, 9),
+                  (130, "reset", False), (140, "read", ADDR_WEIGHT)]
+        result = model.run(events)
+        self.assertEqual(result.reads, [(140, ADDR_WEIGHT, 0)])
+        self.assertIn((110, "register write during core reset ignored"), result.warnings)
 
 
 # DIRECTED VECTORS
