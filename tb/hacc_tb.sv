@@ -2984,6 +2984,7 @@ module hacc_tb;
     longint address_hedge;
     longint access_at;
     bit found;
+    int polls;
     logic [11:0] bad_address [6] = '{12'h01C, 12'h03C, 12'h080, 12'hFFC, 12'h100, 12'h046};
     power_on_reset();
     configure();
@@ -2993,17 +2994,27 @@ module hacc_tb;
     plan_burst(SET_MARGIN, EXPECT_SET);
     run_stream(400, 0, seed);
 
-    // disable in mid-burst on a planned edge: the beat at that edge is the last taken, accepted beats leave at the
-    // fixed latency and nothing stale follows them
+    // disable with bist_start in mid-burst on a planned edge: the beat at that edge is the last taken, accepted beats
+    // leave at the fixed latency and nothing stale follows them, and BIST starts once the drain is over
     first_edge = cycle + 40;
     plan_access(first_edge + 150, 1'b0, address_hedge, access_at, found);
     fork
       send_burst(10, first_edge, BEATS, COUNT_MIXED);
-      issue_access(1'b1, REG_CTRL, 32'h0, address_hedge, access_at, rdata);
+      issue_access(1'b1, REG_CTRL, 32'h2, address_hedge, access_at, rdata);
     join
     wait_cycles(40);
     expect_accepted(10, int'(access_at - first_edge + 1));
-    check_counters("disable in a burst");
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, value);
+      polls++;
+    end while (value[1] !== 1'b0 && polls < 1000);
+    if (value[2:1] !== 2'b10)
+      fail($sformatf("STATUS 0x%02h after BIST started in a burst, expected BIST done", value[5:0]));
+    reg_expect(REG_BIST_DONE, 32'h000F_FFFF, "BIST_DONE after BIST started in a burst");
+    reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after BIST started in a burst");
+    push_event(EVENT_IRQ_SET, 1, 0);
+    check_counters("disable with BIST in a burst");
 
     // BIST with a burst inside it and a long one over its end, all dropped while disabled
     fork
