@@ -209,6 +209,12 @@ ERROR     0, ERROR, then 1, ERROR      last two cycles
 
 ``hrdata`` is valid only in the last cycle of an OKAY read.
 
+A valid access takes effect at one ``clk`` edge. The slave raises its request at the second ``hclk`` edge
+after the address phase, and the access takes effect at the third ``clk`` edge after that one (two
+synchronizer edges, then the access cycle). A write changes its register at that edge, and a read
+returns the value held just before it. The bridge takes one access at a time, so two register accesses
+never meet on one edge.
+
 Registers
 ---------
 
@@ -300,22 +306,28 @@ Registers
 
 - Addresses 0x01C, 0x03C and 0x080 to 0xFFC are unmapped. Unused bits read 0 and ignore writes.
 - A write to ``ID``, ``STATUS``, ``BIST_DONE`` or ``BIST_FAIL`` completes with OKAY and changes nothing.
-- A write to a counter clears it, whatever the data. Counters saturate at 65,535.
+- A write to a counter clears it, whatever the data. Counters saturate at 65,535: an event at 65,535
+  leaves the counter there. ``SHORT_BURSTS`` and ``BURSTS`` change at the edge after the one that ends
+  the burst, which is the ninth edge after its last taken beat.
 - ``CTRL.enable`` from 0 to 1 starts the stream afresh, and from 1 to 0 disables the block
   (*Cumbrae-HACC plan*, section Enable, disable and drain). Writing the value it already has changes
   nothing.
 - ``CTRL.bist_start`` acts only when the same write leaves enable at 0 and BIST is not running. BIST then
-  starts once the drain is over. ``STATUS.bist_running`` is high from the start until all 20 macros are
-  done. Software keeps enable at 0 while BIST runs. A write of enable = 1 during BIST is taken, but the
-  block still takes no beat and no intensity word until BIST ends, and BIST runs to its end.
+  starts once the drain is over. ``STATUS.bist_running`` is high from that write until all 20 macros are
+  done. A write of enable = 1 during BIST is covered under Where requests meet.
+- ``STATUS.burst_active`` is high from the edge that takes a burst's first beat until the edge that ends
+  the burst. ``STATUS.matching_busy`` is high from the edge at which a matching starts until its set is
+  complete.
 - ``BIST_DONE`` and ``BIST_FAIL`` clear when BIST starts. Bit 4p + m is macro m of partition p (0 bank A
   lo, 1 bank B lo, 2 bank A hi, 3 bank B hi), bit 16 the motion store and bits 17 to 19 frame-store
   macros 0 to 2.
 - An ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it. Bit 0 is set when the last
-  of the 20 macros is done. Bit 1 is set with every increment of ``SHORT_BURSTS`` or
-  ``OVERRUN_BURSTS``, bit 2 with ``LATE_BURSTS`` and bit 3 with ``SHORT_FRAMES``.
-- Matching reads ``WEIGHT[i]`` once a zone. A table written while matching runs takes effect zone by
-  zone, so one frame can use old entries for some zones and new ones for others.
+  of the 20 macros is done. Bit 1 is set with every event that ``SHORT_BURSTS`` or ``OVERRUN_BURSTS``
+  counts, bit 2 with ``LATE_BURSTS`` and bit 3 with ``SHORT_FRAMES``, on the edge at which the counter
+  changes and also while it stands at 65,535.
+- Matching reads ``WEIGHT[i]`` once a zone, one zone after the other at the matching's zone rate. A table
+  written while matching runs takes effect zone by zone, so one frame can use old entries for some zones
+  and new ones for others.
 
 Interrupt
 ---------
@@ -460,43 +472,98 @@ While it is low the partition's clock is stopped, its state holds and its inputs
 Where requests meet
 ===================
 
+Each row names requests that can reach one register, field or resource on the same ``clk`` edge, and
+what the block then does. Where the outcome is fixed, the order column is empty. Where no port shows
+which request went first, the order is free, and the row gives what each order leaves and what the RTL
+does. Rows marked *never* are kept apart by the design, and the row says how.
+
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 28 50 22
 
-   * - requests
+   * - requests that meet
      - outcome
+     - order
+   * - ``CTRL`` write of enable = 1 while BIST runs
+     - The write is taken: ``CTRL`` reads 1 and ``STATUS`` reads 0x03 until BIST ends, then 0x05 (or
+       0x0D after a failure). Beats are dropped and ``intensity_ready`` is low while BIST runs, and BIST
+       runs to its end. When BIST ends the stream starts afresh, as after an enable written at that
+       edge: frame numbering from 0, no stored frame, set or valid bank, framing waiting for a marker,
+       and beats taken only after 8 idle cycles.
+     -
+   * - ``CTRL`` write of enable = 0, or of bist_start, while BIST runs
+     - BIST goes on unchanged. A second bist_start is ignored and clears neither ``BIST_DONE`` nor
+       ``BIST_FAIL``.
+     -
+   * - ``CTRL`` write that clears enable and sets bist_start, during a burst
+     - As a disable: the beat at the write's edge is the last taken. BIST starts once the drain after
+       that beat is over.
+     -
+   * - ``CTRL`` write of bist_start and the first beat of a burst or the first word of a frame
+     - *Never* together. bist_start acts only in a write that leaves the block disabled, and a disabled
+       block takes no beat and no word.
+     -
+   * - ``CTRL`` write of enable = 0 and a beat, same edge
+     - The beat at the write's edge is taken and leaves at the fixed latency. Beats from the next edge are
+       dropped.
+     -
+   * - ``WEIGHT[i]`` write and the lookup of entry i by a zone, same edge
+     - The zone takes either the old or the new entry, whole. Every zone looked up on a later edge takes
+       the new entry.
+     - Free. Lookup first: the old entry. Write first: the new one. The RTL looks up first.
+   * - counter increment and a clearing write of that counter, same edge
+     - The write wins and the counter reads 0. An increment on the next edge counts from 0.
+     -
+   * - counter event at 65,535
+     - The counter stays at 65,535, and its ``IRQ_STATUS`` bit is set as for any other event. A clearing
+       write then gives 0.
+     -
+   * - ``IRQ_STATUS`` event and a write of 1 to that bit, same edge
+     - The event wins and the bit stays set. Other bits of the same write are cleared.
+     -
+   * - two writes to ``IRQ_STATUS``, or any two register accesses
+     - *Never* on one edge. The bridge takes one access at a time.
+     -
+   * - register read and a hardware update of that register, same edge
+     - The read returns the value held before the update.
+     -
+   * - matching of a new frame, with both motion-store halves protected
+     - The frame waits with the array idle. Its matching starts on the first edge at which a half is
+       free: for a half held by a running burst, the edge after the one that ends the burst. Its set
+       comes later by the wait. If a newer frame completes meanwhile, only the newest is matched. Under
+       the stream order this never happens, because burst k ends before frame k+2 completes.
+     -
    * - motion-store read by the sequencer and write by matching, same cycle
      - The read goes first and the write waits one cycle in the one-word buffer. They never address the
        same half, because matching writes only a half that no burst or waiting set uses.
+     -
    * - bank read and bank write at a burst boundary
-     - Inside a burst every read is in one bank and every write in the other. A new burst starts only
-       after 8 idle cycles, so its first read comes after the previous burst's last write (*Cumbrae-HACC
-       plan*, section Beats and banks). Beats after a shorter gap belong to the same burst and count as
-       overrun past 512.
+     - *Never* on one macro. Inside a burst every read is in one bank and every write in the other. A new
+       burst starts only after 8 idle cycles, so its first read comes after the previous burst's last
+       write (*Cumbrae-HACC plan*, section Beats and banks). Beats after a shorter gap belong to the same
+       burst and count as overrun past 512.
+     -
    * - frame-store write and matching reads
-     - They are never on one macro. While no macro is free for the new frame, the write stalls with
+     - *Never* on one macro. While no macro is free for the new frame, the write stalls with
        ``intensity_ready`` low.
-   * - AHB write to ``WEIGHT[i]`` and the weight lookup, same cycle
-     - The lookup sees the old or the new entry (order free). An entry changes as a whole.
-   * - BIST and traffic
-     - BIST runs only while the block is disabled. Beats are dropped and ``hist_out_valid`` stays low,
-       and ``intensity_ready`` is low. ``bist_start`` with enable set is ignored.
+     -
    * - AHB access while the core is in reset
      - Two-cycle ERROR. This covers an access pending when ``rst_n`` falls and an access taken until the
        ``hclk`` side sees the reset end, 2 to 3 ``hclk`` cycles after ``rst_n`` rises. A write that ends
        with ERROR leaves no effect, because the reset clears its register.
-   * - counter increment and clearing write, same cycle
-     - The write wins and the counter reads 0.
-   * - ``IRQ_STATUS`` event and clearing write of that bit, same cycle
-     - The event wins and the bit stays set.
+     -
+   * - AHB reset during an access
+     - The core side completes the access whole or not at all, and the master sees no response.
+     -
    * - disable during a burst
      - Beats are dropped from the next edge. Beats already taken leave with ``hist_out_valid`` and
        correct data at the fixed latency, and their writes finish. The burst ends short unless all 512
        beats were taken.
+     -
    * - first beat of a burst and completion of its set
      - The form presented at the first-beat edge decides the whole burst, and the counters agree with
        it. The burst uses its set only if the set's zone-0 descriptor was presented before that edge.
+     -
 
 Reset behaviour
 ===============
