@@ -92,6 +92,31 @@ The step of 37 cycles puts each point at a different phase of a zone's rounds. T
 and a last one after the final point, must take the set form and match the model in full. A frame at a word a
 cycle while a frame-store macro is free must take 256 cycles, or complete on its planned edge.
 
+Requests that meet
+------------------
+
+The bench places a register access on a chosen ``clk`` edge from the times of the two clocks, by the rule
+of *Cumbrae-HACC ports and registers*, section AHB-Lite port. The control run checks that rule first: a
+disable written on a planned edge in mid-burst must leave exactly the beats up to that edge taken. Each
+meeting below is then made on its own edge:
+
+* A one-beat burst updates SHORT_BURSTS and IRQ_STATUS[1] on the ninth edge after its beat. A clear of
+  SHORT_BURSTS one edge before that gives 1 and on that edge gives 0. A write of 1 to IRQ_STATUS[1] one edge
+  after it gives 0 and on that edge leaves the bit set. The pairs fix the update edge as well as the outcome.
+* SHORT_FRAMES is driven past its ceiling by 65,544 markers, one a cycle, so that each marker after the
+  first ends a frame of one word. It must read 65,535, then 0 after a clearing write.
+* With flat frames every zone looks up WEIGHT[0], and WEIGHT[0] is written with a new value on every
+  reachable edge of a matching (106 writes at seed 1). The next burst shows which value each zone took.
+  Every zone must show one whole written value, in write order, at one lookup period, and the writes must
+  pin the first lookup to a single edge, so that a write landed on the edge of a zone's switch. Which of a
+  write and a lookup on one edge goes first cannot be seen at the ports, since it only moves that edge by
+  one, so the bench checks the order-free rule and not the RTL's choice.
+* Frame 2 completes while a burst stretched by idle cycles reads zero set 0 and unused set 1 holds the
+  other half, with the array idle. STATUS must show the burst and no matching, and a read placed on the
+  second edge after the burst ends must show the matching of frame 2 running and no burst.
+* In the ``bist`` run an enable written during BIST reads back, and the stream runs after BIST without a
+  fresh enable.
+
 Runs
 ----
 
@@ -132,13 +157,14 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
    * - ``test=bist``
      - BIST start ignored while enabled, BIST on all 20 macros with each done bit against its March length,
        STATUS while running and after, BIST_DONE 0xFFFFF, BIST_FAIL 0, IRQ_STATUS[0] and ``irq``, then normal
-       operation. Then enable written while BIST runs: a burst sent after it is dropped, ``intensity_ready``
-       stays low, BIST ends with BIST_DONE 0xFFFFF and BIST_FAIL 0, and a fresh enable gives a normal stream.
+       operation. Then enable written while BIST runs: CTRL reads 1 and STATUS 0x03, a burst sent after it is
+       dropped, ``intensity_ready`` stays low, BIST ends with STATUS 0x05, BIST_DONE 0xFFFFF and BIST_FAIL 0,
+       and the stream then runs from its fresh state with no further write.
        Last, BIST with ``test_mode`` high, which holds every macro disabled: BIST_DONE and BIST_FAIL 0xFFFFF
        and STATUS 0x0C; after a reset, BIST_FAIL, BIST_DONE and STATUS read 0.
      - passes
-     - 1.0
-     - 3
+     - 1.1
+     - 2.6
    * - ``test=resets``
      - Core reset, AHB reset and both, each 200 ns from a random point of a burst, a frame and a register write,
        an access in the first hclk cycle after each release (ERROR after a core reset, OKAY after an AHB reset),
@@ -180,14 +206,16 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
      - 3.2
      - 4
    * - ``test=control``
-     - Disable in mid-burst (accepted beats leave at the fixed latency, nothing stale after them, short burst
-       counted), BIST with one burst inside it and one over its end (all dropped), ERROR for unmapped addresses,
-       byte, halfword and doubleword sizes and misalignment, unused register bits, read-only registers, an
-       address phase held off by another slave's wait states, IDLE and BUSY transfers, counter clear on write.
-       Then six disables at points of a matching.
+     - Disable with bist_start on a planned edge in mid-burst (the beat at that edge is the last taken,
+       accepted beats leave at the fixed latency, nothing stale after them, short burst counted, BIST after
+       the drain), BIST with one burst inside it and one over its end (all dropped), ERROR for unmapped
+       addresses, byte, halfword and doubleword sizes and misalignment, unused register bits, read-only
+       registers, an address phase held off by another slave's wait states, IDLE and BUSY transfers, counter
+       clear on write. Then the requests that meet on one edge (see Requests that meet) and six disables at
+       points of a matching.
      - passes
-     - 1.9
-     - 3
+     - 5.0
+     - 5.3
    * - ``test=arith``
      - A still scene over 22 frames: truncation (prev 128, weight 255, count 0 gives 127; prev 1, weight 128
        gives 0), saturation of bins fed 4,095 every burst at weight 255, a table of weight 0, a random frame
@@ -196,8 +224,11 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
      - 2.7
      - 1.5
 
-The Verilator times come from the unmutated runs of the top's mutant check (below). The eleven runs take
-about 25 s together there. Before the abandon sweeps and the BIST-enable step, the four-state simulator gave the
+The Verilator times come from the unmutated runs of the top's mutant check (below), where the eleven runs take
+about 25 s together, except for ``bist`` and ``control``, which come from the bench check of this tree. There
+the eleven runs took 30.3 s together with the machine loaded (24.8 s before the steps of Requests that meet,
+on the same check). The ``control`` run now simulates 143,577 clk cycles against 61,222 before, and 65,584 of
+the added cycles (about 2 s) are the SHORT_FRAMES ceiling. Before the abandon sweeps and the BIST-enable step, the four-state simulator gave the
 same results with seeds 1 and 2, and no RTL assertion failed in it. After them we reran ``bist``, ``beats``,
 ``intensity``, ``control`` and ``late`` in it with seed 1 only, one run at a time (times with the compile), and
 all five pass. Also before the sweeps, all eleven runs were run in Verilator against a copy of the RTL with
@@ -210,6 +241,14 @@ matching failed on the RTL before its fix (fault 1 below). The check that a burs
 enable written is dropped was seen to fail on top mutant 26. The checks of BIST timing, of frames on their
 planned edges and of bursts with idle cycles were each seen to fail on a mutant (see Mutants). No mutant reached the STATUS[5] checks,
 so they were seen to fail only in a scratch copy of the bench with their expected values inverted.
+
+Each check of Requests that meet was seen to fail on a scratch copy of the RTL, none of it committed: the
+planned-edge check with the bridge's access one cycle late, the two clears with an increment that wins over
+its clear and with a clear that wins over its interrupt event, the ceiling with the saturation removed, the
+wait for a free half with the burst's read protection removed, the weight writes with the entry's upper
+four bits written 8 cycles after the lower four, and the enable during BIST with the write held off while
+BIST runs. The check that some weight write landed on a switch edge passes at seed 1 and was not seen to
+fail.
 
 Figures
 -------
@@ -326,12 +365,12 @@ by rule.
 Coverage
 --------
 
-From a copy of the tree before the fix of fault 1 and before the abandon sweeps (the coverage check also needs
-every run to pass), not rerun since: lines
-99.4% (1,035 of 1,041) and branches 98.5% (395 of 401), against bars of 90%. The unreached branches are:
+From ``signoff run signoff/hacc.toml --only lock,design,bench,coverage`` on this tree: lines 99.4% (1,040
+of 1,046) and branches 99.0% (397 of 401) at the top, against bars of 90%, and 100% of both in the
+partition's own check. The disable with bist_start in the control run now reaches the BIST controller's
+wait for the drain. The unreached branches are:
 
 * the AHB slave's default state and its wait for the acknowledge to fall,
-* the BIST controller's wait for the drain and the branch where no macro is done,
 * two branches of the frame-store allocation that choose macro 0 or macro 1 as the free one.
 
 Not covered
@@ -340,15 +379,16 @@ Not covered
 * The reference model's vectors in ``tests/cases`` are not read by any run.
 * BIST fails only in the ``bist`` run's test-mode step, where every macro fails at once; a single failing
   macro, or one failing bit, is not made.
-* Enable written while BIST runs is checked only for what the specification states: beats are dropped,
-  ``intensity_ready`` is low and BIST ends with every done bit. What the write does otherwise (whether
-  CTRL.enable and STATUS[0] read 1, and the state of the stream when BIST ends) is not specified, so the bench
-  reads none of it and starts afresh with a disable and an enable.
-* The bench keeps weight-table writes away from matching, so a write while the lookup reads the table is not
-  exercised.
-* The wait of a matching when both halves of the motion store are protected is not exercised.
-* Counters are not driven to saturation, and a counter increment in the same cycle as its clearing write is not
-  aimed at.
+* An enable written during BIST is not placed on the edge at which BIST ends.
+* Only SHORT_FRAMES is driven to its ceiling. The other six counters share its logic, but each needs far more
+  simulation time at its fastest event: 9 cycles an event for SHORT_BURSTS and NOSET_BURSTS (about 18 s),
+  520 for BURSTS and OVERRUN_BURSTS, 256 for FRAMES and a whole matching for LATE_BURSTS.
+* A clear on the edge of an update is made for SHORT_BURSTS and IRQ_STATUS[1] only, both from a short burst.
+  The other counters and bits use the same logic and are not aimed at.
+* Both motion-store halves are protected in one way only, a running burst on one half and unused set N-1 on
+  the other. A half held by a set still being written is not combined with it.
+* The four-state simulator ran the ``bist`` and ``control`` runs with these steps at seed 1 only (both pass,
+  times with the compile), and no run of them was made at a ``SAD_ELEMENTS`` other than 13.
 * The exact cycle at which a set becomes usable is measured for the probed sets only.
 * The random start state is the random point of traffic at which each reset starts. Runs from a random register
   state are left to the netlist simulations.
