@@ -304,8 +304,8 @@ Mutants
 -------
 
 The top's figures come from ``signoff run signoff/hacc.toml -j 4 --only mutants`` on this tree with the
-abandon sweeps and the BIST-enable step. The partition's come from its own check before those were added, and
-it has not been rerun since.
+abandon sweeps and the BIST-enable step, before the steps of Requests that meet were added. The partition's
+come from its own check before the sweeps were added. Neither has been rerun since.
 
 .. list-table::
    :header-rows: 1
