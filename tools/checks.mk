@@ -12,7 +12,7 @@ SRAM_LIB_DIR := $(PDK_LIB)/sg13g2_sram/lib
 
 .PHONY: check-scan-hacc_partition check-scan-hacc check-scan-fails sim-reset-fails check-channels \
 	check-channels-fails check-power check-power-fails check-flat-timing check-flat-timing-fails \
-	check-clock-tree check-clock-tree-fails sim-vectors-fails
+	check-clock-tree check-clock-tree-fails sim-vectors-fails sim-counters sim-counters-fails
 
 # SCAN SHIFT
 # scan_check NETLISTS TOP FOLDER: trace the chains, then shift the pattern through them. An open chain
@@ -70,6 +70,28 @@ sim-vectors-fails:
 	  --run "+test=vectors +vectors_expected=$(VECTORS_BAD)"
 	grep 'BENCH FAIL: first difference .*output beat 6000 from edge [0-9]*, lane 7:' $(VECTORS_BAD_LOG)
 	@echo "PASS the vectors run failed at the changed word"
+
+# EVENT COUNTERS
+# The core registers alone: every counter driven to its ceiling and cleared on an increment edge. The
+# bad copies drop the saturation and let an increment win over its clear.
+COUNTERS_BENCH := hacc_counters_tb tb/hacc_counters_tb.sv
+sim-counters:
+	mkdir -p $(CHECKS_DIR)/counters
+	python3 tools/sim.py hacc --seed $(SIM_SEED) --threads 1 --log-dir $(CHECKS_DIR)/counters --bench $(COUNTERS_BENCH)
+
+sim-counters-fails:
+	mkdir -p $(CHECKS_DIR)/counters_wrap $(CHECKS_DIR)/counters_clear
+	sed "s/counter_event\[i\] & (counter\[i\] != 16'hffff)/counter_event[i]/" rtl/hacc_regs.sv \
+	  > $(CHECKS_DIR)/counters_wrap/hacc_regs.sv
+	sed "s/end else if (counter_clear\[i\]) begin/end else if (counter_clear[i] \& ~counter_event[i]) begin/" \
+	  rtl/hacc_regs.sv > $(CHECKS_DIR)/counters_clear/hacc_regs.sv
+	for bad in wrap clear; do \
+	  ! cmp -s rtl/hacc_regs.sv $(CHECKS_DIR)/counters_$$bad/hacc_regs.sv || exit 1; \
+	  ! python3 tools/sim.py hacc --seed $(SIM_SEED) --threads 1 --log-dir $(CHECKS_DIR)/counters_$$bad \
+	    --bench $(COUNTERS_BENCH) --netlist hacc_regs=$(CHECKS_DIR)/counters_$$bad/hacc_regs.sv || exit 1; \
+	  grep -m1 'BENCH FAIL counter' $(CHECKS_DIR)/counters_$$bad/default.log || exit 1; \
+	done
+	@echo "PASS the counter bench failed on both bad copies"
 
 # CHANNELS AND UTILIZATION
 # Channel widths are judged on the top's DEF, utilization on each level's placement report.
