@@ -17,7 +17,7 @@ all: synth hacc-final
 
 # CONTINUOUS INTEGRATION
 # The README's test command: what every landing must pass.
-test: model-test function-check synth layout-check equivalence-check early-check
+test: model-test function-check sim-counters synth layout-check equivalence-check early-check
 
 # The model's own cases; discovering no test is a failure
 model-test:
@@ -68,5 +68,5 @@ own-checks:
 	$(MAKE) --no-print-directory placed-cells ir-budget
 
 own-checks-fails:
-	$(MAKE) --no-print-directory check-scan-fails sim-reset-fails sim-vectors-fails check-channels-fails \
+	$(MAKE) --no-print-directory check-scan-fails sim-reset-fails sim-vectors-fails sim-counters-fails check-channels-fails \
 	  check-flat-timing-fails check-clock-tree-fails check-power-fails placed-cells-fails ir-budget-fails
