@@ -77,6 +77,12 @@ package hacc_tb_pkg;
   localparam int COUNT_ZERO   = 3;
   localparam int COUNT_ARITH  = 4;
 
+  // MACRO FAULT
+  // Read by the SRAM models: bit fault_bit of macro fault_macro (BIST_FAIL order) reads as fault_value.
+  int fault_macro = -1;
+  int fault_bit   = 0;
+  bit fault_value = 1'b0;
+
   function automatic int accumulate(int prev, int weight, int count);
     int sum;
     sum = ((prev * weight) >> 8) + count;
@@ -889,6 +895,7 @@ module hacc_tb;
   ahb_request_t ahb_requests [$];
   int           ahb_issued = 0;
   int           ahb_completed = 0;
+  event         ahb_done;
   logic [31:0]  ahb_result_data [int];
   int           ahb_result_resp [int];
 
@@ -982,6 +989,7 @@ module hacc_tb;
       ahb_result_resp[ahb_completed] = resp;
       void'(ahb_requests.pop_front());
       ahb_completed++;
+      -> ahb_done;
     end
   end
 
@@ -996,7 +1004,8 @@ module hacc_tb;
     ticket = ahb_issued;
     ahb_issued++;
     ahb_requests.push_back(request);
-    wait (ahb_completed > ticket);
+    while (ahb_completed <= ticket)
+      @(ahb_done);
     rdata = ahb_result_data[ticket];
     resp = ahb_result_resp[ticket];
   endtask
@@ -1123,6 +1132,7 @@ module hacc_tb;
   words_request_t words_requests [$];
   int             words_issued = 0;
   int             words_completed = 0;
+  event           words_done;
   longint         words_done_edge [int];
   frame_t         source_pix;
 
@@ -1160,6 +1170,7 @@ module hacc_tb;
       words_done_edge[words_completed] = done;
       void'(words_requests.pop_front());
       words_completed++;
+      -> words_done;
     end
   end
 
@@ -1181,7 +1192,8 @@ module hacc_tb;
     ticket = words_issued;
     words_issued++;
     words_requests.push_back(request);
-    wait (words_completed > ticket);
+    while (words_completed <= ticket)
+      @(words_done);
     done_edge = words_done_edge[ticket];
   endtask
 
@@ -1237,6 +1249,7 @@ module hacc_tb;
   burst_request_t burst_requests [$];
   int             bursts_issued = 0;
   int             bursts_completed = 0;
+  event           bursts_done;
 
   initial begin : histogram_source
     forever begin
@@ -1273,6 +1286,7 @@ module hacc_tb;
       drive_beat    = -1;
       void'(burst_requests.pop_front());
       bursts_completed++;
+      -> bursts_done;
     end
   end
 
@@ -1287,7 +1301,8 @@ module hacc_tb;
     ticket = bursts_issued;
     bursts_issued++;
     burst_requests.push_back(request);
-    wait (bursts_completed > ticket);
+    while (bursts_completed <= ticket)
+      @(bursts_done);
   endtask
 
   // Waits until the model has logged burst 'id'; returns its index in the log or -1
@@ -2230,6 +2245,9 @@ module hacc_tb;
     reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after a reset that follows a failed BIST");
     reg_expect(REG_BIST_DONE, 32'h0, "BIST_DONE after a reset that follows a failed BIST");
     reg_expect(REG_STATUS, 32'h0, "STATUS after a reset that follows a failed BIST");
+
+    // a stuck bit in each macro
+    run_bist_faults();
   endtask
 
   // BIST that must fail on every macro: each done bit sets, as does each fail bit and STATUS[3]
@@ -2249,6 +2267,52 @@ module hacc_tb;
       fail($sformatf("STATUS after BIST in test mode 0x%02h, expected done, failed, idle and disabled", value[5:0]));
     reg_expect(REG_BIST_FAIL, 32'h000F_FFFF, "BIST_FAIL after BIST in test mode");
     push_event(EVENT_IRQ_SET, 1, 0);
+  endtask
+
+  // One data bit stuck at 0, then at 1, in each macro in turn: BIST fails on that macro alone. After a reset
+  // the registers read their reset values, and the next pass finds the macro sound again.
+  task automatic run_bist_faults();
+    logic [31:0] value;
+    longint started;
+    int polls;
+    /*verilator unroll_disable*/
+    for (int macro = 0; macro < 20; macro++) begin
+      /*verilator unroll_disable*/
+      for (int level = 0; level < 2; level++) begin
+        fault_bit   = (13 * macro + 32 * level) % 64;
+        fault_value = 1'(level);
+        fault_macro = macro;
+        reg_write(REG_CTRL, 32'h2);
+        started = cycle;
+        reg_read(REG_STATUS, value);
+        if (value[2:1] !== 2'b01)
+          fail($sformatf("macro %0d bit %0d stuck at %0d: STATUS 0x%02h just after the BIST start, expected running",
+                         macro, fault_bit, level, value[5:0]));
+        wait_until(started + 10 * 512 - BIST_EARLY);
+        polls = 0;
+        do begin
+          reg_read(REG_BIST_DONE, value);
+          polls++;
+        end while (value[19:0] !== 20'hFFFFF && polls < 20);
+        if (value !== 32'h000F_FFFF)
+          fail($sformatf("macro %0d bit %0d stuck at %0d: BIST_DONE 0x%05h, expected every macro done",
+                         macro, fault_bit, level, value));
+        reg_read(REG_STATUS, value);
+        if (value[5:0] !== 6'b001100)
+          fail($sformatf("macro %0d bit %0d stuck at %0d: STATUS 0x%02h, expected done, failed, idle and disabled",
+                         macro, fault_bit, level, value[5:0]));
+        reg_read(REG_BIST_FAIL, value);
+        if (value !== 32'(1 << macro))
+          fail($sformatf("macro %0d bit %0d stuck at %0d: BIST_FAIL 0x%05h, expected 0x%05h",
+                         macro, fault_bit, level, value, 32'(1 << macro)));
+        push_event(EVENT_IRQ_SET, 1, 0);
+        fault_macro = -1;
+        power_on_reset();
+        reg_expect(REG_STATUS, 32'h0, "STATUS after a reset that follows a BIST with a stuck bit");
+        reg_expect(REG_BIST_DONE, 32'h0, "BIST_DONE after a reset that follows a BIST with a stuck bit");
+        reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after a reset that follows a BIST with a stuck bit");
+      end
+    end
   endtask
 
   // Releases the resets just after a rising hclk edge, so that the next address phase falls in the first cycle
@@ -2858,6 +2922,7 @@ module hacc_tb;
     random_state = mix32(32'(seed) ^ 32'h5EED_0001);
     if (random_state == 0)
       random_state = 1;
+    fault_macro = -1;
     model_reset();
     intensity_idle();
     $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, clk_period_ns);

@@ -1,0 +1,165 @@
+// Simulation model of the kit's single-port SRAMs with a stuck data bit and an access check.
+`timescale 1ns/1ps
+
+// A_DOUT is the kit core's own unless the bench's fault_macro names this macro, and then bit fault_bit
+// reads as fault_value.
+module hacc_sram_model #(
+  parameter int ADDR_BITS = 9
+) (
+  input  wire                 A_CLK,
+  input  wire                 A_MEN,
+  input  wire                 A_WEN,
+  input  wire                 A_REN,
+  input  wire [ADDR_BITS-1:0] A_ADDR,
+  input  wire [63:0]          A_DIN,
+  input  wire                 A_DLY,
+  output wire [63:0]          A_DOUT,
+  input  wire [63:0]          A_BM,
+  input  wire                 A_BIST_CLK,
+  input  wire                 A_BIST_EN,
+  input  wire                 A_BIST_MEN,
+  input  wire                 A_BIST_WEN,
+  input  wire                 A_BIST_REN,
+  input  wire [ADDR_BITS-1:0] A_BIST_ADDR,
+  input  wire [63:0]          A_BIST_DIN,
+  input  wire [63:0]          A_BIST_BM
+);
+
+  wire [63:0] core_dout;
+  wire [63:0] stuck;
+  string      name;
+  int         number;
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (64),
+    .P_ADDR_WIDTH (ADDR_BITS)
+  ) u_core (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (core_dout),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  // STUCK BIT
+  assign stuck  = (number >= 0 && hacc_tb_pkg::fault_macro == number) ? 64'd1 << hacc_tb_pkg::fault_bit : 64'd0;
+  assign A_DOUT = (core_dout & ~stuck) | (hacc_tb_pkg::fault_value ? stuck : 64'd0);
+
+  // MACRO NUMBER
+  // Numbered as BIST_FAIL: 4p + m for bank macro m of partition p, 16 the motion store, 17 to 19 the
+  // frame store. The names hold in the RTL and in the netlists, where a flattened instance keeps its path.
+  function automatic bit has(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string path;
+    string banks [4] = '{"u_a_lo", "u_b_lo", "u_a_hi", "u_b_hi"};
+    path = $sformatf("%m");
+    name = path.substr(0, path.len() - 9);   // without ".u_model"
+    number = -1;
+    if (has(path, "u_motion_store"))
+      number = 16;
+    for (int frame = 0; frame < 3; frame++)
+      if (has(path, $sformatf("u_frame%0d", frame)))
+        number = 17 + frame;
+    for (int partition = 0; partition < 4; partition++)
+      for (int bank = 0; bank < 4; bank++)
+        if (has(path, $sformatf("u_partition%0d", partition)) && has(path, banks[bank]))
+          number = 4 * partition + bank;
+    if (number < 0)
+      $error("%s: no BIST_FAIL bit for this macro", name);
+  end
+
+  // IDLE ENABLE
+  always @(posedge A_CLK)
+    if (A_MEN === 1'b1 && A_WEN !== 1'b1 && A_REN !== 1'b1)
+      $error("%s: A_MEN high with neither A_WEN nor A_REN", name);
+
+  always @(posedge A_BIST_CLK)
+    if (A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_WEN !== 1'b1 && A_BIST_REN !== 1'b1)
+      $error("%s: A_BIST_MEN high with neither A_BIST_WEN nor A_BIST_REN", name);
+
+endmodule
+
+// KIT NAMES
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [8:0]  A_ADDR,
+  input  wire [63:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [63:0] A_DOUT,
+  input  wire [63:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [8:0]  A_BIST_ADDR,
+  input  wire [63:0] A_BIST_DIN,
+  input  wire [63:0] A_BIST_BM
+);
+  hacc_sram_model #(.ADDR_BITS(9)) u_model (.*);
+endmodule
+
+module RM_IHPSG13_1P_256x64_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [7:0]  A_ADDR,
+  input  wire [63:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [63:0] A_DOUT,
+  input  wire [63:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [7:0]  A_BIST_ADDR,
+  input  wire [63:0] A_BIST_DIN,
+  input  wire [63:0] A_BIST_BM
+);
+  hacc_sram_model #(.ADDR_BITS(8)) u_model (.*);
+endmodule
+
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [5:0]  A_ADDR,
+  input  wire [63:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [63:0] A_DOUT,
+  input  wire [63:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [5:0]  A_BIST_ADDR,
+  input  wire [63:0] A_BIST_DIN,
+  input  wire [63:0] A_BIST_BM
+);
+  hacc_sram_model #(.ADDR_BITS(6)) u_model (.*);
+endmodule
