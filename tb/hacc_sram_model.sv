@@ -71,7 +71,10 @@ module hacc_sram_model #(
     string path;
     string banks [4] = '{"u_a_lo", "u_b_lo", "u_a_hi", "u_b_hi"};
     path = $sformatf("%m");
-    name = path.substr(0, path.len() - 9);   // without ".u_model"
+    name = path;
+    for (int i = 0; i + 8 <= path.len(); i++)
+      if (path.substr(i, i + 7) == ".u_model")
+        name = path.substr(0, i - 1);
     number = -1;
     if (has(path, "u_motion_store"))
       number = 16;
