@@ -67,9 +67,17 @@ module hacc_sram_model #(
     return 1'b0;
   endfunction
 
+  function automatic string bank_name(int bank);
+    case (bank)
+      0:       return "u_a_lo";
+      1:       return "u_b_lo";
+      2:       return "u_a_hi";
+      default: return "u_b_hi";
+    endcase
+  endfunction
+
   initial begin
     string path;
-    string banks [4] = '{"u_a_lo", "u_b_lo", "u_a_hi", "u_b_hi"};
     path = $sformatf("%m");
     name = path;
     for (int i = 0; i + 8 <= path.len(); i++)
@@ -83,7 +91,7 @@ module hacc_sram_model #(
         number = 17 + frame;
     for (int partition = 0; partition < 4; partition++)
       for (int bank = 0; bank < 4; bank++)
-        if (has(path, $sformatf("u_partition%0d", partition)) && has(path, banks[bank]))
+        if (has(path, $sformatf("u_partition%0d", partition)) && has(path, bank_name(bank)))
           number = 4 * partition + bank;
     if (number < 0)
       $error("%s: no BIST_FAIL bit for this macro", name);
