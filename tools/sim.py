@@ -7,6 +7,7 @@ import re
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 KIT = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_MODELS = [
@@ -16,9 +17,17 @@ CELL_MODELS = [
 SRAM_CORE = KIT / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 
 
-def file_list(design, netlists, bench=None):
+def macro_models(level):
+    """Model files of each macro that the level's sign-off configuration gives one."""
+    config = tomllib.loads(pathlib.Path(f"signoff/{level}.toml").read_text())
+    return {macro["name"]: [os.path.expandvars(path) for path in macro["model"]]
+            for macro in config.get("macro", []) if "model" in macro}
+
+
+def file_list(design, netlists, bench=None, own_models=None):
     """RTL and bench in the design's order; a netlist takes the place of the file of its module."""
     bench = bench or design["bench"]
+    own_models = own_models or {}
     replaced = {f"rtl/{module}.sv": path for module, path in netlists}
     files = [replaced.get(name, name) for name in design["files"]]
     files += [name for name in bench["files"] if name not in design["files"]]
@@ -27,10 +36,12 @@ def file_list(design, netlists, bench=None):
         sys.exit(f"sim.py: no file {', '.join(sorted(missing))} among the sources")
     # Models of every kit SRAM that a source names, also those of the other level in a partition's bench
     macros = sorted({name for path in files for name in re.findall(r"\bRM_IHPSG13_\w+", pathlib.Path(path).read_text())})
-    models = [KIT / "sg13g2_sram" / "verilog" / f"{name}.v" for name in macros]
-    if macros:
-        models.append(SRAM_CORE)
-    return files + [str(path) for path in models + CELL_MODELS]
+    models = []
+    for name in macros:
+        for path in own_models.get(name, [KIT / "sg13g2_sram" / "verilog" / f"{name}.v", SRAM_CORE]):
+            if str(path) not in models:
+                models.append(str(path))
+    return files + models + [str(path) for path in CELL_MODELS]
 
 
 def main():
@@ -72,7 +83,9 @@ def main():
     period = design["clocks"][0]["period_ns"]
 
     with tempfile.NamedTemporaryFile("w", suffix=".f", delete=False) as listing:
-        listing.write("\n".join(file_list(design, netlists, bench)) + "\n")
+        # The project's SRAM models read the package of the design's own bench, so another bench keeps the kit's
+        own_models = {} if args.bench else macro_models(args.level)
+        listing.write("\n".join(file_list(design, netlists, bench, own_models)) + "\n")
     failed = 0
     for plusargs in args.run or bench["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",") or "default"
