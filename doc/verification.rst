@@ -92,13 +92,38 @@ The step of 37 cycles puts each point at a different phase of a zone's rounds. T
 and a last one after the final point, must take the set form and match the model in full. A frame at a word a
 cycle while a frame-store macro is free must take 256 cycles, or complete on its planned edge.
 
+BIST faults
+-----------
+
+The bench runs the kit SRAMs through our own model (``tb/hacc_sram_model.sv``), which both sign-off
+configurations name for the three macro sizes, as does the four-state runner for the bench's own runs. The
+model instantiates the kit's functional core unchanged. It reads three variables of the bench's package
+(``fault_macro``, ``fault_bit``, ``fault_value``), and while ``fault_macro`` holds its number, bit
+``fault_bit`` of ``A_DOUT`` reads as ``fault_value``. A macro takes its number, in ``BIST_FAIL`` order, from its
+own instance path (``u_partition0`` to ``u_partition3`` with ``u_a_lo``, ``u_b_lo``, ``u_a_hi`` or ``u_b_hi``,
+``u_motion_store``, ``u_frame0`` to ``u_frame2``), which the RTL and both levels' netlists keep. A macro with no
+number is an error.
+
+The last step of ``test=bist`` makes 40 passes, one data bit of each macro stuck at 0 and then at 1 (bit
+13m mod 64 at 0 and 13m + 32 mod 64 at 1 for macro m). Each pass starts BIST and expects STATUS running, then
+from 24 cycles before the March length of the 512-word macros on, ``BIST_DONE`` 0xFFFFF, STATUS 0x0C (done,
+failed, idle, disabled) and ``BIST_FAIL`` with that macro's bit alone. The fault is then removed, both resets
+are applied, and STATUS, ``BIST_DONE`` and ``BIST_FAIL`` must read 0. The next pass shows that the macro passes
+BIST again.
+
+At every rising clock edge the model also fails a run where ``A_MEN`` is high with neither ``A_WEN`` nor
+``A_REN``, or where ``A_BIST_EN`` and ``A_BIST_MEN`` are high with neither BIST strobe. No run trips it: all
+eleven in Verilator on the RTL and on both levels' netlists, all eleven in the four-state simulator on the RTL,
+and ``bist`` there on the partition's synthesized netlist.
+
 Runs
 ----
 
-Each run is one entry of the bench's plusargs in design.json, with ``+period_ns`` added last. Times are wall-clock seconds of the
-Verilator binary (built with ``--binary --timing -j 2`` against the kit's SRAM and cell models with ``FUNCTIONAL``
-defined) and of the four-state simulator, seed 1, four runs at a time, on the RTL as committed (``SAD_ELEMENTS``
-13). The ``intensity`` times are up to its failing last step, where Verilator stops.
+Each run is one entry of the bench's plusargs in design.json, with ``+period_ns`` added last. Times are wall-clock
+seconds of one run, seed 1, on the RTL as committed (``SAD_ELEMENTS`` 13). The Verilator times are the 'walltime'
+of each run in ``signoff run signoff/hacc.toml --only lock,design,bench -j 3`` on this tree. The four-state
+times are older (four runs at a time, before the bench waited on events, see below), except that of ``bist``,
+which is one run with its compile, with the stuck-bit step.
 
 .. list-table::
    :header-rows: 1
@@ -115,29 +140,30 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
        Then two bursts with idle cycles inside, BIST with each macro's done time, and frames at a word a cycle,
        one of them sent while a queued matching runs.
      - passes
-     - 4.2
+     - 1.0
      - 2.6
    * - ``test=matching``
      - Seven frames with no burst, then one burst that must take set 5. Gives ``matching_from_ns`` and
        ``matching_to_ns``.
      - passes
-     - 0.7
+     - 0.2
      - 0.9
    * - ``test=idle``
      - Enabled with clocks running and no traffic for 3,000 cycles: no output beat, ``intensity_ready`` high,
        STATUS 0x1. Gives ``idle_from_ns`` and ``idle_to_ns``.
      - passes
-     - 0.1
+     - 0.03
      - 0.3
    * - ``test=bist``
      - BIST start ignored while enabled, BIST on all 20 macros with each done bit against its March length,
        STATUS while running and after, BIST_DONE 0xFFFFF, BIST_FAIL 0, IRQ_STATUS[0] and ``irq``, then normal
        operation. Then enable written while BIST runs: a burst sent after it is dropped, ``intensity_ready``
        stays low, BIST ends with BIST_DONE 0xFFFFF and BIST_FAIL 0, and a fresh enable gives a normal stream.
-       Last, BIST with ``test_mode`` high, which holds every macro disabled: BIST_DONE and BIST_FAIL 0xFFFFF
-       and STATUS 0x0C; after a reset, BIST_FAIL, BIST_DONE and STATUS read 0.
+       Then BIST with ``test_mode`` high, which holds every macro disabled: BIST_DONE and BIST_FAIL 0xFFFFF
+       and STATUS 0x0C; after a reset, BIST_FAIL, BIST_DONE and STATUS read 0. Last, the 40 stuck-bit passes
+       (see BIST faults).
      - passes
-     - 1.0
+     - 1.7
      - 3
    * - ``test=resets``
      - Core reset, AHB reset and both, each 200 ns from a random point of a burst, a frame and a register write,
@@ -145,14 +171,14 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
        register and counter values after the reset, and recovery of the stream. Then each reset kind started at
        35 points, 7 ns apart, across one register write: the write completes whole or not at all.
      - passes
-     - 1.6
+     - 0.4
      - 1.3
    * - ``test=first``
      - Bursts before any frame and after frame 0 (no set), the zero set, zones at the frame edges, stripes that
        tie candidates, flat frames, bursts at the minimum gap of 8, a gap of 7 (513th beat dropped, overrun
        counted, beats dropped until a full gap).
      - passes
-     - 0.9
+     - 0.2
      - 0.9
    * - ``test=late``
      - P from STATUS[4], then frame 4 late so that frame 5 follows it 600 cycles sooner than matching needs (one
@@ -161,14 +187,14 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
        cycles after a frame that completes 600 cycles after its set (set form or late, a late one followed by
        one burst with no set). Then six late bursts at points of a matching (see Abandoned matchings).
      - passes
-     - 6.5
+     - 1.7
      - 7
    * - ``test=beats``
      - Short bursts of 1, 3, 200 and 511 beats (their banks read as invalid), and a core reset of 200 ns at beats
        0, 1, 3, 200 and 511: the rest of that burst is dropped, the next one is checked in full. Then eight
        core resets inside bursts that took their set (see Abandoned matchings).
      - passes
-     - 2.2
+     - 0.6
      - 2
    * - ``test=intensity``
      - Words before the first marker and after a complete frame, an early marker (short frame counted, chain
@@ -177,7 +203,7 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
        cycle (neither may wait, and STATUS[4] must be low). Then six short frames at other points of a
        matching.
      - passes
-     - 3.2
+     - 0.8
      - 4
    * - ``test=control``
      - Disable in mid-burst (accepted beats leave at the fixed latency, nothing stale after them, short burst
@@ -186,18 +212,23 @@ defined) and of the four-state simulator, seed 1, four runs at a time, on the RT
        address phase held off by another slave's wait states, IDLE and BUSY transfers, counter clear on write.
        Then six disables at points of a matching.
      - passes
-     - 1.9
+     - 0.6
      - 3
    * - ``test=arith``
      - A still scene over 22 frames: truncation (prev 128, weight 255, count 0 gives 127; prev 1, weight 128
        gives 0), saturation of bins fed 4,095 every burst at weight 255, a table of weight 0, a random frame
        that uses the whole table.
      - passes
-     - 2.7
+     - 0.6
      - 1.5
 
-The Verilator times come from the unmutated runs of the top's mutant check (below). The eleven runs take
-about 25 s together there. Before the abandon sweeps and the BIST-enable step, the four-state simulator gave the
+The eleven runs take 8.1 s together in Verilator (8.0 s in the partition's configuration), of which the
+stuck-bit step takes about 1.4 s. Before the step, they
+took 25.4 s on this machine. Most of that was the simulator's own scheduling: it inlines every task call, so each
+call of the AHB master and of the two sources had a wait on its own ticket, 385 trigger schedulers in all, each
+visited at every time step. The callers now wait on an event that the process raises when it completes a
+request, which leaves 15 schedulers. Every run printed the same lines and ended at the same time as before that
+change. Before the abandon sweeps and the BIST-enable step, the four-state simulator gave the
 same results with seeds 1 and 2, and no RTL assertion failed in it. After them we reran ``bist``, ``beats``,
 ``intensity``, ``control`` and ``late`` in it with seed 1 only, one run at a time (times with the compile), and
 all five pass. Also before the sweeps, all eleven runs were run in Verilator against a copy of the RTL with
@@ -210,6 +241,15 @@ matching failed on the RTL before its fix (fault 1 below). The check that a burs
 enable written is dropped was seen to fail on top mutant 26. The checks of BIST timing, of frames on their
 planned edges and of bursts with idle cycles were each seen to fail on a mutant (see Mutants). No mutant reached the STATUS[5] checks,
 so they were seen to fail only in a scratch copy of the bench with their expected values inverted.
+The stuck-bit step was seen to fail in a scratch copy of the bench that expected bit 6 for macro 5 (``BIST_FAIL
+0x00020``, first pass of macro 5). The model's enable checks were seen to fail in a scratch copy of the RTL in
+which the motion-store read strobe was dropped at address 5 (``hacc_tb.dut.u_motion_store.u_sram.u_macro: A_MEN
+high with neither A_WEN nor A_REN``), and in one whose March left both BIST strobes low in its first enabled
+cycle (the BIST-port error, at bank A lo of partition 0).
+
+The netlist simulations of both levels (``signoff run ... --only gatesim -j 3``, 22 of 22 items at each level)
+run every bench run on the synthesized and the final netlist, so the stuck-bit step runs there too, from three
+random starts and from all ones, and passes. No part of it is left out on a netlist.
 
 Figures
 -------
@@ -338,8 +378,6 @@ Not covered
 -----------
 
 * The reference model's vectors in ``tests/cases`` are not read by any run.
-* BIST fails only in the ``bist`` run's test-mode step, where every macro fails at once; a single failing
-  macro, or one failing bit, is not made.
 * Enable written while BIST runs is checked only for what the specification states: beats are dropped,
   ``intensity_ready`` is low and BIST ends with every done bit. What the write does otherwise (whether
   CTRL.enable and STATUS[0] read 1, and the state of the stream when BIST ends) is not specified, so the bench
