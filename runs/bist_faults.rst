@@ -38,7 +38,7 @@ command                                                                 result
 ``signoff run signoff/hacc_partition.toml --only gatesim -j 3``         PASS, 22 of 22 items, 72 s
 ``signoff run signoff/hacc.toml --only gatesim -j 3``                   PASS, 22 of 22 items, 84 s
 ``tools/sim.py hacc`` (four-state, all runs, RTL)                       11 of 11 pass
-``tools/sim.py hacc_partition``, synthesized netlist, ``bist`` only   passes
+``tools/sim.py hacc_partition``, synthesized netlist, ``bist`` only     passes
 ``tools/sim.py hacc --bench hacc_reset_tb``                             passes (kit models)
 ======================================================================= ==================================
 
