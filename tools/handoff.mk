@@ -1,0 +1,178 @@
+# Hand-off views of both levels for chip integration, from the final database of each level's flow and
+# from the layout and parasitics of its sign-off run: make handoff
+
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
+HANDOFF_THREADS ?= 3
+HANDOFF_LEVELS := hacc_partition hacc
+HANDOFF_PYTHON ?= python3
+
+# The flow variant whose final database each level hands off. Its DEF must be the one that sign-off
+# read (build/LEVEL/final.def), which handoff-database checks.
+HANDOFF_VARIANT_hacc_partition ?= $(FLOW_VARIANT)
+HANDOFF_VARIANT_hacc ?= $(FLOW_VARIANT)
+handoff_final = $(BUILD_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/$(HANDOFF_VARIANT_$(1))
+
+# View corners and the kit corners of their parasitics
+HANDOFF_CORNERS := slow typ fast
+kit_corner_slow := slow_1p08V_125C
+kit_corner_typ := typ_1p20V_25C
+kit_corner_fast := fast_1p32V_m40C
+
+.PHONY: handoff handoff-database handoff-clean check-handoff check-handoff-fails handoff-budgets
+
+# FINAL DATABASES
+# The final databases and sign-off outputs are plain file prerequisites. A missing one is made by
+# the level's own flow target; one that exists is never rebuilt from here.
+$(foreach level,$(HANDOFF_LEVELS),$(call handoff_final,$(level))/6_final.odb):
+	$(MAKE) --no-print-directory $(word 1,$(subst /, ,$(patsubst $(BUILD_DIR)/%,%,$@)))-final
+
+$(HANDOFF_SIGNOFF)/%/layout/final.v:
+	@echo "no sign-off layout of $*: run make signoff first"; exit 1
+
+handoff-database: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_final,$(level))/6_final.odb)
+	@$(foreach level,$(HANDOFF_LEVELS),cmp -s $(call handoff_final,$(level))/6_final.def $(BUILD_DIR)/$(level)/final.def \
+	  || { echo "FAIL $(call handoff_final,$(level))/6_final.def is not the DEF that sign-off read"; exit 1; };)
+
+# TOP VIEWS
+# One session a corner on the top's final database, with that corner's sign-off parasitics, and
+# constraints without the port drivers and without the flow's own hold margin at the SRAMs, as for the
+# partition's views. The sessions run in folders of their own under the hand-off.
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+TOP_FINAL = $(call handoff_final,hacc)
+TOP_VIEW_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(KIT_SRAM_LIB)/$(FRAME_SRAM)_typ_1p20V_25C.lib $(KIT_SRAM_LIB)/$(MOTION_SRAM)_typ_1p20V_25C.lib \
+	$(VIEWS_DIR)/hacc_partition_typ.lib
+KIT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# top_view_session CORNER: the router's abstract of the top at one corner
+define top_view_session
+$(HANDOFF_DIR)/hacc/hacc_$(1).lib: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.sdc \
+    $(HANDOFF_SIGNOFF)/hacc/parasitics/$(kit_corner_$(1)).spef | handoff-database
+	rm -rf $(HANDOFF_WORK)/hacc_$(1)
+	mkdir -p $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff $(HANDOFF_DIR)/hacc
+	ln -s $(TOP_FINAL)/6_final.odb $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/6_views.odb
+	ln -s $(abspath $(HANDOFF_SIGNOFF)/hacc/parasitics/$(kit_corner_$(1)).spef) \
+	  $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/6_views.spef
+	grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty .*A_CLK' $(TOP_FINAL)/6_final.sdc \
+	  > $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/6_views.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/hacc/config.mk WORK_HOME=$(HANDOFF_WORK)/hacc_$(1) \
+	  FLOW_VARIANT=handoff OPENROAD_EXE=$(FLOW_PNR) NUM_CORES=$(HANDOFF_THREADS) HACC_BUILD=$(BUILD_DIR) \
+	  HACC_PARTITION_VIEWS=$(VIEWS_DIR) HACC_MERGE_GDS=$(MERGE_DIR) \
+	  TYP_LIB_FILES="$(TOP_VIEW_LIBS_typ)" ABSTRACT_SOURCE=6_views CORNERS=$(1) do-generate_abstract \
+	  > $(HANDOFF_WORK)/hacc_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/hacc_$(1).log; exit 1; }
+	cp $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/hacc_$(1).lib $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_session,$(corner))))
+
+# The abstract is the same in every session; the slow one's is kept.
+$(HANDOFF_DIR)/hacc/hacc.lef: $(HANDOFF_DIR)/hacc/hacc_slow.lib
+	cp $(HANDOFF_WORK)/hacc_slow/results/ihp-sg13g2/hacc/handoff/hacc.lef $@
+
+# PARTITION VIEWS
+# The views that the top was signed off with, written by hacc_partition-views.
+$(HANDOFF_DIR)/hacc_partition/hacc_partition.lef: $(VIEWS_DIR)/hacc_partition.lef | handoff-database
+	mkdir -p $(@D)
+	cp $< $@
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hacc_partition/hacc_partition_$(corner).lib): \
+$(HANDOFF_DIR)/hacc_partition/hacc_partition_%.lib: $(VIEWS_DIR)/hacc_partition_%.lib | handoff-database
+	mkdir -p $(@D)
+	cp $< $@
+
+# LAYOUT, NETLISTS AND PARASITICS
+# The GDS that sign-off checked: the partition's own, and the whole die with the partitions and the
+# kit's SRAMs merged in. Netlists and parasitics are sign-off's, written from the same DEF.
+# handoff_level LEVEL
+define handoff_level
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD_DIR)/$(1)/final.gds | handoff-database
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).pg.v: $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+	mkdir -p $$(@D)
+	cp $(HANDOFF_SIGNOFF)/$(1)/layout/final.pg.v $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# handoff_spef LEVEL KIT_CORNER
+define handoff_spef
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+	mkdir -p $$(@D)
+	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_spef,$(level),$(kit_corner_$(corner))))))
+
+# CONSTRAINTS
+# Each mode's SDC as sign-off read it, and the constraints that sign-off's timer held after reading it
+# at the slow corner, in which every port budget names its reference register.
+HANDOFF_MODES := func shift
+# handoff_sdc LEVEL MODE
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $(PROJECT_ROOT)/constraints/$(1).$(2).sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/$(1).$(2).resolved.sdc: $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+	mkdir -p $$(@D)
+	cp $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(kit_corner_slow)/effective.sdc $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# SCAN CHAINS
+$(HANDOFF_DIR)/hacc_partition/hacc_partition.scan: $(HANDOFF_DIR)/hacc_partition/hacc_partition.v
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py $< --top hacc_partition --list $@
+
+$(HANDOFF_DIR)/hacc/hacc.scan: $(HANDOFF_DIR)/hacc/hacc.v $(HANDOFF_DIR)/hacc_partition/hacc_partition.v
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py $^ --top hacc --list $@
+
+# ALL VIEWS, MANIFEST AND CHECK
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v .scan \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(kit_corner_$(corner)).spef) \
+	$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc .$(mode).resolved.sdc))
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+handoff: $(HANDOFF_FILES)
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py --root $(HANDOFF_DIR) \
+	  --repository $(PROJECT_ROOT) -o $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
+	$(MAKE) --no-print-directory check-handoff
+
+handoff-clean:
+	rm -rf $(HANDOFF_DIR)
+
+# CHECK OF THE VIEWS
+# Ports, directions and buses of the LEF, the Liberty models and both netlists against each other,
+# supply pins, and the LEF's size against the outline fixed at RTL freeze and the die-area goal.
+HANDOFF_TAPS_hacc := 6
+HANDOFF_TAPS_hacc_partition := 0
+
+# handoff_check LEVEL FOLDER [LEF] [SLOW_LIB] [PG_NETLIST]
+handoff_check = $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/check_handoff.py --level $(1) \
+	--lef $(or $(3),$(2)/$(1).lef) --liberty $(or $(4),$(2)/$(1)_slow.lib) $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib \
+	--netlist $(2)/$(1).v --pg-netlist $(or $(5),$(2)/$(1).pg.v) --plan $(PROJECT_ROOT)/doc/plan.rst \
+	--limits $(PROJECT_ROOT)/signoff/$(1).limits.toml --taps $(HANDOFF_TAPS_$(1))
+
+check-handoff:
+	@failed=0; $(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,$(level),$(HANDOFF_DIR)/$(level)) || failed=1;) \
+	  exit $$failed
+
+# The partition's views with the LEF 0.48 um wider and a pin short, an output given as an input in
+# the slow Liberty, and a bus one bit narrower in the supply netlist must fail on each.
+HANDOFF_BAD = $(HANDOFF_DIR)/check_bad
+check-handoff-fails:
+	rm -rf $(HANDOFF_BAD)
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/tests/cases/handoff_bad/break_views.py --level hacc_partition \
+	  --views $(HANDOFF_DIR)/hacc_partition -o $(HANDOFF_BAD)
+	! $(call handoff_check,hacc_partition,$(HANDOFF_DIR)/hacc_partition,$(HANDOFF_BAD)/hacc_partition.lef,\
+	  $(HANDOFF_BAD)/hacc_partition_slow.lib,$(HANDOFF_BAD)/hacc_partition.pg.v) > $(HANDOFF_BAD)/check.log
+	grep 'FAIL.*the LEF is 983.52 x 1477.98 um' $(HANDOFF_BAD)/check.log
+	grep 'FAIL.*the LEF has no port scan_in\[0\]' $(HANDOFF_BAD)/check.log
+	grep 'FAIL.*hacc_partition_slow.lib gives bist_done as input' $(HANDOFF_BAD)/check.log
+	grep 'FAIL.*the supply netlist gives bus zone_weight as \[6:0\]' $(HANDOFF_BAD)/check.log
+	@echo "PASS the hand-off check failed on each bad view"
