@@ -8,6 +8,7 @@ include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .PHONY: all test model-test function-check early-check layout-check equivalence-check
 
