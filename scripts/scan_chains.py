@@ -158,6 +158,7 @@ class Tracer:
                 self.aliases.setdefault(right, []).append(left)
         self.outputs = set(self.module.port_bits("output"))
         self.subchains = {}
+        self.subtracers = {}
 
     def output_pins(self, master):
         if master in self.modules:
@@ -170,9 +171,58 @@ class Tracer:
             return {"A_DOUT"}
         return {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
 
+    def clock_source(self, net):
+        """The input port that a clock net comes from, through the tree's buffers, inverters and clock
+        gates, or None."""
+        inputs = set(self.module.port_bits("input"))
+        sources = {left: right for left, right in self.module.assigns if left and right}
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            if net in inputs:
+                return net
+            if net in sources:
+                net = sources[net]
+                continue
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                return None
+            master, pins = self.module.instances[drivers[0][0]]
+            if master.startswith(("sg13g2_slgcp", "sg13g2_lgcp")):
+                net = pins.get("CLK")
+            elif PASS_CELL.match(master) or INVERTER.match(master):
+                net = pins.get("A")
+            else:
+                return None
+        return None
+
+    def flop_clock(self, flop):
+        """The port that clocks a flop, given as instance or block/.../instance."""
+        if "/" in flop:
+            instance, inner = flop.split("/", 1)
+            master, pins = self.module.instances[instance]
+            self.submodule_chains(master)
+            port = self.subtracers[master].flop_clock(inner)
+            return self.clock_source(pins.get(port)) if port else None
+        return self.clock_source(self.module.instances[flop][1].get("CLK"))
+
+    def flop_order(self, chain):
+        """The chain's flops from scan input to scan output, those of blocks by their full names."""
+        order = []
+        for link in chain["links"]:
+            instance = link.split("/", 1)[0]
+            if "/" in link and instance in self.module.instances and self.module.instances[instance][0] in self.modules:
+                master = self.module.instances[instance][0]
+                inner = self.submodule_chains(master)[link.split("/", 1)[1]]
+                order += [f"{instance}/{flop}" for flop in self.subtracers[master].flop_order(inner)]
+            else:
+                order.append(link)
+        return order
+
     def submodule_chains(self, master):
         if master not in self.subchains:
             tracer = Tracer(self.modules, master, self.scan_in, self.scan_out)
+            self.subtracers[master] = tracer
             self.subchains[master] = {chain["input"]: chain for chain in tracer.chains()}
         return self.subchains[master]
 
@@ -387,6 +437,31 @@ def write_bench(path, module, chains, clocks, resets, period_ns, bench_top):
     return len(bits)
 
 
+def write_list(path, tracer, chains):
+    """Writes the chain list and returns its faults: a chain whose flops are not all on one clock."""
+    faults, blocks = [], []
+    lines = [f"# scan chains of {tracer.module.name}, traced from its netlist by scripts/scan_chains.py",
+             "# shift with scan_en = 1 and test_mode = 1; flops are listed from scan input to scan output",
+             "# chain scan_in scan_out clock length inverted"]
+    for number, chain in enumerate(chains):
+        order = tracer.flop_order(chain)
+        clocks = sorted({str(tracer.flop_clock(flop)) for flop in order})
+        if len(clocks) != 1 or clocks[0] == "None":
+            faults.append(f"chain from {chain['input']} has flops on clocks {', '.join(clocks)}")
+        if len(order) != chain["length"]:
+            faults.append(f"chain from {chain['input']} lists {len(order)} flops of {chain['length']}")
+        lines.append(f"chain {number} {chain['input']} {chain['output']} {'/'.join(clocks)} {len(order)} "
+                     f"{'yes' if chain['inverted'] else 'no'}")
+        blocks.append(order)
+    for number, order in enumerate(blocks):
+        lines.append("")
+        lines.append(f"flops {number}")
+        lines += [f"{position} {flop}" for position, flop in enumerate(order)]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="+", help="the level's netlist, then those of its blocks")
@@ -396,6 +471,7 @@ def main():
     parser.add_argument("--bench", help="testbench to write")
     parser.add_argument("--bench-top", default="scan_flush_tb")
     parser.add_argument("--json", help="chains as traced")
+    parser.add_argument("--list", help="chain list for integration: ports, clock, length and flop order")
     args = parser.parse_args()
 
     try:
@@ -430,6 +506,8 @@ def main():
     if args.json:
         with open(args.json, "w") as handle:
             json.dump([{k: v for k, v in chain.items() if k != "links"} for chain in chains], handle, indent=1)
+    if args.list and not faults:
+        faults += write_list(args.list, tracer, chains)
     if args.bench:
         if design is None:
             print("FAIL scan chains: the bench needs --design for its clocks and resets")
