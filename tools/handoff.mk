@@ -176,3 +176,24 @@ check-handoff-fails:
 	grep 'FAIL.*hacc_partition_slow.lib gives bist_done as input' $(HANDOFF_BAD)/check.log
 	grep 'FAIL.*the supply netlist gives bus zone_weight as \[6:0\]' $(HANDOFF_BAD)/check.log
 	@echo "PASS the hand-off check failed on each bad view"
+
+# PORT BUDGETS FROM THE TOP'S MODELS
+# Each corner's Liberty model in a harness in the timing tool, under the func SDC, against the slack
+# that sign-off timed at each port in the same mode and corner.
+HANDOFF_STA ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS)
+HANDOFF_BUDGETS = $(HANDOFF_DIR)/budgets
+HANDOFF_TOLERANCE ?= 0.05
+handoff-budgets: $(HANDOFF_DIR)/hacc/hacc.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hacc/hacc_$(corner).lib)
+	mkdir -p $(HANDOFF_BUDGETS)
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py harness $(HANDOFF_DIR)/hacc/hacc.v --top hacc \
+	  -o $(HANDOFF_BUDGETS)/hacc_harness.v
+	@failed=0; $(foreach corner,$(HANDOFF_CORNERS),\
+	  HANDOFF_LIBERTY="$(STDCELL_LIB_DIR)/sg13g2_stdcell_$(kit_corner_$(corner)).lib $(HANDOFF_DIR)/hacc/hacc_$(corner).lib" \
+	  HANDOFF_NETLIST=$(HANDOFF_BUDGETS)/hacc_harness.v HANDOFF_TOP=hacc_harness \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/hacc.func.sdc HANDOFF_OUT=$(HANDOFF_BUDGETS)/func_$(corner).tsv \
+	  $(HANDOFF_STA) -exit $(PROJECT_ROOT)/scripts/handoff_budgets.tcl > $(HANDOFF_BUDGETS)/func_$(corner).log 2>&1 \
+	  || { tail -5 $(HANDOFF_BUDGETS)/func_$(corner).log; failed=1; }; \
+	  $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py compare $(HANDOFF_BUDGETS)/func_$(corner).tsv \
+	    $(HANDOFF_SIGNOFF)/hacc/timing/func/$(kit_corner_$(corner))/sta.tsv --label func/$(corner) \
+	    --tolerance $(HANDOFF_TOLERANCE) | tee $(HANDOFF_BUDGETS)/func_$(corner).txt || failed=1;) \
+	  exit $$failed
