@@ -19,7 +19,7 @@ kit_corner_slow := slow_1p08V_125C
 kit_corner_typ := typ_1p20V_25C
 kit_corner_fast := fast_1p32V_m40C
 
-.PHONY: handoff handoff-database handoff-clean check-handoff check-handoff-fails handoff-budgets
+.PHONY: handoff handoff-database handoff-clean check-handoff check-handoff-fails handoff-budgets handoff-pin-table
 
 # FINAL DATABASES
 # The final databases and sign-off outputs are plain file prerequisites. A missing one is made by
@@ -197,3 +197,10 @@ handoff-budgets: $(HANDOFF_DIR)/hacc/hacc.v $(foreach corner,$(HANDOFF_CORNERS),
 	    $(HANDOFF_SIGNOFF)/hacc/timing/func/$(kit_corner_$(corner))/sta.tsv --label func/$(corner) \
 	    --tolerance $(HANDOFF_TOLERANCE) | tee $(HANDOFF_BUDGETS)/func_$(corner).txt || failed=1;) \
 	  exit $$failed
+
+# PIN TABLE OF THE INTEGRATION NOTES
+# Written from the top's abstract, and committed with the notes.
+HANDOFF_RUN ?= top-strip
+handoff-pin-table: $(HANDOFF_DIR)/hacc/hacc.lef
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/pin_table.py $< --macro hacc --run $(HANDOFF_RUN) \
+	  -o $(PROJECT_ROOT)/doc/hacc_pins.rst
