@@ -2,28 +2,147 @@
 Cumbrae-HACC integration notes
 ===============================
 
-Cumbrae-HACC is one hard macro, ``hacc``, of about 4,520 x 2,220 um, with its four partitions already
+Cumbrae-HACC is one hard macro, ``hacc``, of 4,979.52 x 2,494.80 um, with its four partitions already
 inside. It sits with its south edge against the histogrammer, and the intensity front end reaches it
 across the die. Ports, registers and their timing are in *Cumbrae-HACC ports and registers*, and the
-rules behind them in *Cumbrae-HACC plan*.
+rules behind them in *Cumbrae-HACC plan*. Every figure below comes from the delivered layouts, the top
+of run top-strip on the partition of run part-nwell, and from their sign-off runs, unless it names
+another run.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels into ``build/handoff`` from the final database of each
+level and from its sign-off run (run record *Hand-off views of both levels*). The chip needs only the
+``hacc`` views. The partition views serve flat timing across the hierarchy and LVS of the merged GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - contents
+   * - ``hacc.gds``
+     - the whole die, with the four partitions and the 20 SRAMs of the kit merged in
+   * - ``hacc.lef``
+     - abstract with every signal pin, obstructions on all layers up to TopMetal2, and ``VDD`` and
+       ``VSS`` with their six TopMetal2 taps each
+   * - ``hacc_slow.lib``, ``hacc_typ.lib``, ``hacc_fast.lib``
+     - timing models of mode ``func`` at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each
+       written in a session with that corner alone
+   * - ``hacc.v``, ``hacc.pg.v``
+     - the final netlist, without and with supply pins (the partitions as instances of
+       ``hacc_partition``)
+   * - ``hacc_CORNER.spef``
+     - parasitics of the top at each of the three corners
+   * - ``hacc.func.sdc``, ``hacc.shift.sdc``
+     - the constraints of each mode as sign-off read them
+   * - ``hacc.func.resolved.sdc``, ``hacc.shift.resolved.sdc``
+     - the same constraints as the timer held them at the slow corner, with each port budget's
+       reference register named
+   * - ``hacc.scan``
+     - the scan chains: ports, clock, length and flop order
+   * - ``MANIFEST``
+     - SHA-256 and size of every file, and the commit the views were built from
+
+The constraints source a helper of the sign-off environment (``at_mean_arrival``) that refers every
+port budget to the mean clock arrival at the block's registers. The resolved files need no helper, but
+name registers inside the block, so they fit flat timing with the netlist only. With the Liberty models,
+the budgets apply against the clock at the port, as the next section gives.
+
+``make check-handoff`` holds the views to each other: the same ports, directions and bus widths in the
+LEF, the three Liberty models and both netlists, the supply pins, and each LEF's size against the
+outline fixed at RTL freeze.
+
+Outline and pins
+================
+
+The die is 4,979.52 x 2,494.80 um (12,422,906 um2), the outline fixed at RTL freeze. The block uses every
+routing layer up to Metal5 for signals and TopMetal1 and TopMetal2 for its grid, so chip signals route
+around it.
+
+=====  ======  ====  ==============================================================================
+side   layer   pins  order
+=====  ======  ====  ==============================================================================
+south  Metal4  965   lanes 0 to 31 from the west, each lane's 12 input bits beside its 16 output bits
+                     over its partition, ``hist_in_valid`` and ``hist_out_valid`` between lanes 15 and
+                     16, then the intensity port
+west   Metal3  89    AHB, ``hclk``, ``hresetn``, ``irq``
+north  Metal4  2     ``clk``, ``rst_n``
+east   Metal3  28    ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=====  ======  ====  ==============================================================================
+
+South pins stand 2.40 um apart. The coordinates of every pin follow, generated from the LEF abstract.
+
+.. include:: hacc_pins.rst
 
 Clocks
 ======
 
-- ``clk`` (115 MHz) enters on the north edge and clocks all streaming ports. The histogrammer and the
-  intensity front end must be in the same clock, with the port budgets of *Cumbrae-HACC ports and
-  registers*.
-- ``hclk`` (50 MHz) enters on the west edge and clocks the AHB port and ``irq``. It needs no relation to
-  ``clk``. The block synchronizes everything that crosses.
-- Both clocks must run during a reset and whenever registers are accessed.
-- In mode ``shift`` both clocks run at 20 MHz with ``scan_en`` and ``test_mode`` high.
+=========  ========  ==========  ===================================  =================================
+clock      period    pin         setup / hold uncertainty             relation
+=========  ========  ==========  ===================================  =================================
+``clk``    8.695 ns  north       0.26 / 0.05 ns                       streaming ports, the partitions
+``hclk``   20 ns     west        0.60 / 0.05 ns                       AHB port and ``irq``, asynchronous
+                                                                      to ``clk``
+shift      50 ns     both pins   as above                             mode ``shift``, both clocks
+=========  ========  ==========  ===================================  =================================
+
+``clk`` and ``hclk`` need no phase or frequency relation. The block synchronizes everything that crosses,
+and the constraints bound each crossing to 8.0 ns. The histogrammer and the intensity front end must be
+in ``clk``. Both clocks must run during a reset and whenever registers are accessed. In mode ``shift``
+both clocks run at 20 MHz.
+
+Clock latency to the registers that the budgets refer to, from sign-off's timing of run top-strip:
+
+======  =================  ===============  =================
+clock   slow_1p08V_125C    typ_1p20V_25C    fast_1p32V_m40C
+======  =================  ===============  =================
+clk     2.888 ns           1.827 ns         1.228 ns
+hclk    1.374 ns           0.878 ns         0.603 ns
+======  =================  ===============  =================
+
+Port budgets
+============
+
+Each budget is the external delay that the neighbour may take, measured from the clock edge at the
+block's registers (the latency above). In mode ``func``:
+
+=======================================  =======  ==========  ===========  =================================
+ports                                    clock    input, ns   output, ns   sign-off slack, setup / hold, ns
+=======================================  =======  ==========  ===========  =================================
+``hist_in_*``                            clk      3.9                      0.945 / 0.162
+``hist_out_*``                           clk                  3.5          3.224 / 0.364
+``intensity_data``, ``_first``,          clk      4.35        4.35         1.352 / 0.072
+``_valid``, ``intensity_ready``
+AHB inputs, ``hreadyout``, ``hresp``,    hclk     11.0        11.0         6.232 / 0.108
+``hrdata``, ``irq``
+``hresetn``                              hclk     4.35
+``rst_n``                                clk      4.35                     0.280 (recovery)
+``scan_en``, ``test_mode``, scan ports   clk      4.35        4.35         1.017 / 0.230
+(chain 4 on hclk)
+=======================================  =======  ==========  ===========  =================================
+
+Minimum delays are 0 on every port. Setup slack is the slow corner's and hold the worst of the three
+corners. Inputs have a ``sg13g2_buf_4`` driver, ``hist_out_*`` a load of 10 fF and the other outputs
+20 fF. ``rst_n`` has a maximum delay of 8.0 ns without clock latency, and no hold check. In mode
+``shift`` every input and output has 10.0 ns against its clock, and sign-off gave 2.957 ns of setup and
+0.072 ns of hold slack.
+
+The Liberty models, read back in a harness under these constraints, give port slacks that differ from
+sign-off's by up to 0.51 ns at slow, 0.33 ns at typical and 0.23 ns at fast on the inputs in ``clk``,
+always on the optimistic side, and by up to 0.08 ns on the outputs (run record *Hand-off views of
+both levels*). Chip timing with the models must keep that margin in hand at the block's inputs, or time
+the block flat with its netlists and parasitics.
 
 Resets
 ======
 
-- ``rst_n`` and ``hresetn`` can be asserted and released in any order. Each must last at least the
-  minimum length given in *Cumbrae-HACC plan*, section Resets, with both clocks running. ``hresetn``
-  follows the AMBA rule of a release synchronous to ``hclk``, while ``rst_n`` may be fully asynchronous.
+- ``rst_n`` resets the core. It asserts asynchronously and may be released asynchronously, since the
+  block releases it through its own synchronizer.
+- ``hresetn`` resets the AHB side. It follows the AMBA rule of a release synchronous to ``hclk``.
+- Each reset must last at least 10 ``hclk`` cycles (200 ns, 23 ``clk`` cycles) with both clocks
+  running. The two can be asserted and released in any order.
 - After a core reset the block is disabled and the weight table is 0. Software writes ``WEIGHT[0]`` to
   ``WEIGHT[15]`` and ``IRQ_ENABLE``, may run BIST, and then sets ``CTRL.enable``.
 - An AHB reset alone leaves the core running. A register access cut by it may or may not have taken
@@ -42,9 +161,9 @@ What the neighbours must do
 ===========================
 
 - **Histogrammer.** Sends bursts of 512 beats in the lane order of the south edge, with at least 8 idle
-  cycles between bursts. It takes no backpressure, and takes the results at the fixed latency with
-  ``hist_out_valid``. Beats sent while the block is disabled, in BIST or before the first gap after an
-  enable are dropped without a result.
+  cycles between bursts. It takes no backpressure, and takes the results at the fixed latency of 6
+  cycles with ``hist_out_valid``. Beats sent while the block is disabled, in BIST or before the first
+  gap after an enable are dropped without a result.
 - **Intensity front end.** Honours ``intensity_ready``, marks word 0 of every frame with
   ``intensity_first`` and sends 256 words a frame. A frame cut short by an early marker is discarded,
   and the next complete frame starts the motion chain afresh.
@@ -55,22 +174,135 @@ What the neighbours must do
 Power
 =====
 
-The chip grid feeds six taps a rail on TopMetal2, three on the north edge and three on the south edge at
-1/6, 1/2 and 5/6 of the width. The block's IR budget of the specification covers the drop inside the
-block only, from the taps down. The block uses every layer up to TopMetal2, so chip signals route
-around it.
+The block has one supply, 1.20 V typical, on ``VDD`` and ``VSS``. The chip grid feeds six taps a rail
+on TopMetal2, 20 um wide, three on the north edge and three on the south edge at 1/6, 1/2 and 5/6 of
+the width (x = 829.92, 2,489.76 and 4,149.60 um). They are the ``VDD`` and ``VSS`` pins of the LEF. The
+taps stand on the rail's TopMetal2 strap nearest each edge, and the chip's TopMetal2 must join them
+there.
 
-Hand-off views
-==============
+Currents at the typical corner, from the power check on both routed levels (``make check-power``, run
+record *Flat timing and clock trees across the levels*) and from sign-off's power figure:
 
-The Makefile builds these views of both levels, ``hacc`` and ``hacc_partition``, from the routed
-database:
+==========================  ==========  ========  ======================================================
+activity                    power       current   basis
+==========================  ==========  ========  ======================================================
+full load                   230.2 mW    192 mA    sign-off power of the top, full-load window of the
+                                                  workload run
+full load                   227.7 mW    190 mA    power check: cells 89.5 mW, SRAMs 138.2 mW, each
+                                                  partition 50.4 mW
+matching only               20.3 mW     17 mA     power check (8.9% of full load)
+idle                        9.2 mW      7.7 mA    power check (idle cells 10.3% of full-load cells)
+==========================  ==========  ========  ======================================================
 
-- GDS and LEF (abstract with pins and obstructions),
-- Liberty at slow_1p08V_125C and fast_1p32V_m40C,
-- the gate-level netlist, with scan chains stitched,
-- SPEF of the routed design,
-- the SDC of each mode (``func`` and ``shift``).
+Shared evenly, full load puts 32 mA on each tap, and 40 mA at 1.25 times full load. Sign-off's grid
+analysis found a largest current of 31 mA in one resistor of the ``VDD`` grid.
 
-The chip needs only the ``hacc`` views. The partition views are included for flat timing across the
-hierarchy and for LVS of the merged GDS.
+The static IR limit of the specification is 2% at 1.25 times full load, inside the block, from the taps
+down. The drops of the two levels add, and we hold the top to 1.0% and each partition to 0.6% at full
+load, since 1.25 x (1.0% + 0.6%) = 2.0%. Sign-off measured, at full load:
+
+==========================  ================================  =======
+level                       drop                              share
+==========================  ================================  =======
+top (run top-strip)         0.271% on VDD, 0.236% on VSS      1.0%
+partition (run part-nwell)  0.035%                            0.6%
+==========================  ================================  =======
+
+The analysis took every tap as an ideal source at the supply voltage. The chip grid must therefore hold
+all six taps of a rail at one potential while giving each its share of the current above. Any drop in
+the chip grid, up to the taps, comes on top of the block's 2% and belongs to the chip's own budget.
+
+Scan
+====
+
+The block has full scan with the kit's scan flops, in 13 chains that stay inside one clock and one
+level. ``build/handoff/hacc/hacc.scan`` lists each chain's flops from scan input to scan output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 22 24
+
+   * - chain
+     - ports
+     - clock
+     - flops
+     - unit
+   * - 0 to 3
+     - ``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to ``[3]``
+     - ``clk``
+     - 1,106, 1,105, 1,106, 1,103
+     - top, core logic
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``hclk``
+     - 62
+     - top, AHB side
+   * - 5 to 12
+     - ``scan_in[5]`` to ``[12]``, ``scan_out[5]`` to ``[12]``
+     - ``clk``
+     - 736 and 735 in turn
+     - two a partition, 5 and 6 in ``u_partition0`` up to 11 and 12 in ``u_partition3``
+
+- Shift runs with ``scan_en`` and ``test_mode`` high, ``rst_n`` held released and both clocks at 20 MHz.
+  No chain is inverted from scan input to scan output.
+- ``test_mode`` bypasses the core reset synchronizer, holds every SRAM disabled and gates the scan
+  outputs, which are 0 in functional mode.
+- Every clock gate's test enable is ``scan_en``, so all registers shift.
+- The project's scan check shifted a pattern through all 13 chains of the routed netlists (own checks
+  of the sign-off runs, ``check-scan-hacc``). No ATPG patterns were made.
+
+BIST
+====
+
+BIST runs March C- at ``clk`` on all 20 SRAMs in parallel and takes about 5,200 cycles (45 us), set by
+the histogram banks. It is run from the AHB port, as *Cumbrae-HACC ports and registers* gives:
+
+1. With the block disabled (``CTRL.enable`` = 0), write ``CTRL`` with ``bist_start`` = 1 and enable
+   = 0. BIST starts once the drain after the last beat is over.
+2. Wait for ``STATUS.bist_done``, or for ``IRQ_STATUS`` bit 0 with its enable set. ``STATUS.bist_running``
+   is high meanwhile, and beats and intensity words are dropped.
+3. Read ``BIST_DONE`` and ``BIST_FAIL`` (0x00C and 0x010). Bit 4p + m is macro m of partition p (0
+   bank A lo, 1 bank B lo, 2 bank A hi, 3 bank B hi), bit 16 the motion store and bits 17 to 19
+   frame-store macros 0 to 2. A fail bit is valid where its done bit is set. ``STATUS.bist_fail`` is
+   the OR of all 20.
+
+BIST overwrites every macro, and the next enable starts the stream afresh. Both registers clear when
+BIST starts. With ``test_mode`` high every macro is disabled and BIST fails on all 20.
+
+SRAM views and timing corners
+=============================
+
+Sign-off timed both levels at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with 5% OCV on cells
+and wires. The kit's SRAMs (``RM_IHPSG13_1P_512x64_c2_bm_bist``, ``_256x64_`` and ``_64x64_``) have no
+view at -40 C, so the fast corner used their fast_1p32V_m55C Liberty, and the other corners their
+slow_1p08V_125C and typ_1p20V_25C views. The top's Liberty models were written with the same views,
+and the partitions as their own three models.
+
+GDS contents
+============
+
+- Every layer of the block: the standard cells and the kit's SRAM layouts merged in, the partitions'
+  layouts, routing to Metal5 and the grid on TopMetal1 and TopMetal2.
+- The standard-cell rows are filled with the kit's decap and fill cells (the partitions with fill cells
+  only, because decap cells there broke rule M1.b).
+- No metal or active density fill, no seal ring and no pads. The chip must add density fill over the
+  block, or run the kit's fill with the block's area open to it, and check density across the die. The
+  block's own DRC ran without the kit's extra rules (590 KLayout rules), and its LVS treated the
+  partitions and SRAMs as black boxes.
+
+Known limitations
+=================
+
+- The Liberty models give port slacks up to 0.51 ns more optimistic than sign-off on the inputs in
+  ``clk`` (Port budgets). Only mode ``func`` has a model.
+- The partition's views were written from one extraction for all three corners, while sign-off scales
+  wire capacitance by corner, so its fast view carries the typical wire load.
+- The top's mutant figure stands at its bar (26 of 30 caught). Four survivors remain, among them the
+  motion-store enable left on while idle, which costs power only.
+- The reference model's directed vectors are checked by the model's own tests only, and no bench run
+  reads them.
+- Not covered by the testbench, as *Verification* lists under Not covered: BIST with a single
+  failing macro or bit, weight-table writes while matching reads the table, the matching wait when
+  both halves of the motion store are protected, counters at saturation, and scan and ``test_mode``
+  in functional runs.
+- Metal fill, power domains and functional ECOs were not tried on this block.
