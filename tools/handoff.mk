@@ -195,7 +195,8 @@ handoff-budgets: $(HANDOFF_DIR)/hacc/hacc.v $(foreach corner,$(HANDOFF_CORNERS),
 	  || { tail -5 $(HANDOFF_BUDGETS)/func_$(corner).log; failed=1; }; \
 	  $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py compare $(HANDOFF_BUDGETS)/func_$(corner).tsv \
 	    $(HANDOFF_SIGNOFF)/hacc/timing/func/$(kit_corner_$(corner))/sta.tsv --label func/$(corner) \
-	    --tolerance $(HANDOFF_TOLERANCE) | tee $(HANDOFF_BUDGETS)/func_$(corner).txt || failed=1;) \
+	    --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_BUDGETS)/func_$(corner).txt || failed=1; \
+	  cat $(HANDOFF_BUDGETS)/func_$(corner).txt;) \
 	  exit $$failed
 
 # PIN TABLE OF THE INTEGRATION NOTES
