@@ -29,9 +29,10 @@ SDC                      func and shift as read, and the timer's resolved    the
 scan chains              2 chains, 736 and 735 flops, on ``clk``             13 chains
 =======================  ==================================================  =================================
 
-The manifest (``build/handoff/MANIFEST``) lists 30 files with their SHA-256 and the commit. The run
-above was made on commit 6f007aa with the hand-off files not yet committed, so it says ``tree
-modified``.
+The manifest (``build/handoff/MANIFEST``) lists 30 files with their SHA-256 and the commit. The first
+run was made before the hand-off files were committed and said ``tree modified``. It was repeated from an
+empty ``build/handoff`` on commit acd8c53 with a clean tree, in 10 s, and the manifest says ``tree
+clean``.
 
 Checks
 ------
@@ -74,7 +75,7 @@ test pins           hold   0.812 / 1.186                 0.433 / 0.663          
 core reset          setup  0.280 / -0.266                1.527 / 1.287                 2.224 / 2.164
 ==================  =====  ============================  ============================  ============================
 
-The models do not give the budgets that sign-off timed, and ``handoff-budgets`` fails: of 2,073 port
+The models do not give the budgets that sign-off timed, and ``handoff-budgets`` fails (exit 2): of 2,073 port
 slacks, 2,027 (slow), 1,505 (typical) and 1,470 (fast) differ by more than 0.05 ns. Every port of
 sign-off has a path in the model. At setup the AHB ports agree within 0.02 ns and the histogram outputs
 within 0.08 ns. Inputs on ``clk`` come out up to 0.51 ns (slow), 0.33 ns (typical) and 0.23 ns (fast) better in the model, at
