@@ -80,10 +80,13 @@ slacks, 2,027 (slow), 1,505 (typical) and 1,470 (fast) differ by more than 0.05 
 sign-off has a path in the model. At setup the AHB ports agree within 0.02 ns and the histogram outputs
 within 0.08 ns. Inputs on ``clk`` come out up to 0.51 ns (slow), 0.33 ns (typical) and 0.23 ns (fast) better in the model, at
 setup and at hold alike. The gap grows with the clock's latency (2.89 ns at slow to the reference
-register) and is smaller on ``hclk`` (latency 1.37 ns, up to 0.17 ns at hold), which points at the 5%
-OCV derates: the harness applies them to the model's delay arcs, but the model's setup and hold arcs
-carry the capture clock's latency without the early and late derate that sign-off puts on it. This
-cause is inferred from the pattern and was not proved. ``rst_n`` is the one port that is worse in the
+register) and is smaller on ``hclk`` (latency 1.37 ns, up to 0.17 ns at hold). The model does carry the
+5% OCV derates: a slow model written from the same session without them differs (the hold arc of
+``hist_in_data[50]`` at the smallest slew is 1.770 ns without and 1.832 ns with them). The likely cause
+is the budgets' reference instead. Sign-off times each input from a register's clock arrival, with that
+arrival's own early and late spread under OCV, and the model starts it from an ideal clock at its port.
+That spread comes off setup and hold alike and grows with the latency, as the gap does, but the cause
+was not proved. ``rst_n`` is the one port that is worse in the
 model (by up to 0.55 ns), because its 8.0 ns limit with ``-ignore_clock_latency`` becomes a plain
 maximum delay against a model whose recovery arc includes the latency.
 
