@@ -87,7 +87,7 @@ is the budgets' reference instead. Sign-off times each input from a register's c
 arrival's own early and late spread under OCV, and the model starts it from an ideal clock at its port.
 That spread comes off setup and hold alike and grows with the latency, as the gap does, but the cause
 was not proved. ``rst_n`` is the one port that is worse in the
-model (by up to 0.55 ns), because its 8.0 ns limit with ``-ignore_clock_latency`` becomes a plain
+model (by up to 0.55 ns), probably because its 8.0 ns limit with ``-ignore_clock_latency`` becomes a plain
 maximum delay against a model whose recovery arc includes the latency.
 
 Until that is settled, the chip team must read the model's input slacks on ``clk`` as optimistic by up
