@@ -132,9 +132,8 @@ corners. Inputs have a ``sg13g2_buf_4`` driver, ``hist_out_*`` a load of 10 fF a
 The Liberty models, read back in a harness under these constraints, give port slacks that differ from
 sign-off's by up to 0.51 ns at slow, 0.33 ns at typical and 0.23 ns at fast on the inputs in ``clk``,
 on the optimistic side, and by up to 0.08 ns on the outputs. ``rst_n`` alone reads up to 0.55 ns worse
-in the model (run record *Hand-off views of
-both levels*). Chip timing with the models must keep that margin in hand at the block's inputs, or time
-the block flat with its netlists and parasitics.
+in the model (run record *Hand-off views of both levels*). Chip timing with the models must keep that
+margin in hand at the block's inputs, or time the block flat with its netlists and parasitics.
 
 Resets
 ======
