@@ -27,12 +27,10 @@ model-test:
 	grep -Eq '^Ran [1-9][0-9]* tests?' build/model-test.log
 	grep -q '^OK' build/model-test.log
 
-# Bench, design description and coverage of each level from the sources alone (coverage since the RTL
-# freeze), and the partition's mutants. The top's mutant figure landed on 25 or 26 of 30 from run to run, and
-# on 27 in two runs since the frames at a matching start (signoff/pending); it is not yet part of this gate.
+# Bench, design description, coverage and mutants of each level from the sources alone
 function-check:
 	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/hacc_partition.function
-	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/hacc.function
+	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/hacc.function
 
 # Partition through global placement with its stage check, then the floorplan and scan check,
 # each seen to fail on a bad input
@@ -56,9 +54,11 @@ early-check: hacc_partition-place
 # beats with one word changed.
 .PHONY: signoff own-checks own-checks-fails
 
+# SIGNOFF_FLAGS=--release holds both runs to the release bars.
+SIGNOFF_FLAGS ?=
 signoff: synth hacc-final
-	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/hacc_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	signoff run signoff/hacc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 
 own-checks:

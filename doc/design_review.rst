@@ -171,6 +171,110 @@ plan, and the status names the run that covers each row.
        discard uses a set made before it, outputs match the model
      - passes on the RTL (the discard during a matching was fixed after this run first failed)
 
+Closure review
+--------------
+
+Once both levels signed off at the RTL freeze, the landed design was gone over once more for outcomes
+that the interface left open, checks that had never been seen to fail, and records that no longer matched
+the runs. The rows below are numbered C1 to C9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 27 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - C1
+     - Where two requests meet on one edge the interface gave no outcome: an enable written while BIST
+       runs (what CTRL and STATUS read, and the stream when BIST ends), a WEIGHT write on the edge of its
+       lookup, a counter cleared on its increment edge, a counter at 65,535, an IRQ_STATUS event on the
+       edge of its clearing write, and a matching that finds both motion-store halves protected.
+     - serious
+     - The interface states each meeting, 19 in all, with its outcome or its free order: the enable is
+       taken (CTRL reads 1, STATUS 0x03 and then 0x05, the stream starts afresh when BIST ends), lookup and
+       write in either order with a whole entry, the clear wins over the increment, the event wins over
+       the clear of its bit, a counter holds at 65,535, and the frame waits with the array idle until the
+       burst ends. The model holds each rule. No RTL change was needed.
+     - ``control`` and ``bist`` bench runs, each meeting placed on its exact edge; model cases; the counter
+       bench (``make sim-counters``) takes all seven counters to 65,535 and clears each on an increment edge
+     - passes; one meeting of each kind is made, the others share its logic (*Cumbrae-HACC verification
+       plan*, Not covered)
+   * - C2
+     - BIST was seen to fail only with ``test_mode`` high, where all 20 macros fail at once, so the
+       per-macro fail bits and a single-bit compare were never checked.
+     - serious
+     - The project's SRAM model, the kit's functional core with one ``A_DOUT`` bit that the bench's package
+       can hold at 0 or 1, stands for the kit's model at both levels. It also fails any cycle in which a
+       macro's enable is high with no read or write. The ``bist`` run makes 40 passes, each macro with a bit
+       stuck at 0 and then at 1, and expects that macro's BIST_FAIL bit alone, every done bit, and clean
+       registers after a reset.
+     - ``bist`` bench run on the RTL and in the netlist simulations of both levels (run record *BIST with
+       a stuck data bit*); seen to fail on a wrong expected bit
+     - passes
+   * - C3
+     - The top's mutant check caught 25 or 26 of 30 from run to run, at or below its bar of 26, so CI gated
+       only the partition's mutants. No run sent a frame on the edge of a matching start (mutant 8), and no
+       check watched a macro enable without an access (mutant 2).
+     - serious
+     - The ``first`` run sends frames at a word a cycle into each free frame-store macro at a matching
+       start, and the SRAM model checks every enable. Survivors that reach no port are listed with the
+       reason (run record *Surviving mutants of the top*).
+     - top mutant check, three runs on one tree: 27 of 30 and 18 of 20 each time (run record *Surviving
+       mutants of the top*); CI runs both levels' mutants
+     - passes
+   * - C4
+     - The model's directed vectors were read only by the model's own tests, so the RTL was never compared
+       with them and a wrong expected word would have gone unnoticed.
+     - moderate
+     - The ``vectors`` run plays the directed scenario and compares every output beat and register read
+       with the model's file, stopping at the first difference.
+     - ``vectors`` bench run (6,644 beats, 50 reads); ``make sim-vectors-fails`` on a copy with one word
+       changed
+     - passes; fails on the bad copy
+   * - C5
+     - The plan's size of about 76,000 placed cells was an estimate made before synthesis and was never
+       set against the layouts.
+     - moderate
+     - Placed standard cells are counted by class from each level's final DEF: 10,628 a partition and
+       28,607 at the top, 71,119 with four partitions. The plan gives that figure and the reason.
+     - ``make placed-cells`` on runs part-nwell and top-strip (run record *Placed cells by class*);
+       ``make placed-cells-fails``
+     - passes
+   * - C6
+     - The requirement of 2% per rail at 1.25 times full load, with both levels' drops added, was not
+       computed anywhere.
+     - moderate
+     - The top's drop at each partition's supply node and the partition's own worst drop are added and
+       scaled by 1.25: 0.242% on VDD and 0.323% on VSS, both at ``u_partition2``.
+     - ``make ir-budget`` on the sign-off ir outputs; ``make ir-budget-fails``
+     - passes
+   * - C7
+     - The verification plan gave coverage from an older tree.
+     - minor
+     - The table is generated from the last whole sign-off run, with a reason for each unreached line and
+       branch.
+     - ``make coverage-table``
+     - passes
+   * - C8
+     - The Makefile named a team tool's target, and the partition's views, the final GDS and the merge
+       copies were redone by file date, so a restored build folder redid them needlessly.
+     - minor
+     - A neutral target name in the tool include, and a checksum stamp of each step's inputs beside its
+       outputs.
+     - dry runs on a copy of the delivered build (run record *Rebuilds on content and the partition
+       floorplan from its rows*)
+     - passes; the flow's own stages still follow file dates
+   * - C9
+     - The partition's macro script typed the site width and row height.
+     - minor
+     - Both come from the floorplan's rows.
+     - the partition's flow through the floorplan, databases equal byte for byte to the delivered ones
+     - passes
+
 The first review also recomputed these and found them to hold: the SRAM read path at E2, the port
 budgets, the clock-gate enable paths, the die pin counts per edge, the macro power, the IR split, the
 power-ratio estimates, the lane and bin mapping, the address maps, the scan chain counts and the 8-cycle

@@ -385,9 +385,10 @@ step passes.
 Mutants
 -------
 
-The top's figures come from ``signoff run signoff/hacc.toml --only lock,design,mutants -j 6`` on this tree
-with all twelve runs, twice with the same verdicts (run record *Surviving mutants of the top*), and the partition's from the same command
-on ``signoff/hacc_partition.toml``, whose draw has its own numbers.
+The top's figures come from ``signoff run signoff/hacc.toml --only lock,design,mutants -j 4`` on this tree
+with all twelve runs, three times side by side with the same verdict for every mutant (runs mut_top1 to
+mut_top3, run record *Surviving mutants of the top*), and the partition's from the same command on
+``signoff/hacc_partition.toml`` (run mut_part), whose draw has its own numbers.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +428,10 @@ port, and a scratch copy of the bench that watches the internal state shows that
 of them (1 to 6 times) without a difference at the ports. The proofs below ran with SymbiYosys (``abc pdr``) in a scratch folder and
 are not among the project's checks.
 
-* Top 2, the motion-store macro enable stuck on. It adds reads at the address already held, which changes power
-  only, but it was not proved equivalent.
+* Top 2, the motion-store macro enable stuck on. With ``rd_en`` low the macro's write is high, so each idle
+  cycle writes the buffered word again to the address it last went to, and the array is left as it was. The
+  SRAM model's check on an enable without an access does not see it, since each such cycle is a write. It
+  changes power only, but it was not proved equivalent.
 * Top 12, the read half of the set control without reset. The half is only read while the read-valid flag is
   set, and that flag is reset and is set in the same cycle that the half is loaded. A proof of the set control
   module alone, with and without the reset, from any start state followed by a reset and any inputs after it,

@@ -79,13 +79,35 @@ mutant   change                                     reached  finding
   matching that writes half 0 rewrites zone 0 long before any burst reads it. The ``beats`` run reaches this
   once, and its outputs still match the model.
 
-Mutant 2, the motion-store enable stuck on while idle, changes power only. It is left to the check on SRAM
-enables without an access, which is not on this branch.
+Mutant 2 (``rtl/hacc_motion_store.sv:60``) holds the motion store's enable on in every idle cycle. The
+SRAM model now fails any cycle with the enable high and neither a read nor a write, but that does not catch
+2: with ``rd_en`` low the wrapper's write is high, so each idle cycle writes the buffered word again to the
+address it was last written to, which leaves the array as it was. Only after BIST, whose patterns are no
+set, could it change a word, and every half is rewritten before a burst reads it. It changes power only.
+
+Three runs on the integrated tree
+---------------------------------
+
+With every bench step of this closure in (the stuck-bit BIST passes, the requests that meet, the vectors
+run and the frames at a matching start), three runs of
+``signoff run signoff/hacc.toml --only lock,design,mutants -j 4`` side by side (``--out`` mut_top1, mut_top2
+and mut_top3) gave the same verdict for every mutant:
+
+========  ========================  ========================  ======
+run       all modules (bar 26)      control logic (bar 14)    time
+========  ========================  ========================  ======
+mut_top1  27 of 30                  18 of 20                  282 s
+mut_top2  27 of 30                  18 of 20                  282 s
+mut_top3  27 of 30                  18 of 20                  279 s
+========  ========================  ========================  ======
+
+The survivors are 2, 12 and 20 of all modules and 100 and 111 of control logic, each with the finding
+above. CI now runs the top's mutants as well as the partition's.
 
 Not done
 --------
 
 - The proofs for 12 and 111 ran in a scratch folder and are not part of the project's checks. 20 and 100
   rest on the reasoning above.
-- Two runs of the top's check agree, where the delivered figure had moved by one between runs, so two runs
-  do not rule out a further change.
+- Three runs of the top's check agree on one tree. The delivered figure had moved by one between runs, and
+  three runs do not rule out a further change.
