@@ -403,7 +403,7 @@ mut_top3, run record *Surviving mutants of the top*), and the partition's from t
      - this tree
    * - ``hacc_partition``
      - 29 of 30 (bar 26), passes
-     - 17 of 20 (bar 14), passes
+     - 18 of 20 (bar 14), passes
      - this tree
 
 Before the frames at a matching start were added, the same draw gave 25 or 26 and 18 for the top from one run
@@ -448,8 +448,8 @@ are not among the project's checks.
 * Top 100, the window's issue flag without reset. A core reset during a window fetch can be followed by one
   zone's compute and a write of zone 0 into half 0 of the motion store. No set exists after a reset, and the
   first matching that writes half 0 rewrites zone 0 before any burst reads it.
-* Partition 30, 95 and 102, a bank read strobe or macro enable stuck on. They add reads whose data no output
-  uses, a change of power only.
+* Partition 30 and 95, a bank read strobe or macro enable stuck on. They add reads whose data no output
+  uses, a change of power only, and the SRAM model's enable check sees a read access in each such cycle.
 * Partition 101, the march read strobe stuck on. BIST still passes with the right done times, and no effect
   was seen at the ports.
 
