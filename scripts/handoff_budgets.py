@@ -47,9 +47,30 @@ def interface(port):
     return "AHB" if name[0] == "h" or name == "irq" else name
 
 
+def references(path):
+    """{clock: register} of the harness's reference file."""
+    found = {}
+    for row in signoff_rows(path):
+        if len(row) != 4:
+            raise Failed(f"{path}: unparsed line {row}")
+        found[row[0]] = row[1]
+    if not found:
+        raise Failed(f"{path}: no reference register")
+    return found
+
+
 def compare(args):
+    rows = signoff_rows(args.facts)
+    if args.reference:
+        nearest = dict(row[1].split(",", 1) for row in rows if len(row) == 2 and row[0] == "nearest")
+        for clock, register in sorted(references(args.reference).items()):
+            if nearest.get(clock) != register:
+                print(f"FAIL budget {args.label}: the harness counts {clock} from {register}, "
+                      f"sign-off from {nearest.get(clock, 'no register')}")
+                return 1
+            print(f"BUDGET {args.label}: {clock} counts from {register}, as in sign-off")
     signoff = {}
-    for row in signoff_rows(args.facts):
+    for row in rows:
         if not row or row[0] != "slack":
             continue
         side = "setup" if row[2] in SETUP else "hold" if row[2] in HOLD else None
@@ -121,6 +142,7 @@ def main():
     one.add_argument("model", help="the harness's port slacks")
     one.add_argument("facts", help="sign-off's sta.tsv of the same mode and corner")
     one.add_argument("--label", required=True)
+    one.add_argument("--reference", help="the reference registers that the harness counted from")
     one.add_argument("--tolerance", type=float, default=0.05)
     args = parser.parse_args()
     try:

@@ -1,16 +1,63 @@
-# Port budgets of a level read back from its Liberty model, in a harness that holds one instance of it,
-# under the level's own SDC. at_mean_arrival answers the bare clock, since the model has no registers
-# to refer a budget to.
-
 foreach library $::env(HANDOFF_LIBERTY) { read_liberty $library }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_TOP)
 
-proc at_mean_arrival {clock} { list -clock $clock }
+# REFERENCE REGISTERS
+# Sign-off counts each budget from the clock arrival at the register nearest the tree's mean, late for
+# setup and early for hold, at inputs and outputs alike (the timer takes a reference pin's arrival on
+# the path's own side, so an output's setup is captured at the late arrival). The model has no registers, so at_mean_arrival marks
+# the delays, and set_input_delay and set_output_delay add that register's arrival, as the level's own
+# netlist and parasitics give it, to the marked values. The clock stays the same, so that the SDC's
+# exceptions between clocks still match.
+set reference [open $::env(HANDOFF_REFERENCE)]
+set references {}
+foreach line [split [string trim [read $reference]] \n] {
+  if {[llength [split $line \t]] != 4} { error "$::env(HANDOFF_REFERENCE): unparsed line '$line'" }
+  lassign [split $line \t] clock register early late
+  dict set references $clock [list $register $early $late]
+}
+close $reference
+if {![dict size $references]} { error "$::env(HANDOFF_REFERENCE): no reference register" }
+
+proc at_mean_arrival {clock} {
+  if {![dict exists $::references $clock]} { error "no reference register for clock $clock" }
+  list -clock $clock -reference_arrival $clock
+}
+
+# referenced DIRECTION ARGUMENTS: the command's words with the reference arrival added to the delay
+proc referenced {direction words} {
+  set at [lsearch -exact $words -reference_arrival]
+  if {$at < 0} { return [list $words] }
+  set clock [lindex $words $at+1]
+  set words [lreplace $words $at $at+1]
+  lassign [dict get $::references $clock] register early late
+  set sides [lmap side {-max -min} { if {$side in $words} { set side } else continue }]
+  if {![llength $sides]} { set sides {-max -min} }
+  set value [lindex [lmap word $words { if {[string is double -strict $word]} { set word } else continue }] 0]
+  if {$value eq ""} { error "no delay value in '$words'" }
+  set commands {}
+  foreach side $sides {
+    set arrival [expr {$side eq "-max" ? $late : $early}]
+    set shifted [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
+    set one [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $words -max] -min]
+    set one [lreplace $one [lsearch -exact $one $value] [lsearch -exact $one $value] $shifted]
+    lappend commands [linsert $one 0 $side]
+  }
+  return $commands
+}
+rename set_input_delay set_input_delay_unreferenced
+rename set_output_delay set_output_delay_unreferenced
+proc set_input_delay {args} { foreach words [referenced input $args] { set_input_delay_unreferenced {*}$words } }
+proc set_output_delay {args} { foreach words [referenced output $args] { set_output_delay_unreferenced {*}$words } }
+
 set sdc [open $::env(HANDOFF_SDC)]
 set text [regsub -all {source /opt/signoff/sdc.tcl} [read $sdc] {}]
 close $sdc
 eval $text
+
+# As sign-off times: every clock propagated, on-chip variation
+foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+set_operating_conditions -analysis_type on_chip_variation
 
 # PER PORT
 # Worst setup (or recovery) and hold (or removal) slack of the paths that start at an input or end at
