@@ -179,22 +179,49 @@ check-handoff-fails:
 
 # PORT BUDGETS FROM THE TOP'S MODELS
 # Each corner's Liberty model in a harness in the timing tool, under the func SDC, against the slack
-# that sign-off timed at each port in the same mode and corner.
+# that sign-off timed at each port in the same mode and corner. Sign-off counts every budget from the
+# clock arrival at one register of the tree, which the model can't hold. A session on the top's own
+# netlist and parasitics first finds that register and its arrival as sign-off's helper does, with
+# the abstracts loaded so that macros are left out of the tree's mean, and the harness counts from it.
 HANDOFF_STA ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS)
+HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_BUDGETS = $(HANDOFF_DIR)/budgets
 HANDOFF_TOLERANCE ?= 0.05
-handoff-budgets: $(HANDOFF_DIR)/hacc/hacc.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hacc/hacc_$(corner).lib)
+KIT_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+HANDOFF_REFERENCE_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(KIT_SRAM_LEF)/$(FRAME_SRAM).lef $(KIT_SRAM_LEF)/$(MOTION_SRAM).lef $(HANDOFF_DIR)/hacc_partition/hacc_partition.lef
+# The SRAMs' fast view is at -55 C, the cells' at -40 C.
+sram_corner_slow := slow_1p08V_125C
+sram_corner_typ := typ_1p20V_25C
+sram_corner_fast := fast_1p32V_m55C
+handoff_reference_liberty = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(kit_corner_$(1)).lib \
+	$(foreach sram,$(FRAME_SRAM) $(MOTION_SRAM),$(KIT_SRAM_LIB)/$(sram)_$(sram_corner_$(1)).lib) \
+	$(HANDOFF_DIR)/hacc_partition/hacc_partition_$(1).lib
+
+handoff-budgets: $(HANDOFF_DIR)/hacc/hacc.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hacc/hacc_$(corner).lib \
+    $(HANDOFF_DIR)/hacc/hacc_$(kit_corner_$(corner)).spef $(HANDOFF_DIR)/hacc_partition/hacc_partition_$(corner).lib) \
+    $(HANDOFF_DIR)/hacc_partition/hacc_partition.lef
 	mkdir -p $(HANDOFF_BUDGETS)
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py harness $(HANDOFF_DIR)/hacc/hacc.v --top hacc \
 	  -o $(HANDOFF_BUDGETS)/hacc_harness.v
 	@failed=0; $(foreach corner,$(HANDOFF_CORNERS),\
+	  HANDOFF_LEF="$(HANDOFF_REFERENCE_LEF)" HANDOFF_LIBERTY="$(call handoff_reference_liberty,$(corner))" \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/hacc/hacc.v HANDOFF_TOP=hacc \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/hacc/hacc_$(kit_corner_$(corner)).spef \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/hacc.func.sdc HANDOFF_OUT=$(HANDOFF_BUDGETS)/reference_$(corner).tsv \
+	  $(HANDOFF_OPENROAD) -exit $(PROJECT_ROOT)/scripts/handoff_reference.tcl > $(HANDOFF_BUDGETS)/reference_$(corner).log 2>&1 \
+	  && grep '^REFERENCE' $(HANDOFF_BUDGETS)/reference_$(corner).log \
+	  || { tail -5 $(HANDOFF_BUDGETS)/reference_$(corner).log; failed=1; }; \
 	  HANDOFF_LIBERTY="$(STDCELL_LIB_DIR)/sg13g2_stdcell_$(kit_corner_$(corner)).lib $(HANDOFF_DIR)/hacc/hacc_$(corner).lib" \
 	  HANDOFF_NETLIST=$(HANDOFF_BUDGETS)/hacc_harness.v HANDOFF_TOP=hacc_harness \
+	  HANDOFF_REFERENCE=$(HANDOFF_BUDGETS)/reference_$(corner).tsv \
 	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/hacc.func.sdc HANDOFF_OUT=$(HANDOFF_BUDGETS)/func_$(corner).tsv \
 	  $(HANDOFF_STA) -exit $(PROJECT_ROOT)/scripts/handoff_budgets.tcl > $(HANDOFF_BUDGETS)/func_$(corner).log 2>&1 \
 	  || { tail -5 $(HANDOFF_BUDGETS)/func_$(corner).log; failed=1; }; \
 	  $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py compare $(HANDOFF_BUDGETS)/func_$(corner).tsv \
 	    $(HANDOFF_SIGNOFF)/hacc/timing/func/$(kit_corner_$(corner))/sta.tsv --label func/$(corner) \
+	    --reference $(HANDOFF_BUDGETS)/reference_$(corner).tsv \
 	    --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_BUDGETS)/func_$(corner).txt || failed=1; \
 	  cat $(HANDOFF_BUDGETS)/func_$(corner).txt;) \
 	  exit $$failed
