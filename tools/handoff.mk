@@ -37,7 +37,9 @@ handoff-database: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_final,$(level
 # TOP VIEWS
 # One session a corner on the top's final database, with that corner's sign-off parasitics, and
 # constraints without the port drivers and without the flow's own hold margin at the SRAMs, as for the
-# partition's views. The sessions run in folders of their own under the hand-off.
+# partition's views. The flow leaves the test pins free, and the model writer drops the false path
+# through the reset bypass (it keeps no exception with -through), so rst_n would reach every core flop
+# as in shift. The views hold the functional mode as sign-off times it: scan_en and test_mode at 0. The sessions run in folders of their own under the hand-off.
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 TOP_FINAL = $(call handoff_final,hacc)
 TOP_VIEW_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -56,6 +58,8 @@ $(HANDOFF_DIR)/hacc/hacc_$(1).lib: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final
 	  $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/6_views.spef
 	grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty .*A_CLK' $(TOP_FINAL)/6_final.sdc \
 	  > $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/6_views.sdc
+	printf 'set_case_analysis 0 [get_ports %s]\n' scan_en test_mode \
+	  >> $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/6_views.sdc
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/hacc/config.mk WORK_HOME=$(HANDOFF_WORK)/hacc_$(1) \
 	  FLOW_VARIANT=handoff OPENROAD_EXE=$(FLOW_PNR) NUM_CORES=$(HANDOFF_THREADS) HACC_BUILD=$(BUILD_DIR) \
