@@ -93,20 +93,23 @@ and the constraints bound each crossing to 8.0 ns. The histogrammer and the inte
 in ``clk``. Both clocks must run during a reset and whenever registers are accessed. In mode ``shift``
 both clocks run at 20 MHz.
 
-Clock latency to the registers that the budgets refer to, from sign-off's timing of run top-strip:
+Each port budget counts from the clock arrival at one register of the block, the one nearest the mean
+of its clock's tree, late for setup and early for hold. The arrivals behind each clock pin follow, from
+the top's netlist and parasitics under the func constraints (``make handoff-budgets``, run top-strip).
+Sign-off picked the same registers:
 
-======  =================  ===============  =================
-clock   slow_1p08V_125C    typ_1p20V_25C    fast_1p32V_m40C
-======  =================  ===============  =================
-clk     2.888 ns           1.827 ns         1.228 ns
-hclk    1.374 ns           0.878 ns         0.603 ns
-======  =================  ===============  =================
+======  ============================  ============================  ============================
+clock   slow_1p08V_125C, early/late   typ_1p20V_25C, early/late     fast_1p32V_m40C, early/late
+======  ============================  ============================  ============================
+clk     2.743 / 3.032 ns              1.735 / 1.918 ns              1.167 / 1.290 ns
+hclk    1.305 / 1.442 ns              0.834 / 0.922 ns              0.573 / 0.634 ns
+======  ============================  ============================  ============================
 
 Port budgets
 ============
 
 Each budget is the external delay that the neighbour may take, measured from the clock edge at the
-block's registers (the latency above). In mode ``func``:
+block's reference register (the arrivals above). In mode ``func``:
 
 =======================================  =======  ==========  ===========  =================================
 ports                                    clock    input, ns   output, ns   sign-off slack, setup / hold, ns
@@ -129,11 +132,16 @@ corners. Inputs have a ``sg13g2_buf_4`` driver, ``hist_out_*`` a load of 10 fF a
 ``shift`` every input and output has 10.0 ns against its clock, and sign-off gave 2.957 ns of setup and
 0.072 ns of hold slack.
 
-The Liberty models, read back in a harness under these constraints, give port slacks that differ from
-sign-off's by up to 0.51 ns at slow, 0.33 ns at typical and 0.23 ns at fast on the inputs in ``clk``,
-on the optimistic side, and by up to 0.08 ns on the outputs. ``rst_n`` alone reads up to 0.55 ns worse
-in the model (run record *Hand-off views of both levels*). Chip timing with the models must keep that
-margin in hand at the block's inputs, or time the block flat with its netlists and parasitics.
+Chip timing with the Liberty models must propagate the clocks to the block's pins and count each
+budget from the reference register's arrival behind the pin, so an input's external delay is added to
+the late arrival for setup and to the early one for hold. Read that way in a harness, the models give
+the slack that sign-off timed within 0.04 ns at every port but ``rst_n`` (run record *Hand-off views
+of both levels*). Counted from the bare clock, they read up to 0.51 ns optimistic.
+
+``rst_n`` is the one budget that a Liberty model can't carry. Its arc folds the clock latency of the
+capture register into the check, while the 8.0 ns limit is a maximum delay without clock latency, so the
+model reads 1.22 ns (slow), 0.79 ns (typical) and 0.54 ns (fast) more slack than sign-off. Keep 1.22 ns
+of margin on ``rst_n`` against the model, or time it flat with the netlists and parasitics.
 
 Resets
 ======
@@ -293,8 +301,8 @@ GDS contents
 Known limitations
 =================
 
-- The Liberty models give port slacks up to 0.51 ns more optimistic than sign-off on the inputs in
-  ``clk`` (Port budgets). Only mode ``func`` has a model.
+- The Liberty models read ``rst_n`` 1.22 ns more optimistic than sign-off, and every other port needs
+  the reference arrivals to give sign-off's budgets (Port budgets). Only mode ``func`` has a model.
 - The partition's views were written from one extraction for all three corners, while sign-off scales
   wire capacitance by corner, so its fast view carries the typical wire load.
 - The top's mutant figure stands at its bar (26 of 30 caught). Four survivors remain, among them the

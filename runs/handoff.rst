@@ -54,46 +54,83 @@ Port budgets from the top's Liberty models
 ------------------------------------------
 
 ``make handoff-budgets`` reads each corner's model of ``hacc`` into OpenSTA (``sta``) with the kit's
-cells, as one instance in a harness netlist, under ``constraints/hacc.func.sdc``. The SDC's
-``at_mean_arrival`` answers the bare clock there, since the model has no registers. The worst setup and
-hold slack at every port is then set beside the worst slack that sign-off timed for paths from or to
-that port (sign-off's ``timing/func/CORNER/sta.tsv``).
+cells, as one instance in a harness netlist, under ``constraints/hacc.func.sdc``. The worst setup and
+hold slack at every port is set beside the worst slack that sign-off timed for paths from or to that
+port (sign-off's ``timing/func/CORNER/sta.tsv``).
 
-==================  =====  ============================  ============================  ============================
-interface           check  slow: sign-off / model, ns    typ: sign-off / model, ns     fast: sign-off / model, ns
-==================  =====  ============================  ============================  ============================
-histogram in        setup  0.945 / 1.456                 2.309 / 2.636                 3.074 / 3.306
-histogram in        hold   0.521 / 0.895                 0.293 / 0.523                 0.162 / 0.307
-histogram out       setup  3.224 / 3.307                 3.914 / 3.959                 4.297 / 4.317
-histogram out       hold   0.917 / 1.139                 0.570 / 0.714                 0.364 / 0.474
-intensity           setup  1.352 / 1.857                 2.357 / 2.683                 2.921 / 3.153
-intensity           hold   0.294 / 0.672                 0.155 / 0.387                 0.072 / 0.221
-AHB                 setup  6.232 / 6.247                 7.096 / 7.112                 7.551 / 7.570
-AHB                 hold   0.364 / 0.338                 0.194 / 0.199                 0.108 / 0.122
-test pins           setup  1.017 / 1.094                 2.221 / 2.265                 2.906 / 2.926
-test pins           hold   0.812 / 1.186                 0.433 / 0.663                 0.230 / 0.375
-core reset          setup  0.280 / -0.266                1.527 / 1.287                 2.224 / 2.164
-==================  =====  ============================  ============================  ============================
+The first harness kept its clocks ideal and let ``at_mean_arrival`` answer the bare clock. The models
+came out up to 0.51 ns optimistic on the inputs in ``clk``. Tracing ``hist_in_data[50]`` at the slow
+corner in a rerun of sign-off's timing and in the harness showed the cause in two parts, neither of
+them in the model:
 
-The models do not give the budgets that sign-off timed, and ``handoff-budgets`` fails (exit 2): of 2,073 port
-slacks, 2,027 (slow), 1,505 (typical) and 1,470 (fast) differ by more than 0.05 ns. Every port of
-sign-off has a path in the model. At setup the AHB ports agree within 0.02 ns and the histogram outputs
-within 0.08 ns. Inputs on ``clk`` come out up to 0.51 ns (slow), 0.33 ns (typical) and 0.23 ns (fast) better in the model, at
-setup and at hold alike. The gap grows with the clock's latency (2.89 ns at slow to the reference
-register) and is smaller on ``hclk`` (latency 1.37 ns, up to 0.17 ns at hold). The model does carry the
-5% OCV derates: a slow model written from the same session without them differs (the hold arc of
-``hist_in_data[50]`` at the smallest slew is 1.770 ns without and 1.832 ns with them). The likely cause
-is the budgets' reference instead. Sign-off times each input from a register's clock arrival, with that
-arrival's own early and late spread under OCV, and the model starts it from an ideal clock at its port.
-That spread comes off setup and hold alike and grows with the latency, as the gap does, but the cause
-was not proved. ``rst_n`` is the one port that is worse in the
-model (by up to 0.55 ns), probably because its 8.0 ns limit with ``-ignore_clock_latency`` becomes a plain
-maximum delay against a model whose recovery arc includes the latency.
+- Sign-off launches the input at the late clock arrival of its reference register
+  (``u_matcher.u_window.g_row[9].next_word[21]$_DFF_P_/CLK``, 3.032 ns) for setup and at the early one
+  (2.743 ns) for hold, with the 5% derates and no pessimism removal between that register and the
+  capture pin. The harness launched at the clock edge.
+- With an ideal clock the timer treats the model's registers as ideal and takes the model's clock tree
+  delay off the check: the shortest tree path (2.381 ns) for setup and the longest (2.962 ns) for
+  hold. That stood in for the reference arrival, on the optimistic side of it at both checks.
 
-Until that is settled, the chip team must read the model's input slacks on ``clk`` as optimistic by up
-to the figures above and keep the die-level budgets of *Cumbrae-HACC ports and registers*, which
-sign-off met with the slack in the sign-off column. The partition's models were not read back here.
-Sign-off read those views at the top, and the flat timing check holds the top against both netlists.
+With the clocks propagated and the launch at the clock edge, the model's arc for ``hist_in_data[50]``
+gave 6.083 ns of setup and -2.087 ns of hold slack, which are sign-off's 3.045 and 0.663 ns shifted by
+exactly the reference arrivals (within 0.006 ns). The model's arcs, with their derates and folded
+latency, are right. The harness was not.
+
+The harness now propagates its clocks, times on-chip variation, and counts each budget from the
+reference register as sign-off does, late for setup and early for hold at inputs and outputs alike.
+A session in ``openroad`` on the hand-off's own netlist and parasitics (``scripts/handoff_reference.tcl``),
+with the abstracts loaded so that the helper leaves the macros out of the tree's mean, finds the
+registers and their arrivals. Without the abstracts it picked another register, 2 ps away. At every
+corner it picked the registers that sign-off named, which the comparison checks:
+
+    REFERENCE clk at u_matcher.u_window.g_row[9].next_word[21]$_DFF_P_/CLK: early 2.7434 late 3.0322 ns
+    REFERENCE hclk at u_ahb_slave.hrdata[16]$_DFFE_PN0P_/CLK: early 1.3050 late 1.4424 ns
+    BUDGET func/slow: clk counts from u_matcher.u_window.g_row[9].next_word[21]$_DFF_P_/CLK, as in sign-off
+
+``rst_n`` was wrong in the views themselves. The flow's constraints leave ``scan_en`` and ``test_mode``
+free, and the model writer keeps no exception with ``-through`` (it warns LPN-0006), so it dropped the
+false path through the reset bypass and timed ``rst_n`` to every core flop as in shift. The views are
+now written with both pins at 0, as sign-off's func mode holds them. The other ports did not move.
+
+Worst slack of each interface, in ns, sign-off against the model before and after the fix, and the
+largest difference at any one port after it:
+
+=============  =====  =============  ===========  ==========  ================  ===========================================
+interface      check  sign-off slow  slow before  slow after  typ / fast after  largest difference after, slow / typ / fast
+=============  =====  =============  ===========  ==========  ================  ===========================================
+histogram in   setup  0.945          1.456        0.950       2.314 / 3.078     +0.006 / +0.005 / +0.005
+histogram in   hold   0.521          0.895        0.515       0.288 / 0.156     -0.197 / -0.120 / -0.080
+histogram out  setup  3.224          3.307        3.216       3.907 / 4.291     -0.011 / -0.008 / -0.007
+histogram out  hold   0.917          1.139        0.922       0.574 / 0.368     +0.006 / +0.005 / +0.004
+intensity      setup  1.352          1.857        1.357       2.361 / 2.925     -0.020 / -0.017 / -0.015
+intensity      hold   0.294          0.672        0.291       0.152 / 0.071     +0.018 / +0.015 / +0.013
+AHB            setup  6.232          6.247        6.237       7.101 / 7.556     -0.018 / -0.016 / -0.011
+AHB            hold   0.364          0.338        0.348       0.186 / 0.098     -0.016 / +0.013 / -0.010
+test pins      setup  1.017          1.094        1.005       2.213 / 2.900     -0.036 / -0.030 / -0.021
+test pins      hold   0.812          1.186        0.805       0.428 / 0.225     +0.034 / +0.023 / +0.016
+core reset     setup  0.280          -0.266       1.500       2.314 / 2.768     +1.220 / +0.787 / +0.544
+=============  =====  =============  ===========  ==========  ================  ===========================================
+
+Of 2,073 port slacks at each corner, 2 differ by more than 0.05 ns, and ``handoff-budgets`` still fails
+(exit 2) on them:
+
+    FAIL budget func/slow: hist_in_valid hold sign-off 1.388 model 1.191 ns
+    FAIL budget func/slow: rst_n setup sign-off 0.280 model 1.500 ns
+
+- ``hist_in_valid`` (hold, 0.197, 0.120 and 0.080 ns) is a fault of the reference, not of the model.
+  ``sta.tsv`` keeps one path an endpoint, so a port's figure there leaves out every endpoint whose worst
+  path starts elsewhere. In the rerun of sign-off's timing at slow, ``report_checks -through
+  hist_in_valid -path_delay min`` gave 1.197 ns, at ``u_sequencer.idle_count[0]$_DFFE_PN0P_/D``, against
+  the model's 1.191. The comparison does not yet take a port's own worst path from the netlist, so it
+  can't tell this case from a real miss.
+- ``rst_n`` is a budget that a Liberty model can't express. Sign-off bounds it with an 8.0 ns maximum
+  delay without clock latency, while the model's recovery arc folds the capture register's clock
+  latency in. The model reads 1.220 ns (slow), 0.787 ns (typical) and 0.544 ns (fast) optimistic, and
+  the integration notes tell the chip team to keep 1.22 ns on ``rst_n`` or time it flat.
+
+The tolerance is 0.05 ns. The reference session took about 11 s a corner and the whole target 55 s.
+The partition's models were not read back here. Sign-off read those views at the top, and the flat
+timing check holds the top against both netlists.
 
 Not built or not checked
 ------------------------
@@ -102,8 +139,8 @@ Not built or not checked
   partition at all three corners. Sign-off scales wire capacitance by 1.12, 1.00 and 0.88 from slow to
   fast, so the partition's fast view carries the typical wire load. These are the views that the top
   was signed off with, and they were not rewritten.
-- The top's Liberty models are of mode ``func`` only, with the test pins excluded from timing as in the
-  flow's constraints. No shift-mode model was written.
+- The top's Liberty models are of mode ``func`` only, with ``scan_en`` and ``test_mode`` at 0 as in
+  sign-off's func mode. No shift-mode model was written.
 - The LEF abstracts were checked for ports, supplies and size only. Their obstructions and antenna
   figures were not compared with the GDS.
 - The GDS was copied from the delivered layouts, without a new DRC or LVS run of its own.
