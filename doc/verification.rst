@@ -148,7 +148,7 @@ Runs
 
 Each run is one entry of the bench's plusargs in design.json, with ``+period_ns`` added last. Times are wall-clock
 seconds of one run, seed 1, on the RTL as committed (``SAD_ELEMENTS`` 13). The Verilator times are the 'walltime'
-of each run in ``signoff run signoff/hacc.toml --only lock,design,bench -j 3`` on this tree. The four-state
+of each run in the bench check of run rel-clean (commit d42067d, 9.2 s for all twelve). The four-state
 times are older (four runs at a time, before the bench waited on events, see below), except that of ``bist``,
 which is one run with its compile, with the stuck-bit step.
 
@@ -167,13 +167,13 @@ which is one run with its compile, with the stuck-bit step.
        Then two bursts with idle cycles inside, BIST with each macro's done time, and frames at a word a cycle,
        one of them sent while a queued matching runs.
      - passes
-     - 1.0
+     - 1.05
      - 2.6
    * - ``test=matching``
      - Seven frames with no burst, then one burst that must take set 5. Gives ``matching_from_ns`` and
        ``matching_to_ns``.
      - passes
-     - 0.2
+     - 0.17
      - 0.9
    * - ``test=idle``
      - Enabled with clocks running and no traffic for 3,000 cycles: no output beat, ``intensity_ready`` high,
@@ -191,7 +191,7 @@ which is one run with its compile, with the stuck-bit step.
        and STATUS 0x0C; after a reset, BIST_FAIL, BIST_DONE and STATUS read 0. Last, the 40 stuck-bit
        passes (see BIST faults).
      - passes
-     - 1.7
+     - 1.70
      - 3
    * - ``test=resets``
      - Core reset, AHB reset and both, each 200 ns from a random point of a burst, a frame and a register write,
@@ -199,7 +199,7 @@ which is one run with its compile, with the stuck-bit step.
        register and counter values after the reset, and recovery of the stream. Then each reset kind started at
        35 points, 7 ns apart, across one register write: the write completes whole or not at all.
      - passes
-     - 0.4
+     - 0.52
      - 1.3
    * - ``test=first``
      - Bursts before any frame and after frame 0 (no set), the zero set, zones at the frame edges, stripes that
@@ -207,7 +207,7 @@ which is one run with its compile, with the stuck-bit step.
        counted, beats dropped until a full gap). Then frames at a word a cycle that arrive with the start of a
        matching (see Frames at a matching start).
      - passes
-     - 0.2
+     - 0.33
      - 0.9
    * - ``test=late``
      - P from STATUS[4], then frame 4 late so that frame 5 follows it 600 cycles sooner than matching needs (one
@@ -216,14 +216,14 @@ which is one run with its compile, with the stuck-bit step.
        cycles after a frame that completes 600 cycles after its set (set form or late, a late one followed by
        one burst with no set). Then six late bursts at points of a matching (see Abandoned matchings).
      - passes
-     - 1.7
+     - 1.63
      - 7
    * - ``test=beats``
      - Short bursts of 1, 3, 200 and 511 beats (their banks read as invalid), and a core reset of 200 ns at beats
        0, 1, 3, 200 and 511: the rest of that burst is dropped, the next one is checked in full. Then eight
        core resets inside bursts that took their set (see Abandoned matchings).
      - passes
-     - 0.6
+     - 0.59
      - 2
    * - ``test=intensity``
      - Words before the first marker and after a complete frame, an early marker (short frame counted, chain
@@ -232,7 +232,7 @@ which is one run with its compile, with the stuck-bit step.
        cycle (neither may wait, and STATUS[4] must be low). Then six short frames at other points of a
        matching.
      - passes
-     - 0.8
+     - 0.83
      - 4
    * - ``test=control``
      - Disable with bist_start on a planned edge in mid-burst (the beat at that edge is the last taken,
@@ -243,24 +243,24 @@ which is one run with its compile, with the stuck-bit step.
        clear on write. Then the requests that meet on one edge (see Requests that meet) and six disables at
        points of a matching.
      - passes
-     - 0.6
+     - 1.11
      - 3
    * - ``test=arith``
      - A still scene over 22 frames: truncation (prev 128, weight 255, count 0 gives 127; prev 1, weight 128
        gives 0), saturation of bins fed 4,095 every burst at weight 255, a table of weight 0, a random frame
        that uses the whole table.
      - passes
-     - 0.6
+     - 0.64
      - 1.5
    * - ``test=vectors``
      - The reference model's directed scenario from ``tests/cases``, every output beat and register read
        compared with the model's expected values (see Directed vectors).
      - passes
-     - 2.1
+     - 0.59
      - 2.5
 
-The eleven runs take 8.1 s together in Verilator (8.0 s in the partition's configuration), of which the
-stuck-bit step takes about 1.4 s. Before the step, they
+Before the vectors run and the steps of Requests that meet, the eleven runs took 8.1 s together in
+Verilator (8.0 s in the partition's configuration), of which the stuck-bit step takes about 1.4 s. Before the step, they
 took 25.4 s on this machine. Most of that was the simulator's own scheduling: it inlines every task call, so each
 call of the AHB master and of the two sources had a wait on its own ticket, 385 trigger schedulers in all, each
 visited at every time step. The callers now wait on an event that the process raises when it completes a
@@ -460,16 +460,17 @@ check whose partition bench ran ``test=workload`` alone. The partition's bench n
 Coverage
 --------
 
-The figures below come from the coverage check of the last whole sign-off run of each level: run
-top-strip for ``hacc`` and run part-nwell for ``hacc_partition`` (``report.json`` and
-``coverage/uncovered.txt`` of each), on the frozen RTL with all eleven runs. The tables are generated
+The figures below come from the coverage check of the last whole sign-off run of each level, run
+rel-clean (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit d42067d, run record
+*Release 1.0*), from the ``report.json`` and ``coverage/uncovered.txt`` of each level, on the frozen RTL
+with all twelve runs. The tables are generated
 by ``scripts/coverage_table.py`` (``make coverage-table``, which reads ``build/signoff/hacc`` and
 ``build/signoff/hacc_partition``), so a later whole run refreshes them. The reasons after the tables are
 written by hand from the RTL and must be revised when the list changes.
 
 .. include:: coverage_table.inc
 
-The partition reaches every line and branch. The top leaves six lines and five branches, and the
+The partition reaches every line and branch. The top leaves six lines and four branches, and the
 unreached lines are the bodies of three of those branches:
 
 * ``hacc_ahb_slave`` line 84, the implicit else (WAIT with the request low and the previous acknowledge
@@ -478,9 +479,6 @@ unreached lines are the bodies of three of those branches:
   the next access reached WAIT.
 * ``hacc_ahb_slave`` lines 91 and 92, the ``default`` of the state case: the state register has five
   states in three bits, and no input leads to the three unused codes.
-* ``hacc_bist`` line 73, the else of ``if (!drain)`` (PENDING waits for the drain): a BIST start is a
-  write that also disables the block, and no run writes it while a burst is active, which includes the
-  8 idle cycles that end the burst.
 * ``hacc_frame_store`` lines 109 to 112, the branches that take macro 0 or macro 1 when every free macro
   holds a frame that the queued matching wants. The stream order always leaves a free macro that no
   matching wants, and the runs that send frames faster than that found only macro 2 free, or none,
@@ -502,8 +500,11 @@ Not covered
   LATE_BURSTS. The counter bench (``tb/hacc_counters_tb.sv``, ``make sim-counters``) drives each of the seven
   to its ceiling and clears each on an increment edge on the core registers alone, and fails on a copy
   without the saturation and on one where the increment wins (``make sim-counters-fails``).
-* A clear on the edge of an update is made for SHORT_BURSTS and IRQ_STATUS[1] only, both from a short burst.
-  The other counters and bits use the same logic and are not aimed at.
+* In the whole design a clear on the edge of an update is made for SHORT_BURSTS and IRQ_STATUS[1] only, both
+  from a short burst. The counter bench clears every counter on an increment edge; the other IRQ_STATUS bits
+  use the same logic and are not aimed at.
+* The BIST faults are a data bit stuck at the macro's read output, two per macro. Faults inside the array
+  (a stuck or coupled cell, an address fault) and faults on the write path are not made.
 * Both motion-store halves are protected in one way only, a running burst on one half and unused set N-1 on
   the other. A half held by a set still being written is not combined with it.
 * The four-state simulator ran the ``bist`` and ``control`` runs with these steps at seed 1 only (both pass,

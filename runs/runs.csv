@@ -30,3 +30,5 @@ top-antenna,2026-12-23,hacc,final,e6b498c,13,0.446,0.000,0.079,3,0,53.8,501171,d
 top-grid,2026-12-23,hacc,final,aa7b443,13,0.450,0.000,,15,0,,,TopMetal2 straps 24 um in place of 6; clock_enable high in reset; TopMetal1 12 um tried first and stopped global routing (GRT-0116); the delivered top then
 top-tm1,2026-12-23,hacc,grt,049719e,13,,,,2739,,53.5,,top macros moved clear of the TopMetal1 straps (TM1.a sliver); global routing stopped in the strip below the partitions (GRT-0116); not kept
 top-strip,2026-12-23,hacc,final,049719e,13,0.400,0.000,,11,0,54.0,,histogram port buffers fixed above their pins; 8 threads; sign-off slack 0.280/0.072 and electrical and clocks pass; the delivered top
+rel-clean-part,2026-12-23,hacc_partition,final,d42067d,13,,,,,0,54.0,176775,make signoff SIGNOFF_FLAGS=--release from a clean checkout; final DEF equal to run part-nwell byte for byte; sign-off slack 0.729/0.105 at the release bars
+rel-clean-top,2026-12-23,hacc,final,d42067d,13,,,,,0,53.8,510129,same run; final DEF equal to run top-strip byte for byte; sign-off slack 0.280/0.072 at the release bars

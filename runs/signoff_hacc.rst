@@ -1,6 +1,11 @@
 Sign-off of hacc
 ================
 
+At release 1.0 the same layouts were rebuilt from a clean checkout and judged at the release bars:
+``signoff run signoff/hacc.toml --release -j 8`` at commit 3eb8456 gave SIGNOFF PASS with 31 checks, the lock
+included, and every figure below came out the same (run record *Release 1.0*). The record of the first
+whole run follows.
+
 ``signoff run signoff/hacc.toml -j 8 --record`` on commit "Bench: BIST with test_mode high fails on all
 20 macros, and a reset then clears every fail and done bit", with the layout of run top-strip (*Top
 macros, the TopMetal1 straps and the strip below the partitions*) on the partition of run part-nwell,

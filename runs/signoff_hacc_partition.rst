@@ -1,6 +1,11 @@
 Sign-off of hacc_partition
 ==========================
 
+At release 1.0 the same layouts were rebuilt from a clean checkout and judged at the release bars:
+``signoff run signoff/hacc_partition.toml --release -j 8`` at commit 3eb8456 gave SIGNOFF PASS with 30 checks, the lock
+included, and every figure below came out the same (run record *Release 1.0*). The record of the first
+whole run follows.
+
 ``signoff run signoff/hacc_partition.toml -j 8 --record`` on the sources of commit "Bench: BIST with
 test_mode high fails on all 20 macros, and a reset then clears every fail and done bit", with the layout
 of run part-nwell (*Partition layout to GDS* and *Bank spacing and rule NW.b1*), gave SIGNOFF PASS: 28

@@ -19,7 +19,10 @@ Run records and the run table are in `runs/`.
 
 Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32V_m40C with the
 SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
-are in `runs/`. The delivered layouts are runs part-nwell (partition) and top-strip (top).
+are in `runs/`. The delivered layouts are runs part-nwell (partition) and top-strip (top). The sign-off
+figures come from run rel-clean, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
+d42067d, which rebuilt both layouts with the same DEF byte for byte (run record *Release 1.0*); the
+bench, coverage and mutant figures are from that commit too.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,32 +39,42 @@ are in `runs/`. The delivered layouts are runs part-nwell (partition) and top-st
 | matching-only block power against full load | at most 35% | 8.9% (20.3 against 227.7 mW) | same |
 | channels between partitions | at most 30 um | 29.76 um | `make check-channels` |
 | partition utilization | 53% +/- 1 at the outline | 53.3% placed, 54.0% routed | floorplan check, partition sign-off |
-| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels (bench run `bist`) | sign-off gatesim of each level |
+| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels, and each macro with one data bit stuck at 0 and at 1 fails alone (bench run `bist`) | sign-off gatesim of each level, run rel-clean (*BIST with a stuck data bit*) |
 | partition cells | 30,000 | 7,230 logic cells | *First synthesis and the choice of SAD_ELEMENTS* |
 | top cells | 32,000 | 20,617 cells after synthesis | top sign-off |
 | placed standard cells, top + 4 x partition | about 76,000 planned | 71,119 (28,607 + 4 x 10,628) | `make placed-cells` on the final DEFs of runs top-strip and part-nwell (*Placed cells by class*) |
-| coverage, lines and branches | 90% | top 99.4% / 98.8%, partition 100% / 100% | sign-off runs top-strip and part-nwell |
-| mutants, all / control logic | 26 of 30 / 14 of 20 | top 26 / 18, partition 29 / 17 | same |
+| coverage, lines and branches | 90% | top 99.4% / 99.0%, partition 100% / 100% | sign-off run rel-clean |
+| mutants, all / control logic | 26 of 30 / 14 of 20 | top 27 / 18 (three runs alike), partition 29 / 18 | same, and runs mut_top1 to mut_top3 (*Surviving mutants of the top*) |
 
 ## Status
 
-Both levels sign off: `signoff run` gives SIGNOFF PASS on `hacc_partition` (28 checks) and on `hacc`
-(30 checks, levels included), recorded in `runs/signoff.csv`. The top's DRC runs without the kit's
-extra rules, as a release run does for a design of over 10,000 cells. The project's own checks pass on
-the sign-off outputs: scan shift through all 13 chains, the four-state reset check, channels and
-utilization, flat timing and the clock trees across the levels at every mode and corner, and the power
-ratios; each was seen to fail on its bad inputs (`make own-checks-fails`). The placed cells by class and
-the static IR of both levels at 1.25 times full load, added to the own checks later, pass on the
-delivered layouts and fail on their bad inputs. `make signoff` from a clean
-checkout with an empty HOME passed end to end (*RTL freeze*).
+**Release 1.0** is commit 3eb8456, tagged `v1.0` (run record *Release 1.0*). On a clean checkout of
+commit d42067d, whose sign-off inputs are the same, `make signoff SIGNOFF_FLAGS=--release` with an empty
+HOME rebuilt both levels to GDS with the delivered DEF byte for byte, gave SIGNOFF PASS at the release
+bars on `hacc_partition` and on `hacc` (levels included), and passed every own check (run rel-clean).
+`signoff run --release` was then repeated on both levels at commit 3eb8456 in a checkout beside the
+locked limits, so that the lock was compared too, and `make handoff` built the views of both levels from
+that build. Nothing is pending in
+`signoff/pending`. The top's DRC runs without the kit's extra rules, as a release run does for a design
+of over 10,000 cells.
 
-**RTL freeze.** The RTL is frozen at commit 43bef2d (the last change to `rtl/`); from then on CI also
-runs coverage of both levels, and a later RTL change cites its reason. The outlines are fixed in the
-plan (*Cumbrae-HACC plan*, section Outlines at RTL freeze): partition 983.04 x 1,477.98 um, die
-4,979.52 x 2,494.80 um = 12,422,906 um2.
+The project's own checks pass on the sign-off outputs: scan shift through all 13 chains, the four-state
+reset check, channels and utilization, flat timing and the clock trees across the levels at every mode
+and corner, the power ratios, the placed cells by class and the static IR of both levels at 1.25 times
+full load; each was seen to fail on its bad inputs (`make own-checks-fails`).
 
-Open items stand in `signoff/pending`: the top's mutant figure sits at its bar (26 of 30), so CI gates
-only the partition's mutants.
+**RTL freeze.** The RTL is frozen at commit 43bef2d (the last change to `rtl/`), and nothing in `rtl/`
+has changed since. The outlines are fixed in the plan (*Cumbrae-HACC plan*, section Outlines at RTL
+freeze) and held by the locked die-area goals: partition 983.04 x 1,477.98 um, die 4,979.52 x 2,494.80
+um = 12,422,906 um2.
+
+**Known limitations.** The top's mutant survivors (2, 12, 20, 100 and 111) and the partition's (30, 95,
+101) change nothing at the ports, as far as proofs in a scratch folder and reasoning show; the reasons
+are in the verification plan. Where the bench makes one meeting of requests of each kind, the others
+that share its logic are not aimed at (*Cumbrae-HACC verification plan*, Not covered). The top's Liberty
+models give sign-off's port budgets within 0.05 ns except for `rst_n`, whose maximum delay a model can't
+express (keep 1.22 ns at the slow corner, or time it flat), and one hold figure of `hist_in_valid` that
+sign-off's report does not carry (run record *Hand-off views of both levels*).
 
 ## Building and testing
 
@@ -84,6 +97,11 @@ delivered runs: `make signoff` from a clean checkout of commit b1597c5 repeated 
 byte for byte. Synthesis, the router, the simulator and equivalence are run by
 the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool
 runs each step.
+
+`make handoff` writes the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty at
+three corners, netlists with and without supply pins, SPEF, SDC by mode, the scan chain list and a
+manifest of checksums) and holds them to each other; the integration notes in `doc/` say how to use
+them.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator, Yosys, KLayout and
