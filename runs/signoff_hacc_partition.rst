@@ -3,7 +3,8 @@ Sign-off of hacc_partition
 
 At release 1.0 the same layouts were rebuilt from a clean checkout and judged at the release bars:
 ``signoff run signoff/hacc_partition.toml --release -j 8`` at commit 3eb8456 gave SIGNOFF PASS with 30 checks, the lock
-included, and every figure below came out the same (run record *Release 1.0*). The record of the first
+included, and its timing, power, IR and layout figures equal those below (run record *Release 1.0*), while
+coverage and mutants rose with the bench steps added since. The record of the first
 whole run follows.
 
 ``signoff run signoff/hacc_partition.toml -j 8 --record`` on the sources of commit "Bench: BIST with
