@@ -66,6 +66,14 @@ export MAKE_TRACKS = $(HACC_SCRIPTS)/tracks.tcl
 # PINS
 export HACC_PIN_PITCH = 2.40
 
+# SPARE CELLS
+# Fixed before global placement on a staggered grid of 225 um, for a group within 250 um of every
+# cell. The lowest two rows of the strip below the partitions are kept for the histogram port buffers.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HACC_SCRIPTS)/spare_cells.tcl
+export HACC_SPARE_PITCH = 225
+export HACC_SPARE_REACH = 250
+export HACC_SPARE_KEEPOUT = 0 0 4979.52 11.34
+
 # SCAN
 # Four core chains and one hclk chain; chains 5 to 12 are the partitions' own.
 export HACC_SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3 hclk:4

@@ -52,9 +52,17 @@ export MAKE_TRACKS = $(HACC_SCRIPTS)/tracks.tcl
 export HACC_PIN_LAYER = Metal4
 export HACC_PIN_PITCH = 2.40
 
+# SPARE CELLS
+# Fixed before global placement on a staggered grid of 135 um, which puts a group within 150 um of
+# every cell with room for the steps to the nearest free rows.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HACC_SCRIPTS)/spare_cells.tcl
+export HACC_SPARE_PITCH = 135
+export HACC_SPARE_REACH = 150
+
 # SCAN
+# The spare flops join their neighbours' clocks first, so the chains take them too.
 export HACC_SCAN_CHAINS = clk:0 clk:1
-export POST_GLOBAL_PLACE_TCL = $(HACC_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HACC_SCRIPTS)/partition_global_place.tcl
 export HACC_SCAN_PORT_BUFFER = sg13g2_buf_1
 
 # PLACEMENT
@@ -88,6 +96,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(HACC_SCRIPTS)/layer_adjust.tcl
 
+# DECAP
+# About a quarter of the free sites, at an estimated 10 fF/um2 of gate area (28 fF for decap_8).
+export PRE_DETAIL_ROUTE_TCL = $(HACC_SCRIPTS)/partition_decap.tcl
+export HACC_DECAP_CELLS = sg13g2_decap_8 28 sg13g2_decap_4 14
+export HACC_DECAP_TARGET = 350000
+
 # FINISHING
-# Decap cells break the kit's Metal1 spacing rule (M1.b), so the rows are filled with plain fill cells.
+# Decap added with the fill after routing breaks the kit's Metal1 spacing rule (M1.b), so the fill
+# after routing is plain fill cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -19,8 +19,19 @@ foreach row [$block getRows] {
 if {![llength $strip]} { utl::error FLW 960 "no row below the partitions" }
 set strip [lmap pair [lsort -integer -index 0 $strip] { lindex $pair 1 }]
 
-# Occupied spans in each row, by index
+# Occupied spans in each row, by index, starting with the cells fixed before placement (spare groups)
 set taken [lrepeat [llength $strip] {}]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set index -1
+  foreach row $strip {
+    incr index
+    set row_box [$row getBBox]
+    if {[$box yMin] >= [$row_box yMax] || [$box yMax] <= [$row_box yMin]} continue
+    lset taken $index [concat [lindex $taken $index] [list [list [$box xMin] [$box xMax]]]]
+  }
+}
 set fixed 0
 set ports [lsort -dictionary [lmap bterm [$block getBTerms] {
   if {[string match hist_* [$bterm getName]]} { $bterm getName } else continue
