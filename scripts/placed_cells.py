@@ -9,7 +9,7 @@ PARTITIONS = 4
 # CLASSES
 # Standard cells are told apart by the names that synthesis and the layout flow give them, macros and
 # physical-only cells by their masters. The first rule that matches decides.
-STANDARD = ["logic", "repair", "clock", "hold", "port", "antenna", "tie"]
+STANDARD = ["logic", "repair", "clock", "hold", "port", "antenna", "tie", "spare"]
 LABELS = {
     "logic": "logic",
     "repair": "repair buffers and inverters",
@@ -18,16 +18,20 @@ LABELS = {
     "port": "port buffers",
     "antenna": "antenna diodes",
     "tie": "tie cells",
-    "fill": "fill and decap cells",
+    "spare": "spare cells",
+    "fill": "fill cells",
+    "decap": "decap cells",
     "tap": "tap and endcap cells",
     "macro": "macros",
 }
 CELL = r"sg13g2_\w+"
 BUFFER = r"sg13g2_(buf|inv|dlygate4sd[123])_\w+"
 RULES = [
-    ("fill", r".*", r"sg13g2_(fill|decap)_\d+"),
+    ("fill", r".*", r"sg13g2_fill_\d+"),
+    ("decap", r".*", r"sg13g2_decap_\d+"),
     ("tap", r".*", r"\w*(tap|endcap)\w*"),
     ("macro", r".*", r"RM_IHPSG13_1P_\w+|hacc_partition"),
+    ("spare", r"spare_\d+_\w+_\d+", r"sg13g2_(tielo|tiehi|nand2_2|nor2_2|inv_2|mux2_2|a21oi_1|o21ai_1|xor2_1|buf_4|sdfrbp_1)"),
     ("antenna", r"ANTENNA_\d+|partition_diode_\d+", r"sg13g2_antennanp"),
     ("tie", r".*", r"sg13g2_tie(hi|lo)"),
     ("clock", r"clkbuf_\w+", r"sg13g2_(buf|inv)_\w+"),
@@ -103,7 +107,7 @@ def main():
     rows = [(LABELS[kind], partition[kind], top[kind], total[kind]) for kind in STANDARD]
     standard = [sum(level[kind] for kind in STANDARD) for level in (partition, top, total)]
     rows.append(("placed standard cells", *standard))
-    rows += [(LABELS[kind], partition[kind], top[kind], total[kind]) for kind in ("fill", "tap", "macro")]
+    rows += [(LABELS[kind], partition[kind], top[kind], total[kind]) for kind in ("fill", "decap", "tap", "macro")]
 
     header = ("class", "hacc_partition", "hacc", f"hacc + {PARTITIONS} x hacc_partition")
     cells = [[row[0]] + [f"{number:,}" for number in row[1:]] for row in rows]

@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+"""Worst Manhattan distance from a placed logic cell to the nearest spare group of a level."""
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+NOT_LOGIC = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antenna")
+SPARE = re.compile(r"spare_(\d+)_")
+
+
+def read_sizes(lef_path):
+    sizes = {}
+    master = None
+    with open(lef_path) as lef:
+        for line in lef:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+    if not sizes:
+        sys.exit(f"no cell sizes in {lef_path}")
+    return sizes
+
+
+def read_components(def_path):
+    with open(def_path) as handle:
+        text = handle.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("END COMPONENTS")
+    if not units or start < 0 or end < 0:
+        sys.exit(f"{def_path}: no units or no COMPONENTS section")
+    scale = float(units.group(1))
+    declared = int(text[start:].split()[1])
+    placed = re.compile(r"-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
+    components = []
+    for entry in text[start:end].split(";")[:-1]:
+        if not entry.strip() or entry.strip().startswith("COMPONENTS"):
+            entry = entry[entry.find("-"):] if "-" in entry else ""
+            if not entry:
+                continue
+        match = placed.search(entry)
+        if not match:
+            sys.exit(f"{def_path}: unplaced or unread component: {entry.strip()[:80]}")
+        name, master, x, y, orient = match.groups()
+        components.append((name, master, int(x) / scale, int(y) / scale, orient))
+    if len(components) != declared:
+        sys.exit(f"{def_path}: {declared} components declared, {len(components)} read")
+    return components
+
+
+def box_distance(x, y, box):
+    x0, y0, x1, y1 = box
+    return max(x0 - x, 0, x - x1) + max(y0 - y, 0, y - y1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", required=True, help="the standard cells' LEF")
+    parser.add_argument("--limit", type=float, required=True, help="um")
+    parser.add_argument("--cells", type=int, default=15, help="cells in a whole group")
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    groups = defaultdict(list)
+    logic = []
+    for name, master, x, y, orient in read_components(args.def_path):
+        if master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = (x, y, x + width, y + height)
+        spare = SPARE.match(name.replace("\\", ""))
+        if spare:
+            groups[int(spare.group(1))].append(box)
+        elif not master.startswith(NOT_LOGIC):
+            logic.append((name, (x + width / 2, y + height / 2)))
+    if not groups:
+        sys.exit("no spare groups")
+    if not logic:
+        sys.exit("no logic cells")
+    partial = [group for group, boxes in groups.items() if len(boxes) != args.cells]
+    if partial:
+        sys.exit(f"groups with other than {args.cells} cells: {partial}")
+
+    outlines = {}
+    for group, boxes in groups.items():
+        outlines[group] = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                           max(b[2] for b in boxes), max(b[3] for b in boxes))
+    served = defaultdict(int)
+    worst = (-1.0, None, None)
+    for name, (x, y) in logic:
+        distance, group = min((box_distance(x, y, box), group) for group, box in outlines.items())
+        served[group] += 1
+        if distance > worst[0]:
+            worst = (distance, name, group)
+
+    lines = [f"groups {len(groups)}", f"logic_cells {len(logic)}",
+             f"worst_um {worst[0]:.2f} cell {worst[1]} group {worst[2]}", f"limit_um {args.limit:.2f}"]
+    for group in sorted(outlines):
+        x0, y0, x1, y1 = outlines[group]
+        lines.append(f"group {group} at {x0:.2f} {y0:.2f} serves {served[group]}")
+    verdict = "PASS" if worst[0] <= args.limit else "FAIL"
+    lines.append(f"spare reach {verdict}: {worst[0]:.2f} um against {args.limit:.2f} um")
+    text = "\n".join(lines) + "\n"
+    if args.report:
+        with open(args.report, "w") as report:
+            report.write(text)
+    print(text, end="")
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
