@@ -51,7 +51,7 @@ content_stamp = ( $(call content_sums,$(2)) ) > $(1)
 	$(addsuffix -gp,$(FLOW_LEVELS)) $(addsuffix -place,$(FLOW_LEVELS)) \
 	$(addsuffix -early,$(FLOW_LEVELS)) hacc_partition-abstract check-floorplan check-floorplan-fails \
 	$(addsuffix -cts,$(FLOW_LEVELS)) $(addsuffix -grt,$(FLOW_LEVELS)) $(addsuffix -route,$(FLOW_LEVELS)) \
-	$(addsuffix -final,$(FLOW_LEVELS)) hacc_partition-views hacc-merge-gds \
+	$(addsuffix -final,$(FLOW_LEVELS)) hacc_partition-parasitics hacc_partition-views hacc-merge-gds \
 	check-stage-fails flow-stamps \
 	flow-clean
 
@@ -129,28 +129,54 @@ $(addsuffix -final,$(FLOW_LEVELS)): %-final: %-route
 	cmp -s $(call final_gds,$*) $(call level_out,$*)/final.gds || cp $(call final_gds,$*) $(call level_out,$*)/final.gds
 
 # PARTITION VIEWS FOR THE TOP
-# From the routed partition with its extracted parasitics, and from constraints without the port
-# drivers, as above, and without the flow's own hold margin at the SRAMs. One session a corner, and
-# only when the content of the final database, parasitics or constraints has changed.
+# From the routed partition with each corner's parasitics, and from constraints without the port
+# drivers, as above, and without the flow's own hold margin at the SRAMs.
 VIEW_CORNERS = fast typ slow
 VIEWS_DIR = $(call level_out,hacc_partition)/views
+
+# Parasitics of each corner, one session a corner, extracted as sign-off extracts them. The kit's
+# rules are nominal only, and sign-off gives the slow and fast corners 1.12 and 0.88 times their wire
+# capacitance through the SPEF's capacitance unit, so each corner's SPEF gets the same unit. Redone
+# only when the content of the final database, the rules or the script has changed.
+VIEW_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEW_CAP_SCALE_slow = 1.12
+VIEW_CAP_SCALE_typ = 1
+VIEW_CAP_SCALE_fast = 0.88
+view_spef = $(ABSTRACT_RESULTS)/6_views_$(1).spef
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)))
+PARASITICS_STAMP = $(ABSTRACT_RESULTS)/6_views_spef.sha256
+PARASITICS_INPUTS = $(ABSTRACT_RESULTS)/6_final.odb $(VIEW_RCX_RULES) $(PROJECT_ROOT)/flow/scripts/extract_corner.tcl
+hacc_partition-parasitics: hacc_partition-final
+	$(if $(call content_changed,$(PARASITICS_STAMP),$(PARASITICS_INPUTS),$(VIEW_SPEFS)),\
+	  $(foreach corner,$(VIEW_CORNERS),\
+	    $(call flow_run,hacc_partition,$(PROJECT_ROOT)/flow/scripts/extract_corner.tcl) \
+	      RUN_LOG_NAME_STEM=extract_$(corner) HACC_STAGE_DB=6_final.odb HACC_RCX_RULES=$(VIEW_RCX_RULES) \
+	      HACC_SPEF=$(call view_spef,$(corner)) && \
+	    sed -i '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(VIEW_CAP_SCALE_$(corner)) PF/' $(call view_spef,$(corner)) && \
+	    grep -q '^\*C_UNIT $(VIEW_CAP_SCALE_$(corner)) PF$$' $(call view_spef,$(corner)) &&) \
+	  $(call content_stamp,$(PARASITICS_STAMP),$(PARASITICS_INPUTS)),\
+	  echo "hacc_partition-parasitics: final database and rules unchanged, parasitics kept")
+
+# One session a corner, each from that corner's parasitics, and only when the content of the final
+# database, the constraints or a corner's parasitics has changed.
 VIEWS_STAMP = $(VIEWS_DIR)/inputs.sha256
-VIEWS_INPUTS = $(addprefix $(ABSTRACT_RESULTS)/6_final.,odb spef sdc)
+VIEWS_INPUTS = $(addprefix $(ABSTRACT_RESULTS)/6_final.,odb sdc) $(VIEW_SPEFS)
 VIEWS_OUTPUTS = $(VIEWS_DIR)/hacc_partition.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/hacc_partition_$(corner).lib)
-hacc_partition-views: hacc_partition-final
+hacc_partition-views: hacc_partition-parasitics
 	mkdir -p $(VIEWS_DIR)
 	$(if $(call content_changed,$(VIEWS_STAMP),$(VIEWS_INPUTS),$(VIEWS_OUTPUTS)),\
-	  cp $(ABSTRACT_RESULTS)/6_final.odb $(ABSTRACT_RESULTS)/6_views.odb && \
-	  cp $(ABSTRACT_RESULTS)/6_final.spef $(ABSTRACT_RESULTS)/6_views.spef && \
 	  grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty .*A_CLK' $(ABSTRACT_RESULTS)/6_final.sdc \
 	    > $(ABSTRACT_RESULTS)/6_views.sdc && \
 	  for corner in $(VIEW_CORNERS); do \
-	    $(call flow_make,hacc_partition) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract \
+	    test -s $(ABSTRACT_RESULTS)/6_views_$$corner.spef && \
+	    cp $(ABSTRACT_RESULTS)/6_final.odb $(ABSTRACT_RESULTS)/6_views_$$corner.odb && \
+	    cp $(ABSTRACT_RESULTS)/6_views.sdc $(ABSTRACT_RESULTS)/6_views_$$corner.sdc && \
+	    $(call flow_make,hacc_partition) ABSTRACT_SOURCE=6_views_$$corner CORNERS=$$corner do-generate_abstract \
 	      && cp $(ABSTRACT_RESULTS)/hacc_partition_$$corner.lib $(VIEWS_DIR)/ || exit 1; \
 	  done && \
 	  cp $(ABSTRACT_RESULTS)/hacc_partition.lef $(VIEWS_DIR)/ && \
 	  $(call content_stamp,$(VIEWS_STAMP),$(VIEWS_INPUTS)),\
-	  echo "hacc_partition-views: final database, parasitics and constraints unchanged, views kept")
+	  echo "hacc_partition-views: final database, constraints and parasitics unchanged, views kept")
 
 # The top's first database already reads the partition's views.
 hacc-synth: hacc_partition-views
@@ -190,7 +216,9 @@ hacc-final: hacc-merge-gds
 flow-stamps:
 	$(foreach level,$(FLOW_LEVELS),if test -f $(call final_gds,$(level)); then \
 	  $(call content_stamp,$(call final_stamp,$(level)),$(call final_inputs,$(level))); fi;)
-	if test -f $(VIEWS_DIR)/hacc_partition.lef; then $(call content_stamp,$(VIEWS_STAMP),$(VIEWS_INPUTS)); fi
+	if ls $(VIEW_SPEFS) >/dev/null 2>&1; then $(call content_stamp,$(PARASITICS_STAMP),$(PARASITICS_INPUTS)); fi
+	if test -f $(VIEWS_DIR)/hacc_partition.lef && ls $(VIEW_SPEFS) >/dev/null 2>&1; then \
+	  $(call content_stamp,$(VIEWS_STAMP),$(VIEWS_INPUTS)); fi
 	if test -f $(MERGE_DIR)/$(MOTION_SRAM).gds; then \
 	  $(call content_stamp,$(MERGE_DIR)/$(MOTION_SRAM).sha256,$(MOTION_MERGE_INPUTS)); fi
 	if test -f $(MERGE_DIR)/hacc_partition.gds; then \
