@@ -1,4 +1,9 @@
-read_db $::env(RESULTS_DIR)/$::env(HACC_STAGE_DB)
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/$::env(HACC_STAGE_DEF)
 
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
