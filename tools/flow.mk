@@ -136,8 +136,12 @@ VIEWS_DIR = $(call level_out,hacc_partition)/views
 
 # Parasitics of each corner, one session a corner, extracted as sign-off extracts them. The kit's
 # rules are nominal only, and sign-off gives the slow and fast corners 1.12 and 0.88 times their wire
-# capacitance through the SPEF's capacitance unit, so each corner's SPEF gets the same unit. Redone
-# only when the content of the final database, the rules or the script has changed.
+# capacitance through the SPEF's capacitance unit, so each corner's SPEF gets the same unit. OpenROAD
+# extracts, from the final DEF, because laypnr's own extraction gave 3% more wire capacitance than
+# sign-off's and put the top's hold at the partition inputs further from flat timing (run record
+# Partition views by corner). Redone only when the content of the final DEF, the rules or the script
+# has changed.
+VIEW_EXTRACTOR ?= openroad
 VIEW_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEW_CAP_SCALE_slow = 1.12
 VIEW_CAP_SCALE_typ = 1
@@ -145,17 +149,17 @@ VIEW_CAP_SCALE_fast = 0.88
 view_spef = $(ABSTRACT_RESULTS)/6_views_$(1).spef
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(call view_spef,$(corner)))
 PARASITICS_STAMP = $(ABSTRACT_RESULTS)/6_views_spef.sha256
-PARASITICS_INPUTS = $(ABSTRACT_RESULTS)/6_final.odb $(VIEW_RCX_RULES) $(PROJECT_ROOT)/flow/scripts/extract_corner.tcl
+PARASITICS_INPUTS = $(ABSTRACT_RESULTS)/6_final.def $(VIEW_RCX_RULES) $(PROJECT_ROOT)/flow/scripts/extract_corner.tcl
 hacc_partition-parasitics: hacc_partition-final
 	$(if $(call content_changed,$(PARASITICS_STAMP),$(PARASITICS_INPUTS),$(VIEW_SPEFS)),\
 	  $(foreach corner,$(VIEW_CORNERS),\
 	    $(call flow_run,hacc_partition,$(PROJECT_ROOT)/flow/scripts/extract_corner.tcl) \
-	      RUN_LOG_NAME_STEM=extract_$(corner) HACC_STAGE_DB=6_final.odb HACC_RCX_RULES=$(VIEW_RCX_RULES) \
-	      HACC_SPEF=$(call view_spef,$(corner)) && \
+	      OPENROAD_EXE=$$(command -v $(VIEW_EXTRACTOR)) RUN_LOG_NAME_STEM=extract_$(corner) \
+	      HACC_STAGE_DEF=6_final.def HACC_RCX_RULES=$(VIEW_RCX_RULES) HACC_SPEF=$(call view_spef,$(corner)) && \
 	    sed -i '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(VIEW_CAP_SCALE_$(corner)) PF/' $(call view_spef,$(corner)) && \
 	    grep -q '^\*C_UNIT $(VIEW_CAP_SCALE_$(corner)) PF$$' $(call view_spef,$(corner)) &&) \
 	  $(call content_stamp,$(PARASITICS_STAMP),$(PARASITICS_INPUTS)),\
-	  echo "hacc_partition-parasitics: final database and rules unchanged, parasitics kept")
+	  echo "hacc_partition-parasitics: final DEF and rules unchanged, parasitics kept")
 
 # One session a corner, each from that corner's parasitics, and only when the content of the final
 # database, the constraints or a corner's parasitics has changed.
