@@ -15,6 +15,8 @@ Views
 ``make handoff`` writes the views of both levels into ``build/handoff`` from the final database of each
 level and from its sign-off run (run record *Hand-off views of both levels*). The chip needs only the
 ``hacc`` views. The partition views serve flat timing across the hierarchy and LVS of the merged GDS.
+Each of the partition's Liberty views is written from its own corner's parasitics, extracted as
+sign-off extracts them (run record *Partition views by corner*).
 
 .. list-table::
    :header-rows: 1
@@ -303,8 +305,6 @@ Known limitations
 
 - The Liberty models read ``rst_n`` 1.22 ns more optimistic than sign-off, and every other port needs
   the reference arrivals to give sign-off's budgets (Port budgets). Only mode ``func`` has a model.
-- The partition's views were written from one extraction for all three corners, while sign-off scales
-  wire capacitance by corner, so its fast view carries the typical wire load.
 - The top's mutant figure stands at its bar (26 of 30 caught). Four survivors remain, among them the
   motion-store enable left on while idle, which costs power only.
 - The reference model's directed vectors are checked by the model's own tests only, and no bench run

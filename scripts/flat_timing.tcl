@@ -18,6 +18,25 @@ foreach {kind flag} {setup -max hold -min} {
   puts "$verdict flat timing $mode $corner $kind: worst slack $slack ns, total negative slack $tns ns"
 }
 
+# BLOCK BOUNDARY
+# Paths into and out of the block's instances, set beside what the top reads from the block's views:
+# setup and hold in each clock's group, without recovery, removal and maximum delays.
+set clocks [lmap clock [all_clocks] { get_name $clock }]
+foreach {side direction} {into input from output} {
+  set pins [get_pins -quiet -filter "direction == $direction" [lmap cell $instances { string cat [get_full_name $cell] /* }]]
+  if {[llength $pins] == 0} { fail "no $direction pins on the instances of $block" }
+  foreach {kind flag} {setup max hold min} {
+    set ends [find_timing_paths -through $pins -path_delay $flag -group_path_count 1 -path_group $clocks]
+    if {[llength $ends] == 0} { fail "no $kind path $side $block" }
+    set end [lindex $ends 0]
+    foreach other $ends {
+      if {[get_property $other slack] < [get_property $end slack]} { set end $other }
+    }
+    puts [format "FLAT boundary %s %s %s %s %s: worst slack %.3f ns, %s to %s" $mode $corner $side $block $kind \
+      [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+}
+
 puts "WORST PATHS $mode $corner"
 report_checks -path_delay min_max -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap input_pins} -digits 3
