@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Holds the hand-off views of one level to each other: the same ports with the same directions and bus
-widths in the LEF, every Liberty model and both netlists, supply pins in each, and the LEF's size equal
-to the outline fixed at RTL freeze and inside the locked die-area goal."""
+widths in the LEF, every Liberty model and both netlists, supply pins in each, timed scan ports in the
+shift models, and the LEF's size equal to the outline fixed at RTL freeze and inside the locked
+die-area goal."""
 import argparse
 import os
 import re
@@ -72,7 +73,7 @@ def liberty_view(path, level):
     cell = re.search(rf'cell\s*\(\s*"?{re.escape(level)}"?\s*\)', text)
     if not cell:
         raise Failed(f"{path}: no cell {level}")
-    bits, ranges, supplies = {}, {}, {}
+    bits, ranges, supplies, arcs = {}, {}, {}, {}
     bus, bus_direction, depth, group = None, None, 0, []
     for line in text[cell.end():].splitlines():
         stripped = line.strip()
@@ -90,6 +91,10 @@ def liberty_view(path, level):
                 bits[name] = direction.group(1)
             elif kind == "bus":
                 bus_direction = direction.group(1)
+        timing_type = re.match(r"timing_type\s*:\s*\"?(\w+)\"?\s*;", stripped)
+        owner = next((name for kind, name, _ in reversed(group) if kind in ("pin", "bus")), None)
+        if timing_type and owner:
+            arcs.setdefault(owner, set()).add(timing_type.group(1))
         bus_type = re.match(r"bus_type\s*:\s*\"?(\w+)\"?\s*;", stripped)
         if bus_type and bus:
             if bus_type.group(1) not in types:
@@ -104,6 +109,7 @@ def liberty_view(path, level):
                     raise Failed(f"{path}: bus {name} has no bus_type")
                 for index in range(min(msb, lsb), max(msb, lsb) + 1):
                     bits.setdefault(f"{name}[{index}]", bus_direction)
+                    arcs.setdefault(f"{name}[{index}]", set()).update(arcs.get(name, set()))
                 bus = None
         if depth < 0:
             break
@@ -112,7 +118,7 @@ def liberty_view(path, level):
     unknown = [bit for bit, direction in bits.items() if direction is None]
     if unknown:
         raise Failed(f"{path}: pin {unknown[0]} has no direction")
-    return {"bits": bits, "ranges": ranges, "supplies": supplies}
+    return {"bits": bits, "ranges": ranges, "supplies": supplies, "arcs": arcs}
 
 
 def netlist_view(path, level):
@@ -158,6 +164,26 @@ def area_goal(limits_path):
     return goals[0]["min"], goals[0]["max"]
 
 
+# SHIFT-MODE MODELS
+# Shift holds scan_en and test_mode high, so every scan input reaches a flop and every scan output
+# follows its chain. A model written under the func constraints times no scan output.
+def shift_faults(name, liberty, bits):
+    faults = []
+    arcs = liberty["arcs"]
+    scan_inputs = sorted(bit for bit in bits if bit.startswith("scan_in"))
+    scan_outputs = sorted(bit for bit in bits if bit.startswith("scan_out"))
+    if not scan_inputs or not scan_outputs:
+        faults.append(f"{name}: the netlist has no scan ports to time")
+    for bit in scan_inputs:
+        kinds = arcs.get(bit, set())
+        if not any(kind.startswith("setup") for kind in kinds) or not any(kind.startswith("hold") for kind in kinds):
+            faults.append(f"{name} has no setup and hold check at {bit}")
+    for bit in scan_outputs:
+        if not arcs.get(bit, set()) & {"rising_edge", "falling_edge"}:
+            faults.append(f"{name} times no clock-to-output at {bit}")
+    return faults[:6]
+
+
 # COMPARISON
 def compare(reference_name, reference, name, view, faults):
     ref_bits, bits = reference["bits"], view["bits"]
@@ -180,7 +206,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True, help="the func models")
+    parser.add_argument("--shift-liberty", nargs="+", required=True, help="the shift models")
     parser.add_argument("--netlist", required=True, help="netlist without supply pins")
     parser.add_argument("--pg-netlist", required=True, help="netlist with supply pins")
     parser.add_argument("--plan", required=True, help="the plan, with the outlines at RTL freeze")
@@ -193,7 +220,7 @@ def main():
         netlist = netlist_view(args.netlist, args.level)
         pg_netlist = netlist_view(args.pg_netlist, args.level)
         lef = lef_view(args.lef, args.level)
-        liberties = [(path, liberty_view(path, args.level)) for path in args.liberty]
+        liberties = [(path, liberty_view(path, args.level)) for path in args.liberty + args.shift_liberty]
         width, height = frozen_outline(args.plan, args.level)
         low, high = area_goal(args.limits)
     except (Failed, OSError, ValueError, KeyError, tomllib.TOMLDecodeError) as error:
@@ -205,6 +232,10 @@ def main():
     compare("the netlist", netlist, "the LEF", lef, faults)
     for path, liberty in liberties:
         compare("the netlist", netlist, os.path.basename(path), liberty, faults)
+
+    for path, liberty in liberties:
+        if path in args.shift_liberty:
+            faults.extend(shift_faults(os.path.basename(path), liberty, netlist["bits"]))
 
     # supplies
     for supply, use in SUPPLIES.items():
@@ -232,11 +263,11 @@ def main():
 
     signals = len(netlist["bits"])
     print(f"hand-off {args.level}: {signals} port bits, {len(netlist['ranges'])} buses, "
-          f"LEF {lef_width} x {lef_height} um, {len(liberties)} Liberty models")
+          f"LEF {lef_width} x {lef_height} um, {len(args.liberty)} func and {len(args.shift_liberty)} shift Liberty models")
     for fault in faults:
         print(f"FAIL hand-off {args.level}: {fault}")
     if not faults:
-        print(f"PASS hand-off {args.level}: ports, directions, buses, supplies and outline agree")
+        print(f"PASS hand-off {args.level}: ports, directions, buses, supplies, scan timing in shift and outline agree")
     return 1 if faults else 0
 
 

@@ -41,7 +41,8 @@ def interface(port):
     name = re.sub(r"\[\d+\]$", "", port)
     for prefix, group in (("hist_in", "histogram in"), ("hist_out", "histogram out"),
                           ("intensity", "intensity"), ("scan", "test"), ("test_mode", "test"),
-                          ("rst_n", "core reset"), ("hresetn", "AHB")):
+                          ("rst_n", "core reset"), ("hresetn", "AHB"), ("zone_", "zone descriptor"),
+                          ("bist_", "BIST"), ("clock_enable", "clock enable")):
         if name.startswith(prefix):
             return group
     return "AHB" if name[0] == "h" or name == "irq" else name
