@@ -70,6 +70,34 @@ $(HANDOFF_DIR)/hacc/hacc_$(1).lib: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call top_view_session,$(corner))))
 
+# SHIFT-MODE VIEWS
+# Both levels at the slow and fast corners, written as the top's func views are: one session a corner
+# on the level's final database, with that corner's sign-off parasitics, from the level's shift
+# constraints without the port drivers. Those hold scan_en and test_mode at 1, as sign-off's shift
+# mode does. The top's sessions read the partition's views that sign-off read in both modes.
+HANDOFF_SHIFT_CORNERS := slow fast
+shift_work = $(HANDOFF_WORK)/$(1)_shift_$(2)/results/ihp-sg13g2/$(1)/handoff
+
+# shift_view_session LEVEL CORNER
+define shift_view_session
+$(HANDOFF_DIR)/$(1)/$(1)_shift_$(2).lib: $(call handoff_final,$(1))/6_final.odb $(PROJECT_ROOT)/constraints/$(1).shift.sdc \
+    $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(kit_corner_$(2)).spef | handoff-database
+	rm -rf $(HANDOFF_WORK)/$(1)_shift_$(2)
+	mkdir -p $(call shift_work,$(1),$(2)) $(HANDOFF_DIR)/$(1)
+	ln -s $(call handoff_final,$(1))/6_final.odb $(call shift_work,$(1),$(2))/6_views.odb
+	ln -s $(abspath $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(kit_corner_$(2)).spef) $(call shift_work,$(1),$(2))/6_views.spef
+	grep -v '^set_driving_cell' $(PROJECT_ROOT)/constraints/$(1).shift.sdc > $(call shift_work,$(1),$(2))/6_views.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(HANDOFF_WORK)/$(1)_shift_$(2) \
+	  FLOW_VARIANT=handoff OPENROAD_EXE=$(FLOW_PNR) NUM_CORES=$(HANDOFF_THREADS) HACC_BUILD=$(BUILD_DIR) \
+	  HACC_PARTITION_VIEWS=$(VIEWS_DIR) HACC_MERGE_GDS=$(MERGE_DIR) \
+	  ABSTRACT_SOURCE=6_views CORNERS=$(2) do-generate_abstract \
+	  > $(HANDOFF_WORK)/$(1)_shift_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(1)_shift_$(2).log; exit 1; }
+	cp $(call shift_work,$(1),$(2))/$(1)_$(2).lib $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_SHIFT_CORNERS),\
+  $(eval $(call shift_view_session,$(level),$(corner)))))
+
 # The abstract is the same in every session; the slow one's is kept.
 $(HANDOFF_DIR)/hacc/hacc.lef: $(HANDOFF_DIR)/hacc/hacc_slow.lib
 	cp $(HANDOFF_WORK)/hacc_slow/results/ihp-sg13g2/hacc/handoff/hacc.lef $@
@@ -139,6 +167,7 @@ $(HANDOFF_DIR)/hacc/hacc.scan: $(HANDOFF_DIR)/hacc/hacc.v $(HANDOFF_DIR)/hacc_pa
 # ALL VIEWS, MANIFEST AND CHECK
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v .scan \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(kit_corner_$(corner)).spef) \
+	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),_shift_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc .$(mode).resolved.sdc))
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
@@ -152,13 +181,15 @@ handoff-clean:
 
 # CHECK OF THE VIEWS
 # Ports, directions and buses of the LEF, the Liberty models and both netlists against each other,
-# supply pins, and the LEF's size against the outline fixed at RTL freeze and the die-area goal.
+# supply pins, timed scan ports in the shift models, and the LEF's size against the outline fixed at
+# RTL freeze and the die-area goal.
 HANDOFF_TAPS_hacc := 6
 HANDOFF_TAPS_hacc_partition := 0
 
-# handoff_check LEVEL FOLDER [LEF] [SLOW_LIB] [PG_NETLIST]
+# handoff_check LEVEL FOLDER [LEF] [SLOW_LIB] [PG_NETLIST] [SHIFT_SLOW_LIB]
 handoff_check = $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/check_handoff.py --level $(1) \
 	--lef $(or $(3),$(2)/$(1).lef) --liberty $(or $(4),$(2)/$(1)_slow.lib) $(2)/$(1)_typ.lib $(2)/$(1)_fast.lib \
+	--shift-liberty $(or $(6),$(2)/$(1)_shift_slow.lib) $(2)/$(1)_shift_fast.lib \
 	--netlist $(2)/$(1).v --pg-netlist $(or $(5),$(2)/$(1).pg.v) --plan $(PROJECT_ROOT)/doc/plan.rst \
 	--limits $(PROJECT_ROOT)/signoff/$(1).limits.toml --taps $(HANDOFF_TAPS_$(1))
 
@@ -167,7 +198,8 @@ check-handoff:
 	  exit $$failed
 
 # The partition's views with the LEF 0.48 um wider and a pin short, an output given as an input in
-# the slow Liberty, and a bus one bit narrower in the supply netlist must fail on each.
+# the slow Liberty, and a bus one bit narrower in the supply netlist must fail on each, and so must the
+# top with its slow func model in place of the shift one.
 HANDOFF_BAD = $(HANDOFF_DIR)/check_bad
 check-handoff-fails:
 	rm -rf $(HANDOFF_BAD)
@@ -179,55 +211,73 @@ check-handoff-fails:
 	grep 'FAIL.*the LEF has no port scan_in\[0\]' $(HANDOFF_BAD)/check.log
 	grep 'FAIL.*hacc_partition_slow.lib gives bist_done as input' $(HANDOFF_BAD)/check.log
 	grep 'FAIL.*the supply netlist gives bus zone_weight as \[6:0\]' $(HANDOFF_BAD)/check.log
+	cp $(HANDOFF_DIR)/hacc/hacc_slow.lib $(HANDOFF_BAD)/hacc_shift_slow.lib
+	! $(call handoff_check,hacc,$(HANDOFF_DIR)/hacc,,,,$(HANDOFF_BAD)/hacc_shift_slow.lib) > $(HANDOFF_BAD)/check_shift.log
+	grep 'FAIL.*hacc_shift_slow.lib times no clock-to-output at scan_out\[0\]' $(HANDOFF_BAD)/check_shift.log
 	@echo "PASS the hand-off check failed on each bad view"
 
-# PORT BUDGETS FROM THE TOP'S MODELS
-# Each corner's Liberty model in a harness in the timing tool, under the func SDC, against the slack
-# that sign-off timed at each port in the same mode and corner. Sign-off counts every budget from the
-# clock arrival at one register of the tree, which the model can't hold. A session on the top's own
-# netlist and parasitics first finds that register and its arrival as sign-off's helper does, with
-# the abstracts loaded so that macros are left out of the tree's mean, and the harness counts from it.
+# PORT BUDGETS FROM THE MODELS
+# Each model in a harness in the timing tool, under its mode's SDC, against the slack that sign-off
+# timed at each port in the same mode and corner: the top's func models at every corner, and the shift
+# models of both levels. Sign-off counts every budget from the clock arrival at one register of the
+# tree, which the model can't hold. A session on the level's own netlist and parasitics first finds
+# that register and its arrival as sign-off's helper does, with the abstracts loaded so that macros are
+# left out of the tree's mean, and the harness counts from it.
 HANDOFF_STA ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_BUDGETS = $(HANDOFF_DIR)/budgets
 HANDOFF_TOLERANCE ?= 0.05
 KIT_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-HANDOFF_REFERENCE_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	$(KIT_SRAM_LEF)/$(FRAME_SRAM).lef $(KIT_SRAM_LEF)/$(MOTION_SRAM).lef $(HANDOFF_DIR)/hacc_partition/hacc_partition.lef
+BANK_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+KIT_CELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+HANDOFF_REFERENCE_LEF_hacc = $(KIT_CELL_LEF) $(KIT_SRAM_LEF)/$(FRAME_SRAM).lef $(KIT_SRAM_LEF)/$(MOTION_SRAM).lef \
+	$(HANDOFF_DIR)/hacc_partition/hacc_partition.lef
+HANDOFF_REFERENCE_LEF_hacc_partition = $(KIT_CELL_LEF) $(KIT_SRAM_LEF)/$(BANK_SRAM).lef
 # The SRAMs' fast view is at -55 C, the cells' at -40 C.
 sram_corner_slow := slow_1p08V_125C
 sram_corner_typ := typ_1p20V_25C
 sram_corner_fast := fast_1p32V_m55C
-handoff_reference_liberty = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(kit_corner_$(1)).lib \
+handoff_reference_liberty_hacc = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(kit_corner_$(1)).lib \
 	$(foreach sram,$(FRAME_SRAM) $(MOTION_SRAM),$(KIT_SRAM_LIB)/$(sram)_$(sram_corner_$(1)).lib) \
 	$(HANDOFF_DIR)/hacc_partition/hacc_partition_$(1).lib
+handoff_reference_liberty_hacc_partition = $(STDCELL_LIB_DIR)/sg13g2_stdcell_$(kit_corner_$(1)).lib \
+	$(KIT_SRAM_LIB)/$(BANK_SRAM)_$(sram_corner_$(1)).lib
 
-handoff-budgets: $(HANDOFF_DIR)/hacc/hacc.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hacc/hacc_$(corner).lib \
-    $(HANDOFF_DIR)/hacc/hacc_$(kit_corner_$(corner)).spef $(HANDOFF_DIR)/hacc_partition/hacc_partition_$(corner).lib) \
+# budget_run LEVEL MODE CORNER MODEL: the reference session, the harness and the comparison of one model
+budget_stem = $(HANDOFF_BUDGETS)/$(1)_$(2)_$(3)
+budget_run = \
+	HANDOFF_LEF="$(HANDOFF_REFERENCE_LEF_$(1))" HANDOFF_LIBERTY="$(call handoff_reference_liberty_$(1),$(3))" \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_TOP=$(1) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(kit_corner_$(3)).spef \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(1).$(2).sdc HANDOFF_OUT=$(call budget_stem,$(1),$(2),$(3))_reference.tsv \
+	  $(HANDOFF_OPENROAD) -exit $(PROJECT_ROOT)/scripts/handoff_reference.tcl > $(call budget_stem,$(1),$(2),$(3))_reference.log 2>&1 \
+	  && grep '^REFERENCE' $(call budget_stem,$(1),$(2),$(3))_reference.log \
+	  || { tail -5 $(call budget_stem,$(1),$(2),$(3))_reference.log; failed=1; }; \
+	HANDOFF_LIBERTY="$(STDCELL_LIB_DIR)/sg13g2_stdcell_$(kit_corner_$(3)).lib $(4)" \
+	  HANDOFF_NETLIST=$(HANDOFF_BUDGETS)/$(1)_harness.v HANDOFF_TOP=$(1)_harness \
+	  HANDOFF_REFERENCE=$(call budget_stem,$(1),$(2),$(3))_reference.tsv \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(1).$(2).sdc HANDOFF_OUT=$(call budget_stem,$(1),$(2),$(3)).tsv \
+	  $(HANDOFF_STA) -exit $(PROJECT_ROOT)/scripts/handoff_budgets.tcl > $(call budget_stem,$(1),$(2),$(3)).log 2>&1 \
+	  || { tail -5 $(call budget_stem,$(1),$(2),$(3)).log; failed=1; }; \
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py compare $(call budget_stem,$(1),$(2),$(3)).tsv \
+	  $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(kit_corner_$(3))/sta.tsv --label $(1)/$(2)/$(3) \
+	  --reference $(call budget_stem,$(1),$(2),$(3))_reference.tsv \
+	  --tolerance $(HANDOFF_TOLERANCE) > $(call budget_stem,$(1),$(2),$(3)).txt || failed=1; \
+	cat $(call budget_stem,$(1),$(2),$(3)).txt;
+
+HANDOFF_BUDGET_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hacc/hacc_$(corner).lib) \
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_shift_$(corner).lib))
+handoff-budgets: $(HANDOFF_BUDGET_MODELS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(kit_corner_$(corner)).spef)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hacc_partition/hacc_partition_$(corner).lib) \
     $(HANDOFF_DIR)/hacc_partition/hacc_partition.lef
 	mkdir -p $(HANDOFF_BUDGETS)
-	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py harness $(HANDOFF_DIR)/hacc/hacc.v --top hacc \
-	  -o $(HANDOFF_BUDGETS)/hacc_harness.v
-	@failed=0; $(foreach corner,$(HANDOFF_CORNERS),\
-	  HANDOFF_LEF="$(HANDOFF_REFERENCE_LEF)" HANDOFF_LIBERTY="$(call handoff_reference_liberty,$(corner))" \
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/hacc/hacc.v HANDOFF_TOP=hacc \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/hacc/hacc_$(kit_corner_$(corner)).spef \
-	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/hacc.func.sdc HANDOFF_OUT=$(HANDOFF_BUDGETS)/reference_$(corner).tsv \
-	  $(HANDOFF_OPENROAD) -exit $(PROJECT_ROOT)/scripts/handoff_reference.tcl > $(HANDOFF_BUDGETS)/reference_$(corner).log 2>&1 \
-	  && grep '^REFERENCE' $(HANDOFF_BUDGETS)/reference_$(corner).log \
-	  || { tail -5 $(HANDOFF_BUDGETS)/reference_$(corner).log; failed=1; }; \
-	  HANDOFF_LIBERTY="$(STDCELL_LIB_DIR)/sg13g2_stdcell_$(kit_corner_$(corner)).lib $(HANDOFF_DIR)/hacc/hacc_$(corner).lib" \
-	  HANDOFF_NETLIST=$(HANDOFF_BUDGETS)/hacc_harness.v HANDOFF_TOP=hacc_harness \
-	  HANDOFF_REFERENCE=$(HANDOFF_BUDGETS)/reference_$(corner).tsv \
-	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/hacc.func.sdc HANDOFF_OUT=$(HANDOFF_BUDGETS)/func_$(corner).tsv \
-	  $(HANDOFF_STA) -exit $(PROJECT_ROOT)/scripts/handoff_budgets.tcl > $(HANDOFF_BUDGETS)/func_$(corner).log 2>&1 \
-	  || { tail -5 $(HANDOFF_BUDGETS)/func_$(corner).log; failed=1; }; \
-	  $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py compare $(HANDOFF_BUDGETS)/func_$(corner).tsv \
-	    $(HANDOFF_SIGNOFF)/hacc/timing/func/$(kit_corner_$(corner))/sta.tsv --label func/$(corner) \
-	    --reference $(HANDOFF_BUDGETS)/reference_$(corner).tsv \
-	    --tolerance $(HANDOFF_TOLERANCE) > $(HANDOFF_BUDGETS)/func_$(corner).txt || failed=1; \
-	  cat $(HANDOFF_BUDGETS)/func_$(corner).txt;) \
+	$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py harness \
+	  $(HANDOFF_DIR)/$(level)/$(level).v --top $(level) -o $(HANDOFF_BUDGETS)/$(level)_harness.v &&) true
+	@failed=0; \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call budget_run,hacc,func,$(corner),$(HANDOFF_DIR)/hacc/hacc_$(corner).lib)) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_SHIFT_CORNERS),\
+	    $(call budget_run,$(level),shift,$(corner),$(HANDOFF_DIR)/$(level)/$(level)_shift_$(corner).lib))) \
 	  exit $$failed
 
 # PIN TABLE OF THE INTEGRATION NOTES
