@@ -32,6 +32,9 @@ sign-off extracts them (run record *Partition views by corner*).
    * - ``hacc_slow.lib``, ``hacc_typ.lib``, ``hacc_fast.lib``
      - timing models of mode ``func`` at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, each
        written in a session with that corner alone
+   * - ``hacc_shift_slow.lib``, ``hacc_shift_fast.lib``
+     - timing models of mode ``shift`` (``scan_en`` and ``test_mode`` at 1) at slow_1p08V_125C and
+       fast_1p32V_m40C, written in the same way
    * - ``hacc.v``, ``hacc.pg.v``
      - the final netlist, without and with supply pins (the partitions as instances of
        ``hacc_partition``)
@@ -53,8 +56,8 @@ name registers inside the block, so they fit flat timing with the netlist only. 
 the budgets apply against the clock at the port, as the next section gives.
 
 ``make check-handoff`` holds the views to each other: the same ports, directions and bus widths in the
-LEF, the three Liberty models and both netlists, the supply pins, and each LEF's size against the
-outline fixed at RTL freeze.
+LEF, the five Liberty models and both netlists, the supply pins, a timed scan input and output at
+every scan port of the shift models, and each LEF's size against the outline fixed at RTL freeze.
 
 Outline and pins
 ================
@@ -132,7 +135,9 @@ Minimum delays are 0 on every port. Setup slack is the slow corner's and hold th
 corners. Inputs have a ``sg13g2_buf_4`` driver, ``hist_out_*`` a load of 10 fF and the other outputs
 20 fF. ``rst_n`` has a maximum delay of 8.0 ns without clock latency, and no hold check. In mode
 ``shift`` every input and output has 10.0 ns against its clock, and sign-off gave 2.957 ns of setup and
-0.072 ns of hold slack.
+0.072 ns of hold slack. The shift models, read in the same way as below, gave sign-off's port slack
+within 0.04 ns at the slow and fast corners, but for the hold of ``hist_in_valid`` as in mode ``func``
+(run record *Hand-off views of both levels*, section Shift-mode models).
 
 Chip timing with the Liberty models must propagate the clocks to the block's pins and count each
 budget from the reference register's arrival behind the pin, so an input's external delay is added to
@@ -304,7 +309,8 @@ Known limitations
 =================
 
 - The Liberty models read ``rst_n`` 1.22 ns more optimistic than sign-off, and every other port needs
-  the reference arrivals to give sign-off's budgets (Port budgets). Only mode ``func`` has a model.
+  the reference arrivals to give sign-off's budgets (Port budgets). Mode ``shift`` has models at the
+  slow and fast corners only.
 - The top's mutant figure stands at its bar (26 of 30 caught). Four survivors remain, among them the
   motion-store enable left on while idle, which costs power only.
 - The reference model's directed vectors are checked by the model's own tests only, and no bench run

@@ -132,15 +132,71 @@ The tolerance is 0.05 ns. The reference session took about 11 s a corner and the
 The partition's models were not read back here. Sign-off read those views at the top, and the flat
 timing check holds the top against both netlists.
 
+Shift-mode models
+-----------------
+
+The hand-off now holds a model of mode ``shift`` for each level at the slow and fast corners
+(``LEVEL_shift_slow.lib`` and ``LEVEL_shift_fast.lib``). Each comes from a router session of its own,
+like the top's func models: the level's final database, that corner's sign-off parasitics, and the
+level's committed shift constraints less ``set_driving_cell``. Those hold ``scan_en`` and
+``test_mode`` at 1. The top's sessions read the partition's views that sign-off read in both modes.
+
+The build ran on the layouts of release 1.0 rebuilt from main, with the partition views of run record
+*Partition views by corner* and with the sign-off runs of that record (``--only slack``, linked as
+``build/signoff-handoff/LEVEL``)::
+
+    make handoff-clean handoff HANDOFF_SIGNOFF=build/signoff-handoff HANDOFF_THREADS=4
+    make check-handoff-fails handoff-budgets HANDOFF_SIGNOFF=build/signoff-handoff HANDOFF_THREADS=4
+
+From an empty ``build/handoff`` the hand-off took 24 s and the manifest lists 34 files. The check
+passed on both levels, and it now also requires of each shift model a setup and a hold check at every
+scan input and a clock-to-output arc at every scan output:
+
+    hand-off hacc_partition: 264 port bits, 8 buses, LEF 983.04 x 1477.98 um, 3 func and 2 shift Liberty models
+    PASS hand-off hacc_partition: ports, directions, buses, supplies, scan timing in shift and outline agree
+    hand-off hacc: 1084 port bits, 10 buses, LEF 4979.52 x 2494.8 um, 3 func and 2 shift Liberty models
+    PASS hand-off hacc: ports, directions, buses, supplies, scan timing in shift and outline agree
+
+The top's slow func model put in place of its shift model failed that rule at ``scan_out[0]`` to
+``[4]``, the top's own chains, whose outputs func mode gates (``make check-handoff-fails``). The
+partition's func views still time their scan outputs, since the flow writes them with the test pins
+free, so the rule can't tell a partition shift model from a func one.
+
+``handoff-budgets`` reads the shift models back in the same harness as the func ones, under the shift
+constraints, and compares them with sign-off's ``timing/shift/CORNER/sta.tsv``. The reference session
+picked sign-off's registers at both corners and both levels. Worst slack of each interface of the top,
+in ns:
+
+=============  =====  ==================  ==================  ===========================
+interface      check  sign-off / model,   sign-off / model,   largest difference,
+                      slow                fast                slow / fast
+=============  =====  ==================  ==================  ===========================
+histogram in   setup  36.150 / 36.155     38.279 / 38.283     +0.006 / +0.005
+histogram in   hold   0.434 / 0.428       0.134 / 0.129       -0.197 / -0.080
+histogram out  setup  38.015 / 38.007     39.092 / 39.086     -0.009 / -0.006
+histogram out  hold   1.060 / 1.064       0.381 / 0.384       +0.005 / +0.004
+intensity      setup  37.007 / 37.012     38.576 / 38.580     -0.020 / -0.015
+intensity      hold   0.294 / 0.291       0.072 / 0.071       +0.018 / +0.013
+AHB            setup  37.232 / 37.237     38.551 / 38.556     -0.018 / -0.011
+AHB            hold   0.364 / 0.348       0.108 / 0.098       -0.016 / -0.010
+test pins      setup  36.043 / 36.052     38.153 / 38.160     -0.036 / -0.021
+test pins      hold   0.812 / 0.805       0.230 / 0.225       +0.034 / +0.016
+=============  =====  ==================  ==================  ===========================
+
+Of 2,082 port slacks of the top at each corner, only ``hist_in_valid``'s hold differs by more than
+0.05 ns, as in mode func and for the same reason (``sta.tsv`` files its worst hold path under another
+start point). The partition's models passed at both corners, 522 port slacks each, none more than
+0.009 ns from sign-off. The func models gave the same figures as before, with the two known misses at
+each corner (``hist_in_valid`` and ``rst_n``), so the target still exits 2. The whole target took 95 s.
+
 Not built or not checked
 ------------------------
 
-- The partition's Liberty views were written by the flow from its one extraction of the routed
-  partition at all three corners. Sign-off scales wire capacitance by 1.12, 1.00 and 0.88 from slow to
-  fast, so the partition's fast view carries the typical wire load. These are the views that the top
-  was signed off with, and they were not rewritten.
-- The top's Liberty models are of mode ``func`` only, with ``scan_en`` and ``test_mode`` at 0 as in
-  sign-off's func mode. No shift-mode model was written.
+- In the first build the partition's Liberty views came from the flow's one extraction at all three
+  corners, so the fast view carried the typical wire load. Each now comes from its own corner's
+  extraction (run record *Partition views by corner*).
+- Shift-mode models exist at the slow and fast corners only, and the partition's func models were not
+  read back in the harness.
 - The LEF abstracts were checked for ports, supplies and size only. Their obstructions and antenna
   figures were not compared with the GDS.
 - The GDS was copied from the delivered layouts, without a new DRC or LVS run of its own.
