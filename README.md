@@ -98,8 +98,8 @@ byte for byte. Synthesis, the router, the simulator and equivalence are run by
 the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool
 runs each step.
 
-`make handoff` writes the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty at
-three corners, netlists with and without supply pins, SPEF, SDC by mode, the scan chain list and a
+`make handoff` writes the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty of
+mode func at three corners and of mode shift at slow and fast, netlists with and without supply pins, SPEF, SDC by mode, the scan chain list and a
 manifest of checksums) and holds them to each other; the integration notes in `doc/` say how to use
 them.
 
