@@ -49,7 +49,7 @@ early-check: hacc_partition-place
 # Every level from its sources to GDS, the sign-off command on each, then the project's own checks on
 # the sign-off outputs: scan shift through every chain, the four-state reset check, channels and
 # utilization, flat timing and the clock trees across the levels, the power ratios, the placed cells by
-# class and the static IR of both levels at 1.25 times full load. own-checks-fails runs each of those
+# class, the static IR of both levels at 1.25 times full load and the reach of the spare groups. own-checks-fails runs each of those
 # checks on its bad inputs, where each must fail, and the vectors bench run on its copy of the expected
 # beats with one word changed.
 .PHONY: signoff own-checks own-checks-fails
@@ -66,8 +66,9 @@ own-checks:
 	  SCAN_NETLIST_hacc_partition=build/signoff/hacc_partition/layout/final.v
 	$(MAKE) --no-print-directory sim-reset check-channels CHANNEL_DEF=build/hacc/final.def
 	$(MAKE) --no-print-directory check-flat-timing check-clock-tree check-power
-	$(MAKE) --no-print-directory placed-cells ir-budget
+	$(MAKE) --no-print-directory placed-cells ir-budget check-spares
 
 own-checks-fails:
 	$(MAKE) --no-print-directory check-scan-fails sim-reset-fails sim-vectors-fails sim-counters-fails check-channels-fails \
-	  check-flat-timing-fails check-clock-tree-fails check-power-fails placed-cells-fails ir-budget-fails
+	  check-flat-timing-fails check-clock-tree-fails check-power-fails placed-cells-fails ir-budget-fails \
+	  check-spares-fails

@@ -39,3 +39,39 @@ ir-budget-fails:
 coverage-table:
 	python3 scripts/coverage_table.py --level hacc=$(PLAN_SIGNOFF_TOP)=$(PLAN_TOP_RUN) \
 	  --level hacc_partition=$(PLAN_SIGNOFF_BLOCK)=$(PLAN_BLOCK_RUN) -o doc/coverage_table.inc
+
+# SPARE GROUPS
+# Worst Manhattan distance from a placed logic cell to a spare group, against the plan's reach
+SPARE_REACH_hacc_partition = 150
+SPARE_REACH_hacc = 250
+STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+.PHONY: check-spares check-spares-fails spare-pictures
+check-spares:
+	mkdir -p $(PLAN_DIR)
+	$(foreach level,hacc_partition hacc,python3 scripts/spare_reach.py --def build/$(level)/final.def \
+	  --lef $(STDCELL_LEF) --limit $(SPARE_REACH_$(level)) --report $(PLAN_DIR)/spare_reach_$(level).txt \
+	  > $(PLAN_DIR)/spare_reach_$(level).log || { tail -1 $(PLAN_DIR)/spare_reach_$(level).log; exit 1; };)
+	tail -qn 1 $(PLAN_DIR)/spare_reach_hacc_partition.txt $(PLAN_DIR)/spare_reach_hacc.txt
+
+# The partition without the group that serves the most cells
+check-spares-fails:
+	mkdir -p $(PLAN_DIR)
+	python3 scripts/spare_reach.py --def build/hacc_partition/final.def --lef $(STDCELL_LEF) \
+	  --limit $(SPARE_REACH_hacc_partition) > $(PLAN_DIR)/spare_reach_full.txt
+	group=$$(awk '$$1 == "group" { print $$6, $$2 }' $(PLAN_DIR)/spare_reach_full.txt | sort -n | tail -1 | cut -d' ' -f2) && \
+	  python3 scripts/def_without.py --def build/hacc_partition/final.def --pattern "spare_$$(printf %02d $$group)_" \
+	    --out $(PLAN_DIR)/spare_bad.def
+	! python3 scripts/spare_reach.py --def $(PLAN_DIR)/spare_bad.def --lef $(STDCELL_LEF) \
+	  --limit $(SPARE_REACH_hacc_partition) > $(PLAN_DIR)/spare_bad.log
+	grep 'spare reach FAIL' $(PLAN_DIR)/spare_bad.log
+
+# Pictures of each level's groups and their reach, for the run records
+PLAN_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+spare-pictures:
+	python3 scripts/spare_plot.py --def build/hacc_partition/final.def --reach $(SPARE_REACH_hacc_partition) \
+	  --lef $(STDCELL_LEF) $(PLAN_SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef --scale 2.0 \
+	  --out runs/hacc_partition_spares.png
+	python3 scripts/spare_plot.py --def build/hacc/final.def --reach $(SPARE_REACH_hacc) \
+	  --lef $(STDCELL_LEF) $(PLAN_SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  $(PLAN_SRAM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef build/hacc_partition/views/hacc_partition.lef \
+	  --scale 6.0 --out runs/hacc_spares.png

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+"""The hand-off's spare list against the level's netlist and LEF: every spare cell listed once, with its
+netlist master, inside the outline, whole groups, and a clock that is one of the level's input ports."""
+
+import argparse
+import csv
+import re
+import sys
+from collections import Counter, defaultdict
+
+GROUP_CELLS = Counter({"sg13g2_tielo": 2, "sg13g2_tiehi": 1, "sg13g2_nand2_2": 2, "sg13g2_nor2_2": 2,
+                       "sg13g2_inv_2": 2, "sg13g2_mux2_2": 1, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1,
+                       "sg13g2_xor2_1": 1, "sg13g2_buf_4": 1, "sg13g2_sdfrbp_1": 1})
+SPARE = re.compile(r"spare_(\d+)_\w+_\d+")
+
+
+def netlist_spares(path):
+    with open(path) as handle:
+        text = handle.read()
+    found = {}
+    for master, name in re.findall(r"^\s*(sg13g2_\w+)\s+\\?(spare_\S+)\s*\(", text, re.M):
+        found[name] = master
+    return found
+
+
+def lef_outline_and_inputs(path, level):
+    with open(path) as handle:
+        text = handle.read()
+    macro = re.search(rf"^MACRO {re.escape(level)}\s*$(.*?)^END {re.escape(level)}\s*$", text, re.M | re.S)
+    if not macro:
+        sys.exit(f"FAIL {path}: no MACRO {level}")
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", macro.group(1), re.M)
+    inputs = {name for name, block in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro.group(1),
+                                                 re.M | re.S) if re.search(r"DIRECTION\s+INPUT", block)}
+    return (float(size.group(1)), float(size.group(2))), inputs
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--spares", required=True, help="the spare list")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", required=True)
+    args = parser.parse_args()
+
+    (width, height), inputs = lef_outline_and_inputs(args.lef, args.level)
+    in_netlist = netlist_spares(args.netlist)
+    faults = []
+    listed = {}
+    groups = defaultdict(Counter)
+    clocks = defaultdict(set)
+    try:
+        with open(args.spares, newline="") as stream:
+            rows = list(csv.DictReader(stream))
+    except OSError as error:
+        sys.exit(f"FAIL {error}")
+    if not rows or set(rows[0]) != {"instance", "master", "x_um", "y_um", "orientation", "clock"}:
+        sys.exit(f"FAIL {args.spares}: no rows or not the list's columns")
+    for row in rows:
+        name = row["instance"]
+        match = SPARE.fullmatch(name)
+        if not match:
+            faults.append(f"{name} is not a spare cell's name")
+            continue
+        if name in listed:
+            faults.append(f"{name} is listed twice")
+        listed[name] = row["master"]
+        if in_netlist.get(name) != row["master"]:
+            faults.append(f"{name} is {in_netlist.get(name, 'missing')} in the netlist, {row['master']} in the list")
+        x, y = float(row["x_um"]), float(row["y_um"])
+        if not (0 <= x < width and 0 <= y < height):
+            faults.append(f"{name} at {x} {y} lies outside the {width} x {height} um outline")
+        if row["clock"] not in inputs:
+            faults.append(f"{name}: clock {row['clock']} is not an input of {args.level}")
+        groups[match.group(1)][row["master"]] += 1
+        clocks[match.group(1)].add(row["clock"])
+    for name in sorted(set(in_netlist) - set(listed)):
+        faults.append(f"{name} ({in_netlist[name]}) is in the netlist and not in the list")
+    for group, cells in sorted(groups.items()):
+        if cells != GROUP_CELLS:
+            faults.append(f"group {group} holds {dict(cells)}")
+        if len(clocks[group]) != 1:
+            faults.append(f"group {group} gives {len(clocks[group])} clocks")
+    for fault in faults:
+        print(f"FAIL {args.level} spare list: {fault}")
+    if faults:
+        return 1
+    print(f"PASS {args.level} spare list: {len(rows)} cells in {len(groups)} groups, "
+          f"clocks {', '.join(sorted(set().union(*clocks.values())))}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
