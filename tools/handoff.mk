@@ -164,8 +164,17 @@ $(HANDOFF_DIR)/hacc_partition/hacc_partition.scan: $(HANDOFF_DIR)/hacc_partition
 $(HANDOFF_DIR)/hacc/hacc.scan: $(HANDOFF_DIR)/hacc/hacc.v $(HANDOFF_DIR)/hacc_partition/hacc_partition.v
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py $^ --top hacc --list $@
 
+# SPARE CELLS
+# Instance, master, place and the clock of each group's flop, from the DEF that sign-off read
+HANDOFF_SPARE_LEF_hacc = $(HANDOFF_REFERENCE_LEF_hacc)
+HANDOFF_SPARE_LEF_hacc_partition = $(HANDOFF_REFERENCE_LEF_hacc_partition)
+$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).spares.csv): $(HANDOFF_DIR)/%.spares.csv: | handoff-database
+	mkdir -p $(@D)
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/spare_list.py --def $(BUILD_DIR)/$(notdir $*)/final.def \
+	  --lef $(HANDOFF_SPARE_LEF_$(notdir $*)) --out $@
+
 # ALL VIEWS, MANIFEST AND CHECK
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v .scan \
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v .scan .spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(kit_corner_$(corner)).spef) \
 	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),_shift_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc .$(mode).resolved.sdc))
@@ -193,13 +202,19 @@ handoff_check = $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/check_handoff.py --lev
 	--netlist $(2)/$(1).v --pg-netlist $(or $(5),$(2)/$(1).pg.v) --plan $(PROJECT_ROOT)/doc/plan.rst \
 	--limits $(PROJECT_ROOT)/signoff/$(1).limits.toml --taps $(HANDOFF_TAPS_$(1))
 
+# handoff_spare_check LEVEL FOLDER [SPARE_LIST]
+handoff_spare_check = $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/check_spare_list.py --level $(1) \
+	--spares $(or $(3),$(2)/$(1).spares.csv) --netlist $(2)/$(1).v --lef $(2)/$(1).lef
+
 check-handoff:
 	@failed=0; $(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,$(level),$(HANDOFF_DIR)/$(level)) || failed=1;) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_spare_check,$(level),$(HANDOFF_DIR)/$(level)) || failed=1;) \
 	  exit $$failed
 
 # The partition's views with the LEF 0.48 um wider and a pin short, an output given as an input in
 # the slow Liberty, and a bus one bit narrower in the supply netlist must fail on each, and so must the
-# top with its slow func model in place of the shift one.
+# top with its slow func model in place of the shift one, and a spare list with a cell left out and a
+# master changed.
 HANDOFF_BAD = $(HANDOFF_DIR)/check_bad
 check-handoff-fails:
 	rm -rf $(HANDOFF_BAD)
@@ -214,6 +229,12 @@ check-handoff-fails:
 	cp $(HANDOFF_DIR)/hacc/hacc_slow.lib $(HANDOFF_BAD)/hacc_shift_slow.lib
 	! $(call handoff_check,hacc,$(HANDOFF_DIR)/hacc,,,,$(HANDOFF_BAD)/hacc_shift_slow.lib) > $(HANDOFF_BAD)/check_shift.log
 	grep 'FAIL.*hacc_shift_slow.lib times no clock-to-output at scan_out\[0\]' $(HANDOFF_BAD)/check_shift.log
+	sed -e '/^spare_00_xor2_1_0,/d' -e 's/^spare_01_nand2_2_0,sg13g2_nand2_2,/spare_01_nand2_2_0,sg13g2_nand2_1,/' \
+	  $(HANDOFF_DIR)/hacc_partition/hacc_partition.spares.csv > $(HANDOFF_BAD)/hacc_partition.spares.csv
+	! $(call handoff_spare_check,hacc_partition,$(HANDOFF_DIR)/hacc_partition,$(HANDOFF_BAD)/hacc_partition.spares.csv) \
+	  > $(HANDOFF_BAD)/check_spares.log
+	grep 'FAIL.*spare_00_xor2_1_0 (sg13g2_xor2_1) is in the netlist and not in the list' $(HANDOFF_BAD)/check_spares.log
+	grep 'FAIL.*spare_01_nand2_2_0 is sg13g2_nand2_2 in the netlist, sg13g2_nand2_1 in the list' $(HANDOFF_BAD)/check_spares.log
 	@echo "PASS the hand-off check failed on each bad view"
 
 # PORT BUDGETS FROM THE MODELS
