@@ -55,38 +55,164 @@ content_stamp = ( $(call content_sums,$(2)) ) > $(1)
 	check-stage-fails flow-stamps \
 	flow-clean
 
+# FLOW STEPS BY CONTENT
+# The flow's own make compares file dates, which a restored build folder or a fresh checkout gives in
+# no useful order. Its steps are therefore called one by one through the flow's do- targets, which
+# check nothing, and a step is called only when the checksums of what it reads differ from those in
+# its stamp (STEP.sha256 beside its results, written once the step has passed), when one of its
+# results is missing, or when the step before it is redone. What a step reads:
+#  - the results that it loads, and for the first step the netlist and constraints they are copied from
+#  - the level's config.mk, the platform's settings and parasitics, the LEF and Liberty files of every
+#    corner (for the top, the partition's views among them) and the flow's shared scripts
+#  - the flow's script of the step, and the files named by the step's PRE_ and POST_ hook settings and
+#    by the other settings listed below
+#  - the scripts that those hooks source, and the files named by the settings that these read
+# The router's version and thread count head every stamp. The decision is taken when a target's recipe
+# is expanded, so make -n shows it, and the steps of a later target are decided once those before
+# them have run: a step redone with the same result leaves the next one current.
+
+define flow_step
+FLOW_STEPS += $(strip $(1))
+step_script.$(strip $(1)) := $(strip $(2))
+step_loads.$(strip $(1)) := $(strip $(3))
+step_writes.$(strip $(1)) := $(strip $(4)) $(strip $(5))
+step_run.$(strip $(1)) := do-$(strip $(1)) $(addprefix do-,$(patsubst %.odb,%,$(5)))
+endef
+
+#                        step                   flow script           loads                                        writes                                          flow's copies
+$(eval $(call flow_step, 1_synth,               synth_odb,            1_2_yosys.v 1_2_yosys.sdc,                   1_synth.odb 1_synth.sdc,))
+$(eval $(call flow_step, 2_1_floorplan,         floorplan,            1_synth.odb 1_synth.sdc,                     2_1_floorplan.odb 2_1_floorplan.sdc,            2_floorplan.sdc))
+$(eval $(call flow_step, 2_2_floorplan_macro,   macro_place,          2_1_floorplan.odb 2_1_floorplan.sdc,         2_2_floorplan_macro.odb,))
+$(eval $(call flow_step, 2_3_floorplan_tapcell, tapcell,              2_2_floorplan_macro.odb 2_1_floorplan.sdc,   2_3_floorplan_tapcell.odb,))
+$(eval $(call flow_step, 2_4_floorplan_pdn,     pdn,                  2_3_floorplan_tapcell.odb 2_1_floorplan.sdc, 2_4_floorplan_pdn.odb,                          2_floorplan.odb))
+$(eval $(call flow_step, 3_1_place_gp_skip_io,  global_place_skip_io, 2_floorplan.odb 2_floorplan.sdc,             3_1_place_gp_skip_io.odb,))
+$(eval $(call flow_step, 3_2_place_iop,         io_placement,         3_1_place_gp_skip_io.odb 2_floorplan.sdc,    3_2_place_iop.odb,))
+$(eval $(call flow_step, 3_3_place_gp,          global_place,         3_2_place_iop.odb 2_floorplan.sdc,           3_3_place_gp.odb,))
+$(eval $(call flow_step, 3_4_place_resized,     resize,               3_3_place_gp.odb 2_floorplan.sdc,            3_4_place_resized.odb,))
+$(eval $(call flow_step, 3_5_place_dp,          detail_place,         3_4_place_resized.odb 2_floorplan.sdc,       3_5_place_dp.odb,                               3_place.odb 3_place.sdc))
+$(eval $(call flow_step, 4_1_cts,               cts,                  3_place.odb 3_place.sdc,                     4_1_cts.odb 4_cts.sdc,                          4_cts.odb))
+$(eval $(call flow_step, 5_1_grt,               global_route,         4_cts.odb 4_cts.sdc,                         5_1_grt.odb 5_1_grt.sdc,                        5_route.sdc))
+$(eval $(call flow_step, 5_2_route,             detail_route,         5_1_grt.odb 5_1_grt.sdc,                     5_2_route.odb,))
+$(eval $(call flow_step, 5_3_fillcell,          fillcell,             5_2_route.odb 5_1_grt.sdc,                   5_3_fillcell.odb,                               5_route.odb))
+$(eval $(call flow_step, 6_1_fill,              density_fill,         5_route.odb 5_route.sdc,                     6_1_fill.odb,                                   6_1_fill.sdc 6_final.sdc))
+$(eval $(call flow_step, 6_report,              final_report,         6_1_fill.odb 6_1_fill.sdc,                   6_final.odb 6_final.def 6_final.v 6_final.spef,))
+$(eval $(call flow_step, 6_1_merge,             ,                     6_final.def,                                 6_final.gds,))
+
+# The GDS is merged by the flow's gds targets, which have no script of their own.
+step_run.6_1_merge := do-gds
+
+# Settings that name further files that a step reads
+step_settings.2_1_floorplan = MAKE_TRACKS FASTROUTE_TCL FOOTPRINT_TCL
+step_settings.2_2_floorplan_macro = MACRO_PLACEMENT_TCL
+step_settings.2_3_floorplan_tapcell = TAPCELL_TCL
+step_settings.2_4_floorplan_pdn = PDN_TCL
+step_settings.3_2_place_iop = FOOTPRINT_TCL
+step_settings.5_1_grt = FASTROUTE_TCL
+step_settings.6_1_fill = FILL_CONFIG
+step_settings.6_report = RCX_RULES
+step_settings.6_1_merge = GDSOAS_FILES SEAL_GDSOAS KLAYOUT_TECH_FILE GDS_LAYER_MAP
+
+# Settings that name files which every step reads
+LEVEL_SETTINGS = TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES \
+	PLATFORM_TCL
+
+previous_step :=
+$(foreach step,$(FLOW_STEPS),$(eval step_before.$(step) := $(previous_step))$(eval previous_step := $(step)))
+
+define newline
+
+
+endef
+
+# flow_setting LEVEL NAME: the value of a setting as the flow's make sees it. Every setting that a
+# stamp can need is read in one call of the flow's make, the first time one is asked for.
+step_hook_settings = $(if $(step_script.$(1)),$(addsuffix _$(shell echo $(step_script.$(1)) | tr a-z A-Z)_TCL,PRE POST)) \
+	$(step_settings.$(1))
+script_settings = $(sort $(shell cat $(1) /dev/null | grep -o 'env([A-Z0-9_]*)' | tr -d '()' | sed 's/^env//'))
+flow_setting_names = PLATFORM_DIR $(LEVEL_SETTINGS) $(foreach step,$(FLOW_STEPS),$(call step_hook_settings,$(step))) \
+	$(call script_settings,$(wildcard $(PROJECT_ROOT)/flow/scripts/*.tcl))
+flow_setting = $(if $(flow_settings_read.$(1)),,$(eval $(subst ;;,$(newline),$(shell MAKEFLAGS= \
+	$(call flow_make,$(1)) -s $(addprefix print-,$(flow_setting_names)) 2>/dev/null \
+	| sed -n 's/^\([A-Z0-9_]*\): *\(.*\)$$/flow.$(1).\1 := \2;;/p')))$(eval flow_settings_read.$(1) := 1))$(strip $(flow.$(1).$(2)))
+
+# files_only PATHS: those that are files, in the order given; unique WORDS: each word once, in order
+files_only = $(shell for path in $(1); do test -f $$path && echo $$path; done)
+unique = $(if $(1),$(firstword $(1)) $(call unique,$(filter-out $(firstword $(1)),$(1))))
+# sourced SCRIPTS: the scripts with those of the project that they source, and those that these source
+sourced_by = $(addprefix $(PROJECT_ROOT)/flow/scripts/,$(shell cat $(1) /dev/null | sed -n 's|.*HACC_SCRIPTS./\([A-Za-z0-9_.]*\).*|\1|p'))
+sourced = $(if $(filter-out $(1),$(call sourced_by,$(1))),$(call sourced,$(1) $(filter-out $(1),$(call sourced_by,$(1)))),$(1))
+
+level_files = $(PROJECT_ROOT)/flow/$(1)/config.mk \
+	$(addprefix $(call flow_setting,$(1),PLATFORM_DIR)/,config.mk setRC.tcl) \
+	$(wildcard $(call flow_setting,$(1),PLATFORM_DIR)/derate.tcl) \
+	$(addprefix $(FLOW_HOME)/scripts/,load.tcl util.tcl read_liberty.tcl) \
+	$(foreach name,$(LEVEL_SETTINGS),$(call flow_setting,$(1),$(name)))
+step_hooks = $(call sourced,$(filter %.tcl,$(call files_only,$(foreach name,$(call step_hook_settings,$(2)),\
+	$(call flow_setting,$(1),$(name))))))
+step_sources = $(if $(filter 1_synth,$(2)),$(call flow_netlist,$(1)) $(PROJECT_ROOT)/constraints/$(1).func.sdc,\
+	$(addprefix $(call flow_results,$(1))/,$(step_loads.$(2))))
+
+# step_inputs LEVEL STEP: every file that the step reads. The flow's netlist and constraints are
+# copies made by the synth target, so the first step is keyed on their sources, which make -n sees.
+step_inputs = $(call unique,$(call step_sources,$(1),$(2)) $(call level_files,$(1)) \
+	$(wildcard $(FLOW_HOME)/scripts/$(step_script.$(2)).tcl) \
+	$(call files_only,$(foreach name,$(call step_hook_settings,$(2)),$(call flow_setting,$(1),$(name)))) \
+	$(call step_hooks,$(1),$(2)) \
+	$(call files_only,$(foreach name,$(call script_settings,$(call step_hooks,$(1),$(2))),$(call flow_setting,$(1),$(name)))))
+
+step_stamp = $(call flow_results,$(1))/$(2).sha256
+step_sums = echo "$$($(FLOW_PNR) -version) threads $(FLOW_THREADS_$(1))" && \
+	for file in $(call step_inputs,$(1),$(2)); do sum=$$(sha256sum < $$file) && echo "$${sum%% *} $$(basename $$file)" || exit 1; done
+
+# step_stale LEVEL STEP: non-empty when the step must be redone. A step found current stays so for
+# the rest of the call, since nothing before it is redone.
+step_changed = $(shell ( $(call step_sums,$(1),$(2)) ) 2>/dev/null | cmp -s - $(call step_stamp,$(1),$(2)) \
+	&& ls $(addprefix $(call flow_results,$(1))/,$(step_writes.$(2))) >/dev/null 2>&1 || echo changed)
+step_stale = $(strip $(if $(step_current.$(1).$(2)),,\
+	$(if $(or $(if $(step_before.$(2)),$(call step_stale,$(1),$(step_before.$(2)))),$(call step_changed,$(1),$(2))),\
+	  stale,$(eval step_current.$(1).$(2) := 1))))
+
+# flow_steps LEVEL STEPS: a recipe line a step, which either redoes the step and writes its stamp or
+# says that it is kept. The old stamp goes first, so that a step which fails is never taken as current.
+flow_steps = $(foreach step,$(2),$(if $(call step_stale,$(1),$(step)),\
+	rm -f $(call step_stamp,$(1),$(step)) && $(call flow_make,$(1)) $(step_run.$(step)) \
+	  && ( $(call step_sums,$(1),$(step)) ) > $(call step_stamp,$(1),$(step)),\
+	echo "$(1) $(step): inputs unchanged, kept")$(newline))
+
 # NETLIST INTO THE FLOW
-# Because both inputs are named old, the flow would keep a stale 1_synth.odb after a new netlist or
-# new constraints: the database is read again whenever either differs from the copy it was made from.
+# The flow's copies of the netlist and constraints are renewed when they differ from their sources.
 $(addsuffix -synth,$(FLOW_LEVELS)): %-synth:
 	@test -f $(call flow_netlist,$*) || { echo "no netlist $(call flow_netlist,$*)"; exit 1; }
 	mkdir -p $(call flow_results,$*)
-	if ! cmp -s $(call flow_netlist,$*) $(call flow_results,$*)/1_2_yosys.v \
-	    || ! cmp -s $(PROJECT_ROOT)/constraints/$*.func.sdc $(call flow_results,$*)/1_2_yosys.sdc \
-	    || ! test -f $(call flow_results,$*)/1_synth.odb; then \
-	  cp $(call flow_netlist,$*) $(call flow_results,$*)/1_2_yosys.v && \
-	  cp $(PROJECT_ROOT)/constraints/$*.func.sdc $(call flow_results,$*)/1_2_yosys.sdc && \
-	  $(call flow_make,$*) do-1_synth; \
-	fi
+	cmp -s $(call flow_netlist,$*) $(call flow_results,$*)/1_2_yosys.v \
+	  || cp $(call flow_netlist,$*) $(call flow_results,$*)/1_2_yosys.v
+	cmp -s $(PROJECT_ROOT)/constraints/$*.func.sdc $(call flow_results,$*)/1_2_yosys.sdc \
+	  || cp $(PROJECT_ROOT)/constraints/$*.func.sdc $(call flow_results,$*)/1_2_yosys.sdc
+	$(call flow_steps,$*,1_synth)
 
 # FLOORPLAN
 # Floorplan, macros, keep-outs and grid, with the flops swapped for scan flops and the pins placed.
 $(addsuffix -floorplan,$(FLOW_LEVELS)): %-floorplan: %-synth
-	$(call flow_make,$*) floorplan
+	$(call flow_steps,$*,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn)
 
 # GLOBAL PLACEMENT AND ITS CHECK
 # The stage that every landing runs: through global placement and the scan stitch, then the
 # constraint, macro and supply check of each mode.
 $(addsuffix -gp,$(FLOW_LEVELS)): %-gp: %-floorplan
-	$(call flow_make,$*) $(call flow_results,$*)/3_3_place_gp.odb
+	$(call flow_steps,$*,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp)
 	$(call flow_run,$*,$(PROJECT_ROOT)/flow/scripts/check_stage.tcl) HACC_STAGE_DB=3_3_place_gp.odb
 
 # PLACEMENT
 # Through detailed placement, then the DEF that the early sign-off reads.
+placed_def = $(BUILD_DIR)/$(1)/placed.def
+placed_inputs = $(call flow_results,$(1))/3_place.odb $(PROJECT_ROOT)/flow/scripts/write_placed.tcl
 $(addsuffix -place,$(FLOW_LEVELS)): %-place: %-gp
-	$(call flow_make,$*) place
-	$(call flow_run,$*,$(PROJECT_ROOT)/flow/scripts/write_placed.tcl) HACC_STAGE_DB=3_place.odb \
-		HACC_DEF=$(BUILD_DIR)/$*/placed.def
+	$(call flow_steps,$*,3_4_place_resized 3_5_place_dp)
+	$(if $(or $(call step_stale,$*,3_5_place_dp),\
+	    $(call content_changed,$(call placed_def,$*).sha256,$(call placed_inputs,$*),$(call placed_def,$*))),\
+	  $(call flow_run,$*,$(PROJECT_ROOT)/flow/scripts/write_placed.tcl) HACC_STAGE_DB=3_place.odb \
+	    HACC_DEF=$(call placed_def,$*) && $(call content_stamp,$(call placed_def,$*).sha256,$(call placed_inputs,$*)),\
+	  echo "$*-place: placed database unchanged, DEF kept")
 
 # EARLY PARTITION VIEWS
 # From the placed partition, with constraints that leave out the port drivers: these name the slow
@@ -101,32 +227,24 @@ hacc_partition-abstract:
 	$(call flow_make,hacc_partition) ABSTRACT_SOURCE=3_views CORNERS=fast do-generate_abstract
 
 # CLOCK TREE, ROUTING AND FINISHING
-# Each stage saves its database in the flow's results; a later target restarts from the first stage
-# whose inputs changed.
 $(addsuffix -cts,$(FLOW_LEVELS)): %-cts: %-place
-	$(call flow_make,$*) cts
+	$(call flow_steps,$*,4_1_cts)
 
 $(addsuffix -grt,$(FLOW_LEVELS)): %-grt: %-cts
-	$(call flow_make,$*) $(call flow_results,$*)/5_1_grt.odb
+	$(call flow_steps,$*,5_1_grt)
 
 $(addsuffix -route,$(FLOW_LEVELS)): %-route: %-grt
-	$(call flow_make,$*) route
+	$(call flow_steps,$*,5_2_route 5_3_fillcell)
 
-# The final database, its DEF and the merged GDS, with copies where sign-off reads them. The flow
-# merges the GDS again at every call, so it is called only when the content of the routed database or
-# of a merge input has changed, and a copy is only renewed when it differs; the top is then not laid
-# out again for nothing.
-final_gds = $(call flow_results,$(1))/6_final.gds
-final_stamp = $(call final_gds,$(1)).sha256
-final_inputs = $(call flow_results,$(1))/5_route.odb $(if $(filter hacc,$(1)),$(sort $(wildcard $(MERGE_DIR)/*.gds)))
+# The final database, its DEF and the merged GDS, with copies where sign-off reads them. A copy is only
+# renewed when it differs, so that the top is not laid out again for nothing.
 $(addsuffix -final,$(FLOW_LEVELS)): %-final: %-route
-	$(if $(call content_changed,$(call final_stamp,$*),$(call final_inputs,$*),$(call final_gds,$*)),\
-	  $(call flow_make,$*) finish && $(call content_stamp,$(call final_stamp,$*),$(call final_inputs,$*)),\
-	  echo "$*-final: routed database and merge inputs unchanged, GDS kept")
+	$(call flow_steps,$*,6_1_fill 6_report 6_1_merge)
 	mkdir -p $(call level_out,$*)
 	cmp -s $(call flow_results,$*)/6_final.def $(call level_out,$*)/final.def \
 	  || cp $(call flow_results,$*)/6_final.def $(call level_out,$*)/final.def
-	cmp -s $(call final_gds,$*) $(call level_out,$*)/final.gds || cp $(call final_gds,$*) $(call level_out,$*)/final.gds
+	cmp -s $(call flow_results,$*)/6_final.gds $(call level_out,$*)/final.gds \
+	  || cp $(call flow_results,$*)/6_final.gds $(call level_out,$*)/final.gds
 
 # PARTITION VIEWS FOR THE TOP
 # From the routed partition with its extracted parasitics, and from constraints without the port
@@ -188,8 +306,11 @@ hacc-final: hacc-merge-gds
 # Stamps for a build whose outputs are known to belong to their inputs, such as a delivered build from
 # before the stamps: each output that exists gets its stamp, and nothing is redone.
 flow-stamps:
-	$(foreach level,$(FLOW_LEVELS),if test -f $(call final_gds,$(level)); then \
-	  $(call content_stamp,$(call final_stamp,$(level)),$(call final_inputs,$(level))); fi;)
+	$(foreach level,$(FLOW_LEVELS),$(foreach step,$(FLOW_STEPS),\
+	  if ls $(addprefix $(call flow_results,$(level))/,$(step_writes.$(step))) >/dev/null 2>&1; then \
+	    ( $(call step_sums,$(level),$(step)) ) > $(call step_stamp,$(level),$(step)); fi$(newline)))
+	$(foreach level,$(FLOW_LEVELS),if test -f $(call placed_def,$(level)); then \
+	  $(call content_stamp,$(call placed_def,$(level)).sha256,$(call placed_inputs,$(level))); fi;)
 	if test -f $(VIEWS_DIR)/hacc_partition.lef; then $(call content_stamp,$(VIEWS_STAMP),$(VIEWS_INPUTS)); fi
 	if test -f $(MERGE_DIR)/$(MOTION_SRAM).gds; then \
 	  $(call content_stamp,$(MERGE_DIR)/$(MOTION_SRAM).sha256,$(MOTION_MERGE_INPUTS)); fi
