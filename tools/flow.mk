@@ -67,6 +67,7 @@ content_stamp = ( $(call content_sums,$(2)) ) > $(1)
 #  - the flow's script of the step, and the files named by the step's PRE_ and POST_ hook settings and
 #    by the other settings listed below
 #  - the scripts that those hooks source, and the files named by the settings that these read
+#  - the files that the project's constraints source, where the step reads them
 # The router's version and thread count head every stamp. The decision is taken when a target's recipe
 # is expanded, so make -n shows it, and the steps of a later target are decided once those before
 # them have run: a step redone with the same result leaves the next one current.
@@ -151,6 +152,8 @@ step_hooks = $(call sourced,$(filter %.tcl,$(call files_only,$(foreach name,$(ca
 	$(call flow_setting,$(1),$(name))))))
 step_sources = $(if $(filter 1_synth,$(2)),$(call flow_netlist,$(1)) $(PROJECT_ROOT)/constraints/$(1).func.sdc,\
 	$(addprefix $(call flow_results,$(1))/,$(step_loads.$(2))))
+# constraint_sources SDC_FILES: the files that the constraints source
+constraint_sources = $(call files_only,$(shell cat $(1) /dev/null | sed -n 's/^ *source  *\([^ ;]*\).*/\1/p'))
 
 # step_inputs LEVEL STEP: every file that the step reads. The flow's netlist and constraints are
 # copies made by the synth target, so the first step is keyed on their sources, which make -n sees.
@@ -158,7 +161,9 @@ step_inputs = $(call unique,$(call step_sources,$(1),$(2)) $(call level_files,$(
 	$(wildcard $(FLOW_HOME)/scripts/$(step_script.$(2)).tcl) \
 	$(call files_only,$(foreach name,$(call step_hook_settings,$(2)),$(call flow_setting,$(1),$(name)))) \
 	$(call step_hooks,$(1),$(2)) \
-	$(call files_only,$(foreach name,$(call script_settings,$(call step_hooks,$(1),$(2))),$(call flow_setting,$(1),$(name)))))
+	$(call files_only,$(foreach name,$(call script_settings,$(call step_hooks,$(1),$(2))),$(call flow_setting,$(1),$(name)))) \
+	$(call constraint_sources,$(filter $(PROJECT_ROOT)/constraints/%.sdc,$(call step_sources,$(1),$(2)) \
+	  $(foreach name,$(call script_settings,$(call step_hooks,$(1),$(2))),$(call flow_setting,$(1),$(name))))))
 
 step_stamp = $(call flow_results,$(1))/$(2).sha256
 step_sums = echo "$$($(FLOW_PNR) -version) threads $(FLOW_THREADS_$(1))" && \
