@@ -125,16 +125,20 @@ define newline
 
 endef
 
-# flow_setting LEVEL NAME: the value of a setting as the flow's make sees it. Every setting that a
-# stamp can need is read in one call of the flow's make, the first time one is asked for.
+# step_hook_settings STEP: its PRE_ and POST_ hooks and its settings above; script_settings SCRIPTS:
+# the settings that they read
 step_hook_settings = $(if $(step_script.$(1)),$(addsuffix _$(shell echo $(step_script.$(1)) | tr a-z A-Z)_TCL,PRE POST)) \
 	$(step_settings.$(1))
 script_settings = $(sort $(shell cat $(1) /dev/null | grep -o 'env([A-Z0-9_]*)' | tr -d '()' | sed 's/^env//'))
 flow_setting_names = PLATFORM_DIR $(LEVEL_SETTINGS) $(foreach step,$(FLOW_STEPS),$(call step_hook_settings,$(step))) \
 	$(call script_settings,$(wildcard $(PROJECT_ROOT)/flow/scripts/*.tcl))
-flow_setting = $(if $(flow_settings_read.$(1)),,$(eval $(subst ;;,$(newline),$(shell MAKEFLAGS= \
+
+# flow_setting LEVEL NAME: the value of a setting as the flow's make sees it. Every setting that a
+# stamp can need is read in one call of the flow's make, the first time one is asked for.
+flow_setting = $(strip $(if $(flow_settings_read.$(1)),,$(eval $(subst ;;,$(newline),$(shell MAKEFLAGS= \
 	$(call flow_make,$(1)) -s $(addprefix print-,$(flow_setting_names)) 2>/dev/null \
-	| sed -n 's/^\([A-Z0-9_]*\): *\(.*\)$$/flow.$(1).\1 := \2;;/p')))$(eval flow_settings_read.$(1) := 1))$(strip $(flow.$(1).$(2)))
+	| sed -n 's/^\([A-Z0-9_]*\): *\(.*\)$$/flow.$(1).\1 := \2;;/p')))$(eval flow_settings_read.$(1) := 1)\
+	$(if $(flow.$(1).PLATFORM_DIR),,$(error the flow's make gave no settings for $(1))))$(flow.$(1).$(2)))
 
 # files_only PATHS: those that are files, in the order given; unique WORDS: each word once, in order
 files_only = $(shell for path in $(1); do test -f $$path && echo $$path; done)
