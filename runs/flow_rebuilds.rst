@@ -67,7 +67,9 @@ and one checksum line for each input:
   constraints source
 
 The hooks are found from the settings as the flow's make sees them, so a new hook named in a level's
-``config.mk`` is keyed in its step without a change to the include. The stamp is removed before a step
+``config.mk`` is keyed in its step without a change to the include. With ``PRE_GLOBAL_PLACE_TCL``
+added to the partition's ``config.mk`` for a new script, that script was among the inputs of
+``3_3_place_gp`` and of no other step (checked on the list of inputs, not built). The stamp is removed before a step
 runs and written once it has passed. The GDS merge is the last step (``6_1_merge``) and its stamp
 replaces ``6_final.gds.sha256``. The steps of a target are decided when its recipe is expanded, so
 ``make -n`` shows the decision, and a later target is decided after the earlier ones have run. A step
