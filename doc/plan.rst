@@ -495,6 +495,80 @@ idle / full load, cells       well under 15%      stage and top unit gates close
 
 The macro figures rest on the typical SRAM Liberty and are estimates until the bench runs measure them.
 
+Spare cells and decap
+=====================
+
+Both levels carry spare groups in their base layers, so that a functional change after tape-out needs
+new metal only. Every group is the same:
+
+==================  ======  ====================================================
+cell                count   connection
+==================  ======  ====================================================
+``sg13g2_sdfrbp_1``  1      clock from the logic around it, scan chain, ``scan_en``;
+                            data tied low, reset tied high, outputs open
+``sg13g2_mux2_2``    1      inputs tied, output open
+``sg13g2_xor2_1``    1      inputs tied, output open
+``sg13g2_buf_4``     1      input tied, output open
+``sg13g2_nand2_2``   2      inputs tied, outputs open
+``sg13g2_nor2_2``    2      inputs tied, outputs open
+``sg13g2_a21oi_1``   1      inputs tied, output open
+``sg13g2_o21ai_1``   1      inputs tied, output open
+``sg13g2_inv_2``     2      inputs tied, outputs open
+``sg13g2_tiehi``     1      the flop's reset and seven gate inputs
+``sg13g2_tielo``     2      the flop's data and seven gate inputs; eight gate inputs
+==================  ======  ====================================================
+
+A group has 24 tied inputs. One tie cell of each kind would drive 12 of them, over the kit's fanout limit
+of 8, which also binds tie cells, so the group has a second ``sg13g2_tielo``. An ECO cuts a tie on metal
+and so needs no new tie cell. The cells are named ``spare_<group>_<cell>_<n>`` (for example
+``spare_07_nand2_2_1``) and stand in three rows, 24.96 um wide and 11.34 um high, which fits a channel
+between partitions.
+
+The spare flop is a full member of the base. Its clock pin joins the clock net of the nearest functional
+flop after the first global placement, so the tree balances it like any other sink, and the chains take
+it like any other scan flop. Only its data and reset are tied, so the scan checks need no exception and
+a flop taken by an ECO stays scanned. In the partitions every spare flop is on the gated ``clk``; at the
+top the groups in the AHB corner are on ``hclk`` and the rest on ``clk``.
+
+The groups are fixed before global placement. Each level has a staggered grid, with points where the sum
+of the two indexes is even, so that every point of the plane is within one pitch (Manhattan) of a grid
+point. A point on a macro is dropped, and the others take the nearest free footprint within half a
+pitch. Every second row is then sampled at 20 um, and each sample that no group reaches within the reach
+less 15 um gets a group at the free footprint that reaches the most samples still left out. This covers
+the side gaps, the pin channels, the channels between partitions and the strip below them with fewer
+groups than points pulled off the macros would.
+
+==========================  ==================  ==================
+item                        partition           top
+==========================  ==================  ==================
+reach (Manhattan)           150 um              250 um
+grid pitch                  135 um              225 um
+groups on the grid          26                  76
+groups for coverage         19                  36
+groups in all               45                  112
+spare cells                 675                 1,680
+==========================  ==================  ==================
+
+The first estimate was about 24 groups a partition and 50 at the top, which assumed that the reach
+diamonds tile the standard-cell area. The side gaps (97 um), the pin channels (43 um), the channels
+(30 um) and the strip (25 um) are too narrow for that, so each group there reaches a band rather than a
+diamond. At the top the grid also covers the rows above the partitions that the placer leaves empty,
+since the groups are fixed before placement.
+
+The top's strip below the partitions holds the histogram port buffers, which are fixed above their pins
+after global placement. They fill its lowest row (905 of its 933 cells in run top-strip) and spill into
+the second. A group that only the channels served would leave the buffers under the middle of each
+partition about 490 um from it, so the strip's lowest two rows are kept free of groups and groups stand
+in its upper rows. The buffer placement treats every cell fixed before it as taken.
+
+The partitions' rows also get decap cells, about a quarter of their free sites at an estimated 10 fF/um2
+of gate area, placed where the drop map of the placed and globally routed partition is worst. They go in
+before detailed routing, so that the router sees their Metal1. Release 1.0 kept them out of the
+partitions because decap added with the fill after routing was expected to break the Metal1 spacing
+rule M1.b. A partition filled that way passed the deck with no marker (run record *Spare cells and
+decap*), so that failure was not reproduced here. The top's fill already includes decap cells, which
+pass the deck there. A metal-only ECO keeps the decap as part of the base.
+
 Sizes and margins
 =================
 

@@ -97,12 +97,12 @@ export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(HACC_SCRIPTS)/layer_adjust.tcl
 
 # DECAP
-# About a quarter of the free sites, at an estimated 10 fF/um2 of gate area (28 fF for decap_8).
+# About a quarter of the free sites, at an estimated 10 fF/um2 of gate area (28 fF for decap_8), before
+# detailed routing so that the router sees their Metal1.
 export PRE_DETAIL_ROUTE_TCL = $(HACC_SCRIPTS)/partition_decap.tcl
 export HACC_DECAP_CELLS = sg13g2_decap_8 28 sg13g2_decap_4 14
 export HACC_DECAP_TARGET = 350000
 
 # FINISHING
-# Decap added with the fill after routing breaks the kit's Metal1 spacing rule (M1.b), so the fill
-# after routing is plain fill cells.
+# The decap is placed before routing, so the fill after routing is plain fill cells.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,5 +1,5 @@
-# Decap cells go in before detailed routing, where the drop map is worst first. The router then sees
-# their Metal1: added with the fill after routing, they broke the spacing rule M1.b against routed wires.
+# Decap cells go in before detailed routing, where the drop map is worst first, so that the router sees
+# their Metal1.
 analyze_power_grid -net VDD
 insert_decap -target_cap $::env(HACC_DECAP_TARGET) -cells $::env(HACC_DECAP_CELLS)
 global_connect
