@@ -102,7 +102,7 @@ export CTS_BUF_DISTANCE = 600
 # bound keeps the top's registers and the partitions' insides together. CTS_ARGS takes the place of
 # the two settings above, which it repeats.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15 -buf_list {sg13g2_buf_8 sg13g2_buf_16}
 # The partitions' clk pins are delayed after the tree to the top's mean latency, less the views'
 # insertion delay, by up to 8 clock buffers each (a step of about 0.1 ns at the slow corner).
 export HACC_PARTITION_LATENCY_CELL = sg13g2_buf_8
