@@ -99,8 +99,10 @@ export CTS_CLUSTER_SIZE = 8
 # 4.4 ns at the default distance.
 export CTS_BUF_DISTANCE = 600
 # Unbounded, the tree builder spends 2.9 ns of skew on timing, which also makes the tree later; the
-# bound keeps the top's registers and the partitions' insides together. CTS_ARGS takes the place of
-# the two settings above, which it repeats.
+# bound keeps the top's registers and the partitions' insides together. Drive 1 and 4 buffers in the
+# trunk cost about 0.19 ns a stage across the die, which the rst_n budget at the slow corner can't
+# carry, so the tree takes buf_8 and buf_16 only. CTS_ARGS takes the place of the two settings above,
+# which it repeats.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15 -buf_list {sg13g2_buf_8 sg13g2_buf_16}
 # The partitions' clk pins are delayed after the tree to the top's mean latency, less the views'
