@@ -1,8 +1,8 @@
-// Simulation model of the kit's single-port SRAMs with a stuck data bit and an access check.
+// Simulation model of the kit's single-port SRAMs with injected faults and an access check.
 `timescale 1ns/1ps
 
-// A_DOUT is the kit core's own unless the bench's fault_macro names this macro, and then bit fault_bit
-// reads as fault_value.
+// The kit core runs unchanged unless the bench's fault_macro names this macro. Then fault_kind picks the
+// fault, which acts on the core's address, its bit mask or A_DOUT.
 module hacc_sram_model #(
   parameter int ADDR_BITS = 9
 ) (
@@ -25,10 +25,13 @@ module hacc_sram_model #(
   input  wire [63:0]          A_BIST_BM
 );
 
-  wire [63:0] core_dout;
-  wire [63:0] stuck;
-  string      name;
-  int         number;
+  wire [63:0]          core_dout;
+  wire [ADDR_BITS-1:0] core_addr;
+  wire [ADDR_BITS-1:0] core_bist_addr;
+  wire [63:0]          core_bm;
+  wire [63:0]          core_bist_bm;
+  string               name;
+  int                  number;
 
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (64),
@@ -38,23 +41,65 @@ module hacc_sram_model #(
     .A_MEN       (A_MEN),
     .A_WEN       (A_WEN),
     .A_REN       (A_REN),
-    .A_ADDR      (A_ADDR),
+    .A_ADDR      (core_addr),
     .A_DLY       (A_DLY),
     .A_DIN       (A_DIN),
     .A_DOUT      (core_dout),
-    .A_BM        (A_BM),
+    .A_BM        (core_bm),
     .A_BIST_CLK  (A_BIST_CLK),
     .A_BIST_EN   (A_BIST_EN),
     .A_BIST_MEN  (A_BIST_MEN),
     .A_BIST_WEN  (A_BIST_WEN),
     .A_BIST_REN  (A_BIST_REN),
-    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_ADDR (core_bist_addr),
     .A_BIST_DIN  (A_BIST_DIN),
-    .A_BIST_BM   (A_BIST_BM)
+    .A_BIST_BM   (core_bist_bm)
   );
 
-  // STUCK BIT
-  assign stuck  = (number >= 0 && hacc_tb_pkg::fault_macro == number) ? 64'd1 << hacc_tb_pkg::fault_bit : 64'd0;
+  // FAULT SELECT
+  wire        chosen   = number >= 0 && hacc_tb_pkg::fault_macro == number;
+  wire [63:0] data_bit = 64'd1 << hacc_tb_pkg::fault_bit;
+
+  // ADDRESS FAULTS
+  // Both ports go through the same decoder, so the fault acts on each address before the core's port select.
+  function automatic logic [ADDR_BITS-1:0] decoded(logic [ADDR_BITS-1:0] address, bit active, int kind, int index,
+                                                   bit value, int alias_address, int alias_row);
+    if (active && kind == hacc_tb_pkg::FAULT_ALIAS && address == ADDR_BITS'(alias_address))
+      return ADDR_BITS'(alias_row);
+    if (active && kind == hacc_tb_pkg::FAULT_ADDRESS)
+      address[index] = value;
+    return address;
+  endfunction
+
+  assign core_addr      = decoded(A_ADDR, chosen, hacc_tb_pkg::fault_kind, hacc_tb_pkg::fault_bit,
+                                  hacc_tb_pkg::fault_value, hacc_tb_pkg::fault_address, hacc_tb_pkg::fault_row);
+  assign core_bist_addr = decoded(A_BIST_ADDR, chosen, hacc_tb_pkg::fault_kind, hacc_tb_pkg::fault_bit,
+                                  hacc_tb_pkg::fault_value, hacc_tb_pkg::fault_address, hacc_tb_pkg::fault_row);
+
+  // LOST WRITE
+  wire [63:0] lost = (chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_WRITE) ? data_bit : 64'd0;
+
+  assign core_bm      = A_BM & ~lost;
+  assign core_bist_bm = A_BIST_BM & ~lost;
+
+  // STUCK CELL
+  // The cell is seen only through reads, so A_DOUT is overridden after every read of its address, write-through
+  // included, which is what an array cell stuck at fault_value gives.
+  wire                 bist_port  = A_BIST_EN === 1'b1;
+  wire                 port_clock = bist_port ? A_BIST_CLK : A_CLK;
+  wire                 port_read  = bist_port ? (A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1) : (A_MEN === 1'b1 && A_REN === 1'b1);
+  wire [ADDR_BITS-1:0] port_addr  = bist_port ? A_BIST_ADDR : A_ADDR;
+  logic                cell_read  = 1'b0;
+
+  always @(posedge port_clock)
+    if (port_read)
+      cell_read <= port_addr == ADDR_BITS'(hacc_tb_pkg::fault_address);
+
+  // READ OUTPUT
+  wire        read_fault = chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_READ;
+  wire        cell_fault = chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_CELL && cell_read;
+  wire [63:0] stuck      = (read_fault || cell_fault) ? data_bit : 64'd0;
+
   assign A_DOUT = (core_dout & ~stuck) | (hacc_tb_pkg::fault_value ? stuck : 64'd0);
 
   // MACRO NUMBER

@@ -77,11 +77,20 @@ package hacc_tb_pkg;
   localparam int COUNT_ZERO   = 3;
   localparam int COUNT_ARITH  = 4;
 
-  // MACRO FAULT
-  // Read by the SRAM models: bit fault_bit of macro fault_macro (BIST_FAIL order) reads as fault_value.
-  int fault_macro = -1;
-  int fault_bit   = 0;
-  bit fault_value = 1'b0;
+  // MACRO FAULTS
+  // Read by the SRAM models. Only macro fault_macro (BIST_FAIL order) is faulty, with fault_kind:
+  localparam int FAULT_READ    = 0;   // bit fault_bit of A_DOUT reads as fault_value
+  localparam int FAULT_ALIAS   = 1;   // address fault_address reaches row fault_row
+  localparam int FAULT_ADDRESS = 2;   // address bit fault_bit stuck at fault_value
+  localparam int FAULT_WRITE   = 3;   // writes leave bit fault_bit as it was
+  localparam int FAULT_CELL    = 4;   // bit fault_bit of address fault_address holds fault_value
+
+  int fault_macro   = -1;
+  int fault_kind    = FAULT_READ;
+  int fault_bit     = 0;
+  bit fault_value   = 1'b0;
+  int fault_address = 0;
+  int fault_row     = 0;
 
   function automatic int accumulate(int prev, int weight, int count);
     int sum;
@@ -2573,8 +2582,9 @@ module hacc_tb;
     reg_expect(REG_BIST_DONE, 32'h0, "BIST_DONE after a reset that follows a failed BIST");
     reg_expect(REG_STATUS, 32'h0, "STATUS after a reset that follows a failed BIST");
 
-    // a stuck bit in each macro
+    // a stuck bit in each macro, then faults inside the array
     run_bist_faults();
+    run_bist_array_faults();
   endtask
 
   // BIST that must fail on every macro: each done bit sets, as does each fail bit and STATUS[3]
@@ -2599,47 +2609,102 @@ module hacc_tb;
   // One data bit stuck at 0, then at 1, in each macro in turn: BIST fails on that macro alone. After a reset
   // the registers read their reset values, and the next pass finds the macro sound again.
   task automatic run_bist_faults();
-    logic [31:0] value;
-    longint started;
-    int polls;
     /*verilator unroll_disable*/
     for (int macro = 0; macro < 20; macro++) begin
       /*verilator unroll_disable*/
       for (int level = 0; level < 2; level++) begin
+        fault_kind  = FAULT_READ;
         fault_bit   = (13 * macro + 32 * level) % 64;
         fault_value = 1'(level);
-        fault_macro = macro;
-        reg_write(REG_CTRL, 32'h2);
-        started = cycle;
-        reg_read(REG_STATUS, value);
-        if (value[2:1] !== 2'b01)
-          fail($sformatf("macro %0d bit %0d stuck at %0d: STATUS 0x%02h just after the BIST start, expected running",
-                         macro, fault_bit, level, value[5:0]));
-        wait_until(started + 10 * 512 - BIST_EARLY);
-        polls = 0;
-        do begin
-          reg_read(REG_BIST_DONE, value);
-          polls++;
-        end while (value[19:0] !== 20'hFFFFF && polls < 20);
-        if (value !== 32'h000F_FFFF)
-          fail($sformatf("macro %0d bit %0d stuck at %0d: BIST_DONE 0x%05h, expected every macro done",
-                         macro, fault_bit, level, value));
-        reg_read(REG_STATUS, value);
-        if (value[5:0] !== 6'b001100)
-          fail($sformatf("macro %0d bit %0d stuck at %0d: STATUS 0x%02h, expected done, failed, idle and disabled",
-                         macro, fault_bit, level, value[5:0]));
-        reg_read(REG_BIST_FAIL, value);
-        if (value !== 32'(1 << macro))
-          fail($sformatf("macro %0d bit %0d stuck at %0d: BIST_FAIL 0x%05h, expected 0x%05h",
-                         macro, fault_bit, level, value, 32'(1 << macro)));
-        push_event(EVENT_IRQ_SET, 1, 0);
-        fault_macro = -1;
-        power_on_reset();
-        reg_expect(REG_STATUS, 32'h0, "STATUS after a reset that follows a BIST with a stuck bit");
-        reg_expect(REG_BIST_DONE, 32'h0, "BIST_DONE after a reset that follows a BIST with a stuck bit");
-        reg_expect(REG_BIST_FAIL, 32'h0, "BIST_FAIL after a reset that follows a BIST with a stuck bit");
+        bist_fault_pass(macro, $sformatf("macro %0d bit %0d stuck at %0d", macro, fault_bit, level));
       end
     end
+  endtask
+
+  // Faults inside the array and on its address and write paths, four kinds on one macro of each size: bank A lo of
+  // partition 0, the motion store and frame macro 0. A stream after each pass checks normal operation with the
+  // macro sound again.
+  task automatic run_bist_array_faults();
+    int macros [3] = '{0, 16, 17};
+    int bits [3] = '{9, 6, 8};
+    int pass;
+    pass = 0;
+    /*verilator unroll_disable*/
+    for (int size = 0; size < 3; size++) begin
+      int macro;
+      int top;
+      macro = macros[size];
+      top = (1 << bits[size]) - 1;
+
+      fault_kind    = FAULT_ALIAS;
+      fault_address = (size == 1) ? 5 : top - 37;
+      fault_row     = (size == 1) ? top - 2 : 44;
+      array_fault_pass(macro, $sformatf("macro %0d address %0d aliased to row %0d", macro, fault_address, fault_row), pass);
+
+      fault_kind  = FAULT_ADDRESS;
+      fault_bit   = (size == 1) ? bits[size] - 1 : size;
+      fault_value = 1'(size == 2);
+      array_fault_pass(macro, $sformatf("macro %0d address bit %0d stuck at %0d", macro, fault_bit, fault_value), pass);
+
+      fault_kind = FAULT_WRITE;
+      fault_bit  = 21 * size + 5;
+      array_fault_pass(macro, $sformatf("macro %0d write of bit %0d lost", macro, fault_bit), pass);
+
+      fault_kind    = FAULT_CELL;
+      fault_address = top / 3 + size;
+      fault_bit     = 63 - 17 * size;
+      fault_value   = 1'(size != 1);
+      array_fault_pass(macro, $sformatf("macro %0d cell %0d bit %0d stuck at %0d", macro, fault_address, fault_bit,
+                                        fault_value), pass);
+    end
+  endtask
+
+  task automatic array_fault_pass(input int macro, input string what, inout int pass);
+    bist_fault_pass(macro, what);
+    configure();
+    clear_plans();
+    plan_moving_frames(3, 4, pass);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    plan_burst(SET_MARGIN, EXPECT_SET);
+    run_stream(300, 400 + 10 * pass, seed + pass);
+    check_counters({what, ", stream after the reset"});
+    reg_write(REG_CTRL, 32'h0);
+    wait_cycles(40);
+    pass++;
+  endtask
+
+  // BIST with the fault of the package set on one macro: every done bit sets and that macro's fail bit alone.
+  // The fault is then removed and both resets applied.
+  task automatic bist_fault_pass(input int macro, input string what);
+    logic [31:0] value;
+    longint started;
+    int polls;
+    fault_macro = macro;
+    reg_write(REG_CTRL, 32'h2);
+    started = cycle;
+    reg_read(REG_STATUS, value);
+    if (value[2:1] !== 2'b01)
+      fail($sformatf("%s: STATUS 0x%02h just after the BIST start, expected running", what, value[5:0]));
+    wait_until(started + 10 * 512 - BIST_EARLY);
+    polls = 0;
+    do begin
+      reg_read(REG_BIST_DONE, value);
+      polls++;
+    end while (value[19:0] !== 20'hFFFFF && polls < 20);
+    if (value !== 32'h000F_FFFF)
+      fail($sformatf("%s: BIST_DONE 0x%05h, expected every macro done", what, value));
+    reg_read(REG_STATUS, value);
+    if (value[5:0] !== 6'b001100)
+      fail($sformatf("%s: STATUS 0x%02h, expected done, failed, idle and disabled", what, value[5:0]));
+    reg_read(REG_BIST_FAIL, value);
+    if (value !== 32'(1 << macro))
+      fail($sformatf("%s: BIST_FAIL 0x%05h, expected 0x%05h", what, value, 32'(1 << macro)));
+    push_event(EVENT_IRQ_SET, 1, 0);
+    fault_macro = -1;
+    power_on_reset();
+    reg_expect(REG_STATUS, 32'h0, {"STATUS after a reset that follows a BIST with ", what});
+    reg_expect(REG_BIST_DONE, 32'h0, {"BIST_DONE after a reset that follows a BIST with ", what});
+    reg_expect(REG_BIST_FAIL, 32'h0, {"BIST_FAIL after a reset that follows a BIST with ", what});
   endtask
 
   // Releases the resets just after a rising hclk edge, so that the next address phase falls in the first cycle
