@@ -57,50 +57,66 @@ module hacc_sram_model #(
   );
 
   // FAULT SELECT
-  wire        chosen   = number >= 0 && hacc_tb_pkg::fault_macro == number;
-  wire [63:0] data_bit = 64'd1 << hacc_tb_pkg::fault_bit;
+  // Worked out only when fault_macro changes. Continuous assignments on the package variables, or a wait on each
+  // of them, slowed every run by a tenth to a fifth.
+  logic                 alias_on      = 1'b0;
+  logic [ADDR_BITS-1:0] alias_address = '0;
+  logic [ADDR_BITS-1:0] alias_row     = '0;
+  logic [ADDR_BITS-1:0] address_kept  = '1;
+  logic [ADDR_BITS-1:0] address_set   = '0;
+  logic [63:0]          lost          = '0;
+  logic                 cell_on       = 1'b0;
+  logic [ADDR_BITS-1:0] cell_address  = '0;
+  logic [63:0]          read_mask     = '0;
+  logic [63:0]          cell_mask     = '0;
+  logic                 stuck_level   = 1'b0;
+
+  always @(number, hacc_tb_pkg::fault_macro) begin
+    bit          chosen;
+    logic [63:0] data_bit;
+    chosen        = number >= 0 && hacc_tb_pkg::fault_macro == number;
+    data_bit      = 64'd1 << hacc_tb_pkg::fault_bit;
+    alias_on      = chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_ALIAS;
+    alias_address = ADDR_BITS'(hacc_tb_pkg::fault_address);
+    alias_row     = ADDR_BITS'(hacc_tb_pkg::fault_row);
+    address_kept  = '1;
+    address_set   = '0;
+    if (chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_ADDRESS) begin
+      address_kept[hacc_tb_pkg::fault_bit] = 1'b0;
+      address_set[hacc_tb_pkg::fault_bit]  = hacc_tb_pkg::fault_value;
+    end
+    lost          = (chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_WRITE) ? data_bit : 64'd0;
+    cell_on       = chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_CELL;
+    cell_address  = ADDR_BITS'(hacc_tb_pkg::fault_address);
+    read_mask     = (chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_READ) ? data_bit : 64'd0;
+    cell_mask     = cell_on ? data_bit : 64'd0;
+    stuck_level   = hacc_tb_pkg::fault_value;
+  end
 
   // ADDRESS FAULTS
   // Both ports go through the same decoder, so the fault acts on each address before the core's port select.
-  function automatic logic [ADDR_BITS-1:0] decoded(logic [ADDR_BITS-1:0] address, bit active, int kind, int index,
-                                                   bit value, int alias_address, int alias_row);
-    if (active && kind == hacc_tb_pkg::FAULT_ALIAS && address == ADDR_BITS'(alias_address))
-      return ADDR_BITS'(alias_row);
-    if (active && kind == hacc_tb_pkg::FAULT_ADDRESS)
-      address[index] = value;
-    return address;
-  endfunction
-
-  assign core_addr      = decoded(A_ADDR, chosen, hacc_tb_pkg::fault_kind, hacc_tb_pkg::fault_bit,
-                                  hacc_tb_pkg::fault_value, hacc_tb_pkg::fault_address, hacc_tb_pkg::fault_row);
-  assign core_bist_addr = decoded(A_BIST_ADDR, chosen, hacc_tb_pkg::fault_kind, hacc_tb_pkg::fault_bit,
-                                  hacc_tb_pkg::fault_value, hacc_tb_pkg::fault_address, hacc_tb_pkg::fault_row);
+  assign core_addr      = (alias_on && A_ADDR == alias_address) ? alias_row : (A_ADDR & address_kept) | address_set;
+  assign core_bist_addr = (alias_on && A_BIST_ADDR == alias_address) ? alias_row : (A_BIST_ADDR & address_kept) | address_set;
 
   // LOST WRITE
-  wire [63:0] lost = (chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_WRITE) ? data_bit : 64'd0;
-
   assign core_bm      = A_BM & ~lost;
   assign core_bist_bm = A_BIST_BM & ~lost;
 
   // STUCK CELL
-  // The cell is seen only through reads, so A_DOUT is overridden after every read of its address, write-through
-  // included, which is what an array cell stuck at fault_value gives.
-  wire                 bist_port  = A_BIST_EN === 1'b1;
-  wire                 port_clock = bist_port ? A_BIST_CLK : A_CLK;
-  wire                 port_read  = bist_port ? (A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1) : (A_MEN === 1'b1 && A_REN === 1'b1);
-  wire [ADDR_BITS-1:0] port_addr  = bist_port ? A_BIST_ADDR : A_ADDR;
-  logic                cell_read  = 1'b0;
+  // A cell is seen only through reads, so bit fault_bit of A_DOUT is overridden after each read of its address,
+  // write-through included. The port is taken at the clock edge, as the enables are low next to an A_BIST_EN change.
+  logic cell_read = 1'b0;
 
-  always @(posedge port_clock)
-    if (port_read)
-      cell_read <= port_addr == ADDR_BITS'(hacc_tb_pkg::fault_address);
+  always @(posedge A_CLK or posedge A_BIST_CLK)
+    if (cell_on && A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1 && A_BIST_REN === 1'b1)
+      cell_read <= A_BIST_ADDR == cell_address;
+    else if (cell_on && A_BIST_EN !== 1'b1 && A_MEN === 1'b1 && A_REN === 1'b1)
+      cell_read <= A_ADDR == cell_address;
 
   // READ OUTPUT
-  wire        read_fault = chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_READ;
-  wire        cell_fault = chosen && hacc_tb_pkg::fault_kind == hacc_tb_pkg::FAULT_CELL && cell_read;
-  wire [63:0] stuck      = (read_fault || cell_fault) ? data_bit : 64'd0;
+  wire [63:0] stuck = read_mask | (cell_read ? cell_mask : 64'd0);
 
-  assign A_DOUT = (core_dout & ~stuck) | (hacc_tb_pkg::fault_value ? stuck : 64'd0);
+  assign A_DOUT = (core_dout & ~stuck) | (stuck_level ? stuck : 64'd0);
 
   // MACRO NUMBER
   // Numbered as BIST_FAIL: 4p + m for bank macro m of partition p, 16 the motion store, 17 to 19 the

@@ -78,7 +78,8 @@ package hacc_tb_pkg;
   localparam int COUNT_ARITH  = 4;
 
   // MACRO FAULTS
-  // Read by the SRAM models. Only macro fault_macro (BIST_FAIL order) is faulty, with fault_kind:
+  // Read by the SRAM models when fault_macro changes, so it is written last. Only macro fault_macro (BIST_FAIL order)
+  // is faulty, with fault_kind:
   localparam int FAULT_READ    = 0;   // bit fault_bit of A_DOUT reads as fault_value
   localparam int FAULT_ALIAS   = 1;   // address fault_address reaches row fault_row
   localparam int FAULT_ADDRESS = 2;   // address bit fault_bit stuck at fault_value
