@@ -58,7 +58,7 @@ module hacc_sram_model #(
 
   // FAULT SELECT
   // Worked out only when fault_macro changes. Continuous assignments on the package variables, or a wait on each
-  // of them, slowed every run by a tenth to a fifth.
+  // of them, cost every run a further 5 to 10 percent of the simulator's instructions.
   logic                 alias_on      = 1'b0;
   logic [ADDR_BITS-1:0] alias_address = '0;
   logic [ADDR_BITS-1:0] alias_row     = '0;
