@@ -124,24 +124,44 @@ BIST faults
 
 The bench runs the kit SRAMs through our own model (``tb/hacc_sram_model.sv``), which both sign-off
 configurations name for the three macro sizes, as does the four-state runner for the bench's own runs. The
-model instantiates the kit's functional core unchanged. It reads three variables of the bench's package
-(``fault_macro``, ``fault_bit``, ``fault_value``), and while ``fault_macro`` holds its number, bit
-``fault_bit`` of ``A_DOUT`` reads as ``fault_value``. A macro takes its number, in ``BIST_FAIL`` order, from its
-own instance path (``u_partition0`` to ``u_partition3`` with ``u_a_lo``, ``u_b_lo``, ``u_a_hi`` or ``u_b_hi``,
+model instantiates the kit's functional core unchanged and puts one fault, chosen by variables of the bench's
+package, on the macro whose number is in ``fault_macro``. It takes the other variables when ``fault_macro``
+changes, so the bench writes that one last. A macro takes its number, in ``BIST_FAIL`` order, from its own
+instance path (``u_partition0`` to ``u_partition3`` with ``u_a_lo``, ``u_b_lo``, ``u_a_hi`` or ``u_b_hi``,
 ``u_motion_store``, ``u_frame0`` to ``u_frame2``), which the RTL and both levels' netlists keep. A macro with no
 number is an error.
 
-The last step of ``test=bist`` makes 40 passes, one data bit of each macro stuck at 0 and then at 1 (bit
-13m mod 64 at 0 and 13m + 32 mod 64 at 1 for macro m). Each pass starts BIST and expects STATUS running, then
-from 24 cycles before the March length of the 512-word macros on, ``BIST_DONE`` 0xFFFFF, STATUS 0x0C (done,
-failed, idle, disabled) and ``BIST_FAIL`` with that macro's bit alone. The fault is then removed, both resets
-are applied, and STATUS, ``BIST_DONE`` and ``BIST_FAIL`` must read 0. The next pass shows that the macro passes
-BIST again.
+=================== ============================================================== ==========================
+``fault_kind``      fault                                                          acts on
+=================== ============================================================== ==========================
+``FAULT_READ``      bit ``fault_bit`` reads as ``fault_value``                     ``A_DOUT``
+``FAULT_ALIAS``     an access to ``fault_address`` reaches row ``fault_row``       both ports' addresses
+``FAULT_ADDRESS``   address bit ``fault_bit`` is held at ``fault_value``           both ports' addresses
+``FAULT_WRITE``     writes leave bit ``fault_bit`` as it was                       both ports' write masks
+``FAULT_CELL``      bit ``fault_bit`` of word ``fault_address`` reads as           ``A_DOUT``, after each read
+                    ``fault_value``                                                of that word
+=================== ============================================================== ==========================
+
+The ``bist`` run ends with two steps of faults. The first makes 40 passes, one data bit of each macro stuck at
+0 and then at 1 (bit 13m mod 64 at 0 and 13m + 32 mod 64 at 1 for macro m). Each pass starts BIST and expects
+STATUS running, then from 24 cycles before the March length of the 512-word macros on, ``BIST_DONE`` 0xFFFFF,
+STATUS 0x0C (done, failed, idle, disabled) and ``BIST_FAIL`` with that macro's bit alone. The fault is then
+removed, both resets are applied, and STATUS, ``BIST_DONE`` and ``BIST_FAIL`` must read 0. The next pass shows
+that the macro passes BIST again.
+
+The second step makes 12 passes with the other four kinds on one macro of each size: bank A lo of partition 0
+(bit 0), the motion store (bit 16) and frame macro 0 (bit 17). The aliases go both ways (a higher address onto a
+lower row and the reverse), and the address bits and cells are stuck at 0 on some macros and at 1 on others.
+Each pass makes the BIST and reset checks above. The block is then configured and enabled, and a stream of three
+frames and two bursts must give every output beat, counter and IRQ_STATUS value as the model has them. By its
+order of reads and writes March C- finds every one of these faults, and all 12 passes fail BIST as expected.
+The run record BIST with a stuck data bit (section Address, write and cell faults) lists the passes and shows
+why each kind is found.
 
 At every rising clock edge the model also fails a run where ``A_MEN`` is high with neither ``A_WEN`` nor
 ``A_REN``, or where ``A_BIST_EN`` and ``A_BIST_MEN`` are high with neither BIST strobe. No run trips it: all
-eleven in Verilator on the RTL and on both levels' netlists, all eleven in the four-state simulator on the RTL,
-and ``bist`` there on the partition's synthesized netlist.
+twelve in Verilator on the RTL and on both levels' netlists, all twelve in the four-state simulator on the RTL,
+and ``bist`` there on both levels' synthesized netlists.
 
 Runs
 ----
@@ -150,7 +170,10 @@ Each run is one entry of the bench's plusargs in design.json, with ``+period_ns`
 seconds of one run, seed 1, on the RTL as committed (``SAD_ELEMENTS`` 13). The Verilator times are the 'walltime'
 of each run in the bench check of run rel-clean (commit d42067d, 9.2 s for all twelve). The four-state
 times are older (four runs at a time, before the bench waited on events, see below), except that of ``bist``,
-which is one run with its compile, with the stuck-bit step.
+which is one run with its compile, with the stuck-bit step. The ``bist`` times in the table predate the step
+with address, write and cell faults, which doubles the run's simulator instructions (1.91 times), and the
+model's fault logic adds 10.5 % to every other run. Scaled by those counts the twelve runs would take about
+11.4 s in Verilator, an estimate that no quiet run has measured.
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +212,8 @@ which is one run with its compile, with the stuck-bit step.
        and the stream then runs from its fresh state with no further write.
        Then BIST with ``test_mode`` high, which holds every macro disabled: BIST_DONE and BIST_FAIL 0xFFFFF
        and STATUS 0x0C; after a reset, BIST_FAIL, BIST_DONE and STATUS read 0. Last, the 40 stuck-bit
-       passes (see BIST faults).
+       passes and the 12 passes with address, write and cell faults, each followed by a stream (see BIST
+       faults).
      - passes
      - 1.70
      - 3
@@ -284,11 +308,13 @@ The stuck-bit step was seen to fail in a scratch copy of the bench that expected
 0x00020``, first pass of macro 5). The model's enable checks were seen to fail in a scratch copy of the RTL in
 which the motion-store read strobe was dropped at address 5 (``hacc_tb.dut.u_motion_store.u_sram.u_macro: A_MEN
 high with neither A_WEN nor A_REN``), and in one whose March left both BIST strobes low in its first enabled
-cycle (the BIST-port error, at bank A lo of partition 0).
+cycle (the BIST-port error, at bank A lo of partition 0). The 12 passes with address, write and cell faults
+failed, two errors each (STATUS 0x04 and ``BIST_FAIL`` 0), on a scratch copy of the model in which only the stuck
+data bit acts.
 
-The netlist simulations of both levels (``signoff run ... --only gatesim -j 3``, 22 of 22 items at each level)
-run every bench run on the synthesized and the final netlist, so the stuck-bit step runs there too, from three
-random starts and from all ones, and passes. No part of it is left out on a netlist.
+The netlist simulations of both levels (``signoff run ... --only gatesim -j 3``, 24 of 24 items at each level in
+runs gate_top2 and gate_part2) run every bench run on the synthesized and the final netlist, so both fault steps
+run there too, from three random starts and from all ones, and pass. No part of them is left out on a netlist.
 
 Each check of Requests that meet was seen to fail on a scratch copy of the RTL, none of it committed: the
 planned-edge check with the bridge's access one cycle late, the two clears with an increment that wins over
@@ -503,8 +529,12 @@ Not covered
 * In the whole design a clear on the edge of an update is made for SHORT_BURSTS and IRQ_STATUS[1] only, both
   from a short burst. The counter bench clears every counter on an increment edge; the other IRQ_STATUS bits
   use the same logic and are not aimed at.
-* The BIST faults are a data bit stuck at the macro's read output, two per macro. Faults inside the array
-  (a stuck or coupled cell, an address fault) and faults on the write path are not made.
+* Every macro gets a data bit stuck at its read output, at 0 and at 1, but the address, write and cell faults
+  are made on one macro of each size only. Coupling faults, an address that reaches two rows and data
+  retention are not modelled.
+* The stream after each of those 12 passes shows that the block works with the macro sound again. Left on
+  through the stream, seven of the faults made it fail, and the aliases, the stuck cells and the motion
+  store's address bit 5 stuck at 0 did not, so the stream is no test of the faults themselves.
 * Both motion-store halves are protected in one way only, a running burst on one half and unused set N-1 on
   the other. A half held by a set still being written is not combined with it.
 * The four-state simulator ran the ``bist`` and ``control`` runs with these steps at seed 1 only (both pass,
