@@ -58,7 +58,7 @@ check-spares-fails:
 	mkdir -p $(PLAN_DIR)
 	python3 scripts/spare_reach.py --def build/hacc_partition/final.def --lef $(STDCELL_LEF) \
 	  --limit $(SPARE_REACH_hacc_partition) > $(PLAN_DIR)/spare_reach_full.txt
-	group=$$(awk '$$1 == "group" { print $$6, $$2 }' $(PLAN_DIR)/spare_reach_full.txt | sort -n | tail -1 | cut -d' ' -f2) && \
+	group=$$(awk '$$1 == "group" { print $$7, $$2 }' $(PLAN_DIR)/spare_reach_full.txt | sort -n | tail -1 | cut -d' ' -f2) && \
 	  python3 scripts/def_without.py --def build/hacc_partition/final.def --pattern "spare_$$(printf %02d $$group)_" \
 	    --out $(PLAN_DIR)/spare_bad.def
 	! python3 scripts/spare_reach.py --def $(PLAN_DIR)/spare_bad.def --lef $(STDCELL_LEF) \
