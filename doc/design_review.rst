@@ -275,6 +275,106 @@ the runs. The rows below are numbered C1 to C9.
      - the partition's flow through the floorplan, databases equal byte for byte to the delivered ones
      - passes
 
+Release 1.1 review
+------------------
+
+Release 1.0 was gone over again ahead of the change after tape-out that comes next: spare cells and decap
+for the base layers, views and records that did not match what the block does, and checks that rested on
+reasoning or on file dates. The rows below are numbered D1 to D10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 27 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - D1
+     - Neither level had spare cells, so any functional change after tape-out needed new base layers.
+     - serious
+     - Spare groups of 15 cells fixed on a staggered grid before global placement, with coverage groups
+       where the grid does not reach: 45 in each partition and 112 at the top. Gate inputs are tied
+       through the group's own tie cells (two tielo, one tiehi, for the fanout limit of 8). The spare flop
+       is clocked from its clock's root net and scanned. The top's strip keeps its two lowest rows for the
+       port buffers. The spare list is a hand-off view.
+     - ``make check-spares`` (worst 140.37 um against 150 um, 245.73 um against 250 um) and
+       ``check-spares-fails``; ``make check-handoff`` with a bad spare list; run record *Spare cells and
+       decap*
+     - passes
+   * - D2
+     - The partitions' rows held fill cells only, because decap was said to break M1.b, and no record gave
+       the cause.
+     - serious
+     - 13,056 decap cells in each partition, placed before detailed routing where the drop map is worst.
+       Decap added as fill after routing was laid out as well and passed the deck with no marker, so the
+       failure was not reproduced.
+     - partition deck runs with decap before routing and as fill after routing (run record *Spare cells
+       and decap*)
+     - passes
+   * - D3
+     - The partition's three timing views came from one extraction with the router, so the slow and fast
+       views carried the typical wire load: the top's boundary slack at slow read 0.083 ns optimistic on
+       hold and 0.135 ns on setup against flat timing.
+     - serious
+     - Each corner is extracted as sign-off extracts it, one session a corner, and each view is written
+       from its own parasitics in a session of its own.
+     - run record *Partition views by corner*: boundary figures within 6 ps of flat timing
+     - passes
+   * - D4
+     - The hand-off had func-mode Liberty only, so the chip team could not time scan shift at the ports.
+     - moderate
+     - Shift-mode views of both levels at slow and fast in ``make handoff``, its manifest and its check.
+     - ``make check-handoff-fails`` (a func model given as the shift model); ``make handoff-budgets``:
+       partition within 0.009 ns, top within 0.04 ns of sign-off's shift-mode port slacks
+     - passes; no typical shift view
+   * - D5
+     - MUT_ROW
+   * - D6
+     - BIST was only ever failed by a data bit stuck at the read output, so address-decoder, write-path
+       and array-cell faults were never made.
+     - moderate
+     - The SRAM model adds an address alias, a stuck address bit, a lost write and a stuck cell. The
+       ``bist`` run makes 12 passes, four on one macro of each size, each failing BIST on that macro
+       alone, then the reset values and a stream that must match the model.
+     - ``test=bist`` in the RTL bench and in both levels' netlist simulations (run record *BIST with a
+       stuck data bit*)
+     - passes; the array faults are made on 3 of the 20 macros
+   * - D7
+     - The flow's own steps were redone by file date, so a restored build redid every step, and an edited
+       hook with a newer build was taken as current.
+     - moderate
+     - Each flow step runs only when the checksums of its inputs (loaded results, settings, libraries and
+       views, hook scripts and what they source, sourced constraint files, router version and threads)
+       differ from its stamp.
+     - run record *Rebuilds on content and the partition floorplan from its rows*
+     - passes; a settings change redoes the whole level, and synthesis still goes by date
+   * - D8
+     - The integration notes still gave release 1.0's closure items as open, and the README and the
+       release record named a tag that a fresh clone does not hold.
+     - moderate
+     - The integration notes give what release 1.1 measures, and each release is named by its commit.
+     - doc/integration.rst, README, run records of both releases
+     - passes
+   * - D9
+     - The first spare flops took their nearest neighbour's clock, often a branch behind a unit's clock
+       gate, which they stretched across the die. The top's mean clock arrival at slow rose to 3.39 ns and
+       the rst_n budget failed by 0.53 ns.
+     - serious
+     - Each spare flop takes its clock's root net, and the top's tree uses buf_8 and buf_16 only: mean
+       arrival 3.14 ns, rst_n +0.148 ns.
+     - runs top-spare1, top-root and top-buf (run record *Spare cells and decap*)
+     - passes; release 1.0's margin of +0.280 ns is not restored
+   * - D10
+     - The placed-cell table had no class for spare cells and counted decap with fill.
+     - minor
+     - The placed-cell table has spare and decap rows; its bad case (a buffer that no flow step names)
+       still fails.
+     - ``make placed-cells`` and ``placed-cells-fails``
+     - passes
+
 The first review also recomputed these and found them to hold: the SRAM read path at E2, the port
 budgets, the clock-gate enable paths, the die pin counts per edge, the macro power, the IR split, the
 power-ratio estimates, the lane and bin mapping, the address maps, the scan chain counts and the 8-cycle

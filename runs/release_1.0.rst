@@ -5,7 +5,7 @@ Release 1.0 is the frozen RTL of commit 43bef2d laid out as runs part-nwell (par
 (top), with the bench, the SRAM model, the checks and the hand-off of this closure. The sign-off inputs
 (RTL, bench, designs, constraints, flow, signoff configurations) are the same in commit d42067d, on which
 the clean rebuild ran, and in commit 3eb8456, on which the release runs and the hand-off ran; the two
-commits differ only in the hand-off scripts and their notes. Tag ``v1.0`` is on commit 3eb8456.
+commits differ only in the hand-off scripts and their notes. Release 1.0 is commit 3eb8456.
 
 Clean rebuild (run rel-clean)
 -----------------------------

@@ -48,7 +48,7 @@ bench, coverage and mutant figures are from that commit too.
 
 ## Status
 
-**Release 1.0** is commit 3eb8456, tagged `v1.0` (run record *Release 1.0*). On a clean checkout of
+**Release 1.0** is commit 3eb8456 (run record *Release 1.0*). On a clean checkout of
 commit d42067d, whose sign-off inputs are the same, `make signoff SIGNOFF_FLAGS=--release` with an empty
 HOME rebuilt both levels to GDS with the delivered DEF byte for byte, gave SIGNOFF PASS at the release
 bars on `hacc_partition` and on `hacc` (levels included), and passed every own check (run rel-clean).
