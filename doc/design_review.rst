@@ -331,7 +331,19 @@ reasoning or on file dates. The rows below are numbered D1 to D10.
        partition within 0.009 ns, top within 0.04 ns of sign-off's shift-mode port slacks
      - passes; no typical shift view
    * - D5
-     - MUT_ROW
+     - The top's mutants 2, 12, 20, 100 and 111 and the partition's 30, 95 and 101 survived, 12 and 111
+       on proofs that the project did not hold and 20 and 100 on reasoning. The top's mutant 10 was a
+       survivor in some runs: sign-off proves it equivalent within a 20 s CPU limit, and the proof takes
+       about 20 s, so under a heavy load it does not finish.
+     - serious
+     - A macro access check in the SRAM models holds every macro's pins to the plan (the march's order
+       and count, bank reads and writes at E1 and E6 of taken beats, motion-store writes in zone order
+       and only with a matching running), which catches the top's 2, 20 and 95 and the partition's 30, 95
+       and 101. The top's 10, 12, 100 and 111 change nothing at a port, an access or a register, and each
+       has a committed proof, seen to fail with its change inverted.
+     - three mutant runs of each level (run record *Surviving mutants of the top*); ``make
+       prove-mutants`` and ``prove-mutants-fails``
+     - passes; mutant 10's verdict in sign-off still depends on the load
    * - D6
      - BIST was only ever failed by a data bit stuck at the read output, so address-decoder, write-path
        and array-cell faults were never made.
