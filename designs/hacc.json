@@ -58,6 +58,7 @@
   "bench": {
     "top": "hacc_tb",
     "files": [
+      "tb/hacc_access_check.sv",
       "tb/hacc_tb.sv"
     ],
     "inc": [],

@@ -46,6 +46,7 @@
       "rtl/hacc_sequencer.sv",
       "rtl/hacc_bist.sv",
       "rtl/hacc.sv",
+      "tb/hacc_access_check.sv",
       "tb/hacc_tb.sv"
     ],
     "inc": [],

@@ -182,6 +182,9 @@ module hacc_tb;
     .scan_out        (scan_out)
   );
 
+  // MACRO ACCESS CHECK
+  bind hacc_sram_model hacc_access_check #(.ADDR_BITS(ADDR_BITS)) u_access (.*);
+
   // TEST SELECTION
   string test_name = "workload";
   int    seed      = 1;
