@@ -10,6 +10,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/handoff.mk
 include scripts/plan.mk
+include scripts/proofs.mk
 
 .PHONY: all test model-test function-check early-check layout-check equivalence-check
 
@@ -49,9 +50,9 @@ early-check: hacc_partition-place
 # Every level from its sources to GDS, the sign-off command on each, then the project's own checks on
 # the sign-off outputs: scan shift through every chain, the four-state reset check, channels and
 # utilization, flat timing and the clock trees across the levels, the power ratios, the placed cells by
-# class and the static IR of both levels at 1.25 times full load. own-checks-fails runs each of those
-# checks on its bad inputs, where each must fail, and the vectors bench run on its copy of the expected
-# beats with one word changed.
+# class, the static IR of both levels at 1.25 times full load and the proofs of the mutants that no
+# port, macro access or register shows. own-checks-fails runs each of those checks on its bad inputs,
+# where each must fail, and the vectors bench run on its copy of the expected beats with one word changed.
 .PHONY: signoff own-checks own-checks-fails
 
 # SIGNOFF_FLAGS=--release holds both runs to the release bars.
@@ -66,8 +67,9 @@ own-checks:
 	  SCAN_NETLIST_hacc_partition=build/signoff/hacc_partition/layout/final.v
 	$(MAKE) --no-print-directory sim-reset check-channels CHANNEL_DEF=build/hacc/final.def
 	$(MAKE) --no-print-directory check-flat-timing check-clock-tree check-power
-	$(MAKE) --no-print-directory placed-cells ir-budget
+	$(MAKE) --no-print-directory placed-cells ir-budget prove-mutants
 
 own-checks-fails:
 	$(MAKE) --no-print-directory check-scan-fails sim-reset-fails sim-vectors-fails sim-counters-fails check-channels-fails \
-	  check-flat-timing-fails check-clock-tree-fails check-power-fails placed-cells-fails ir-budget-fails
+	  check-flat-timing-fails check-clock-tree-fails check-power-fails placed-cells-fails ir-budget-fails \
+	  prove-mutants-fails
