@@ -58,7 +58,6 @@
   "bench": {
     "top": "hacc_tb",
     "files": [
-      "tb/hacc_access_check.sv",
       "tb/hacc_tb.sv"
     ],
     "inc": [],

@@ -46,7 +46,6 @@
       "rtl/hacc_sequencer.sv",
       "rtl/hacc_bist.sv",
       "rtl/hacc.sv",
-      "tb/hacc_access_check.sv",
       "tb/hacc_tb.sv"
     ],
     "inc": [],

@@ -1,13 +1,26 @@
 `timescale 1ns/1ps
 
-// Accesses of each bank macro at this edge, for the check of the lo and hi macros of a bank
 package hacc_access_pkg;
-  bit bank_read  [16];
-  bit bank_write [16];
+
+  // BENCH STATE
+  // The bench writes these after every falling clk edge and then toggles tick.
+  bit     tick        = 1'b0;
+  longint edge_count  = 0;       // index of the last rising clk edge
+  real    edge_ns     = 0.0;     // its time
+  bit     core_reset  = 1'b0;    // rst_n low
+  bit     out_valid   = 1'b0;    // hist_out_valid driven by that edge
+  bit     model_on    = 1'b0;    // the reference model follows the ports
+  longint model_edge  = 0;       // edge that the model has reached, seven behind
+  bit     model_busy  = 1'b0;    // the model has a matching running or queued at model_edge
+
+  // BANK ACCESSES AT THIS EDGE
+  bit     bank_read  [16];
+  bit     bank_write [16];
+
 endpackage
 
 // Bound into every SRAM model, so that it sees the macro pins in the RTL, the mutant netlist and the
-// layout netlists alike. The bench's ports and reference model give the context through hacc_tb.
+// layout netlists alike. The bench's ports and reference model give the context through the package.
 module hacc_access_check #(
   parameter int ADDR_BITS = 9
 ) (
@@ -79,8 +92,8 @@ module hacc_access_check #(
   // Each macro edge is sampled on its own clock and judged half a cycle later against the bench's edge
   // count, since the partitions' macro clocks are gated.
   real access_ns = -1.0;
-  bit  read_now;
-  bit  write_now;
+  bit  read_now   = 1'b0;
+  bit  write_now  = 1'b0;
   logic [ADDR_BITS-1:0] addr_now;
   logic [63:0]          mask_now;
 
@@ -97,9 +110,9 @@ module hacc_access_check #(
   // MARCH C-
   // up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0): 10 accesses a word, each word
   // in address order, data all 0 or all 1.
-  int  march_step;
-  bit  march_reset;
-  bit  march_open = 1'b0;
+  int  march_step  = 0;
+  bit  march_reset = 1'b0;
+  bit  march_open  = 1'b0;
 
   function automatic void march_expect(input int step, output bit write, output int addr, output bit data);
     int element;
@@ -141,7 +154,7 @@ module hacc_access_check #(
       march_step  = 0;
       march_reset = 1'b0;
     end
-    if (hacc_tb.rst_n !== 1'b1)
+    if (hacc_access_pkg::core_reset)
       march_reset = 1'b1;
     if (march_open && A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1) begin
       march_expect(march_step, write, addr, data);
@@ -169,20 +182,20 @@ module hacc_access_check #(
   // other, and the lo and hi macros of a bank are accessed together.
   localparam int READ_TO_OUT = 5;
 
-  bit     read_history [READ_TO_OUT + 1];
+  bit     read_history [READ_TO_OUT + 1] = '{default: 1'b0};
   int     idle_edges = 8;
   int     role = 0;                    // 1 read bank, 2 write bank, 0 not yet known in this burst
   longint edge_now;
 
   function automatic void check_bank(bit read_edge, bit write_edge);
     bit out_valid;
-    out_valid = (hacc_tb.hist_out_valid === 1'b1);
+    out_valid = hacc_access_pkg::out_valid;
     for (int i = READ_TO_OUT; i > 0; i--)
       read_history[i] = read_history[i - 1];
     read_history[0] = read_edge;
 
     // a core reset clears the pipeline, the beats in it and the burst
-    if (hacc_tb.rst_n !== 1'b1) begin
+    if (hacc_access_pkg::core_reset) begin
       for (int i = 0; i <= READ_TO_OUT; i++)
         read_history[i] = 1'b0;
       role = 0;
@@ -228,7 +241,7 @@ module hacc_access_check #(
     int zone;
     int half;
     int lane;
-    if (hacc_tb.rst_n === 1'b1 && write_edge) begin
+    if (!hacc_access_pkg::core_reset && write_edge) begin
       lane = -1;
       for (int i = 0; i < 4; i++)
         if (mask_now === 64'hffff << (16 * i))
@@ -250,12 +263,12 @@ module hacc_access_check #(
       write_zones.push_back(zone);
     end
 
-    if (!hacc_tb.vectors_run) begin
-      if (hacc_tb.array_tag >= 0 || hacc_tb.pending_tag >= 0)
-        busy_edge = hacc_tb.model_edge;
+    if (hacc_access_pkg::model_on) begin
+      if (hacc_access_pkg::model_busy)
+        busy_edge = hacc_access_pkg::model_edge;
       else
         idle_seen = 1'b1;
-      while (write_edges.size() > 0 && write_edges[0] <= hacc_tb.model_edge) begin
+      while (write_edges.size() > 0 && write_edges[0] <= hacc_access_pkg::model_edge) begin
         if (write_edges[0] > busy_edge + ABANDON_EDGES)
           $error("%s: write at edge %0d with no matching running, queued or just abandoned", name,
                  write_edges[0]);
@@ -271,12 +284,12 @@ module hacc_access_check #(
   endfunction
 
   // EACH EDGE
-  always @(negedge hacc_tb.clk) begin
+  always @(hacc_access_pkg::tick) begin
     bit read_edge;
     bit write_edge;
-    edge_now   = hacc_tb.cycle;
-    read_edge  = (access_ns == hacc_tb.clk_edge_ns) && read_now;
-    write_edge = (access_ns == hacc_tb.clk_edge_ns) && write_now;
+    edge_now   = hacc_access_pkg::edge_count;
+    read_edge  = (access_ns == hacc_access_pkg::edge_ns) && read_now;
+    write_edge = (access_ns == hacc_access_pkg::edge_ns) && write_now;
     if (is_bank) begin
       hacc_access_pkg::bank_read[number]  = read_edge;
       hacc_access_pkg::bank_write[number] = write_edge;
@@ -287,12 +300,14 @@ module hacc_access_check #(
   end
 
   // lo and hi of one bank, a step later so that every macro of this edge has been recorded
-  always @(negedge hacc_tb.clk) begin
+  always @(hacc_access_pkg::tick) begin
     #1;
-    if (is_bank && number % 4 < 2 && hacc_tb.rst_n === 1'b1)
+    if (is_bank && number % 4 < 2 && !hacc_access_pkg::core_reset)
       if (hacc_access_pkg::bank_read[number] != hacc_access_pkg::bank_read[number + 2]
           || hacc_access_pkg::bank_write[number] != hacc_access_pkg::bank_write[number + 2])
         $error("%s: lo and hi macros of one bank accessed apart at edge %0d", name, edge_now);
   end
 
 endmodule
+
+bind hacc_sram_model hacc_access_check #(.ADDR_BITS(ADDR_BITS)) u_access (.*);

@@ -182,9 +182,6 @@ module hacc_tb;
     .scan_out        (scan_out)
   );
 
-  // MACRO ACCESS CHECK
-  bind hacc_sram_model hacc_access_check #(.ADDR_BITS(ADDR_BITS)) u_access (.*);
-
   // TEST SELECTION
   string test_name = "workload";
   int    seed      = 1;
@@ -3464,6 +3461,19 @@ module hacc_tb;
       vector_mismatch($sformatf("%0d of %0d register reads completed", vector_reads_done, vector_reads));
     $display("vectors: %0d output beats and %0d register reads equal to the model", next_output, vector_reads_done);
   endtask
+
+  // MACRO ACCESS CHECK
+  // The checks in the SRAM models judge each edge against the ports and the model as published here.
+  always @(negedge clk) begin
+    hacc_access_pkg::edge_count = cycle;
+    hacc_access_pkg::edge_ns    = clk_edge_ns;
+    hacc_access_pkg::core_reset = (rst_n !== 1'b1);
+    hacc_access_pkg::out_valid  = (hist_out_valid === 1'b1);
+    hacc_access_pkg::model_on   = !vectors_run;
+    hacc_access_pkg::model_edge = model_edge;
+    hacc_access_pkg::model_busy = (array_tag >= 0 || pending_tag >= 0);
+    hacc_access_pkg::tick       = !hacc_access_pkg::tick;
+  end
 
   // WATCHDOG
   initial begin
