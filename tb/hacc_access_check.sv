@@ -14,8 +14,8 @@ package hacc_access_pkg;
   bit     model_busy  = 1'b0;    // the model has a matching running or queued at model_edge
 
   // BANK ACCESSES AT THIS EDGE
-  bit     bank_read  [16];
-  bit     bank_write [16];
+  bit     bank_read  [2][16];      // by edge parity
+  bit     bank_write [2][16];
 
 endpackage
 
@@ -110,55 +110,34 @@ module hacc_access_check #(
   // MARCH C-
   // up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0): 10 accesses a word, each word
   // in address order, data all 0 or all 1.
-  int  march_step  = 0;
-  bit  march_reset = 1'b0;
-  bit  march_open  = 1'b0;
-
-  function automatic void march_expect(input int step, output bit write, output int addr, output bit data);
-    int element;
-    int offset;
-    int word;
-    if (step < WORDS) begin
-      element = 0;
-      offset  = step;
-    end else if (step < 9 * WORDS) begin
-      element = 1 + (step - WORDS) / (2 * WORDS);
-      offset  = (step - WORDS) % (2 * WORDS);
-    end else begin
-      element = 5;
-      offset  = step - 9 * WORDS;
-    end
-    if (element == 0 || element == 5) begin
-      word  = offset;
-      write = (element == 0);
-    end else begin
-      word  = offset / 2;
-      write = (offset % 2 == 1);
-    end
-    addr = (element == 3 || element == 4) ? WORDS - 1 - word : word;
-    case (element)
-      1:       data = write;
-      2:       data = ~write;
-      3:       data = write;
-      4:       data = ~write;
-      default: data = 1'b0;
-    endcase
-  endfunction
+  int  march_step    = 0;
+  int  march_element = 0;
+  int  march_word    = 0;
+  bit  march_second  = 1'b0;
+  bit  march_reset   = 1'b0;
+  bit  march_open    = 1'b0;
 
   always @(posedge A_BIST_CLK) begin
+    bit two_steps;
     bit write;
-    int addr;
     bit data;
+    int addr;
     if (A_BIST_EN === 1'b1 && !march_open) begin
-      march_open  = 1'b1;
-      march_step  = 0;
-      march_reset = 1'b0;
+      march_open    = 1'b1;
+      march_step    = 0;
+      march_element = 0;
+      march_word    = 0;
+      march_second  = 1'b0;
+      march_reset   = 1'b0;
     end
     if (hacc_access_pkg::core_reset)
       march_reset = 1'b1;
     if (march_open && A_BIST_EN === 1'b1 && A_BIST_MEN === 1'b1) begin
-      march_expect(march_step, write, addr, data);
-      if (march_step >= 10 * WORDS)
+      two_steps = (march_element >= 1 && march_element <= 4);
+      write     = (march_element == 0) || (two_steps && march_second);
+      data      = (march_element == 1 || march_element == 3) ? write : (march_element == 2 || march_element == 4) ? !write : 1'b0;
+      addr      = (march_element == 3 || march_element == 4) ? WORDS - 1 - march_word : march_word;
+      if (march_element > 5)
         $error("%s: BIST access %0d, the march has %0d", name, march_step + 1, 10 * WORDS);
       else if (A_BIST_WEN !== write || A_BIST_REN !== !write || A_BIST_ADDR !== ADDR_BITS'(addr))
         $error("%s: BIST access %0d is %s%s at %0d, the march plans %s at %0d", name, march_step,
@@ -168,6 +147,16 @@ module hacc_access_check #(
         $error("%s: BIST write %0d at %0d with data %h, the march plans all %0d", name, march_step, addr,
                A_BIST_DIN, data);
       march_step++;
+      if (two_steps && !march_second) begin
+        march_second = 1'b1;
+      end else begin
+        march_second = 1'b0;
+        march_word++;
+        if (march_word == WORDS) begin
+          march_word = 0;
+          march_element++;
+        end
+      end
     end
     if (march_open && A_BIST_EN !== 1'b1) begin
       march_open = 1'b0;
@@ -287,25 +276,25 @@ module hacc_access_check #(
   always @(hacc_access_pkg::tick) begin
     bit read_edge;
     bit write_edge;
+    int last;
     edge_now   = hacc_access_pkg::edge_count;
     read_edge  = (access_ns == hacc_access_pkg::edge_ns) && read_now;
     write_edge = (access_ns == hacc_access_pkg::edge_ns) && write_now;
+
+    // lo and hi of one bank, compared one edge later, when both have recorded that edge
+    if (is_bank && number % 4 < 2 && !hacc_access_pkg::core_reset && edge_now > 1) begin
+      last = int'((edge_now + 1) % 2);
+      if (hacc_access_pkg::bank_read[last][number] != hacc_access_pkg::bank_read[last][number + 2]
+          || hacc_access_pkg::bank_write[last][number] != hacc_access_pkg::bank_write[last][number + 2])
+        $error("%s: lo and hi macros of one bank accessed apart at edge %0d", name, edge_now - 1);
+    end
     if (is_bank) begin
-      hacc_access_pkg::bank_read[number]  = read_edge;
-      hacc_access_pkg::bank_write[number] = write_edge;
+      hacc_access_pkg::bank_read[edge_now % 2][number]  = read_edge;
+      hacc_access_pkg::bank_write[edge_now % 2][number] = write_edge;
       check_bank(read_edge, write_edge);
     end
     if (is_store)
       check_store(write_edge);
-  end
-
-  // lo and hi of one bank, a step later so that every macro of this edge has been recorded
-  always @(hacc_access_pkg::tick) begin
-    #1;
-    if (is_bank && number % 4 < 2 && !hacc_access_pkg::core_reset)
-      if (hacc_access_pkg::bank_read[number] != hacc_access_pkg::bank_read[number + 2]
-          || hacc_access_pkg::bank_write[number] != hacc_access_pkg::bank_write[number + 2])
-        $error("%s: lo and hi macros of one bank accessed apart at edge %0d", name, edge_now);
   end
 
 endmodule
