@@ -305,8 +305,10 @@ Known limitations
   the reference arrivals to give sign-off's budgets (Port budgets). Only mode ``func`` has a model.
 - The partition's views were written from one extraction for all three corners, while sign-off scales
   wire capacitance by corner, so its fast view carries the typical wire load.
-- The top's mutant figure stands at its bar (26 of 30 caught). Four survivors remain, among them the
-  motion-store enable left on while idle, which costs power only.
+- The top's mutant survivors change nothing that a port, a macro access or a register shows, and each
+  is proved so in the project's own checks. One of them, the motion-store march's fail flags without
+  reset, is proved equivalent by sign-off only when its proof finishes within its CPU limit, which it
+  does not under a heavy load (*Verification*, Mutants).
 - The reference model's directed vectors are checked by the model's own tests only, and no bench run
   reads them.
 - Not covered by the testbench, as *Verification* lists under Not covered: BIST with a single

@@ -3,7 +3,9 @@ Verification
 
 The top-level testbench (``tb/hacc_tb.sv``, module ``hacc_tb``) drives ``hacc`` at its ports only and checks every
 accumulated beat, register read and bus response against a reference model that we wrote from the specification.
-It does not look inside the design, override a parameter, use DPI or write files. A run is selected with
+It does not look inside the design, override a parameter, use DPI or write files. The SRAM models that both
+sign-off configurations name carry their own checks on the macro pins (see BIST faults and Macro accesses).
+A run is selected with
 ``+test=NAME``, ``+seed=N`` changes the stimulus, and ``+period_ns=`` sets the clk period (8.695 ns by default).
 hclk runs at 20 ns and starts 3.7 ns after clk, so its edges walk across the clk edges.
 
@@ -142,6 +144,51 @@ At every rising clock edge the model also fails a run where ``A_MEN`` is high wi
 ``A_REN``, or where ``A_BIST_EN`` and ``A_BIST_MEN`` are high with neither BIST strobe. No run trips it: all
 eleven in Verilator on the RTL and on both levels' netlists, all eleven in the four-state simulator on the RTL,
 and ``bist`` there on the partition's synthesized netlist.
+
+Macro accesses
+--------------
+
+``tb/hacc_access_check.sv`` is bound into every instance of the SRAM model and is listed with it in the
+``[[macro]]`` models of both sign-off configurations. It sees only the macro pins, so it works the same on the
+RTL, on the flattened netlist of the mutant check and on the layout netlists. It takes its macro number from
+the instance path, as the model does. The bench fills a package (``hacc_access_pkg``) after every falling
+``clk`` edge with the index and time of the last rising edge, ``rst_n``, ``hist_out_valid`` and the state of
+the reference model, and each check judges the rising edge before it. Each rule below stops the run with
+``$error``.
+
+* **Every macro, BIST port.** While ``A_BIST_EN`` is high, each access with ``A_BIST_MEN`` is the next step
+  of March C- (up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0)): one strobe, the planned
+  address, all-0 or all-1 data on a write. When ``A_BIST_EN`` falls the march must have made exactly 10
+  accesses a word, unless a core reset came during it. No functional access may come while ``A_BIST_EN`` is
+  high.
+* **Histogram banks.** A beat taken at edge n, which ``hist_out_valid`` shows at edge n+6, writes the write
+  bank at E6 (edge n+6) and may read the read bank at E1 (edge n+1). At every such beat each bank macro is
+  written exactly once or not at all, and inside a burst (up to 8 edges without a beat) a macro is only
+  read or only written. A read without a beat of its burst's read bank five edges later, or a write without
+  a beat on its own edge, fails. The lo and hi macros of a bank must be accessed on the same edges. A core
+  reset clears the pipeline and ends the burst for the check.
+* **Motion store.** Every write holds exactly one 16-bit zone entry in its mask, and the writes of a set run
+  from zone 0 to 127 in order in one half. Writes come at least 15 edges apart (a zone takes at least 16
+  cycles and a write waits at most one behind a read). A write needs a matching that the reference model has
+  running or queued at that edge, or one that it abandoned at most 5 edges before (a write already requested
+  still finishes, and the runs show it at most 3 edges after the model's abandon). A set starts again at zone
+  0 only after zone 127 or after an edge at which the model had no matching. The model runs seven edges
+  behind the ports, so these two rules wait for it, and they are off in ``test=vectors``, where the model is
+  off.
+
+Reads of the read bank are checked for their edge and bank, not for their number: a beat whose zone has no
+valid source or weight 0 skips its read, and the check does not know the weight of each beat.
+
+On the RTL all twelve runs pass in Verilator with the check in (runs final_hacc_1 to final_hacc_3 and
+final_hacc_partition_1 to final_hacc_partition_3, where every run passes with no mutant on), and ``test=idle``
+in the four-state simulator. The check adds about a fifth to the time of the twelve runs. On a scratch build
+of the top's mutant netlist they took 18.1 s one at a time under a machine load of about 12, against 15.5 s
+for the bench of the previous commit in the same conditions. The netlist simulations (``gatesim``) were not run
+with it, since this tree has no layout of its own. Its rules were seen to fail on mutants: the zone entry on
+top 2, the write with no matching on top 20, the bank reads on partition 30 and 95, the March order on
+partition 101 and the March count on top 95 (BIST enabled on a frame macro in test mode, with no access). The
+write spacing, the zone order, the restart at zone 0, the lo-and-hi rule, the missing or misplaced bank write
+and the functional access during BIST were not seen to fail.
 
 Runs
 ----
@@ -385,10 +432,10 @@ step passes.
 Mutants
 -------
 
-The top's figures come from ``signoff run signoff/hacc.toml --only lock,design,mutants -j 4`` on this tree
-with all twelve runs, three times side by side with the same verdict for every mutant (runs mut_top1 to
-mut_top3, run record *Surviving mutants of the top*), and the partition's from the same command on
-``signoff/hacc_partition.toml`` (run mut_part), whose draw has its own numbers.
+The figures come from ``signoff run signoff/hacc.toml --only lock,design,mutants -j 4`` and the same command
+on ``signoff/hacc_partition.toml``, three times each on this tree (runs final_hacc_1 to final_hacc_3 and
+final_hacc_partition_1 to final_hacc_partition_3, run record *Surviving mutants of the top*). The two levels
+have their own draws and numbers.
 
 .. list-table::
    :header-rows: 1
@@ -396,21 +443,25 @@ mut_top3, run record *Surviving mutants of the top*), and the partition's from t
    * - level
      - all modules
      - control logic
-     - bench
+     - survivors
    * - ``hacc``
-     - 27 of 30 (bar 26), passes
+     - 28, 28 and 29 of 30 (bar 26), passes
      - 18 of 20 (bar 14), passes
-     - this tree
+     - 12; 100 and 111; 10 in two runs
    * - ``hacc_partition``
-     - 29 of 30 (bar 26), passes
-     - 18 of 20 (bar 14), passes
-     - this tree
+     - 30 of 30 (bar 26), passes
+     - 20 of 20 (bar 14), passes
+     - none
 
-Before the frames at a matching start were added, the same draw gave 25 or 26 and 18 for the top from one run
-to the next. Before the sweeps and the BIST-enable step it gave 25 and 18, and earlier, before the checks below
-were added, 24 and 17 for the top and 20 and 4 for the partition, whose workload then had no BIST and no idle
-cycle inside a burst. These additions each caught mutants:
+Before the macro access check the same draws gave 27 of 30 and 18 of 20 for the top, and 29 of 30 and 18 of
+20 for the partition. Earlier, before the frames at a matching start, the top gave 25 or 26 and 18 from one
+run to the next, before the sweeps and the BIST-enable step 25 and 18, and before the checks below 24 and 17
+for the top and 20 and 4 for the partition, whose workload then had no BIST and no idle cycle inside a burst.
+These additions each caught mutants:
 
+* the macro access check: the motion-store enable stuck on (top 2), the SAD array's sum valid set by a flush
+  (top 20), BIST enabled on a frame macro in test mode (top 95, set aside by rule before), a bank read strobe
+  and a bank enable stuck on (partition 30 and 95) and the march read strobe stuck on (partition 101),
 * frames at a matching start: frame-store macro 1 protected at every matching start (top 8), where frame 4
   completed one edge late,
 * a burst sent while BIST runs with enable written: the sequencer running during BIST (top 26),
@@ -422,36 +473,31 @@ cycle inside a burst. These additions each caught mutants:
 * frames of a stream on their planned edges: the newest frame-store macro bit stuck (top 11, which an older
   check caught before).
 
-The top's survivors are 2, 12 and 20 of all modules and 100 and 111 of control logic. Top 10 is proved
-equivalent and top 22 is set aside by rule. For 12, 20, 100 and 111 we found no input sequence that changes a
-port, and a scratch copy of the bench that watches the internal state shows that the existing runs reach each
-of them (1 to 6 times) without a difference at the ports. The proofs below ran with SymbiYosys (``abc pdr``) in a scratch folder and
-are not among the project's checks.
+The top's survivors change nothing that a port, a macro access or a register shows, and each has a proof in
+the project's own checks (``make prove-mutants``, seen to fail with the change inverted in
+``make prove-mutants-fails``). Each proof adds to a copy of the module a register that behaves as the
+mutant's does and proves, with ``abc pdr`` from any state through a reset, that it equals the design's
+wherever the design uses it.
 
-* Top 2, the motion-store macro enable stuck on. With ``rd_en`` low the macro's write is high, so each idle
-  cycle writes the buffered word again to the address it last went to, and the array is left as it was. The
-  SRAM model's check on an enable without an access does not see it, since each such cycle is a write. It
-  changes power only, but it was not proved equivalent.
-* Top 12, the read half of the set control without reset. The half is only read while the read-valid flag is
-  set, and that flag is reset and is set in the same cycle that the half is loaded. A proof of the set control
-  module alone, with and without the reset, from any start state followed by a reset and any inputs after it,
-  finds its outputs equal.
-* Top 111, the window's job zone kept loading through a flush. A proof of the window module finds the job zone
-  equal to the original's at every read of it (a read issued for the job, the capture of current pixels, the
-  hand-over to the compute sequencer) after a reset.
-* Top 20, the SAD array's sum valid set by a flush. A flush in the last cycle of a zone's last round lets that
-  zone's result through, and the match control writes it into the motion-store half of the abandoned matching.
-  Every flush invalidates that half, and a later matching rewrites all 128 entries before a burst can read
-  them. Only zone 127 would also mark the half complete, and only a matching started on that half within about
-  five cycles could then be seen. No frame can complete that soon after the flush, because its frame-store
-  macro is held until the last window fetch.
-* Top 100, the window's issue flag without reset. A core reset during a window fetch can be followed by one
-  zone's compute and a write of zone 0 into half 0 of the motion store. No set exists after a reset, and the
-  first matching that writes half 0 rewrites zone 0 before any burst reads it.
-* Partition 30 and 95, a bank read strobe or macro enable stuck on. They add reads whose data no output
-  uses, a change of power only, and the SRAM model's enable check sees a read access in each such cycle.
-* Partition 101, the march read strobe stuck on. BIST still passes with the right done times, and no effect
-  was seen at the ports.
+* Top 10, the motion-store march's fail flags without reset. Every BIST start clears them before done can
+  rise, and the top reads them only as ``BIST_FAIL``, fail and done. Proof ``march_fail``: equal while done is
+  high. Sign-off's own proof shows it equivalent when it finishes within its CPU limit of 20 s, which it does
+  under a light load and not under a heavy one (run record *Surviving mutants of the top*), so the top's count
+  is 28 of 30 with it as a survivor.
+* Top 12, the read half of the set control without reset. The half is used only while a burst runs on a
+  taken set, and the read-valid flag that marks it is reset and is set in the same cycle that the half is
+  loaded. Proof ``set_control_read_half``: equal at every use.
+* Top 100, the window's issue flag without reset. The first edge of the window's clock inside a reset clears
+  it, because the fetch and job flags that feed it are held at 0 there, and the flag itself keeps the
+  window's clock gate open. Proof ``window_issue_valid``: equal out of reset.
+* Top 111, the window's job zone kept loading through a flush. Every use of the zone follows a job start that
+  loads it again. Proof ``window_job_zone``: equal at a later step of a job (read strobes and addresses), the
+  capture of current pixels and the hand-over to the compute sequencer. The frame-store address pins may
+  differ while no read is issued.
+
+The partition's earlier survivors, 30 and 95 (a bank read strobe or macro enable stuck on) and 101 (the
+march read strobe stuck on), are caught by the macro access check: reads with no beat, and a BIST write with
+both strobes, which the kit's model takes as a write-through.
 
 The partition's 90 (a condition of its idle counter) and 103 (a march element case stuck) survived an earlier
 check whose partition bench ran ``test=workload`` alone. The partition's bench now runs all twelve runs, and
@@ -513,3 +559,6 @@ Not covered
 * The random start state is the random point of traffic at which each reset starts. Runs from a random register
   state are left to the netlist simulations.
 * Scan and ``scan_en`` are held at 0, and ``test_mode`` is high only in the ``bist`` run's failing step.
+* The macro access check holds the bank reads to their edge and bank but not to their number, and it has
+  not run on the layout netlists. Its write-spacing, zone-order, zone-0 restart, lo-and-hi, bank-write and
+  functional-access-during-BIST rules were not seen to fail.

@@ -104,10 +104,129 @@ mut_top3  27 of 30                  18 of 20                  279 s
 The survivors are 2, 12 and 20 of all modules and 100 and 111 of control logic, each with the finding
 above. CI now runs the top's mutants as well as the partition's.
 
+Macro access check and proofs
+-----------------------------
+
+The bench now checks every macro access against the plan (``tb/hacc_access_check.sv``, verification plan,
+section Macro accesses). The check is bound into the SRAM model, which both sign-off configurations list
+for the three macro sizes, so it sees the macro pins in the RTL, in the mutant check's flattened netlist
+and in the layout netlists alike. The bench publishes its edge count, ``rst_n``, ``hist_out_valid`` and the
+reference model's state in a package and still reaches into nothing. A first version bound the check from
+the bench, and sign-off's design check failed it::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/hacc_tb.sv:186 bind hacc_sram_model
+
+Each survivor was repeated alone from its ``runs/N.log.cmd`` on a scratch build of the run's mutant
+netlist with the new bench. The check catches five of them, in the runs shown:
+
+=========  =============================================  ================  =========================================
+mutant     change                                         caught by         first error
+=========  =============================================  ================  =========================================
+top 2      motion-store enable stuck on                   all twelve runs   write at edge 27 with mask ffffffffffffffff, not one zone entry
+top 20     SAD array's sum valid set by a flush           late, intensity   write at edge 79880 with no matching running, queued or just abandoned
+part 30    bank B read strobe stuck on                    all twelve runs   read at edge 27 with no beat of this burst's read bank
+part 95    bank A enable stuck on                         all twelve runs   read at edge 27 with no beat of this burst's read bank
+part 101   march read strobe stuck on                     workload, bist,   BIST access 0 is wr at 0, the march plans w at 0
+                                                          control
+=========  =============================================  ================  =========================================
+
+The reasoning for top 20 held: the stray write of mutant 20 reaches the motion store 9 edges after the
+model abandons the matching, where a write already requested lands at most 3 edges after it. The reasoning
+for top 100 did not: the flag is cleared at the first edge of the window's clock inside the reset, because
+the fetch and job flags that feed it are held at 0 there, and the flag itself keeps the window's clock gate
+open. No write of zone 0 follows a reset, and the scratch build's motion-store writes with mutant 100 equal
+the RTL's in every run.
+
+Top 10, 12, 100 and 111 change nothing that a port, a macro access or a register shows. Each now has a
+proof in the project's own checks (``make prove-mutants``, run by ``own-checks``), which adds to a copy of the
+module a register that behaves as the mutant's does and proves it equal to the design's wherever the design
+uses the value. Each proof runs ``abc pdr`` from any state through a reset in the first cycle and ends in a
+few seconds. ``make prove-mutants-fails`` runs the same proofs with the change inverted, and each ends with a
+counterexample at the copy's assertion (frame 3, 4, 5 and 647)::
+
+    SBY [mutants_set_control_read_half] DONE (PASS, rc=0)
+    SBY [mutants_window_job_zone] DONE (PASS, rc=0)
+    SBY [mutants_window_issue_valid] DONE (PASS, rc=0)
+    SBY [mutants_march_fail] DONE (PASS, rc=0)
+
+=========  ===============================================  =================================================
+mutant     proof                                            where the copy must equal the design
+=========  ===============================================  =================================================
+top 10     ``march_fail``, the motion-store march's fail    while done is high, the only way the top reads
+           flags without reset                              them (``BIST_FAIL`` is fail and done)
+top 12     ``set_control_read_half``, the read half         while a burst runs on a taken set, its only use
+           without reset
+top 100    ``window_issue_valid``, the issue flag without   out of reset
+           reset
+top 111    ``window_job_zone``, the job zone loading        a later step of a job, the capture of current
+           through a flush                                  pixels and the hand-over to the compute sequencer
+=========  ===============================================  =================================================
+
+The window proofs replace the clock gates by their clock, so that the gated data registers load at every
+edge. None of them feeds the window's control. The set control's proof leaves out the module's assertion on
+``set_done``, which holds only for the matching that drives it.
+
+Why mutant 10 depends on the run
+--------------------------------
+
+Mutant 10 is equivalent at the ports: each BIST start clears the fail flags before done can rise, and the
+top reads them only through ``BIST_FAIL = fail & done``. Sign-off proves it so when its proof finishes, and
+then draws no survivor for it. The proof is ``prlimit --cpu=20 yosys-abc ... dprove`` on the whole top (a
+4.7 MB netlist), and it needs about 20 s of CPU time. The bench runs pass with the mutant in every run, so
+when the proof is cut off the mutant is counted as a survivor. Under a light load the proof finished (run
+base_top1, load about 5)::
+
+    Networks are equivalent.  Time =     8.96 sec
+
+In every run under a load of about 12 (mut_top1 and final_hacc_1 to final_hacc_3, with other sessions on the
+machine) the log stops after the first step and the mutant survived::
+
+    No output failed in 7 frames.  Time =     0.02 sec
+    Reached limit on the number of timeframes (8).
+
+The same command on the netlist of run mut_top1, with the CPU limit raised to 60 s, proved the mutant
+equivalent in 20.3 s of user time, and in 21.2 s with an empty HOME (``env -i PATH=$PATH HOME=$(mktemp -d)``).
+ABC's own time figure (8.0 and 8.5 s) leaves out the steps before ``dprove``. So the verdict depends on the CPU time of that proof against its limit,
+which rises with the machine's load. The seeds, the empty HOME and the draw do not change it: the draw is the
+same in every run, and the bench runs use ``+verilator+seed+1 +verilator+rand+reset+1`` in every run. The
+bench cannot catch mutant 10, because nothing that it can observe changes, and the proof ``march_fail`` now
+shows its equivalence in the project's own checks. The top's count is 28 of 30 when the proof is cut off,
+and otherwise mutant 10 is replaced by the next draw.
+
+Three runs of each level
+------------------------
+
+On commit d705b6a, ``signoff run signoff/hacc.toml --only lock,design,mutants -j 4`` and the same on
+``signoff/hacc_partition.toml``, one after the other, three times (the later commits change only documents
+and records). Every run passed lock and design (14 of 14 items), and every bench run passed with no mutant
+on. Loads are the machine's one-minute load average at the end of each run.
+
+==========================  ====================  ====================  ======  ======
+run                         all modules (bar 26)  control logic (14)    time    load
+==========================  ====================  ====================  ======  ======
+final_hacc_1                28 of 30              18 of 20              345 s   7.7
+final_hacc_2                28 of 30              18 of 20              326 s   5.9
+final_hacc_3                29 of 30              18 of 20              348 s   8.2
+final_hacc_partition_1      30 of 30              20 of 20              270 s   7.4
+final_hacc_partition_2      30 of 30              20 of 20              197 s   4.6
+final_hacc_partition_3      30 of 30              20 of 20              243 s   10.8
+==========================  ====================  ====================  ======  ======
+
+Every mutant has the same verdict in the three runs of a level except top 10: its proof was cut off in
+final_hacc_1 and final_hacc_2 (survivor) and finished in final_hacc_3 (``Networks are equivalent.  Time =
+8.30 sec``), where the next draw, top 31, was caught. Set aside by rule: top 22, 102 and 103 and partition 6,
+19 and 24. Proved equivalent by sign-off: top 110 (and 10 in the third run), partition 2, 26, 28 and 32.
+
+The top's survivors are 12 (all modules), 100 and 111 (control logic), and 10 in two runs of three, each
+with its proof above. The partition has none.
+
 Not done
 --------
 
-- The proofs for 12 and 111 ran in a scratch folder and are not part of the project's checks. 20 and 100
-  rest on the reasoning above.
-- Three runs of the top's check agree on one tree. The delivered figure had moved by one between runs, and
-  three runs do not rule out a further change.
+- The access check has not run in the netlist simulations, since this tree has no layout of its own. It
+  reads only macro pins and the bench's package, which the netlists keep.
+- Its rules for write spacing, zone order, the zone-0 restart, the lo and hi banks, the bank write and a
+  functional access during BIST were not seen to fail. The bank reads are checked for edge and bank, not
+  for their number, because the check does not know which beats skip their read.
+- Mutant 10's verdict still depends on the load, through sign-off's CPU limit on its proof. The top's count
+  is 28 of 30 when it is cut off.

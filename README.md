@@ -44,7 +44,7 @@ bench, coverage and mutant figures are from that commit too.
 | top cells | 32,000 | 20,617 cells after synthesis | top sign-off |
 | placed standard cells, top + 4 x partition | about 76,000 planned | 71,119 (28,607 + 4 x 10,628) | `make placed-cells` on the final DEFs of runs top-strip and part-nwell (*Placed cells by class*) |
 | coverage, lines and branches | 90% | top 99.4% / 99.0%, partition 100% / 100% | sign-off run rel-clean |
-| mutants, all / control logic | 26 of 30 / 14 of 20 | top 27 / 18 (three runs alike), partition 29 / 18 | same, and runs mut_top1 to mut_top3 (*Surviving mutants of the top*) |
+| mutants, all / control logic | 26 of 30 / 14 of 20 | top 28 / 18 (29 / 18 in one run of three), partition 30 / 20 | runs final_hacc_1 to 3 and final_hacc_partition_1 to 3 (*Surviving mutants of the top*) |
 
 ## Status
 
@@ -68,9 +68,9 @@ has changed since. The outlines are fixed in the plan (*Cumbrae-HACC plan*, sect
 freeze) and held by the locked die-area goals: partition 983.04 x 1,477.98 um, die 4,979.52 x 2,494.80
 um = 12,422,906 um2.
 
-**Known limitations.** The top's mutant survivors (2, 12, 20, 100 and 111) and the partition's (30, 95,
-101) change nothing at the ports, as far as proofs in a scratch folder and reasoning show; the reasons
-are in the verification plan. Where the bench makes one meeting of requests of each kind, the others
+**Known limitations.** The top's mutant survivors (10, 12, 100 and 111) change nothing that a port, a
+macro access or a register shows, and `make prove-mutants` proves each equal wherever the design uses it;
+mutant 10 survives only when sign-off's own proof of it runs out of CPU time under load. Where the bench makes one meeting of requests of each kind, the others
 that share its logic are not aimed at (*Cumbrae-HACC verification plan*, Not covered). The top's Liberty
 models give sign-off's port budgets within 0.05 ns except for `rst_n`, whose maximum delay a model can't
 express (keep 1.22 ns at the slow corner, or time it flat), and one hold figure of `hist_in_valid` that
