@@ -181,9 +181,11 @@ valid source or weight 0 skips its read, and the check does not know the weight 
 
 On the RTL all twelve runs pass in Verilator with the check in (runs final_hacc_1 to final_hacc_3 and
 final_hacc_partition_1 to final_hacc_partition_3, where every run passes with no mutant on), and ``test=idle``
-in the four-state simulator. The check adds about a fifth to the time of the twelve runs. On a scratch build
-of the top's mutant netlist they took 18.1 s one at a time under a machine load of about 12, against 15.5 s
-for the bench of the previous commit in the same conditions. The netlist simulations (``gatesim``) were not run
+in the four-state simulator. The check adds about a fifth to the time of the twelve runs: on a scratch build
+they took 18.1 s one at a time under a machine load of about 12, against 15.5 s for the bench without it in
+the same conditions. In the bench checks of this tree (``--only lock,design,bench,coverage -j 4``, runs
+final_bench_hacc and final_bench_part) the twelve runs took 13.4 s and 20.4 s together, all passed, and
+coverage was unchanged (top 99.4% of lines and 99.0% of branches, partition 100%). The netlist simulations (``gatesim``) were not run
 with it, since this tree has no layout of its own. Its rules were seen to fail on mutants: the zone entry on
 top 2, the write with no matching on top 20, the bank reads on partition 30 and 95, the March order on
 partition 101 and the March count on top 95 (BIST enabled on a frame macro in test mode, with no access). The
