@@ -3528,6 +3528,19 @@ module hacc_tb;
     $display("vectors: %0d output beats and %0d register reads equal to the model", next_output, vector_reads_done);
   endtask
 
+  // MACRO ACCESS CHECK
+  // The checks in the SRAM models judge each edge against the ports and the model as published here.
+  always @(negedge clk) begin
+    hacc_access_pkg::edge_count = cycle;
+    hacc_access_pkg::edge_ns    = clk_edge_ns;
+    hacc_access_pkg::core_reset = (rst_n !== 1'b1);
+    hacc_access_pkg::out_valid  = (hist_out_valid === 1'b1);
+    hacc_access_pkg::model_on   = !vectors_run;
+    hacc_access_pkg::model_edge = model_edge;
+    hacc_access_pkg::model_busy = (array_tag >= 0 || pending_tag >= 0);
+    hacc_access_pkg::tick       = !hacc_access_pkg::tick;
+  end
+
   // WATCHDOG
   initial begin
     #30ms;
