@@ -57,7 +57,12 @@ read_spef $top_spef
 foreach cell $instances {
   read_spef -path [get_full_name $cell] $block_spef
 }
-# Every driver but a top-level port (some inputs are unread) must be annotated.
+# Every driver but a top-level port (some inputs are unread) and an output left open (the spare
+# gates') must be annotated.
+proc is_open {driver} {
+  set pin [get_pins -quiet $driver]
+  expr {[llength $pin] == 1 && [$pin net] eq "NULL"}
+}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -67,6 +72,7 @@ foreach line [split $annotation \n] {
   if {[regexp {^Found ([0-9]+) (partially )?unannotated drivers} $line -> count]} {
     incr counted
   } elseif {[regexp {^\s+(\S+)} $line -> driver]} {
+    if {[is_open $driver]} continue
     if {[string first / $driver] >= 0 || [llength [get_ports -quiet $driver]] == 0} { lappend missing $driver }
   } elseif {[string trim $line] ne ""} {
     fail "unparsed annotation line: $line"

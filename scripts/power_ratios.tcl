@@ -60,7 +60,13 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
         $annotation -> unannotated listed partial]} {
   fail "no parasitic annotation report"
 }
-set inner [lsearch -all -inline [lmap name [split $listed \n] { string trim $name }] */*]
+# An output left open (the spare gates') drives no wire and has nothing to annotate.
+set inner {}
+foreach name [lsearch -all -inline [lmap name [split $listed \n] { string trim $name }] */*] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [$pin net] eq "NULL"} continue
+  lappend inner $name
+}
 puts "POWER parasitics missing on $unannotated drivers, [llength $inner] of them inside the design, partial on $partial"
 if {[llength $inner] > 0 || $partial > 0} {
   fail "drivers without parasitics: [join [lrange $inner 0 4] {, }]"
