@@ -11,7 +11,7 @@ import sys
 import tempfile
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from sim import CELL_MODELS, KIT, SRAM_CORE, file_list  # noqa: E402
+from sim import CELL_MODELS, KIT, SRAM_CORE, file_list, macro_models  # noqa: E402
 
 THREADS = os.environ.get("CHECK_SIM_THREADS", "2")
 
@@ -64,7 +64,7 @@ def activity(args):
     for _, path in netlists:
         if not os.path.isfile(path):
             sys.exit(f"FAIL activity: missing netlist {path}")
-    files = file_list(design, netlists)
+    files = file_list(design, netlists, own_models=macro_models(args.level))
     bench = design["bench"]
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
