@@ -73,6 +73,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HACC_SCRIPTS)/spare_cells.tcl
 export HACC_SPARE_PITCH = 225
 export HACC_SPARE_REACH = 250
 export HACC_SPARE_KEEPOUT = 0 0 4979.52 11.34
+export HACC_SPARE_CLOCK = root
 
 # SCAN
 # Four core chains and one hclk chain; chains 5 to 12 are the partitions' own.

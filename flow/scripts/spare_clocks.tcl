@@ -1,8 +1,9 @@
-# Each spare flop joins the clock of the nearest functional flop, before the chains are stitched, so
-# that it is a sink of the tree and a member of that clock's chains. It takes the clock's root net (the
-# first net below the clock port that clocks flops directly), not a branch behind a unit's clock gate:
-# a gated branch stretched over the spares across the die was seen to add about 0.8 ns to the top's
-# tree, which broke the rst_n budget at the slow corner.
+# Each spare flop joins the clock of the logic around it before the chains are stitched, so that it is
+# a sink of the tree and a member of that clock's chains. With HACC_SPARE_CLOCK = root it takes the
+# clock's root net (the first net below the clock port that clocks flops directly), else the clock net
+# of the nearest functional flop. At the top, spares far from any flop on a unit's gated branch
+# stretched that branch across the die and made the tree about 0.4 ns later. In a partition, spares on
+# the root gate's net kept its tree running while the block idles and cost 0.65 mW a partition.
 
 set block [ord::get_db_block]
 
@@ -68,9 +69,14 @@ foreach spare $spares {
       set neighbour_clock $clock
     }
   }
-  if {![info exists root($neighbour_clock)]} { set root($neighbour_clock) [root_clock $neighbour_clock] }
-  [$spare findITerm CLK] connect $root($neighbour_clock)
-  dict incr joined [$root($neighbour_clock) getName]
+  if {[env_var_or_empty HACC_SPARE_CLOCK] eq "root"} {
+    if {![info exists root($neighbour_clock)]} { set root($neighbour_clock) [root_clock $neighbour_clock] }
+    set clock $root($neighbour_clock)
+  } else {
+    set clock $neighbour_clock
+  }
+  [$spare findITerm CLK] connect $clock
+  dict incr joined [$clock getName]
 }
 dict for {net count} $joined {
   utl::info FLW 974 "$count spare flops joined clock net $net"
