@@ -7,16 +7,16 @@ hacc,bench_idle_to_ns,31080
 hacc,bench_latency_cycles,6
 hacc,bench_matching_from_ns,38602
 hacc,bench_matching_to_ns,163267
-hacc,cell_area_um2,542154
+hacc,cell_area_um2,547782
 hacc,core_area_um2,1.23733e+07
 hacc,die_area_um2,1.24229e+07
 hacc,excepted_endpoints,1262
 hacc,exceptions,15
-hacc,hold_slack_ns,0.045531
+hacc,hold_slack_ns,0.078945
 hacc,max_delays_ns,8
 hacc,period_ns,8.695
-hacc,power_mw,238.093
-hacc,setup_slack_ns,0.148027
+hacc,power_mw,31.6442
+hacc,setup_slack_ns,0.092435
 hacc,synth_cells,20617
 hacc,timed_endpoints,21746
 hacc,wire_length_um,2.40668e+06
@@ -28,15 +28,15 @@ hacc_partition,bench_idle_to_ns,31080
 hacc_partition,bench_latency_cycles,6
 hacc_partition,bench_matching_from_ns,38602
 hacc_partition,bench_matching_to_ns,163267
-hacc_partition,cell_area_um2,189289
+hacc_partition,cell_area_um2,189850
 hacc_partition,core_area_um2,1.43842e+06
 hacc_partition,die_area_um2,1.45291e+06
 hacc_partition,excepted_endpoints,0
 hacc_partition,exceptions,4
-hacc_partition,hold_slack_ns,0.076637
+hacc_partition,hold_slack_ns,0.087641
 hacc_partition,period_ns,8.695
-hacc_partition,power_mw,51.7165
-hacc_partition,setup_slack_ns,0.759607
+hacc_partition,power_mw,51.8502
+hacc_partition,setup_slack_ns,0.766025
 hacc_partition,synth_cells,7317
 hacc_partition,timed_endpoints,7124
-hacc_partition,wire_length_um,889643
+hacc_partition,wire_length_um,881632
