@@ -66,6 +66,15 @@ export MAKE_TRACKS = $(HACC_SCRIPTS)/tracks.tcl
 # PINS
 export HACC_PIN_PITCH = 2.40
 
+# SPARE CELLS
+# Fixed before global placement on a staggered grid of 225 um, for a group within 250 um of every
+# cell. The lowest two rows of the strip below the partitions are kept for the histogram port buffers.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HACC_SCRIPTS)/spare_cells.tcl
+export HACC_SPARE_PITCH = 225
+export HACC_SPARE_REACH = 250
+export HACC_SPARE_KEEPOUT = 0 0 4979.52 11.34
+export HACC_SPARE_CLOCK = root
+
 # SCAN
 # Four core chains and one hclk chain; chains 5 to 12 are the partitions' own.
 export HACC_SCAN_CHAINS = clk:0 clk:1 clk:2 clk:3 hclk:4
@@ -91,10 +100,12 @@ export CTS_CLUSTER_SIZE = 8
 # 4.4 ns at the default distance.
 export CTS_BUF_DISTANCE = 600
 # Unbounded, the tree builder spends 2.9 ns of skew on timing, which also makes the tree later; the
-# bound keeps the top's registers and the partitions' insides together. CTS_ARGS takes the place of
-# the two settings above, which it repeats.
+# bound keeps the top's registers and the partitions' insides together. Drive 1 and 4 buffers in the
+# trunk cost about 0.19 ns a stage across the die, which the rst_n budget at the slow corner can't
+# carry, so the tree takes buf_8 and buf_16 only. CTS_ARGS takes the place of the two settings above,
+# which it repeats.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15 -buf_list {sg13g2_buf_8 sg13g2_buf_16}
 # The partitions' clk pins are delayed after the tree to the top's mean latency, less the views'
 # insertion delay, by up to 8 clock buffers each (a step of about 0.1 ns at the slow corner).
 export HACC_PARTITION_LATENCY_CELL = sg13g2_buf_8
