@@ -91,13 +91,20 @@ module hacc_access_check #(
   // ACCESSES AT EACH EDGE
   // Each macro edge is sampled on its own clock and judged half a cycle later against the bench's edge
   // count, since the partitions' macro clocks are gated.
+  // Nothing is judged before the bench's first reset, since until then the macro controls of a netlist
+  // come from its random start state.
+  bit  reset_seen = 1'b0;
+  always @(hacc_access_pkg::tick)
+    if (hacc_access_pkg::core_reset)
+      reset_seen = 1'b1;
+
   real access_ns = -1.0;
   bit  read_now   = 1'b0;
   bit  write_now  = 1'b0;
   logic [ADDR_BITS-1:0] addr_now;
   logic [63:0]          mask_now;
 
-  always @(posedge A_CLK) begin
+  always @(posedge A_CLK) if (reset_seen) begin
     access_ns = $realtime;
     read_now  = (A_MEN === 1'b1) && (A_REN === 1'b1);
     write_now = (A_MEN === 1'b1) && (A_WEN === 1'b1);
@@ -106,6 +113,7 @@ module hacc_access_check #(
     if (A_MEN === 1'b1 && A_BIST_EN === 1'b1)
       $error("%s: functional access while A_BIST_EN is high", name);
   end
+
 
   // MARCH C-
   // up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0): 10 accesses a word, each word
@@ -117,7 +125,7 @@ module hacc_access_check #(
   bit  march_reset   = 1'b0;
   bit  march_open    = 1'b0;
 
-  always @(posedge A_BIST_CLK) begin
+  always @(posedge A_BIST_CLK) if (reset_seen) begin
     bit two_steps;
     bit write;
     bit data;
@@ -273,7 +281,7 @@ module hacc_access_check #(
   endfunction
 
   // EACH EDGE
-  always @(hacc_access_pkg::tick) begin
+  always @(hacc_access_pkg::tick) if (reset_seen) begin
     bit read_edge;
     bit write_edge;
     int last;
