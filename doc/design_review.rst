@@ -298,9 +298,9 @@ reasoning or on file dates. The rows below are numbered D1 to D10.
      - Spare groups of 15 cells fixed on a staggered grid before global placement, with coverage groups
        where the grid does not reach: 45 in each partition and 112 at the top. Gate inputs are tied
        through the group's own tie cells (two tielo, one tiehi, for the fanout limit of 8). The spare flop
-       is clocked from its clock's root net and scanned. The top's strip keeps its two lowest rows for the
+       is clocked as row D9 gives and scanned. The top's strip keeps its two lowest rows for the
        port buffers. The spare list is a hand-off view.
-     - ``make check-spares`` (worst 140.37 um against 150 um, 245.73 um against 250 um) and
+     - ``make check-spares`` (worst 140.79 um against 150 um, 245.67 um against 250 um) and
        ``check-spares-fails``; ``make check-handoff`` with a bad spare list; run record *Spare cells and
        decap*
      - passes
@@ -308,7 +308,7 @@ reasoning or on file dates. The rows below are numbered D1 to D10.
      - The partitions' rows held fill cells only, because decap was said to break M1.b, and no record gave
        the cause.
      - serious
-     - 13,056 decap cells in each partition, placed before detailed routing where the drop map is worst.
+     - 13,067 decap cells in each partition, placed before detailed routing where the drop map is worst.
        Decap added as fill after routing was laid out as well and passed the deck with no marker, so the
        failure was not reproduced.
      - partition deck runs with decap before routing and as fill after routing (run record *Spare cells
@@ -371,14 +371,16 @@ reasoning or on file dates. The rows below are numbered D1 to D10.
      - doc/integration.rst, README, run records of both releases
      - passes
    * - D9
-     - The first spare flops took their nearest neighbour's clock, often a branch behind a unit's clock
-       gate, which they stretched across the die. The top's mean clock arrival at slow rose to 3.39 ns and
-       the rst_n budget failed by 0.53 ns.
+     - The first spare flops took their nearest neighbour's clock. At the top that was often a unit's gated
+       branch, which they stretched across the die: the rst_n budget failed by 0.53 ns. With every spare
+       on its clock's root net instead, the partitions' root-gated trees ran while the block idled, and
+       idle cells reached 17.2% of full load against 15%.
      - serious
-     - Each spare flop takes its clock's root net, and the top's tree uses buf_8 and buf_16 only: mean
-       arrival 3.14 ns, rst_n +0.148 ns.
-     - runs top-spare1, top-root and top-buf (run record *Spare cells and decap*)
-     - passes; release 1.0's margin of +0.280 ns is not restored
+     - At the top each spare flop takes its clock's root net, and the tree uses buf_8 and buf_16 only. In
+       the partitions each takes its nearest flop's branch, which its unit gate closes while idle.
+     - runs of each choice with ``--only slack`` and ``make check-power`` (run record *Spare cells and
+       decap*): rst_n +0.092 ns, top hold +0.079 ns, idle 14.1%
+     - passes; release 1.0's rst_n margin of +0.280 ns is not restored
    * - D10
      - The placed-cell table had no class for spare cells and counted decap with fill.
      - minor

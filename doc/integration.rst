@@ -100,14 +100,14 @@ both clocks run at 20 MHz.
 
 Each port budget counts from the clock arrival at one register of the block, the one nearest the mean
 of its clock's tree, late for setup and early for hold. The arrivals behind each clock pin follow, from
-the top's netlist and parasitics under the func constraints (``make handoff-budgets``, run top-strip).
-Sign-off picked the same registers:
+the top's netlist and parasitics under the func constraints (``make handoff-budgets``, run top-spare5).
+Sign-off picked the same registers. At slow the ``hclk`` reference is a spare flop of the AHB corner:
 
 ======  ============================  ============================  ============================
 clock   slow_1p08V_125C, early/late   typ_1p20V_25C, early/late     fast_1p32V_m40C, early/late
 ======  ============================  ============================  ============================
-clk     2.743 / 3.032 ns              1.735 / 1.918 ns              1.167 / 1.290 ns
-hclk    1.305 / 1.442 ns              0.834 / 0.922 ns              0.573 / 0.634 ns
+clk     2.913 / 3.220 ns              1.852 / 2.047 ns              1.265 / 1.398 ns
+hclk    1.380 / 1.525 ns              0.879 / 0.972 ns              0.603 / 0.666 ns
 ======  ============================  ============================  ============================
 
 Port budgets
@@ -119,15 +119,15 @@ block's reference register (the arrivals above). In mode ``func``:
 =======================================  =======  ==========  ===========  =================================
 ports                                    clock    input, ns   output, ns   sign-off slack, setup / hold, ns
 =======================================  =======  ==========  ===========  =================================
-``hist_in_*``                            clk      3.9                      0.945 / 0.162
-``hist_out_*``                           clk                  3.5          3.224 / 0.364
-``intensity_data``, ``_first``,          clk      4.35        4.35         1.352 / 0.072
+``hist_in_*``                            clk      3.9                      1.195 / 0.079
+``hist_out_*``                           clk                  3.5          3.006 / 0.472
+``intensity_data``, ``_first``,          clk      4.35        4.35         0.864 / 0.081
 ``_valid``, ``intensity_ready``
-AHB inputs, ``hreadyout``, ``hresp``,    hclk     11.0        11.0         6.232 / 0.108
+AHB inputs, ``hreadyout``, ``hresp``,    hclk     11.0        11.0         6.389 / 0.114
 ``hrdata``, ``irq``
 ``hresetn``                              hclk     4.35
-``rst_n``                                clk      4.35                     0.280 (recovery)
-``scan_en``, ``test_mode``, scan ports   clk      4.35        4.35         1.017 / 0.230
+``rst_n``                                clk      4.35                     0.092 (recovery)
+``scan_en``, ``test_mode``, scan ports   clk      4.35        4.35         0.927 / 0.252
 (chain 4 on hclk)
 =======================================  =======  ==========  ===========  =================================
 
@@ -142,13 +142,15 @@ within 0.04 ns at the slow and fast corners, but for the hold of ``hist_in_valid
 Chip timing with the Liberty models must propagate the clocks to the block's pins and count each
 budget from the reference register's arrival behind the pin, so an input's external delay is added to
 the late arrival for setup and to the early one for hold. Read that way in a harness, the models give
-the slack that sign-off timed within 0.04 ns at every port but ``rst_n`` (run record *Hand-off views
-of both levels*). Counted from the bare clock, they read up to 0.51 ns optimistic.
+the slack that sign-off timed within 0.05 ns at every port but ``rst_n``, the hold of ``hist_in_valid``
+and ``scan_in[9]`` (up to 0.07 ns), in run top-spare5 (run record *Hand-off views of both levels*).
+Counted from the bare clock, they read up to 0.51 ns optimistic.
 
 ``rst_n`` is the one budget that a Liberty model can't carry. Its arc folds the clock latency of the
 capture register into the check, while the 8.0 ns limit is a maximum delay without clock latency, so the
-model reads 1.22 ns (slow), 0.79 ns (typical) and 0.54 ns (fast) more slack than sign-off. Keep 1.22 ns
-of margin on ``rst_n`` against the model, or time it flat with the netlists and parasitics.
+model reads 1.34 ns (slow), 0.87 ns (typical) and 0.61 ns (fast) more slack than sign-off, whose own
+slack at slow is 0.092 ns. Keep 1.34 ns of margin on ``rst_n`` against the model, or time it flat with
+the netlists and parasitics.
 
 Resets
 ======
@@ -298,8 +300,13 @@ GDS contents
 
 - Every layer of the block: the standard cells and the kit's SRAM layouts merged in, the partitions'
   layouts, routing to Metal5 and the grid on TopMetal1 and TopMetal2.
-- The standard-cell rows are filled with the kit's decap and fill cells (the partitions with fill cells
-  only, because decap cells there broke rule M1.b).
+- The standard-cell rows hold the kit's decap and fill cells. In the partitions 13,067 decap cells go in
+  before detailed routing and plain fill cells after it.
+- Both levels carry spare groups in the base layers for a metal-only change: 45 in each partition and
+  112 at the top, every placed logic cell within 150 um (partition) or 250 um (top) of one. Each group
+  holds a scan flop on the clock of the logic around it and 11 gates whose inputs are tied through the
+  group's own tie cells. The hand-off's spare lists (``LEVEL.spares.csv``) give each cell's instance,
+  master, place and clock. A metal-only change must start from the release's routed databases.
 - No metal or active density fill, no seal ring and no pads. The chip must add density fill over the
   block, or run the kit's fill with the block's area open to it, and check density across the die. The
   block's own DRC ran without the kit's extra rules (590 KLayout rules), and its LVS treated the
@@ -308,17 +315,19 @@ GDS contents
 Known limitations
 =================
 
-- The Liberty models read ``rst_n`` 1.22 ns more optimistic than sign-off, and every other port needs
+- The Liberty models read ``rst_n`` 1.34 ns more optimistic than sign-off, and every other port needs
   the reference arrivals to give sign-off's budgets (Port budgets). Mode ``shift`` has models at the
   slow and fast corners only.
+- ``rst_n`` keeps 0.092 ns of recovery slack at the slow corner against 0.280 ns in release 1.0, since
+  the spare flops and the per-corner partition views made the top's clock tree later. Its budget
+  counts from the tree's mean arrival.
 - The top's mutant survivors change nothing that a port, a macro access or a register shows, and each
   is proved so in the project's own checks. One of them, the motion-store march's fail flags without
   reset, is proved equivalent by sign-off only when its proof finishes within its CPU limit, which it
   does not under a heavy load (*Verification*, Mutants).
-- The reference model's directed vectors are checked by the model's own tests only, and no bench run
-  reads them.
-- Not covered by the testbench, as *Verification* lists under Not covered: BIST with a single
-  failing macro or bit, weight-table writes while matching reads the table, the matching wait when
-  both halves of the motion store are protected, counters at saturation, and scan and ``test_mode``
-  in functional runs.
-- Metal fill, power domains and functional ECOs were not tried on this block.
+- Not covered by the testbench, as *Verification* lists under Not covered: address, write and array
+  faults on 17 of the 20 macros (each of those gets a stuck read bit only), six of the seven counters at
+  saturation in the whole design (the counter bench takes all seven there on the registers alone), and
+  scan and ``test_mode`` in functional runs.
+- Metal fill and power domains were not tried on this block, and no metal-only change has yet been made
+  with the spare cells.

@@ -524,11 +524,14 @@ and so needs no new tie cell. The cells are named ``spare_<group>_<cell>_<n>`` (
 ``spare_07_nand2_2_1``) and stand in three rows, 24.96 um wide and 11.34 um high, which fits a channel
 between partitions.
 
-The spare flop is a full member of the base. Its clock pin joins the clock net of the nearest functional
-flop after the first global placement, so the tree balances it like any other sink, and the chains take
-it like any other scan flop. Only its data and reset are tied, so the scan checks need no exception and
-a flop taken by an ECO stays scanned. In the partitions every spare flop is on the gated ``clk``; at the
-top the groups in the AHB corner are on ``hclk`` and the rest on ``clk``.
+The spare flop is a full member of the base. Its clock pin joins a clock net after the first global
+placement, so the tree balances it like any other sink, and the chains take it like any other scan
+flop. Only its data and reset are tied, so the scan checks need no exception and a flop taken by an ECO
+stays scanned. In a partition each spare flop takes the clock net of its nearest functional flop, a
+branch of the gated ``clk`` behind one of the partition's unit gates, which is closed while the block
+idles. At the top each takes its clock's root net: ``hclk`` in the AHB corner (8 flops) and ``clk``
+elsewhere (104). Many top groups stand where no flop is near, and a unit's gated branch stretched out to
+them made the whole tree later (run record *Spare cells and decap*).
 
 The groups are fixed before global placement. Each level has a staggered grid, with points where the sum
 of the two indexes is even, so that every point of the plane is within one pitch (Manhattan) of a grid
