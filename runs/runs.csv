@@ -32,3 +32,12 @@ top-tm1,2026-12-23,hacc,grt,049719e,13,,,,2739,,53.5,,top macros moved clear of 
 top-strip,2026-12-23,hacc,final,049719e,13,0.400,0.000,,11,0,54.0,,histogram port buffers fixed above their pins; 8 threads; sign-off slack 0.280/0.072 and electrical and clocks pass; the delivered top
 rel-clean-part,2026-12-23,hacc_partition,final,d42067d,13,,,,,0,54.0,176775,make signoff SIGNOFF_FLAGS=--release from a clean checkout; final DEF equal to run part-nwell byte for byte; sign-off slack 0.729/0.105 at the release bars
 rel-clean-top,2026-12-23,hacc,final,d42067d,13,,,,,0,53.8,510129,same run; final DEF equal to run top-strip byte for byte; sign-off slack 0.280/0.072 at the release bars
+part-spare1,2026-12-23,hacc_partition,final,a2def2b,13,,,,,0,54.9,189850,45 spare groups on their nearest flop's clock; 13067 decap cells before detailed routing; whole sign-off passes but record; slack 0.766/0.088
+part-decapfill,2026-12-23,hacc_partition,final,e7d5e98,13,,,,,0,,,decap as fill after routing and none before; 48807 decap cells; deck clean including M1.b
+top-spare1,2026-12-23,hacc,final,e7d5e98,13,,,,,0,,,112 spare groups on their nearest flop's clock; rst_n recovery -0.530 at slow; layout checks pass
+top-spare2,2026-12-24,hacc,final,0d9eb7d,13,,,,,0,,542150,spares on the root clocks and tree of buf_8/buf_16 with root-clocked partition spares; whole sign-off passes but levels; slack 0.148/0.046; idle cells 17.2% of full load
+top-nospare,2026-12-24,hacc,final,2eb8fb9,13,,,,,,,,no spares at either level; per-corner views; rst_n 0.064; hold 0.061
+top-sparse,2026-12-24,hacc,final,2eb8fb9,13,,,,,,,,trial grid at 360 um and reach 400 um (57 groups); mean clock arrival 3.09 ns; slack 0.197/0.022; not kept
+top-trial,2026-12-24,hacc,final,0d9eb7d,13,,,,,,,,groups only where a trial placement put logic (50); slack 0.008/0.041; repair and clock buffers up to 946 um from a group; not kept
+part-spare5,2026-12-24,hacc_partition,final,2a90b08,13,,,,,,54.9,189850,delivered partition; same layout as part-spare1; slack 0.766/0.088
+top-spare5,2026-12-24,hacc,final,2a90b08,13,,,,,,53.7,,delivered top; spares on the root clocks; slack 0.092/0.079; idle cells 14.1% of full load
