@@ -52,3 +52,32 @@ antenna diodes and 992 port buffers). Nothing was added or removed to approach t
 ``make placed-cells-fails`` runs the script on ``tests/cases/placed_cells_bad/hacc_partition.def``, a
 partition with one buffer named ``spare_buffer_0``, which no flow step makes. The script reports
 ``no class for spare_buffer_0 (sg13g2_buf_1)`` and exits 1, and the target passes only on that failure.
+
+Release 1.1
+-----------
+
+With the spare groups and the partitions' decap, ``make placed-cells`` on the final DEFs of runs
+part-spare5 and top-spare5 (the layouts of release 1.1) gives:
+
+================================  ==============  =======  =========================
+class                             hacc_partition  hacc     hacc + 4 x hacc_partition
+================================  ==============  =======  =========================
+logic                                      7,095   19,393                     47,773
+repair buffers and inverters               1,722    4,190                     11,078
+clock tree buffers and inverters             402    1,156                      2,764
+hold buffers                                 501    1,343                      3,347
+port buffers                                 263      993                      2,045
+antenna diodes                                12    1,105                      1,153
+tie cells                                    726    1,003                      3,907
+spare cells                                  675    1,680                      4,380
+placed standard cells                     11,396   30,863                     76,447
+fill cells                                37,472   18,094                    167,982
+decap cells                               13,067  440,026                    492,294
+tap and endcap cells                           0        0                          0
+macros                                         4        8                         24
+================================  ==============  =======  =========================
+
+Spare cells count as placed standard cells, as in sign-off's ``placed_cells`` figure (11,396 for the
+partition in run rel11). Fill and decap are now separate rows. The partition's decap cells are placed
+before detailed routing, and the top's come with its fill. ``make placed-cells-fails`` still fails on
+its partition with ``spare_buffer_0``, since the spare rule takes only the names and masters of a group.
