@@ -15,7 +15,7 @@ hacc,exceptions,15
 hacc,hold_slack_ns,0.078945
 hacc,max_delays_ns,8
 hacc,period_ns,8.695
-hacc,power_mw,31.6442
+hacc,power_mw,239.045
 hacc,setup_slack_ns,0.092435
 hacc,synth_cells,20617
 hacc,timed_endpoints,21746
