@@ -19,62 +19,64 @@ Run records and the run table are in `runs/`.
 
 Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32V_m40C with the
 SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
-are in `runs/`. The delivered layouts are runs part-nwell (partition) and top-strip (top). The sign-off
-figures come from run rel-clean, `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit
-d42067d, which rebuilt both layouts with the same DEF byte for byte (run record *Release 1.0*); the
-bench, coverage and mutant figures are from that commit too.
+are in `runs/`. The delivered layouts are runs part-spare5 (partition) and top-spare5 (top) of release
+1.1. The sign-off figures come from run rel11, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit 60bdfb5 beside the locked limits (run record *Release 1.1*), which laid out the same layouts.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition | 8.695 ns | setup +0.729 ns, hold +0.105 ns | partition sign-off (*Sign-off of hacc_partition*) |
-| core clock, top (partitions by their views) | 8.695 ns | setup +0.280 ns, hold +0.072 ns | top sign-off (*Sign-off of hacc*) |
-| core clock, flat across the levels | 8.695 ns | setup +0.280 ns, hold +0.065 ns; every mode and corner passes | `make check-flat-timing` (*Flat timing and clock trees across the levels*) |
+| core clock, partition | 8.695 ns | setup +0.766 ns, hold +0.088 ns | partition sign-off (*Sign-off of hacc_partition*) |
+| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns | top sign-off (*Sign-off of hacc*) |
+| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | `make check-flat-timing` (*Flat timing and clock trees across the levels*) |
 | placed timing within 5% of the period | WNS >= -0.43 ns | partition +0.233 ns, top -0.047 ns | *Placement of both levels on the real netlists* |
 | latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | bench run `workload` |
 | matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | bench run `workload` |
-| static IR at full load, partition | 0.6% | 0.035% on VDD, 0.023% on VSS | partition sign-off |
-| static IR at full load, top | 1.0% | 0.271% on VDD, 0.236% on VSS | top sign-off |
-| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.242%, VSS 0.323%; worst at the supply pins of u_partition2 (3,001.56, 765.45 um) on both rails | `make ir-budget` on the ir outputs of runs top-strip and part-nwell |
-| idle standard-cell power against full load | at most 15% | 10.3% (9.2 against 89.5 mW of cells) | `make check-power` on the sign-off netlists of run top-strip |
-| matching-only block power against full load | at most 35% | 8.9% (20.3 against 227.7 mW) | same |
+| static IR at full load, partition | 0.6% | 0.067% on VDD, 0.026% on VSS | partition sign-off |
+| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | top sign-off |
+| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | `make ir-budget` on the ir outputs of run rel11 |
+| idle standard-cell power against full load | at most 15% | 14.1% (13.9 against 98.4 mW of cells) | `make check-power` on the sign-off netlists of runs top-spare5 and part-spare5 |
+| matching-only block power against full load | at most 35% | 10.7% (25.3 against 236.6 mW) | same |
 | channels between partitions | at most 30 um | 29.76 um | `make check-channels` |
-| partition utilization | 53% +/- 1 at the outline | 53.3% placed, 54.0% routed | floorplan check, partition sign-off |
-| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels, and each macro with one data bit stuck at 0 and at 1 fails alone (bench run `bist`) | sign-off gatesim of each level, run rel-clean (*BIST with a stuck data bit*) |
+| partition utilization | 53% +/- 1 at the outline | 53.9% placed, 54.9% routed | floorplan check, partition sign-off |
+| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone (bench run `bist`) | sign-off gatesim of each level, run rel11 (*BIST with a stuck data bit*) |
 | partition cells | 30,000 | 7,230 logic cells | *First synthesis and the choice of SAD_ELEMENTS* |
 | top cells | 32,000 | 20,617 cells after synthesis | top sign-off |
-| placed standard cells, top + 4 x partition | about 76,000 planned | 71,119 (28,607 + 4 x 10,628) | `make placed-cells` on the final DEFs of runs top-strip and part-nwell (*Placed cells by class*) |
-| coverage, lines and branches | 90% | top 99.4% / 99.0%, partition 100% / 100% | sign-off run rel-clean |
-| mutants, all / control logic | 26 of 30 / 14 of 20 | top 28 / 18 (29 / 18 in one run of three), partition 30 / 20 | runs final_hacc_1 to 3 and final_hacc_partition_1 to 3 (*Surviving mutants of the top*) |
+| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,380 of them spare | `make placed-cells` on the final DEFs of runs top-spare5 and part-spare5 (*Placed cells by class*) |
+| spare groups within reach of every placed logic cell | 150 um (partition), 250 um (top) | 140.79 um with 45 groups, 245.67 um with 112 | `make check-spares` (*Spare cells and decap*) |
+| coverage, lines and branches | 90% | top 99.4% / 99.0%, partition 100% / 100% | sign-off run rel11 |
+| mutants, all / control logic | 26 of 30 / 14 of 20 | top 29 / 18 in run rel11; top 28 / 18 (29 / 18 in one run of three), partition 30 / 20 | runs final_hacc_1 to 3 and final_hacc_partition_1 to 3 (*Surviving mutants of the top*) |
 
 ## Status
 
-**Release 1.0** is commit 3eb8456 (run record *Release 1.0*). On a clean checkout of
-commit d42067d, whose sign-off inputs are the same, `make signoff SIGNOFF_FLAGS=--release` with an empty
-HOME rebuilt both levels to GDS with the delivered DEF byte for byte, gave SIGNOFF PASS at the release
-bars on `hacc_partition` and on `hacc` (levels included), and passed every own check (run rel-clean).
-`signoff run --release` was then repeated on both levels at commit 3eb8456 in a checkout beside the
-locked limits, so that the lock was compared too, and `make handoff` built the views of both levels from
-that build. Nothing is pending in
-`signoff/pending`. The top's DRC runs without the kit's extra rules, as a release run does for a design
-of over 10,000 cells.
+**Release 1.1** is commit 60bdfb5 (run record *Release 1.1*): spare groups in the base of both levels
+for a later metal-only change, decap in the partitions, partition views from each corner's own
+extraction, shift-mode views, and the open items of release 1.0. On a clean clone of that commit beside
+the locked limits, with an empty HOME, `make signoff SIGNOFF_FLAGS=--release` (run rel11) rebuilt both levels to GDS and gave SIGNOFF PASS on
+`hacc_partition` (30 checks). On `hacc` every check passed but the record check: the top's recorded
+power came from a power-only run without the bench's activity (31.6 mW against 239.0 mW), and was
+recorded again with the bench afterwards (run rel11-power), so the top's verdict was FAIL. `make own-checks` then passed on the same outputs. Nothing is
+pending in `signoff/pending`. The top's DRC runs without the kit's extra rules, as a release run does for
+a design of over 10,000 cells. **Release 1.0** is commit 3eb8456 (run record *Release 1.0*).
 
-The project's own checks pass on the sign-off outputs: scan shift through all 13 chains, the four-state
-reset check, channels and utilization, flat timing and the clock trees across the levels at every mode
-and corner, the power ratios, the placed cells by class and the static IR of both levels at 1.25 times
-full load; each was seen to fail on its bad inputs (`make own-checks-fails`).
+The project's own checks cover scan shift through all 13 chains, the four-state reset check, channels
+and utilization, flat timing and the clock trees across the levels at every mode and corner, the power
+ratios, the placed cells by class, the static IR of both levels at 1.25 times full load, the reach of the
+spare groups and the proofs of the mutants that no port shows; each was seen to fail on its bad inputs
+(`make own-checks-fails`).
 
 **RTL freeze.** The RTL is frozen at commit 43bef2d (the last change to `rtl/`), and nothing in `rtl/`
 has changed since. The outlines are fixed in the plan (*Cumbrae-HACC plan*, section Outlines at RTL
 freeze) and held by the locked die-area goals: partition 983.04 x 1,477.98 um, die 4,979.52 x 2,494.80
 um = 12,422,906 um2.
 
-**Known limitations.** The top's mutant survivors (10, 12, 100 and 111) change nothing that a port, a
-macro access or a register shows, and `make prove-mutants` proves each equal wherever the design uses it;
-mutant 10 survives only when sign-off's own proof of it runs out of CPU time under load. Where the bench makes one meeting of requests of each kind, the others
-that share its logic are not aimed at (*Cumbrae-HACC verification plan*, Not covered). The top's Liberty
-models give sign-off's port budgets within 0.05 ns except for `rst_n`, whose maximum delay a model can't
-express (keep 1.22 ns at the slow corner, or time it flat), and one hold figure of `hist_in_valid` that
-sign-off's report does not carry (run record *Hand-off views of both levels*).
+**Known limitations.** The top's rst_n budget keeps +0.092 ns at the slow corner (+0.280 ns in release
+1.0), since the spare flops and the per-corner partition views made the top's clock tree later, and the
+partition's hold is +0.088 ns (+0.105 ns). The top's mutant survivors (10, 12, 100 and 111) change
+nothing that a port, a macro access or a register shows, and `make prove-mutants` proves each equal
+wherever the design uses it; mutant 10 survives only when sign-off's own proof of it runs out of CPU time
+under load. The top's Liberty models give sign-off's port budgets within 0.05 ns except for `rst_n`
+(keep 1.34 ns at the slow corner, or time it flat), the hold of `hist_in_valid` and `scan_in[9]` (run
+record *Hand-off views of both levels*). No metal-only change has yet been made with the spares.
 
 ## Building and testing
 
@@ -100,7 +102,7 @@ runs each step.
 
 `make handoff` writes the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty of
 mode func at three corners and of mode shift at slow and fast, netlists with and without supply pins, SPEF, SDC by mode, the scan chain list and a
-manifest of checksums) and holds them to each other; the integration notes in `doc/` say how to use
+spare list of each level and a manifest of checksums) and holds them to each other; the integration notes in `doc/` say how to use
 them.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
