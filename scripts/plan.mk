@@ -75,3 +75,26 @@ spare-pictures:
 	  --lef $(STDCELL_LEF) $(PLAN_SRAM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  $(PLAN_SRAM_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef build/hacc_partition/views/hacc_partition.lef \
 	  --scale 6.0 --out runs/hacc_spares.png
+
+# SAME LAYOUT FROM THE SAME COMMIT
+# The final DEF and GDS of both levels against those of another build of the same commit, given as
+# SAME_LAYOUT_OTHER (that build folder): the DEF byte for byte, the GDS record by record without the
+# dates that a stream stamps on its library and each structure. The twin compares a GDS with one
+# coordinate byte changed, and one cut short, where each must fail.
+SAME_LAYOUT_OTHER ?=
+SAME_LAYOUT_LEVELS = hacc_partition hacc
+.PHONY: check-same-layout check-same-layout-fails
+check-same-layout:
+	@test -n "$(SAME_LAYOUT_OTHER)" || { echo "check-same-layout: set SAME_LAYOUT_OTHER to the other build folder"; exit 2; }
+	@$(foreach level,$(SAME_LAYOUT_LEVELS),\
+	  cmp build/$(level)/final.def $(SAME_LAYOUT_OTHER)/$(level)/final.def && echo "SAME $(level) final.def" && \
+	  printf '%s ' $(level) && python3 scripts/gds_same.py build/$(level)/final.gds $(SAME_LAYOUT_OTHER)/$(level)/final.gds &&) true
+
+check-same-layout-fails:
+	mkdir -p $(PLAN_DIR)
+	python3 -c 'import sys; b = bytearray(open(sys.argv[1], "rb").read()); b[len(b) // 2] ^= 1; open(sys.argv[2], "wb").write(b)' \
+	  build/hacc_partition/final.gds $(PLAN_DIR)/same_layout_changed.gds
+	head -c $$(( $$(stat -c %s build/hacc_partition/final.gds) / 2 )) build/hacc_partition/final.gds > $(PLAN_DIR)/same_layout_cut.gds
+	! python3 scripts/gds_same.py build/hacc_partition/final.gds $(PLAN_DIR)/same_layout_changed.gds
+	! python3 scripts/gds_same.py build/hacc_partition/final.gds $(PLAN_DIR)/same_layout_cut.gds
+	! python3 scripts/gds_same.py build/hacc_partition/final.gds $(PLAN_DIR)/same_layout_missing.gds
