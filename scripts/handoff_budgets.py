@@ -60,16 +60,8 @@ def references(path):
     return found
 
 
-def compare(args):
-    rows = signoff_rows(args.facts)
-    if args.reference:
-        nearest = dict(row[1].split(",", 1) for row in rows if len(row) == 2 and row[0] == "nearest")
-        for clock, register in sorted(references(args.reference).items()):
-            if nearest.get(clock) != register:
-                print(f"FAIL budget {args.label}: the harness counts {clock} from {register}, "
-                      f"sign-off from {nearest.get(clock, 'no register')}")
-                return 1
-            print(f"BUDGET {args.label}: {clock} counts from {register}, as in sign-off")
+def signoff_slacks(rows):
+    """{(port, side): worst slack} of sign-off's port paths, side setup or hold."""
     signoff = {}
     for row in rows:
         if not row or row[0] != "slack":
@@ -84,17 +76,88 @@ def compare(args):
         slack = float(row[4])
         key = (port, side)
         signoff[key] = min(slack, signoff.get(key, slack))
+    return signoff
 
+
+def model_slacks(path):
+    """{(port, side): slack} of the harness's port slacks."""
     model = {}
-    for row in signoff_rows(args.model):
+    for row in signoff_rows(path):
         if len(row) != 4:
-            raise Failed(f"{args.model}: unparsed line {row}")
+            raise Failed(f"{path}: unparsed line {row}")
         port, _, setup, hold = row
         for side, value in (("setup", setup), ("hold", hold)):
             if value != "-":
                 model[(port, side)] = float(value)
     if not model:
-        raise Failed(f"{args.model}: no port slack")
+        raise Failed(f"{path}: no port slack")
+    return model
+
+
+def pin_loads(path):
+    """{input port: capacitance in pF} of a Liberty model's input pins."""
+    loads, pin, direction = {}, None, None
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r'\s*(pin|bus|bundle|cell)\s*\(\s*"?([^")]+)"?\s*\)', line)
+            if found:
+                pin = found.group(2) if found.group(1) == "pin" else None
+                direction = None
+                continue
+            found = re.match(r"\s*direction\s*:\s*(\w+)", line)
+            if found and pin:
+                direction = found.group(1)
+                continue
+            found = re.match(r"\s*capacitance\s*:\s*([-\d.eE+]+)\s*;", line)
+            if found and pin and direction == "input" and pin not in loads:
+                loads[pin] = float(found.group(1))
+    if not loads:
+        raise Failed(f"{path}: no input pin with a capacitance")
+    return loads
+
+
+def loads(args):
+    """Each input's budget difference beside the load that the model gives its pin."""
+    signoff = signoff_slacks(signoff_rows(args.facts))
+    model = model_slacks(args.model)
+    capacitance = pin_loads(args.liberty)
+    rows = []
+    for port, load in capacitance.items():
+        if (port, "setup") in signoff and (port, "setup") in model:
+            hold = (model[(port, "hold")] - signoff[(port, "hold")]
+                    if (port, "hold") in signoff and (port, "hold") in model else None)
+            rows.append((load, model[(port, "setup")] - signoff[(port, "setup")], hold, port))
+    if not rows:
+        raise Failed("no input port with a pin load and a setup slack in both")
+    rows.sort(key=lambda row: (-row[0], row[3]))
+    label = args.label
+    print(f"LOADS {label}: {len(rows)} inputs; model minus sign-off at the {args.count} largest pin loads")
+    for load, setup, hold, port in rows[:args.count]:
+        shown = "-" if hold is None else f"{hold:+.3f}"
+        print(f"LOADS {label} {port}: {load:.4f} pF, setup {setup:+.3f} ns, hold {shown} ns")
+    for low, high in ((0.0, 0.02), (0.02, 0.1), (0.1, 0.2), (0.2, None)):
+        band = [row for row in rows if row[0] >= low and (high is None or row[0] < high)]
+        if not band:
+            continue
+        name = f"{low:.2f} to {high:.2f} pF" if high is not None else f"{low:.2f} pF and more"
+        worst = max(band, key=lambda row: abs(row[1]))
+        print(f"LOADS {label} band {name}: {len(band)} inputs, largest setup difference {worst[1]:+.3f} ns "
+              f"({worst[3]})")
+    return 0
+
+
+def compare(args):
+    rows = signoff_rows(args.facts)
+    if args.reference:
+        nearest = dict(row[1].split(",", 1) for row in rows if len(row) == 2 and row[0] == "nearest")
+        for clock, register in sorted(references(args.reference).items()):
+            if nearest.get(clock) != register:
+                print(f"FAIL budget {args.label}: the harness counts {clock} from {register}, "
+                      f"sign-off from {nearest.get(clock, 'no register')}")
+                return 1
+            print(f"BUDGET {args.label}: {clock} counts from {register}, as in sign-off")
+    signoff = signoff_slacks(rows)
+    model = model_slacks(args.model)
 
     groups, misses, only_signoff = {}, [], []
     for key in sorted(signoff):
@@ -145,9 +208,15 @@ def main():
     one.add_argument("--label", required=True)
     one.add_argument("--reference", help="the reference registers that the harness counted from")
     one.add_argument("--tolerance", type=float, default=0.05)
+    one = commands.add_parser("loads")
+    one.add_argument("model", help="the harness's port slacks")
+    one.add_argument("facts", help="sign-off's sta.tsv of the same mode and corner")
+    one.add_argument("liberty", help="the model whose input pin loads are listed")
+    one.add_argument("--label", required=True)
+    one.add_argument("--count", type=int, default=10)
     args = parser.parse_args()
     try:
-        return {"harness": harness, "compare": compare}[args.command](args)
+        return {"harness": harness, "compare": compare, "loads": loads}[args.command](args)
     except (Failed, OSError, ValueError, IndexError) as error:
         print(f"FAIL budget: {error}")
         return 1

@@ -59,6 +59,18 @@ eval $text
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 set_operating_conditions -analysis_type on_chip_variation
 
+# ONE PORT'S PATHS
+# With HANDOFF_PATH_PORT set, the worst setup and hold path from (or to) that port, with the clock
+# paths expanded and the load and slew of each stage, for reading a budget that differs.
+if {[info exists ::env(HANDOFF_PATH_PORT)] && $::env(HANDOFF_PATH_PORT) ne ""} {
+  set port [get_ports -quiet $::env(HANDOFF_PATH_PORT)]
+  if {![llength $port]} { error "no port $::env(HANDOFF_PATH_PORT)" }
+  set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  foreach side {max min} {
+    report_checks $option $port -path_delay $side -format full_clock_expanded -fields {slew cap input_pin} -digits 4
+  }
+}
+
 # PER PORT
 # Worst setup (or recovery) and hold (or removal) slack of the paths that start at an input or end at
 # an output; '-' where no constrained path does.

@@ -52,3 +52,15 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts [format "REFERENCE %s at %s: early %.4f late %.4f ns" $name $label [expr {$early - $edge}] [expr {$late - $edge}]]
 }
 close $out
+
+# ONE PORT'S PATHS
+# With HANDOFF_PATH_PORT set, the worst setup and hold path from (or to) that port, with the clock
+# paths expanded and the load and slew of each stage, for reading a budget that differs.
+if {[info exists ::env(HANDOFF_PATH_PORT)] && $::env(HANDOFF_PATH_PORT) ne ""} {
+  set port [get_ports -quiet $::env(HANDOFF_PATH_PORT)]
+  if {![llength $port]} { fail "no port $::env(HANDOFF_PATH_PORT)" }
+  set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  foreach side {max min} {
+    report_checks $option $port -path_delay $side -format full_clock_expanded -fields {slew cap input_pin} -digits 4
+  }
+}
