@@ -243,7 +243,9 @@ check-handoff-fails:
 # models of both levels. Sign-off counts every budget from the clock arrival at one register of the
 # tree, which the model can't hold. A session on the level's own netlist and parasitics first finds
 # that register and its arrival as sign-off's helper does, with the abstracts loaded so that macros are
-# left out of the tree's mean, and the harness counts from it.
+# left out of the tree's mean, and the harness counts from it. Each comparison also lists the inputs'
+# differences by the load that the model gives their pins (budgets/*_loads.txt): a model holds a
+# port's wire as one lumped capacitance on the pin, where sign-off sees the wire's resistance.
 HANDOFF_STA ?= sta -no_init -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_OPENROAD ?= openroad -no_init -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_BUDGETS = $(HANDOFF_DIR)/budgets
@@ -284,7 +286,40 @@ budget_run = \
 	  $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(kit_corner_$(3))/sta.tsv --label $(1)/$(2)/$(3) \
 	  --reference $(call budget_stem,$(1),$(2),$(3))_reference.tsv \
 	  --tolerance $(HANDOFF_TOLERANCE) > $(call budget_stem,$(1),$(2),$(3)).txt || failed=1; \
-	cat $(call budget_stem,$(1),$(2),$(3)).txt;
+	cat $(call budget_stem,$(1),$(2),$(3)).txt; \
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py loads $(call budget_stem,$(1),$(2),$(3)).tsv \
+	  $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(kit_corner_$(3))/sta.tsv $(4) --label $(1)/$(2)/$(3) \
+	  > $(call budget_stem,$(1),$(2),$(3))_loads.txt || failed=1; \
+	grep ' band ' $(call budget_stem,$(1),$(2),$(3))_loads.txt;
+
+# ONE PORT'S PATHS
+# The worst setup and hold path of one port in the reference session (the level's netlist and
+# parasitics, as sign-off times it) and in the harness (the model), for reading a budget that differs:
+# make handoff-port-path PORT='scan_in[9]' [LEVEL=hacc MODE=shift CORNER=slow]. Run handoff-budgets first.
+LEVEL ?= hacc
+MODE ?= shift
+CORNER ?= slow
+PORT ?=
+port_path_stem = $(HANDOFF_BUDGETS)/path_$(LEVEL)_$(MODE)_$(CORNER)
+port_path_model = $(if $(filter shift,$(MODE)),$(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_shift_$(CORNER).lib,$(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(CORNER).lib)
+.PHONY: handoff-port-path
+handoff-port-path:
+	@test -n "$(PORT)" || { echo "handoff-port-path: set PORT"; exit 2; }
+	@test -f $(HANDOFF_BUDGETS)/$(LEVEL)_harness.v || { echo "handoff-port-path: no harness of $(LEVEL): run make handoff-budgets first"; exit 2; }
+	HANDOFF_PATH_PORT='$(PORT)' HANDOFF_LEF="$(HANDOFF_REFERENCE_LEF_$(LEVEL))" \
+	  HANDOFF_LIBERTY="$(call handoff_reference_liberty_$(LEVEL),$(CORNER))" \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).v HANDOFF_TOP=$(LEVEL) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_$(kit_corner_$(CORNER)).spef \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(LEVEL).$(MODE).sdc HANDOFF_OUT=$(port_path_stem)_reference.tsv \
+	  $(HANDOFF_OPENROAD) -exit $(PROJECT_ROOT)/scripts/handoff_reference.tcl > $(port_path_stem)_reference.log 2>&1 \
+	  || { tail -5 $(port_path_stem)_reference.log; exit 1; }
+	HANDOFF_PATH_PORT='$(PORT)' HANDOFF_LIBERTY="$(STDCELL_LIB_DIR)/sg13g2_stdcell_$(kit_corner_$(CORNER)).lib $(port_path_model)" \
+	  HANDOFF_NETLIST=$(HANDOFF_BUDGETS)/$(LEVEL)_harness.v HANDOFF_TOP=$(LEVEL)_harness \
+	  HANDOFF_REFERENCE=$(port_path_stem)_reference.tsv \
+	  HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(LEVEL).$(MODE).sdc HANDOFF_OUT=$(port_path_stem).tsv \
+	  $(HANDOFF_STA) -exit $(PROJECT_ROOT)/scripts/handoff_budgets.tcl > $(port_path_stem)_model.log 2>&1 \
+	  || { tail -5 $(port_path_stem)_model.log; exit 1; }
+	@echo "paths of $(PORT): $(port_path_stem)_reference.log (netlist) and $(port_path_stem)_model.log (model)"
 
 HANDOFF_BUDGET_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/hacc/hacc_$(corner).lib) \
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_shift_$(corner).lib))
