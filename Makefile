@@ -71,6 +71,7 @@ own-checks:
 	$(MAKE) --no-print-directory placed-cells ir-budget check-spares prove-mutants
 
 own-checks-fails:
-	$(MAKE) --no-print-directory check-scan-fails sim-reset-fails sim-vectors-fails sim-counters-fails check-channels-fails \
+	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST_hacc_partition=build/signoff/hacc_partition/layout/final.v
+	$(MAKE) --no-print-directory sim-reset-fails sim-vectors-fails sim-counters-fails check-channels-fails \
 	  check-flat-timing-fails check-clock-tree-fails check-power-fails placed-cells-fails ir-budget-fails \
 	  check-spares-fails prove-mutants-fails
