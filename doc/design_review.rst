@@ -280,7 +280,7 @@ Release 1.1 review
 
 Release 1.0 was gone over again ahead of the change after tape-out that comes next: spare cells and decap
 for the base layers, views and records that did not match what the block does, and checks that rested on
-reasoning or on file dates. The rows below are numbered D1 to D10.
+reasoning or on file dates. The rows below are numbered D1 to D13; D11 to D13 came from the clean release run.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +387,38 @@ reasoning or on file dates. The rows below are numbered D1 to D10.
      - The placed-cell table has spare and decap rows; its bad case (a buffer that no flow step names)
        still fails.
      - ``make placed-cells`` and ``placed-cells-fails``
+     - passes
+   * - D11
+     - ``make own-checks-fails`` broke a scan link in the partition's placed netlist, which only the
+       placement targets write: on a clean release build it stopped at a missing file before any bad
+       input was judged.
+     - moderate
+     - The broken link goes into the partition's sign-off netlist, the one that ``make own-checks``
+       traces.
+     - ``make own-checks-fails`` on the clean build of run rel12
+     - passes
+   * - D12
+     - ``make handoff-budgets`` gave ``scan_in[9]`` 0.07 ns from sign-off without a cause. The port's input
+       buffer stands 1,686 um (Manhattan) from its pin on the east edge, by partition 2, so the pin carries
+       0.27 pF of wire. A Liberty model holds that wire as one lumped pin capacitance: the harness's port
+       driver comes out 0.055 to 0.064 ns faster than sign-off's on the resistive wire, and the model's
+       arc gives 0.117 to 0.133 ns less between the port and the capture at the partition than
+       sign-off's wire, buffer and clock. Setup reads 0.069 ns pessimistic and hold 0.062 ns optimistic
+       at slow. The difference grows with the pin's load at every port.
+     - minor
+     - Not changed in release 1.1, whose layout is fixed. Each budget comparison now lists the
+       differences by pin load, and ``make handoff-port-path`` prints one port's paths in the netlist and
+       the model. The integration notes give the port's load and the model's error.
+     - ``make handoff-budgets`` and ``make handoff-port-path PORT='scan_in[9]'`` on run rel12 (run record
+       *Hand-off views of both levels*)
+     - open: the port's buffer stays where it is until a layout change
+   * - D13
+     - Release 1.1 must rebuild from its commit, and no check compared two builds of one commit.
+     - moderate
+     - ``make check-same-layout`` compares the final DEF of each level byte for byte, and the GDS record by
+       record without the dates that a stream stamps on its library and structures, against another
+       build; its twin fails on a changed and on a cut GDS.
+     - run rel12 against run rel11, two clean builds of two commits with the same design inputs
      - passes
 
 The first review also recomputed these and found them to hold: the SRAM read path at E2, the port

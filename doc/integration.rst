@@ -100,7 +100,7 @@ both clocks run at 20 MHz.
 
 Each port budget counts from the clock arrival at one register of the block, the one nearest the mean
 of its clock's tree, late for setup and early for hold. The arrivals behind each clock pin follow, from
-the top's netlist and parasitics under the func constraints (``make handoff-budgets``, run top-spare5).
+the top's netlist and parasitics under the func constraints (``make handoff-budgets``, run rel12).
 Sign-off picked the same registers. At slow the ``hclk`` reference is a spare flop of the AHB corner:
 
 ======  ============================  ============================  ============================
@@ -134,16 +134,23 @@ AHB inputs, ``hreadyout``, ``hresp``,    hclk     11.0        11.0         6.389
 Minimum delays are 0 on every port. Setup slack is the slow corner's and hold the worst of the three
 corners. Inputs have a ``sg13g2_buf_4`` driver, ``hist_out_*`` a load of 10 fF and the other outputs
 20 fF. ``rst_n`` has a maximum delay of 8.0 ns without clock latency, and no hold check. In mode
-``shift`` every input and output has 10.0 ns against its clock, and sign-off gave 2.957 ns of setup and
-0.072 ns of hold slack. The shift models, read in the same way as below, gave sign-off's port slack
-within 0.04 ns at the slow and fast corners, but for the hold of ``hist_in_valid`` as in mode ``func``
-(run record *Hand-off views of both levels*, section Shift-mode models).
+``shift`` every input and output has 10.0 ns against its clock, and sign-off gave 2.874 ns of setup and
+0.079 ns of hold slack (run rel12). The shift models, read in the same way as below, gave sign-off's
+port slack within 0.05 ns at the slow and fast corners, but for the hold of ``hist_in_valid`` as in mode
+``func`` and ``scan_in[9]`` at slow (run record *Hand-off views of both levels*, section Shift-mode
+models).
 
 Chip timing with the Liberty models must propagate the clocks to the block's pins and count each
 budget from the reference register's arrival behind the pin, so an input's external delay is added to
 the late arrival for setup and to the early one for hold. Read that way in a harness, the models give
 the slack that sign-off timed within 0.05 ns at every port but ``rst_n``, the hold of ``hist_in_valid``
-and ``scan_in[9]`` (up to 0.07 ns), in run top-spare5 (run record *Hand-off views of both levels*).
+and ``scan_in[9]`` (up to 0.07 ns), in run rel12 (run record *Hand-off views of both levels*).
+``scan_in[9]``'s input buffer stands 1,686 um from its pin, so the pin carries 0.27 pF of wire, the
+largest input load of the top. The model holds that wire as a lumped pin capacitance, and at the slow
+corner reads its setup slack 0.069 ns pessimistic and its hold slack 0.062 ns optimistic (0.034 and
+less at fast). The error grows with the pin's load: up to 0.006 ns below 0.02 pF, 0.018 ns below 0.1 pF
+and 0.036 ns below 0.2 pF. Leave 0.07 ns of hold at ``scan_in[9]`` when timing with the model, or time
+it on the netlist and parasitics; sign-off gave it 1.662 ns of hold.
 Counted from the bare clock, they read up to 0.51 ns optimistic.
 
 ``rst_n`` is the one budget that a Liberty model can't carry. Its arc folds the clock latency of the
@@ -317,7 +324,8 @@ Known limitations
 
 - The Liberty models read ``rst_n`` 1.34 ns more optimistic than sign-off, and every other port needs
   the reference arrivals to give sign-off's budgets (Port budgets). Mode ``shift`` has models at the
-  slow and fast corners only.
+  slow and fast corners only. ``scan_in[9]`` carries 0.27 pF of wire to its input buffer, which the
+  models lump on the pin: its hold reads 0.062 ns optimistic at slow (Port budgets).
 - ``rst_n`` keeps 0.092 ns of recovery slack at the slow corner against 0.280 ns in release 1.0, since
   the spare flops and the per-corner partition views made the top's clock tree later. Its budget
   counts from the tree's mean arrival.

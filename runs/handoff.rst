@@ -189,6 +189,69 @@ start point). The partition's models passed at both corners, 522 port slacks eac
 0.009 ns from sign-off. The func models gave the same figures as before, with the two known misses at
 each corner (``hist_in_valid`` and ``rst_n``), so the target still exits 2. The whole target took 95 s.
 
+Release 1.1 (run rel12)
+-----------------------
+
+``make handoff`` on the clean build of run rel12 (commit 768d061) wrote 36 views and their manifest, and its check passed
+on both levels, the spare lists included; ``make check-handoff-fails`` failed on each bad view as it
+must. ``make handoff-budgets``, with the comparison by pin load added after the run (commit 282bc4b),
+took 112 s and exits 2, with the same misses at every model as run top-spare5, whose layout it is:
+
+::
+
+    FAIL budget hacc/func/slow: hist_in_valid hold sign-off 1.446 model 1.257 ns
+    FAIL budget hacc/func/slow: rst_n setup sign-off 0.092 model 1.435 ns
+    FAIL budget hacc/func/slow: scan_in[9] hold sign-off 1.662 model 1.723 ns
+    FAIL budget hacc/func/slow: scan_in[9] setup sign-off 1.222 model 1.153 ns
+    FAIL budget hacc/shift/slow: scan_in[9] setup sign-off 36.877 model 36.809 ns
+    PASS budget hacc_partition/shift/slow
+    PASS budget hacc_partition/shift/fast
+    PASS budget hacc/shift/fast
+
+**scan_in[9].** ``make handoff-port-path PORT='scan_in[9]'`` printed its worst paths in the reference
+session on the netlist and parasitics, which gave sign-off's slacks to 0.4 ps, and in the harness on the
+shift model at slow. The pin stands on the east edge at (4978.92, 1241.52) and its input buffer
+``input5541`` by partition 2 at (3563.52, 1512.00), 1,686 um away, so the pin carries 0.27 pF of wire:
+
+==============================================  ============  ============
+ns                                              setup (late)  hold (early)
+==============================================  ============  ============
+port driver, sign-off on the RC wire            0.3966        0.3148
+port driver, harness on the lumped pin          0.3323        0.2597
+capture side net of wire and buffer, sign-off   0.7537        1.5664
+capture side net of wire and buffer, model      0.6208        1.4495
+slack, sign-off / model                         36.877 /      1.662 /
+                                                36.809        1.723
+==============================================  ============  ============
+
+The capture side is the capture clock's latency at the partition's pin, less its setup, less the wire
+and input buffer from the port (setup), or plus its hold and uncertainty, less the same wire and buffer
+(hold); the model holds it in its arc and the harness's clock pin. Setup slack is the period and
+uncertainty plus the capture side less the reference arrival, the external delay and the driver; hold
+slack is the reference arrival and the driver less the capture side.
+
+The model lumps the port's wire on its pin, so the harness's driver sees all of it and comes out 0.064
+and 0.055 ns faster than sign-off's, which sees the wire's resistance. The model's capture side is
+0.133 and 0.117 ns smaller than sign-off's; which part of its arc (the wire's slew, the buffer or the
+clock) makes that was not separated. The two do not cancel: setup reads 0.069 ns pessimistic and hold
+0.062 ns optimistic. The difference grows with the pin's load, as the listing by load gives for the
+top's shift model at slow (``budgets/hacc_shift_slow_loads.txt``):
+
+::
+
+    LOADS hacc/shift/slow scan_in[9]: 0.2745 pF, setup -0.069 ns, hold +0.062 ns
+    LOADS hacc/shift/slow intensity_data[49]: 0.1749 pF, setup -0.036 ns, hold +0.034 ns
+    LOADS hacc/shift/slow intensity_data[17]: 0.1596 pF, setup -0.025 ns, hold +0.021 ns
+    LOADS hacc/shift/slow scan_in[10]: 0.1419 pF, setup -0.024 ns, hold +0.022 ns
+    LOADS hacc/shift/slow band 0.00 to 0.02 pF: 394 inputs, largest setup difference +0.006 ns (scan_in[4])
+    LOADS hacc/shift/slow band 0.02 to 0.10 pF: 62 inputs, largest setup difference -0.018 ns (hwdata[4])
+    LOADS hacc/shift/slow band 0.10 to 0.20 pF: 18 inputs, largest setup difference -0.036 ns (intensity_data[49])
+    LOADS hacc/shift/slow band 0.20 pF and more: 1 inputs, largest setup difference -0.069 ns (scan_in[9])
+
+The func models at slow and typical show the same bands (``rst_n`` aside); at fast ``scan_in[9]``
+differs by 0.034 ns. The buffer's place is a fact of the release 1.1 layout, which stays as it is; the
+integration notes give the port's load and the hold to leave (review row D12).
+
 Not built or not checked
 ------------------------
 

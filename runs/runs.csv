@@ -41,3 +41,7 @@ top-sparse,2026-12-24,hacc,final,2eb8fb9,13,,,,,,,,trial grid at 360 um and reac
 top-trial,2026-12-24,hacc,final,0d9eb7d,13,,,,,,,,groups only where a trial placement put logic (50); slack 0.008/0.041; repair and clock buffers up to 946 um from a group; not kept
 part-spare5,2026-12-24,hacc_partition,final,2a90b08,13,,,,,,54.9,189850,delivered partition; same layout as part-spare1; slack 0.766/0.088
 top-spare5,2026-12-24,hacc,final,2a90b08,13,,,,,,53.7,,delivered top; spares on the root clocks; slack 0.092/0.079; idle cells 14.1% of full load
+rel11,2026-12-24,hacc_partition,release,60bdfb5,13,0.766,0.000,0.088,,0,54.9,189850,clean make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS (30 checks)
+rel11,2026-12-24,hacc,release,60bdfb5,13,0.092,0.000,0.079,,0,54.1,547780,same run; every check passed but record (power recorded without the bench's activity); SIGNOFF FAIL
+rel12,2026-12-24,hacc_partition,release,768d061,13,0.766,0.000,0.088,,0,54.9,189850,clean make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS (30 checks); layout equal to rel11 and part-spare5
+rel12,2026-12-24,hacc,release,768d061,13,0.092,0.000,0.079,,0,54.1,547780,same run; SIGNOFF PASS (31 checks); layout equal to rel11 and top-spare5; 81 min for both levels and the own checks

@@ -1,6 +1,55 @@
 Sign-off of hacc
 ================
 
+Release 1.1 (run rel12)
+-----------------------
+
+``signoff run signoff/hacc.toml -j 8 --release``, in ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 768d061 beside the locked limits (run record *Release 1.1*), gave SIGNOFF PASS. The check lines
+of its log, as it printed them::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  structure    7 of 7 items passed, 22 s
+    PASS  equiv        6 of 6 items passed, 34 s
+    PASS  bench        16 of 16 items passed, 133 s
+    PASS  crossings    6 of 6 items passed, 150 s
+    PASS  parasitics   3 of 3 items passed, 172 s
+    PASS  electrical   19 of 19 items passed, 173 s
+    PASS  slack        48 of 48 items passed, 174 s
+    PASS  corners      12 of 12 items passed, 177 s
+    PASS  placement    3 of 3 items passed, 190 s
+    PASS  antenna      1 of 1 items passed, 195 s
+    PASS  coverage     3 of 3 items passed, 246 s
+    PASS  grid         7 of 7 items passed, 499 s
+    PASS  clocks       16 of 16 items passed, 593 s
+    PASS  constrained  19 of 19 items passed, 598 s
+    PASS  exceptions   3 of 3 items passed, 607 s
+    PASS  sdc          23 of 23 items passed, 626 s
+    PASS  rtl          6 of 6 items passed, 631 s
+    PASS  gatesim      24 of 24 items passed, 644 s
+    PASS  power        4 of 4 items passed, 706 s
+    PASS  macros       15 of 15 items passed, 888 s
+    PASS  drc          3 of 3 items passed, 1822 s
+    PASS  ir           2 of 2 items passed, 2122 s
+    PASS  mutants      2 of 2 items passed, 2259 s
+    PASS  lvs          12 of 12 items passed, 2371 s
+    PASS  routing      6 of 6 items passed, 3542 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS hacc: 31 passed; not applicable: frozen, rebuilt, faults
+
+The figures of release 1.1 are in the run record *Release 1.1* and in ``runs/signoff.csv``. The rest of
+this record is release 1.0's.
+
+Release 1.0
+-----------
+
 At release 1.0 the same layouts were rebuilt from a clean checkout and judged at the release bars:
 ``signoff run signoff/hacc.toml --release -j 8`` at commit 3eb8456 gave SIGNOFF PASS with 31 checks, the lock
 included, and its timing, power, IR and layout figures equal those below (run record *Release 1.0*), while

@@ -1,6 +1,55 @@
 Sign-off of hacc_partition
 ==========================
 
+Release 1.1 (run rel12)
+-----------------------
+
+``signoff run signoff/hacc_partition.toml -j 8 --release``, in ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 768d061 beside the locked limits (run record *Release 1.1*), gave SIGNOFF PASS. The check lines
+of its log, as it printed them::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 1 s
+    PASS  structure    6 of 6 items passed, 5 s
+    PASS  crossings    2 of 2 items passed, 14 s
+    PASS  antenna      1 of 1 items passed, 16 s
+    PASS  placement    3 of 3 items passed, 27 s
+    PASS  grid         7 of 7 items passed, 29 s
+    PASS  equiv        6 of 6 items passed, 31 s
+    PASS  parasitics   3 of 3 items passed, 32 s
+    PASS  corners      12 of 12 items passed, 33 s
+    PASS  electrical   19 of 19 items passed, 34 s
+    PASS  slack        42 of 42 items passed, 34 s
+    PASS  clocks       10 of 10 items passed, 52 s
+    PASS  exceptions   3 of 3 items passed, 52 s
+    PASS  constrained  19 of 19 items passed, 52 s
+    PASS  sdc          20 of 20 items passed, 53 s
+    PASS  design       14 of 14 items passed, 55 s
+    PASS  macros       7 of 7 items passed, 161 s
+    PASS  bench        15 of 15 items passed, 182 s
+    PASS  coverage     3 of 3 items passed, 184 s
+    PASS  routing      6 of 6 items passed, 186 s
+    PASS  rtl          7 of 7 items passed, 213 s
+    PASS  lvs          10 of 10 items passed, 276 s
+    PASS  power        3 of 3 items passed, 306 s
+    PASS  gatesim      24 of 24 items passed, 311 s
+    PASS  drc          3 of 3 items passed, 344 s
+    PASS  ir           2 of 2 items passed, 388 s
+    PASS  mutants      2 of 2 items passed, 477 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS hacc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures of release 1.1 are in the run record *Release 1.1* and in ``runs/signoff.csv``. The rest of
+this record is release 1.0's.
+
+Release 1.0
+-----------
+
 At release 1.0 the same layouts were rebuilt from a clean checkout and judged at the release bars:
 ``signoff run signoff/hacc_partition.toml --release -j 8`` at commit 3eb8456 gave SIGNOFF PASS with 30 checks, the lock
 included, and its timing, power, IR and layout figures equal those below (run record *Release 1.0*), while

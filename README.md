@@ -20,8 +20,9 @@ Run records and the run table are in `runs/`.
 Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32V_m40C with the
 SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
 are in `runs/`. The delivered layouts are runs part-spare5 (partition) and top-spare5 (top) of release
-1.1. The sign-off figures come from run rel11, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit 60bdfb5 beside the locked limits (run record *Release 1.1*), which laid out the same layouts.
+1.1. The sign-off figures come from run rel12, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+commit 768d061 beside the locked limits (run record *Release 1.1*), which laid out the same layouts
+(`make check-same-layout`).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,36 +34,37 @@ commit 60bdfb5 beside the locked limits (run record *Release 1.1*), which laid o
 | matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | bench run `workload` |
 | static IR at full load, partition | 0.6% | 0.067% on VDD, 0.026% on VSS | partition sign-off |
 | static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | top sign-off |
-| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | `make ir-budget` on the ir outputs of run rel11 |
-| idle standard-cell power against full load | at most 15% | 14.1% (13.9 against 98.4 mW of cells) | `make check-power` on the sign-off netlists of runs top-spare5 and part-spare5 |
+| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | `make ir-budget` on the ir outputs of run rel12 |
+| idle standard-cell power against full load | at most 15% | 14.1% (13.9 against 98.4 mW of cells) | `make check-power` on the sign-off netlists of run rel12 |
 | matching-only block power against full load | at most 35% | 10.7% (25.3 against 236.6 mW) | same |
 | channels between partitions | at most 30 um | 29.76 um | `make check-channels` |
 | partition utilization | 53% +/- 1 at the outline | 53.9% placed, 54.9% routed | floorplan check, partition sign-off |
-| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone (bench run `bist`) | sign-off gatesim of each level, run rel11 (*BIST with a stuck data bit*) |
+| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone (bench run `bist`) | sign-off gatesim of each level, run rel12 (*BIST with a stuck data bit*) |
 | partition cells | 30,000 | 7,230 logic cells | *First synthesis and the choice of SAD_ELEMENTS* |
 | top cells | 32,000 | 20,617 cells after synthesis | top sign-off |
-| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,380 of them spare | `make placed-cells` on the final DEFs of runs top-spare5 and part-spare5 (*Placed cells by class*) |
+| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,380 of them spare | `make placed-cells` on the final DEFs of run rel12 (*Placed cells by class*) |
 | spare groups within reach of every placed logic cell | 150 um (partition), 250 um (top) | 140.79 um with 45 groups, 245.67 um with 112 | `make check-spares` (*Spare cells and decap*) |
-| coverage, lines and branches | 90% | top 99.4% / 99.0%, partition 100% / 100% | sign-off run rel11 |
-| mutants, all / control logic | 26 of 30 / 14 of 20 | top 29 / 18 in run rel11; top 28 / 18 (29 / 18 in one run of three), partition 30 / 20 | runs final_hacc_1 to 3 and final_hacc_partition_1 to 3 (*Surviving mutants of the top*) |
+| coverage, lines and branches | 90% | top 99.4% / 99.0%, partition 100% / 100% | sign-off run rel12 |
+| mutants, all / control logic | 26 of 30 / 14 of 20 | top 29 / 18 in runs rel11 and rel12; top 28 / 18 (29 / 18 in one run of three), partition 30 / 20 | runs final_hacc_1 to 3 and final_hacc_partition_1 to 3 (*Surviving mutants of the top*) |
 
 ## Status
 
-**Release 1.1** is commit 60bdfb5 (run record *Release 1.1*): spare groups in the base of both levels
+**Release 1.1** is commit 768d061 (run record *Release 1.1*): spare groups in the base of both levels
 for a later metal-only change, decap in the partitions, partition views from each corner's own
 extraction, shift-mode views, and the open items of release 1.0. On a clean clone of that commit beside
-the locked limits, with an empty HOME, `make signoff SIGNOFF_FLAGS=--release` (run rel11) rebuilt both levels to GDS and gave SIGNOFF PASS on
-`hacc_partition` (30 checks). On `hacc` every check passed but the record check: the top's recorded
-power came from a power-only run without the bench's activity (31.6 mW against 239.0 mW), and was
-recorded again with the bench afterwards (run rel11-power), so the top's verdict was FAIL. `make own-checks` then passed on the same outputs. Nothing is
-pending in `signoff/pending`. The top's DRC runs without the kit's extra rules, as a release run does for
-a design of over 10,000 cells. **Release 1.0** is commit 3eb8456 (run record *Release 1.0*).
+the locked limits, with an empty HOME, `make signoff SIGNOFF_FLAGS=--release` (run rel12) rebuilt both
+levels to GDS in 81 minutes and gave SIGNOFF PASS on `hacc_partition` (30 checks) and on `hacc` (31
+checks, its record check included), and its own checks passed. Its layouts equal those of run rel11 on
+commit 60bdfb5, whose top failed only its record check on a power figure recorded without the bench's
+activity. Later commits add checks and records only. `make handoff` and its check pass on run rel12's
+outputs. Nothing is pending in `signoff/pending`. The top's DRC runs without the kit's extra rules, as a
+release run does for a design of over 10,000 cells. **Release 1.0** is commit 3eb8456 (run record *Release 1.0*).
 
 The project's own checks cover scan shift through all 13 chains, the four-state reset check, channels
 and utilization, flat timing and the clock trees across the levels at every mode and corner, the power
 ratios, the placed cells by class, the static IR of both levels at 1.25 times full load, the reach of the
 spare groups and the proofs of the mutants that no port shows; each was seen to fail on its bad inputs
-(`make own-checks-fails`).
+(`make own-checks-fails`, on run rel12's outputs).
 
 **RTL freeze.** The RTL is frozen at commit 43bef2d (the last change to `rtl/`), and nothing in `rtl/`
 has changed since. The outlines are fixed in the plan (*Cumbrae-HACC plan*, section Outlines at RTL
@@ -75,8 +77,10 @@ partition's hold is +0.088 ns (+0.105 ns). The top's mutant survivors (10, 12, 1
 nothing that a port, a macro access or a register shows, and `make prove-mutants` proves each equal
 wherever the design uses it; mutant 10 survives only when sign-off's own proof of it runs out of CPU time
 under load. The top's Liberty models give sign-off's port budgets within 0.05 ns except for `rst_n`
-(keep 1.34 ns at the slow corner, or time it flat), the hold of `hist_in_valid` and `scan_in[9]` (run
-record *Hand-off views of both levels*). No metal-only change has yet been made with the spares.
+(keep 1.34 ns at the slow corner, or time it flat), the hold of `hist_in_valid` and `scan_in[9]`, whose
+pin carries 0.27 pF of wire to its input buffer that the model lumps on the pin (0.062 ns optimistic on
+hold at slow; run record *Hand-off views of both levels*). No metal-only change has yet been made with
+the spares.
 
 ## Building and testing
 
@@ -96,14 +100,18 @@ runs the project's own checks on the sign-off outputs (`make own-checks`); `make
 runs those checks on their bad inputs, and the vectors bench run on a copy of the model's expected beats
 with one word changed. Each level's layout runs on a pinned thread count, those of the
 delivered runs: `make signoff` from a clean checkout of commit b1597c5 repeated both levels' final DEF
-byte for byte. Synthesis, the router, the simulator and equivalence are run by
+byte for byte, and `make check-same-layout SAME_LAYOUT_OTHER=<another build folder>` compares both
+levels' final DEF byte for byte and GDS record by record, less the GDS dates (release 1.1: runs rel11
+and rel12 equal). Synthesis, the router, the simulator and equivalence are run by
 the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool
 runs each step.
 
 `make handoff` writes the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty of
 mode func at three corners and of mode shift at slow and fast, netlists with and without supply pins, SPEF, SDC by mode, the scan chain list and a
 spare list of each level and a manifest of checksums) and holds them to each other; the integration notes in `doc/` say how to use
-them.
+them. `make handoff-budgets` reads the models back against sign-off's port slacks and lists each
+input's difference by its pin load; `make handoff-port-path PORT=<port>` prints one port's paths in the
+netlist and in the model.
 
 Required tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD, Verilator, Yosys, KLayout and
