@@ -61,6 +61,10 @@ placed netlist, which ``make signoff`` does not write (review row D11). With the
 sign-off netlist instead (commit f6d2c20) it passed on run rel12's outputs in 2 min 22 s: each own check
 failed on its bad inputs.
 
+Continuous integration's command (``.ci/run``, with CI=true and an empty HOME) on a clean clone of
+commit 9908e76, which holds every change above, exited 0 in 10 min 32 s. The commit after it adds this
+paragraph only.
+
 Earlier run (run rel11)
 -----------------------
 
