@@ -4,9 +4,11 @@ set -euo pipefail
 level=${1:-}
 netlist=${2:-}
 stages=${3:-}
+# hacc_eco is the top of release 1.2: the patched RTL of designs/hacc_eco.json
 case $level in
-  hacc|hacc_partition) ;;
-  *) echo "usage: tools/eqcheck.sh hacc|hacc_partition NETLIST [STAGES]" >&2; exit 4 ;;
+  hacc|hacc_partition) top=$level ;;
+  hacc_eco) top=hacc ;;
+  *) echo "usage: tools/eqcheck.sh hacc|hacc_partition|hacc_eco NETLIST [STAGES]" >&2; exit 4 ;;
 esac
 for file in "$netlist" "designs/$level.json"; do
   [ -f "$file" ] || { echo "eqcheck.sh: no file $file" >&2; exit 4; }
@@ -29,11 +31,11 @@ done
 
 # REFERENCE
 mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$level.json")
-options=(--top "$level" --threads 4 -o "$work/in/ref.v" --findings "$work/in/ref.findings")
+options=(--top "$top" --threads 4 -o "$work/in/ref.v" --findings "$work/in/ref.findings")
 for library in "${libraries[@]}"; do
   options+=(--lib "$library")
 done
-if [ "$level" = hacc ]; then
+if [ "$top" = hacc ]; then
   options+=(--blackbox hacc_partition)
   [ -n "${SAD_ELEMENTS:-}" ] && options+=(-G "SAD_ELEMENTS=$SAD_ELEMENTS")
   clocks="['clk', 'hclk']"
@@ -80,15 +82,15 @@ fi
   echo "input_paths:"
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"
   echo "  - ['in/net.v', 'in/ref.v.boxes']"
-  echo "verilog_design1_top: '$level'"
-  echo "verilog_design2_top: '$level'"
+  echo "verilog_design1_top: '$top'"
+  echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$(printf "'%s', " "${libraries[@]}" | sed 's/, $//')]"
   echo "mode: replace"
   echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: $clocks"
   # Two asynchronous clocks: the pulse guard cannot judge crossings, which the crossing check covers
-  [ "$level" = hacc ] && echo "control_rule: off"
+  [ "$top" = hacc ] && echo "control_rule: off"
   [ "${SCAN:-0}" = 1 ] && echo "constants: {scan_en: 0}"
   [ -n "$hints" ] && echo "$hints"
   echo "threads: 4"

@@ -9,12 +9,12 @@ SYNTH_SDC_hacc_partition ?= constraints/hacc_partition.func.sdc
 
 synth_rtl = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
 
-# gatesyn LEVEL SAD_ELEMENTS OUTPUT_FOLDER
+# gatesyn LEVEL SAD_ELEMENTS OUTPUT_FOLDER [SOURCES_LIST]
 define synth_run
 	@mkdir -p $(3)
-	@echo "gatesyn tools/synth.tcl $(1) $(or $(2),default) $(3) $(SYNTH_SDC_$(1)) > $(3)/synth.log"
+	@echo "gatesyn tools/synth.tcl $(1) $(or $(2),default) $(3) $(SYNTH_SDC_$(1)) $(4) > $(3)/synth.log"
 	@start=$$(date +%s%N); \
-	if gatesyn tools/synth.tcl $(1) $(or $(2),default) $(3) $(SYNTH_SDC_$(1)) > $(3)/synth.log 2>&1; then \
+	if gatesyn tools/synth.tcl $(1) $(or $(2),default) $(3) $(SYNTH_SDC_$(1)) $(4) > $(3)/synth.log 2>&1; then \
 	  echo "synthesis of $(1) $(or $(2),default) took $$(( ($$(date +%s%N) - start) / 1000000 )) ms" | tee -a $(3)/synth.log; \
 	  grep -h "FLOW-040" $(3)/synth.log; \
 	else \
@@ -45,6 +45,11 @@ build/hacc/sad_elements.txt: .synth-always
 	@echo '$(or $(SAD_ELEMENTS),default)' | cmp -s - $@ || echo '$(or $(SAD_ELEMENTS),default)' > $@
 
 .PHONY: .synth-always
+
+# RELEASE 1.2: the top's patched RTL (scripts/eco.mk makes the copy and its source list), synthesized
+# by the same script to show the gate-level change and to serve as the ECO's reference netlist
+build/hacc_eco/synth.v: tools/synth.tcl build/eco/src/sources.f $(SYNTH_SDC_hacc) build/eco/src/.applied
+	$(call synth_run,hacc,,build/hacc_eco,build/eco/src/sources.f)
 
 # CELL COUNTS
 # The partition has no SAD_ELEMENTS, so it is built once.

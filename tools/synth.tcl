@@ -22,8 +22,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 unset_dont_use sg13g2_slgcp_1
 
 # SOURCES
-# build/LEVEL/sources.f holds the files of designs/LEVEL.json in their order
-set list [open build/$level/sources.f]
+# build/LEVEL/sources.f holds the files of designs/LEVEL.json in their order; a fifth argument names
+# another list (a patched copy of the sources)
+set sources_list [expr {[llength $argv] > 4 ? [lindex $argv 4] : "build/$level/sources.f"}]
+set list [open $sources_list]
 set sources [split [string trim [read $list]] "\n"]
 close $list
 # "default" leaves SAD_ELEMENTS at the RTL's value, which sign-off reads
