@@ -11,6 +11,7 @@ include tools/checks.mk
 include tools/handoff.mk
 include scripts/plan.mk
 include scripts/proofs.mk
+include scripts/eco.mk
 
 .PHONY: all test model-test function-check early-check layout-check equivalence-check
 
