@@ -10,6 +10,9 @@ FLOW_PNR ?= /usr/local/bin/laypnr
 FLOW_THREADS_hacc_partition ?= 4
 FLOW_THREADS_hacc ?= 8
 FLOW_VARIANT ?= base
+# The ECO's scratch route bridges antenna faults by layer changes instead of diodes, since a metal-only
+# change can add no cell.
+ECO_DETAILED_ROUTE_ARGS ?= -bridge_antennas
 SIGNOFF ?= signoff
 
 FLOW_LEVELS = hacc_partition hacc
