@@ -27,6 +27,12 @@ $(ECO_SRC)/sources.f: designs/hacc_eco.json $(ECO_SRC)/.applied
 
 eco-synth: build/hacc_eco/synth.v
 
+# Registers and cells by master of the patched RTL's synthesis against release 1.1's
+.PHONY: eco-netlist-change
+eco-netlist-change: build/hacc_eco/synth.v build/hacc/synth.v
+	python3 scripts/netlist_change.py --base build/hacc/synth.v --changed build/hacc_eco/synth.v \
+	  --out build/hacc_eco/netlist_change.txt
+
 # The patched model's own cases. The vector case compares the committed vectors in tests/cases, which the
 # copy reaches through a link. Discovering no test is a failure.
 eco-model-test: eco-sources
@@ -53,3 +59,69 @@ eco-change: hacc-final
 	  $(call flow_run,hacc,$(PROJECT_ROOT)/flow/eco/change.tcl) HACC_ECO_BASE=$(ECO_BASE_DB) HACC_ECO_OUT=$(ECO_DIR) && \
 	  $(call content_stamp,$(ECO_DIR)/change.sha256,$(ECO_CHANGE_INPUTS)),\
 	  echo "eco-change: inputs unchanged, kept")
+
+# ROUTING BY SPLICING
+# The plan picks for each changed net a whole route, a stub from its new pins to its old wiring, the
+# removal of a branch to a lost pin, or the cut of scan_in[9]. A scratch session from the patched DEF,
+# with every other net held as special wiring, routes only those, on Metal2 and Metal3. Their wiring is
+# spliced into the patched DEF and rebuilt in the patched database, which becomes the ECO's routed,
+# filled database; the check compares it with the base net by net and layer by layer.
+ECO_ROUTE_DIR := $(BUILD_DIR)/hacc_eco/route
+ECO_LEFS = $(call flow_setting,hacc,TECH_LEF) $(call flow_setting,hacc,SC_LEF) $(call flow_setting,hacc,ADDITIONAL_LEFS)
+ECO_LEF_ENV = TECH_LEF="$(call flow_setting,hacc,TECH_LEF)" SC_LEF="$(call flow_setting,hacc,SC_LEF)" \
+	ADDITIONAL_LEFS="$(call flow_setting,hacc,ADDITIONAL_LEFS)"
+ECO_ROUTE_INPUTS = $(ECO_CHANGE_OUTPUTS) $(addprefix $(PROJECT_ROOT)/flow/eco/,route.tcl final.tcl eco_common.tcl) \
+	$(PROJECT_ROOT)/scripts/eco_route.py $(ECO_LEFS)
+ECO_ROUTE_OUTPUTS = $(addprefix $(ECO_DIR)/,6_1_fill.odb final.def check.log)
+
+.PHONY: eco-route
+eco-route: eco-change
+	$(if $(call content_changed,$(ECO_DIR)/route.sha256,$(ECO_ROUTE_INPUTS),$(ECO_ROUTE_OUTPUTS)),\
+	  rm -rf $(ECO_DIR)/route.sha256 $(ECO_ROUTE_DIR) $(ECO_ROUTE_OUTPUTS) && mkdir -p $(ECO_ROUTE_DIR) && \
+	  python3 scripts/eco_route.py plan --patched $(ECO_DIR)/patched.def --changes $(ECO_DIR)/changes.tsv \
+	    --lef $(ECO_LEFS) --out $(ECO_ROUTE_DIR)/plan.tsv --scratch-def $(ECO_ROUTE_DIR)/scratch.def \
+	    > $(ECO_ROUTE_DIR)/plan.log && \
+	  $(ECO_LEF_ENV) ECO_SCRATCH_DEF=$(ECO_ROUTE_DIR)/scratch.def ECO_PLAN=$(ECO_ROUTE_DIR)/plan.tsv \
+	    ECO_SCRATCH=$(ECO_ROUTE_DIR) DETAILED_ROUTE_ARGS="$(ECO_DETAILED_ROUTE_ARGS)" \
+	    $(FLOW_PNR) -threads $(FLOW_THREADS_hacc) -exit $(PROJECT_ROOT)/flow/eco/route.tcl > $(ECO_ROUTE_DIR)/route.log && \
+	  python3 scripts/eco_route.py splice --patched $(ECO_DIR)/patched.def --routed $(ECO_ROUTE_DIR)/routed.def \
+	    --plan $(ECO_ROUTE_DIR)/plan.tsv --out $(ECO_ROUTE_DIR)/spliced.def --wiring $(ECO_ROUTE_DIR)/wiring.tsv \
+	    > $(ECO_ROUTE_DIR)/splice.log && \
+	  $(ECO_LEF_ENV) ECO_PATCHED_DB=$(ECO_DIR)/patched.odb ECO_WIRING=$(ECO_ROUTE_DIR)/wiring.tsv \
+	    ECO_PLAN=$(ECO_ROUTE_DIR)/plan.tsv ECO_DIR=$(ECO_DIR) \
+	    $(FLOW_PNR) -threads $(FLOW_THREADS_hacc) -exit $(PROJECT_ROOT)/flow/eco/final.tcl > $(ECO_DIR)/final.log && \
+	  python3 scripts/eco_route.py check --base $(BUILD_DIR)/hacc/final.def --patched $(ECO_DIR)/patched.def \
+	    --final $(ECO_DIR)/final.def --spliced $(ECO_ROUTE_DIR)/spliced.def --changes $(ECO_DIR)/changes.tsv \
+	    --plan $(ECO_ROUTE_DIR)/plan.tsv --lef $(ECO_LEFS) > $(ECO_DIR)/check.log && \
+	  $(call content_stamp,$(ECO_DIR)/route.sha256,$(ECO_ROUTE_INPUTS)),\
+	  echo "eco-route: inputs unchanged, kept")
+	tail -n 12 $(ECO_DIR)/check.log
+
+# FINAL REPORT AND GDS OF THE ECO
+# The routed, spliced database goes into a flow variant of its own, whose final report and GDS steps
+# write the netlist, DEF, SPEF and merged GDS as for the base; sign-off reads the copies in
+# build/hacc_eco.
+ECO_RESULTS := $(BUILD_DIR)/hacc/flow/results/ihp-sg13g2/hacc/eco
+ECO_BASE_RESULTS := $(BUILD_DIR)/hacc/flow/results/ihp-sg13g2/hacc/base
+eco_flow_make = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(call flow_make,hacc))
+ECO_FINAL_INPUTS = $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(PROJECT_ROOT)/flow/hacc/config.mk \
+	$(BUILD_DIR)/hacc/merge/hacc_partition.gds $(BUILD_DIR)/hacc/merge/$(MOTION_SRAM).gds
+ECO_FINAL_OUTPUTS = $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds)
+
+.PHONY: eco-final
+eco-final: eco-route
+	mkdir -p $(ECO_RESULTS) $(BUILD_DIR)/hacc_eco
+	cmp -s $(ECO_DIR)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.odb || cp $(ECO_DIR)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.odb
+	cmp -s $(ECO_BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc || cp $(ECO_BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(MAKE) --no-print-directory eco-final-steps
+
+.PHONY: eco-final-steps
+eco-final-steps:
+	$(if $(call content_changed,$(ECO_RESULTS)/6_final.sha256,$(ECO_FINAL_INPUTS),$(ECO_FINAL_OUTPUTS)),\
+	  rm -f $(ECO_RESULTS)/6_final.sha256 && $(eco_flow_make) do-6_report do-gds && \
+	  $(call content_stamp,$(ECO_RESULTS)/6_final.sha256,$(ECO_FINAL_INPUTS)),\
+	  echo "eco-final: inputs unchanged, kept")
+	cmp -s $(ECO_RESULTS)/6_final.def $(BUILD_DIR)/hacc_eco/final.def \
+	  || cp $(ECO_RESULTS)/6_final.def $(BUILD_DIR)/hacc_eco/final.def
+	cmp -s $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/hacc_eco/final.gds \
+	  || cp $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/hacc_eco/final.gds
