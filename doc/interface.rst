@@ -230,7 +230,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4843_0100
+     - 0x4843_0101
      - [31:0] identification
    * - 0x004
      - ``CTRL``
@@ -257,12 +257,13 @@ Registers
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - [0] BIST done, [1] short or overrun burst, [2] late burst, [3] short intensity frame
+     - [0] BIST done, [1] short or overrun burst, [2] late burst, [3] short intensity frame,
+       [4] BIST ended with a failure
    * - 0x018
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [3:0] enable of each ``IRQ_STATUS`` bit
+     - [4:0] enable of each ``IRQ_STATUS`` bit
    * - 0x020
      - ``LATE_BURSTS``
      - RO, write clears
@@ -304,6 +305,9 @@ Registers
      - 0
      - [7:0] keep weight for best SAD >> 8 = i
 
+The map above is that of release 1.2, which reads ``ID`` 0x4843_0101. Release 1.1 reads ``ID``
+0x4843_0100 and has no bit 4 in ``IRQ_STATUS`` or ``IRQ_ENABLE``, where it reads 0 and ignores writes.
+
 - Addresses 0x01C, 0x03C and 0x080 to 0xFFC are unmapped. Unused bits read 0 and ignore writes.
 - A write to ``ID``, ``STATUS``, ``BIST_DONE`` or ``BIST_FAIL`` completes with OKAY and changes nothing.
 - A write to a counter clears it, whatever the data. Counters saturate at 65,535: an event at 65,535
@@ -324,7 +328,9 @@ Registers
 - An ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it. Bit 0 is set when the last
   of the 20 macros is done. Bit 1 is set with every event that ``SHORT_BURSTS`` or ``OVERRUN_BURSTS``
   counts, bit 2 with ``LATE_BURSTS`` and bit 3 with ``SHORT_FRAMES``, on the edge at which the counter
-  changes and also while it stands at 65,535.
+  changes and also while it stands at 65,535. Bit 4 is set on the edge that sets bit 0 when any
+  ``BIST_FAIL`` bit is set at that edge. A BIST run that ends with every ``BIST_FAIL`` bit clear sets
+  bit 0 alone.
 - Matching reads ``WEIGHT[i]`` once a zone, one zone after the other at the matching's zone rate. A table
   written while matching runs takes effect zone by zone, so one frame can use old entries for some zones
   and new ones for others.
@@ -332,10 +338,10 @@ Registers
 Interrupt
 ---------
 
-``irq`` = OR of (``IRQ_STATUS`` AND ``IRQ_ENABLE``). The OR is formed in the core domain, passed through
-a two-flop synchronizer and driven from an ``hclk`` register. ``irq`` therefore follows a change in the
-core 2 to 4 ``hclk`` cycles later, and it can still be high in the first cycles after the OKAY of the
-write that clears the last enabled bit.
+``irq`` = OR of (``IRQ_STATUS`` AND ``IRQ_ENABLE``) over bits 0 to 4. The OR is formed in the core
+domain, passed through a two-flop synchronizer and driven from an ``hclk`` register. ``irq`` therefore
+follows a change in the core 2 to 4 ``hclk`` cycles later, and it can still be high in the first cycles
+after the OKAY of the write that clears the last enabled bit.
 
 Partition ports
 ===============
@@ -495,6 +501,19 @@ does. Rows marked *never* are kept apart by the design, and the row says how.
      - BIST goes on unchanged. A second bist_start is ignored and clears neither ``BIST_DONE`` nor
        ``BIST_FAIL``.
      -
+   * - ``CTRL`` write of bist_start while BIST runs, and the end of that run
+     - The second bist_start is ignored, as above. ``IRQ_STATUS`` bits 0 and 4 are set once, on the edge at
+       which the run under way ends, and bit 4 follows that run's ``BIST_FAIL``.
+     -
+   * - BIST end with every ``BIST_FAIL`` bit clear
+     - ``IRQ_STATUS`` bit 0 is set and bit 4 is not. A bit 4 left set by an earlier run stays set until it
+       is cleared.
+     -
+   * - core reset (``rst_n``) while BIST runs
+     - The run stops and does not resume. After the reset ``STATUS``, ``BIST_DONE`` and ``BIST_FAIL`` read
+       0, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` read 0, so bits 0 and 4 are clear and no bit is set for the
+       stopped run. A new run starts only with a new bist_start.
+     -
    * - ``CTRL`` write that clears enable and sets bist_start, during a burst
      - As a disable: the beat at the write's edge is the last taken. BIST starts once the drain after
        that beat is over.
@@ -520,6 +539,10 @@ does. Rows marked *never* are kept apart by the design, and the row says how.
      -
    * - ``IRQ_STATUS`` event and a write of 1 to that bit, same edge
      - The event wins and the bit stays set. Other bits of the same write are cleared.
+     -
+   * - BIST end with a ``BIST_FAIL`` bit set and a write of 1 to ``IRQ_STATUS`` bit 4, same edge
+     - The event wins as for any other ``IRQ_STATUS`` event, and bits 0 and 4 read 1 after the edge. Other
+       bits of the same write are cleared.
      -
    * - two writes to ``IRQ_STATUS``, or any two register accesses
      - *Never* on one edge. The bridge takes one access at a time.

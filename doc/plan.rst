@@ -629,3 +629,19 @@ levels on the real netlists*, *Partition layout to GDS* and *Top layout to GDS*)
 the frame time and latency, and the sign-off runs and the project's own checks the timing, IR drop and
 power ratios (*Sign-off of hacc_partition* and *Sign-off of hacc*). The README's table gives each figure
 with its run.
+
+Release 1.2: a metal-only functional change on release 1.1
+==========================================================
+
+Function
+--------
+
+Release 1.1 is taped out, and release 1.2 changes only the top ``hacc``. The partitions, the ports and
+the register addresses stay as they are. The block's users asked for an interrupt when BIST finds a
+faulty macro. ``IRQ_STATUS`` bit 4 is set on the edge at which BIST ends (the edge that sets bit 0) when
+any ``BIST_FAIL`` bit is set at that edge, and it is cleared by writing 1 to it. As for bits 0 to 3, the
+event wins over a write of 1 on the same edge. ``IRQ_ENABLE`` bit 4 lets it reach ``irq``. Both bits
+reset to 0 with the core reset and read back at bit 4 of their registers. We also raise ``ID`` to
+0x4843_0101, so that software can tell the releases apart, since release 1.1 reads 0x4843_0100 and has no
+bit 4. *Cumbrae-HACC ports and registers* gives the registers and the cases where a BIST end meets a
+write or a reset (sections Registers and Where requests meet).

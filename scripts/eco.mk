@@ -41,6 +41,37 @@ eco-model-test: eco-sources
 	grep -Eq '^Ran [1-9][0-9]* tests?' $(ECO_SRC)/model-test.log
 	grep -q '^OK' $(ECO_SRC)/model-test.log
 
+# PROOFS OF THE SURVIVING MUTANTS
+# The mutant check of hacc_eco leaves release 1.1's survivors (10, 12, 100 and 111 of the same draw), all in
+# modules that no patch changes. Release 1.1's proofs run here on the patched copy of those modules, and each
+# must end with a counterexample when its change is inverted. In release 1.2 the fail flags of mutant 10 also
+# reach IRQ_STATUS[4], but only through BIST_FAIL, which masks them with the done flags as the proof assumes.
+ECO_PROOF_DIR ?= build/checks/hacc_eco/mutant_proofs_eco
+
+.PHONY: prove-mutants-eco prove-mutants-eco-fails
+
+define eco_proofs
+	rm -rf $(ECO_PROOF_DIR)/$(1)
+	mkdir -p $(ECO_PROOF_DIR)/$(1)
+	cp $(PROOF_CASES)/mutants.sby $(PROOF_CASES)/hacc_clock_gate_open.sv $(ECO_PROOF_DIR)/$(1)
+	for task in $(2); do \
+	  mkdir -p $(ECO_PROOF_DIR)/$(1)/$$task/rtl; \
+	  file=$$(sed -n 's|^+++ b/||p' $(PROOF_CASES)/$$task.patch); \
+	  cp $(ECO_SRC)/$$file $(ECO_PROOF_DIR)/$(1)/$$task/rtl/ || exit 1; \
+	  patch -s -d $(ECO_PROOF_DIR)/$(1)/$$task -p1 < $(PROOF_CASES)/$$task.patch || exit 1; \
+	done
+	cd $(ECO_PROOF_DIR)/$(1) && timeout 600 sby -j 4 -f mutants.sby $(2) > sby.log 2>&1; grep 'DONE' sby.log
+	for task in $(2); do \
+	  grep -q '^$(3) ' $(ECO_PROOF_DIR)/$(1)/mutants_$$task/status || { echo "proof $$task did not end with $(3)"; exit 1; }; \
+	done
+endef
+
+prove-mutants-eco: eco-sources
+	$(call eco_proofs,good,$(MUTANT_PROOFS),PASS)
+
+prove-mutants-eco-fails: eco-sources
+	$(call eco_proofs,bad,$(MUTANT_PROOFS:%=%_bad),FAIL)
+
 # GATE-LEVEL CHANGE
 # The ECO script opens the routed, filled top of release 1.1, takes spare cells by name and place and
 # connects them; the wiring is still the base's. Its change list (changes.tsv) names every net whose
