@@ -41,9 +41,11 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 # RELEASE 1.2 ON THE MASKS OF RELEASE 1.1
 # The change uses spare cells and Metal1 to Metal3 with Via1 and Via2 only; every other routing and
 # cut layer, the cells and their places (fill and decap included), the ports and the clock tree are
-# held to the routed, filled database of release 1.1 that the ECO script reads.
+# held to the routed, filled database of release 1.1 that the ECO script reads. Sign-off's reader
+# refuses the router's database schema, so the start is that database's DEF as the base flow's final
+# report wrote it: the layout that release 1.1 signed off.
 [frozen]
-start = "build/hacc/flow/results/ihp-sg13g2/hacc/base/6_1_fill.odb"
+start = "build/hacc/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
