@@ -156,3 +156,9 @@ eco-final-steps:
 	  || cp $(ECO_RESULTS)/6_final.def $(BUILD_DIR)/hacc_eco/final.def
 	cmp -s $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/hacc_eco/final.gds \
 	  || cp $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/hacc_eco/final.gds
+
+# The route's checks on their bad inputs, each made from the good run with one fault
+.PHONY: eco-route-fails
+eco-route-fails: eco-route
+	ROUTER=$(FLOW_PNR) THREADS=4 LEFS="$(ECO_LEFS)" ECO_DIR=$(ECO_DIR) ROUTE_DIR=$(ECO_ROUTE_DIR) \
+	  BASE_DEF=$(BUILD_DIR)/hacc/final.def BAD_DIR=$(BUILD_DIR)/hacc_eco/route_bad scripts/eco_route_fails.sh
