@@ -501,22 +501,22 @@ Spare cells and decap
 Both levels carry spare groups in their base layers, so that a functional change after tape-out needs
 new metal only. Every group is the same:
 
-==================  ======  ====================================================
-cell                count   connection
-==================  ======  ====================================================
-``sg13g2_sdfrbp_1``  1      clock from the logic around it, scan chain, ``scan_en``;
-                            data tied low, reset tied high, outputs open
-``sg13g2_mux2_2``    1      inputs tied, output open
-``sg13g2_xor2_1``    1      inputs tied, output open
-``sg13g2_buf_4``     1      input tied, output open
-``sg13g2_nand2_2``   2      inputs tied, outputs open
-``sg13g2_nor2_2``    2      inputs tied, outputs open
-``sg13g2_a21oi_1``   1      inputs tied, output open
-``sg13g2_o21ai_1``   1      inputs tied, output open
-``sg13g2_inv_2``     2      inputs tied, outputs open
-``sg13g2_tiehi``     1      the flop's reset and seven gate inputs
-``sg13g2_tielo``     2      the flop's data and seven gate inputs; eight gate inputs
-==================  ======  ====================================================
+====================  ======  ====================================================
+cell                  count   connection
+====================  ======  ====================================================
+``sg13g2_sdfrbp_1``   1       clock from the logic around it, scan chain, ``scan_en``;
+                              data tied low, reset tied high, outputs open
+``sg13g2_mux2_2``     1       inputs tied, output open
+``sg13g2_xor2_1``     1       inputs tied, output open
+``sg13g2_buf_4``      1       input tied, output open
+``sg13g2_nand2_2``    2       inputs tied, outputs open
+``sg13g2_nor2_2``     2       inputs tied, outputs open
+``sg13g2_a21oi_1``    1       inputs tied, output open
+``sg13g2_o21ai_1``    1       inputs tied, output open
+``sg13g2_inv_2``      2       inputs tied, outputs open
+``sg13g2_tiehi``      1       the flop's reset and seven gate inputs
+``sg13g2_tielo``      2       the flop's data and seven gate inputs; eight gate inputs
+====================  ======  ====================================================
 
 A group has 24 tied inputs. One tie cell of each kind would drive 12 of them, over the kit's fanout limit
 of 8, which also binds tie cells, so the group has a second ``sg13g2_tielo``. An ECO cuts a tie on metal

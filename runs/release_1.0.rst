@@ -27,19 +27,19 @@ figures lie within 2% of ``runs/signoff.csv`` (22 and 23 items). The lock check 
 there, since a clone outside the project's folder has no locked limits beside it, so the release runs
 were repeated in a checkout that has them (below).
 
-================================  ==================  ==================
-figure                            hacc_partition      hacc
-================================  ==================  ==================
-setup slack, func, slow           +0.729 ns           +0.280 ns
-hold slack, fast                  +0.105 ns           +0.072 ns
-static IR drop at full load       0.035%              0.271%
-power at full load                50.87 mW            230.15 mW
-coverage, lines / branches        100% / 100%         99.4% / 99.0%
-mutants, all / control            29 of 30 / 18 of 20 27 of 30 / 18 of 20
-placed standard cells             10,628              28,607
-die area                          1,452,913 um2       12,422,906 um2
-DRC markers, router violations    0, 0                0, 0
-================================  ==================  ==================
+================================  ====================  ==================
+figure                            hacc_partition        hacc
+================================  ====================  ==================
+setup slack, func, slow           +0.729 ns             +0.280 ns
+hold slack, fast                  +0.105 ns             +0.072 ns
+static IR drop at full load       0.035%                0.271%
+power at full load                50.87 mW              230.15 mW
+coverage, lines / branches        100% / 100%           99.4% / 99.0%
+mutants, all / control            29 of 30 / 18 of 20   27 of 30 / 18 of 20
+placed standard cells             10,628                28,607
+die area                          1,452,913 um2         12,422,906 um2
+DRC markers, router violations    0, 0                  0, 0
+================================  ====================  ==================
 
 The own checks on the same outputs gave:
 
