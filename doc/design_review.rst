@@ -425,3 +425,60 @@ The first review also recomputed these and found them to hold: the SRAM read pat
 budgets, the clock-gate enable paths, the die pin counts per edge, the macro power, the IR split, the
 power-ratio estimates, the lane and bin mapping, the address maps, the scan chain counts and the 8-cycle
 burst gap.
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2, a metal-only change of the top on the spare cells of release 1.1, was gone over
+against the requirements, sign-off's frozen check and the layout of release 1.1 before the change was
+made. The rows are numbered E1 to E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 27 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - E1
+     - The frozen check's ``layers`` were to list the layers that the change touches, but sign-off holds
+       the listed layers unchanged. Every rerouted net would then fail, and the untouched Metal4 to
+       TopMetal2 would go uncompared, so a stray wire there would pass and the re-spin would lack a mask.
+     - serious
+     - ``layers`` lists every routing and cut layer that the change keeps: Via3, Metal4, Via4, Metal5,
+       TopVia1, TopMetal1, TopVia2 and TopMetal2. The masks of the re-spin are the rest: Metal1, Via1,
+       Metal2, Via2 and Metal3. The start is release 1.1's routed, filled layout, fill and decap
+       included, as the DEF of the database that the ECO script reads, since sign-off's reader refuses
+       the router's database schema.
+     - frozen check of ``hacc_eco`` (15 of 15 items); ``make eco-route`` lists the layers that differ,
+       and ``make eco-route-fails`` fails on a stray Metal4 wire; run record *Release 1.2: the metal-only
+       change*
+     - passes
+   * - E2
+     - Incremental global and detailed routing on the routed top also reroutes neighbouring nets and
+       clock trunks, and antenna repair adds diodes. The spare flops' clock leaves and the nets beside
+       each group would move, the rerouted nets would exceed the change, and diodes would add cells and
+       change the base layers. ``scan_in[9]``'s 1,686 um net would be laid again across the die.
+     - serious
+     - Routing by splicing: a scratch session from the patched DEF holds every unchanged net as special
+       wiring, routes only the 45 changed nets on Metal2 and Metal3, and their wiring is spliced into
+       the patched database. A net that only gains pins keeps its wiring and gets a stub. Antenna
+       faults are bridged by layer changes, never by diodes. ``scan_in[9]``'s old wire is cut at its pin
+       and kept for the buffer's output.
+     - ``nets_rerouted`` = 45 and ``cells_added`` = 0 in the goals of ``hacc_eco``; the frozen check's
+       clock_tree and base_layers items; the route's own check of every unchanged net
+     - passes
+   * - E3
+     - The change needs two registers on ``clk``, one flop a group, and the groups in the AHB corner
+       have their flop on ``hclk``. A pick by distance alone could put ``IRQ_STATUS[4]`` on ``hclk``,
+       where a one-cycle BIST end is caught only part of the time.
+     - moderate
+     - Each flop comes from the nearest group whose flop is on ``clk``: ``IRQ_STATUS[4]`` from group 98
+       (150 um from ``IRQ_STATUS[3:0]``), ``IRQ_ENABLE[4]`` from group 26 (171 um from
+       ``IRQ_ENABLE[3:0]``, the nearest left). No group on ``hclk`` is among the five nearest to either.
+     - the equivalence and crossings checks of ``hacc_eco``; the bench's ``bist`` run, whose failing BISTs
+       raise ``irq``, in the netlist simulation of the final netlist
+     - passes

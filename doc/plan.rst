@@ -645,3 +645,47 @@ reset to 0 with the core reset and read back at bit 4 of their registers. We als
 0x4843_0101, so that software can tell the releases apart, since release 1.1 reads 0x4843_0100 and has no
 bit 4. *Cumbrae-HACC ports and registers* gives the registers and the cases where a BIST end meets a
 write or a reset (sections Registers and Where requests meet).
+
+Implementation
+--------------
+
+Release 1.1's masks below Metal1 are taken as made. Its RTL stays locked in ``rtl/``, and the change is a
+set of patches in ``eco/`` (RTL, reference model and bench) that make applies to a copy in
+``build/eco/src``. The base's scripts stay as they are, so ``make`` still rebuilds the 1.1 layouts byte for
+byte. The patched RTL is synthesized by the same script, which gives the two new registers and the
+gate-level difference (``make eco-netlist-change``), and it is the reference that the ECO's netlist is
+proved against.
+
+The ECO script (``flow/eco/change.tcl``, ``make eco-change``) opens release 1.1's routed, filled top,
+takes each spare cell by name and place, cuts only the ties of the inputs it uses and connects existing
+nets:
+
+===========================  ====================================================================  ======
+function                     spare cells                                                           group
+===========================  ====================================================================  ======
+``IRQ_STATUS[4]``            ``sdfrbp_1``, two ``nand2_2``, ``o21ai_1``, ``a21oi_1``               98
+``IRQ_ENABLE[4]``            ``sdfrbp_1``, ``mux2_2``                                              26
+``irq`` (bit 4 in the OR)    ``a21oi_1``, ``inv_2``                                                26
+read-back of bit 4           ``nor2_2`` and ``mux2_2`` of 98, two ``nand2_2`` and ``inv_2`` of 26  98, 26
+``ID`` bit 0                 ``nand2_2``, ``inv_2``                                                97
+``scan_in[9]`` load          ``buf_4``                                                             20
+===========================  ====================================================================  ======
+
+- Each new register takes the flop of the nearest group whose flop is on ``clk``: group 98 for
+  ``IRQ_STATUS[4]`` and group 26 for ``IRQ_ENABLE[4]``. The flops keep their clock leaves and their places in
+  the scan chains, and their resets come from leaves of the core's synchronized reset tree, after the
+  test-mode bypass.
+- The BIST-fail OR exists only as two partial ORs of the status read, whose AND is its complement, so one
+  NAND rebuilds it. The read-back uses the status read's existing decodes of address bits [1:0] and of
+  addresses 4 to 7, and ``ID`` bit 0 uses the existing decode of address 0.
+- Every net that takes a new load stays below the kit's fanout limit of 8.
+- ``scan_in[9]``'s input buffer stands 1,686 um from its pin. The spare ``buf_4`` beside the pin now drives
+  the old wire, which is cut at the pin, so the pin sees one buffer input and 146 um of wire.
+
+Routing is spliced (``make eco-route``). A scratch session from the patched DEF holds every unchanged net
+as special wiring, routes only the changed nets on Metal2 and Metal3, and the new wiring goes into the
+patched database. A net that only gains pins keeps its wiring and gets a stub, a net that loses a pin
+loses only the branch to it, and antenna faults are bridged by layer changes. The re-spin's masks are
+Metal1, Via1, Metal2, Via2 and Metal3; the other layers, the cells and their places, fill and decap,
+the pins and the clock tree are held to release 1.1 by sign-off's frozen check in the configuration
+``hacc_eco``, which also proves the ECO's netlist equal to the patched RTL.
