@@ -162,3 +162,19 @@ eco-final-steps:
 eco-route-fails: eco-route
 	ROUTER=$(FLOW_PNR) THREADS=4 LEFS="$(ECO_LEFS)" ECO_DIR=$(ECO_DIR) ROUTE_DIR=$(ECO_ROUTE_DIR) \
 	  BASE_DEF=$(BUILD_DIR)/hacc/final.def BAD_DIR=$(BUILD_DIR)/hacc_eco/route_bad scripts/eco_route_fails.sh
+
+# TIMING AGAINST RELEASE 1.1
+# Worst slacks by mode and corner, rst_n recovery and removal, the paths of the change and scan_in[9]'s
+# shift paths and load, from the sign-off runs of both tops. Read against 1.1's top in place of 1.2's,
+# it must stop at the change's first register, which 1.1 does not time.
+ECO_CHECKS := build/checks/hacc_eco
+.PHONY: eco-timing eco-timing-fails
+eco-timing:
+	mkdir -p $(ECO_CHECKS)
+	python3 scripts/eco_timing.py --base build/signoff/hacc --eco build/signoff/hacc_eco --out $(ECO_CHECKS)/eco_timing.txt
+
+eco-timing-fails:
+	mkdir -p $(ECO_CHECKS)
+	! python3 scripts/eco_timing.py --base build/signoff/hacc --eco build/signoff/hacc --out $(ECO_CHECKS)/eco_timing_bad.txt \
+	  > $(ECO_CHECKS)/eco_timing_bad.log 2>&1
+	grep 'FAIL eco timing: no timed path to spare_98_sdfrbp_1_0/D' $(ECO_CHECKS)/eco_timing_bad.log
