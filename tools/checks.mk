@@ -12,16 +12,16 @@ SRAM_LIB_DIR := $(PDK_LIB)/sg13g2_sram/lib
 
 .PHONY: check-scan-hacc_partition check-scan-hacc check-scan-fails sim-reset-fails check-channels \
 	check-channels-fails check-power check-power-fails check-flat-timing check-flat-timing-fails \
-	check-clock-tree check-clock-tree-fails sim-vectors-fails sim-counters sim-counters-fails
+	check-clock-tree check-clock-tree-fails sim-vectors-fails sim-counters sim-counters-fails sim-reset-eco-fails
 
 # SCAN SHIFT
-# scan_check NETLISTS TOP FOLDER: trace the chains, then shift the pattern through them. An open chain
-# is still shifted, so that both steps report it.
+# scan_check NETLISTS TOP FOLDER [DESIGN]: trace the chains, then shift the pattern through them. An open
+# chain is still shifted, so that both steps report it.
 define scan_check
 	@mkdir -p $(3)
 	@rm -f $(3)/scan_flush_tb.sv
 	status=0; \
-	python3 scripts/scan_chains.py $(1) --top $(2) --design designs/$(2).json \
+	python3 scripts/scan_chains.py $(1) --top $(2) --design $(or $(4),designs/$(2).json) \
 	  --bench $(3)/scan_flush_tb.sv --json $(3)/chains.json || status=1; \
 	test -f $(3)/scan_flush_tb.sv && python3 tools/check_sim.py scan $(addprefix --netlist ,$(1)) \
 	  --bench $(3)/scan_flush_tb.sv --log $(3)/sim.log || status=1; \
@@ -30,12 +30,13 @@ endef
 
 SCAN_NETLIST_hacc_partition ?= build/hacc_partition/placed.v
 SCAN_NETLIST_hacc ?= build/hacc/placed.v
+SCAN_DESIGN_hacc ?= designs/hacc.json
 
 check-scan-hacc_partition:
 	$(call scan_check,$(SCAN_NETLIST_hacc_partition),hacc_partition,$(CHECKS_DIR)/scan/hacc_partition)
 
 check-scan-hacc:
-	$(call scan_check,$(SCAN_NETLIST_hacc) $(SCAN_NETLIST_hacc_partition),hacc,$(CHECKS_DIR)/scan/hacc)
+	$(call scan_check,$(SCAN_NETLIST_hacc) $(SCAN_NETLIST_hacc_partition),hacc,$(CHECKS_DIR)/scan/hacc,$(SCAN_DESIGN_hacc))
 
 # One link of the first chain broken at its middle flop: with its scan enable tied low the trace passes
 # and the shift fails; with its scan input tied low both fail.
@@ -59,6 +60,17 @@ sim-reset-fails:
 	! python3 tools/sim.py hacc --seed $(SIM_SEED) --log-dir $(CHECKS_DIR)/reset_bad \
 	  --bench $(RESET_BENCH_TOP) $(RESET_BENCH_FILE) --netlist hacc_ahb_slave=$(CHECKS_DIR)/reset_bad/hacc_ahb_slave.sv
 	grep -m3 'RESET ERROR' $(CHECKS_DIR)/reset_bad/default.log
+
+# Release 1.2's netlist with IRQ_STATUS[4]'s flop taken off the core reset: the flop must stay unknown.
+sim-reset-eco-fails:
+	mkdir -p $(CHECKS_DIR)/reset_eco_bad
+	sed '/sg13g2_sdfrbp_1 spare_98_sdfrbp_1_0 (/s/\.RESET_B([^)]*)/.RESET_B(spare_98_tiehi_0_tie)/' \
+	  $(RESET_ECO_NETLIST) > $(CHECKS_DIR)/reset_eco_bad/hacc.v
+	! cmp -s $(RESET_ECO_NETLIST) $(CHECKS_DIR)/reset_eco_bad/hacc.v
+	! python3 tools/sim.py hacc_eco --seed $(SIM_SEED) --log-dir $(CHECKS_DIR)/reset_eco_bad \
+	  --bench $(RESET_ECO_BENCH) --netlist hacc=$(CHECKS_DIR)/reset_eco_bad/hacc.v \
+	  --netlist hacc_partition=$(RESET_ECO_BLOCK_NETLIST)
+	grep -m3 'RESET ERROR.*IRQ_STATUS\[4\]' $(CHECKS_DIR)/reset_eco_bad/default.log
 
 # DIRECTED VECTORS
 # The model's expected output beats with one word changed: the vectors run must stop at that word.
@@ -119,6 +131,8 @@ check-channels-fails:
 POWER_LEVEL ?= hacc
 POWER_SIGNOFF_TOP ?= build/signoff/hacc
 POWER_SIGNOFF_BLOCK ?= build/signoff/hacc_partition
+# The design whose bench gives the activity: hacc_eco for release 1.2's top
+POWER_DESIGN ?= hacc
 POWER_CORNER := typ_1p20V_25C
 POWER_DIR ?= $(CHECKS_DIR)/power/$(POWER_LEVEL)
 POWER_WINDOWS = --window workload:full_load_from_ns:full_load_to_ns \
@@ -166,7 +180,7 @@ check-power:
 	    $(if $(POWER_BLOCK_$(POWER_LEVEL)),$(POWER_BLOCK_SPEF)); do \
 	  test -f $$file || { echo "FAIL power: missing $$file"; exit 1; }; \
 	done
-	python3 tools/check_sim.py activity hacc $(addprefix --netlist ,$(POWER_SIM_$(POWER_LEVEL))) \
+	python3 tools/check_sim.py activity $(POWER_DESIGN) $(addprefix --netlist ,$(POWER_SIM_$(POWER_LEVEL))) \
 	  $(POWER_WINDOWS) --out $(POWER_DIR)
 	$(call power_run,$(POWER_DIR),$(POWER_SPEF_$(POWER_LEVEL)),$(POWER_BLOCK_$(POWER_LEVEL)),$(POWER_DIR)/power.log)
 
@@ -215,12 +229,22 @@ define flat_run
 	  test $$status -eq 0 && test $$(grep -c '^PASS flat timing' $(5)) -eq 2
 endef
 
-# Every mode and corner runs; the target fails after the last if any failed.
+# Every mode and corner runs; the target fails after the last if any failed. The worst setup path of
+# them all is named last.
+# Its slack can differ from the top's sign-off figure on the same path. Port budgets count from the
+# register nearest the mean clock arrival, and the flat session counts the partitions' registers into
+# that mean, where sign-off sees each partition as its Liberty model and picks a register of the top.
+# On run rel12's outputs at slow, that put the start of the rst_n budget 67 ps later (3.287 against
+# 3.220 ns) and its recovery slack at +0.026 ns against sign-off's +0.092 ns.
+FLAT_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat/$(mode)_$(corner).log))
 check-flat-timing:
 	mkdir -p $(CHECKS_DIR)/flat
 	@failed=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  if ( $(call flat_run,$(mode),$(corner),$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/flat/$(mode)_$(corner).log) ); \
 	  then :; else failed=1; fi;)) \
+	  worst=$$(grep -h '^FLAT worst setup' $(FLAT_LOGS) | sort -g -k7,7 | head -1); \
+	  test -n "$$worst" || { echo "FAIL flat timing: no worst setup path in the logs"; failed=1; }; \
+	  echo "$$worst" | sed 's/^FLAT worst setup /FLAT worst setup of all modes and corners: /'; \
 	  test $$failed -eq 0 && echo "PASS flat timing in every mode and corner" || { echo "FAIL flat timing"; exit 1; }
 
 # CLOCK TREES

@@ -1,17 +1,33 @@
 # Hand-off views of both levels for chip integration, from the final database of each level's flow and
 # from the layout and parasitics of its sign-off run: make handoff
 
-HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+# HANDOFF_TOP names the top's outputs: hacc for release 1.1, hacc_eco for release 1.2 (make handoff-eco),
+# the metal-only change on 1.1's layout, whose views go to build/handoff_eco. The partition's are 1.1's
+# in both.
+HANDOFF_TOP ?= hacc
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff$(patsubst hacc%,%,$(HANDOFF_TOP))
 HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
 HANDOFF_THREADS ?= 3
 HANDOFF_LEVELS := hacc_partition hacc
 HANDOFF_PYTHON ?= python3
+HANDOFF_SOURCE_hacc_partition := hacc_partition
+HANDOFF_SOURCE_hacc = $(HANDOFF_TOP)
+handoff_signoff = $(HANDOFF_SIGNOFF)/$(HANDOFF_SOURCE_$(1))
+handoff_build = $(BUILD_DIR)/$(HANDOFF_SOURCE_$(1))
 
 # The flow variant whose final database each level hands off. Its DEF must be the one that sign-off
-# read (build/LEVEL/final.def), which handoff-database checks.
+# read (build/LEVEL/final.def, build/hacc_eco/final.def for release 1.2), which handoff-database checks.
+HANDOFF_TOP_VARIANT_hacc_eco := eco
 HANDOFF_VARIANT_hacc_partition ?= $(FLOW_VARIANT)
-HANDOFF_VARIANT_hacc ?= $(FLOW_VARIANT)
+HANDOFF_VARIANT_hacc ?= $(or $(HANDOFF_TOP_VARIANT_$(HANDOFF_TOP)),$(FLOW_VARIANT))
 handoff_final = $(BUILD_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/$(HANDOFF_VARIANT_$(1))
+
+# Release 1.2's change list marks the spare cells in use, and the manifest names the release and lists
+# the files that differ from release 1.1's.
+HANDOFF_CHANGES_hacc_eco = $(BUILD_DIR)/hacc_eco/eco/changes.tsv
+HANDOFF_RELEASE_hacc_eco := 1.2
+HANDOFF_AGAINST_hacc_eco = $(BUILD_DIR)/handoff/MANIFEST
+handoff_changes = $(HANDOFF_CHANGES_$(HANDOFF_SOURCE_$(1)))
 
 # View corners and the kit corners of their parasitics
 HANDOFF_CORNERS := slow typ fast
@@ -19,19 +35,22 @@ kit_corner_slow := slow_1p08V_125C
 kit_corner_typ := typ_1p20V_25C
 kit_corner_fast := fast_1p32V_m40C
 
-.PHONY: handoff handoff-database handoff-clean check-handoff check-handoff-fails handoff-budgets handoff-pin-table
+.PHONY: handoff handoff-eco handoff-database handoff-clean check-handoff check-handoff-fails handoff-budgets \
+	handoff-pin-table
 
 # FINAL DATABASES
-# The final databases and sign-off outputs are plain file prerequisites. A missing one is made by
-# the level's own flow target; one that exists is never rebuilt from here.
+# The final databases and sign-off outputs are plain file prerequisites. A missing one of a base
+# variant is made by the level's own flow target; one that exists is never rebuilt from here. The
+# change's database is never made here, since the change's own flow writes it.
 $(foreach level,$(HANDOFF_LEVELS),$(call handoff_final,$(level))/6_final.odb):
+	@test "$(notdir $(@D))" = "$(FLOW_VARIANT)" || { echo "no final database $@: run the change's flow first"; exit 1; }
 	$(MAKE) --no-print-directory $(word 1,$(subst /, ,$(patsubst $(BUILD_DIR)/%,%,$@)))-final
 
 $(HANDOFF_SIGNOFF)/%/layout/final.v:
 	@echo "no sign-off layout of $*: run make signoff first"; exit 1
 
 handoff-database: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_final,$(level))/6_final.odb)
-	@$(foreach level,$(HANDOFF_LEVELS),cmp -s $(call handoff_final,$(level))/6_final.def $(BUILD_DIR)/$(level)/final.def \
+	@$(foreach level,$(HANDOFF_LEVELS),cmp -s $(call handoff_final,$(level))/6_final.def $(call handoff_build,$(level))/final.def \
 	  || { echo "FAIL $(call handoff_final,$(level))/6_final.def is not the DEF that sign-off read"; exit 1; };)
 
 # TOP VIEWS
@@ -42,6 +61,8 @@ handoff-database: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_final,$(level
 # as in shift. The views hold the functional mode as sign-off times it: scan_en and test_mode at 0. The sessions run in folders of their own under the hand-off.
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 TOP_FINAL = $(call handoff_final,hacc)
+# The change's flow may leave the fill step's constraints without their final copy; both are the same.
+TOP_FINAL_SDC = $(firstword $(wildcard $(TOP_FINAL)/6_final.sdc) $(TOP_FINAL)/6_1_fill.sdc)
 TOP_VIEW_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(KIT_SRAM_LIB)/$(FRAME_SRAM)_typ_1p20V_25C.lib $(KIT_SRAM_LIB)/$(MOTION_SRAM)_typ_1p20V_25C.lib \
 	$(VIEWS_DIR)/hacc_partition_typ.lib
@@ -49,14 +70,14 @@ KIT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # top_view_session CORNER: the router's abstract of the top at one corner
 define top_view_session
-$(HANDOFF_DIR)/hacc/hacc_$(1).lib: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.sdc \
-    $(HANDOFF_SIGNOFF)/hacc/parasitics/$(kit_corner_$(1)).spef | handoff-database
+$(HANDOFF_DIR)/hacc/hacc_$(1).lib: $(TOP_FINAL)/6_final.odb $(TOP_FINAL_SDC) \
+    $(call handoff_signoff,hacc)/parasitics/$(kit_corner_$(1)).spef | handoff-database
 	rm -rf $(HANDOFF_WORK)/hacc_$(1)
 	mkdir -p $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff $(HANDOFF_DIR)/hacc
 	ln -s $(TOP_FINAL)/6_final.odb $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/6_views.odb
-	ln -s $(abspath $(HANDOFF_SIGNOFF)/hacc/parasitics/$(kit_corner_$(1)).spef) \
+	ln -s $(abspath $(call handoff_signoff,hacc)/parasitics/$(kit_corner_$(1)).spef) \
 	  $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/6_views.spef
-	grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty .*A_CLK' $(TOP_FINAL)/6_final.sdc \
+	grep -v -e '^set_driving_cell' -e '^set_clock_uncertainty .*A_CLK' $(TOP_FINAL_SDC) \
 	  > $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/6_views.sdc
 	printf 'set_case_analysis 0 [get_ports %s]\n' scan_en test_mode \
 	  >> $(HANDOFF_WORK)/hacc_$(1)/results/ihp-sg13g2/hacc/handoff/6_views.sdc
@@ -81,11 +102,11 @@ shift_work = $(HANDOFF_WORK)/$(1)_shift_$(2)/results/ihp-sg13g2/$(1)/handoff
 # shift_view_session LEVEL CORNER
 define shift_view_session
 $(HANDOFF_DIR)/$(1)/$(1)_shift_$(2).lib: $(call handoff_final,$(1))/6_final.odb $(PROJECT_ROOT)/constraints/$(1).shift.sdc \
-    $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(kit_corner_$(2)).spef | handoff-database
+    $(call handoff_signoff,$(1))/parasitics/$(kit_corner_$(2)).spef | handoff-database
 	rm -rf $(HANDOFF_WORK)/$(1)_shift_$(2)
 	mkdir -p $(call shift_work,$(1),$(2)) $(HANDOFF_DIR)/$(1)
 	ln -s $(call handoff_final,$(1))/6_final.odb $(call shift_work,$(1),$(2))/6_views.odb
-	ln -s $(abspath $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(kit_corner_$(2)).spef) $(call shift_work,$(1),$(2))/6_views.spef
+	ln -s $(abspath $(call handoff_signoff,$(1))/parasitics/$(kit_corner_$(2)).spef) $(call shift_work,$(1),$(2))/6_views.spef
 	grep -v '^set_driving_cell' $(PROJECT_ROOT)/constraints/$(1).shift.sdc > $(call shift_work,$(1),$(2))/6_views.sdc
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(HANDOFF_WORK)/$(1)_shift_$(2) \
@@ -118,25 +139,25 @@ $(HANDOFF_DIR)/hacc_partition/hacc_partition_%.lib: $(VIEWS_DIR)/hacc_partition_
 # kit's SRAMs merged in. Netlists and parasitics are sign-off's, written from the same DEF.
 # handoff_level LEVEL
 define handoff_level
-$(HANDOFF_DIR)/$(1)/$(1).gds: $(BUILD_DIR)/$(1)/final.gds | handoff-database
+$(HANDOFF_DIR)/$(1)/$(1).gds: $(call handoff_build,$(1))/final.gds | handoff-database
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).v: $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+$(HANDOFF_DIR)/$(1)/$(1).v: $(call handoff_signoff,$(1))/layout/final.v
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).pg.v: $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+$(HANDOFF_DIR)/$(1)/$(1).pg.v: $(call handoff_signoff,$(1))/layout/final.v
 	mkdir -p $$(@D)
-	cp $(HANDOFF_SIGNOFF)/$(1)/layout/final.pg.v $$@
+	cp $(call handoff_signoff,$(1))/layout/final.pg.v $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # handoff_spef LEVEL KIT_CORNER
 define handoff_spef
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(call handoff_signoff,$(1))/layout/final.v
 	mkdir -p $$(@D)
-	cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef $$@
+	cp $(call handoff_signoff,$(1))/parasitics/$(2).spef $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_spef,$(level),$(kit_corner_$(corner))))))
@@ -151,9 +172,9 @@ $(HANDOFF_DIR)/$(1)/$(1).$(2).sdc: $(PROJECT_ROOT)/constraints/$(1).$(2).sdc
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$(1)/$(1).$(2).resolved.sdc: $(HANDOFF_SIGNOFF)/$(1)/layout/final.v
+$(HANDOFF_DIR)/$(1)/$(1).$(2).resolved.sdc: $(call handoff_signoff,$(1))/layout/final.v
 	mkdir -p $$(@D)
-	cp $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(kit_corner_slow)/effective.sdc $$@
+	cp $(call handoff_signoff,$(1))/timing/$(2)/$(kit_corner_slow)/effective.sdc $$@
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
@@ -165,25 +186,45 @@ $(HANDOFF_DIR)/hacc/hacc.scan: $(HANDOFF_DIR)/hacc/hacc.v $(HANDOFF_DIR)/hacc_pa
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py $^ --top hacc --list $@
 
 # SPARE CELLS
-# Instance, master, place and the clock of each group's flop, from the DEF that sign-off read
+# Instance, master, place and the clock of each group's flop, from the DEF that sign-off read. After a
+# metal-only change, each cell that its change list connects gets its function and net.
 HANDOFF_SPARE_LEF_hacc = $(HANDOFF_REFERENCE_LEF_hacc)
 HANDOFF_SPARE_LEF_hacc_partition = $(HANDOFF_REFERENCE_LEF_hacc_partition)
 $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).spares.csv): $(HANDOFF_DIR)/%.spares.csv: | handoff-database
 	mkdir -p $(@D)
-	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/spare_list.py --def $(BUILD_DIR)/$(notdir $*)/final.def \
-	  --lef $(HANDOFF_SPARE_LEF_$(notdir $*)) --out $@
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/spare_list.py --def $(call handoff_build,$(notdir $*))/final.def \
+	  --lef $(HANDOFF_SPARE_LEF_$(notdir $*)) $(addprefix --changes ,$(call handoff_changes,$(notdir $*))) --out $@
+
+# LEF AGAINST RELEASE 1.1
+# A metal-only change keeps the outline and every pin, which must be equal to those of release 1.1's
+# views; every other difference is listed.
+HANDOFF_BASE_LEF ?= $(BUILD_DIR)/handoff/hacc/hacc.lef
+ifneq ($(HANDOFF_TOP),hacc)
+$(HANDOFF_BASE_LEF):
+	@echo "no $@: make handoff (release 1.1) first"; exit 1
+
+$(HANDOFF_DIR)/hacc/hacc.lef_compare.txt: $(HANDOFF_DIR)/hacc/hacc.lef $(HANDOFF_BASE_LEF)
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/lef_compare.py $(HANDOFF_BASE_LEF) $< --macro hacc --report $@.new
+	mv $@.new $@
+endif
 
 # ALL VIEWS, MANIFEST AND CHECK
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v .scan .spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(kit_corner_$(corner)).spef) \
 	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),_shift_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc .$(mode).resolved.sdc))
-HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) \
+	$(if $(filter-out hacc,$(HANDOFF_TOP)),$(HANDOFF_DIR)/hacc/hacc.lef_compare.txt)
 
 handoff: $(HANDOFF_FILES)
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py --root $(HANDOFF_DIR) \
-	  --repository $(PROJECT_ROOT) -o $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
+	  --repository $(PROJECT_ROOT) $(addprefix --release ,$(HANDOFF_RELEASE_$(HANDOFF_TOP))) \
+	  $(addprefix --against ,$(HANDOFF_AGAINST_$(HANDOFF_TOP))) -o $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory check-handoff
+
+# Release 1.2: the change's top with release 1.1's partition
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP=hacc_eco
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
@@ -204,7 +245,8 @@ handoff_check = $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/check_handoff.py --lev
 
 # handoff_spare_check LEVEL FOLDER [SPARE_LIST]
 handoff_spare_check = $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/check_spare_list.py --level $(1) \
-	--spares $(or $(3),$(2)/$(1).spares.csv) --netlist $(2)/$(1).v --lef $(2)/$(1).lef
+	--spares $(or $(3),$(2)/$(1).spares.csv) --netlist $(2)/$(1).v --lef $(2)/$(1).lef \
+	$(addprefix --changes ,$(call handoff_changes,$(1)))
 
 check-handoff:
 	@failed=0; $(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,$(level),$(HANDOFF_DIR)/$(level)) || failed=1;) \
@@ -235,6 +277,11 @@ check-handoff-fails:
 	  > $(HANDOFF_BAD)/check_spares.log
 	grep 'FAIL.*spare_00_xor2_1_0 (sg13g2_xor2_1) is in the netlist and not in the list' $(HANDOFF_BAD)/check_spares.log
 	grep 'FAIL.*spare_01_nand2_2_0 is sg13g2_nand2_2 in the netlist, sg13g2_nand2_1 in the list' $(HANDOFF_BAD)/check_spares.log
+ifneq ($(call handoff_changes,hacc),)
+	sed 's/^\(spare_98_sdfrbp_1_0,\([^,]*,\)\{5\}\).*/\1,/' $(HANDOFF_DIR)/hacc/hacc.spares.csv > $(HANDOFF_BAD)/hacc.spares.csv
+	! $(call handoff_spare_check,hacc,$(HANDOFF_DIR)/hacc,$(HANDOFF_BAD)/hacc.spares.csv) > $(HANDOFF_BAD)/check_used.log
+	grep 'FAIL.*spare_98_sdfrbp_1_0 is connected by the change list and not marked in use' $(HANDOFF_BAD)/check_used.log
+endif
 	@echo "PASS the hand-off check failed on each bad view"
 
 # PORT BUDGETS FROM THE MODELS
@@ -283,12 +330,12 @@ budget_run = \
 	  $(HANDOFF_STA) -exit $(PROJECT_ROOT)/scripts/handoff_budgets.tcl > $(call budget_stem,$(1),$(2),$(3)).log 2>&1 \
 	  || { tail -5 $(call budget_stem,$(1),$(2),$(3)).log; failed=1; }; \
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py compare $(call budget_stem,$(1),$(2),$(3)).tsv \
-	  $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(kit_corner_$(3))/sta.tsv --label $(1)/$(2)/$(3) \
+	  $(call handoff_signoff,$(1))/timing/$(2)/$(kit_corner_$(3))/sta.tsv --label $(1)/$(2)/$(3) \
 	  --reference $(call budget_stem,$(1),$(2),$(3))_reference.tsv \
 	  --tolerance $(HANDOFF_TOLERANCE) > $(call budget_stem,$(1),$(2),$(3)).txt || failed=1; \
 	cat $(call budget_stem,$(1),$(2),$(3)).txt; \
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_budgets.py loads $(call budget_stem,$(1),$(2),$(3)).tsv \
-	  $(HANDOFF_SIGNOFF)/$(1)/timing/$(2)/$(kit_corner_$(3))/sta.tsv $(4) --label $(1)/$(2)/$(3) \
+	  $(call handoff_signoff,$(1))/timing/$(2)/$(kit_corner_$(3))/sta.tsv $(4) --label $(1)/$(2)/$(3) \
 	  > $(call budget_stem,$(1),$(2),$(3))_loads.txt || failed=1; \
 	grep ' band ' $(call budget_stem,$(1),$(2),$(3))_loads.txt;
 

@@ -24,11 +24,19 @@ def macro_models(level):
             for macro in config.get("macro", []) if "model" in macro}
 
 
+def source_file(module, names):
+    """The RTL file of a module: rtl/MODULE.sv, or the patched copy of one under another folder."""
+    for name in names:
+        if name == f"rtl/{module}.sv" or name.endswith(f"/rtl/{module}.sv"):
+            return name
+    return f"rtl/{module}.sv"
+
+
 def file_list(design, netlists, bench=None, own_models=None):
     """RTL and bench in the design's order; a netlist takes the place of the file of its module."""
     bench = bench or design["bench"]
     own_models = own_models or {}
-    replaced = {f"rtl/{module}.sv": path for module, path in netlists}
+    replaced = {source_file(module, design["files"] + bench["files"]): path for module, path in netlists}
     files = [replaced.get(name, name) for name in design["files"]]
     files += [name for name in bench["files"] if name not in design["files"]]
     missing = set(replaced) - set(design["files"]) - set(bench["files"])
@@ -53,8 +61,8 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], metavar="MODULE=FILE")
     parser.add_argument("--random-start", type=int, metavar="N",
                         help="registers of the design start at random values drawn from N, not at x")
-    parser.add_argument("--bench", nargs=2, metavar=("TOP", "FILE"),
-                        help="another bench of the same design, such as the reset check")
+    parser.add_argument("--bench", nargs="+", metavar="TOP FILE",
+                        help="another bench of the same design, such as the reset check: its top and files")
     parser.add_argument("--log-dir", default=None)
     args = parser.parse_args()
 
@@ -63,11 +71,14 @@ def main():
     if not bench:
         sys.exit(f"sim.py: designs/{args.level}.json has no bench")
     if args.bench:
-        top, path = args.bench
-        if not pathlib.Path(path).is_file():
-            sys.exit(f"sim.py: no bench {path}")
+        if len(args.bench) < 2:
+            sys.exit("sim.py: --bench takes the bench's top and at least one file")
+        top, *paths = args.bench
+        for path in paths:
+            if not pathlib.Path(path).is_file():
+                sys.exit(f"sim.py: no bench {path}")
         own = [name for name in bench["files"] if name.startswith("rtl/")]
-        bench = {**bench, "top": top, "files": own + [path], "plusargs": [""]}
+        bench = {**bench, "top": top, "files": own + paths, "plusargs": [""]}
     netlists = [item.split("=", 1) for item in args.netlist]
     log_dir = pathlib.Path(args.log_dir or f"build/{args.level}/sim")
     log_dir.mkdir(parents=True, exist_ok=True)
