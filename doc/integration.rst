@@ -319,13 +319,72 @@ GDS contents
   block's own DRC ran without the kit's extra rules (590 KLayout rules), and its LVS treated the
   partitions and SRAMs as black boxes.
 
+Release 1.2
+===========
+
+Release 1.2 changes the top by metal only, on release 1.1's routed layout. Every cell keeps its place,
+and the pins, the clock tree and the partition are those of release 1.1. Seventeen spare cells of the
+top's groups 98, 26, 97 and 20 are connected on Metal1 to Metal3 with Via1 and Via2. The views are
+written by ``make handoff-eco`` into ``build/handoff_eco``. The figures below come from that run and
+from ``make own-checks-eco`` and ``make handoff-budgets HANDOFF_TOP=hacc_eco``, all on the outputs of
+the top's sign-off configuration ``hacc_eco`` and release 1.1's partition.
+
+What software and the chip see:
+
+====================  ===================================  ========================================
+item                  release 1.1                          release 1.2
+====================  ===================================  ========================================
+``ID``                0x4843_0100                          0x4843_0101
+``IRQ_STATUS`` bit 4  reads 0                              set when BIST ends with a ``BIST_FAIL``
+                                                           bit set
+``IRQ_ENABLE`` bit 4  reads 0 and ignores writes           enables ``IRQ_STATUS`` bit 4
+``irq``               OR over bits 0 to 3                  OR over bits 0 to 4
+``scan_in[9]`` load   0.2745 pF (run rel12), wire to the   0.0314 pF, one ``sg13g2_buf_4`` input
+                      input buffer 1,686 um away           near the pin
+====================  ===================================  ========================================
+
+- The two new bits are spare flops that reset to 0 with ``rst_n``, as the reset check on the final
+  netlist showed. Software that leaves ``IRQ_ENABLE`` bit 4 at 0 sees ``irq`` as in release 1.1.
+- The spare flops stay in the scan chains where they stood, so ``hacc.scan`` is equal to release 1.1's.
+  The scan check shifted a pattern through all 13 chains of the final netlists.
+- ``scan_in[9]`` now drives the spare buffer of group 20, which drives the pin's old wire. The
+  models give the pin its own load, and ``make handoff-budgets`` no longer lists ``scan_in[9]``. It
+  still lists the recovery of ``rst_n`` at every corner and the hold of ``hist_in_valid`` at slow and
+  typical, as in release 1.1 (Port budgets).
+- The spare list ``hacc.spares.csv`` gives each cell in use its function and the net it drives. The top
+  has 1,663 spare cells left and every partition all 675. Each group with cells in use still
+  serves with the cells it has left, and every placed logic cell of the top stands within 245.67 um of
+  a group (limit 250 um).
+- Flat timing across both levels has the same worst setup path as in release 1.1, from ``rst_n`` to the
+  core-ready synchronizer at +0.026 ns (func, slow). In mode ``shift`` the worst path is now a register
+  read of data bit 4, which passes the change's gates, at +2.601 ns at slow against +2.874 ns in release 1.1
+  (``make own-checks`` and ``make own-checks-eco``).
+
+The LEF has the same outline (4,979.52 x 2,494.80 um) and the same 1,086 pins, with their directions,
+uses and shapes, as release 1.1's (``hacc.lef_compare.txt``). It differs only in the antenna data of
+``scan_in[9]``. The pin's wire now ends on Metal3 at the spare buffer's gate (0.3146 um2 of gate area),
+where release 1.1's ran up to Metal5 to the input buffer (0.1807 um2).
+
+Against release 1.1's views, as the manifest lists them:
+
+=========================================================  ==========================================
+views                                                      release 1.2
+=========================================================  ==========================================
+every ``hacc_partition`` view                              equal, byte for byte
+``hacc.func.sdc``, ``hacc.shift.sdc``, ``hacc.scan``       equal
+``hacc.gds``, ``hacc.lef``, Liberty models, netlists,      changed
+SPEF, resolved SDC, ``hacc.spares.csv``
+``hacc.lef_compare.txt``                                   new
+=========================================================  ==========================================
+
 Known limitations
 =================
 
 - The Liberty models read ``rst_n`` 1.34 ns more optimistic than sign-off, and every other port needs
   the reference arrivals to give sign-off's budgets (Port budgets). Mode ``shift`` has models at the
-  slow and fast corners only. ``scan_in[9]`` carries 0.27 pF of wire to its input buffer, which the
-  models lump on the pin: its hold reads 0.062 ns optimistic at slow (Port budgets).
+  slow and fast corners only. In release 1.1 ``scan_in[9]`` carries 0.27 pF of wire to its input
+  buffer, which the models lump on the pin: its hold reads 0.062 ns optimistic at slow (Port budgets).
+  Release 1.2 buffers the pin.
 - ``rst_n`` keeps 0.092 ns of recovery slack at the slow corner against 0.280 ns in release 1.0, since
   the spare flops and the per-corner partition views made the top's clock tree later. Its budget
   counts from the tree's mean arrival.
@@ -337,5 +396,5 @@ Known limitations
   faults on 17 of the 20 macros (each of those gets a stuck read bit only), six of the seven counters at
   saturation in the whole design (the counter bench takes all seven there on the registers alone), and
   scan and ``test_mode`` in functional runs.
-- Metal fill and power domains were not tried on this block, and no metal-only change has yet been made
-  with the spare cells.
+- Metal fill and power domains were not tried on this block. Release 1.2 is the first metal-only
+  change made with the spare cells (Release 1.2).

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """The hand-off's spare list against the level's netlist and LEF: every spare cell listed once, with its
-netlist master, inside the outline, whole groups, and a clock that is one of the level's input ports."""
+netlist master, inside the outline, whole groups, and a clock that is one of the level's input ports. After a
+metal-only change, the cells marked in use must be those that its change list connects."""
 
 import argparse
 import csv
@@ -35,12 +36,27 @@ def lef_outline_and_inputs(path, level):
     return (float(size.group(1)), float(size.group(2))), inputs
 
 
+def changed_spares(path):
+    spares = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"FAIL {error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if len(fields) != 4:
+            sys.exit(f"FAIL {path}: unparsed line {number}")
+        spares.update(pin.rsplit("/", 1)[0] for pin in fields[2].split(",") if SPARE.match(pin))
+    return spares
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--spares", required=True, help="the spare list")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--changes", help="change list of the metal-only change")
     args = parser.parse_args()
 
     (width, height), inputs = lef_outline_and_inputs(args.lef, args.level)
@@ -54,8 +70,12 @@ def main():
             rows = list(csv.DictReader(stream))
     except OSError as error:
         sys.exit(f"FAIL {error}")
-    if not rows or set(rows[0]) != {"instance", "master", "x_um", "y_um", "orientation", "clock"}:
+    columns = {"instance", "master", "x_um", "y_um", "orientation", "clock"}
+    if args.changes:
+        columns |= {"function", "net"}
+    if not rows or set(rows[0]) != columns:
         sys.exit(f"FAIL {args.spares}: no rows or not the list's columns")
+    in_use = set()
     for row in rows:
         name = row["instance"]
         match = SPARE.fullmatch(name)
@@ -72,6 +92,10 @@ def main():
             faults.append(f"{name} at {x} {y} lies outside the {width} x {height} um outline")
         if row["clock"] not in inputs:
             faults.append(f"{name}: clock {row['clock']} is not an input of {args.level}")
+        if args.changes and (row["function"] or row["net"]):
+            in_use.add(name)
+            if not (row["function"] and row["net"]):
+                faults.append(f"{name} is marked in use without its function or net")
         groups[match.group(1)][row["master"]] += 1
         clocks[match.group(1)].add(row["clock"])
     for name in sorted(set(in_netlist) - set(listed)):
@@ -81,12 +105,19 @@ def main():
             faults.append(f"group {group} holds {dict(cells)}")
         if len(clocks[group]) != 1:
             faults.append(f"group {group} gives {len(clocks[group])} clocks")
+    if args.changes:
+        changed = changed_spares(args.changes)
+        for name in sorted(changed - in_use):
+            faults.append(f"{name} is connected by the change list and not marked in use")
+        for name in sorted(in_use - changed):
+            faults.append(f"{name} is marked in use and not connected by the change list")
     for fault in faults:
         print(f"FAIL {args.level} spare list: {fault}")
     if faults:
         return 1
-    print(f"PASS {args.level} spare list: {len(rows)} cells in {len(groups)} groups, "
-          f"clocks {', '.join(sorted(set().union(*clocks.values())))}")
+    print(f"PASS {args.level} spare list: {len(rows)} cells in {len(groups)} groups"
+          + (f", {len(in_use)} in use" if args.changes else "")
+          + f", clocks {', '.join(sorted(set().union(*clocks.values())))}")
     return 0
 
 

@@ -18,6 +18,20 @@ foreach {kind flag} {setup -max hold -min} {
   puts "$verdict flat timing $mode $corner $kind: worst slack $slack ns, total negative slack $tns ns"
 }
 
+# WORST SETUP PATH
+# Over every path group, asynchronous checks and maximum delays included, as the run records name it
+set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+if {[llength $ends] == 0} { fail "no setup path" }
+set end [lindex $ends 0]
+puts [format "FLAT worst setup %s %s: slack %.3f ns, %s to %s" $mode $corner [get_property $end slack] \
+  [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $key ,] clock pin
+    puts "FLAT budget reference $mode $corner $clock: $pin"
+  }
+}
+
 # BLOCK BOUNDARY
 # Paths into and out of the block's instances, set beside what the top reads from the block's views:
 # setup and hold in each clock's group, without recovery, removal and maximum delays.

@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import pathlib
 import re
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from spare_use import net_pins, used_spares  # noqa: E402
 
 PARTITIONS = 4
 
 # CLASSES
 # Standard cells are told apart by the names that synthesis and the layout flow give them, macros and
 # physical-only cells by their masters. The first rule that matches decides.
-STANDARD = ["logic", "repair", "clock", "hold", "port", "antenna", "tie", "spare"]
+STANDARD = ["logic", "repair", "clock", "hold", "port", "antenna", "tie", "spare", "used"]
 LABELS = {
     "logic": "logic",
     "repair": "repair buffers and inverters",
@@ -18,7 +22,8 @@ LABELS = {
     "port": "port buffers",
     "antenna": "antenna diodes",
     "tie": "tie cells",
-    "spare": "spare cells",
+    "spare": "spare cells left",
+    "used": "spare cells in use",
     "fill": "fill cells",
     "decap": "decap cells",
     "tap": "tap and endcap cells",
@@ -51,7 +56,7 @@ def classify(name, master):
 
 
 def components(path):
-    """Name, master and placement status of each component of a DEF."""
+    """Name, master and placement status of each component of a DEF, and the DEF's text."""
     try:
         text = open(path).read()
     except OSError as error:
@@ -71,13 +76,14 @@ def components(path):
         found.append((words[1].replace("\\", ""), words[2], status))
     if len(found) != declared:
         sys.exit(f"FAIL placed cells: {path} declares {declared} components and holds {len(found)}")
-    return found
+    return found, text
 
 
 def count(path):
     counts = collections.Counter()
     unknown = []
-    for name, master, status in components(path):
+    found, text = components(path)
+    for name, master, status in found:
         if status not in ("PLACED", "FIXED", "COVER"):
             unknown.append(f"{name} ({master}) is not placed")
             continue
@@ -90,6 +96,16 @@ def count(path):
         for item in unknown[:20]:
             print(f"FAIL placed cells: {path}: no class for {item}")
         sys.exit(f"FAIL placed cells: {len(unknown)} instances of {path} have no class")
+
+    # Spare cells that a change connected
+    try:
+        used = used_spares({name: master for name, master, _ in found}, net_pins(text))
+    except ValueError as error:
+        sys.exit(f"FAIL placed cells: {path}: {error}")
+    for name, master, _ in found:
+        if name in used and classify(name, master) == "spare":
+            counts["spare"] -= 1
+            counts["used"] += 1
     return counts
 
 
@@ -102,6 +118,8 @@ def main():
 
     partition = count(args.partition)
     top = count(args.top)
+    for level, counts in (("hacc_partition", partition), ("hacc", top)):
+        print(f"spares of {level}: {counts['used']:,} in use, {counts['spare']:,} left")
     total = collections.Counter({kind: top[kind] + PARTITIONS * partition[kind] for kind in LABELS})
 
     rows = [(LABELS[kind], partition[kind], top[kind], total[kind]) for kind in STANDARD]
@@ -123,7 +141,8 @@ def main():
     if args.rst:
         with open(args.rst, "w") as stream:
             stream.write(table)
-    print(f"PASS placed cells: {standard[2]:,} placed standard cells in all, every instance classified")
+    print(f"PASS placed cells: {standard[2]:,} placed standard cells in all, every instance classified, "
+          f"{total['used']:,} spare cells in use")
 
 
 if __name__ == "__main__":

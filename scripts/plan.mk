@@ -9,16 +9,18 @@ PLAN_BLOCK_RUN ?= part-nwell
 .PHONY: placed-cells placed-cells-fails ir-budget ir-budget-fails coverage-table
 
 # PLACED CELLS BY CLASS
+# Spare cells that a metal-only change connected are a class of their own, and the spares left are counted.
+PLAN_TOP_DEF ?= build/hacc/final.def
 placed-cells:
 	mkdir -p $(PLAN_DIR)
-	python3 scripts/placed_cells.py --partition build/hacc_partition/final.def --top build/hacc/final.def \
+	python3 scripts/placed_cells.py --partition build/hacc_partition/final.def --top $(PLAN_TOP_DEF) \
 	  --rst $(PLAN_DIR)/placed_cells.rst
 
 # A partition with a buffer that no flow step names
 placed-cells-fails:
 	mkdir -p $(PLAN_DIR)
 	! python3 scripts/placed_cells.py --partition tests/cases/placed_cells_bad/hacc_partition.def \
-	  --top build/hacc/final.def > $(PLAN_DIR)/placed_cells_bad.log 2>&1
+	  --top $(PLAN_TOP_DEF) > $(PLAN_DIR)/placed_cells_bad.log 2>&1
 	grep 'no class for spare_buffer_0' $(PLAN_DIR)/placed_cells_bad.log
 
 # STATIC IR OF BOTH LEVELS AT 1.25 TIMES FULL LOAD
@@ -41,17 +43,21 @@ coverage-table:
 	  --level hacc_partition=$(PLAN_SIGNOFF_BLOCK)=$(PLAN_BLOCK_RUN) -o doc/coverage_table.inc
 
 # SPARE GROUPS
-# Worst Manhattan distance from a placed logic cell to a spare group, against the plan's reach
+# Worst Manhattan distance from a placed logic cell to a spare group, against the plan's reach. After a
+# metal-only change the cells it connected count as logic, and their groups serve with the cells left.
 SPARE_REACH_hacc_partition = 150
 SPARE_REACH_hacc = 250
+SPARE_DEF_hacc_partition ?= build/hacc_partition/final.def
+SPARE_DEF_hacc ?= $(PLAN_TOP_DEF)
 STDCELL_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 .PHONY: check-spares check-spares-fails spare-pictures
 check-spares:
 	mkdir -p $(PLAN_DIR)
-	$(foreach level,hacc_partition hacc,python3 scripts/spare_reach.py --def build/$(level)/final.def \
+	$(foreach level,hacc_partition hacc,python3 scripts/spare_reach.py --def $(SPARE_DEF_$(level)) \
 	  --lef $(STDCELL_LEF) --limit $(SPARE_REACH_$(level)) --report $(PLAN_DIR)/spare_reach_$(level).txt \
 	  > $(PLAN_DIR)/spare_reach_$(level).log || { tail -1 $(PLAN_DIR)/spare_reach_$(level).log; exit 1; };)
 	tail -qn 1 $(PLAN_DIR)/spare_reach_hacc_partition.txt $(PLAN_DIR)/spare_reach_hacc.txt
+	grep -H -e '^spares_used' -e 'cells left' $(PLAN_DIR)/spare_reach_hacc_partition.txt $(PLAN_DIR)/spare_reach_hacc.txt
 
 # The partition without the group that serves the most cells
 check-spares-fails:

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Spare cells of a level from its final DEF: instance, master, place and the clock of the group's flop."""
+"""Spare cells of a level from its final DEF: instance, master, place and the clock of the group's flop.
+After a metal-only change, each cell in use also gets its function and the net it drives."""
 
 import argparse
 import csv
+import pathlib
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from spare_use import net_pins, used_spares  # noqa: E402
 
 SPARE = re.compile(r"spare_(\d+)_\w+_\d+")
 # Input pin that a clock-tree cell passes the clock through
@@ -85,15 +90,56 @@ def clock_of(flop, places, net_of, pins_of, ports_of, directions):
     return None
 
 
+def changed_spares(path):
+    """Spare cells that a change list (net, kind, added pins, removed pins) connects."""
+    spares = set()
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"{error}")
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if len(fields) != 4:
+            sys.exit(f"{path}: unparsed line {number}: {line}")
+        for pin in filter(None, fields[2].split(",")):
+            instance = pin.rsplit("/", 1)[0]
+            if SPARE.fullmatch(instance):
+                spares.add(instance)
+    if not spares:
+        sys.exit(f"{path}: no spare cell among the added pins")
+    return spares
+
+
+def function_of(name, master, net_of):
+    """A used cell's function, named from the change's nets, and the nets on its outputs."""
+    outputs = [net_of[(name, pin)] for pin in ("Y", "X", "Q", "Q_N") if (name, pin) in net_of]
+    if "sdfrbp" in master:
+        held = re.sub(r"^eco_|_next$", "", net_of.get((name, "D"), ""))
+        held = re.sub(r"(\D)(\d+)$", r"\1[\2]", held)
+        return f"register {held}", " ".join(outputs)
+    role = "buffer" if "buf" in master else "gate"
+    return f"{role} {re.sub(r'^eco_', '', outputs[0]) if outputs else 'with no output'}", " ".join(outputs)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of every master")
+    parser.add_argument("--changes", help="change list of the metal-only change, for the cells in use")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     directions = pin_directions(args.lef)
     places, net_of, pins_of, ports_of = read_def(args.def_path)
+    with open(args.def_path) as handle:
+        used = used_spares({name: place[0] for name, place in places.items()}, net_pins(handle.read()))
+    if used and not args.changes:
+        sys.exit(f"{args.def_path}: {len(used)} spare cells in use, give the change list")
+    if args.changes:
+        changed = changed_spares(args.changes)
+        if changed != set(used):
+            sys.exit(f"{args.changes} connects {sorted(changed - set(used))[:5]} not in use in the DEF, "
+                     f"and the DEF uses {sorted(set(used) - changed)[:5]} beyond it")
     groups = defaultdict(list)
     for name in places:
         match = SPARE.fullmatch(name)
@@ -113,11 +159,14 @@ def main():
         for name in sorted(groups[group]):
             master, x, y, orient = places[name]
             rows.append([name, master, f"{x:.2f}", f"{y:.2f}", orient, clock])
+            if args.changes:
+                rows[-1] += function_of(name, master, net_of) if name in used else ["", ""]
+    header = ["instance", "master", "x_um", "y_um", "orientation", "clock"]
     with open(args.out, "w", newline="") as stream:
         writer = csv.writer(stream)
-        writer.writerow(["instance", "master", "x_um", "y_um", "orientation", "clock"])
+        writer.writerow(header + (["function", "net"] if args.changes else []))
         writer.writerows(rows)
-    print(f"{args.out}: {len(rows)} spare cells in {len(groups)} groups")
+    print(f"{args.out}: {len(rows)} spare cells in {len(groups)} groups, {len(used)} in use")
     return 0
 
 

@@ -2,9 +2,13 @@
 """Worst Manhattan distance from a placed logic cell to the nearest spare group of a level."""
 
 import argparse
+import pathlib
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from spare_use import net_pins, used_spares  # noqa: E402
 
 NOT_LOGIC = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antenna")
 SPARE = re.compile(r"spare_(\d+)_")
@@ -49,7 +53,11 @@ def read_components(def_path):
         components.append((name, master, int(x) / scale, int(y) / scale, orient))
     if len(components) != declared:
         sys.exit(f"{def_path}: {declared} components declared, {len(components)} read")
-    return components
+    try:
+        used = used_spares({name.replace("\\", ""): master for name, master, *_ in components}, net_pins(text))
+    except ValueError as error:
+        sys.exit(f"{def_path}: {error}")
+    return components, used
 
 
 def box_distance(x, y, box):
@@ -67,9 +75,13 @@ def main():
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
+    # A spare cell in use is logic, and its group serves with the cells it has left.
     groups = defaultdict(list)
+    group_cells = defaultdict(int)
+    group_used = defaultdict(int)
     logic = []
-    for name, master, x, y, orient in read_components(args.def_path):
+    components, used = read_components(args.def_path)
+    for name, master, x, y, orient in components:
         if master not in sizes:
             continue
         width, height = sizes[master]
@@ -77,7 +89,11 @@ def main():
             width, height = height, width
         box = (x, y, x + width, y + height)
         spare = SPARE.match(name.replace("\\", ""))
+        in_use = name.replace("\\", "") in used
         if spare:
+            group_cells[int(spare.group(1))] += 1
+            group_used[int(spare.group(1))] += in_use
+        if spare and not in_use:
             groups[int(spare.group(1))].append(box)
         elif not master.startswith(NOT_LOGIC):
             logic.append((name, (x + width / 2, y + height / 2)))
@@ -85,7 +101,7 @@ def main():
         sys.exit("no spare groups")
     if not logic:
         sys.exit("no logic cells")
-    partial = [group for group, boxes in groups.items() if len(boxes) != args.cells]
+    partial = [group for group, cells in group_cells.items() if cells != args.cells]
     if partial:
         sys.exit(f"groups with other than {args.cells} cells: {partial}")
 
@@ -101,11 +117,12 @@ def main():
         if distance > worst[0]:
             worst = (distance, name, group)
 
-    lines = [f"groups {len(groups)}", f"logic_cells {len(logic)}",
+    lines = [f"groups {len(groups)}", f"logic_cells {len(logic)}", f"spares_used {len(used)}",
              f"worst_um {worst[0]:.2f} cell {worst[1]} group {worst[2]}", f"limit_um {args.limit:.2f}"]
     for group in sorted(outlines):
         x0, y0, x1, y1 = outlines[group]
-        lines.append(f"group {group} at {x0:.2f} {y0:.2f} serves {served[group]}")
+        lines.append(f"group {group} at {x0:.2f} {y0:.2f} serves {served[group]}"
+                     + (f" with {len(groups[group])} cells left" if group_used[group] else ""))
     verdict = "PASS" if worst[0] <= args.limit else "FAIL"
     lines.append(f"spare reach {verdict}: {worst[0]:.2f} um against {args.limit:.2f} um")
     text = "\n".join(lines) + "\n"
