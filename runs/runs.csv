@@ -45,3 +45,5 @@ rel11,2026-12-24,hacc_partition,release,60bdfb5,13,0.766,0.000,0.088,,0,54.9,189
 rel11,2026-12-24,hacc,release,60bdfb5,13,0.092,0.000,0.079,,0,54.1,547780,same run; every check passed but record (power recorded without the bench's activity); SIGNOFF FAIL
 rel12,2026-12-24,hacc_partition,release,768d061,13,0.766,0.000,0.088,,0,54.9,189850,clean make signoff SIGNOFF_FLAGS=--release; SIGNOFF PASS (30 checks); layout equal to rel11 and part-spare5
 rel12,2026-12-24,hacc,release,768d061,13,0.092,0.000,0.079,,0,54.1,547780,same run; SIGNOFF PASS (31 checks); layout equal to rel11 and top-spare5; 81 min for both levels and the own checks
+eco-route,2026-12-24,hacc_eco,eco,ff49ac0,13,,,,,0,54.1,,make eco-final: 45 nets routed by splicing on Metal1 to Metal3 with Via1 and Via2; 0 cells added; 0 antenna and router DRC faults in the changed region; 74 s
+eco-rec,2026-12-24,hacc_eco,signoff,9f20e3d,13,0.092,0.000,0.079,,0,54.1,547780,whole sign-off with --record; SIGNOFF PASS (31 checks); frozen 15 of 15; nets_rerouted 45; 50 min 42 s
