@@ -165,6 +165,33 @@ At every rising clock edge the model also fails a run where ``A_MEN`` is high wi
 twelve in Verilator on the RTL and on both levels' netlists, all twelve in the four-state simulator on the RTL,
 and ``bist`` there on both levels' synthesized netlists.
 
+Release 1.2: the BIST-failure interrupt
+---------------------------------------
+
+Release 1.2's bench is a patch (``eco/tb.patch``) on this bench, and its model a patch on the reference
+model; ``hacc_eco`` runs them on the patched RTL, and ``make eco-model-test`` runs the patched model's 55
+cases. Every run reads ``ID`` as 0x4843_0101. In each of the 40 stuck-bit passes of ``bist``,
+``IRQ_STATUS`` must read 0x11 after the failing BIST, and ``irq`` must follow ``IRQ_ENABLE``; the failing
+test-mode BIST checks bits 0 and 4. The ``control`` run reads ``IRQ_ENABLE`` back at 0x15 and 0x0A.
+
+A BIST end can't be placed on an exact edge by register accesses, whose edges move in steps of two or three
+``clk`` cycles, so ``bist`` starts each BIST with its ``bist_start`` write in the drain of a one-beat burst
+taken at edge b. A search of seven failing runs, each with one timed read, finds the end at b + 5136 and
+checks that bits 0 and 4 are set on that edge. On that edge the run then checks:
+
+- a write of 1 to bit 4 one edge after a failing end on a 512x64 bank leaves the bit clear;
+- a write of 0x12 on the end edge of a failing run on the motion store leaves 0x11, so the event wins and
+  bit 1 of the same write is cleared (the frame store is covered by the search);
+- ``irq`` rises 2 to 4 ``hclk`` cycles after the end with ``IRQ_ENABLE`` 0x10, and falls 2 to 4 cycles
+  after a write of 1 clears bit 4;
+- a passing BIST sets bit 0 only, and ``irq`` stays low;
+- a second ``bist_start`` during BIST is ignored, and the run keeps its end edge and its failure;
+- a core reset during a failing BIST leaves both registers, ``STATUS``, ``BIST_DONE`` and ``BIST_FAIL`` at 0,
+  ``irq`` low, and nothing set at the run's planned end.
+
+Sign-off's netlist simulation runs every bench run on the ECO's final netlist, so the failing BISTs that
+raise ``irq`` run there too. No drawn mutant of ``hacc_eco`` falls in the new logic.
+
 Macro accesses
 --------------
 
