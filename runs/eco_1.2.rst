@@ -78,6 +78,14 @@ register's pin (3 wiring items). ``scan_in[9]``'s old wire was cut at its pin an
 removed 317 um. The scratch session took 5.0 s (3.7 s of detailed route), the whole ``make eco-final``
 74 s.
 
+.. image:: hacc_eco_change.png
+   :alt: the changed nets around the register file: Metal1 green, Metal2 red, Metal3 blue, kept Metal4 and Metal5 grey, used spare cells orange
+
+The picture (``make eco-picture``) shows the changed nets' wiring between x = 400 and 980 um and y =
+1,470 and 1,740 um, the kept wiring of the nets that got stubs included: Metal1 green, Metal2 red, Metal3
+blue, old Metal4 and Metal5 grey, spare cells orange, other rewired cells dark grey. Groups 26 (top
+centre), 98 (lower right) and 97 (lower left) are joined by the read-back and ``irq`` nets.
+
 The route's own check and sign-off agree on what changed:
 
 ==========================  =============================================================

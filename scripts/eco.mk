@@ -178,3 +178,10 @@ eco-timing-fails:
 	! python3 scripts/eco_timing.py --base build/signoff/hacc --eco build/signoff/hacc --out $(ECO_CHECKS)/eco_timing_bad.txt \
 	  > $(ECO_CHECKS)/eco_timing_bad.log 2>&1
 	grep 'FAIL eco timing: no timed path to spare_98_sdfrbp_1_0/D' $(ECO_CHECKS)/eco_timing_bad.log
+
+# PICTURE
+# The changed nets' wiring (kept and new) by layer around the register file, with the cells they join
+.PHONY: eco-picture
+eco-picture: eco-route
+	python3 scripts/eco_picture.py --wiring $(ECO_ROUTE_DIR)/wiring.tsv --def $(ECO_DIR)/final.def \
+	  --changes $(ECO_DIR)/changes.tsv --window 400 1470 980 1740 --out runs/hacc_eco_change.png
