@@ -19,7 +19,7 @@ hacc,power_mw,239.045
 hacc,setup_slack_ns,0.092435
 hacc,synth_cells,20617
 hacc,timed_endpoints,21746
-hacc,wire_length_um,2.40668e+06
+hacc,wire_length_um,2.43351e+06
 hacc_eco,bench_frame_cycles,3584
 hacc_eco,bench_full_load_from_ns,543026
 hacc_eco,bench_full_load_to_ns,547523
