@@ -201,7 +201,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).spares.csv): 
 HANDOFF_BASE_LEF ?= $(BUILD_DIR)/handoff/hacc/hacc.lef
 ifneq ($(HANDOFF_TOP),hacc)
 $(HANDOFF_BASE_LEF):
-	@echo "no $@: make handoff (release 1.1) first"; exit 1
+	$(MAKE) --no-print-directory handoff HANDOFF_TOP=hacc
 
 $(HANDOFF_DIR)/hacc/hacc.lef_compare.txt: $(HANDOFF_DIR)/hacc/hacc.lef $(HANDOFF_BASE_LEF)
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/lef_compare.py $(HANDOFF_BASE_LEF) $< --macro hacc --report $@.new
@@ -222,8 +222,10 @@ handoff: $(HANDOFF_FILES)
 	  $(addprefix --against ,$(HANDOFF_AGAINST_$(HANDOFF_TOP))) -o $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory check-handoff
 
-# Release 1.2: the change's top with release 1.1's partition
+# Release 1.2: the change's top with release 1.1's partition, compared with release 1.1's views, which
+# are made first where they are missing
 handoff-eco:
+	test -f $(HANDOFF_AGAINST_hacc_eco) || $(MAKE) --no-print-directory handoff HANDOFF_TOP=hacc
 	$(MAKE) --no-print-directory handoff HANDOFF_TOP=hacc_eco
 
 handoff-clean:
