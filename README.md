@@ -19,68 +19,70 @@ Run records and the run table are in `runs/`.
 
 Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32V_m40C with the
 SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
-are in `runs/`. The delivered layouts are runs part-spare5 (partition) and top-spare5 (top) of release
-1.1. The sign-off figures come from run rel12, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
-commit 768d061 beside the locked limits (run record *Release 1.1*), which laid out the same layouts
-(`make check-same-layout`).
+are in `runs/`. The delivered design is **release 1.2**: the partition of release 1.1 (run part-spare5) and
+the top of release 1.1 (run top-spare5) changed on Metal1 to Metal3 with its spare cells (configuration
+`hacc_eco`, run record *Release 1.2: the metal-only change*). The sign-off figures come from run rel13,
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone beside the locked limits (run record *Release
+1.2*).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition | 8.695 ns | setup +0.766 ns, hold +0.088 ns | partition sign-off (*Sign-off of hacc_partition*) |
-| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns | top sign-off (*Sign-off of hacc*) |
-| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | `make check-flat-timing` (*Flat timing and clock trees across the levels*) |
-| placed timing within 5% of the period | WNS >= -0.43 ns | partition +0.233 ns, top -0.047 ns | *Placement of both levels on the real netlists* |
+| core clock, partition | 8.695 ns | setup +0.766 ns, hold +0.088 ns | partition sign-off, run rel13 |
+| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns; shift setup +2.601 ns | `hacc_eco` sign-off, run rel13; `make eco-timing` |
+| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | `make own-checks-eco` (*Flat timing and clock trees across the levels*), run rel13 |
 | latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | bench run `workload` |
 | matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | bench run `workload` |
-| static IR at full load, partition | 0.6% | 0.067% on VDD, 0.026% on VSS | partition sign-off |
-| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | top sign-off |
-| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | `make ir-budget` on the ir outputs of run rel12 |
-| idle standard-cell power against full load | at most 15% | 14.1% (13.9 against 98.4 mW of cells) | `make check-power` on the sign-off netlists of run rel12 |
-| matching-only block power against full load | at most 35% | 10.7% (25.3 against 236.6 mW) | same |
-| channels between partitions | at most 30 um | 29.76 um | `make check-channels` |
+| static IR at full load, partition | 0.6% | 0.067% on VDD, 0.026% on VSS | partition sign-off, run rel13 |
+| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | `hacc_eco` sign-off, run rel13 |
+| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | `make own-checks-eco`, run rel13 |
+| idle standard-cell power against full load | at most 15% | 14.1% | `make own-checks-eco`, run rel13 |
+| matching-only block power against full load | at most 35% | 10.7% | same |
+| channels between partitions | at most 30 um | 29.76 um | same |
 | partition utilization | 53% +/- 1 at the outline | 53.9% placed, 54.9% routed | floorplan check, partition sign-off |
-| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone (bench run `bist`) | sign-off gatesim of each level, run rel12 (*BIST with a stuck data bit*) |
+| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone; a failing BIST sets `IRQ_STATUS[4]` and raises `irq` | sign-off gatesim of `hacc_partition` and `hacc_eco`, run rel13 (bench run `bist`) |
 | partition cells | 30,000 | 7,230 logic cells | *First synthesis and the choice of SAD_ELEMENTS* |
-| top cells | 32,000 | 20,617 cells after synthesis | top sign-off |
-| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,380 of them spare | `make placed-cells` on the final DEFs of run rel12 (*Placed cells by class*) |
-| spare groups within reach of every placed logic cell | 150 um (partition), 250 um (top) | 140.79 um with 45 groups, 245.67 um with 112 | `make check-spares` (*Spare cells and decap*) |
-| coverage, lines and branches | 90% | top 99.4% / 99.0%, partition 100% / 100% | sign-off run rel12 |
-| mutants, all / control logic | 26 of 30 / 14 of 20 | top 29 / 18 in runs rel11 and rel12; top 28 / 18 (29 / 18 in one run of three), partition 30 / 20 | runs final_hacc_1 to 3 and final_hacc_partition_1 to 3 (*Surviving mutants of the top*) |
+| top cells | 32,000 | 20,699 cells after synthesis of the patched RTL | `hacc_eco` sign-off |
+| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,363 of them spare and 17 used by release 1.2 | `make own-checks-eco` (*Placed cells by class*), run rel13 |
+| spare groups within reach of every placed logic cell | 150 um (partition), 250 um (top) | 140.79 um with 45 groups, 245.67 um with 112 | `make own-checks-eco` (*Spare cells and decap*) |
+| metal-only change | no cell added, removed, moved or resized; base layers frozen | 0, 0, 0, 0; 45 nets rerouted (the change list); Metal1, Via1, Metal2, Via2 and Metal3 changed, every other layer equal to release 1.1 | `hacc_eco` frozen check and goals, run rel13 |
+| coverage, lines and branches | 90% | top 99.4% / 99.0% (patched RTL), partition 100% / 100% | sign-off, run rel13 |
+| mutants, all / control logic | 26 of 30 / 14 of 20 | top 28 / 18 (patched RTL; survivors proved by `make prove-mutants-eco`), partition 30 / 20 | sign-off, run rel13 |
+
+Release 1.1 is commit 768d061 and release 1.0 commit 3eb8456; their figures stand in their run records
+(*Release 1.1*, *Release 1.0*).
 
 ## Status
 
-**Release 1.1** is commit 768d061 (run record *Release 1.1*): spare groups in the base of both levels
-for a later metal-only change, decap in the partitions, partition views from each corner's own
-extraction, shift-mode views, and the open items of release 1.0. On a clean clone of that commit beside
-the locked limits, with an empty HOME, `make signoff SIGNOFF_FLAGS=--release` (run rel12) rebuilt both
-levels to GDS in 81 minutes and gave SIGNOFF PASS on `hacc_partition` (30 checks) and on `hacc` (31
-checks, its record check included), and its own checks passed. Its layouts equal those of run rel11 on
-commit 60bdfb5, whose top failed only its record check on a power figure recorded without the bench's
-activity. Later commits add checks and records only. `make handoff` and its check pass on run rel12's
-outputs. Nothing is pending in `signoff/pending`. The top's DRC runs without the kit's extra rules, as a
-release run does for a design of over 10,000 cells. **Release 1.0** is commit 3eb8456 (run record *Release 1.0*).
+**Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
+interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`), `ID` 0x4843_0101, and a spare `buf_4` at the `scan_in[9]`
+pin, which now carries 0.028 pF instead of 0.27 pF. The RTL, model and bench changes are patches in
+`eco/`, applied to a copy under the build folder, so that `rtl/` and the base scripts stay those of
+release 1.1 and `make` still rebuilds 1.1's layouts byte for byte. The ECO script (`flow/eco/`) connects
+17 spare cells in the base top's routed, filled database, and the changed nets are routed by splicing;
+sign-off's frozen check holds every layer but Metal1 to Metal3 and their vias, the cells, the pins and
+the clock tree to release 1.1. `make signoff` runs `hacc_partition`, the base `hacc` and `hacc_eco`,
+then the own checks on the delivered top (`make own-checks-eco`). Nothing is pending in
+`signoff/pending`. The top's DRC runs without the kit's extra rules, as a release run does for a design
+of over 10,000 cells.
 
 The project's own checks cover scan shift through all 13 chains, the four-state reset check, channels
 and utilization, flat timing and the clock trees across the levels at every mode and corner, the power
 ratios, the placed cells by class, the static IR of both levels at 1.25 times full load, the reach of the
 spare groups and the proofs of the mutants that no port shows; each was seen to fail on its bad inputs
-(`make own-checks-fails`, on run rel12's outputs).
+(`make own-checks-fails`, `make own-checks-eco-fails`). The ECO's route checks fail on their bad inputs
+(`make eco-route-fails`).
 
-**RTL freeze.** The RTL is frozen at commit 43bef2d (the last change to `rtl/`), and nothing in `rtl/`
-has changed since. The outlines are fixed in the plan (*Cumbrae-HACC plan*, section Outlines at RTL
-freeze) and held by the locked die-area goals: partition 983.04 x 1,477.98 um, die 4,979.52 x 2,494.80
-um = 12,422,906 um2.
+**RTL freeze.** The RTL of release 1.1 is locked in `rtl/` (frozen at commit 43bef2d). The outlines are
+fixed in the plan (*Cumbrae-HACC plan*, section Outlines at RTL freeze) and held by the locked die-area
+goals: partition 983.04 x 1,477.98 um, die 4,979.52 x 2,494.80 um = 12,422,906 um2.
 
 **Known limitations.** The top's rst_n budget keeps +0.092 ns at the slow corner (+0.280 ns in release
-1.0), since the spare flops and the per-corner partition views made the top's clock tree later, and the
-partition's hold is +0.088 ns (+0.105 ns). The top's mutant survivors (10, 12, 100 and 111) change
-nothing that a port, a macro access or a register shows, and `make prove-mutants` proves each equal
-wherever the design uses it; mutant 10 survives only when sign-off's own proof of it runs out of CPU time
-under load. The top's Liberty models give sign-off's port budgets within 0.05 ns except for `rst_n`
-(keep 1.34 ns at the slow corner, or time it flat), the hold of `hist_in_valid` and `scan_in[9]`, whose
-pin carries 0.27 pF of wire to its input buffer that the model lumps on the pin (0.062 ns optimistic on
-hold at slow; run record *Hand-off views of both levels*). No metal-only change has yet been made with
-the spares.
+1.0), and the partition's hold is +0.088 ns (+0.105 ns); release 1.2 changes neither. Shift-mode setup at
+slow fell from +2.874 to +2.601 ns on the new read-back path of bit 4. The top's mutant survivors (10, 12,
+100 and 111) change nothing that a port, a macro access or a register shows, and `make prove-mutants-eco`
+proves each equal wherever the design uses it. The top's Liberty models give sign-off's port budgets
+within 0.05 ns except for `rst_n` (keep 1.34 ns at the slow corner, or time it flat) and the hold of
+`hist_in_valid`; `scan_in[9]` no longer differs.
 
 ## Building and testing
 
@@ -92,11 +94,13 @@ It runs the reference model's cases, `signoff run --only lock,design,bench,cover
 (with the partition's mutants), synthesis of both levels, the partition through placement with the
 stage check and the floorplan and scan check (each of these checks is also run on a bad input that it
 must reject), the equivalence proof of the placed partition against the RTL, and `signoff run --early`
-on both levels.
+on both levels. For release 1.2 it also runs the patched model's cases and `signoff run --only
+lock,design,bench,coverage,mutants` on `hacc_eco` (`make eco-function-check`).
 
-`make` builds both levels from the sources to GDS (`build/hacc/final.gds`, the whole die).
-`make signoff` does the same, runs the sign-off command on the partition and then on the top, and
-runs the project's own checks on the sign-off outputs (`make own-checks`); `make own-checks-fails`
+`make` builds both levels of release 1.1 from the sources to GDS (`build/hacc/final.gds`, the whole die);
+`make eco-final` makes release 1.2's top from it (`build/hacc_eco/final.gds`).
+`make signoff` builds both, runs the sign-off command on the partition, the base top and `hacc_eco`, and
+runs the project's own checks on the delivered top (`make own-checks-eco`); `make own-checks-fails`
 runs those checks on their bad inputs, and the vectors bench run on a copy of the model's expected beats
 with one word changed. Each level's layout runs on a pinned thread count, those of the
 delivered runs: `make signoff` from a clean checkout of commit b1597c5 repeated both levels' final DEF
@@ -106,7 +110,9 @@ and rel12 equal). Synthesis, the router, the simulator and equivalence are run b
 the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool
 runs each step.
 
-`make handoff` writes the hand-off views of both levels into `build/handoff` (GDS, LEF, Liberty of
+`make handoff-eco` writes release 1.2's hand-off into `build/handoff_eco`: the top's views from the
+ECO's database, its LEF compared with 1.1's, the spare list with the used spares marked, and the
+partition's views of 1.1. `make handoff` writes release 1.1's views of both levels into `build/handoff` (GDS, LEF, Liberty of
 mode func at three corners and of mode shift at slow and fast, netlists with and without supply pins, SPEF, SDC by mode, the scan chain list and a
 spare list of each level and a manifest of checksums) and holds them to each other; the integration notes in `doc/` say how to use
 them. `make handoff-budgets` reads the models back against sign-off's port slacks and lists each
