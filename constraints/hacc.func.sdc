@@ -27,6 +27,16 @@ if {![info exists ::env(FLOW_FREE_TEST_PINS)]} {
   set_false_path -from [get_ports rst_n] -through [get_pins -hierarchical *u_bypass/A1]
 }
 
+# SPARE CLOCK GATES
+# The timer's model of the gate passes the clock only with GATE high and ignores its scan enable, so with
+# GATE on its tie cell it would hold the spare flops in shift mode too. The gates are set open in every
+# mode: the spare flops are timed as clocked, as they are in shift mode, and in functional mode, where
+# the gates hold them, only paths that never switch are added. The layout adds the gates after synthesis.
+set spare_enables [get_pins -quiet spare_gate_*/GATE]
+if {[llength $spare_enables]} {
+  set_case_analysis 1 $spare_enables
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [get_ports hist_out_*]

@@ -15,6 +15,16 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# SPARE CLOCK GATES
+# The timer's model of the gate passes the clock only with GATE high and ignores its scan enable, so with
+# GATE on its tie cell it would hold the spare flops in shift mode too. The gates are set open in every
+# mode: the spare flops are timed as clocked, as they are in shift mode, and in functional mode, where
+# the gates hold them, only paths that never switch are added. The layout adds the gates after synthesis.
+set spare_enables [get_pins -quiet spare_gate_*/GATE]
+if {[llength $spare_enables]} {
+  set_case_analysis 1 $spare_enables
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

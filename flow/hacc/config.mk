@@ -74,6 +74,8 @@ export HACC_SPARE_PITCH = 225
 export HACC_SPARE_REACH = 250
 export HACC_SPARE_KEEPOUT = 0 0 4979.52 11.34
 export HACC_SPARE_CLOCK = root
+# A spare clock gate for about a dozen groups, so that no spare flop is clocked in functional mode
+export HACC_SPARE_GATE_GROUPS = 12
 
 # SCAN
 # Four core chains and one hclk chain; chains 5 to 12 are the partitions' own.
@@ -91,6 +93,7 @@ export GPL_TIMING_DRIVEN = 1
 export HACC_RESET_PORT = rst_n
 export HACC_CLOCK_PORTS = clk hclk
 export HACC_PORT_BUFFER = sg13g2_buf_1
+export HACC_NEAR_PIN_PORTS = scan_en test_mode scan_in* scan_out*
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 also binds the tree.

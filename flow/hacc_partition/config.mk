@@ -58,6 +58,8 @@ export HACC_PIN_PITCH = 2.40
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HACC_SCRIPTS)/spare_cells.tcl
 export HACC_SPARE_PITCH = 135
 export HACC_SPARE_REACH = 150
+# A spare clock gate for about a dozen groups, so that no spare flop is clocked in functional mode
+export HACC_SPARE_GATE_GROUPS = 12
 
 # SCAN
 # The spare flops join their neighbours' clocks first, so the chains take them too.

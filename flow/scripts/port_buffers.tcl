@@ -20,3 +20,29 @@ foreach bterm [$block getBTerms] {
   [$bterm getNet] setDoNotTouch 1
 }
 utl::info FLW 985 "$added port buffers put back"
+
+# TEST PORTS
+# The buffers of the scan and test ports start at their pins, and legalization moves them to the
+# nearest free sites. Left where insertion put them, beside the loads, scan_in[9]'s buffer stood
+# 1,686 um from its pin and left 0.27 pF of port wire on the pin.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set near 0
+  foreach pattern $::env(HACC_NEAR_PIN_PORTS) {
+    if {[string match $pattern $name]} { set near 1 }
+  }
+  if {!$near} continue
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1} { utl::error FLW 986 "port $name has [llength $iterms] cells on its net, not its one buffer" }
+  set inst [[lindex $iterms 0] getInst]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $inst setLocation $x $y
+  incr moved
+}
+utl::info FLW 987 "$moved scan and test port buffers moved to their pins"
