@@ -21,7 +21,7 @@ BURST_GAP = 8
 SAD_ELEMENT_CHOICES = (7, 9, 10, 13)
 
 # REGISTER MAP
-ID_VALUE = 0x4843_0100
+ID_VALUE = 0x4843_0101
 ADDR_ID = 0x000
 ADDR_CTRL = 0x004
 ADDR_STATUS = 0x008
@@ -38,9 +38,12 @@ COUNTER_ADDRESSES = {
 }
 COUNTER_NAMES = tuple(COUNTER_ADDRESSES.values())
 ADDR_WEIGHT = 0x040
+IRQ_BIST = 1 << 0
 IRQ_BURST = 1 << 1
 IRQ_LATE = 1 << 2
 IRQ_SHORT_FRAME = 1 << 3
+IRQ_BIST_FAIL = 1 << 4
+IRQ_BITS = 0x1F
 
 # candidate order
 CANDIDATES = [(dy, dx) for dy in range(-3, 4) for dx in range(-3, 4)]
@@ -208,7 +211,8 @@ class HaccModel:
     Events are tuples (edge, kind, ...), each kind taking effect at that edge:
       ("reset", asserted)          synchronized core reset level from this edge
       ("write", addr, value)       core-side register write in effect from this edge
-      ("bist", running)            BIST running level
+      ("bist", running, failed)    BIST running level. The edge at which it falls ends the run, and
+                                   failed (optional) says that a BIST_FAIL bit is set at that edge.
       ("word", first, data)        intensity word taken (valid & ready) at this edge
       ("beat", counts)             raw hist_in_valid high, counts = 32 ints or a 384-bit int
       ("read", addr)               register read, logged in Result.reads
@@ -287,9 +291,20 @@ class HaccModel:
             value = min(0xFFFF, self.counters[name] + 1)
             self.counters[name] = value
             self.result.counter_log.append((edge, name, value))
+        self._irq_event(edge, irq)
+
+    def _irq_event(self, edge, irq):
         self.irq_status |= irq
         when, bits = self.irq_set_at
         self.irq_set_at = (edge, bits | irq if when == edge else irq)
+
+    # BIST
+    def _bist(self, edge, running, failed):
+        # A start while BIST runs is masked, so only the end of the run under way sets IRQ_STATUS
+        if self.bist and not running:
+            self._irq_event(edge, IRQ_BIST | (IRQ_BIST_FAIL if failed else 0))
+        self.bist = running
+        self._update_conditions(edge)
 
     def counters_at(self, edge):
         """Counter values as they stand after everything at edge has happened."""
@@ -328,6 +343,10 @@ class HaccModel:
             return self.weight_history[(addr - ADDR_WEIGHT) // 4][-1][1]
         raise KeyError(f"register 0x{addr:03x} is not modelled")
 
+    def irq(self):
+        """Level that irq takes once the core's OR has crossed to hclk."""
+        return bool(self.irq_status & self.irq_enable)
+
     def _write(self, edge, addr, value):
         if addr == ADDR_CTRL:
             enable = bool(value & 1)
@@ -340,9 +359,9 @@ class HaccModel:
         elif addr == ADDR_IRQ_STATUS:
             when, bits = self.irq_set_at
             kept = bits if when == edge else 0
-            self.irq_status &= ~(value & ~kept) & 0xF
+            self.irq_status &= ~(value & ~kept) & IRQ_BITS
         elif addr == ADDR_IRQ_ENABLE:
-            self.irq_enable = value & 0xF
+            self.irq_enable = value & IRQ_BITS
         elif addr in COUNTER_ADDRESSES:
             name = COUNTER_ADDRESSES[addr]
             self.counters[name] = 0
@@ -373,8 +392,7 @@ class HaccModel:
                 else:
                     self._write(edge, event[2], event[3])
             elif kind == "bist":
-                self.bist = bool(event[2])
-                self._update_conditions(edge)
+                self._bist(edge, bool(event[2]), len(event) > 3 and bool(event[3]))
             elif kind == "word":
                 self._word(edge, bool(event[2]), int(event[3]))
                 self._advance(edge)

@@ -6,7 +6,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from hacc_model import (ADDR_CTRL, ADDR_IRQ_STATUS, ADDR_STATUS, ADDR_WEIGHT, BEATS_PER_BURST, HEIGHT,
+from hacc_model import (ADDR_CTRL, ADDR_ID, ADDR_IRQ_ENABLE, ADDR_IRQ_STATUS, ADDR_STATUS, ADDR_WEIGHT,
+                        BEATS_PER_BURST, HEIGHT,
                         LANES, WIDTH, ZONES, HaccModel, accumulate, burst_events,
                         frame_events, frame_to_words, match_frame, matching_cycles,
                         pack_lanes, round_offset, sad_table, unpack_lanes, weight_events,
@@ -668,6 +669,80 @@ class MeetingTest(unittest.TestCase):
         result = model.run(events)
         self.assertEqual(result.reads, [(140, ADDR_WEIGHT, 0)])
         self.assertIn((110, "register write during core reset ignored"), result.warnings)
+
+
+# BIST INTERRUPT
+class BistInterruptTest(unittest.TestCase):
+
+    def bist_run(self, extra, failed=True):
+        """BIST from edge 100 to its end at edge 5300, with extra events."""
+        model = HaccModel()
+        result = model.run([(100, "bist", True), (5300, "bist", False, failed)] + extra)
+        return model, result
+
+    def test_identification(self):
+        model = HaccModel()
+        model.run([(10, "write", ADDR_ID, 0), (20, "read", ADDR_ID)])
+        self.assertEqual(model.result.reads, [(20, ADDR_ID, 0x4843_0101)])
+
+    def test_failing_run_sets_bits_0_and_4(self):
+        _, result = self.bist_run([(5299, "read", ADDR_IRQ_STATUS), (5300, "read", ADDR_IRQ_STATUS)])
+        self.assertEqual(result.reads, [(5299, ADDR_IRQ_STATUS, 0), (5300, ADDR_IRQ_STATUS, 0x11)])
+
+    def test_passing_run_sets_bit_0_alone(self):
+        _, result = self.bist_run([(5300, "read", ADDR_IRQ_STATUS)], failed=False)
+        self.assertEqual(result.reads, [(5300, ADDR_IRQ_STATUS, 0x01)])
+
+        # an end with no result given is a pass
+        model = HaccModel()
+        result = model.run([(100, "bist", True), (5300, "bist", False), (5400, "read", ADDR_IRQ_STATUS)])
+        self.assertEqual(result.reads, [(5400, ADDR_IRQ_STATUS, 0x01)])
+
+    def test_bit_4_of_an_earlier_run_stays_set(self):
+        _, result = self.bist_run([(6000, "write", ADDR_IRQ_STATUS, 0x01), (7000, "bist", True),
+                                   (12200, "bist", False, False), (12300, "read", ADDR_IRQ_STATUS)])
+        self.assertEqual(result.reads, [(12300, ADDR_IRQ_STATUS, 0x11)])
+
+    def test_write_one_clears_bit_4(self):
+        _, result = self.bist_run([(5400, "write", ADDR_IRQ_STATUS, 0xFFFF_FFEF), (5401, "read", ADDR_IRQ_STATUS),
+                                   (5500, "write", ADDR_IRQ_STATUS, 0x10), (5501, "read", ADDR_IRQ_STATUS)])
+        self.assertEqual(result.reads, [(5401, ADDR_IRQ_STATUS, 0x10), (5501, ADDR_IRQ_STATUS, 0)])
+
+    def test_end_wins_over_clear_on_its_edge(self):
+        # bit 1 from a one-beat burst before BIST is cleared by the same write
+        for clear, expected in [(5299, 0x11), (5300, 0x11), (5301, 0x01)]:
+            _, result = self.bist_run([(10, "write", ADDR_CTRL, 1), (30, "beat", random_counts(2, 1)[0]),
+                                       (80, "write", ADDR_CTRL, 0), (90, "read", ADDR_IRQ_STATUS),
+                                       (clear, "write", ADDR_IRQ_STATUS, 0x12),
+                                       (5400, "read", ADDR_IRQ_STATUS)])
+            self.assertEqual(result.reads, [(90, ADDR_IRQ_STATUS, 0x02), (5400, ADDR_IRQ_STATUS, expected)], clear)
+
+    def test_enable_bit_4(self):
+        model, result = self.bist_run([(10, "write", ADDR_IRQ_ENABLE, 0xFFFF_FFF0), (20, "read", ADDR_IRQ_ENABLE),
+                                       (5400, "write", ADDR_IRQ_STATUS, 0x01)])
+        self.assertEqual(result.reads, [(20, ADDR_IRQ_ENABLE, 0x10)])
+        self.assertTrue(model.irq())
+        model.run([(5500, "write", ADDR_IRQ_ENABLE, 0x0F)])
+        self.assertFalse(model.irq())
+        model.run([(5600, "write", ADDR_IRQ_ENABLE, 0x1F), (5700, "write", ADDR_IRQ_STATUS, 0x10)])
+        self.assertFalse(model.irq())
+
+    def test_core_reset_during_run(self):
+        # the first run leaves bits 0 and 4 set, the second is stopped by the reset and its planned end is ignored
+        _, result = self.bist_run([(10, "write", ADDR_IRQ_ENABLE, 0x1F), (5400, "read", ADDR_IRQ_STATUS),
+                                   (5400, "read", ADDR_IRQ_ENABLE), (6000, "bist", True),
+                                   (7000, "reset", True), (7030, "reset", False),
+                                   (7100, "read", ADDR_IRQ_STATUS), (7100, "read", ADDR_IRQ_ENABLE),
+                                   (11200, "bist", False, True), (11300, "read", ADDR_IRQ_STATUS)])
+        self.assertEqual(result.reads, [(5400, ADDR_IRQ_STATUS, 0x11), (5400, ADDR_IRQ_ENABLE, 0x1F),
+                                        (7100, ADDR_IRQ_STATUS, 0), (7100, ADDR_IRQ_ENABLE, 0),
+                                        (11300, ADDR_IRQ_STATUS, 0)])
+
+    def test_second_start_is_masked(self):
+        _, result = self.bist_run([(2000, "bist", True), (5300, "read", ADDR_IRQ_STATUS),
+                                   (5350, "write", ADDR_IRQ_STATUS, 0x11), (5400, "bist", False, True),
+                                   (5500, "read", ADDR_IRQ_STATUS)])
+        self.assertEqual(result.reads, [(5300, ADDR_IRQ_STATUS, 0x11), (5500, ADDR_IRQ_STATUS, 0)])
 
 
 # DIRECTED VECTORS

@@ -93,3 +93,8 @@ max = 8
 figure = "die_area_um2"
 min = 12422000
 max = 12424000
+
+# Full-load block power at the typical corner, release 1.3 (release 1.2: 239.05 mW)
+[[goal]]
+figure = "power_mw"
+max = 232.0

@@ -26,3 +26,8 @@ uncertainty_ns = [0.05, 0.26]
 figure = "die_area_um2"
 min = 1452000
 max = 1454000
+
+# Full-load power at the typical corner, release 1.3 (release 1.2: 51.85 mW)
+[[goal]]
+figure = "power_mw"
+max = 51.0
