@@ -12,7 +12,7 @@ SRAM_LIB_DIR := $(PDK_LIB)/sg13g2_sram/lib
 
 .PHONY: check-scan-hacc_partition check-scan-hacc check-scan-fails sim-reset-fails check-channels \
 	check-channels-fails check-power check-power-fails check-flat-timing check-flat-timing-fails \
-	check-clock-tree check-clock-tree-fails sim-vectors-fails sim-counters sim-counters-fails sim-reset-eco-fails
+	check-clock-tree check-clock-tree-fails sim-vectors-fails sim-counters sim-counters-fails
 
 # SCAN SHIFT
 # scan_check NETLISTS TOP FOLDER [DESIGN]: trace the chains, then shift the pattern through them. An open
@@ -60,17 +60,6 @@ sim-reset-fails:
 	! python3 tools/sim.py hacc --seed $(SIM_SEED) --log-dir $(CHECKS_DIR)/reset_bad \
 	  --bench $(RESET_BENCH_TOP) $(RESET_BENCH_FILE) --netlist hacc_ahb_slave=$(CHECKS_DIR)/reset_bad/hacc_ahb_slave.sv
 	grep -m3 'RESET ERROR' $(CHECKS_DIR)/reset_bad/default.log
-
-# Release 1.2's netlist with IRQ_STATUS[4]'s flop taken off the core reset: the flop must stay unknown.
-sim-reset-eco-fails:
-	mkdir -p $(CHECKS_DIR)/reset_eco_bad
-	sed '/sg13g2_sdfrbp_1 spare_98_sdfrbp_1_0 (/s/\.RESET_B([^)]*)/.RESET_B(spare_98_tiehi_0_tie)/' \
-	  $(RESET_ECO_NETLIST) > $(CHECKS_DIR)/reset_eco_bad/hacc.v
-	! cmp -s $(RESET_ECO_NETLIST) $(CHECKS_DIR)/reset_eco_bad/hacc.v
-	! python3 tools/sim.py hacc_eco --seed $(SIM_SEED) --log-dir $(CHECKS_DIR)/reset_eco_bad \
-	  --bench $(RESET_ECO_BENCH) --netlist hacc=$(CHECKS_DIR)/reset_eco_bad/hacc.v \
-	  --netlist hacc_partition=$(RESET_ECO_BLOCK_NETLIST)
-	grep -m3 'RESET ERROR.*IRQ_STATUS\[4\]' $(CHECKS_DIR)/reset_eco_bad/default.log
 
 # DIRECTED VECTORS
 # The model's expected output beats with one word changed: the vectors run must stop at that word.

@@ -4,11 +4,9 @@ set -euo pipefail
 level=${1:-}
 netlist=${2:-}
 stages=${3:-}
-# hacc_eco is the top of release 1.2: the patched RTL of designs/hacc_eco.json
 case $level in
   hacc|hacc_partition) top=$level ;;
-  hacc_eco) top=hacc ;;
-  *) echo "usage: tools/eqcheck.sh hacc|hacc_partition|hacc_eco NETLIST [STAGES]" >&2; exit 4 ;;
+  *) echo "usage: tools/eqcheck.sh hacc|hacc_partition NETLIST [STAGES]" >&2; exit 4 ;;
 esac
 for file in "$netlist" "designs/$level.json"; do
   [ -f "$file" ] || { echo "eqcheck.sh: no file $file" >&2; exit 4; }

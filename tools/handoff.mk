@@ -1,9 +1,8 @@
 # Hand-off views of both levels for chip integration, from the final database of each level's flow and
 # from the layout and parasitics of its sign-off run: make handoff
 
-# HANDOFF_TOP names the top's outputs: hacc for release 1.1, hacc_eco for release 1.2 (make handoff-eco),
-# the metal-only change on 1.1's layout, whose views go to build/handoff_eco. The partition's are 1.1's
-# in both.
+# HANDOFF_TOP names the top's outputs: hacc, or hacc_eco for release 1.2's metal-only change on release
+# 1.1's layout, whose views went to build/handoff_eco and are rebuilt from commit 57fc16f.
 HANDOFF_TOP ?= hacc
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff$(patsubst hacc%,%,$(HANDOFF_TOP))
 HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
@@ -35,7 +34,7 @@ kit_corner_slow := slow_1p08V_125C
 kit_corner_typ := typ_1p20V_25C
 kit_corner_fast := fast_1p32V_m40C
 
-.PHONY: handoff handoff-eco handoff-database handoff-clean check-handoff check-handoff-fails handoff-budgets \
+.PHONY: handoff handoff-database handoff-clean check-handoff check-handoff-fails handoff-budgets \
 	handoff-pin-table
 
 # FINAL DATABASES
@@ -221,12 +220,6 @@ handoff: $(HANDOFF_FILES)
 	  --repository $(PROJECT_ROOT) $(addprefix --release ,$(HANDOFF_RELEASE_$(HANDOFF_TOP))) \
 	  $(addprefix --against ,$(HANDOFF_AGAINST_$(HANDOFF_TOP))) -o $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory check-handoff
-
-# Release 1.2: the change's top with release 1.1's partition, compared with release 1.1's views, which
-# are made first where they are missing
-handoff-eco:
-	test -f $(HANDOFF_AGAINST_hacc_eco) || $(MAKE) --no-print-directory handoff HANDOFF_TOP=hacc
-	$(MAKE) --no-print-directory handoff HANDOFF_TOP=hacc_eco
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

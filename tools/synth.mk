@@ -46,11 +46,6 @@ build/hacc/sad_elements.txt: .synth-always
 
 .PHONY: .synth-always
 
-# RELEASE 1.2: the top's patched RTL (scripts/eco.mk makes the copy and its source list), synthesized
-# by the same script to show the gate-level change and to serve as the ECO's reference netlist
-build/hacc_eco/synth.v: tools/synth.tcl build/eco/src/sources.f $(SYNTH_SDC_hacc) build/eco/src/.applied
-	$(call synth_run,hacc,,build/hacc_eco,build/eco/src/sources.f)
-
 # CELL COUNTS
 # The partition has no SAD_ELEMENTS, so it is built once.
 
