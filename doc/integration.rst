@@ -325,7 +325,8 @@ Release 1.2
 Release 1.2 changes the top by metal only, on release 1.1's routed layout. Every cell keeps its place,
 and the pins, the clock tree and the partition are those of release 1.1. Seventeen spare cells of the
 top's groups 98, 26, 97 and 20 are connected on Metal1 to Metal3 with Via1 and Via2. The views are
-written by ``make handoff-eco`` into ``build/handoff_eco``. The figures below come from that run and
+rebuilt from commit 57fc16f, where ``make handoff-eco`` writes them into ``build/handoff_eco``. The
+figures below come from that run and
 from ``make own-checks-eco`` and ``make handoff-budgets HANDOFF_TOP=hacc_eco``, all on the outputs of
 the top's sign-off configuration ``hacc_eco`` and release 1.1's partition.
 

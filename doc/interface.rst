@@ -305,8 +305,8 @@ Registers
      - 0
      - [7:0] keep weight for best SAD >> 8 = i
 
-The map above is that of release 1.2, which reads ``ID`` 0x4843_0101. Release 1.1 reads ``ID``
-0x4843_0100 and has no bit 4 in ``IRQ_STATUS`` or ``IRQ_ENABLE``, where it reads 0 and ignores writes.
+Release 1.1 reads ``ID`` 0x4843_0100 and has no bit 4 in ``IRQ_STATUS`` or ``IRQ_ENABLE``, where it
+reads 0 and ignores writes.
 
 - Addresses 0x01C, 0x03C and 0x080 to 0xFFC are unmapped. Unused bits read 0 and ignore writes.
 - A write to ``ID``, ``STATUS``, ``BIST_DONE`` or ``BIST_FAIL`` completes with OKAY and changes nothing.

@@ -641,20 +641,19 @@ the register addresses stay as they are. The block's users asked for an interrup
 faulty macro. ``IRQ_STATUS`` bit 4 is set on the edge at which BIST ends (the edge that sets bit 0) when
 any ``BIST_FAIL`` bit is set at that edge, and it is cleared by writing 1 to it. As for bits 0 to 3, the
 event wins over a write of 1 on the same edge. ``IRQ_ENABLE`` bit 4 lets it reach ``irq``. Both bits
-reset to 0 with the core reset and read back at bit 4 of their registers. We also raise ``ID`` to
-0x4843_0101, so that software can tell the releases apart, since release 1.1 reads 0x4843_0100 and has no
-bit 4. *Cumbrae-HACC ports and registers* gives the registers and the cases where a BIST end meets a
-write or a reset (sections Registers and Where requests meet).
+reset to 0 with the core reset and read back at bit 4 of their registers. ``ID`` reads 0x4843_0101, so
+that software can tell the releases apart. This is the block's register map from release 1.2 on, and
+release 1.1 differs only in reading ``ID`` 0x4843_0100 with no bit 4 in ``IRQ_STATUS`` or ``IRQ_ENABLE``.
+*Cumbrae-HACC ports and registers* gives the registers and the cases where a BIST end meets a write or a
+reset (sections Registers and Where requests meet).
 
 Implementation
 --------------
 
-Release 1.1's masks below Metal1 are taken as made. Its RTL stays locked in ``rtl/``, and the change is a
-set of patches in ``eco/`` (RTL, reference model and bench) that make applies to a copy in
-``build/eco/src``. The base's scripts stay as they are, so ``make`` still rebuilds the 1.1 layouts byte for
-byte. The patched RTL is synthesized by the same script, which gives the two new registers and the
-gate-level difference (``make eco-netlist-change``), and it is the reference that the ECO's netlist is
-proved against.
+Release 1.1's masks below Metal1 are taken as made. The RTL, reference model and bench of release 1.2
+are those of the base, and release 1.2's layout is rebuilt from commit 57fc16f. Its RTL is synthesized
+by the same script as the base, which gives the two new registers and the gate-level difference from
+release 1.1, and it is the reference that the ECO's netlist is proved against.
 
 The ECO script (``flow/eco/change.tcl``, ``make eco-change``) opens release 1.1's routed, filled top,
 takes each spare cell by name and place, cuts only the ties of the inputs it uses and connects existing
@@ -688,4 +687,4 @@ patched database. A net that only gains pins keeps its wiring and gets a stub, a
 loses only the branch to it, and antenna faults are bridged by layer changes. The re-spin's masks are
 Metal1, Via1, Metal2, Via2 and Metal3; the other layers, the cells and their places, fill and decap,
 the pins and the clock tree are held to release 1.1 by sign-off's frozen check in the configuration
-``hacc_eco``, which also proves the ECO's netlist equal to the patched RTL.
+``hacc_eco``, which also proves the ECO's netlist equal to release 1.2's RTL.

@@ -55,13 +55,12 @@ Release 1.1 is commit 768d061 and release 1.0 commit 3eb8456; their figures stan
 
 **Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
 interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`), `ID` 0x4843_0101, and a spare `buf_4` at the `scan_in[9]`
-pin, which now carries 0.028 pF instead of 0.27 pF. The RTL, model and bench changes are patches in
-`eco/`, applied to a copy under the build folder, so that `rtl/` and the base scripts stay those of
-release 1.1 and `make` still rebuilds 1.1's layouts byte for byte. The ECO script (`flow/eco/`) connects
-17 spare cells in the base top's routed, filled database, and the changed nets are routed by splicing;
-sign-off's frozen check holds every layer but Metal1 to Metal3 and their vias, the cells, the pins and
-the clock tree to release 1.1. `make signoff` runs `hacc_partition`, the base `hacc` and `hacc_eco`,
-then the own checks on the delivered top (`make own-checks-eco`). Nothing is pending in
+pin, which now carries 0.028 pF instead of 0.27 pF. Release 1.2 is rebuilt from commit 57fc16f. The
+ECO script (`flow/eco/`) connected 17 spare cells in release 1.1's routed, filled top, and the changed
+nets were routed by splicing; sign-off's frozen check held every layer but Metal1 to Metal3 and their
+vias, the cells, the pins and the clock tree to release 1.1. The change is now part of the base: `rtl/`,
+the reference model and the bench hold release 1.2's register map, and `make signoff` runs
+`hacc_partition` and `hacc`, then the own checks on the top (`make own-checks`). Nothing is pending in
 `signoff/pending`. The top's DRC runs without the kit's extra rules, as a release run does for a design
 of over 10,000 cells.
 
@@ -69,7 +68,7 @@ The project's own checks cover scan shift through all 13 chains, the four-state 
 and utilization, flat timing and the clock trees across the levels at every mode and corner, the power
 ratios, the placed cells by class, the static IR of both levels at 1.25 times full load, the reach of the
 spare groups and the proofs of the mutants that no port shows; each was seen to fail on its bad inputs
-(`make own-checks-fails`, `make own-checks-eco-fails`). The ECO's route checks fail on their bad inputs
+(`make own-checks-fails`). At commit 57fc16f the ECO's route checks were seen to fail on their bad inputs
 (`make eco-route-fails`).
 
 **RTL freeze.** The RTL of release 1.1 is locked in `rtl/` (frozen at commit 43bef2d). The outlines are
@@ -79,7 +78,7 @@ goals: partition 983.04 x 1,477.98 um, die 4,979.52 x 2,494.80 um = 12,422,906 u
 **Known limitations.** The top's rst_n budget keeps +0.092 ns at the slow corner (+0.280 ns in release
 1.0), and the partition's hold is +0.088 ns (+0.105 ns); release 1.2 changes neither. Shift-mode setup at
 slow fell from +2.874 to +2.601 ns on the new read-back path of bit 4. The top's mutant survivors (10, 12,
-100 and 111) change nothing that a port, a macro access or a register shows, and `make prove-mutants-eco`
+100 and 111) change nothing that a port, a macro access or a register shows, and `make prove-mutants`
 proves each equal wherever the design uses it. The top's Liberty models give sign-off's port budgets
 within 0.05 ns except for `rst_n` (keep 1.34 ns at the slow corner, or time it flat) and the hold of
 `hist_in_valid`; `scan_in[9]` no longer differs.
@@ -94,13 +93,12 @@ It runs the reference model's cases, `signoff run --only lock,design,bench,cover
 (with the partition's mutants), synthesis of both levels, the partition through placement with the
 stage check and the floorplan and scan check (each of these checks is also run on a bad input that it
 must reject), the equivalence proof of the placed partition against the RTL, and `signoff run --early`
-on both levels. For release 1.2 it also runs the patched model's cases and `signoff run --only
-lock,design,bench,coverage,mutants` on `hacc_eco` (`make eco-function-check`).
+on both levels.
 
-`make` builds both levels of release 1.1 from the sources to GDS (`build/hacc/final.gds`, the whole die);
-`make eco-final` makes release 1.2's top from it (`build/hacc_eco/final.gds`).
-`make signoff` builds both, runs the sign-off command on the partition, the base top and `hacc_eco`, and
-runs the project's own checks on the delivered top (`make own-checks-eco`); `make own-checks-fails`
+`make` builds both levels from the sources to GDS (`build/hacc/final.gds`, the whole die). Release
+1.2's top, made by `make eco-final` on release 1.1's layout, is rebuilt from commit 57fc16f.
+`make signoff` builds both, runs the sign-off command on the partition and the top, and runs the
+project's own checks on the top (`make own-checks`); `make own-checks-fails`
 runs those checks on their bad inputs, and the vectors bench run on a copy of the model's expected beats
 with one word changed. Each level's layout runs on a pinned thread count, those of the
 delivered runs: `make signoff` from a clean checkout of commit b1597c5 repeated both levels' final DEF
@@ -110,9 +108,9 @@ and rel12 equal). Synthesis, the router, the simulator and equivalence are run b
 the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool
 runs each step.
 
-`make handoff-eco` writes release 1.2's hand-off into `build/handoff_eco`: the top's views from the
-ECO's database, its LEF compared with 1.1's, the spare list with the used spares marked, and the
-partition's views of 1.1. `make handoff` writes release 1.1's views of both levels into `build/handoff` (GDS, LEF, Liberty of
+Release 1.2's hand-off (the top's views from the ECO's database, its LEF compared with 1.1's, the spare
+list with the used spares marked, and the partition's views of 1.1) is rebuilt from commit 57fc16f with
+`make handoff-eco`. `make handoff` writes the views of both levels into `build/handoff` (GDS, LEF, Liberty of
 mode func at three corners and of mode shift at slow and fast, netlists with and without supply pins, SPEF, SDC by mode, the scan chain list and a
 spare list of each level and a manifest of checksums) and holds them to each other; the integration notes in `doc/` say how to use
 them. `make handoff-budgets` reads the models back against sign-off's port slacks and lists each
