@@ -2,10 +2,18 @@
 # clock at the registers and macros of each level, and the timing of every clock-gate enable that
 # comes from the other level. Fails on a clock pin that no propagated clock reaches, on a gate enable
 # without a constrained path, on a negative slack at a gate enable, and when no enable crosses the
-# levels at all (the partitions' root gates take theirs from the top).
+# levels at all (the partitions' root gates take theirs from the top). A spare clock gate has its
+# GATE on a tie cell instead, and fails when that is not so or when its SCE does not follow scan_en.
 set ::check "clock tree"
 source [file join [file dirname [info script]] flat_load.tcl]
 set tsv_path [required FLAT_CLOCK_TSV]
+
+# The partitions' own constraints hold their spare gates open, as the top's do its own, but the flat
+# session reads the top's alone. Without this the tielo on GATE stops the partitions' spare flops.
+foreach cell $instances {
+  set enables [get_pins -quiet [get_full_name $cell]/spare_gate_*/GATE]
+  if {[llength $enables]} { set_case_analysis 1 $enables }
+}
 
 # level_of PIN_NAME: the partition instance a pin lies in, or "top"
 proc level_of {name} {
@@ -66,8 +74,13 @@ close $tsv
 # GATE ENABLES ACROSS THE LEVELS
 set crossing 0
 set failed 0
+set spare_gates {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"] {
   set gate_name [get_full_name $gate]
+  if {[regexp {^spare_gate_[0-9]+$} [lindex [split $gate_name /] end]]} {
+    lappend spare_gates $gate_name
+    continue
+  }
   set enable [get_pins $gate_name/GATE]
   set slacks {}
   set start ""
@@ -87,9 +100,67 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp_*"] {
     $verdict $mode $corner $start [level_of $start] $gate_name [level_of $gate_name] $setup $hold]
 }
 if {$crossing == 0} { fail "no clock-gate enable crosses the levels" }
+
+# SPARE CLOCK GATES
+# drivers PIN: the output pins on a pin's net, and whether the net leaves the pin's level
+proc drivers {pin} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set outputs {}
+  set crosses 0
+  foreach other [get_pins -of_objects $net] {
+    if {[get_property $other is_hierarchical]} { set crosses 1; continue }
+    if {[get_property $other direction] eq "output"} { lappend outputs [get_full_name $other] }
+  }
+  if {[llength [get_ports -quiet -of_objects $net]]} { set crosses 1 }
+  list [get_full_name $net] $outputs $crosses
+}
+
+set in_use 0
+foreach gate_name $spare_gates {
+  lassign [drivers $gate_name/GATE] net outputs crosses
+  set tie ""
+  if {[llength $outputs] == 1 && !$crosses} {
+    set tie [get_property [get_cells -of_objects [get_pins [lindex $outputs 0]]] ref_name]
+  }
+  if {$tie ni {sg13g2_tielo sg13g2_tiehi}} {
+    puts "FAIL clock tree $mode $corner: spare gate $gate_name has GATE on $net, driven by\
+      [expr {[llength $outputs] ? [join $outputs ", "] : "nothing"}][expr {$crosses ? " and another level" : ""}], not a tie cell"
+    set failed 1
+  }
+  if {$tie eq "sg13g2_tiehi"} { incr in_use }
+}
+
+# The scan enable is the port that every scan flop's SCE follows. Each spare gate's SCE must follow it
+# to both values as well, so that the gate passes the clock while its flops shift. The port's own case
+# value is overwritten here, so this comes after every timing figure.
+set scan_enable [get_ports -quiet scan_en]
+if {![llength $scan_enable]} { fail "no port scan_en" }
+set scan_pins [lmap flop [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdfrbp*"] { get_pins [get_full_name $flop]/SCE }]
+if {![llength $scan_pins]} { fail "no scan flop" }
+foreach value {0 1} {
+  set_case_analysis $value $scan_enable
+  set astray [lsearch -all -inline -not [lmap pin $scan_pins { sta::pin_sim_logic_value $pin }] $value]
+  if {[llength $astray]} {
+    fail "[llength $astray] of [llength $scan_pins] scan flops' SCE do not follow scan_en at $value"
+  }
+  foreach gate_name $spare_gates {
+    set sce [get_pins $gate_name/SCE]
+    set level [sta::pin_sim_logic_value $sce]
+    if {$level ne $value && ![info exists astray_gate($gate_name)]} {
+      set astray_gate($gate_name) 1
+      lassign [drivers $gate_name/SCE] net outputs
+      puts "FAIL clock tree $mode $corner: spare gate $gate_name has SCE at $level with scan_en at $value,\
+        on $net driven by [expr {[llength $outputs] ? [join $outputs ", "] : "nothing"}], not the scan enable"
+      set failed 1
+    }
+  }
+}
+
 if {$failed} {
-  puts "FAIL clock tree $mode $corner: a gate enable across the levels misses"
+  puts "FAIL clock tree $mode $corner: a gate enable across the levels misses, or a spare gate is not on its\
+    tie and the scan enable"
   exit 1
 }
-puts "PASS clock tree $mode $corner: every clock pin reached, $crossing gate enables across the levels met"
+puts "PASS clock tree $mode $corner: every clock pin reached, $crossing gate enables across the levels met,\
+  [llength $spare_gates] spare gates on a tie and the scan enable, $in_use of them in use"
 exit 0
