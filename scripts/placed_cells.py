@@ -6,14 +6,14 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from spare_use import net_pins, used_spares  # noqa: E402
+from spare_use import net_pins, spare_gates, used_spares  # noqa: E402
 
 PARTITIONS = 4
 
 # CLASSES
 # Standard cells are told apart by the names that synthesis and the layout flow give them, macros and
 # physical-only cells by their masters. The first rule that matches decides.
-STANDARD = ["logic", "repair", "clock", "hold", "port", "antenna", "tie", "spare", "used"]
+STANDARD = ["logic", "repair", "clock", "hold", "port", "antenna", "tie", "spare", "used", "gate", "gate_used"]
 LABELS = {
     "logic": "logic",
     "repair": "repair buffers and inverters",
@@ -24,6 +24,8 @@ LABELS = {
     "tie": "tie cells",
     "spare": "spare cells left",
     "used": "spare cells in use",
+    "gate": "spare clock gates",
+    "gate_used": "spare clock gates in use",
     "fill": "fill cells",
     "decap": "decap cells",
     "tap": "tap and endcap cells",
@@ -36,6 +38,8 @@ RULES = [
     ("decap", r".*", r"sg13g2_decap_\d+"),
     ("tap", r".*", r"\w*(tap|endcap)\w*"),
     ("macro", r".*", r"RM_IHPSG13_1P_\w+|hacc_partition"),
+    ("gate", r"spare_gate_\d+", r"sg13g2_slgcp_1"),
+    ("gate", r"spare_gate_\d+_tie(lo|hi)", r"sg13g2_tie(lo|hi)"),
     ("spare", r"spare_\d+_\w+_\d+", r"sg13g2_(tielo|tiehi|nand2_2|nor2_2|inv_2|mux2_2|a21oi_1|o21ai_1|xor2_1|buf_4|sdfrbp_1)"),
     ("antenna", r"ANTENNA_\d+|partition_diode_\d+", r"sg13g2_antennanp"),
     ("tie", r".*", r"sg13g2_tie(hi|lo)"),
@@ -97,15 +101,27 @@ def count(path):
             print(f"FAIL placed cells: {path}: no class for {item}")
         sys.exit(f"FAIL placed cells: {len(unknown)} instances of {path} have no class")
 
-    # Spare cells that a change connected
+    # Spare cells that a change connected, and spare clock gates with GATE on their tiehi
+    masters = {name: master for name, master, _ in found}
     try:
-        used = used_spares({name: master for name, master, _ in found}, net_pins(text))
+        pins_of = net_pins(text)
     except ValueError as error:
         sys.exit(f"FAIL placed cells: {path}: {error}")
+    used = used_spares(masters, pins_of)
+    gates, faults = spare_gates(masters, pins_of)
+    if faults:
+        for fault in faults[:20]:
+            print(f"FAIL placed cells: {path}: {fault}")
+        sys.exit(f"FAIL placed cells: {len(faults)} faults of spare clock gates in {path}")
     for name, master, _ in found:
         if name in used and classify(name, master) == "spare":
             counts["spare"] -= 1
             counts["used"] += 1
+    in_use = sum(gates.values())
+    counts["gate"] -= 3 * in_use
+    counts["gate_used"] += 3 * in_use
+    counts["gates"] = len(gates)
+    counts["gates_used"] = in_use
     return counts
 
 
@@ -119,7 +135,8 @@ def main():
     partition = count(args.partition)
     top = count(args.top)
     for level, counts in (("hacc_partition", partition), ("hacc", top)):
-        print(f"spares of {level}: {counts['used']:,} in use, {counts['spare']:,} left")
+        print(f"spares of {level}: {counts['used']:,} in use, {counts['spare']:,} left; "
+              f"{counts['gates']} spare clock gates, {counts['gates_used']} in use")
     total = collections.Counter({kind: top[kind] + PARTITIONS * partition[kind] for kind in LABELS})
 
     rows = [(LABELS[kind], partition[kind], top[kind], total[kind]) for kind in STANDARD]
@@ -141,8 +158,10 @@ def main():
     if args.rst:
         with open(args.rst, "w") as stream:
             stream.write(table)
+    gates = top["gates"] + PARTITIONS * partition["gates"]
+    gates_used = top["gates_used"] + PARTITIONS * partition["gates_used"]
     print(f"PASS placed cells: {standard[2]:,} placed standard cells in all, every instance classified, "
-          f"{total['used']:,} spare cells in use")
+          f"{total['used']:,} spare cells in use, {gates} spare clock gates with {gates_used} in use")
 
 
 if __name__ == "__main__":

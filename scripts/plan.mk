@@ -10,18 +10,22 @@ PLAN_BLOCK_RUN ?= part-nwell
 
 # PLACED CELLS BY CLASS
 # Spare cells that a metal-only change connected are a class of their own, and the spares left are counted.
+# Spare clock gates and their ties are a class of spares, and a gate whose GATE is on its tiehi is in use.
 PLAN_TOP_DEF ?= build/hacc/final.def
 placed-cells:
 	mkdir -p $(PLAN_DIR)
 	python3 scripts/placed_cells.py --partition build/hacc_partition/final.def --top $(PLAN_TOP_DEF) \
 	  --rst $(PLAN_DIR)/placed_cells.rst
 
-# A partition with a buffer that no flow step names
+# A partition with a buffer that no flow step names, and one with a spare gate's GATE on a logic cell
 placed-cells-fails:
 	mkdir -p $(PLAN_DIR)
 	! python3 scripts/placed_cells.py --partition tests/cases/placed_cells_bad/hacc_partition.def \
 	  --top $(PLAN_TOP_DEF) > $(PLAN_DIR)/placed_cells_bad.log 2>&1
 	grep 'no class for spare_buffer_0' $(PLAN_DIR)/placed_cells_bad.log
+	! python3 scripts/placed_cells.py --partition tests/cases/placed_cells_bad/spare_gate.def \
+	  --top $(PLAN_TOP_DEF) > $(PLAN_DIR)/placed_cells_gate_bad.log 2>&1
+	grep 'spare_gate_01 has GATE on _04100_, driven by _16406_/Y' $(PLAN_DIR)/placed_cells_gate_bad.log
 
 # STATIC IR OF BOTH LEVELS AT 1.25 TIMES FULL LOAD
 ir-budget:
@@ -45,6 +49,7 @@ coverage-table:
 # SPARE GROUPS
 # Worst Manhattan distance from a placed logic cell to a spare group, against the plan's reach. After a
 # metal-only change the cells it connected count as logic, and their groups serve with the cells left.
+# Spare clock gates and their ties are neither groups nor logic until a change puts a gate in use.
 SPARE_REACH_hacc_partition = 150
 SPARE_REACH_hacc = 250
 SPARE_DEF_hacc_partition ?= build/hacc_partition/final.def
@@ -57,9 +62,11 @@ check-spares:
 	  --lef $(STDCELL_LEF) --limit $(SPARE_REACH_$(level)) --report $(PLAN_DIR)/spare_reach_$(level).txt \
 	  > $(PLAN_DIR)/spare_reach_$(level).log || { tail -1 $(PLAN_DIR)/spare_reach_$(level).log; exit 1; };)
 	tail -qn 1 $(PLAN_DIR)/spare_reach_hacc_partition.txt $(PLAN_DIR)/spare_reach_hacc.txt
-	grep -H -e '^spares_used' -e 'cells left' $(PLAN_DIR)/spare_reach_hacc_partition.txt $(PLAN_DIR)/spare_reach_hacc.txt
+	grep -H -e '^spares_used' -e '^spare_gates' -e 'cells left' $(PLAN_DIR)/spare_reach_hacc_partition.txt \
+	  $(PLAN_DIR)/spare_reach_hacc.txt
 
-# The partition without the group that serves the most cells
+# The partition without the group that serves the most cells, and a partition whose spare gate has its
+# GATE on a logic cell
 check-spares-fails:
 	mkdir -p $(PLAN_DIR)
 	python3 scripts/spare_reach.py --def build/hacc_partition/final.def --lef $(STDCELL_LEF) \
@@ -70,6 +77,9 @@ check-spares-fails:
 	! python3 scripts/spare_reach.py --def $(PLAN_DIR)/spare_bad.def --lef $(STDCELL_LEF) \
 	  --limit $(SPARE_REACH_hacc_partition) > $(PLAN_DIR)/spare_bad.log
 	grep 'spare reach FAIL' $(PLAN_DIR)/spare_bad.log
+	! python3 scripts/spare_reach.py --def tests/cases/placed_cells_bad/spare_gate.def --lef $(STDCELL_LEF) \
+	  --limit $(SPARE_REACH_hacc_partition) > $(PLAN_DIR)/spare_gate_bad.log 2>&1
+	grep 'spare_gate_01 has GATE on _04100_, driven by _16406_/Y' $(PLAN_DIR)/spare_gate_bad.log
 
 # Pictures of each level's groups and their reach, for the run records
 PLAN_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef

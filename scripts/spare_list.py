@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Spare cells of a level from its final DEF: instance, master, place and the clock of the group's flop.
-After a metal-only change, each cell in use also gets its function and the net it drives."""
+"""Spare cells of a level from its final DEF: instance, master, group, place and the clock of the group's flop,
+with the spare clock gate that clocks it, and each spare clock gate with its two ties. After a metal-only
+change, each cell in use also gets its function and the net it drives."""
 
 import argparse
 import csv
@@ -10,7 +11,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from spare_use import net_pins, used_spares  # noqa: E402
+from spare_use import GATE, GATE_CELL, net_pins, spare_gates, used_spares  # noqa: E402
 
 SPARE = re.compile(r"spare_(\d+)_\w+_\d+")
 # Input pin that a clock-tree cell passes the clock through
@@ -70,24 +71,28 @@ def read_def(path):
     return places, net_of, pins_of, ports_of
 
 
-def clock_of(flop, places, net_of, pins_of, ports_of, directions):
-    """The port that a flop's clock comes from, through the tree's buffers, inverters and gates."""
-    net = net_of.get((flop, "CLK"))
+def clock_of(cell, places, net_of, pins_of, ports_of, directions):
+    """The port that a cell's clock comes from, through the tree's buffers, inverters and gates, and the
+    first spare clock gate on the way."""
+    net = net_of.get((cell, "CLK"))
+    gate = ""
     for _ in range(64):
         if net is None:
-            return None
+            return None, gate
         if ports_of[net]:
-            return ports_of[net][0]
+            return ports_of[net][0], gate
         drivers = [(inst, pin) for inst, pin in pins_of[net]
                    if directions.get((places[inst][0], pin)) == "OUTPUT"]
         if len(drivers) != 1:
-            return None
+            return None, gate
         inst = drivers[0][0]
+        if not gate and GATE.fullmatch(inst):
+            gate = inst
         inputs = [pin for pin in CLOCK_INPUT if (inst, pin) in net_of]
         if not inputs:
-            return None
+            return None, gate
         net = net_of[(inst, inputs[0])]
-    return None
+    return None, gate
 
 
 def changed_spares(path):
@@ -105,6 +110,9 @@ def changed_spares(path):
             instance = pin.rsplit("/", 1)[0]
             if SPARE.fullmatch(instance):
                 spares.add(instance)
+            elif GATE_CELL.fullmatch(instance):
+                spares.add(instance)
+                spares.add(GATE_CELL.fullmatch(instance).group(1))
     if not spares:
         sys.exit(f"{path}: no spare cell among the added pins")
     return spares
@@ -112,6 +120,11 @@ def changed_spares(path):
 
 def function_of(name, master, net_of):
     """A used cell's function, named from the change's nets, and the nets on its outputs."""
+    gate = GATE_CELL.fullmatch(name)
+    if gate:
+        if gate.group(2):
+            return f"enable of {gate.group(1)}", net_of.get((name, "L_HI"), "")
+        return "clock gate in use", net_of.get((name, "GCLK"), "")
     outputs = [net_of[(name, pin)] for pin in ("Y", "X", "Q", "Q_N") if (name, pin) in net_of]
     if "sdfrbp" in master:
         held = re.sub(r"^eco_|_next$", "", net_of.get((name, "D"), ""))
@@ -131,8 +144,17 @@ def main():
 
     directions = pin_directions(args.lef)
     places, net_of, pins_of, ports_of = read_def(args.def_path)
+    masters = {name: place[0] for name, place in places.items()}
     with open(args.def_path) as handle:
-        used = used_spares({name: place[0] for name, place in places.items()}, net_pins(handle.read()))
+        pins = net_pins(handle.read())
+    used = used_spares(masters, pins)
+    gates, faults = spare_gates(masters, pins)
+    if faults:
+        sys.exit(f"{args.def_path}: {faults[0]}")
+    # A gate in use is enabled by its tiehi, and its tielo stays spare.
+    for gate, in_use in gates.items():
+        if in_use:
+            used.update({gate: "clock gate in use", f"{gate}_tiehi": "enable of a clock gate in use"})
     if used and not args.changes:
         sys.exit(f"{args.def_path}: {len(used)} spare cells in use, give the change list")
     if args.changes:
@@ -149,24 +171,45 @@ def main():
         sys.exit(f"{args.def_path}: no spare cells")
 
     rows = []
+
+    def add_row(name, group, clock, clock_gate):
+        master, x, y, orient = places[name]
+        rows.append([name, master, group, f"{x:.2f}", f"{y:.2f}", orient, clock, clock_gate])
+        if args.changes:
+            rows[-1] += function_of(name, master, net_of) if name in used else ["", ""]
+
+    # Spare groups
+    clocking_gates = set()
     for group in sorted(groups):
         flops = [name for name in groups[group] if "sdfrbp" in places[name][0]]
         if len(flops) != 1:
             sys.exit(f"spare group {group} has {len(flops)} flops")
-        clock = clock_of(flops[0], places, net_of, pins_of, ports_of, directions)
+        clock, gate = clock_of(flops[0], places, net_of, pins_of, ports_of, directions)
         if clock is None:
             sys.exit(f"no clock port found behind {flops[0]}")
+        if gates and gate not in gates:
+            sys.exit(f"{flops[0]} is clocked by no spare clock gate")
+        clocking_gates.add(gate)
         for name in sorted(groups[group]):
-            master, x, y, orient = places[name]
-            rows.append([name, master, f"{x:.2f}", f"{y:.2f}", orient, clock])
-            if args.changes:
-                rows[-1] += function_of(name, master, net_of) if name in used else ["", ""]
-    header = ["instance", "master", "x_um", "y_um", "orientation", "clock"]
+            add_row(name, f"group {group:02d}", clock, gate if name in flops else "")
+
+    # Spare clock gates and their ties, on the gate's own clock
+    for gate in sorted(gates):
+        if gate not in clocking_gates:
+            sys.exit(f"{gate} clocks no spare group's flop")
+        clock, _ = clock_of(gate, places, net_of, pins_of, ports_of, directions)
+        if clock is None:
+            sys.exit(f"no clock port found behind {gate}")
+        for name in (gate, f"{gate}_tielo", f"{gate}_tiehi"):
+            add_row(name, f"gate {int(GATE.fullmatch(gate).group(1)):02d}", clock, "")
+
+    header = ["instance", "master", "group", "x_um", "y_um", "orientation", "clock", "clock_gate"]
     with open(args.out, "w", newline="") as stream:
         writer = csv.writer(stream)
         writer.writerow(header + (["function", "net"] if args.changes else []))
         writer.writerows(rows)
-    print(f"{args.out}: {len(rows)} spare cells in {len(groups)} groups, {len(used)} in use")
+    print(f"{args.out}: {len(rows)} spare cells in {len(groups)} groups and {len(gates)} clock gates, "
+          f"{len(used)} in use")
     return 0
 
 

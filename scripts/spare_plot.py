@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of a level's spare groups: macros grey, logic cells blue, groups red, their reach outlined."""
+"""Picture of a level's spare groups: macros grey, logic cells blue, groups red, their reach outlined, spare
+clock gates orange."""
 
 import argparse
 import re
@@ -9,12 +10,14 @@ import zlib
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from spare_reach import NOT_LOGIC, SPARE, read_components, read_sizes  # noqa: E402
+from spare_use import GATE_CELL  # noqa: E402
 
 WHITE = (255, 255, 255)
 GREY = (190, 190, 190)
 BLUE = (120, 160, 220)
 RED = (210, 30, 30)
 DARK = (120, 20, 20)
+ORANGE = (240, 150, 30)
 
 
 def write_png(path, width, height, pixels):
@@ -57,7 +60,9 @@ def main():
                 pixels[(top * width + column) * 3:(top * width + column) * 3 + 3] = bytes(colour)
 
     groups = {}
-    for name, master, x, y, orient in read_components(args.def_path):
+    gates = []
+    components, used, _ = read_components(args.def_path)
+    for name, master, x, y, orient in components:
         if master in macros:
             w, h = macros[master]
             if orient in ("E", "W", "FE", "FW"):
@@ -66,7 +71,9 @@ def main():
         elif master in cells and not master.startswith(NOT_LOGIC):
             spare = SPARE.match(name.replace("\\", ""))
             w, h = cells[master]
-            if spare:
+            if GATE_CELL.fullmatch(name.replace("\\", "")) and name.replace("\\", "") not in used:
+                gates.append((x, y, x + w, y + h))
+            elif spare:
                 box = groups.setdefault(int(spare.group(1)), [x, y, x + w, y + h])
                 box[:] = [min(box[0], x), min(box[1], y), max(box[2], x + w), max(box[3], y + h)]
             else:
@@ -84,8 +91,11 @@ def main():
     for x0, y0, x1, y1 in groups.values():
         margin = 2 * args.scale
         paint(x0 - margin, y0 - margin, x1 + margin, y1 + margin, RED)
+    for x0, y0, x1, y1 in gates:
+        margin = 2 * args.scale
+        paint(x0 - margin, y0 - margin, x1 + margin, y1 + margin, ORANGE)
     write_png(args.out, width, height, pixels)
-    print(f"{args.out}: {len(groups)} groups, {width} x {height} pixels")
+    print(f"{args.out}: {len(groups)} groups, {len(gates) // 3} spare clock gates, {width} x {height} pixels")
     return 0
 
 

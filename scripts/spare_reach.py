@@ -8,7 +8,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from spare_use import net_pins, used_spares  # noqa: E402
+from spare_use import GATE_CELL, net_pins, spare_gates, used_spares  # noqa: E402
 
 NOT_LOGIC = ("sg13g2_fill_", "sg13g2_decap_", "sg13g2_antenna")
 SPARE = re.compile(r"spare_(\d+)_")
@@ -53,11 +53,20 @@ def read_components(def_path):
         components.append((name, master, int(x) / scale, int(y) / scale, orient))
     if len(components) != declared:
         sys.exit(f"{def_path}: {declared} components declared, {len(components)} read")
+    masters = {name.replace("\\", ""): master for name, master, *_ in components}
     try:
-        used = used_spares({name.replace("\\", ""): master for name, master, *_ in components}, net_pins(text))
+        pins_of = net_pins(text)
     except ValueError as error:
         sys.exit(f"{def_path}: {error}")
-    return components, used
+    used = used_spares(masters, pins_of)
+    gates, faults = spare_gates(masters, pins_of)
+    if faults:
+        sys.exit(f"{def_path}: {faults[0]}")
+    # A spare clock gate in use counts with its ties as spare cells in use.
+    for gate, in_use in gates.items():
+        if in_use:
+            used.update({name: "clock gate in use" for name in (gate, f"{gate}_tielo", f"{gate}_tiehi")})
+    return components, used, gates
 
 
 def box_distance(x, y, box):
@@ -80,7 +89,7 @@ def main():
     group_cells = defaultdict(int)
     group_used = defaultdict(int)
     logic = []
-    components, used = read_components(args.def_path)
+    components, used, gates = read_components(args.def_path)
     for name, master, x, y, orient in components:
         if master not in sizes:
             continue
@@ -95,6 +104,8 @@ def main():
             group_used[int(spare.group(1))] += in_use
         if spare and not in_use:
             groups[int(spare.group(1))].append(box)
+        elif GATE_CELL.fullmatch(name.replace("\\", "")) and not in_use:
+            continue
         elif not master.startswith(NOT_LOGIC):
             logic.append((name, (x + width / 2, y + height / 2)))
     if not groups:
@@ -118,6 +129,7 @@ def main():
             worst = (distance, name, group)
 
     lines = [f"groups {len(groups)}", f"logic_cells {len(logic)}", f"spares_used {len(used)}",
+             f"spare_gates {len(gates)} in_use {sum(gates.values())}",
              f"worst_um {worst[0]:.2f} cell {worst[1]} group {worst[2]}", f"limit_um {args.limit:.2f}"]
     for group in sorted(outlines):
         x0, y0, x1, y1 = outlines[group]

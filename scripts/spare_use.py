@@ -10,6 +10,9 @@ FLOP = re.compile(r"sg13g2_sdfrbp_\d+")
 FLOP_STANDBY = {"CLK", "SCE", "SCD"}
 # Cells that the flow puts on a scan link: buffers, inverters and the gate before a scan output
 LINK_CELL = re.compile(r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+|and2_\d+)")
+GATE = re.compile(r"spare_gate_(\d+)")
+GATE_CELL = re.compile(r"(spare_gate_\d+)(?:_(tielo|tiehi))?")
+GATE_MASTERS = {None: "sg13g2_slgcp_1", "tielo": "sg13g2_tielo", "tiehi": "sg13g2_tiehi"}
 
 
 def net_pins(text):
@@ -88,3 +91,39 @@ def used_spares(masters, pins_of):
         elif others:
             used[inst] = f"{pin} drives {net}"
     return used
+
+
+def spare_gates(masters, pins_of):
+    """Each spare clock gate and whether it is in use, and what is wrong with any: ({gate: in_use}, [fault]).
+
+    A gate is left while its tielo alone drives GATE and in use once its tiehi does. The tie that is
+    off GATE drives nothing.
+    """
+    net_of = pin_nets(pins_of)
+    cells = defaultdict(dict)
+    for name, master in masters.items():
+        match = GATE_CELL.fullmatch(name)
+        if match:
+            cells[match.group(1)][match.group(2)] = master
+    gates = {}
+    faults = []
+    for gate in sorted(cells):
+        wrong = [f"{gate}{'_' + role if role else ''} is {cells[gate].get(role, 'missing')}, not {master}"
+                 for role, master in GATE_MASTERS.items() if cells[gate].get(role) != master]
+        if wrong:
+            faults += wrong
+            continue
+        enable = net_of.get((gate, "GATE"))
+        drivers = [pin for pin in pins_of.get(enable, []) if pin[1] in OUTPUTS or pin[1] == "GCLK" or pin[0] == "PIN"]
+        if drivers == [(f"{gate}_tielo", "L_LO")]:
+            gates[gate], spare = False, (f"{gate}_tiehi", "L_HI")
+        elif drivers == [(f"{gate}_tiehi", "L_HI")]:
+            gates[gate], spare = True, (f"{gate}_tielo", "L_LO")
+        else:
+            driven = ", ".join("/".join(pin) for pin in drivers) or "nothing"
+            faults.append(f"{gate} has GATE on {enable}, driven by {driven}, not by its own tielo or tiehi")
+            continue
+        loads = [pin for pin in pins_of.get(net_of.get(spare), []) if pin != spare]
+        if loads:
+            faults.append(f"{'/'.join(spare)} drives {'/'.join(loads[0])} while off its gate")
+    return gates, faults
