@@ -258,12 +258,20 @@ check-clock-tree:
 	  then :; else failed=1; fi;)) \
 	  test $$failed -eq 0 && echo "PASS clock trees in every mode and corner" || { echo "FAIL clock trees"; exit 1; }
 
-# Constraints without a clock must fail.
+# Constraints without a clock must fail, and so must the top's netlist and parasitics with one spare
+# gate's SCE moved to its tielo's net.
+CLOCK_BAD = $(CHECKS_DIR)/clock_bad
+CLOCK_BAD_GATE := spare_gate_03
 check-clock-tree-fails:
-	rm -rf $(CHECKS_DIR)/clock_bad && mkdir -p $(CHECKS_DIR)/clock_bad
-	! ( $(call clock_run,func,slow_1p08V_125C,$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CHECKS_DIR)/clock_bad/no_clock.log,tests/cases/clock_tree_bad/no_clock.sdc) )
-	grep '^FAIL clock tree: no clock' $(CHECKS_DIR)/clock_bad/no_clock.log
-	@echo "PASS the clock tree check failed on its bad input"
+	rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD)
+	! ( $(call clock_run,func,slow_1p08V_125C,$(FLAT_SIGNOFF_TOP),$(FLAT_SIGNOFF_BLOCK),$(CLOCK_BAD)/no_clock.log,tests/cases/clock_tree_bad/no_clock.sdc) )
+	grep '^FAIL clock tree: no clock' $(CLOCK_BAD)/no_clock.log
+	python3 tests/cases/clock_tree_bad/tie_sce.py $(FLAT_SIGNOFF_TOP) --gate $(CLOCK_BAD_GATE) \
+	  --corner slow_1p08V_125C -o $(CLOCK_BAD)/top
+	! ( $(call clock_run,func,slow_1p08V_125C,$(CLOCK_BAD)/top,$(FLAT_SIGNOFF_BLOCK),$(CLOCK_BAD)/tied_sce.log) )
+	grep '^FAIL clock tree func slow_1p08V_125C: spare gate $(CLOCK_BAD_GATE) has SCE at 0 with scan_en at 1' \
+	  $(CLOCK_BAD)/tied_sce.log
+	@echo "PASS the clock tree check failed on each bad input"
 
 # A top folder without its parasitics must fail, and so must a block file that annotates one net only.
 check-flat-timing-fails:

@@ -185,7 +185,8 @@ $(HANDOFF_DIR)/hacc/hacc.scan: $(HANDOFF_DIR)/hacc/hacc.v $(HANDOFF_DIR)/hacc_pa
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/scan_chains.py $^ --top hacc --list $@
 
 # SPARE CELLS
-# Instance, master, place and the clock of each group's flop, from the DEF that sign-off read. After a
+# Instance, master, group, place and the clock of each group's flop with the spare clock gate that
+# clocks it, and each spare clock gate with its two ties, from the DEF that sign-off read. After a
 # metal-only change, each cell that its change list connects gets its function and net.
 HANDOFF_SPARE_LEF_hacc = $(HANDOFF_REFERENCE_LEF_hacc)
 HANDOFF_SPARE_LEF_hacc_partition = $(HANDOFF_REFERENCE_LEF_hacc_partition)
@@ -250,8 +251,8 @@ check-handoff:
 
 # The partition's views with the LEF 0.48 um wider and a pin short, an output given as an input in
 # the slow Liberty, and a bus one bit narrower in the supply netlist must fail on each, and so must the
-# top with its slow func model in place of the shift one, and a spare list with a cell left out and a
-# master changed.
+# top with its slow func model in place of the shift one, a spare list with a cell left out and a
+# master changed, and one with a spare clock gate left out and another's master changed.
 HANDOFF_BAD = $(HANDOFF_DIR)/check_bad
 check-handoff-fails:
 	rm -rf $(HANDOFF_BAD)
@@ -272,8 +273,14 @@ check-handoff-fails:
 	  > $(HANDOFF_BAD)/check_spares.log
 	grep 'FAIL.*spare_00_xor2_1_0 (sg13g2_xor2_1) is in the netlist and not in the list' $(HANDOFF_BAD)/check_spares.log
 	grep 'FAIL.*spare_01_nand2_2_0 is sg13g2_nand2_2 in the netlist, sg13g2_nand2_1 in the list' $(HANDOFF_BAD)/check_spares.log
+	sed -e '/^spare_gate_01,/d' -e 's/^spare_gate_02,sg13g2_slgcp_1,/spare_gate_02,sg13g2_slgcp_2,/' \
+	  $(HANDOFF_DIR)/hacc_partition/hacc_partition.spares.csv > $(HANDOFF_BAD)/hacc_partition_gates.spares.csv
+	! $(call handoff_spare_check,hacc_partition,$(HANDOFF_DIR)/hacc_partition,$(HANDOFF_BAD)/hacc_partition_gates.spares.csv) \
+	  > $(HANDOFF_BAD)/check_gates.log
+	grep 'FAIL.*spare_gate_01 (sg13g2_slgcp_1) is in the netlist and not in the list' $(HANDOFF_BAD)/check_gates.log
+	grep 'FAIL.*spare_gate_02 is sg13g2_slgcp_2, and a spare clock gate.s cell must be sg13g2_slgcp_1' $(HANDOFF_BAD)/check_gates.log
 ifneq ($(call handoff_changes,hacc),)
-	sed 's/^\(spare_98_sdfrbp_1_0,\([^,]*,\)\{5\}\).*/\1,/' $(HANDOFF_DIR)/hacc/hacc.spares.csv > $(HANDOFF_BAD)/hacc.spares.csv
+	sed 's/^\(spare_98_sdfrbp_1_0,\([^,]*,\)\{7\}\).*/\1,/' $(HANDOFF_DIR)/hacc/hacc.spares.csv > $(HANDOFF_BAD)/hacc.spares.csv
 	! $(call handoff_spare_check,hacc,$(HANDOFF_DIR)/hacc,$(HANDOFF_BAD)/hacc.spares.csv) > $(HANDOFF_BAD)/check_used.log
 	grep 'FAIL.*spare_98_sdfrbp_1_0 is connected by the change list and not marked in use' $(HANDOFF_BAD)/check_used.log
 endif
