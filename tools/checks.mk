@@ -147,6 +147,12 @@ POWER_BLOCK_hacc_partition :=
 POWER_SCOPE_hacc_partition := hacc_tb/dut/u_partition0
 POWER_LABEL_hacc_partition := estimate: u_partition0 alone, top not included
 
+# power_env SAIF_DIR TOP_SPEF BLOCK: the inputs of a power session
+power_env = POWER_LIBERTY="$(POWER_LIBERTY)" POWER_NETLISTS="$(POWER_NETLISTS_$(POWER_LEVEL))" \
+	POWER_TOP=$(POWER_TOP_$(POWER_LEVEL)) POWER_SPEF="$(2)" POWER_BLOCK="$(3)" POWER_BLOCK_SPEF="$(POWER_BLOCK_SPEF)" \
+	POWER_SDC=constraints/$(POWER_TOP_$(POWER_LEVEL)).func.sdc POWER_SAIF_DIR=$(1)/pins \
+	POWER_SAIF_SCOPE=$(POWER_SCOPE_$(POWER_LEVEL)) POWER_LABEL="$(POWER_LABEL_$(POWER_LEVEL))"
+
 # power_run SAIF_DIR TOP_SPEF BLOCK LOG: the ratios from the activity in SAIF_DIR
 define power_run
 	mkdir -p $(1)/pins; \
@@ -154,11 +160,7 @@ define power_run
 	  python3 scripts/saif_pins.py $(1)/$${run%%:*}.saif $(POWER_NETLISTS_$(POWER_LEVEL)) \
 	    --top $(POWER_TOP_$(POWER_LEVEL)) --scope $(POWER_SCOPE_$(POWER_LEVEL)) -o $(1)/pins/$${run##*:}.saif || exit 1; \
 	done; \
-	POWER_LIBERTY="$(POWER_LIBERTY)" POWER_NETLISTS="$(POWER_NETLISTS_$(POWER_LEVEL))" \
-	  POWER_TOP=$(POWER_TOP_$(POWER_LEVEL)) POWER_SPEF="$(2)" POWER_BLOCK="$(3)" POWER_BLOCK_SPEF="$(POWER_BLOCK_SPEF)" \
-	  POWER_SDC=constraints/$(POWER_TOP_$(POWER_LEVEL)).func.sdc POWER_SAIF_DIR=$(1)/pins \
-	  POWER_SAIF_SCOPE=$(POWER_SCOPE_$(POWER_LEVEL)) POWER_LABEL="$(POWER_LABEL_$(POWER_LEVEL))" \
-	  $(CHECK_STA) -exit scripts/power_ratios.tcl > $(4) 2>&1; \
+	$(call power_env,$(1),$(2),$(3)) $(CHECK_STA) -exit scripts/power_ratios.tcl > $(4) 2>&1; \
 	status=$$?; grep -E '^(POWER|PASS|FAIL)' $(4); \
 	test $$status -eq 0 && grep -q '^PASS power idle' $(4) && grep -q '^PASS power matching' $(4)
 endef
@@ -172,6 +174,19 @@ check-power:
 	python3 tools/check_sim.py activity $(POWER_DESIGN) $(addprefix --netlist ,$(POWER_SIM_$(POWER_LEVEL))) \
 	  $(POWER_WINDOWS) --out $(POWER_DIR)
 	$(call power_run,$(POWER_DIR),$(POWER_SPEF_$(POWER_LEVEL)),$(POWER_BLOCK_$(POWER_LEVEL)),$(POWER_DIR)/power.log)
+
+# Power by level and class of cell (clock tree, clock gates, flops, logic, spare, tie and decap cells,
+# each SRAM) on the activity of the last check-power run. Every class adds up to the design's total.
+power-breakdown:
+	@for run in full_load matching idle; do \
+	  test -f $(POWER_DIR)/pins/$$run.saif || { echo "FAIL power breakdown: missing $(POWER_DIR)/pins/$$run.saif"; exit 1; }; \
+	done
+	$(call power_env,$(POWER_DIR),$(POWER_SPEF_$(POWER_LEVEL)),$(POWER_BLOCK_$(POWER_LEVEL))) \
+	  POWER_BREAKDOWN_TSV=$(POWER_DIR)/breakdown.tsv $(CHECK_STA) -exit scripts/power_breakdown.tcl \
+	  > $(POWER_DIR)/breakdown.log 2>&1; status=$$?; grep -E '^(POWER|PASS|FAIL)' $(POWER_DIR)/breakdown.log; \
+	  test $$status -eq 0 && grep -q '^PASS power breakdown' $(POWER_DIR)/breakdown.log
+	python3 scripts/power_table.py $(POWER_DIR)/breakdown.tsv > $(POWER_DIR)/breakdown.rst
+	cat $(POWER_DIR)/breakdown.rst
 
 # On the activity of the last check-power run: idle taken from the full-load window must fail its ratio,
 # and a run without the idle activity or without the top's parasitics must stop at the missing file.
