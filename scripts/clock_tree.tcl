@@ -8,13 +8,6 @@ set ::check "clock tree"
 source [file join [file dirname [info script]] flat_load.tcl]
 set tsv_path [required FLAT_CLOCK_TSV]
 
-# The partitions' own constraints hold their spare gates open, as the top's do its own, but the flat
-# session reads the top's alone. Without this the tielo on GATE stops the partitions' spare flops.
-foreach cell $instances {
-  set enables [get_pins -quiet [get_full_name $cell]/spare_gate_*/GATE]
-  if {[llength $enables]} { set_case_analysis 1 $enables }
-}
-
 # level_of PIN_NAME: the partition instance a pin lies in, or "top"
 proc level_of {name} {
   set first [lindex [split $name /] 0]

@@ -89,3 +89,10 @@ set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
 
+# The partitions' own constraints hold their spare gates open, as the top's do its own, but the flat
+# session reads the top's alone. Without this the tielo on GATE stops the partitions' spare flops.
+foreach cell $instances {
+  set enables [get_pins -quiet [get_full_name $cell]/spare_gate_*/GATE]
+  if {[llength $enables]} { set_case_analysis 1 $enables }
+}
+

@@ -115,6 +115,7 @@ export HACC_PARTITION_LATENCY_CELL = sg13g2_buf_8
 export HACC_PARTITION_LATENCY_STEP = 0.1
 export HACC_PARTITION_LATENCY_BUFFERS = 8
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(HACC_SCRIPTS)/spare_gates_cut.tcl
 export POST_CTS_TCL = $(HACC_SCRIPTS)/post_cts.tcl
 export HACC_FLOW_SDC = $(SDC_FILE)
 

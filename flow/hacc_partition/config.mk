@@ -58,8 +58,12 @@ export HACC_PIN_PITCH = 2.40
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(HACC_SCRIPTS)/spare_cells.tcl
 export HACC_SPARE_PITCH = 135
 export HACC_SPARE_REACH = 150
-# A spare clock gate for about a dozen groups, so that no spare flop is clocked in functional mode
-export HACC_SPARE_GATE_GROUPS = 12
+# A spare clock gate for about six groups, so that no spare flop is clocked in functional mode. With a
+# dozen, a gate's own tree spanned 600 um and its flops came up to 1.2 ns after the partition's mean.
+export HACC_SPARE_GATE_GROUPS = 6
+# The spare gates take the root gate's net, one clock gate deep. On a unit's gated branch, which idles
+# with the block, their flops came 0.6 to 1.1 ns after the mean even at the branch's root.
+export HACC_SPARE_GATE_DEPTH = 1
 
 # SCAN
 # The spare flops join their neighbours' clocks first, so the chains take them too.
@@ -78,7 +82,12 @@ export CTS_CLUSTER_SIZE = 8
 # The tree builder keeps its cells at least 151 um apart whatever is asked. At 400 um the tree took
 # 404 buffers in place of 618 at the same latency.
 export CTS_BUF_DISTANCE = 400
+# An inverter tree: of the trees the builder chose for itself, its inverter trees came out earliest and
+# took the least power (51.09 against 51.68 mW a partition). CTS_ARGS repeats the settings above.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(HACC_SCRIPTS)/spare_gates_cut.tcl
 export POST_CTS_TCL = $(HACC_SCRIPTS)/post_cts.tcl
 export HACC_FLOW_SDC = $(SDC_FILE)
 

@@ -1,3 +1,5 @@
+source $::env(HACC_SCRIPTS)/spare_tree.tcl
+
 # Port budgets count from the mean clock arrival at the registers, which exists only once the tree is
 # built, so the constraints are read again before timing repair. Reading them creates the clocks anew
 # as ideal clocks, so they are propagated again before any timing is read.

@@ -126,6 +126,19 @@ dict for {clock indexes} $chains_of {
       }
     }
 
+    # A spare flop starts or ends no chain, since its clock is not balanced with the others' and a port
+    # path at either end is held to the mean clock arrival. It trades places with the nearest other flop.
+    foreach step {1 -1} {
+      set first [expr {$step > 0 ? 0 : [llength $ordered] - 1}]
+      set other $first
+      while {[string match spare_* [[lindex $ordered $other] getName]]} { incr other $step }
+      if {$other != $first} {
+        set swapped [lindex $ordered $other]
+        lset ordered $other [lindex $ordered $first]
+        lset ordered $first $swapped
+      }
+    }
+
     # STITCH
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set scan_out [$block findBTerm "scan_out\[$index\]"]

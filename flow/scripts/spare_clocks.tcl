@@ -141,8 +141,7 @@ proc regions_of {spares count} {
 # of 8, and the tiehi beside it drives nothing: a metal-only change that uses a spare flop moves the
 # enable from the one to the other. Its scan enable passes the clock in shift mode, so the flops stay
 # in their chains. At the top a gate takes the root net of its clock. In a partition it takes the
-# clock of the nearest flop on a unit's gated branch, which stops while the block idles, where the
-# root gate's net does not.
+# clock of the nearest flop that lies HACC_SPARE_GATE_DEPTH clock gates below the port.
 proc gate_count {path} {
   set count 0
   foreach net $path {
@@ -159,9 +158,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set scan_enable [[[lindex $spares 0] findITerm SCE] getNet]
 set gate_index 0
 set branch_flops {}
-foreach flop $flops {
+foreach flop [expr {[info exists domain_spares(branch)] ? $flops : {}}] {
   lassign $flop x y clock
-  if {![info exists gated($clock)]} { set gated($clock) [expr {[gate_count [clock_path $clock]] >= 2}] }
+  if {![info exists gated($clock)]} { set gated($clock) [expr {[gate_count [clock_path $clock]] == $::env(HACC_SPARE_GATE_DEPTH)}] }
   if {$gated($clock)} { lappend branch_flops $flop }
 }
 
@@ -183,7 +182,7 @@ foreach spare_domain [lsort [array names domain_spares]] {
     set gate_y [expr {$gate_y + 3 * $row_height}]
 
     if {$spare_domain eq "branch"} {
-      if {![llength $branch_flops]} { utl::error FLW 965 "no flop on a gated branch for $name" }
+      if {![llength $branch_flops]} { utl::error FLW 965 "no flop $::env(HACC_SPARE_GATE_DEPTH) clock gates deep for $name" }
       set nearest ""
       foreach flop $branch_flops {
         lassign $flop x y clock

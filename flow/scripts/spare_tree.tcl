@@ -1,0 +1,163 @@
+# Each spare clock gate goes back on the tree of its source net, and its flops get a tree of their own
+# that the tree builder does not balance against the rest. The gate first takes the nearest net of the
+# source's tree that has room for one more load under Liberty's fanout limit of 8. Where its flops then
+# arrive later than the mean of the other registers on their clock, it moves up the source's tree by
+# that much, so that the spare flops add nothing to the latest arrival that the partition's view gives
+# the top's tree builder.
+global spare_gate_sources
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+  }
+  return ""
+}
+
+proc is_tree_cell {inst} {
+  regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]
+}
+
+# Nets of the tree below a source net that carry its polarity, with the place of each net's driver
+proc tree_nets {source} {
+  set nets [list [list $source 0]]
+  set result {}
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net inverted
+    set nets [lrange $nets 1 end]
+    set driver [driver_of $net]
+    if {$driver ne ""} {
+      lassign [[$driver getInst] getLocation] x y
+    } else {
+      set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    if {!$inverted} { lappend result [list $net $x $y] }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![is_tree_cell $inst]} continue
+      set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] [expr {$inverted ^ $flip}]]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+# The first cell above a net that is not part of a tree
+proc tree_top {net} {
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_tree_cell [$driver getInst]]} { return $driver }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} { set input [$iterm getNet] }
+    }
+    if {$input eq "" || $input eq "NULL"} { return "" }
+    set net $input
+  }
+}
+
+proc loads {net} {
+  expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}
+}
+
+proc nearest_net {candidates gate} {
+  lassign [$gate getLocation] gate_x gate_y
+  set best ""
+  set best_distance ""
+  foreach candidate $candidates {
+    lassign $candidate net x y
+    if {[loads $net] >= 8} continue
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best_distance eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+  }
+  return $best
+}
+
+proc move_clock {gate net} {
+  $gate setDoNotTouch 0
+  set clock [$gate findITerm CLK]
+  if {[$clock getNet] ne "NULL"} { $clock disconnect }
+  $clock connect $net
+  $gate setDoNotTouch 1
+}
+
+# FIRST PLACE
+array set trees {}
+set spare_nets {}
+dict for {name source} $spare_gate_sources {
+  set gate [$block findInst $name]
+  if {![info exists trees($source)]} {
+    set net [$block findNet $source]
+    if {$net eq "NULL"} { utl::error FLW 968 "no net $source for $name" }
+    set trees($source) [tree_nets $net]
+  }
+  set net [nearest_net $trees($source) $gate]
+  if {$net eq ""} { utl::error FLW 969 "no net of the tree of $source has room for $name" }
+  move_clock $gate $net
+  lappend spare_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $spare_nets -sink_clustering_enable -sink_clustering_size 8 -buf_list {sg13g2_buf_4}
+
+# ARRIVALS
+# The stage's constraints come from the placement's own copy, without the spare gates' case analysis.
+set_case_analysis 1 [get_pins spare_gate_*/GATE]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} { utl::error FLW 975 "no clock arrival at [get_full_name $pin]" }
+  return $value
+}
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+array set others {}
+array set domain {}
+array set spare_pins {}
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set name [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[llength $pin] != 1} continue
+    if {[string match spare_* $name]} {
+      set top [tree_top [[[$block findInst $name] findITerm CLK] getNet]]
+      if {$top eq ""} continue
+      set gate [[$top getInst] getName]
+      lappend spare_pins($gate) [arrival $pin]
+      set domain($gate) [get_name $clock]
+    } else {
+      lappend others([get_name $clock]) [arrival $pin]
+    }
+  }
+}
+
+# MOVE UP
+dict for {name source} $spare_gate_sources {
+  set gate [$block findInst $name]
+  if {![info exists spare_pins($name)]} { utl::error FLW 980 "no clocked spare flop below $name" }
+  set clock $domain($name)
+  set spare_arrival [mean $spare_pins($name)]
+  set target [mean $others($clock)]
+  set late [expr {$spare_arrival - $target}]
+  set attached [arrival [get_pins $name/CLK]]
+  if {$late > 0} {
+    set candidates {}
+    foreach candidate $trees($source) {
+      set driver [driver_of [lindex $candidate 0]]
+      set early [expr {$driver eq "" ? 0.0 : [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]}]
+      if {$early <= $attached - $late} { lappend candidates $candidate }
+    }
+    set net [nearest_net $candidates $gate]
+    if {$net ne ""} { move_clock $gate $net }
+  }
+  utl::info FLW 979 [format "%s on %s: its flops at %.3f ns against a mean of %.3f ns on %s before the move" \
+    $name [[[$gate findITerm CLK] getNet] getName] $spare_arrival $target $clock]
+}
+estimate_parasitics -placement
