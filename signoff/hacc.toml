@@ -1,9 +1,13 @@
 include = "signoff/hacc.limits.toml"
 design = "designs/hacc.json"
 
+# -D layout=placed judges the placed layout (constraint and crossing checks)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/hacc/synth.v"
-def = "build/hacc/final.def"
+def = "build/hacc/$layout.def"
 gds = "build/hacc/final.gds"
 
 [[mode]]

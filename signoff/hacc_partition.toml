@@ -1,9 +1,13 @@
 include = "signoff/hacc_partition.limits.toml"
 design = "designs/hacc_partition.json"
 
+# -D layout=placed judges the placed layout (constraint and crossing checks)
+[vars]
+layout = "final"
+
 [files]
 synth = "build/hacc_partition/synth.v"
-def = "build/hacc_partition/final.def"
+def = "build/hacc_partition/$layout.def"
 gds = "build/hacc_partition/final.gds"
 
 [[mode]]
