@@ -482,3 +482,69 @@ made. The rows are numbered E1 to E3.
      - the equivalence and crossings checks of ``hacc_eco``; the bench's ``bist`` run, whose failing BISTs
        raise ``irq``, in the netlist simulation of the final netlist
      - passes
+
+Release 1.3 review
+------------------
+
+The plan of release 1.3, power recovery on new base layers of both levels, was gone over against the
+requirements, the flow and own-check scripts of release 1.2, the locked bench and the run records. The
+rows are numbered F1 to F5. Release 1.3 is in progress, and a row's status says how far its cover has
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 27 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - F1
+     - Each spare group's tie nets already carry Liberty's fanout limit of 8, so a spare gate's ``GATE``
+       on a group tie, or moved to the group's tiehi by an ECO, is a ninth load and fails sign-off's
+       electrical check.
+     - serious
+     - Each spare gate has a tielo of its own on ``GATE`` and a tiehi beside it that drives nothing; an
+       ECO moves ``GATE`` from one to the other.
+     - sign-off's electrical check on the base layouts (passes on part-g7) and on the ECO rehearsal
+       (not run)
+     - open
+   * - F2
+     - A release just under a locked power goal leaves the first metal-only ECO that opens a spare gate
+       failing that goal, with nothing on metal to win the power back.
+     - serious
+     - Release 1.3 stays below each goal by at least the power that one spare region adds at its level.
+     - the ECO rehearsal at the top and a power run with one partition region on (neither run yet)
+     - open
+   * - F3
+     - A saving that acts only during the burst raises the idle ratio, and spare gates on a partition's
+       root-gate net run while the block idles.
+     - serious
+     - Each fix is judged by its change of both idle and full-load power. The partition's spare gates
+       take the root gate's net, since on a gated branch their flops arrived 0.6 to 1.1 ns late (F5);
+       its cost at idle is measured.
+     - the breakdown of run pb12 and the power check of each candidate (run record *Power recovery for
+       release 1.3*): part-g7 raised a partition's idle clock-tree power from 0.68 to 0.77 mW
+     - open
+   * - F4
+     - The clock-tree check requires a timed path to every gate's ``GATE``, the placed-cell classes have
+       no class for the spare gates, and the spare-list check counts whole groups, so the own checks fail
+       on the new gates.
+     - moderate
+     - The three checks learn the spare gates (a tied ``GATE``, ``SCE`` on the scan enable), each with a
+       bad input.
+     - ``make check-clock-tree-fails`` (a gate with ``SCE`` tied), ``placed-cells-fails`` and
+       ``check-spares-fails`` (a gate whose ``GATE`` is on logic), ``check-handoff-fails`` (a list
+       without a gate, and a gate of the wrong cell); each fails on its bad input
+     - passes
+   * - F5
+     - The binding ``rst_n`` margin is flat timing's +0.026 ns, counted from the mean clock arrival, so a
+       partition tree about 45 ps later makes it negative.
+     - moderate
+     - The budget is judged on flat timing after each level's tree, and each partition keeps its mean
+       arrival at slow no later than in release 1.2.
+     - mean arrivals and top timing of each candidate in the run record: part-g7's mean is 2.167 ns
+       against 2.109 ns, and every candidate top fails ``rst_n`` recovery
+     - open

@@ -313,7 +313,14 @@ GDS contents
   112 at the top, every placed logic cell within 150 um (partition) or 250 um (top) of one. Each group
   holds a scan flop on the clock of the logic around it and 11 gates whose inputs are tied through the
   group's own tie cells. The hand-off's spare lists (``LEVEL.spares.csv``) give each cell's instance,
-  master, place and clock. A metal-only change must start from the release's routed databases.
+  master, group, place and clock. A metal-only change must start from the release's routed databases.
+- From release 1.3 the spare flops hang on spare clock gates (``spare_gate_NN``), a gate for about six
+  groups in a partition and about twelve at the top. Each gate's ``GATE`` is on a tielo of its own, with
+  a tiehi beside it that drives nothing, and its ``SCE`` is on the scan enable, so the spare flops shift
+  with their chains and hold in functional mode. The spare lists give each gate and its two ties as rows
+  of their own, and each group's flop the gate that clocks it (``clock_gate``). A change that uses a
+  spare flop moves its gate's ``GATE`` from the tielo to the tiehi, which starts that region's spare
+  clocks alone. The release 1.3 layouts are not built yet.
 - No metal or active density fill, no seal ring and no pads. The chip must add density fill over the
   block, or run the kit's fill with the block's area open to it, and check density across the die. The
   block's own DRC ran without the kit's extra rules (590 KLayout rules), and its LVS treated the

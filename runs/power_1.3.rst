@@ -1,0 +1,196 @@
+Power recovery for release 1.3
+==============================
+
+Release 1.2 met every target, but its block power at full load had grown to 239.05 mW against the new
+goal of 232.0 mW, and its idle standard-cell power to 14.1% of full load against 11.0%. This record
+gives the breakdown that ordered the fixes, the spare clock gates, the candidate layouts and what is
+still open. It is a record of work in progress: release 1.3 is not built yet.
+
+Breakdown of release 1.2
+------------------------
+
+Run pb12: release 1.2 rebuilt from commit 57fc16f (``make all eco-final``, the top with the metal-only
+change), then sign-off's parasitics and power checks on both levels, then ``make check-power`` and
+``make power-breakdown`` on the change's top. The activity is the bench's, in its three windows. The
+power check's own session gives 236.63 mW at full load where sign-off's figure is 239.05 mW. The two
+simulate the bench separately, and the breakdown uses the power check's.
+
+Top (own cells, partitions left out):
+
+=============================  =====  ==============  =========  =============
+Class                          Cells  Full load (mW)  Idle (mW)  Matching (mW)
+=============================  =====  ==============  =========  =============
+clock tree                     1156   9.527           6.246      7.925
+clock gates                    25     0.061           0.010      0.040
+flip-flops                     4482   11.763          2.926      7.671
+combinational                  21412  8.124           0.003      4.466
+spare cells                    1680   0.537           0.535      0.536
+tie cells                      1003   0.000           0.000      0.000
+SRAMs (4)                      4      1.065           0.001      0.454
+**standard cells**                    30.011          9.720      20.639
+=============================  =====  ==============  =========  =============
+
+Partition (mean of the four instances):
+
+=============================  =====  ==============  =========  =============
+Class                          Cells  Full load (mW)  Idle (mW)  Matching (mW)
+=============================  =====  ==============  =========  =============
+clock tree                     402    3.853           0.679      0.679
+clock gates                    11     0.051           0.022      0.022
+flip-flops                     1471   9.337           0.332      0.323
+combinational                  8099   3.673           0.001      0.001
+spare cells                    675    0.194           0.015      0.015
+tie cells                      726    0.000           0.000      0.000
+SRAMs bank A (2)               2      19.106          0.000      0.000
+SRAMs bank B (2)               2      15.174          0.000      0.000
+**standard cells**                    17.108          1.049      1.041
+=============================  =====  ==============  =========  =============
+
+The whole block's idle standard-cell power is 13.92 mW against 98.44 mW at full load (14.1%). Of the
+idle power, the top's clock tree takes 6.25 mW, its flops 2.93 mW and its spare flops 0.54 mW, and each
+partition 1.05 mW, most of it the tree of the root gate's net, which runs while the block is enabled.
+Decap cells are not in the sign-off netlists and their leakage is not counted here. Hold delay cells
+count as combinational. The SRAMs take 66% of a partition's power at full load. Each access already
+enables only the two macros of one bank, for a read or a write alone, so no macro access was found that
+could be skipped.
+
+The breakdown puts the fixes in this order:
+
+1. The top's spare flops and the tree that reaches them on the root nets (0.54 mW of spare cells at
+   every load, and most of the clock tree's share that serves them).
+2. The top's clock tree as a whole, which runs at idle (6.25 mW).
+3. The partitions' clock trees (3.85 mW each at full load); their leaf buffers alone take about 2.2 mW.
+4. The partitions' spare flops on gated branches (0.19 mW each at full load).
+
+Spare clock gates
+-----------------
+
+Each level now has spare clock gates (``sg13g2_slgcp_1``) named ``spare_gate_NN``, each with a tielo of
+its own on ``GATE`` and a tiehi beside it that drives nothing, ``SCE`` on the scan enable, and the spare
+flops of a region of groups as its sinks (``flow/scripts/spare_clocks.tcl``). The top has 9 (8 on
+``clk`` and 1 on ``hclk`` in the AHB corner), a partition 8.
+
+The timer's model of the gate passes the clock only with ``GATE`` high and ignores ``SCE``. On the first
+placed partition, without a case analysis on the gates, sign-off's early run held the spare flops in
+both modes: 34 scan inputs after a spare flop were unconstrained in ``func`` and 35 in ``shift``
+(``scan_out[0]`` among them). The constraints of both levels now set the gates' ``GATE`` pins to 1 in
+every mode, with the reason beside the line. The spare flops are then timed as clocked in both modes,
+which is what the hardware does in ``shift`` and more than it does in ``func``. That they are held in
+``func`` is shown by the activity: no spare clock toggles in any power window.
+
+Left to the tree builder, the spare flops were balanced against the rest of the tree, a gate and a
+region's tree below their source, and the partition's tree ended 0.29 ns later than release 1.2's at
+its latest register. The gates' clock inputs are therefore taken off before the tree is built
+(``spare_gates_cut.tcl``), and after it each gate goes back on the nearest net of its source's tree with
+room under the fanout limit of 8, and its flops get a tree of their own (``spare_tree.tcl``). Where the
+region's flops then arrive after the mean of the other registers, the gate moves up the source's tree
+by that much. With a dozen groups a gate, a region's tree spanned 600 um and its flops came up to
+1.2 ns after the mean, so a partition has a gate for about six groups. On a unit's gated branch the
+flops stayed 0.6 to 1.1 ns late even at the branch's root, so a partition's gates take the root gate's
+net (F3 allows this where the breakdown shows the cost). A spare flop no longer starts or ends a chain,
+since its port path would be held to the mean clock arrival.
+
+Candidate layouts
+-----------------
+
+Partition candidates, each from the same RTL, with sign-off's parasitics, slack, clocks and power
+checks (power at typical on the bench's full-load window). Mean and latest clock arrival are at slow,
+over the registers other than spare flops, from sign-off's parasitics.
+
+==========  =====================================================  ==========  ========  =======  =======
+Run         Spare gates and tree                                   Power (mW)  Setup     Hold     Mean
+==========  =====================================================  ==========  ========  =======  =======
+pb12        release 1.2, spare flops on their neighbours' clocks   51.85       +0.766    +0.088   2.109
+part-g1     12 groups a gate on a gated branch, balanced           52.25       +0.755    +0.082
+part-g2     root gate's net, balanced                              52.12       +0.586    +0.029
+part-g3     as part-g1 with a tree of buf_2 and buf_4 only         51.20       +0.720    +0.083
+part-g4     gated branch, off the builder, inverter tree chosen    51.09       fails fanout and port skew
+part-g5     as part-g4 with spare flops kept off chain ends        51.68       +0.625    +0.089
+part-g6     root gate's net, off the builder, inverter list        51.12       +0.689    +0.046   2.406
+part-g7     as part-g6 with six groups a gate                      51.31       +0.602    +0.063   2.167
+==========  =====================================================  ==========  ========  =======  =======
+
+Trees built without looking at the data paths (``-no_timing``) were balanced to 76 to 104 ps but came
+out 2.3 to 2.7 ns late, and were not kept. The tree builder's own choices move the partition's latest
+arrival by up to 0.5 ns between runs whose inputs differ only slightly, so a single run decides little.
+
+The top
+-------
+
+With its 112 spare flops behind 9 gates the top's own power fell from 31.65 to 28.58 mW (run top-g1,
+sign-off's power check on the top alone): its clock tree from 9.53 to 7.09 mW and its spare cells from
+0.54 to 0.02 mW. The top's tree balances its registers against the partitions' latest internal arrival,
+which their views give (``max_clock_tree_path``), and the ``rst_n`` budget counts from the mean arrival
+of the top's registers. The budget (8.0 ns, of which 4.35 ns are outside) leaves about 3.2 ns for that
+mean at the slow corner. In release 1.2 the partitions' latest arrival was 2.064 ns and the top's
+reference register was at 3.220 ns. In every candidate the partitions' latest arrival was later, and
+``rst_n`` recovery at the slow corner failed. Top candidates, each on the partition of the same row or
+on part-g7, with sign-off's parasitics, slack and power checks on the top:
+
+==============  ======================================================  ==========  ========  ========
+Run             Top tree                                                Power (mW)  Setup     Hold
+==============  ======================================================  ==========  ========  ========
+rel13           release 1.2                                             31.65       +0.092    +0.079
+top-g1          on part-g1; buf_8 and buf_16, 600 um, max skew 0.15     28.58       -0.376    +0.052
+top-g2          on part-g2                                              29.37       -0.457    +0.068
+top-g6          on part-g6                                              28.91       -0.428    -0.002
+top-g7          on part-g7                                              28.63       -0.261    +0.015
+top-d1000       on part-g7; 1,000 um between tree cells                 not run     -0.070    +0.059
+top-b4          on part-g7; buf_4 added to the tree's cells             27.48       -0.272    -0.109
+top-s30         on part-g7; max skew 0.3                                28.61       -0.464    -0.022
+top-d1000b4     on part-g7; 1,000 um and buf_4                         27.18       -0.579    +0.007
+top-d1400b4     on part-g7; 1,400 um and buf_4                          26.98       -0.318    +0.028
+==============  ======================================================  ==========  ========  ========
+
+Every setup miss is ``rst_n`` (recovery of ``u_core_ready_sync`` and the reset bypass). The hold misses
+are scan paths from a top spare flop into a matcher row register, on the fast corner. With ``buf_4``
+allowed the top's tree takes 1.1 to 1.7 mW less, which makes it the top's next power fix, but the
+tree builder's result moves ``rst_n`` by up to 0.5 ns between these settings, so no setting can be
+chosen from one run. A further partition candidate (part-r200) moved each spare gate only to a net
+driven within 200 um of it: no such net was early enough, the spare flops stayed up to 0.7 ns late, and
+the partition's view gave 2.676 ns as its latest arrival. It was not kept.
+
+Candidate part-g7 as a whole block
+----------------------------------
+
+Run pg7: the layouts of part-g7 and its top (top-g7, built from the same commit, which repeats them
+byte for byte), sign-off's parasitics and power on both levels, then ``make check-power`` and
+``make power-breakdown``.
+
+=========================================  ============  ==========  ===================
+Figure                                     Release 1.2   part-g7     Target
+=========================================  ============  ==========  ===================
+partition, sign-off (mW)                   51.85         51.31       51.0 less a region
+top's own cells and SRAMs, sign-off (mW)   31.65         28.63
+block, sign-off (top + 4 partitions, mW)   239.05        233.87      232.0 less a region
+block, power check (mW)                    236.63        231.31
+idle standard cells (mW)                   13.92         10.88
+full-load standard cells (mW)              98.44         93.13
+idle / full load, standard cells           14.1%         11.7%       at most 11.0%
+matching / full load                       10.7%         9.6%        at most 35%
+=========================================  ============  ==========  ===================
+
+By class, against release 1.2: the top's clock tree fell from 9.53 to 6.72 mW at full load and from
+6.25 to 3.34 mW at idle, and its spare cells from 0.54 to 0.02 mW. A partition's clock tree fell from
+3.85 to 3.40 mW at full load and rose from 0.68 to 0.77 mW at idle, since its spare gates' clock inputs
+now hang on the root gate's net; its spare cells fell from 0.19 to 0.03 mW. Flops and logic did not
+change.
+
+Open
+----
+
+- No candidate meets every target yet. The top's ``rst_n`` recovery fails in every candidate, by
+  0.261 ns in top-g7, the head's layout. Its cause is the partitions' latest internal arrival (2.256 ns
+  in part-g7's view against 2.064 ns), which the top's tree follows. The next step is to attach each
+  spare gate high in its source's tree with the gate placed beside that net's driver, so that neither a
+  long wire on the tree nor a late spare flop sets the partition's latest arrival.
+- The partition's mean clock arrival at slow is 2.167 ns against 2.109 ns in release 1.2 (F5).
+- Block power 233.87 mW by sign-off's figures and idle ratio 11.7% (part-g7); both goals are missed.
+  The top's tree with ``buf_4`` (1.1 to 1.7 mW) and the partitions' leaf cells are the next power
+  fixes; clock gating of data registers and sizing are not started. ``RECOVER_POWER`` stopped the
+  flow's global route (STA-0103, several scenes) and was not used.
+- Scan-path hold from the top's spare flops is thin (+0.015 ns in top-g7) and failed in three top
+  candidates.
+- The ECO rehearsal, hand-off 1.3, the full sign-off of either level and the release runs are not
+  started. The own checks learned the spare gates (F4) and were run on top-g1's outputs; they were not
+  run on part-g7.

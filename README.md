@@ -53,6 +53,15 @@ Release 1.1 is commit 768d061 and release 1.0 commit 3eb8456; their figures stan
 
 ## Status
 
+**Release 1.3 (in progress)** recovers power on new base layers of both levels: spare clock gates
+(`spare_gate_NN`, `sg13g2_slgcp_1` with a tielo of its own on `GATE` and a free tiehi) so that no spare
+flop is clocked in functional mode, the top's tree built again for the smaller root sink set, and the
+fixes that a measured breakdown calls for. The layouts at the head are candidates, not a release: on
+run pg7 the block takes 233.87 mW by sign-off's figures (goal 232.0 mW) and the idle ratio is 11.7%
+(target 11.0%), and the top's `rst_n` recovery misses by 0.261 ns. The run record *Power recovery for
+release 1.3* gives the breakdown, every candidate and what is open. The targets table below is release
+1.2's, the delivered design.
+
 **Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
 interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`), `ID` 0x4843_0101, and a spare `buf_4` at the `scan_in[9]`
 pin, which now carries 0.028 pF instead of 0.27 pF. Release 1.2 is rebuilt from commit 57fc16f. The
@@ -71,7 +80,9 @@ spare groups and the proofs of the mutants that no port shows; each was seen to 
 (`make own-checks-fails`). At commit 57fc16f the ECO's route checks were seen to fail on their bad inputs
 (`make eco-route-fails`).
 
-**RTL freeze.** The RTL of release 1.1 is locked in `rtl/` (frozen at commit 43bef2d). The outlines are
+**RTL freeze.** `rtl/` holds release 1.2's function and is no longer locked; release 1.2's bench is
+locked in `tb/` and is release 1.3's functional reference. The RTL of release 1.1 was frozen at commit
+43bef2d. The outlines are
 fixed in the plan (*Cumbrae-HACC plan*, section Outlines at RTL freeze) and held by the locked die-area
 goals: partition 983.04 x 1,477.98 um, die 4,979.52 x 2,494.80 um = 12,422,906 um2.
 
