@@ -47,3 +47,14 @@ rel12,2026-12-24,hacc_partition,release,768d061,13,0.766,0.000,0.088,,0,54.9,189
 rel12,2026-12-24,hacc,release,768d061,13,0.092,0.000,0.079,,0,54.1,547780,same run; SIGNOFF PASS (31 checks); layout equal to rel11 and top-spare5; 81 min for both levels and the own checks
 eco-route,2026-12-24,hacc_eco,eco,ff49ac0,13,,,,,0,54.1,,make eco-final: 45 nets routed by splicing on Metal1 to Metal3 with Via1 and Via2; 0 cells added; 0 antenna and router DRC faults in the changed region; 74 s
 eco-rec,2026-12-24,hacc_eco,signoff,9f20e3d,13,0.092,0.000,0.079,,0,54.1,547780,whole sign-off with --record; SIGNOFF PASS (31 checks); frozen 15 of 15; nets_rerouted 45; 50 min 42 s
+pb12,2026-12-24,hacc_eco,power,57fc16f,13,,,,,,,,release 1.2 rebuilt; power check 236.63 mW and idle 14.1%; breakdown by class in the run record Power recovery for release 1.3
+part-g1,2026-12-24,hacc_partition,final,7e71281,13,0.755,0.000,0.082,,,,,spare gates of 12 groups on gated branches; sign-off power 52.25 mW; mean clock arrival later than release 1.2
+part-g2,2026-12-24,hacc_partition,final,7e71281,13,0.586,0.000,0.029,,,,,spare gates on the root gate's net; sign-off power 52.12 mW; not kept
+part-g3,2026-12-24,hacc_partition,final,7e71281,13,0.720,0.000,0.083,,,,,tree of buf_2 and buf_4 only; 51.20 mW; latest arrival 2.87 ns; not kept
+part-g5,2026-12-24,hacc_partition,final,7e71281,13,0.625,0.000,0.089,,,,,spare gates off the tree builder and off chain ends; 51.68 mW; not kept
+part-g6,2026-12-24,hacc_partition,final,7e71281,13,0.689,0.000,0.046,,,,,root gate's net and inverter tree; 51.12 mW; mean arrival 2.406 ns; not kept
+part-g7,2026-12-24,hacc_partition,final,0eab634,13,0.602,0.000,0.063,,,,,six groups a gate; 51.31 mW; mean arrival 2.167 ns (release 1.2 2.109); the head's layout
+top-g7,2026-12-24,hacc,final,0eab634,13,-0.261,,0.015,,,,,on part-g7; top's own 28.63 mW; block 233.87 mW; idle 11.7% by the power check (run pg7); rst_n recovery fails
+top-d1000,2026-12-24,hacc,final,0eab634,13,-0.070,,0.059,,,,,CTS_BUF_DISTANCE 1000; rst_n recovery still fails; not kept
+top-b4,2026-12-24,hacc,final,0eab634,13,-0.272,,-0.109,,,,,buf_4 among the tree's cells; 27.48 mW; spare scan hold misses; not kept
+top-d1000b4,2026-12-24,hacc,final,0eab634,13,-0.579,,0.007,,,,,1000 um and buf_4; 27.18 mW; not kept
