@@ -116,6 +116,8 @@ export HACC_PARTITION_LATENCY_STEP = 0.1
 export HACC_PARTITION_LATENCY_BUFFERS = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(HACC_SCRIPTS)/spare_gates_cut.tcl
+# A spare gate that moves up its source's tree aims this much (ns) before the mean, for its longer tree
+export HACC_SPARE_GATE_MARGIN = 0.25
 export POST_CTS_TCL = $(HACC_SCRIPTS)/post_cts.tcl
 export HACC_FLOW_SDC = $(SDC_FILE)
 

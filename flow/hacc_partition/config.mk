@@ -88,6 +88,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
                   -distance_between_buffers $(CTS_BUF_DISTANCE) -buf_list {sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(HACC_SCRIPTS)/spare_gates_cut.tcl
+# A spare gate that moves up its source's tree aims this much (ns) before the mean, for its longer tree
+export HACC_SPARE_GATE_MARGIN = 0.25
 export POST_CTS_TCL = $(HACC_SCRIPTS)/post_cts.tcl
 export HACC_FLOW_SDC = $(SDC_FILE)
 

@@ -1,9 +1,12 @@
 # Each spare clock gate goes back on the tree of its source net, and its flops get a tree of their own
 # that the tree builder does not balance against the rest. The gate first takes the nearest net of the
 # source's tree that has room for one more load under Liberty's fanout limit of 8. Where its flops then
-# arrive later than the mean of the other registers on their clock, it moves up the source's tree by
-# that much, so that the spare flops add nothing to the latest arrival that the partition's view gives
-# the top's tree builder.
+# arrive after the mean of the other registers on their clock, the gate moves to a net higher in the
+# source's tree that is early enough by that much and HACC_SPARE_GATE_MARGIN more, and stands beside
+# that net's driver, and its own tree is built again. Left at their first nets, the spare flops came up
+# to 1.2 ns after the mean and set the partition's latest arrival, which its view gives the top's tree
+# builder. Moved up without moving the gate, long wires on nets high in the tree slowed every register
+# below them.
 global spare_gate_sources
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -139,6 +142,7 @@ foreach clock [all_clocks] {
 }
 
 # MOVE UP
+set moved {}
 dict for {name source} $spare_gate_sources {
   set gate [$block findInst $name]
   if {![info exists spare_pins($name)]} { utl::error FLW 980 "no clocked spare flop below $name" }
@@ -148,16 +152,28 @@ dict for {name source} $spare_gate_sources {
   set late [expr {$spare_arrival - $target}]
   set attached [arrival [get_pins $name/CLK]]
   if {$late > 0} {
-    set candidates {}
+    set best ""
+    set best_early ""
     foreach candidate $trees($source) {
-      set driver [driver_of [lindex $candidate 0]]
-      set early [expr {$driver eq "" ? 0.0 : [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]}]
-      if {$early <= $attached - $late} { lappend candidates $candidate }
+      lassign $candidate net x y
+      set driver [driver_of $net]
+      if {$driver eq "" || ![is_tree_cell [$driver getInst]] || [loads $net] >= 8} continue
+      set early [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+      if {$early > $attached - $late - $::env(HACC_SPARE_GATE_MARGIN)} continue
+      if {$best_early eq "" || $early > $best_early} { set best $candidate; set best_early $early }
     }
-    set net [nearest_net $candidates $gate]
-    if {$net ne ""} { move_clock $gate $net }
+    if {$best ne ""} {
+      lassign $best net x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      move_clock $gate $net
+      lappend moved [[[$gate findITerm GCLK] getNet] getName]
+    }
   }
   utl::info FLW 979 [format "%s on %s: its flops at %.3f ns against a mean of %.3f ns on %s before the move" \
     $name [[[$gate findITerm CLK] getNet] getName] $spare_arrival $target $clock]
+}
+if {[llength $moved]} {
+  clock_tree_synthesis -clk_nets $moved -sink_clustering_enable -sink_clustering_size 8 -buf_list {sg13g2_buf_4}
 }
 estimate_parasitics -placement
