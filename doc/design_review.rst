@@ -545,6 +545,6 @@ run.
      - moderate
      - The budget is judged on flat timing after each level's tree, and each partition keeps its mean
        arrival at slow no later than in release 1.2.
-     - mean arrivals and top timing of each candidate in the run record: part-g7's mean is 2.167 ns
-       against 2.109 ns, and every candidate top fails ``rst_n`` recovery
+     - mean arrivals and top timing of each candidate in the run record: part-g8's mean is 2.109 ns,
+       as in release 1.2, and every candidate top fails ``rst_n`` recovery
      - open

@@ -84,7 +84,9 @@ its latest register. The gates' clock inputs are therefore taken off before the 
 (``spare_gates_cut.tcl``), and after it each gate goes back on the nearest net of its source's tree with
 room under the fanout limit of 8, and its flops get a tree of their own (``spare_tree.tcl``). Where the
 region's flops then arrive after the mean of the other registers, the gate moves up the source's tree
-by that much. With a dozen groups a gate, a region's tree spanned 600 um and its flops came up to
+by that much and 0.25 ns more, stands beside that net's driver, and its flops' tree is built again
+(part-g8; moved without the gate, long wires high in the tree slowed every register below them, and
+the latest arrival in part-g7's view was 2.256 ns). With a dozen groups a gate, a region's tree spanned 600 um and its flops came up to
 1.2 ns after the mean, so a partition has a gate for about six groups. On a unit's gated branch the
 flops stayed 0.6 to 1.1 ns late even at the branch's root, so a partition's gates take the root gate's
 net (F3 allows this where the breakdown shows the cost). A spare flop no longer starts or ends a chain,
@@ -108,6 +110,7 @@ part-g4     gated branch, off the builder, inverter tree chosen    51.09       f
 part-g5     as part-g4 with spare flops kept off chain ends        51.68       +0.625    +0.089
 part-g6     root gate's net, off the builder, inverter list        51.12       +0.689    +0.046   2.406
 part-g7     as part-g6 with six groups a gate                      51.31       +0.602    +0.063   2.167
+part-g8     as part-g7, a moved gate stands beside its new net     51.29       +0.871    +0.070   2.109
 ==========  =====================================================  ==========  ========  =======  =======
 
 Trees built without looking at the data paths (``-no_timing``) were balanced to 76 to 104 ps but came
@@ -140,6 +143,7 @@ top-b4          on part-g7; buf_4 added to the tree's cells             27.48   
 top-s30         on part-g7; max skew 0.3                                28.61       -0.464    -0.022
 top-d1000b4     on part-g7; 1,000 um and buf_4                         27.18       -0.579    +0.007
 top-d1400b4     on part-g7; 1,400 um and buf_4                          26.98       -0.318    +0.028
+top-g8          on part-g8                                              not run     -0.508    -0.058
 ==============  ======================================================  ==========  ========  ========
 
 Every setup miss is ``rst_n`` (recovery of ``u_core_ready_sync`` and the reset bypass). The hold misses
@@ -179,18 +183,21 @@ change.
 Open
 ----
 
-- No candidate meets every target yet. The top's ``rst_n`` recovery fails in every candidate, by
-  0.261 ns in top-g7, the head's layout. Its cause is the partitions' latest internal arrival (2.256 ns
-  in part-g7's view against 2.064 ns), which the top's tree follows. The next step is to attach each
-  spare gate high in its source's tree with the gate placed beside that net's driver, so that neither a
-  long wire on the tree nor a late spare flop sets the partition's latest arrival.
-- The partition's mean clock arrival at slow is 2.167 ns against 2.109 ns in release 1.2 (F5).
-- Block power 233.87 mW by sign-off's figures and idle ratio 11.7% (part-g7); both goals are missed.
+- No candidate meets every target yet. The top's ``rst_n`` recovery fails in every candidate. With
+  part-g8 the partition's mean clock arrival at slow is back to release 1.2's (2.109 ns) and its view's
+  latest arrival is 2.172 ns (2.064 ns), but in top-g8 the top's own registers came out later still:
+  their mean was 3.86 ns in the flow against 3.50 ns inside the partitions, the flow delayed the
+  partitions' clock pins by a buffer to meet it, and ``rst_n`` recovery missed by 0.508 ns. The top's
+  own tree (item 4) is now the cause. Its depth to the matcher's rows, two gates below the root,
+  sets the mean, and the tree builder moves that mean by up to 0.5 ns between close settings.
+- The head's layouts are those of part-g8 and top-g8.
+- Block power 233.87 mW by sign-off's figures and idle ratio 11.7% (part-g7, whose partition power
+  part-g8 repeats within 0.02 mW); both goals are missed.
   The top's tree with ``buf_4`` (1.1 to 1.7 mW) and the partitions' leaf cells are the next power
   fixes; clock gating of data registers and sizing are not started. ``RECOVER_POWER`` stopped the
   flow's global route (STA-0103, several scenes) and was not used.
-- Scan-path hold from the top's spare flops is thin (+0.015 ns in top-g7) and failed in three top
-  candidates.
+- Scan-path hold from the top's spare flops is thin (+0.015 ns in top-g7) and failed in four top
+  candidates (-0.058 ns in top-g8, between two spare flops).
 - The ECO rehearsal, hand-off 1.3, the full sign-off of either level and the release runs are not
   started. The own checks learned the spare gates (F4) and were run on top-g1's outputs; they were not
   run on part-g7.
