@@ -43,7 +43,7 @@ RULES = [
     ("spare", r"spare_\d+_\w+_\d+", r"sg13g2_(tielo|tiehi|nand2_2|nor2_2|inv_2|mux2_2|a21oi_1|o21ai_1|xor2_1|buf_4|sdfrbp_1)"),
     ("antenna", r"ANTENNA_\d+|partition_diode_\d+", r"sg13g2_antennanp"),
     ("tie", r".*", r"sg13g2_tie(hi|lo)"),
-    ("clock", r"clkbuf_\w+", r"sg13g2_(buf|inv)_\w+"),
+    ("clock", r"clkbuf_\w+|u_partition\d+_clock_delay\d*", r"sg13g2_(buf|inv)_\w+"),
     ("hold", r"hold\d+", BUFFER),
     ("port", r"(input|output|port_buffer)\d+|scan_(in|out)_buffer_\d+", BUFFER),
     ("repair", r"(rebuffer|max_cap|load_slew|fanout|split|wire|max_length)\d+", BUFFER),
