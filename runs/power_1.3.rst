@@ -143,7 +143,8 @@ top-b4          on part-g7; buf_4 added to the tree's cells             27.48   
 top-s30         on part-g7; max skew 0.3                                28.61       -0.464    -0.022
 top-d1000b4     on part-g7; 1,000 um and buf_4                         27.18       -0.579    +0.007
 top-d1400b4     on part-g7; 1,400 um and buf_4                          26.98       -0.318    +0.028
-top-g8          on part-g8                                              not run     -0.508    -0.058
+top-g8          on part-g8                                              28.55       -0.508    -0.058
+top-noins       on part-g8; the builder ignores sinks' insertion        28.33       +0.286    +0.046
 ==============  ======================================================  ==========  ========  ========
 
 Every setup miss is ``rst_n`` (recovery of ``u_core_ready_sync`` and the reset bypass). The hold misses
@@ -190,7 +191,17 @@ Open
   partitions' clock pins by a buffer to meet it, and ``rst_n`` recovery missed by 0.508 ns. The top's
   own tree (item 4) is now the cause. Its depth to the matcher's rows, two gates below the root,
   sets the mean, and the tree builder moves that mean by up to 0.5 ns between close settings.
-- The head's layouts are those of part-g8 and top-g8.
+- Two more top trees changed nothing (``-useful_skew 0`` and ``-no_tree_balance`` repeated top-g8
+  exactly). A top tree that ignores the sinks' insertion delays (top-noins) met every slack, ``rst_n``
+  recovery with +0.286 ns, but sign-off's clocks check failed: the ungated registers on port paths came
+  up to 1.39 ns before the mean (65 of 195 over the 0.5 ns bound). Delaying those leaves would cost
+  power at idle, which the idle ratio cannot carry, so it was not kept.
+- The head's layouts are those of part-g8 and top-g8. The own checks on their outputs: scan shift
+  through all 13 chains passes (the spare gates pass the clock with ``scan_en`` high), the placed-cell
+  classes pass (77,499 placed standard cells, 41 spare gates), spare reach passes (142.23 and
+  245.67 um) and the clock-tree check passes in every mode and corner. The top's registers sit at a
+  mean of 3.818 ns at slow (3.186 ns spread, the latest a spare flop at 5.117 ns) and the partitions'
+  at 3.62 to 3.77 ns. Flat timing, IR and the power check were not run on them.
 - Block power 233.87 mW by sign-off's figures and idle ratio 11.7% (part-g7, whose partition power
   part-g8 repeats within 0.02 mW); both goals are missed.
   The top's tree with ``buf_4`` (1.1 to 1.7 mW) and the partitions' leaf cells are the next power

@@ -59,4 +59,5 @@ top-d1000,2026-12-24,hacc,final,0eab634,13,-0.070,,0.059,,,,,CTS_BUF_DISTANCE 10
 top-b4,2026-12-24,hacc,final,0eab634,13,-0.272,,-0.109,,,,,buf_4 among the tree's cells; 27.48 mW; spare scan hold misses; not kept
 top-d1000b4,2026-12-24,hacc,final,0eab634,13,-0.579,,0.007,,,,,1000 um and buf_4; 27.18 mW; not kept
 part-g8,2026-12-24,hacc_partition,final,03ec11b,13,0.871,0.000,0.070,,,,,a moved spare gate stands beside its new net; 51.29 mW; mean arrival 2.109 ns as release 1.2; latest 2.172 ns
-top-g8,2026-12-24,hacc,final,03ec11b,13,-0.508,,-0.058,,,,,on part-g8; the top's own registers at a mean of 3.86 ns; rst_n recovery and a spare scan hold fail
+top-g8,2026-12-24,hacc,final,03ec11b,13,-0.508,,-0.058,,,,,on part-g8; 28.55 mW; the top's own registers at a mean of 3.86 ns; rst_n recovery and a spare scan hold fail
+top-noins,2026-12-24,hacc,final,1e9e738,13,0.286,0.000,0.046,,,,,top tree ignores the sinks' insertion delays; rst_n passes; clocks fails (port registers up to 1.39 ns before the mean); 28.33 mW; not kept
