@@ -115,7 +115,9 @@ export HACC_PARTITION_LATENCY_CELL = sg13g2_buf_8
 export HACC_PARTITION_LATENCY_STEP = 0.1
 export HACC_PARTITION_LATENCY_BUFFERS = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(HACC_SCRIPTS)/spare_gates_cut.tcl
+# The top's spare gates stay in the tree builder's view, balanced with the rest. Taken out, as in the
+# partitions, the top's registers came out at a mean of 3.86 ns at slow against 3.19 ns, and rst_n
+# recovery missed by 0.508 ns against 0.004 ns (runs top-g8 and top-bal).
 # A spare gate that moves up its source's tree aims this much (ns) before the mean, for its longer tree
 export HACC_SPARE_GATE_MARGIN = 0.25
 export POST_CTS_TCL = $(HACC_SCRIPTS)/post_cts.tcl

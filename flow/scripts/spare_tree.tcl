@@ -8,6 +8,9 @@
 # builder. Moved up without moving the gate, long wires on nets high in the tree slowed every register
 # below them.
 global spare_gate_sources
+
+# A level whose gates were never taken off (the top) keeps its tree as built.
+if {![info exists spare_gate_sources] || ![dict size $spare_gate_sources]} return
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
