@@ -145,6 +145,7 @@ top-d1000b4     on part-g7; 1,000 um and buf_4                         27.18    
 top-d1400b4     on part-g7; 1,400 um and buf_4                          26.98       -0.318    +0.028
 top-g8          on part-g8                                              28.55       -0.508    -0.058
 top-noins       on part-g8; the builder ignores sinks' insertion        28.33       +0.286    +0.046
+top-bal         on part-g8; the top's spare gates left in the balance    28.75       -0.004    +0.076
 ==============  ======================================================  ==========  ========  ========
 
 Every setup miss is ``rst_n`` (recovery of ``u_core_ready_sync`` and the reset bypass). The hold misses
@@ -196,7 +197,11 @@ Open
   recovery with +0.286 ns, but sign-off's clocks check failed: the ungated registers on port paths came
   up to 1.39 ns before the mean (65 of 195 over the 0.5 ns bound). Delaying those leaves would cost
   power at idle, which the idle ratio cannot carry, so it was not kept.
-- The head's layouts are those of part-g8 and top-g8. The own checks on their outputs: scan shift
+- Left in the tree builder's balance at the top (top-bal), the top's nine spare gates brought its
+  registers back to a mean of 3.19 ns in the flow (3.86 ns in top-g8), with the partitions' clock pins at
+  1.1 ns and no delay buffer ahead of them. ``rst_n`` recovery then misses by 0.004 ns alone, and hold
+  is +0.076 ns. The partitions keep their gates out of the balance. This is the head's top.
+- The own checks of the next item ran on part-g8 and top-g8. The own checks on their outputs: scan shift
   through all 13 chains passes (the spare gates pass the clock with ``scan_en`` high), the placed-cell
   classes pass (77,499 placed standard cells, 41 spare gates), spare reach passes (142.23 and
   245.67 um) and the clock-tree check passes in every mode and corner. The top's registers sit at a
