@@ -546,5 +546,5 @@ run.
      - The budget is judged on flat timing after each level's tree, and each partition keeps its mean
        arrival at slow no later than in release 1.2.
      - mean arrivals and top timing of each candidate in the run record: part-g8's mean is 2.109 ns,
-       as in release 1.2, and every candidate top fails ``rst_n`` recovery
+       as in release 1.2; the best top (top-bal) misses ``rst_n`` recovery by 0.004 ns
      - open

@@ -59,7 +59,7 @@ flop is clocked in functional mode, the top's tree built again for the smaller r
 fixes that a measured breakdown calls for. The layouts at the head are candidates, not a release: on
 run pg7 the block takes 233.87 mW by sign-off's figures (goal 232.0 mW) and the idle ratio is 11.7%
 (target 11.0%). The partition's mean clock arrival is back to release 1.2's (run part-g8), but the
-top's `rst_n` recovery misses (by 0.508 ns on top-g8, the head's layout). The run record *Power recovery for
+top's `rst_n` recovery misses by 0.004 ns (run top-bal, the head's layout). The run record *Power recovery for
 release 1.3* gives the breakdown, every candidate and what is open. The targets table below is release
 1.2's, the delivered design.
 
