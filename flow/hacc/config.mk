@@ -100,8 +100,9 @@ export HACC_NEAR_PIN_PORTS = scan_en test_mode scan_in* scan_out*
 export CTS_CLUSTER_SIZE = 8
 # The tree builder keeps its cells at least 151 um apart whatever is asked. Across this die, cells
 # up to 600 um apart gave the top's registers a mean latency of 3.0 ns at the slow corner, against
-# 4.4 ns at the default distance.
-export CTS_BUF_DISTANCE = 600
+# 4.4 ns at the default distance. With the spare flops behind their gates, 1,000 um gave rst_n
+# recovery +0.204 ns against -0.004 ns at 600 um (runs top-d1000s and top-bal).
+export CTS_BUF_DISTANCE = 1000
 # Unbounded, the tree builder spends 2.9 ns of skew on timing, which also makes the tree later; the
 # bound keeps the top's registers and the partitions' insides together. Drive 1 and 4 buffers in the
 # trunk cost about 0.19 ns a stage across the die, which the rst_n budget at the slow corner can't
