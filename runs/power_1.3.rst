@@ -146,6 +146,8 @@ top-d1400b4     on part-g7; 1,400 um and buf_4                          26.98   
 top-g8          on part-g8                                              28.55       -0.508    -0.058
 top-noins       on part-g8; the builder ignores sinks' insertion        28.33       +0.286    +0.046
 top-bal         on part-g8; the top's spare gates left in the balance    28.75       -0.004    +0.076
+top-d1000s      as top-bal with 1,000 um between tree cells              28.62       +0.204    +0.074
+top-b4s         as top-bal with buf_4 among the tree's cells             not read    -0.625
 ==============  ======================================================  ==========  ========  ========
 
 Every setup miss is ``rst_n`` (recovery of ``u_core_ready_sync`` and the reset bypass). The hold misses
@@ -185,7 +187,11 @@ change.
 Open
 ----
 
-- No candidate meets every target yet. The top's ``rst_n`` recovery fails in every candidate. With
+- The head's layouts (part-g8 with top-d1000s) meet every slack of sign-off's parasitics, slack,
+  clocks and power checks on both levels; the other checks of a whole run were not run on them.
+  Whole block by sign-off's figures 233.79 mW (28.62 + 4 x 51.29), by the power check 231.22 mW, idle
+  10.80 mW against 93.04 mW at full load (11.6%): the power goals and the idle ratio are missed.
+- Before top-bal the top's ``rst_n`` recovery failed in every candidate. With
   part-g8 the partition's mean clock arrival at slow is back to release 1.2's (2.109 ns) and its view's
   latest arrival is 2.172 ns (2.064 ns), but in top-g8 the top's own registers came out later still:
   their mean was 3.86 ns in the flow against 3.50 ns inside the partitions, the flow delayed the
@@ -200,7 +206,10 @@ Open
 - Left in the tree builder's balance at the top (top-bal), the top's nine spare gates brought its
   registers back to a mean of 3.19 ns in the flow (3.86 ns in top-g8), with the partitions' clock pins at
   1.1 ns and no delay buffer ahead of them. ``rst_n`` recovery then misses by 0.004 ns alone, and hold
-  is +0.076 ns. The partitions keep their gates out of the balance. This is the head's top.
+  is +0.076 ns. The partitions keep their gates out of the balance. With the tree's cells up to
+  1,000 um apart (top-d1000s) every slack of the top is met, ``rst_n`` recovery with +0.204 ns, hold
+  +0.074 ns, and the clocks check passes. This is the head's top. With ``buf_4`` allowed as well the
+  tree came out 0.6 ns later again (top-b4s).
 - The own checks of the next item ran on part-g8 and top-g8. The own checks on their outputs: scan shift
   through all 13 chains passes (the spare gates pass the clock with ``scan_en`` high), the placed-cell
   classes pass (77,499 placed standard cells, 41 spare gates), spare reach passes (142.23 and

@@ -62,3 +62,4 @@ part-g8,2026-12-24,hacc_partition,final,03ec11b,13,0.871,0.000,0.070,,,,,a moved
 top-g8,2026-12-24,hacc,final,03ec11b,13,-0.508,,-0.058,,,,,on part-g8; 28.55 mW; the top's own registers at a mean of 3.86 ns; rst_n recovery and a spare scan hold fail
 top-noins,2026-12-24,hacc,final,1e9e738,13,0.286,0.000,0.046,,,,,top tree ignores the sinks' insertion delays; rst_n passes; clocks fails (port registers up to 1.39 ns before the mean); 28.33 mW; not kept
 top-bal,2026-12-24,hacc,final,32543a3,13,-0.004,,0.076,,,,,on part-g8; the top's spare gates left in the tree builder's balance; registers at a mean of 3.19 ns in the flow; 28.75 mW; the head's top
+top-d1000s,2026-12-24,hacc,final,ad0c30d,13,0.204,0.000,0.074,,,,,as top-bal with CTS_BUF_DISTANCE 1000; every top slack met; clocks pass; 28.62 mW; block 233.79 mW; idle 11.6% by the power check; the head's top
