@@ -546,5 +546,6 @@ run.
      - The budget is judged on flat timing after each level's tree, and each partition keeps its mean
        arrival at slow no later than in release 1.2.
      - mean arrivals and top timing of each candidate in the run record: part-g8's mean is 2.109 ns,
-       as in release 1.2; the best top (top-bal) misses ``rst_n`` recovery by 0.004 ns
+       as in release 1.2, and the head's top (top-d1000s) meets ``rst_n`` recovery with +0.204 ns;
+       flat timing +0.262 ns setup and +0.070 ns hold (release 1.2: +0.026 and +0.080 ns)
      - open

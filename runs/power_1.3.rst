@@ -188,7 +188,9 @@ Open
 ----
 
 - The head's layouts (part-g8 with top-d1000s) meet every slack of sign-off's parasitics, slack,
-  clocks and power checks on both levels; the other checks of a whole run were not run on them.
+  clocks and power checks on both levels; the other checks of a whole run were not run on them. Flat
+  timing across the levels (``make check-flat-timing``) passes in every mode and corner: setup
+  +0.262 ns at slow, on ``rst_n`` (release 1.2: +0.026 ns), and hold +0.070 ns at fast (+0.080 ns).
   Whole block by sign-off's figures 233.79 mW (28.62 + 4 x 51.29), by the power check 231.22 mW, idle
   10.80 mW against 93.04 mW at full load (11.6%): the power goals and the idle ratio are missed.
 - Before top-bal the top's ``rst_n`` recovery failed in every candidate. With

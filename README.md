@@ -56,10 +56,12 @@ Release 1.1 is commit 768d061 and release 1.0 commit 3eb8456; their figures stan
 **Release 1.3 (in progress)** recovers power on new base layers of both levels: spare clock gates
 (`spare_gate_NN`, `sg13g2_slgcp_1` with a tielo of its own on `GATE` and a free tiehi) so that no spare
 flop is clocked in functional mode, the top's tree built again for the smaller root sink set, and the
-fixes that a measured breakdown calls for. The layouts at the head are candidates, not a release: on
-run pg7 the block takes 233.87 mW by sign-off's figures (goal 232.0 mW) and the idle ratio is 11.7%
-(target 11.0%). The partition's mean clock arrival is back to release 1.2's (run part-g8), but the
-top's `rst_n` recovery misses by 0.004 ns (run top-bal, the head's layout). The run record *Power recovery for
+fixes that a measured breakdown calls for. The layouts at the head are candidates, not a release. On
+runs part-g8 and top-d1000s they meet every slack that sign-off's parasitics, slack, clocks and power
+checks judge on both levels, flat timing across the levels passes (setup +0.262 ns on `rst_n`, hold
++0.070 ns), and the partition's mean clock arrival is release 1.2's. The block takes
+233.79 mW by sign-off's figures (goal 232.0 mW) and the idle ratio is 11.6% (target 11.0%), so both
+are still missed. The run record *Power recovery for
 release 1.3* gives the breakdown, every candidate and what is open. The targets table below is release
 1.2's, the delivered design.
 
