@@ -2,6 +2,8 @@ set least_annotated_pct 95.0
 source [file join [file dirname [info script]] power_load.tcl]
 package require json
 set tsv_path [required POWER_BREAKDOWN_TSV]
+# Optional: every leaf cell's power in each window, for the register table (power_registers.py)
+set cells_path [optional POWER_CELLS_TSV]
 
 # CLASSES
 # A buffer or inverter that drives a clock network counts as the tree, with its output wire. The spare
@@ -35,10 +37,12 @@ proc level_of {name} {
 set leaves [get_cells -hierarchical -filter "is_hierarchical == 0" *]
 if {![llength $leaves]} { fail "no leaf cells" }
 set class_by_name [dict create]
+set master_by_name [dict create]
 set counts {}
 foreach cell $leaves {
   set key [list [level_of [get_full_name $cell]] [class_of $cell]]
   dict set class_by_name [string map {\\ {}} [get_full_name $cell]] $key
+  dict set master_by_name [string map {\\ {}} [get_full_name $cell]] [get_property $cell ref_name]
   dict incr counts $key
 }
 puts "POWER [llength $leaves] leaf cells in [dict size $counts] level and class pairs"
@@ -46,6 +50,10 @@ puts "POWER [llength $leaves] leaf cells in [dict size $counts] level and class 
 # WINDOWS
 set tsv [open $tsv_path w]
 puts $tsv [join {window level class cells internal_mw switching_mw leakage_mw total_mw} \t]
+if {$cells_path ne ""} {
+  set cells_tsv [open $cells_path w]
+  puts $cells_tsv [join {window instance master level class total_mw} \t]
+}
 foreach run $runs {
   read_saif -scope $scope [file join $saif_dir $run.saif]
   sta::redirect_string_begin
@@ -70,6 +78,9 @@ foreach run $runs {
     set name [string map {\\ {}} [dict get $share name]]
     if {![dict exists $class_by_name $name]} { fail "$run: power of an unknown cell $name" }
     set key [dict get $class_by_name $name]
+    if {$cells_path ne ""} {
+      puts $cells_tsv [join [list $run $name [dict get $master_by_name $name] {*}$key [format %.6f [expr {1e3 * [dict get $share total]}]]] \t]
+    }
     foreach part {internal switching leakage total} {
       set sum($key,$part) [expr {[info exists sum($key,$part)] ? $sum($key,$part) : 0.0}]
       set sum($key,$part) [expr {$sum($key,$part) + [dict get $share $part]}]
@@ -90,4 +101,5 @@ foreach run $runs {
   if {abs($whole - $total) > 1e-3 * $total} { fail "$run: the classes miss [expr {1e3 * ($total - $whole)}] mW" }
 }
 close $tsv
+if {$cells_path ne ""} { close $cells_tsv }
 puts "PASS power breakdown written to $tsv_path"
