@@ -182,11 +182,13 @@ power-breakdown:
 	  test -f $(POWER_DIR)/pins/$$run.saif || { echo "FAIL power breakdown: missing $(POWER_DIR)/pins/$$run.saif"; exit 1; }; \
 	done
 	$(call power_env,$(POWER_DIR),$(POWER_SPEF_$(POWER_LEVEL)),$(POWER_BLOCK_$(POWER_LEVEL))) \
-	  POWER_BREAKDOWN_TSV=$(POWER_DIR)/breakdown.tsv $(CHECK_STA) -exit scripts/power_breakdown.tcl \
+	  POWER_BREAKDOWN_TSV=$(POWER_DIR)/breakdown.tsv POWER_CELLS_TSV=$(POWER_DIR)/cells.tsv $(CHECK_STA) -exit scripts/power_breakdown.tcl \
 	  > $(POWER_DIR)/breakdown.log 2>&1; status=$$?; grep -E '^(POWER|PASS|FAIL)' $(POWER_DIR)/breakdown.log; \
 	  test $$status -eq 0 && grep -q '^PASS power breakdown' $(POWER_DIR)/breakdown.log
 	python3 scripts/power_table.py $(POWER_DIR)/breakdown.tsv > $(POWER_DIR)/breakdown.rst
 	cat $(POWER_DIR)/breakdown.rst
+	python3 scripts/power_registers.py $(POWER_DIR)/cells.tsv > $(POWER_DIR)/registers.rst
+	cat $(POWER_DIR)/registers.rst
 
 # On the activity of the last check-power run: idle taken from the full-load window must fail its ratio,
 # and a run without the idle activity or without the top's parasitics must stop at the missing file.
