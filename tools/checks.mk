@@ -120,7 +120,7 @@ check-channels-fails:
 POWER_LEVEL ?= hacc
 POWER_SIGNOFF_TOP ?= build/signoff/hacc
 POWER_SIGNOFF_BLOCK ?= build/signoff/hacc_partition
-# The design whose bench gives the activity: hacc_eco for release 1.2's top
+# The design description (designs/NAME.json) whose bench gives the activity
 POWER_DESIGN ?= hacc
 POWER_CORNER := typ_1p20V_25C
 POWER_DIR ?= $(CHECKS_DIR)/power/$(POWER_LEVEL)

@@ -1,32 +1,20 @@
 # Hand-off views of both levels for chip integration, from the final database of each level's flow and
 # from the layout and parasitics of its sign-off run: make handoff
 
-# HANDOFF_TOP names the top's outputs: hacc, or hacc_eco for release 1.2's metal-only change on release
-# 1.1's layout, whose views went to build/handoff_eco and are rebuilt from commit 57fc16f.
-HANDOFF_TOP ?= hacc
-HANDOFF_DIR ?= $(BUILD_DIR)/handoff$(patsubst hacc%,%,$(HANDOFF_TOP))
+HANDOFF_RELEASE ?= 1.3
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD_DIR)/signoff
 HANDOFF_THREADS ?= 3
 HANDOFF_LEVELS := hacc_partition hacc
 HANDOFF_PYTHON ?= python3
-HANDOFF_SOURCE_hacc_partition := hacc_partition
-HANDOFF_SOURCE_hacc = $(HANDOFF_TOP)
-handoff_signoff = $(HANDOFF_SIGNOFF)/$(HANDOFF_SOURCE_$(1))
-handoff_build = $(BUILD_DIR)/$(HANDOFF_SOURCE_$(1))
+handoff_signoff = $(HANDOFF_SIGNOFF)/$(1)
+handoff_build = $(BUILD_DIR)/$(1)
 
 # The flow variant whose final database each level hands off. Its DEF must be the one that sign-off
-# read (build/LEVEL/final.def, build/hacc_eco/final.def for release 1.2), which handoff-database checks.
-HANDOFF_TOP_VARIANT_hacc_eco := eco
+# read (build/LEVEL/final.def), which handoff-database checks.
 HANDOFF_VARIANT_hacc_partition ?= $(FLOW_VARIANT)
-HANDOFF_VARIANT_hacc ?= $(or $(HANDOFF_TOP_VARIANT_$(HANDOFF_TOP)),$(FLOW_VARIANT))
+HANDOFF_VARIANT_hacc ?= $(FLOW_VARIANT)
 handoff_final = $(BUILD_DIR)/$(1)/flow/results/ihp-sg13g2/$(1)/$(HANDOFF_VARIANT_$(1))
-
-# Release 1.2's change list marks the spare cells in use, and the manifest names the release and lists
-# the files that differ from release 1.1's.
-HANDOFF_CHANGES_hacc_eco = $(BUILD_DIR)/hacc_eco/eco/changes.tsv
-HANDOFF_RELEASE_hacc_eco := 1.2
-HANDOFF_AGAINST_hacc_eco = $(BUILD_DIR)/handoff/MANIFEST
-handoff_changes = $(HANDOFF_CHANGES_$(HANDOFF_SOURCE_$(1)))
 
 # View corners and the kit corners of their parasitics
 HANDOFF_CORNERS := slow typ fast
@@ -35,14 +23,14 @@ kit_corner_typ := typ_1p20V_25C
 kit_corner_fast := fast_1p32V_m40C
 
 .PHONY: handoff handoff-database handoff-clean check-handoff check-handoff-fails handoff-budgets \
-	handoff-pin-table
+	handoff-pin-table handoff-lef-tables
 
 # FINAL DATABASES
 # The final databases and sign-off outputs are plain file prerequisites. A missing one of a base
-# variant is made by the level's own flow target; one that exists is never rebuilt from here. The
-# change's database is never made here, since the change's own flow writes it.
+# variant is made by the level's own flow target; one that exists is never rebuilt from here, and
+# one of another variant is never made here.
 $(foreach level,$(HANDOFF_LEVELS),$(call handoff_final,$(level))/6_final.odb):
-	@test "$(notdir $(@D))" = "$(FLOW_VARIANT)" || { echo "no final database $@: run the change's flow first"; exit 1; }
+	@test "$(notdir $(@D))" = "$(FLOW_VARIANT)" || { echo "no final database $@: run that variant's flow first"; exit 1; }
 	$(MAKE) --no-print-directory $(word 1,$(subst /, ,$(patsubst $(BUILD_DIR)/%,%,$@)))-final
 
 $(HANDOFF_SIGNOFF)/%/layout/final.v:
@@ -60,8 +48,7 @@ handoff-database: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_final,$(level
 # as in shift. The views hold the functional mode as sign-off times it: scan_en and test_mode at 0. The sessions run in folders of their own under the hand-off.
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 TOP_FINAL = $(call handoff_final,hacc)
-# The change's flow may leave the fill step's constraints without their final copy; both are the same.
-TOP_FINAL_SDC = $(firstword $(wildcard $(TOP_FINAL)/6_final.sdc) $(TOP_FINAL)/6_1_fill.sdc)
+TOP_FINAL_SDC = $(TOP_FINAL)/6_final.sdc
 TOP_VIEW_LIBS_typ = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	$(KIT_SRAM_LIB)/$(FRAME_SRAM)_typ_1p20V_25C.lib $(KIT_SRAM_LIB)/$(MOTION_SRAM)_typ_1p20V_25C.lib \
 	$(VIEWS_DIR)/hacc_partition_typ.lib
@@ -186,40 +173,52 @@ $(HANDOFF_DIR)/hacc/hacc.scan: $(HANDOFF_DIR)/hacc/hacc.v $(HANDOFF_DIR)/hacc_pa
 
 # SPARE CELLS
 # Instance, master, group, place and the clock of each group's flop with the spare clock gate that
-# clocks it, and each spare clock gate with its two ties, from the DEF that sign-off read. After a
-# metal-only change, each cell that its change list connects gets its function and net.
+# clocks it, and each spare clock gate with its two ties, from the DEF that sign-off read.
 HANDOFF_SPARE_LEF_hacc = $(HANDOFF_REFERENCE_LEF_hacc)
 HANDOFF_SPARE_LEF_hacc_partition = $(HANDOFF_REFERENCE_LEF_hacc_partition)
 $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).spares.csv): $(HANDOFF_DIR)/%.spares.csv: | handoff-database
 	mkdir -p $(@D)
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/spare_list.py --def $(call handoff_build,$(notdir $*))/final.def \
-	  --lef $(HANDOFF_SPARE_LEF_$(notdir $*)) $(addprefix --changes ,$(call handoff_changes,$(notdir $*))) --out $@
+	  --lef $(HANDOFF_SPARE_LEF_$(notdir $*)) --out $@
 
-# LEF AGAINST RELEASE 1.1
-# A metal-only change keeps the outline and every pin, which must be equal to those of release 1.1's
-# views; every other difference is listed.
-HANDOFF_BASE_LEF ?= $(BUILD_DIR)/handoff/hacc/hacc.lef
-ifneq ($(HANDOFF_TOP),hacc)
-$(HANDOFF_BASE_LEF):
-	$(MAKE) --no-print-directory handoff HANDOFF_TOP=hacc
+# LEF AGAINST RELEASE 1.2
+# Release 1.3 keeps release 1.2's outlines and pins on new base layers. Each level's LEF must have the
+# outline and every pin of release 1.2's hand-off, which enter as tables written from those LEFs
+# (tests/cases/handoff_1.2); every other difference is listed in the report.
+HANDOFF_LEF_BEFORE = $(PROJECT_ROOT)/tests/cases/handoff_1.2/$(1).lef.tsv
+handoff_lef_compare = $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/lef_compare.py compare \
+	$(call HANDOFF_LEF_BEFORE,$(1)) $(2) --macro $(1) --report $(3)
 
-$(HANDOFF_DIR)/hacc/hacc.lef_compare.txt: $(HANDOFF_DIR)/hacc/hacc.lef $(HANDOFF_BASE_LEF)
-	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/lef_compare.py $(HANDOFF_BASE_LEF) $< --macro hacc --report $@.new
+$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).lef_compare.txt): \
+$(HANDOFF_DIR)/%.lef_compare.txt: $(HANDOFF_DIR)/%.lef
+	$(call handoff_lef_compare,$(notdir $*),$<,$@.new)
 	mv $@.new $@
-endif
+
+# The tables are written again from a build of release 1.2 (commit 57fc16f) with
+# make handoff-lef-tables RELEASE_1_2_BUILD=<that build folder>. Its top's LEF is made there first, by
+# make HANDOFF_TOP=hacc_eco <that build folder>/handoff_eco/hacc/hacc.lef in that commit's checkout.
+RELEASE_1_2_BUILD ?=
+RELEASE_1_2_LEF_hacc = $(RELEASE_1_2_BUILD)/handoff_eco/hacc/hacc.lef
+RELEASE_1_2_LEF_hacc_partition = $(RELEASE_1_2_BUILD)/hacc_partition/views/hacc_partition.lef
+handoff-lef-tables:
+	@test -n "$(RELEASE_1_2_BUILD)" || { echo "handoff-lef-tables: set RELEASE_1_2_BUILD"; exit 2; }
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/lef_compare.py table $(RELEASE_1_2_LEF_hacc) --macro hacc \
+	  --source "release 1.2's hand-off of the top (commit 57fc16f, build/handoff_eco/hacc/hacc.lef)" \
+	  -o $(call HANDOFF_LEF_BEFORE,hacc)
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/lef_compare.py table $(RELEASE_1_2_LEF_hacc_partition) --macro hacc_partition \
+	  --source "release 1.2's hand-off of the partition, release 1.1's views (commit 57fc16f, build/hacc_partition/views/hacc_partition.lef)" \
+	  -o $(call HANDOFF_LEF_BEFORE,hacc_partition)
 
 # ALL VIEWS, MANIFEST AND CHECK
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .pg.v .scan .spares.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(kit_corner_$(corner)).spef) \
 	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),_shift_$(corner).lib) \
 	$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc .$(mode).resolved.sdc))
-HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))) \
-	$(if $(filter-out hacc,$(HANDOFF_TOP)),$(HANDOFF_DIR)/hacc/hacc.lef_compare.txt)
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/$(level).lef_compare.txt)
 
 handoff: $(HANDOFF_FILES)
 	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/handoff_manifest.py --root $(HANDOFF_DIR) \
-	  --repository $(PROJECT_ROOT) $(addprefix --release ,$(HANDOFF_RELEASE_$(HANDOFF_TOP))) \
-	  $(addprefix --against ,$(HANDOFF_AGAINST_$(HANDOFF_TOP))) -o $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
+	  --repository $(PROJECT_ROOT) --release $(HANDOFF_RELEASE) -o $(HANDOFF_DIR)/MANIFEST $(HANDOFF_FILES)
 	$(MAKE) --no-print-directory check-handoff
 
 handoff-clean:
@@ -227,8 +226,8 @@ handoff-clean:
 
 # CHECK OF THE VIEWS
 # Ports, directions and buses of the LEF, the Liberty models and both netlists against each other,
-# supply pins, timed scan ports in the shift models, and the LEF's size against the outline fixed at
-# RTL freeze and the die-area goal.
+# supply pins, timed scan ports in the shift models, the LEF's size against the outline fixed at RTL
+# freeze and the die-area goal, and its outline and pins against release 1.2's.
 HANDOFF_TAPS_hacc := 6
 HANDOFF_TAPS_hacc_partition := 0
 
@@ -241,18 +240,23 @@ handoff_check = $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/check_handoff.py --lev
 
 # handoff_spare_check LEVEL FOLDER [SPARE_LIST]
 handoff_spare_check = $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/check_spare_list.py --level $(1) \
-	--spares $(or $(3),$(2)/$(1).spares.csv) --netlist $(2)/$(1).v --lef $(2)/$(1).lef \
-	$(addprefix --changes ,$(call handoff_changes,$(1)))
+	--spares $(or $(3),$(2)/$(1).spares.csv) --netlist $(2)/$(1).v --lef $(2)/$(1).lef
 
+HANDOFF_CHECK = $(HANDOFF_DIR)/check
 check-handoff:
-	@failed=0; $(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,$(level),$(HANDOFF_DIR)/$(level)) || failed=1;) \
+	@mkdir -p $(HANDOFF_CHECK); failed=0; \
+	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_check,$(level),$(HANDOFF_DIR)/$(level)) || failed=1;) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_spare_check,$(level),$(HANDOFF_DIR)/$(level)) || failed=1;) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(call handoff_lef_compare,$(level),$(HANDOFF_DIR)/$(level)/$(level).lef,\
+	    $(HANDOFF_CHECK)/$(level).lef_compare.txt) || failed=1;) \
 	  exit $$failed
 
 # The partition's views with the LEF 0.48 um wider and a pin short, an output given as an input in
 # the slow Liberty, and a bus one bit narrower in the supply netlist must fail on each, and so must the
 # top with its slow func model in place of the shift one, a spare list with a cell left out and a
-# master changed, and one with a spare clock gate left out and another's master changed.
+# master changed, and one with a spare clock gate left out and another's master changed. Each level's
+# LEF with one pin moved 0.48 um east must fail against release 1.2's, and so must a table with a row
+# cut short.
 HANDOFF_BAD = $(HANDOFF_DIR)/check_bad
 check-handoff-fails:
 	rm -rf $(HANDOFF_BAD)
@@ -279,11 +283,19 @@ check-handoff-fails:
 	  > $(HANDOFF_BAD)/check_gates.log
 	grep 'FAIL.*spare_gate_01 (sg13g2_slgcp_1) is in the netlist and not in the list' $(HANDOFF_BAD)/check_gates.log
 	grep 'FAIL.*spare_gate_02 is sg13g2_slgcp_2, and a spare clock gate.s cell must be sg13g2_slgcp_1' $(HANDOFF_BAD)/check_gates.log
-ifneq ($(call handoff_changes,hacc),)
-	sed 's/^\(spare_98_sdfrbp_1_0,\([^,]*,\)\{7\}\).*/\1,/' $(HANDOFF_DIR)/hacc/hacc.spares.csv > $(HANDOFF_BAD)/hacc.spares.csv
-	! $(call handoff_spare_check,hacc,$(HANDOFF_DIR)/hacc,$(HANDOFF_BAD)/hacc.spares.csv) > $(HANDOFF_BAD)/check_used.log
-	grep 'FAIL.*spare_98_sdfrbp_1_0 is connected by the change list and not marked in use' $(HANDOFF_BAD)/check_used.log
-endif
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/tests/cases/handoff_bad/move_pin.py $(HANDOFF_DIR)/hacc/hacc.lef --pin rst_n \
+	  -o $(HANDOFF_BAD)/hacc_moved.lef
+	! $(call handoff_lef_compare,hacc,$(HANDOFF_BAD)/hacc_moved.lef,$(HANDOFF_BAD)/hacc_moved.txt) > $(HANDOFF_BAD)/check_moved.log
+	grep 'FAIL pin rst_n: shapes' $(HANDOFF_BAD)/check_moved.log
+	$(HANDOFF_PYTHON) $(PROJECT_ROOT)/tests/cases/handoff_bad/move_pin.py $(HANDOFF_DIR)/hacc_partition/hacc_partition.lef \
+	  --pin clk -o $(HANDOFF_BAD)/hacc_partition_moved.lef
+	! $(call handoff_lef_compare,hacc_partition,$(HANDOFF_BAD)/hacc_partition_moved.lef,$(HANDOFF_BAD)/hacc_partition_moved.txt) \
+	  > $(HANDOFF_BAD)/check_partition_moved.log
+	grep 'FAIL pin clk: shapes' $(HANDOFF_BAD)/check_partition_moved.log
+	sed '/^pin\tclk\t/s/\t[^\t]*$$//' $(call HANDOFF_LEF_BEFORE,hacc) > $(HANDOFF_BAD)/hacc.lef.tsv
+	! $(HANDOFF_PYTHON) $(PROJECT_ROOT)/scripts/lef_compare.py compare $(HANDOFF_BAD)/hacc.lef.tsv $(HANDOFF_DIR)/hacc/hacc.lef \
+	  --macro hacc > $(HANDOFF_BAD)/check_table.log
+	grep 'FAIL lef compare hacc: .*hacc.lef.tsv line [0-9]* is not a table row: pin.clk' $(HANDOFF_BAD)/check_table.log
 	@echo "PASS the hand-off check failed on each bad view"
 
 # PORT BUDGETS FROM THE MODELS
