@@ -47,8 +47,10 @@ sign-off extracts them (run record *Partition views by corner*).
        reference register named
    * - ``hacc.scan``
      - the scan chains: ports, clock, length and flop order
+   * - ``hacc.lef_compare.txt``
+     - the LEF against release 1.2's: outline and pins, then every other difference
    * - ``MANIFEST``
-     - SHA-256 and size of every file, and the commit the views were built from
+     - SHA-256 and size of every file, the commit the views were built from and the release
 
 The constraints source a helper of the sign-off environment (``at_mean_arrival``) that refers every
 port budget to the mean clock arrival at the block's registers. The resolved files need no helper, but
@@ -57,7 +59,9 @@ the budgets apply against the clock at the port, as the next section gives.
 
 ``make check-handoff`` holds the views to each other: the same ports, directions and bus widths in the
 LEF, the five Liberty models and both netlists, the supply pins, a timed scan input and output at
-every scan port of the shift models, and each LEF's size against the outline fixed at RTL freeze.
+every scan port of the shift models, and each LEF's size against the outline fixed at RTL freeze. It
+also holds each LEF's outline and pins, with their directions, uses and shapes, to those of release
+1.2's hand-off.
 
 Outline and pins
 ================
@@ -326,16 +330,41 @@ GDS contents
   block's own DRC ran without the kit's extra rules (590 KLayout rules), and its LVS treated the
   partitions and SRAMs as black boxes.
 
+What changed in release 1.3
+===========================
+
+Release 1.3 builds new base layers of both levels from RTL that holds release 1.2's function, to lower
+the block's power. The ports, the pins with their places and order, and the outlines are those of
+release 1.2, so a chip laid out against release 1.2's LEF keeps its routes to the block. Software sees
+release 1.2's registers, ``ID`` (0x4843_0101) included.
+
+- **Views.** The hand-off's manifest names release 1.3. ``LEVEL.lef_compare.txt`` sets each LEF against
+  release 1.2's. Outline and pins must be equal, and every other difference is listed. The antenna
+  data of many pins differs, since the cells and wires behind them were placed and routed again, so
+  the chip's antenna check of its wires to the block must read the release 1.3 LEF (run record
+  *Hand-off views of both levels*, section Release 1.3).
+- **Power.** The goals at full load and the typical corner are 232.0 mW for the block (release 1.2:
+  239.05 mW, run rel13) and 51.0 mW for a partition (51.85 mW, run pb12). Idle standard-cell power
+  must stay at most 11% of full load (release 1.2: 14.1%, run rel13). The currents of section Power
+  are not yet release 1.3's.
+- **Spare clock gates.** Every spare flop is clocked through a spare clock gate (``spare_gate_NN``,
+  ``sg13g2_slgcp_1``), so no spare flop toggles in functional mode, and all of them still shift with
+  their chains. Each gate has two tie cells of its own. A tielo holds ``GATE`` low, and a tiehi beside
+  it drives nothing, so a lint or LVS run of the chip will find that tiehi unloaded, as intended. The
+  spare lists give each gate and its two ties as rows (section GDS contents).
+- **Using a spare flop.** A later metal-only change that uses a spare flop must first turn on that
+  flop's spare clock gate. Section Using a spare flop gives the procedure, the checks it must pass and
+  the power it adds.
+
 Release 1.2
 ===========
 
 Release 1.2 changes the top by metal only, on release 1.1's routed layout. Every cell keeps its place,
 and the pins, the clock tree and the partition are those of release 1.1. Seventeen spare cells of the
 top's groups 98, 26, 97 and 20 are connected on Metal1 to Metal3 with Via1 and Via2. The views are
-rebuilt from commit 57fc16f, where ``make handoff-eco`` writes them into ``build/handoff_eco``. The
-figures below come from that run and
-from ``make own-checks-eco`` and ``make handoff-budgets HANDOFF_TOP=hacc_eco``, all on the outputs of
-the top's sign-off configuration ``hacc_eco`` and release 1.1's partition.
+rebuilt from commit 57fc16f, whose hand-off target writes them into ``build/handoff_eco``. The figures
+below come from that commit's hand-off, own checks and port budgets in run rel13, all on the outputs of
+the patched top's sign-off and release 1.1's partition.
 
 What software and the chip see:
 
@@ -366,7 +395,7 @@ item                  release 1.1                          release 1.2
 - Flat timing across both levels has the same worst setup path as in release 1.1, from ``rst_n`` to the
   core-ready synchronizer at +0.026 ns (func, slow). In mode ``shift`` the worst path is now a register
   read of data bit 4, which passes the change's gates, at +2.601 ns at slow against +2.874 ns in release 1.1
-  (``make own-checks`` and ``make own-checks-eco``).
+  (run record *Release 1.2: the metal-only change*, section Timing against release 1.1).
 
 The LEF has the same outline (4,979.52 x 2,494.80 um) and the same 1,086 pins, with their directions,
 uses and shapes, as release 1.1's (``hacc.lef_compare.txt``). It differs only in the antenna data of

@@ -168,9 +168,9 @@ and ``bist`` there on both levels' synthesized netlists.
 Release 1.2: the BIST-failure interrupt
 ---------------------------------------
 
-Release 1.2's bench is a patch (``eco/tb.patch``) on this bench, and its model a patch on the reference
-model; ``hacc_eco`` runs them on the patched RTL, and ``make eco-model-test`` runs the patched model's 55
-cases. Every run reads ``ID`` as 0x4843_0101. In each of the 40 stuck-bit passes of ``bist``,
+Release 1.2's register map is part of this bench and of the reference model, whose own cases run in
+``make model-test``. At commit 57fc16f both were patches on release 1.1's, run on a patched copy of the
+RTL. Every run reads ``ID`` as 0x4843_0101. In each of the 40 stuck-bit passes of ``bist``,
 ``IRQ_STATUS`` must read 0x11 after the failing BIST, and ``irq`` must follow ``IRQ_ENABLE``; the failing
 test-mode BIST checks bits 0 and 4. The ``control`` run reads ``IRQ_ENABLE`` back at 0x15 and 0x0A.
 
@@ -189,8 +189,9 @@ checks that bits 0 and 4 are set on that edge. On that edge the run then checks:
 - a core reset during a failing BIST leaves both registers, ``STATUS``, ``BIST_DONE`` and ``BIST_FAIL`` at 0,
   ``irq`` low, and nothing set at the run's planned end.
 
-Sign-off's netlist simulation runs every bench run on the ECO's final netlist, so the failing BISTs that
-raise ``irq`` run there too. No drawn mutant of ``hacc_eco`` falls in the new logic.
+Sign-off's netlist simulation runs every bench run on the final netlists of both levels, so the failing
+BISTs that raise ``irq`` run there too. In release 1.2's sign-off of the patched top (commit 57fc16f) no
+drawn mutant fell in the new logic. The mutants of the head's top were not examined for it.
 
 Macro accesses
 --------------

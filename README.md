@@ -19,37 +19,43 @@ Run records and the run table are in `runs/`.
 
 Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32V_m40C with the
 SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
-are in `runs/`. The delivered design is **release 1.2**: the partition of release 1.1 (run part-spare5) and
-the top of release 1.1 (run top-spare5) changed on Metal1 to Metal3 with its spare cells (configuration
-`hacc_eco`, run record *Release 1.2: the metal-only change*). The sign-off figures come from run rel13,
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone beside the locked limits (run record *Release
-1.2*).
+are in `runs/`. The delivered design is **release 1.2** (commit 57fc16f): the partition of release 1.1
+(run part-spare5) and the top of release 1.1 (run top-spare5) changed on Metal1 to Metal3 with its spare
+cells (run record *Release 1.2: the metal-only change*). Its figures come from run rel13, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone beside the locked limits (run record *Release 1.2*), where the
+top was signed off as a patched copy of release 1.1's sources. The limits are release 1.3's, and the last
+column names the check that measures each figure at the head. The release 1.3 column is filled in from
+the final layouts.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, partition | 8.695 ns | setup +0.766 ns, hold +0.088 ns | partition sign-off, run rel13 |
-| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns; shift setup +2.601 ns | `hacc_eco` sign-off, run rel13; `make eco-timing` |
-| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | `make own-checks-eco` (*Flat timing and clock trees across the levels*), run rel13 |
-| latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | bench run `workload` |
-| matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | bench run `workload` |
-| static IR at full load, partition | 0.6% | 0.067% on VDD, 0.026% on VSS | partition sign-off, run rel13 |
-| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | `hacc_eco` sign-off, run rel13 |
-| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | `make own-checks-eco`, run rel13 |
-| idle standard-cell power against full load | at most 15% | 14.1% | `make own-checks-eco`, run rel13 |
-| matching-only block power against full load | at most 35% | 10.7% | same |
-| channels between partitions | at most 30 um | 29.76 um | same |
-| partition utilization | 53% +/- 1 at the outline | 53.9% placed, 54.9% routed | floorplan check, partition sign-off |
-| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone; a failing BIST sets `IRQ_STATUS[4]` and raises `irq` | sign-off gatesim of `hacc_partition` and `hacc_eco`, run rel13 (bench run `bist`) |
-| partition cells | 30,000 | 7,230 logic cells | *First synthesis and the choice of SAD_ELEMENTS* |
-| top cells | 32,000 | 20,699 cells after synthesis of the patched RTL | `hacc_eco` sign-off |
-| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,363 of them spare and 17 used by release 1.2 | `make own-checks-eco` (*Placed cells by class*), run rel13 |
-| spare groups within reach of every placed logic cell | 150 um (partition), 250 um (top) | 140.79 um with 45 groups, 245.67 um with 112 | `make own-checks-eco` (*Spare cells and decap*) |
-| metal-only change | no cell added, removed, moved or resized; base layers frozen | 0, 0, 0, 0; 45 nets rerouted (the change list); Metal1, Via1, Metal2, Via2 and Metal3 changed, every other layer equal to release 1.1 | `hacc_eco` frozen check and goals, run rel13 |
-| coverage, lines and branches | 90% | top 99.4% / 99.0% (patched RTL), partition 100% / 100% | sign-off, run rel13 |
-| mutants, all / control logic | 26 of 30 / 14 of 20 | top 28 / 18 (patched RTL; survivors proved by `make prove-mutants-eco`), partition 30 / 20 | sign-off, run rel13 |
+| target | limit | release 1.2, run rel13 | release 1.3 | measured by |
+|---|---|---|---|---|
+| core clock, partition | 8.695 ns | setup +0.766 ns, hold +0.088 ns | | partition sign-off |
+| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns; shift setup +2.601 ns | | top sign-off |
+| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | | `make own-checks` (*Flat timing and clock trees across the levels*) |
+| latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | | bench run `workload` |
+| matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | | bench run `workload` |
+| block power at full load, typical corner | 232.0 mW | 239.05 mW | | top sign-off |
+| partition power at full load, typical corner | 51.0 mW | 51.85 mW (run pb12) | | partition sign-off |
+| static IR at full load, partition | 0.6% | 0.067% on VDD, 0.026% on VSS | | partition sign-off |
+| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | | top sign-off |
+| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | | `make own-checks` |
+| idle standard-cell power against full load | at most 11% (15% in release 1.2) | 14.1% | | `make own-checks` |
+| matching-only block power against full load | at most 35% | 10.7% | | `make own-checks` |
+| channels between partitions | at most 30 um | 29.76 um | | `make own-checks` |
+| partition utilization | 53% +/- 1 at the outline | 53.9% placed, 54.9% routed | | floorplan check, partition sign-off |
+| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone; a failing BIST sets `IRQ_STATUS[4]` and raises `irq` | | sign-off gatesim of both levels (bench run `bist`) |
+| partition cells | 30,000 | 7,230 logic cells (*First synthesis and the choice of SAD_ELEMENTS*) | | synthesis of the partition |
+| top cells | 32,000 | 20,699 cells after synthesis of the patched RTL | | top sign-off |
+| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,363 of them spare and 17 used by release 1.2 | | `make own-checks` (*Placed cells by class*) |
+| spare groups within reach of every placed logic cell | 150 um (partition), 250 um (top) | 140.79 um with 45 groups, 245.67 um with 112 | | `make own-checks` (*Spare cells and decap*) |
+| hand-off LEF of each level | outline and pins of release 1.2 | the top's equal to release 1.1's | | `make check-handoff` |
+| coverage, lines and branches | 90% | top 99.4% / 99.0% (patched RTL), partition 100% / 100% | | sign-off |
+| mutants, all / control logic | 26 of 30 / 14 of 20 | top 28 / 18 (patched RTL, survivors proved at commit 57fc16f), partition 30 / 20 | | sign-off; survivors by `make prove-mutants` |
 
-Release 1.1 is commit 768d061 and release 1.0 commit 3eb8456; their figures stand in their run records
-(*Release 1.1*, *Release 1.0*).
+Release 1.2 was a metal-only change: no cell added, removed, moved or resized, 45 nets rerouted, and only
+Metal1 to Metal3 and their vias changed against release 1.1, as its sign-off's frozen check held in run
+rel13. Release 1.3 builds new base layers and has no such target. Release 1.1 is commit 768d061 and
+release 1.0 commit 3eb8456; their figures stand in their run records (*Release 1.1*, *Release 1.0*).
 
 ## Status
 
@@ -62,8 +68,8 @@ checks judge on both levels, flat timing across the levels passes (setup +0.262 
 +0.070 ns), and the partition's mean clock arrival is release 1.2's. The block takes
 233.79 mW by sign-off's figures (goal 232.0 mW) and the idle ratio is 11.6% (target 11.0%), so both
 are still missed. The run record *Power recovery for
-release 1.3* gives the breakdown, every candidate and what is open. The targets table below is release
-1.2's, the delivered design.
+release 1.3* gives the breakdown, every candidate and what is open. The targets table above sets
+release 1.3's limits beside release 1.2's figures.
 
 **Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
 interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`), `ID` 0x4843_0101, and a spare `buf_4` at the `scan_in[9]`
@@ -123,11 +129,13 @@ the tools named in [tools/README.rst](tools/README.rst), which also lists their 
 runs each step.
 
 Release 1.2's hand-off (the top's views from the ECO's database, its LEF compared with 1.1's, the spare
-list with the used spares marked, and the partition's views of 1.1) is rebuilt from commit 57fc16f with
-`make handoff-eco`. `make handoff` writes the views of both levels into `build/handoff` (GDS, LEF, Liberty of
-mode func at three corners and of mode shift at slow and fast, netlists with and without supply pins, SPEF, SDC by mode, the scan chain list and a
-spare list of each level and a manifest of checksums) and holds them to each other; the integration notes in `doc/` say how to use
-them. `make handoff-budgets` reads the models back against sign-off's port slacks and lists each
+list with the used spares marked, and the partition's views of 1.1) is rebuilt from commit 57fc16f.
+`make handoff` writes hand-off 1.3 of both levels into `build/handoff` (GDS, LEF, Liberty of mode func at
+three corners and of mode shift at slow and fast, netlists with and without supply pins, SPEF, SDC by
+mode, the scan chain list and a spare list of each level, and a manifest of checksums that names the
+release). It holds the views to each other, and each LEF's outline and pins to release 1.2's, which are
+committed as tables in `tests/cases/handoff_1.2`; `make check-handoff-fails` runs those checks on bad
+views. The integration notes in `doc/` say how to use them. `make handoff-budgets` reads the models back against sign-off's port slacks and lists each
 input's difference by its pin load; `make handoff-port-path PORT=<port>` prints one port's paths in the
 netlist and in the model.
 
