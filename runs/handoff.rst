@@ -252,6 +252,107 @@ The func models at slow and typical show the same bands (``rst_n`` aside); at fa
 differs by 0.034 ns. The buffer's place is a fact of the release 1.1 layout, which stays as it is; the
 integration notes give the port's load and the hold to leave (review row D12).
 
+Release 1.3 (run handoff13-head)
+--------------------------------
+
+Hand-off 1.3 holds both levels on their new base layers. ``make handoff`` now builds it from ``build/``
+alone, the manifest names release 1.3, and the make files keep nothing of release 1.2's patch
+configuration. Release 1.3 must keep release 1.2's outlines and pins, so each level's LEF is compared
+with release 1.2's and the comparison is a hand-off file of its own (``LEVEL.lef_compare.txt``). The
+same comparison runs again in ``make check-handoff``.
+
+Release 1.2's LEFs enter as committed tables (``tests/cases/handoff_1.2``), one row an item: the macro's
+outline keys, each pin with its direction, use, shape, port shapes and antenna lines, the obstruction
+shapes and any line that fits none of those. ``scripts/lef_compare.py table`` wrote them, and ``make
+handoff-lef-tables`` writes them again from a build of commit 57fc16f. The top's LEF came from a rebuild
+of that commit, where the top's abstract was written for the patched top's hand-off alone (the LEF
+target with ``HANDOFF_TOP=hacc_eco``, 6 s). The partition's is release 1.1's view in the same build. Each
+table names its source LEF and that LEF's SHA-256 in its header. A table row that does not parse stops
+the comparison, and so does a table of another macro.
+
+Run handoff13-head ran on commit b198417 with a clean tree, on the head's layouts and their sign-off
+outputs in ``build/signoff`` (the flow inputs of commit ef3bed1, which the commits of this section do
+not change)::
+
+    make handoff-clean handoff
+    make check-handoff
+    make check-handoff-fails
+
+From an empty ``build/handoff`` the hand-off took 58 s on 3 threads. The manifest lists 38 files, the 36
+views and both comparisons, and says ``tree clean`` and ``release 1.3``. ``make check-handoff`` passed on
+both levels in 7 s:
+
+::
+
+    PASS hand-off hacc_partition: ports, directions, buses, supplies, scan timing in shift and outline agree
+    PASS hand-off hacc: ports, directions, buses, supplies, scan timing in shift and outline agree
+    PASS hacc_partition spare list: 699 cells in 45 groups and 8 clock gates, clocks clk
+    PASS hacc spare list: 1707 cells in 112 groups and 9 clock gates, clocks clk, hclk
+    PASS lef compare hacc_partition: outline and pins equal; antenna data differs at 221 pins, obstructions on 0 layers, 0 other lines
+    PASS lef compare hacc: outline and pins equal; antenna data differs at 159 pins, obstructions on 0 layers, 0 other lines
+
+``make check-handoff-fails`` passed in 8 s. Besides the earlier bad views, each level's LEF with one pin
+moved 0.48 um east along the north edge (``rst_n`` of the top, ``clk`` of the partition) failed against
+release 1.2's, and a table with one row cut short failed to parse:
+
+::
+
+    FAIL pin rst_n: shapes ['Metal4 RECT 2491.05 2493.6 2491.35 2494.8'] before, ['Metal4 RECT 2491.53 2493.6 2491.83 2494.8'] after
+    FAIL pin clk: shapes ['Metal4 RECT 915.21 1476.78 915.51 1477.98'] before, ['Metal4 RECT 915.69 1476.78 915.99 1477.98'] after
+    FAIL lef compare hacc: .../check_bad/hacc.lef.tsv line 10 is not a table row: pin clk INPUT SIGNAL - Metal4 RECT ...
+
+The LEFs against release 1.2's:
+
+=============================  ======================================  ======================================
+item                           hacc                                    hacc_partition
+=============================  ======================================  ======================================
+outline                        equal, 4,979.52 x 2,494.80 um           equal, 983.04 x 1,477.98 um
+pins, with direction, use and  equal, 1,086 (1,084 signal bits, VDD    equal, 266 (264 signal bits, VDD and
+shapes                         and VSS with six TopMetal2 taps each)   VSS)
+obstructions                   equal, one rectangle over the outline   equal, one rectangle over the outline
+                               on each layer, Metal1 to TopMetal2      on each layer, Metal1 to TopMetal1
+antenna data                   differs at 159 pins                     differs at 221 pins
+=============================  ======================================  ======================================
+
+The antenna data of a pin describes the wire and the cells behind it: the metal and cut area of the
+wire from the pin (``ANTENNAPARTIALMETALAREA``, ``...SIDEAREA``, ``...CUTAREA``), the gate area of the
+inputs that it reaches (``ANTENNAGATEAREA``), the diffusion of its driver or of a diode
+(``ANTENNADIFFAREA``) and the ratios that follow. The new base layers place and route those cells
+again, so the figures move while the pin stays. At the top they differ on every ``intensity_data`` bit
+(64), 30 of 32 ``hrdata`` bits, all 12 ``haddr`` bits, 8 of 32 ``hwdata`` bits, 25 of 26 scan ports and
+19 pins of the AHB and intensity controls, both clocks, both resets, ``scan_en``, ``test_mode``,
+``irq`` and the two histogram valids. Of the 896 histogram data pins on the south edge only one
+differs. For example ``intensity_data[0]`` now reaches a gate of 0.1807 um2 in place of 0.2132 um2, and
+``hrdata[0]``'s wire now climbs to Metal5 where release 1.2's stayed on Metal3:
+
+::
+
+    DIFFERENCE pin intensity_data[0] antenna, before: ANTENNAGATEAREA 0.213200 LAYER Metal5; ANTENNAMAXAREACAR 24.957787 LAYER Metal5; ...
+    DIFFERENCE pin intensity_data[0] antenna, after: ANTENNAGATEAREA 0.180700 LAYER Metal5; ANTENNAMAXAREACAR 28.157444 LAYER Metal5; ...
+    DIFFERENCE pin hrdata[0] antenna, before: ANTENNADIFFAREA 0.708600 LAYER Metal3; ANTENNAPARTIALMETALAREA 16.109000 LAYER Metal3; ...
+    DIFFERENCE pin hrdata[0] antenna, after: ANTENNADIFFAREA 0.708600 LAYER Metal5; ANTENNAPARTIALCUTAREA 0.036100 LAYER Via3; ...
+
+The top's largest area ratio goes from 195.72 (``scan_in[8]``) to 199.70 (``hwdata[6]``), its largest
+side-area ratio from 886.40 to 904.53, and its largest cut ratio stays 0.7991. In the partition 95 of 96
+``hist_in_data`` bits, 86 of 128 ``hist_out_data`` bits and most control pins differ. There the antenna
+diodes moved between input pins (six inputs gained an ``ANTENNADIFFAREA``, and three, ``bist_start``
+among them, lost theirs), and the largest area ratio rose from 492.9 (``bist_start``) to 744.7
+(``zone_weight[7]``). The chip never routes to the partition's pins, and sign-off's antenna check of the
+top covers those wires. The chip's own antenna check of its wires to the top must read the release 1.3
+LEF.
+
+Not checked in this run:
+
+- The release 1.2 top LEF of the tables was written again in a rebuild of commit 57fc16f and was not
+  compared with the LEF of run rel13's hand-off, whose checksum no record keeps. That rebuild's checkout
+  had uncommitted changes to the power and reset checks, which the abstract session does not read.
+- The spare lists mark no cell in use, since release 1.3 has no change list. The in-use rule of the
+  spare-list check is therefore not exercised by ``check-handoff-fails`` any more.
+- ``make handoff-budgets`` was not run on release 1.3, and no manifest of release 1.2 was at hand to list
+  the files that changed.
+- The layouts will be built again. Every figure of this section is the head's at commit ef3bed1, and the
+  run is to be repeated on the final layouts.
+
 Not built or not checked
 ------------------------
 
