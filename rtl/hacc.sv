@@ -185,6 +185,7 @@ module hacc #(
   hacc_regs u_regs (
     .clk               (clk),
     .rst_n             (rst_n_core),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -301,6 +302,7 @@ module hacc #(
   hacc_motion_store u_motion_store (
     .clk       (clk),
     .rst_n     (rst_n_core),
+    .scan_en   (scan_en),
     .test_mode (test_mode),
     .bist_busy (bist_busy),
     .rd_en     (rd_en),

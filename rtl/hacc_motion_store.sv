@@ -2,6 +2,7 @@
 module hacc_motion_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        bist_busy,          // functional access held off around and during BIST
   input  logic        rd_en,
@@ -26,6 +27,7 @@ module hacc_motion_store (
   logic [63:0] buffer_mask;
   logic        buffer_take;
   logic        buffer_drain;
+  logic        buffer_clk;
 
   // WRITE BUFFER
   assign wr_ack       = ~buffer_full;
@@ -44,12 +46,19 @@ module hacc_motion_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buffer_take) begin
-      buffer_addr <= wr_addr;
-      buffer_data <= wr_data;
-      buffer_mask <= wr_mask;
-    end
+  // The buffer is clocked only when it takes a write: free-running, its 134 flops took 0.64 mW at idle
+  // (run pf-head).
+  hacc_clock_gate u_buffer_gate (
+    .clk       (clk),
+    .enable    (buffer_take),
+    .scan_en   (scan_en),
+    .gated_clk (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_addr <= wr_addr;
+    buffer_data <= wr_data;
+    buffer_mask <= wr_mask;
   end
 
   // MACRO

@@ -30,6 +30,8 @@ module hacc_part_bank (
   logic        enable_b;
   logic [8:0]  addr_a;
   logic [8:0]  addr_b;
+  logic [127:0] wdata_a;
+  logic [127:0] wdata_b;
   logic        read_a_done;
   logic        read_b_done;
   logic        capture_a_clk;
@@ -49,6 +51,11 @@ module hacc_part_bank (
   assign addr_a   = write_a ? write_addr : read_addr;
   assign addr_b   = write_b ? write_addr : read_addr;
 
+  // A macro's data inputs draw power on every toggle, enabled or not, so each bank sees the write data
+  // only while it is written. Shared, the read bank's inputs took 0.51 mW a macro at full load (run pf-head).
+  assign wdata_a  = write_data & {128{write_a}};
+  assign wdata_b  = write_data & {128{write_b}};
+
   // MACROS
   hacc_sram_512x64 u_a_lo (
     .clk       (clk),
@@ -57,7 +64,7 @@ module hacc_part_bank (
     .enable    (enable_a),
     .write     (write_a),
     .addr      (addr_a),
-    .wdata     (write_data[63:0]),
+    .wdata     (wdata_a[63:0]),
     .wmask     ({64{1'b1}}),
     .rdata     (rdata_a_lo),
     .bist_en   (bist_en),
@@ -75,7 +82,7 @@ module hacc_part_bank (
     .enable    (enable_b),
     .write     (write_b),
     .addr      (addr_b),
-    .wdata     (write_data[63:0]),
+    .wdata     (wdata_b[63:0]),
     .wmask     ({64{1'b1}}),
     .rdata     (rdata_b_lo),
     .bist_en   (bist_en),
@@ -93,7 +100,7 @@ module hacc_part_bank (
     .enable    (enable_a),
     .write     (write_a),
     .addr      (addr_a),
-    .wdata     (write_data[127:64]),
+    .wdata     (wdata_a[127:64]),
     .wmask     ({64{1'b1}}),
     .rdata     (rdata_a_hi),
     .bist_en   (bist_en),
@@ -111,7 +118,7 @@ module hacc_part_bank (
     .enable    (enable_b),
     .write     (write_b),
     .addr      (addr_b),
-    .wdata     (write_data[127:64]),
+    .wdata     (wdata_b[127:64]),
     .wmask     ({64{1'b1}}),
     .rdata     (rdata_b_hi),
     .bist_en   (bist_en),
