@@ -63,3 +63,9 @@ top-g8,2026-12-24,hacc,final,03ec11b,13,-0.508,,-0.058,,,,,on part-g8; 28.55 mW;
 top-noins,2026-12-24,hacc,final,1e9e738,13,0.286,0.000,0.046,,,,,top tree ignores the sinks' insertion delays; rst_n passes; clocks fails (port registers up to 1.39 ns before the mean); 28.33 mW; not kept
 top-bal,2026-12-24,hacc,final,32543a3,13,-0.004,,0.076,,,,,on part-g8; the top's spare gates left in the tree builder's balance; registers at a mean of 3.19 ns in the flow; 28.75 mW; the head's top
 top-d1000s,2026-12-24,hacc,final,ad0c30d,13,0.204,0.000,0.074,,,,,as top-bal with CTS_BUF_DISTANCE 1000; every top slack met; clocks pass; 28.62 mW; block 233.79 mW; idle 11.6% by the power check; the head's top
+pf-head,2026-12-24,hacc,final,c156529,13,,,,,,,,register ranking on the head's layouts (part-g8 with top-d1000s): the top's weight table 0.64 mW and counters 0.56 mW and motion write buffer 0.64 mW take 1.84 of the top's 2.94 mW of flop power at idle; a partition's read bank's SRAM data inputs toggle with the write data (0.51 mW a macro)
+part-t24,2026-12-24,hacc_partition,final,ef3bed1,13,0.745,0.000,0.083,,,,,as part-g8 with a clock tree of inv_2 and inv_4 only; 51.07 mW; mean clock arrival at slow 2.219 ns, later than release 1.2's 2.109 ns; not kept
+part-bi1,2026-12-24,hacc_partition,final,091ad01,13,0.831,0.000,0.075,,,,,each bank's SRAM data inputs see the write data only while it is written; 50.05 mW; mean clock arrival at slow 1.901 ns
+top-cg1,2026-12-24,hacc,final,091ad01,13,0.090,0.000,0.059,,,,,top's weight table counters and motion write buffer behind clock gates; on part-g8; own power 25.91 mW; idle 8.05 of 90.33 mW (8.9%) by the power check; rst_n recovery +0.090 ns
+part-bi2,2026-12-25,hacc_partition,final,091ad01,13,0.685,0.000,0.078,,,,,as part-bi1 with a spare gate that finds no early enough net moved to the earliest net with room; 50.04 mW; mean clock arrival at slow 1.928 ns; latest spare flop 2.111 ns (2.697 ns in part-bi1); setup on rst_n to hist_out_data
+top-cg2,2026-12-25,hacc,final,091ad01,13,0.241,0.000,0.080,,,,,top-cg1's RTL on part-bi2; own power 25.89 mW; block 226.06 mW by sign-off's figures; every top slack met; clocks pass

@@ -157,14 +157,21 @@ dict for {name source} $spare_gate_sources {
   if {$late > 0} {
     set best ""
     set best_early ""
+    set earliest ""
+    set earliest_arrival ""
     foreach candidate $trees($source) {
       lassign $candidate net x y
       set driver [driver_of $net]
       if {$driver eq "" || ![is_tree_cell [$driver getInst]] || [loads $net] >= 8} continue
       set early [arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+      if {$earliest_arrival eq "" || $early < $earliest_arrival} { set earliest $candidate; set earliest_arrival $early }
       if {$early > $attached - $late - $::env(HACC_SPARE_GATE_MARGIN)} continue
       if {$best_early eq "" || $early > $best_early} { set best $candidate; set best_early $early }
     }
+    # No net with room is early enough: the earliest one still gains what it can. A gate left deep in
+    # the tree kept its flops 0.8 ns after the mean, and the partition's view gave that as its latest
+    # arrival (run part-bi1).
+    if {$best eq "" && $earliest ne "" && $earliest_arrival < $attached} { set best $earliest }
     if {$best ne ""} {
       lassign $best net x y
       $gate setLocation $x $y
