@@ -57,11 +57,14 @@ read_spef $top_spef
 foreach cell $instances {
   read_spef -path [get_full_name $cell] $block_spef
 }
-# Every driver but a top-level port (some inputs are unread) and an output left open (the spare
-# gates') must be annotated.
+# Every driver but a top-level port (some inputs are unread) and an output left open must be
+# annotated. Open are the spare gates' outputs and ties, and a tie whose load a change moved away,
+# which keeps a net without wiring.
 proc is_open {driver} {
   set pin [get_pins -quiet $driver]
-  expr {[llength $pin] == 1 && [$pin net] eq "NULL"}
+  if {[llength $pin] != 1} { return 0 }
+  set net [$pin net]
+  expr {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] == 1}
 }
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated

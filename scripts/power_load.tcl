@@ -56,11 +56,12 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
         $annotation -> unannotated listed partial]} {
   fail "no parasitic annotation report"
 }
-# An output left open (the spare gates') drives no wire and has nothing to annotate.
+# An output left open drives no wire and has nothing to annotate: the spare gates' outputs and ties,
+# and a tie whose load a change moved away, which keeps a net alone.
 set inner {}
 foreach name [lsearch -all -inline [lmap name [split $listed \n] { string trim $name }] */*] {
   set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1 && [$pin net] eq "NULL"} continue
+  if {[llength $pin] == 1 && ([$pin net] eq "NULL" || [llength [get_pins -quiet -of_objects [$pin net]]] == 1)} continue
   lappend inner $name
 }
 puts "POWER parasitics missing on $unannotated drivers, [llength $inner] of them inside the design, partial on $partial"
