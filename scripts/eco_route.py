@@ -439,7 +439,7 @@ def read_plan(path):
             if fields[0] == "net":
                 continue
             row = dict(zip(PLAN_FIELDS, fields))
-            if len(fields) != len(PLAN_FIELDS) or row["mode"] not in ("whole", "stub", "cut", "prune"):
+            if len(fields) != len(PLAN_FIELDS) or row["mode"] not in ("whole", "stub", "cut", "prune", "clear"):
                 raise DefError(f"{path}: unreadable plan row: {line.strip()}")
             plan[row["net"]] = row
     return plan
@@ -461,7 +461,11 @@ def plan(args):
             if pin in pins:
                 raise DefError(f"{pin} is still on {name} in the patched DEF")
         items = [Item(text, tech) for text in design.items(name)]
-        if kind == "new":
+        if kind == "rewired" and len(pins) < 2:
+            # A tie left with its output alone, once its load has moved to the other tie, keeps no wiring.
+            rows[name] = dict(mode="clear", scratch_pins="-", target="-", old_from="-", removed="-")
+            print(f"{name}: clear, {len(items)} old items removed, {len(pins)} pin left")
+        elif kind == "new":
             if items:
                 raise DefError(f"new net {name} has wiring")
             rows.setdefault(name, dict(mode="whole", scratch_pins="*", target="-", old_from="-", removed="-"))
@@ -537,7 +541,7 @@ def assemble(design, rows, routed=None):
                 raise DefError(f"{name}: removed items beyond the {len(old)} of {row['old_from']}")
             old = [item for i, item in enumerate(old) if i not in removed]
         new = []
-        if routed is not None and row["mode"] != "prune":
+        if routed is not None and row["mode"] not in ("prune", "clear"):
             if name not in routed.nets:
                 raise DefError(f"net {name} is missing from the routed DEF")
             new = routed.items(name)

@@ -12,17 +12,19 @@ declare -A expect=(
   [count]="nets with wiring changed from the patched DEF"
   [format]="equals the spliced DEF"
   [components]="COMPONENTS equal to the base"
+  [unmoved]="nets with wiring changed from the patched DEF"
 )
 
 rm -rf "$BAD_DIR"
 failed=0
-for case in metal4 unchanged open short antenna count format components; do
+for case in metal4 unchanged open short antenna count format components unmoved; do
   work=$BAD_DIR/$case
   mkdir -p "$work"
   file=$(python3 -c "import sys; sys.path.insert(0, 'scripts'); import eco_route_bad; print(eco_route_bad.CASES['$case'][0])")
   status=0
   if [ "$file" = routed.def ]; then
-    python3 scripts/eco_route_bad.py "$case" --good "$ROUTE_DIR/routed.def" --out "$work/routed.def" > "$work/case.log" || exit 1
+    python3 scripts/eco_route_bad.py "$case" --good "$ROUTE_DIR/routed.def" --plan "$ROUTE_DIR/plan.tsv" --patched "$ECO_DIR/patched.def" \
+      --out "$work/routed.def" > "$work/case.log" || exit 1
     python3 scripts/eco_route.py splice --patched "$ECO_DIR/patched.def" --routed "$work/routed.def" \
       --plan "$ROUTE_DIR/plan.tsv" --out "$work/spliced.def" --wiring "$work/wiring.tsv" > "$work/splice.log" 2>&1 || status=1
     ECO_PATCHED_DB=$ECO_DIR/patched.odb ECO_WIRING=$work/wiring.tsv ECO_PLAN=$ROUTE_DIR/plan.tsv ECO_DIR=$work \
@@ -31,8 +33,8 @@ for case in metal4 unchanged open short antenna count format components; do
       --spliced "$work/spliced.def" --changes "$ECO_DIR/changes.tsv" --plan "$ROUTE_DIR/plan.tsv" \
       --lef $LEFS > "$work/check.log" 2>&1 || status=1
   else
-    python3 scripts/eco_route_bad.py "$case" --good "$ECO_DIR/final.def" --patched "$ECO_DIR/patched.def" \
-      --out "$work/final.def" > "$work/case.log" || exit 1
+    python3 scripts/eco_route_bad.py "$case" --good "$ECO_DIR/final.def" --plan "$ROUTE_DIR/plan.tsv" \
+      --patched "$ECO_DIR/patched.def" --base "$BASE_DEF" --out "$work/final.def" > "$work/case.log" || exit 1
     python3 scripts/eco_route.py check --base "$BASE_DEF" --patched "$ECO_DIR/patched.def" --final "$work/final.def" \
       --changes "$ECO_DIR/changes.tsv" --plan "$ROUTE_DIR/plan.tsv" --lef $LEFS > "$work/check.log" 2>&1 || status=1
   fi

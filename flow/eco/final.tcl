@@ -92,6 +92,14 @@ dict for {name row} $plan {
     check_fail "$name is not in the final database"
     continue
   }
+  if {[lindex $row 0] eq "clear"} {
+    if {[$net getWire] != "NULL"} {
+      check_fail "$name keeps wiring with [llength [net_terms $net]] pins"
+    } else {
+      puts "ECO: $name keeps [llength [net_terms $net]] pins and no wiring"
+    }
+    continue
+  }
   set shapes {}
   foreach term [net_terms $net] {
     if {[$term getTypeName] eq "dbBTerm"} {

@@ -23,7 +23,7 @@ set routed {}
 set temporary 0
 dict for {name row} $plan {
   lassign $row mode scratch_pins target
-  if {$mode eq "prune"} {
+  if {$mode in {prune clear}} {
     continue
   }
   set net [$block findNet $name]
