@@ -509,14 +509,19 @@ run.
      - Each spare gate has a tielo of its own on ``GATE`` and a tiehi beside it that drives nothing; an
        ECO moves ``GATE`` from one to the other.
      - sign-off's electrical check on the base layouts (passes on part-g7) and on the ECO rehearsal
-       (not run)
+       (passes, run eco13)
      - open
    * - F2
      - A release just under a locked power goal leaves the first metal-only ECO that opens a spare gate
        failing that goal, with nothing on metal to win the power back.
      - serious
      - Release 1.3 stays below each goal by at least the power that one spare region adds at its level.
-     - the ECO rehearsal at the top and a power run with one partition region on (neither run yet)
+     - the ECO rehearsal at the top and one region at a time on at both levels (runs eco13 and
+       eco13-pw, run record *Release 1.3: the ECO rehearsal*): a top region adds up to 0.451 mW, at
+       full load and at idle alike, and a partition region up to 0.123 mW in each instance, 0.493 mW
+       for the block since a partition change opens all four. The room is 0.451 mW under the block's
+       goal for a top change, 0.493 mW for a partition change, and 0.123 mW under the partition's goal.
+       Neither goal is met even without a region (233.79 and 51.29 mW against 232.0 and 51.0 mW).
      - open
    * - F3
      - A saving that acts only during the burst raises the idle ratio, and spare gates on a partition's

@@ -320,11 +320,93 @@ GDS contents
   with their chains and hold in functional mode. The spare lists give each gate and its two ties as rows
   of their own, and each group's flop the gate that clocks it (``clock_gate``). A change that uses a
   spare flop moves its gate's ``GATE`` from the tielo to the tiehi, which starts that region's spare
-  clocks alone. The release 1.3 layouts are not built yet.
+  clocks alone (Spare flops in a metal-only change).
 - No metal or active density fill, no seal ring and no pads. The chip must add density fill over the
   block, or run the kit's fill with the block's area open to it, and check density across the die. The
   block's own DRC ran without the kit's extra rules (590 KLayout rules), and its LVS treated the
   partitions and SRAMs as black boxes.
+
+Spare flops in a metal-only change
+==================================
+
+From release 1.3 a spare flop is clocked only while its region's spare clock gate is on. A change that
+uses one must turn on the gate that the spare list gives in the flop's ``clock_gate`` column, in the
+same metal-only change that wires the flop's data, reset and output:
+
+- ``GATE`` of ``spare_gate_NN`` leaves the tielo's net ``spare_gate_NN_enable`` for a new net,
+  ``spare_gate_NN_enable_high``, on the output of ``spare_gate_NN_tiehi`` beside it. The tielo keeps
+  its net alone, without wiring.
+- Both nets are routed again on Metal1 to Metal3 with Via1 and Via2, a few microns of wire. No cell
+  is placed, removed, moved or resized, since the gate, its region's tree and the flops' clock pins
+  are already in the base layers.
+- Every spare flop of the region starts at once, in functional mode too, and so does the region's
+  tree. The flops that the change leaves unused keep their tied inputs and hold their value.
+
+A partition has a single layout, so a change in it opens the region in all four instances.
+
+``make eco-rehearsal`` makes this change on the top that ``build/hacc`` holds and writes its DEF, GDS
+and netlist into ``build/eco_rehearsal``. It picks the gate on ``clk`` with the largest region (the
+most tree cells, then the most spare flops) unless ``ECO_GATE=spare_gate_NN`` names one, and
+``ECO_CLOCK`` selects the clock. A change that also wires spare cells makes those edits in the same
+database ahead of the route, as release 1.2's change script did.
+
+Checks
+------
+
+Ahead of a whole sign-off run of the changed top, the change must pass:
+
+- the route's own check against the base, net by net and layer by layer (``make eco-rehearsal``):
+  only the change list's nets differ, only on Metal1 to Metal3 and their vias, with every pin of a
+  changed net joined, no design rule violation around them and no antenna violation;
+- sign-off's frozen check against the routed, filled database that the change started from, with
+  ports, pins, pin order, outline, placement, base layers and the clock tree kept, and Via3 to
+  TopMetal2 unchanged (configuration ``hacc_eco_rehearsal``);
+- sign-off's electrical, parasitics and clocks checks;
+- the goals of the change: ``cells_added`` exactly 1, which is the tiehi (it drove nothing before, and
+  the frozen check counts it as added once it drives ``GATE``), no cell removed, moved or resized, and
+  ``nets_rerouted`` equal to the change list's rows.
+
+The rehearsal on ``spare_gate_03`` of the head's top passed the frozen check (15 of 15 items), the
+electrical check (19 of 19), the parasitics and the clocks checks (run record *Release 1.3: the ECO
+rehearsal*, run eco13).
+
+Clock arrival
+-------------
+
+The top's spare gates stand in the tree builder's balance, and the constraints time every spare flop
+as clocked, so a gate turned on moves no arrival. At ``spare_gate_03``'s region the flops arrive with
+the registers around them (run eco13-clk, late rising edge, against the 653 registers on ``clk``
+within 250 um, most of them in ``u_partition3``). A partition region's arrival was not measured.
+
+===============  =========================  =========================
+corner           region, min/mean/max       around, min/mean/max
+===============  =========================  =========================
+slow_1p08V_125C  2.958 / 3.041 / 3.073 ns   2.974 / 3.044 / 3.204 ns
+fast_1p32V_m40C  1.257 / 1.291 / 1.304 ns   1.251 / 1.282 / 1.327 ns
+===============  =========================  =========================
+
+Power
+-----
+
+A region on adds the power of its gate's output, its tree and its flops' clock pins, at idle as at full
+load while its source clock runs. Figures at the typical corner from the bench's activity (run
+eco13-pw):
+
+=================================  ===============  ===============
+region on                          full load, mW    idle, mW
+=================================  ===============  ===============
+top, ``spare_gate_03`` (largest)   0.451            0.451
+top, the other eight               0.092 to 0.423   0.092 to 0.423
+partition, ``spare_gate_03``       0.123            0.123
+(largest), each instance
+partition, the other seven         0.025 to 0.113   0.025 to 0.113
+=================================  ===============  ===============
+
+The idle figures equal those at full load, because each gate's source clock runs while the block
+idles. A region on at the top raises the idle ratio of standard cells from 11.6% to 12.0%, and a
+partition change, which opens the region in all four instances, adds up to 0.493 mW to the block and
+takes the ratio to 12.1%. The power goals must leave that much room for the first change that uses
+a spare flop.
 
 Release 1.2
 ===========

@@ -225,6 +225,7 @@ Open
   flow's global route (STA-0103, several scenes) and was not used.
 - Scan-path hold from the top's spare flops is thin (+0.015 ns in top-g7) and failed in four top
   candidates (-0.058 ns in top-g8, between two spare flops).
-- The ECO rehearsal, hand-off 1.3, the full sign-off of either level and the release runs are not
-  started. The own checks learned the spare gates (F4) and were run on top-g1's outputs; they were not
+- The ECO rehearsal ran on the head's top (run record *Release 1.3: the ECO rehearsal*): one top
+  region on adds up to 0.451 mW, one partition region 0.123 mW an instance. Hand-off 1.3, the full
+  sign-off of either level and the release runs are not started. The own checks learned the spare gates (F4) and were run on top-g1's outputs; they were not
   run on part-g7.

@@ -63,3 +63,7 @@ top-g8,2026-12-24,hacc,final,03ec11b,13,-0.508,,-0.058,,,,,on part-g8; 28.55 mW;
 top-noins,2026-12-24,hacc,final,1e9e738,13,0.286,0.000,0.046,,,,,top tree ignores the sinks' insertion delays; rst_n passes; clocks fails (port registers up to 1.39 ns before the mean); 28.33 mW; not kept
 top-bal,2026-12-24,hacc,final,32543a3,13,-0.004,,0.076,,,,,on part-g8; the top's spare gates left in the tree builder's balance; registers at a mean of 3.19 ns in the flow; 28.75 mW; the head's top
 top-d1000s,2026-12-24,hacc,final,ad0c30d,13,0.204,0.000,0.074,,,,,as top-bal with CTS_BUF_DISTANCE 1000; every top slack met; clocks pass; 28.62 mW; block 233.79 mW; idle 11.6% by the power check; the head's top
+eco13,2026-12-24,hacc,eco,d71b743,13,,,,,,,,ECO rehearsal on top-d1000s: spare_gate_03 (17 flops; 22 tree cells) moved to its tiehi on Metal1 to Metal3; frozen 15/15; electrical 19/19; parasitics and clocks pass; cells_added 1 (the tiehi); 2 nets rerouted
+eco13-pw,2026-12-24,hacc,power,d71b743,13,,,,,,,,one spare region on at a time on eco13's netlist: top spare_gate_03 +0.451 mW at full load and idle (largest of 9); largest partition region +0.123 mW a partition instance
+eco13-clk,2026-12-24,hacc,eco,d71b743,13,,,,,,,,spare_gate_03's flops at a mean of 3.041 ns (slow) and 1.291 ns (fast) against 3.044 and 1.282 ns at the 653 clk registers within 250 um
+eco13-goals,2026-12-24,hacc,eco,922e508,13,,,,,,,,frozen 15/15 again; the change's five goals pass (cells_added exactly 1; nets_rerouted 2); the locked goals have no figure in a partial run

@@ -62,7 +62,10 @@ checks judge on both levels, flat timing across the levels passes (setup +0.262 
 +0.070 ns), and the partition's mean clock arrival is release 1.2's. The block takes
 233.79 mW by sign-off's figures (goal 232.0 mW) and the idle ratio is 11.6% (target 11.0%), so both
 are still missed. The run record *Power recovery for
-release 1.3* gives the breakdown, every candidate and what is open. The targets table below is release
+release 1.3* gives the breakdown, every candidate and what is open. An ECO rehearsal turned on one
+spare clock gate of the head's top by metal only and passed sign-off's frozen and electrical checks;
+one region on adds up to 0.451 mW at the top and 0.123 mW in a partition, which the power goals must
+leave room for (run record *Release 1.3: the ECO rehearsal*, runs eco13 and eco13-pw). The targets table below is release
 1.2's, the delivered design.
 
 **Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
@@ -121,6 +124,13 @@ levels' final DEF byte for byte and GDS record by record, less the GDS dates (re
 and rel12 equal). Synthesis, the router, the simulator and equivalence are run by
 the tools named in [tools/README.rst](tools/README.rst), which also lists their versions and which tool
 runs each step.
+
+`make eco-rehearsal` turns on one spare clock gate of the top that `build/hacc` holds, by metal only,
+into `build/eco_rehearsal`; `make eco-rehearsal-power eco-rehearsal-arrival` measure its region after
+`signoff run signoff/hacc_eco_rehearsal.toml --only frozen,electrical,parasitics,clocks --out
+build/signoff/eco_rehearsal_frozen`, and
+`make eco-rehearsal-fails` runs the rehearsal's checks on their bad inputs. No other target reaches
+them.
 
 Release 1.2's hand-off (the top's views from the ECO's database, its LEF compared with 1.1's, the spare
 list with the used spares marked, and the partition's views of 1.1) is rebuilt from commit 57fc16f with
