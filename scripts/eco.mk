@@ -102,7 +102,8 @@ ECO_SIGNOFF := build/signoff/eco_rehearsal_frozen
 ECO_CHECKS = $(CHECKS_DIR)/eco_rehearsal
 ECO_ACTIVITY = $(CHECKS_DIR)/power/hacc
 
-# region_power SIGNOFF_TOP OUT_DIR: the session on one top's sign-off outputs
+# region_power SIGNOFF_TOP OUT_DIR: the session on one top's sign-off outputs. The second
+# POWER_NETLISTS on the line overrides the power check's, which names the base's top.
 define region_power
 	mkdir -p $(2); \
 	$(call power_env,$(ECO_ACTIVITY),$(1)/parasitics/$(POWER_CORNER).spef,hacc_partition) \
