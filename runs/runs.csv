@@ -69,3 +69,7 @@ part-bi1,2026-12-24,hacc_partition,final,091ad01,13,0.831,0.000,0.075,,,,,each b
 top-cg1,2026-12-24,hacc,final,091ad01,13,0.090,0.000,0.059,,,,,top's weight table counters and motion write buffer behind clock gates; on part-g8; own power 25.91 mW; idle 8.05 of 90.33 mW (8.9%) by the power check; rst_n recovery +0.090 ns
 part-bi2,2026-12-25,hacc_partition,final,091ad01,13,0.685,0.000,0.078,,,,,as part-bi1 with a spare gate that finds no early enough net moved to the earliest net with room; 50.04 mW; mean clock arrival at slow 1.928 ns; latest spare flop 2.111 ns (2.697 ns in part-bi1); setup on rst_n to hist_out_data
 top-cg2,2026-12-25,hacc,final,091ad01,13,0.241,0.000,0.080,,,,,top-cg1's RTL on part-bi2; own power 25.89 mW; block 226.06 mW by sign-off's figures; every top slack met; clocks pass
+eco13,2026-12-24,hacc,eco,d71b743,13,,,,,,,,ECO rehearsal on top-d1000s: spare_gate_03 (17 flops; 22 tree cells) moved to its tiehi on Metal1 to Metal3; frozen 15/15; electrical 19/19; parasitics and clocks pass; cells_added 1 (the tiehi); 2 nets rerouted
+eco13-pw,2026-12-24,hacc,power,d71b743,13,,,,,,,,one spare region on at a time on eco13's netlist: top spare_gate_03 +0.451 mW at full load and idle (largest of 9); largest partition region +0.123 mW a partition instance
+eco13-clk,2026-12-24,hacc,eco,d71b743,13,,,,,,,,spare_gate_03's flops at a mean of 3.041 ns (slow) and 1.291 ns (fast) against 3.044 and 1.282 ns at the 653 clk registers within 250 um
+eco13-goals,2026-12-24,hacc,eco,922e508,13,,,,,,,,frozen 15/15 again; the change's five goals pass (cells_added exactly 1; nets_rerouted 2); the locked goals have no figure in a partial run
