@@ -5,6 +5,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 
 UTILIZATION = 53.0
 UTILIZATION_BAND = 1.0
@@ -96,14 +97,23 @@ class Check:
             self.faults.append(message)
 
     # UTILIZATION
-    def utilization(self, report, config):
+    # The band sizes the outline until it is frozen. From RTL freeze the limits hold the outline as a goal
+    # on die_area_um2, the die must lie within it, and the utilization that later RTL gives is reported.
+    def utilization(self, report, config, frozen):
         found = re.findall(r"Design area ([0-9.]+) um\^2", report)
         if not found:
             raise Failed("no design area in the placement report")
         x0, y0, x1, y1 = [float(v) for v in config["CORE_AREA"].split()]
         percent = 100 * float(found[-1]) / ((x1 - x0) * (y1 - y0))
-        self.expect(abs(percent - UTILIZATION) <= UTILIZATION_BAND,
-                    f"utilization {percent:.2f}% is outside {UTILIZATION} +/- {UTILIZATION_BAND}")
+        if frozen is None:
+            self.expect(abs(percent - UTILIZATION) <= UTILIZATION_BAND,
+                        f"utilization {percent:.2f}% is outside {UTILIZATION} +/- {UTILIZATION_BAND}")
+        else:
+            x0, y0, x1, y1 = [float(v) for v in config["DIE_AREA"].split()]
+            area = (x1 - x0) * (y1 - y0)
+            low, high = frozen
+            self.expect(low <= area <= high, f"die area {area:.0f} um2 is outside the frozen outline's {low} to {high}")
+            self.figures.append(f"outline frozen at {x1 - x0:.2f} x {y1 - y0:.2f} um")
         return percent
 
     # KEEP-OUTS
@@ -325,11 +335,23 @@ def check_top(check, design, config, root, sizes):
         check.expect(value in SAD_ELEMENTS, f"SAD_ELEMENTS is {value}, not one of {sorted(SAD_ELEMENTS)}")
 
 
+def frozen_outline(level, root):
+    """The die area goal of the level's limits, or None before the outline is frozen."""
+    with open(os.path.join(root, "signoff", f"{level}.limits.toml"), "rb") as handle:
+        limits = tomllib.load(handle)
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if not goals:
+        return None
+    if "min" not in goals[0] or "max" not in goals[0]:
+        raise Failed(f"the die area goal of {level} has no min and max")
+    return goals[0]["min"], goals[0]["max"]
+
+
 def check_level(level, def_path, report_path, config_path, root):
     check = Check(level)
     config = settings(config_path)
     design = parse_def(read(def_path))
-    percent = check.utilization(read(report_path), config)
+    percent = check.utilization(read(report_path), config, frozen_outline(level, root))
     platform = "/opt/orfs/flow/platforms/ihp-sg13g2"
     lefs = [os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
     lefs += config.get("ADDITIONAL_LEFS", "").split()
@@ -374,7 +396,7 @@ def main():
     for level, def_path, report, config in runs:
         try:
             check, percent = check_level(level, def_path, report, config, root)
-        except (Failed, AttributeError, KeyError, ValueError) as error:
+        except (Failed, AttributeError, KeyError, ValueError, OSError, tomllib.TOMLDecodeError) as error:
             print(f"FAIL {level}: cannot check: {error!r}")
             failed += 1
             continue
