@@ -369,12 +369,22 @@ $(addsuffix -early,$(FLOW_LEVELS)): %-early:
 check-floorplan:
 	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --build $(BUILD_DIR) --variant $(FLOW_VARIANT)
 
-# The same check on a partition with a turned bank, misplaced pins and no chains must fail.
-check-floorplan-fails:
+# The same check on a partition with a turned bank, misplaced pins and no chains must fail, and so must
+# the placed partition against a configuration whose die is 10.08 um wider than the frozen outline.
+check-floorplan-fails: hacc_partition-place
 	! python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level hacc_partition \
 		--def $(PROJECT_ROOT)/tests/cases/floorplan_bad/hacc_partition.def \
 		--report $(PROJECT_ROOT)/tests/cases/floorplan_bad/3_5_place_dp.log \
 		--config $(PROJECT_ROOT)/flow/hacc_partition/config.mk
+	mkdir -p $(BUILD_DIR)/floorplan_bad
+	sed 's/^export DIE_AREA = 0 0 983.04 /export DIE_AREA = 0 0 993.12 /' $(PROJECT_ROOT)/flow/hacc_partition/config.mk \
+		> $(BUILD_DIR)/floorplan_bad/config.mk
+	! grep -q '983.04 1477.98' $(BUILD_DIR)/floorplan_bad/config.mk
+	! python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level hacc_partition \
+		--def $(BUILD_DIR)/hacc_partition/placed.def \
+		--report $(BUILD_DIR)/hacc_partition/flow/logs/ihp-sg13g2/hacc_partition/$(FLOW_VARIANT)/3_5_place_dp.log \
+		--config $(BUILD_DIR)/floorplan_bad/config.mk > $(BUILD_DIR)/floorplan_bad/check.log
+	grep 'die area .* is outside the frozen outline' $(BUILD_DIR)/floorplan_bad/check.log
 
 # The stage check on constraints with an unmatched port and missing output delays must fail.
 check-stage-fails: hacc_partition-gp
