@@ -87,7 +87,10 @@ module hacc_regs (
 
   // COUNTERS
   // A clearing write wins over an increment in the same cycle. Each counter is clocked only when it
-  // clears or counts: free-running, the counters' 112 flops took 0.56 mW at idle (run pf-head).
+  // clears or counts: free-running, the counters' 112 flops took 0.56 mW at idle (run pf-head). The
+  // gates of the counters and the weight table also open during reset, so that these registers see
+  // clock edges while the reset is low, as every free-running register does; a simulation that starts
+  // with the reset already low has no reset edge to clear them.
   assign counter_event = {burst_pulse, frame_pulse, short_frame_pulse, overrun_pulse, short_burst_pulse, noset_pulse, late_pulse};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
@@ -97,7 +100,7 @@ module hacc_regs (
 
     hacc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (counter_clear[i] | (counter_event[i] & (counter[i] != 16'hffff))),
+      .enable    (~rst_n | counter_clear[i] | (counter_event[i] & (counter[i] != 16'hffff))),
       .scan_en   (scan_en),
       .gated_clk (counter_clk)
     );
@@ -121,7 +124,7 @@ module hacc_regs (
 
     hacc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write & (access_address == 10'(16 + i))),
+      .enable    (~rst_n | (write & (access_address == 10'(16 + i)))),
       .scan_en   (scan_en),
       .gated_clk (weight_clk)
     );
