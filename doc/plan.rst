@@ -495,6 +495,16 @@ idle / full load, cells       well under 15%      stage and top unit gates close
 
 The macro figures rest on the typical SRAM Liberty and are estimates until the bench runs measure them.
 
+Release 1.3 lowers the power by what a measured breakdown of release 1.2 showed (run record *Power
+recovery for release 1.3*):
+
+- Every spare flop is clocked through a spare clock gate, which is held off in functional mode and
+  passes the clock in shift mode (section Spare cells and decap).
+- The top's weight table, event counters and motion store write buffer are clocked only when they
+  load, and while the core reset is low.
+- A macro's data inputs draw power on every toggle, enabled or not, so each bank's macros see the write
+  data only while that bank is written.
+
 Spare cells and decap
 =====================
 

@@ -99,19 +99,19 @@ Partition candidates, each from the same RTL, with sign-off's parasitics, slack,
 checks (power at typical on the bench's full-load window). Mean and latest clock arrival are at slow,
 over the registers other than spare flops, from sign-off's parasitics.
 
-==========  =====================================================  ==========  ========  =======  =======
-Run         Spare gates and tree                                   Power (mW)  Setup     Hold     Mean
-==========  =====================================================  ==========  ========  =======  =======
-pb12        release 1.2, spare flops on their neighbours' clocks   51.85       +0.766    +0.088   2.109
-part-g1     12 groups a gate on a gated branch, balanced           52.25       +0.755    +0.082
-part-g2     root gate's net, balanced                              52.12       +0.586    +0.029
-part-g3     as part-g1 with a tree of buf_2 and buf_4 only         51.20       +0.720    +0.083
-part-g4     gated branch, off the builder, inverter tree chosen    51.09       fails fanout and port skew
-part-g5     as part-g4 with spare flops kept off chain ends        51.68       +0.625    +0.089
-part-g6     root gate's net, off the builder, inverter list        51.12       +0.689    +0.046   2.406
-part-g7     as part-g6 with six groups a gate                      51.31       +0.602    +0.063   2.167
-part-g8     as part-g7, a moved gate stands beside its new net     51.29       +0.871    +0.070   2.109
-==========  =====================================================  ==========  ========  =======  =======
+=======  ===============================================================================  ==========  ======  ======  =====
+Run      Spare gates and tree                                                             Power (mW)  Setup   Hold    Mean
+=======  ===============================================================================  ==========  ======  ======  =====
+pb12     release 1.2, spare flops on their neighbours' clocks                             51.85       +0.766  +0.088  2.109
+part-g1  12 groups a gate on a gated branch, balanced                                     52.25       +0.755  +0.082
+part-g2  root gate's net, balanced                                                        52.12       +0.586  +0.029
+part-g3  as part-g1 with a tree of buf_2 and buf_4 only                                   51.20       +0.720  +0.083
+part-g4  gated branch, off the builder, inverter tree chosen; fails fanout and port skew  51.09       fails
+part-g5  as part-g4 with spare flops kept off chain ends                                  51.68       +0.625  +0.089
+part-g6  root gate's net, off the builder, inverter list                                  51.12       +0.689  +0.046  2.406
+part-g7  as part-g6 with six groups a gate                                                51.31       +0.602  +0.063  2.167
+part-g8  as part-g7, a moved gate stands beside its new net                               51.29       +0.871  +0.070  2.109
+=======  ===============================================================================  ==========  ======  ======  =====
 
 Trees built without looking at the data paths (``-no_timing``) were balanced to 76 to 104 ps but came
 out 2.3 to 2.7 ns late, and were not kept. The tree builder's own choices move the partition's latest
@@ -130,25 +130,25 @@ reference register was at 3.220 ns. In every candidate the partitions' latest ar
 ``rst_n`` recovery at the slow corner failed. Top candidates, each on the partition of the same row or
 on part-g7, with sign-off's parasitics, slack and power checks on the top:
 
-==============  ======================================================  ==========  ========  ========
-Run             Top tree                                                Power (mW)  Setup     Hold
-==============  ======================================================  ==========  ========  ========
-rel13           release 1.2                                             31.65       +0.092    +0.079
-top-g1          on part-g1; buf_8 and buf_16, 600 um, max skew 0.15     28.58       -0.376    +0.052
-top-g2          on part-g2                                              29.37       -0.457    +0.068
-top-g6          on part-g6                                              28.91       -0.428    -0.002
-top-g7          on part-g7                                              28.63       -0.261    +0.015
-top-d1000       on part-g7; 1,000 um between tree cells                 not run     -0.070    +0.059
-top-b4          on part-g7; buf_4 added to the tree's cells             27.48       -0.272    -0.109
-top-s30         on part-g7; max skew 0.3                                28.61       -0.464    -0.022
-top-d1000b4     on part-g7; 1,000 um and buf_4                         27.18       -0.579    +0.007
-top-d1400b4     on part-g7; 1,400 um and buf_4                          26.98       -0.318    +0.028
-top-g8          on part-g8                                              28.55       -0.508    -0.058
-top-noins       on part-g8; the builder ignores sinks' insertion        28.33       +0.286    +0.046
-top-bal         on part-g8; the top's spare gates left in the balance    28.75       -0.004    +0.076
-top-d1000s      as top-bal with 1,000 um between tree cells              28.62       +0.204    +0.074
-top-b4s         as top-bal with buf_4 among the tree's cells             not read    -0.625
-==============  ======================================================  ==========  ========  ========
+===========  ========================================================  ============  ==========  ======
+Run          Top tree                                                  Power (mW)    Setup       Hold
+===========  ========================================================  ============  ==========  ======
+rel13        release 1.2                                               31.65         +0.092      +0.079
+top-g1       on part-g1; buf_8 and buf_16, 600 um, max skew 0.15       28.58         -0.376      +0.052
+top-g2       on part-g2                                                29.37         -0.457      +0.068
+top-g6       on part-g6                                                28.91         -0.428      -0.002
+top-g7       on part-g7                                                28.63         -0.261      +0.015
+top-d1000    on part-g7; 1,000 um between tree cells                   not run       -0.070      +0.059
+top-b4       on part-g7; buf_4 added to the tree's cells               27.48         -0.272      -0.109
+top-s30      on part-g7; max skew 0.3                                  28.61         -0.464      -0.022
+top-d1000b4  on part-g7; 1,000 um and buf_4                         2  7.18       -  0.579    +  0.007
+top-d1400b4  on part-g7; 1,400 um and buf_4                            26.98         -0.318      +0.028
+top-g8       on part-g8                                                28.55         -0.508      -0.058
+top-noins    on part-g8; the builder ignores sinks' insertion          28.33         +0.286      +0.046
+top-bal      on part-g8; the top's spare gates left in the balance     28.75         -0.004      +0.076
+top-d1000s   as top-bal with 1,000 um between tree cells               28.62         +0.204      +0.074
+top-b4s      as top-bal with buf_4 among the tree's cells              not read      -0.625
+===========  ========================================================  ============  ==========  ======
 
 Every setup miss is ``rst_n`` (recovery of ``u_core_ready_sync`` and the reset bypass). The hold misses
 are scan paths from a top spare flop into a matcher row register, on the fast corner. With ``buf_4``
@@ -184,48 +184,128 @@ By class, against release 1.2: the top's clock tree fell from 9.53 to 6.72 mW at
 now hang on the root gate's net; its spare cells fell from 0.19 to 0.03 mW. Flops and logic did not
 change.
 
+Register ranking and RTL fixes
+------------------------------
+
+After the spare gates and the top's tree, the head (part-g8 with top-d1000s) still missed both power
+goals and the idle ratio (11.6%). The breakdown's flop class was ranked by register (run pf-head,
+``make power-breakdown``, which now also writes each cell's power and ``registers.rst``). At the top,
+374 flops that load only on a register write or a buffered write ran on the free clock:
+
+=======================================  ====  ==============  =========
+Register (top, run pf-head)              Bits  Full load (mW)  Idle (mW)
+=======================================  ====  ==============  =========
+``u_regs.weights``                       128   0.638           0.638
+``u_regs.counter``                       112   0.557           0.556
+``u_motion_store.buffer_data``           64    0.319           0.318
+``u_motion_store.buffer_mask``           64    0.275           0.318
+``u_bridge_core.response_rdata``         32    0.159           0.159
+``u_ahb_slave.hrdata``                   32    0.069           0.069
+all 4,484 flops of the top                     11.778          2.939
+=======================================  ====  ==============  =========
+
+In a partition every large register loads on nearly every cycle at full load (the valid is high for
+99% of the window), so gating them gains nothing there. The SRAMs were then read by pin: both banks'
+macros take the same write data, and the read bank's data inputs toggled 14,018 times in the 517-cycle
+window, 27 bits a cycle. The macro's Liberty charges 0.226 pJ a rising and 0.103 pJ a falling edge at
+each data input whether the macro is enabled or not, which is 0.51 mW a macro, two macros a partition.
+
+Two RTL changes follow (commit 091ad01). Each keeps every port's behaviour and every macro's contents,
+and the locked bench passes on both levels:
+
+- The top's weight table (a gate for each entry, opened by its write), the event counters (a gate for
+  each, opened by a clear or a count) and the motion store's write buffer (opened when it takes a
+  write) are behind clock gates. The gates of the table and the counters also open while the core
+  reset is low. Without that, sign-off's gate-level runs of the partition failed with seeds 1 and 3
+  (counter 2 read 0x0000ee65 after reset): a two-state simulation that starts with the reset low has no
+  reset edge, and the closed gates gave these registers no clock edge either. The bridge's read data was left alone, since it is a crossing register
+  and gains 0.16 mW.
+- Each bank's macros see the write data only while that bank is written (an AND with the bank's write
+  select ahead of the data inputs). The sign-off command sets aside a mutant that changes only a RAM's
+  idle pins, so none of this change's mutants needs a proof.
+
+The partition's spare gates also needed a fix. In part-bi1 one spare gate found no net early enough by
+its margin and stayed on a net at level 10 of the partition's tree, so its seven flops came 0.8 ns after
+the mean (2.697 ns). The view gives the latest arrival (2.462 ns), the top's tree builder balanced its
+own registers to it at a mean of 3.67 ns, and ``rst_n`` recovery at the top failed by 0.342 ns (run
+top-bi1). Such a gate now moves to the earliest net with room (part-bi2): the latest spare flop is at
+2.111 ns and the top on it meets every slack (top-cg2).
+
+================  ==========================================================  ==========  ======  ======  =====
+Run               Change                                                      Power (mW)  Setup   Hold    Mean
+================  ==========================================================  ==========  ======  ======  =====
+part-g8           the head before these fixes                                 51.29       +0.871  +0.070  2.109
+part-t24          part-g8 with a tree of inv_2 and inv_4 only                 51.07       +0.745  +0.083  2.219
+part-bi1          bank data isolation                                         50.05       +0.831  +0.075  1.901
+part-bi2          part-bi1 with the spare gate fix                            50.04       +0.685  +0.078  1.928
+top-d1000s        the head's top before these fixes                           28.62       +0.204  +0.074
+top-cg1           top clock gates, on part-g8                                 25.91       +0.090  +0.059
+top-bi1           top clock gates, on part-bi1                                not read    -0.342
+top-cg2           top clock gates, on part-bi2                                25.89       +0.241  +0.080
+================  ==========================================================  ==========  ======  ======  =====
+
+The smaller tree of part-t24 saved 0.22 mW but put the partition's mean clock arrival at slow 0.11 ns
+after release 1.2's (F5), so it was not kept. On part-g8, the top's clock gates alone took the whole
+block's idle standard-cell power from 10.80 to 8.05 mW and the idle ratio from 11.6% to 8.9% (power
+check on top-cg1 with part-g8).
+
+Two margins are below release 1.2's, with their causes:
+
+- Partition setup is +0.685 ns against +0.766 ns. The worst path is now ``rst_n`` recovery at the port
+  registers (``u_port.hist_out_data``): the reset net reaches them through a chain of 20 buffers
+  (2.76 ns at slow), and the budget counts from the registers' mean clock arrival (1.93 ns), while the
+  port registers are clocked at 1.71 ns. In release 1.2 the SRAM read path set the figure.
+- Partition hold is +0.078 ns against +0.088 ns, from ``u_datapath.zone_e4`` to ``u_port.desc_weight``
+  on the fast corner, between two branches of the inverter tree.
+
+The partition's placed utilization rose from 53.96% (part-g8) to 54.08% in its frozen outline, from
+the isolation gates and their buffers. The floorplan check held it to 53% plus or minus 1 point. The
+design review's cover of R6 sets that band until the outline is frozen, so from RTL freeze the check
+holds the die to the limits' die area goal and reports the utilization.
+
+The release candidate as a whole block
+--------------------------------------
+
+Run pb13: the layouts of part-bi2 and top-cg3 (top-cg2 with the reset opening of the gates), the power
+check and the breakdown, against run pb12 on release 1.2:
+
+=========================================  ============  ==========  =====================
+Figure                                     Release 1.2   pb13        Target
+=========================================  ============  ==========  =====================
+partition, sign-off (mW)                   51.85         50.04       51.0 less 0.123
+top's own cells and SRAMs, sign-off (mW)   31.65         25.37
+block, sign-off (top + 4 partitions, mW)   239.05        225.53      232.0 less 0.493
+block, power check (mW)                    236.63        222.89
+idle standard cells (mW)                   13.92         7.60
+full-load standard cells (mW)              98.44         88.83
+idle / full load, standard cells           14.1%         8.5%        at most 11.0%
+matching / full load                       10.7%         8.4%        at most 35%
+=========================================  ============  ==========  =====================
+
+The room that a spare region needs is the ECO rehearsal's (run record *Release 1.3: the ECO
+rehearsal*): 0.123 mW a partition instance, 0.493 mW for the block when a partition change opens all
+four, 0.451 mW for a top region. By class against release 1.2:
+
+=======================  ===================  ===================
+Class                    full load (mW)       idle (mW)
+=======================  ===================  ===================
+top clock tree           9.53 to 6.12         6.25 to 2.69
+top flip-flops           11.76 to 9.93        2.93 to 1.08
+top spare cells          0.54 to 0.02         0.54 to 0.02
+partition clock tree     3.85 to 3.17         0.68 to 0.57
+partition flip-flops     9.34 to 9.45         0.33 to 0.33
+partition SRAMs          34.28 to 33.25       0.00 to 0.00
+=======================  ===================  ===================
+
 Open
 ----
 
-- The head's layouts (part-g8 with top-d1000s) meet every slack of sign-off's parasitics, slack,
-  clocks and power checks on both levels; the other checks of a whole run were not run on them. Flat
-  timing across the levels (``make check-flat-timing``) passes in every mode and corner: setup
-  +0.262 ns at slow, on ``rst_n`` (release 1.2: +0.026 ns), and hold +0.070 ns at fast (+0.080 ns).
-  Whole block by sign-off's figures 233.79 mW (28.62 + 4 x 51.29), by the power check 231.22 mW, idle
-  10.80 mW against 93.04 mW at full load (11.6%): the power goals and the idle ratio are missed.
-- Before top-bal the top's ``rst_n`` recovery failed in every candidate. With
-  part-g8 the partition's mean clock arrival at slow is back to release 1.2's (2.109 ns) and its view's
-  latest arrival is 2.172 ns (2.064 ns), but in top-g8 the top's own registers came out later still:
-  their mean was 3.86 ns in the flow against 3.50 ns inside the partitions, the flow delayed the
-  partitions' clock pins by a buffer to meet it, and ``rst_n`` recovery missed by 0.508 ns. The top's
-  own tree (item 4) is now the cause. Its depth to the matcher's rows, two gates below the root,
-  sets the mean, and the tree builder moves that mean by up to 0.5 ns between close settings.
-- Two more top trees changed nothing (``-useful_skew 0`` and ``-no_tree_balance`` repeated top-g8
-  exactly). A top tree that ignores the sinks' insertion delays (top-noins) met every slack, ``rst_n``
-  recovery with +0.286 ns, but sign-off's clocks check failed: the ungated registers on port paths came
-  up to 1.39 ns before the mean (65 of 195 over the 0.5 ns bound). Delaying those leaves would cost
-  power at idle, which the idle ratio cannot carry, so it was not kept.
-- Left in the tree builder's balance at the top (top-bal), the top's nine spare gates brought its
-  registers back to a mean of 3.19 ns in the flow (3.86 ns in top-g8), with the partitions' clock pins at
-  1.1 ns and no delay buffer ahead of them. ``rst_n`` recovery then misses by 0.004 ns alone, and hold
-  is +0.076 ns. The partitions keep their gates out of the balance. With the tree's cells up to
-  1,000 um apart (top-d1000s) every slack of the top is met, ``rst_n`` recovery with +0.204 ns, hold
-  +0.074 ns, and the clocks check passes. This is the head's top. With ``buf_4`` allowed as well the
-  tree came out 0.6 ns later again (top-b4s).
-- The own checks of the next item ran on part-g8 and top-g8. The own checks on their outputs: scan shift
-  through all 13 chains passes (the spare gates pass the clock with ``scan_en`` high), the placed-cell
-  classes pass (77,499 placed standard cells, 41 spare gates), spare reach passes (142.23 and
-  245.67 um) and the clock-tree check passes in every mode and corner. The top's registers sit at a
-  mean of 3.818 ns at slow (3.186 ns spread, the latest a spare flop at 5.117 ns) and the partitions'
-  at 3.62 to 3.77 ns. Flat timing, IR and the power check were not run on them.
-- Block power 233.87 mW by sign-off's figures and idle ratio 11.7% (part-g7, whose partition power
-  part-g8 repeats within 0.02 mW); both goals are missed.
-  The top's tree with ``buf_4`` (1.1 to 1.7 mW) and the partitions' leaf cells are the next power
-  fixes; clock gating of data registers and sizing are not started. ``RECOVER_POWER`` stopped the
-  flow's global route (STA-0103, several scenes) and was not used.
-- Scan-path hold from the top's spare flops is thin (+0.015 ns in top-g7) and failed in four top
-  candidates (-0.058 ns in top-g8, between two spare flops).
-- The ECO rehearsal ran on the head's top (run record *Release 1.3: the ECO rehearsal*): one top
-  region on adds up to 0.451 mW, one partition region 0.123 mW an instance. Hand-off 1.3, the full
-  sign-off of either level and the release runs are not started. The own checks learned the spare gates (F4) and were run on top-g1's outputs; they were not
-  run on part-g7.
+- Margins below release 1.2's, with their causes above: partition setup +0.685 ns (+0.766 ns) and hold
+  +0.078 ns (+0.088 ns); top hold +0.067 ns (+0.079 ns) on ``hwdata[3]`` into
+  ``u_ahb_slave.request_wdata[3]`` at the fast corner (run top-cg3). The input's budget counts from the
+  mean clock arrival of ``hclk``'s registers (0.765 ns), the register is clocked 0.091 ns later
+  (0.856 ns), and the input's path takes 0.114 ns.
+- The top's tree with ``buf_4`` (1.1 to 1.7 mW in the trials above) and sizing off the critical paths
+  were not tried again once the goals were met; ``RECOVER_POWER`` stopped the flow's global route
+  (STA-0103, several scenes) and was not used.
+- The bridge's read data (0.16 mW at idle) stays free-running (a crossing register).

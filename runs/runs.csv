@@ -73,3 +73,7 @@ eco13,2026-12-24,hacc,eco,d71b743,13,,,,,,,,ECO rehearsal on top-d1000s: spare_g
 eco13-pw,2026-12-24,hacc,power,d71b743,13,,,,,,,,one spare region on at a time on eco13's netlist: top spare_gate_03 +0.451 mW at full load and idle (largest of 9); largest partition region +0.123 mW a partition instance
 eco13-clk,2026-12-24,hacc,eco,d71b743,13,,,,,,,,spare_gate_03's flops at a mean of 3.041 ns (slow) and 1.291 ns (fast) against 3.044 and 1.282 ns at the 653 clk registers within 250 um
 eco13-goals,2026-12-24,hacc,eco,922e508,13,,,,,,,,frozen 15/15 again; the change's five goals pass (cells_added exactly 1; nets_rerouted 2); the locked goals have no figure in a partial run
+top-bi1,2026-12-24,hacc,final,091ad01,13,-0.342,,,,,,,top-cg1's RTL on part-bi1: the partition view's latest arrival 2.462 ns (a spare region left deep in the tree) put the top's registers at a mean of 3.67 ns; rst_n recovery -0.342 ns and the reset bypass -0.134 ns; not kept
+top-cg3,2026-12-25,hacc,final,8131890,13,0.239,0.000,0.067,,,,,top-cg2 with the table and counter gates open during reset; on part-bi2; own power 25.37 mW; hold on hwdata[3] at the AHB port; every top slack met; the release candidate
+pb13,2026-12-25,hacc,power,8131890,13,,,,,,,,power check and breakdown on part-bi2 with top-cg3: block 222.89 mW; idle 7.60 of 88.83 mW standard cells (8.5%); matching 8.4%; top tree 6.12 mW full load and 2.69 mW idle; top flops 9.93 and 1.08 mW
+part-rec13,2026-12-25,hacc_partition,signoff,8131890,13,0.685,0.000,0.078,,,,,whole sign-off of part-bi2 with --record: SIGNOFF PASS 29 items; 50.04 mW; 20 figures written to runs/signoff.csv
