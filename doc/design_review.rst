@@ -488,8 +488,8 @@ Release 1.3 review
 
 The plan of release 1.3, power recovery on new base layers of both levels, was gone over against the
 requirements, the flow and own-check scripts of release 1.2, the locked bench and the run records. The
-rows are numbered F1 to F5. Release 1.3 is in progress, and a row's status says how far its cover has
-run.
+rows are numbered F1 to F5, each with its cover on the layouts of release 1.3 (partition part-bi2,
+top top-cg3).
 
 .. list-table::
    :header-rows: 1
@@ -508,21 +508,20 @@ run.
      - serious
      - Each spare gate has a tielo of its own on ``GATE`` and a tiehi beside it that drives nothing; an
        ECO moves ``GATE`` from one to the other.
-     - sign-off's electrical check on the base layouts (passes on part-g7) and on the ECO rehearsal
-       (passes, run eco13)
-     - open
+     - sign-off's electrical check on both levels' layouts (whole sign-off runs of part-bi2 and
+       top-cg3) and on the ECO rehearsal on the release 1.3 top (19 of 19, run eco13f)
+     - passes
    * - F2
      - A release just under a locked power goal leaves the first metal-only ECO that opens a spare gate
        failing that goal, with nothing on metal to win the power back.
      - serious
      - Release 1.3 stays below each goal by at least the power that one spare region adds at its level.
-     - the ECO rehearsal at the top and one region at a time on at both levels (runs eco13 and
-       eco13-pw, run record *Release 1.3: the ECO rehearsal*): a top region adds up to 0.451 mW, at
-       full load and at idle alike, and a partition region up to 0.123 mW in each instance, 0.493 mW
-       for the block since a partition change opens all four. The room is 0.451 mW under the block's
-       goal for a top change, 0.493 mW for a partition change, and 0.123 mW under the partition's goal.
-       Neither goal is met even without a region (233.79 and 51.29 mW against 232.0 and 51.0 mW).
-     - open
+     - the ECO rehearsal on the release 1.3 top and one region at a time on at both levels (run eco13f,
+       run record *Release 1.3: the ECO rehearsal*): a top region adds up to 0.485 mW, at full load and
+       at idle alike, and a partition region up to 0.129 mW in each instance, 0.514 mW for the block.
+       The partition takes 50.04 mW against 51.0 mW less 0.129 mW, the block 225.53 mW by sign-off's
+       figures against 232.0 mW less 0.514 mW (runs part-bi2 and top-cg3)
+     - passes
    * - F3
      - A saving that acts only during the burst raises the idle ratio, and spare gates on a partition's
        root-gate net run while the block idles.
@@ -531,8 +530,9 @@ run.
        take the root gate's net, since on a gated branch their flops arrived 0.6 to 1.1 ns late (F5);
        its cost at idle is measured.
      - the breakdown of run pb12 and the power check of each candidate (run record *Power recovery for
-       release 1.3*): part-g7 raised a partition's idle clock-tree power from 0.68 to 0.77 mW
-     - open
+       release 1.3*): part-g7 raised a partition's idle clock-tree power from 0.68 to 0.77 mW; on the
+       release layouts (run pb13) it is 0.57 mW, and the idle ratio is 8.5% (release 1.2: 14.1%)
+     - passes
    * - F4
      - The clock-tree check requires a timed path to every gate's ``GATE``, the placed-cell classes have
        no class for the spare gates, and the spare-list check counts whole groups, so the own checks fail
@@ -550,7 +550,9 @@ run.
      - moderate
      - The budget is judged on flat timing after each level's tree, and each partition keeps its mean
        arrival at slow no later than in release 1.2.
-     - mean arrivals and top timing of each candidate in the run record: part-g8's mean is 2.109 ns,
-       as in release 1.2, and the head's top (top-d1000s) meets ``rst_n`` recovery with +0.204 ns;
-       flat timing +0.262 ns setup and +0.070 ns hold (release 1.2: +0.026 and +0.080 ns)
-     - open
+     - mean arrivals and top timing of each candidate in the run record *Power recovery for release
+       1.3*: the release's partition (part-bi2) has its mean at 1.928 ns (release 1.2: 2.109 ns), its
+       top (top-cg3) meets ``rst_n`` recovery with +0.239 ns, and flat timing gives +0.333 ns setup and
+       +0.041 ns hold (release 1.2: +0.026 and +0.080 ns), the hold on an intensity input whose cause
+       the record gives
+     - passes

@@ -123,6 +123,27 @@ idle standard-cell power rises from 10.80 to 11.25 mW against 93.49 mW at full l
 from 11.6% to 12.0%. A partition change with its largest region on adds 4 x 0.123 = 0.493 mW to the
 block, and the ratio becomes 12.1%.
 
+On the release 1.3 top (run eco13f)
+-----------------------------------
+
+The rehearsal ran again on the release candidate (part-bi2 with top-cg3, commit 8131890): ``make
+eco-rehearsal ECO_THREADS=2`` (the route on two threads, beside a sign-off run), the same sign-off
+run without the goals, then ``make eco-rehearsal-power
+eco-rehearsal-arrival``. The rule picked ``spare_gate_03`` again, on ``clk``. The top now has 10 spare
+gates (9 on ``clk``, 1 on ``hclk``), since the gates' regions follow the new placement.
+
+- Sign-off: frozen 15 of 15, electrical 19 of 19, parasitics 3 of 3 and clocks 16 of 16 pass.
+- Arrival, late edge: at slow the region's 17 flops at 2.850 / 2.885 / 2.900 ns against
+  2.823 / 2.910 / 3.041 ns at the 682 registers around them (-0.025 ns between the means), at fast
+  1.239 / 1.261 / 1.275 ns against 1.241 / 1.282 / 1.336 ns (-0.021 ns).
+- Power: ``spare_gate_03`` adds 0.485 mW at full load and at idle (the block from 222.889 to
+  223.374 mW, idle from 7.595 to 8.080 mW, the idle ratio from 8.5% to 9.1%), the other top regions
+  0.092 to 0.365 mW. The largest partition region (``spare_gate_03``) adds 0.129 mW an instance,
+  0.514 mW for the block.
+
+Release 1.3 stays below its goals by more than that: the partition at 50.04 mW against 51.0 mW less
+0.129 mW, and the block at 225.53 mW by sign-off's figures against 232.0 mW less 0.514 mW.
+
 What was not checked
 --------------------
 
@@ -143,6 +164,4 @@ What was not checked
   no violation.
 - A partition region's clock arrival, the ``hclk`` region's arrival, and the project's own checks
   (placed cells, spare list, scan shift) on the rehearsal's netlist were not run.
-- The top will be built again with more clock gates. The figures here belong to the head's top of
-  run top-d1000s, and the rehearsal must be run again on the new top (``make eco-rehearsal``, the
-  sign-off run above, ``make eco-rehearsal-power eco-rehearsal-arrival``).
+- ``make eco-rehearsal-fails`` ran on the head's top of run top-d1000s only.

@@ -67,8 +67,9 @@ Spare clock gates
 
 Each level now has spare clock gates (``sg13g2_slgcp_1``) named ``spare_gate_NN``, each with a tielo of
 its own on ``GATE`` and a tiehi beside it that drives nothing, ``SCE`` on the scan enable, and the spare
-flops of a region of groups as its sinks (``flow/scripts/spare_clocks.tcl``). The top has 9 (8 on
-``clk`` and 1 on ``hclk`` in the AHB corner), a partition 8.
+flops of a region of groups as its sinks (``flow/scripts/spare_clocks.tcl``). The top had 9 (8 on
+``clk`` and 1 on ``hclk`` in the AHB corner) up to top-d1000s and has 10 (9 on ``clk``) in the release,
+since the regions follow the placement; a partition has 8.
 
 The timer's model of the gate passes the clock only with ``GATE`` high and ignores ``SCE``. On the first
 placed partition, without a case analysis on the gates, sign-off's early run held the spare flops in
@@ -305,7 +306,19 @@ Open
   ``u_ahb_slave.request_wdata[3]`` at the fast corner (run top-cg3). The input's budget counts from the
   mean clock arrival of ``hclk``'s registers (0.765 ns), the register is clocked 0.091 ns later
   (0.856 ns), and the input's path takes 0.114 ns.
+- Flat hold is +0.041 ns against +0.080 ns, from ``intensity_data[57]`` into
+  ``u_matcher.u_intensity_in.g_entry[1].word[57]`` at the fast corner. Flat timing counts the port's
+  budget from the mean clock arrival of all registers of both levels (1.197 ns, a partition register),
+  the entry register is clocked at 1.402 ns, and the input's path takes 0.148 ns. The top's own sign-off,
+  with the partitions by their views, gives that path +0.079 ns.
 - The top's tree with ``buf_4`` (1.1 to 1.7 mW in the trials above) and sizing off the critical paths
   were not tried again once the goals were met; ``RECOVER_POWER`` stopped the flow's global route
   (STA-0103, several scenes) and was not used.
 - The bridge's read data (0.16 mW at idle) stays free-running (a crossing register).
+
+The own checks on the release layouts (``make own-checks`` on the outputs of runs part-rec13 and
+top-rec13) all pass: scan shift through 13 chains, the reset check, channels 29.76 um, utilization
+54.08% and 53.62% in the frozen outlines, flat timing in every mode and corner (setup +0.333 ns, hold
++0.041 ns), the clock trees with 42 spare gates on their ties, idle 8.5% and matching 8.4%, 75,868
+placed cells, IR budget 0.259% (VDD) and 0.337% (VSS), reach 142.23 and 245.67 um, and the four
+mutant proofs.

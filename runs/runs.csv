@@ -77,3 +77,5 @@ top-bi1,2026-12-24,hacc,final,091ad01,13,-0.342,,,,,,,top-cg1's RTL on part-bi1:
 top-cg3,2026-12-25,hacc,final,8131890,13,0.239,0.000,0.067,,,,,top-cg2 with the table and counter gates open during reset; on part-bi2; own power 25.37 mW; hold on hwdata[3] at the AHB port; every top slack met; the release candidate
 pb13,2026-12-25,hacc,power,8131890,13,,,,,,,,power check and breakdown on part-bi2 with top-cg3: block 222.89 mW; idle 7.60 of 88.83 mW standard cells (8.5%); matching 8.4%; top tree 6.12 mW full load and 2.69 mW idle; top flops 9.93 and 1.08 mW
 part-rec13,2026-12-25,hacc_partition,signoff,8131890,13,0.685,0.000,0.078,,,,,whole sign-off of part-bi2 with --record: SIGNOFF PASS 29 items; 50.04 mW; 20 figures written to runs/signoff.csv
+eco13f,2026-12-25,hacc,eco,8131890,13,,,,,,,,ECO rehearsal on top-cg3: spare_gate_03 to its tiehi; frozen 15/15; electrical 19/19; parasitics and clocks pass; region adds 0.485 mW at full load and idle; largest partition region 0.129 mW an instance; region's arrival 0.025 ns before the registers around it at slow
+top-rec13,2026-12-25,hacc,signoff,8131890,13,0.239,0.000,0.067,,,,,whole sign-off of top-cg3 with --record: 29 checks pass; the routing check's rule search had not finished after 30 minutes beside the own checks and the ECO power session (ERROR); 225.53 mW with the partitions; 21 figures written to runs/signoff.csv

@@ -19,38 +19,38 @@ Run records and the run table are in `runs/`.
 
 Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32V_m40C with the
 SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
-are in `runs/`. The delivered design is **release 1.2** (commit 57fc16f): the partition of release 1.1
-(run part-spare5) and the top of release 1.1 (run top-spare5) changed on Metal1 to Metal3 with its spare
-cells (run record *Release 1.2: the metal-only change*). Its figures come from run rel13, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone beside the locked limits (run record *Release 1.2*), where the
-top was signed off as a patched copy of release 1.1's sources. The limits are release 1.3's, and the last
-column names the check that measures each figure at the head. The release 1.3 column is filled in from
-the final layouts.
+are in `runs/`. The delivered design is **release 1.3**: new base layers of both levels (partition run
+part-bi2, top run top-cg3). Its figures come from the whole sign-off runs part-rec13 and top-rec13,
+which wrote `runs/signoff.csv`, and the clean release run of run record *Release 1.3* repeats them.
+Release 1.2 (commit 57fc16f) was the top of release 1.1 changed on Metal1 to Metal3 with its spare cells
+(run record *Release 1.2: the metal-only change*); its figures come from run rel13, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone beside the locked limits. The limits are release 1.3's, and
+the last column names the check that measures each figure.
 
-| target | limit | release 1.2, run rel13 | release 1.3 | measured by |
+| target | limit | release 1.2, run rel13 | release 1.3, runs part-rec13 and top-rec13 | measured by |
 |---|---|---|---|---|
-| core clock, partition | 8.695 ns | setup +0.766 ns, hold +0.088 ns | | partition sign-off |
-| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns; shift setup +2.601 ns | | top sign-off |
-| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | | `make own-checks` (*Flat timing and clock trees across the levels*) |
-| latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | | bench run `workload` |
-| matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | | bench run `workload` |
-| block power at full load, typical corner | 232.0 mW | 239.05 mW | | top sign-off |
-| partition power at full load, typical corner | 51.0 mW | 51.85 mW (run pb12) | | partition sign-off |
-| static IR at full load, partition | 0.6% | 0.067% on VDD, 0.026% on VSS | | partition sign-off |
-| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | | top sign-off |
-| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | | `make own-checks` |
-| idle standard-cell power against full load | at most 11% (15% in release 1.2) | 14.1% | | `make own-checks` |
-| matching-only block power against full load | at most 35% | 10.7% | | `make own-checks` |
-| channels between partitions | at most 30 um | 29.76 um | | `make own-checks` |
-| partition utilization | 53% +/- 1 at the outline | 53.9% placed, 54.9% routed | | floorplan check, partition sign-off |
-| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone; a failing BIST sets `IRQ_STATUS[4]` and raises `irq` | | sign-off gatesim of both levels (bench run `bist`) |
-| partition cells | 30,000 | 7,230 logic cells (*First synthesis and the choice of SAD_ELEMENTS*) | | synthesis of the partition |
-| top cells | 32,000 | 20,699 cells after synthesis of the patched RTL | | top sign-off |
-| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,363 of them spare and 17 used by release 1.2 | | `make own-checks` (*Placed cells by class*) |
-| spare groups within reach of every placed logic cell | 150 um (partition), 250 um (top) | 140.79 um with 45 groups, 245.67 um with 112 | | `make own-checks` (*Spare cells and decap*) |
-| hand-off LEF of each level | outline and pins of release 1.2 | the top's equal to release 1.1's | | `make check-handoff` |
-| coverage, lines and branches | 90% | top 99.4% / 99.0% (patched RTL), partition 100% / 100% | | sign-off |
-| mutants, all / control logic | 26 of 30 / 14 of 20 | top 28 / 18 (patched RTL, survivors proved at commit 57fc16f), partition 30 / 20 | | sign-off; survivors by `make prove-mutants` |
+| core clock, partition | 8.695 ns | setup +0.766 ns, hold +0.088 ns | setup +0.685 ns (rst_n recovery), hold +0.078 ns | partition sign-off |
+| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns; shift setup +2.601 ns | setup +0.239 ns (rst_n recovery), hold +0.067 ns; shift setup +2.452 ns | top sign-off |
+| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | setup +0.333 ns, hold +0.041 ns; every mode and corner passes | `make own-checks` (*Flat timing and clock trees across the levels*) |
+| latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | 6, fixed on every beat | bench run `workload` |
+| matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | 3,584 | bench run `workload` |
+| block power at full load, typical corner | 232.0 mW | 239.05 mW | 225.53 mW | top sign-off |
+| partition power at full load, typical corner | 51.0 mW | 51.85 mW (run pb12) | 50.04 mW | partition sign-off |
+| static IR at full load, partition | 0.6% | 0.067% on VDD, 0.026% on VSS | 0.052% | partition sign-off |
+| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | 0.312% | top sign-off |
+| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | VDD 0.259%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | `make own-checks` |
+| idle standard-cell power against full load | at most 11% (15% in release 1.2) | 14.1% | 8.5% (7.60 of 88.83 mW, run pb13) | `make own-checks` |
+| matching-only block power against full load | at most 35% | 10.7% | 8.4% | `make own-checks` |
+| channels between partitions | at most 30 um | 29.76 um | 29.76 um | `make own-checks` |
+| partition utilization | 53% +/- 1 until the outline froze at RTL freeze, then the frozen outline | 53.9% placed, 54.9% routed | 54.08% placed in the frozen outline (55.0% routed) | floorplan check, partition sign-off |
+| BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone; a failing BIST sets `IRQ_STATUS[4]` and raises `irq` | passes in the netlist simulation of both levels | sign-off gatesim of both levels (bench run `bist`) |
+| partition cells | 30,000 | 7,230 logic cells (*First synthesis and the choice of SAD_ELEMENTS*) | 7,100 logic cells (7,216 after synthesis) | synthesis of the partition |
+| top cells | 32,000 | 20,699 cells after synthesis of the patched RTL | 19,874 cells after synthesis | top sign-off |
+| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,363 of them spare and 17 used by release 1.2 | 75,868, with 42 spare clock gates (10 at the top, 8 a partition), none in use | `make own-checks` (*Placed cells by class*) |
+| spare groups within reach of every placed logic cell | 150 um (partition), 250 um (top) | 140.79 um with 45 groups, 245.67 um with 112 | 142.23 um and 245.67 um | `make own-checks` (*Spare cells and decap*) |
+| hand-off LEF of each level | outline and pins of release 1.2 | the top's equal to release 1.1's | outline and pins equal to release 1.2's on both levels | `make check-handoff` |
+| coverage, lines and branches | 90% | top 99.4% / 99.0% (patched RTL), partition 100% / 100% | top 99.4% / 99.0%, partition 100% / 100% | sign-off |
+| mutants, all / control logic | 26 of 30 / 14 of 20 | top 28 / 18 (patched RTL, survivors proved at commit 57fc16f), partition 30 / 20 | top 28 / 18 (survivors 10, 12, 100, 110 proved by `make prove-mutants`), partition 30 / 20 | sign-off; survivors by `make prove-mutants` |
 
 Release 1.2 was a metal-only change: no cell added, removed, moved or resized, 45 nets rerouted, and only
 Metal1 to Metal3 and their vias changed against release 1.1, as its sign-off's frozen check held in run
@@ -59,20 +59,18 @@ release 1.0 commit 3eb8456; their figures stand in their run records (*Release 1
 
 ## Status
 
-**Release 1.3 (in progress)** recovers power on new base layers of both levels: spare clock gates
-(`spare_gate_NN`, `sg13g2_slgcp_1` with a tielo of its own on `GATE` and a free tiehi) so that no spare
-flop is clocked in functional mode, the top's tree built again for the smaller root sink set, and the
-fixes that a measured breakdown calls for. The layouts at the head are candidates, not a release. On
-runs part-g8 and top-d1000s they meet every slack that sign-off's parasitics, slack, clocks and power
-checks judge on both levels, flat timing across the levels passes (setup +0.262 ns on `rst_n`, hold
-+0.070 ns), and the partition's mean clock arrival is release 1.2's. The block takes
-233.79 mW by sign-off's figures (goal 232.0 mW) and the idle ratio is 11.6% (target 11.0%), so both
-are still missed. The run record *Power recovery for
-release 1.3* gives the breakdown, every candidate and what is open. An ECO rehearsal turned on one
-spare clock gate of the head's top by metal only and passed sign-off's frozen and electrical checks;
-one region on adds up to 0.451 mW at the top and 0.123 mW in a partition, which the power goals must
-leave room for (run record *Release 1.3: the ECO rehearsal*, runs eco13 and eco13-pw). The targets
-table above sets release 1.3's limits beside release 1.2's figures.
+**Release 1.3** recovers power on new base layers of both levels, with release 1.2's function, ports,
+pins, outlines and spare capacity. Every spare flop is clocked through a spare clock gate
+(`spare_gate_NN`, `sg13g2_slgcp_1` with a tielo of its own on `GATE` and a free tiehi), so that no spare
+flop is clocked in functional mode; the top's tree was built again for the smaller root sink set; the
+top's weight table, event counters and motion write buffer are clocked only when they load; and each
+partition bank's SRAM data inputs see the write data only while that bank is written. The block takes
+225.53 mW at full load by sign-off (release 1.2: 239.05 mW), a partition 50.04 mW (51.85 mW), and the
+idle ratio is 8.5% (14.1%). Both levels stay below their power goals by more than one spare region
+adds (0.485 mW at the top, 0.129 mW an instance in a partition), which an ECO rehearsal measured on the
+release's top by metal only, passing sign-off's frozen and electrical checks (run record *Release 1.3:
+the ECO rehearsal*). Three margins are below release 1.2's, with their causes in the run record *Power
+recovery for release 1.3*. The release run is in *Release 1.3*.
 
 **Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
 interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`), `ID` 0x4843_0101, and a spare `buf_4` at the `scan_in[9]`
