@@ -364,3 +364,20 @@ Not built or not checked
 - The LEF abstracts were checked for ports, supplies and size only. Their obstructions and antenna
   figures were not compared with the GDS.
 - The GDS was copied from the delivered layouts, without a new DRC or LVS run of its own.
+
+On the release layouts (run handoff13)
+--------------------------------------
+
+The same three targets ran on the layouts of release 1.3 (partition part-bi2, top top-cg3) and their
+sign-off outputs of runs part-rec13 and top-rec13, on commit 93b64f0 with a clean tree. Every check
+passed and every bad view failed as above. The top's spare list now has 10 clock gates, and the top's
+LEF differs from release 1.2's in the antenna data of 163 pins; outline, pins and obstructions are equal
+on both levels:
+
+::
+
+    PASS hacc_partition spare list: 699 cells in 45 groups and 8 clock gates, clocks clk
+    PASS hacc spare list: 1710 cells in 112 groups and 10 clock gates, clocks clk, hclk
+    PASS lef compare hacc_partition: outline and pins equal; antenna data differs at 221 pins, obstructions on 0 layers, 0 other lines
+    PASS lef compare hacc: outline and pins equal; antenna data differs at 163 pins, obstructions on 0 layers, 0 other lines
+    PASS the hand-off check failed on each bad view
