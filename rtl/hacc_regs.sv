@@ -2,7 +2,7 @@
 module hacc_regs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic        scan_en = 1'b0,   // open in the unit bench: no scan
   input  logic        access_valid,
   input  logic        access_write,
   input  logic [9:0]  access_address,     // word address
