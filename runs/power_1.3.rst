@@ -301,6 +301,9 @@ partition SRAMs          34.28 to 33.25       0.00 to 0.00
 Open
 ----
 
+- Sign-off's routing check on the release top found 31 rule markers in the west half and timed out on
+  the east half (runs top-rec13 and rel14, run record *Release 1.3*); it stands in ``signoff/pending``.
+
 - Margins below release 1.2's, with their causes above: partition setup +0.685 ns (+0.766 ns) and hold
   +0.078 ns (+0.088 ns); top hold +0.067 ns (+0.079 ns) on ``hwdata[3]`` into
   ``u_ahb_slave.request_wdata[3]`` at the fast corner (run top-cg3). The input's budget counts from the

@@ -20,8 +20,8 @@ Run records and the run table are in `runs/`.
 Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32V_m40C with the
 SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
 are in `runs/`. The delivered design is **release 1.3**: new base layers of both levels (partition run
-part-bi2, top run top-cg3). Its figures come from the whole sign-off runs part-rec13 and top-rec13,
-which wrote `runs/signoff.csv`, and the clean release run of run record *Release 1.3* repeats them.
+part-bi2, top run top-cg3), not yet signed off (section Status). Its figures come from the whole
+sign-off runs part-rec13 and top-rec13, which wrote `runs/signoff.csv`.
 Release 1.2 (commit 57fc16f) was the top of release 1.1 changed on Metal1 to Metal3 with its spare cells
 (run record *Release 1.2: the metal-only change*); its figures come from run rel13, `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone beside the locked limits. The limits are release 1.3's, and
@@ -70,7 +70,10 @@ idle ratio is 8.5% (14.1%). Both levels stay below their power goals by more tha
 adds (0.485 mW at the top, 0.129 mW an instance in a partition), which an ECO rehearsal measured on the
 release's top by metal only, passing sign-off's frozen and electrical checks (run record *Release 1.3:
 the ECO rehearsal*). Three margins are below release 1.2's, with their causes in the run record *Power
-recovery for release 1.3*. The release run is in *Release 1.3*.
+recovery for release 1.3*. Release 1.3 is **not signed off**: in the clean release run (run rel14,
+record *Release 1.3*) the partition gave SIGNOFF PASS, but sign-off's routing check on the top found 31
+rule markers in the die's west half and did not finish the east half within its time-out, so the item
+stands in `signoff/pending`. Release 1.2 remains the last signed-off release.
 
 **Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
 interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`), `ID` 0x4843_0101, and a spare `buf_4` at the `scan_in[9]`
