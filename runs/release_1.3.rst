@@ -24,10 +24,11 @@ unit bench). The partition gave::
 
     SIGNOFF PASS hacc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with the record check at 22 of 22 items. On the top, every check that had finished when this record
-was written passed (lock, design, size, structure, equiv, crossings, antenna, placement, parasitics,
-electrical, slack, corners, grid, bench, clocks, constrained, exceptions, sdc, power, rtl, coverage,
-gatesim, ir, macros and drc) but routing::
+with the record check at 22 of 22 items. The top gave::
+
+    SIGNOFF FAIL hacc (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, faults
+
+with the record check at 23 of 23 items and every other check passed, routing alone failing::
 
     ERROR routing      5 of 6 items passed, 3911 s
             error rules: openroad had not finished after 30 minutes (patience = 3 triples every time-out)
@@ -58,13 +59,12 @@ flat setup / hold                    +0.026 / +0.080 ns   +0.333 / +0.041 ns
 
 The ECO rehearsal on the release top passed the frozen and electrical checks (run eco13f, run record
 *Release 1.3: the ECO rehearsal*), and hand-off 1.3 passed its checks (run handoff13). The CI rehearsal
-on commit dbb617d (clean clone, empty HOME, CI=true) exited 0 after 18 min 54 s.
+on commit dbb617d (clean clone, empty HOME, CI=true) exited 0 after 18 min 54 s, and on commit b5e99e7,
+with the pending row, after 15 min 56 s.
 
 What was not run
 ----------------
 
-- The top's mutants and LVS in run rel14 had not finished when this record was written; both passed in
-  run top-rec13.
 - The kit's extra DRC rules, which a release run leaves out for a design of over 10,000 cells.
 - The stricter antenna deck of the closing notes on the merged GDS.
 - ``make eco-rehearsal-fails`` on the release top; it ran on the head's top of run top-d1000s.

@@ -80,4 +80,4 @@ part-rec13,2026-12-25,hacc_partition,signoff,8131890,13,0.685,0.000,0.078,,,,,wh
 eco13f,2026-12-25,hacc,eco,8131890,13,,,,,,,,ECO rehearsal on top-cg3: spare_gate_03 to its tiehi; frozen 15/15; electrical 19/19; parasitics and clocks pass; region adds 0.485 mW at full load and idle; largest partition region 0.129 mW an instance; region's arrival 0.025 ns before the registers around it at slow
 top-rec13,2026-12-25,hacc,signoff,8131890,13,0.239,0.000,0.067,,,,,whole sign-off of top-cg3 with --record: 29 checks pass; the routing check's rule search had not finished after 30 minutes beside the own checks and the ECO power session (ERROR); 225.53 mW with the partitions; 21 figures written to runs/signoff.csv
 handoff13,2026-12-25,hacc,handoff,93b64f0,13,,,,,,,,hand-off 1.3 on part-bi2 and top-cg3: check-handoff passes on both levels; LEFs equal to release 1.2's in outline pins and obstructions; antenna data differs at 163 top and 221 partition pins; check-handoff-fails passes
-rel14,2026-12-25,both,signoff,dbb617d,13,0.239,0.000,0.067,,,,,make signoff --release on a clean clone: partition SIGNOFF PASS (30 checks; record 22 of 22); top: routing ERROR (31 rule markers in the west half; the east half timed out after 30 minutes); every other top check that finished passed
+rel14,2026-12-25,both,signoff,dbb617d,13,0.239,0.000,0.067,,,,,make signoff --release on a clean clone: partition SIGNOFF PASS (30 checks; record 22 of 22); top SIGNOFF FAIL with 30 checks passed (record 23 of 23) and routing ERROR (31 rule markers in the west half; the east half timed out after 30 minutes)
