@@ -1,6 +1,15 @@
 include = "signoff/hacc.limits.toml"
 design = "designs/hacc.json"
 
+# Every tool's time-out times three. The routing check's rule search takes one 4-core run a strip of
+# the die, and on the top each strip takes 27 to 31 minutes against a time-out of 30: release 1.2's
+# two strips took 3,246 to 3,542 s together, and release 1.3's ran over it, once on each strip (runs
+# top-rec13 and rel14). Where the first tile size finds markers, the check runs the strips again at two
+# more tile sizes and keeps only what shows at every size, so the check then needs four to six such
+# runs. Run rel14's first strip found 31 markers at the first size; the two in a 20 um box round the
+# first of them, each a via parted from its wire, were gone at both other sizes.
+patience = 3
+
 # -D layout=placed judges the placed layout (constraint and crossing checks)
 [vars]
 layout = "final"
