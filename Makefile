@@ -12,6 +12,7 @@ include tools/handoff.mk
 include scripts/plan.mk
 include scripts/proofs.mk
 include scripts/eco.mk
+include scripts/antenna.mk
 
 .PHONY: all test model-test function-check early-check layout-check equivalence-check
 
