@@ -93,7 +93,10 @@ export GPL_TIMING_DRIVEN = 1
 export HACC_RESET_PORT = rst_n
 export HACC_CLOCK_PORTS = clk hclk
 export HACC_PORT_BUFFER = sg13g2_buf_1
-export HACC_NEAR_PIN_PORTS = scan_en test_mode scan_in* scan_out*
+# The intensity inputs' buffers too: left beside their loads, they stood up to 1,713 um from their pins on
+# the south edge, the pins carried up to 0.349 pF of port wire, and the top's models missed sign-off's
+# port slacks by up to 0.095 ns there (run top-cg3; at their pins, run top-int1).
+export HACC_NEAR_PIN_PORTS = scan_en test_mode scan_in* scan_out* intensity_data*
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 also binds the tree.

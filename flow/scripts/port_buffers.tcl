@@ -21,9 +21,9 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 985 "$added port buffers put back"
 
-# TEST PORTS
-# The buffers of the scan and test ports start at their pins, and legalization moves them to the
-# nearest free sites. Left where insertion put them, beside the loads, scan_in[9]'s buffer stood
+# PORTS NEAR THEIR PINS
+# The buffers of the ports that HACC_NEAR_PIN_PORTS names (the scan and test ports, and at the top the
+# intensity inputs) start at their pins, and legalization moves them to the nearest free sites. Left where insertion put them, beside the loads, scan_in[9]'s buffer stood
 # 1,686 um from its pin and left 0.27 pF of port wire on the pin.
 set core [$block getCoreArea]
 set moved 0
@@ -45,4 +45,4 @@ foreach bterm [$block getBTerms] {
   $inst setLocation $x $y
   incr moved
 }
-utl::info FLW 987 "$moved scan and test port buffers moved to their pins"
+utl::info FLW 987 "$moved port buffers moved to their pins"
