@@ -1,6 +1,50 @@
 Sign-off of hacc
 ================
 
+Release 1.3 (run rel15)
+-----------------------
+
+``signoff run signoff/hacc.toml -j 8 --release``, in ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit b095afc beside the locked limits (run record *Release 1.3*), gave SIGNOFF PASS, with the record check at
+23 of 23 items. The check lines of its log, as it printed them::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  design       14 of 14 items passed, 14 s
+    PASS  structure    7 of 7 items passed, 30 s
+    PASS  equiv        6 of 6 items passed, 212 s
+    PASS  crossings    6 of 6 items passed, 252 s
+    PASS  antenna      1 of 1 items passed, 333 s
+    PASS  parasitics   3 of 3 items passed, 470 s
+    PASS  electrical   19 of 19 items passed, 470 s
+    PASS  slack        48 of 48 items passed, 473 s
+    PASS  corners      12 of 12 items passed, 476 s
+    PASS  bench        16 of 16 items passed, 704 s
+    PASS  constrained  19 of 19 items passed, 738 s
+    PASS  clocks       16 of 16 items passed, 738 s
+    PASS  exceptions   3 of 3 items passed, 738 s
+    PASS  sdc          23 of 23 items passed, 743 s
+    PASS  grid         7 of 7 items passed, 754 s
+    PASS  placement    3 of 3 items passed, 822 s
+    PASS  coverage     3 of 3 items passed, 1121 s
+    PASS  rtl          6 of 6 items passed, 1263 s
+    PASS  gatesim      24 of 24 items passed, 1270 s
+    PASS  power        4 of 4 items passed, 1303 s
+    PASS  macros       15 of 15 items passed, 1960 s
+    PASS  lvs          12 of 12 items passed, 3465 s
+    PASS  drc          3 of 3 items passed, 3736 s
+    PASS  ir           2 of 2 items passed, 3958 s
+    PASS  mutants      2 of 2 items passed, 4103 s
+    PASS  routing      6 of 6 items passed, 7545 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS hacc: 31 passed; not applicable: frozen, rebuilt, faults
+
+
 Release 1.1 (run rel12)
 -----------------------
 

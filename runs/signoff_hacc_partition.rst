@@ -1,6 +1,50 @@
 Sign-off of hacc_partition
 ==========================
 
+Release 1.3 (run rel15)
+-----------------------
+
+``signoff run signoff/hacc_partition.toml -j 8 --release``, in ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit b095afc beside the locked limits (run record *Release 1.3*), gave SIGNOFF PASS, with the record check at
+22 of 22 items. The check lines of its log, as it printed them::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  structure    6 of 6 items passed, 8 s
+    PASS  placement    3 of 3 items passed, 16 s
+    PASS  crossings    2 of 2 items passed, 20 s
+    PASS  antenna      1 of 1 items passed, 20 s
+    PASS  equiv        6 of 6 items passed, 25 s
+    PASS  grid         7 of 7 items passed, 43 s
+    PASS  design       14 of 14 items passed, 60 s
+    PASS  routing      6 of 6 items passed, 403 s
+    PASS  macros       7 of 7 items passed, 406 s
+    PASS  coverage     3 of 3 items passed, 424 s
+    PASS  parasitics   3 of 3 items passed, 426 s
+    PASS  electrical   19 of 19 items passed, 426 s
+    PASS  corners      12 of 12 items passed, 426 s
+    PASS  slack        42 of 42 items passed, 426 s
+    PASS  rtl          7 of 7 items passed, 449 s
+    PASS  exceptions   3 of 3 items passed, 459 s
+    PASS  clocks       10 of 10 items passed, 459 s
+    PASS  constrained  19 of 19 items passed, 459 s
+    PASS  sdc          20 of 20 items passed, 459 s
+    PASS  power        3 of 3 items passed, 477 s
+    PASS  lvs          10 of 10 items passed, 482 s
+    PASS  bench        15 of 15 items passed, 491 s
+    PASS  gatesim      24 of 24 items passed, 579 s
+    PASS  drc          3 of 3 items passed, 611 s
+    PASS  ir           2 of 2 items passed, 631 s
+    PASS  mutants      2 of 2 items passed, 759 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS hacc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+
 Release 1.1 (run rel12)
 -----------------------
 
