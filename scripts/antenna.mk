@@ -6,6 +6,8 @@
 # and is not part of make signoff. The deck is made from the kit's at run time and never committed.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR ?= $(BUILD_DIR)/checks/antenna_strict
+# KLayout writes a relative report path under the GDS's folder, so the paths are made absolute.
+override ANTENNA_DIR := $(abspath $(ANTENNA_DIR))
 ANTENNA_GDS ?= $(BUILD_DIR)/hacc/final.gds
 ANTENNA_TOP ?= hacc
 ANTENNA_STDCELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
@@ -22,7 +24,7 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	mv $@.tmp $@
 
 # run_antenna_deck(gds, top cell, report stem)
-run_antenna_deck = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(1) -rd topcell=$(2) \
+run_antenna_deck = klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
 	  -rd report=$(3).lyrdb > $(3).log 2>&1 && python3 $(PROJECT_ROOT)/scripts/antenna_report.py $(3).lyrdb $(3).log
 
 check-antenna-strict: $(ANTENNA_DIR)/strict.drc
