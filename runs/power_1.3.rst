@@ -298,6 +298,47 @@ partition flip-flops     9.34 to 9.45         0.33 to 0.33
 partition SRAMs          34.28 to 33.25       0.00 to 0.00
 =======================  ===================  ===================
 
+Intensity input buffers at their pins (run top-int1)
+----------------------------------------------------
+
+``make handoff-budgets`` on the layouts of part-bi2 and top-cg3 (run hb13, after the release run rel15)
+listed the intensity inputs: most had their input buffer beside their loads, up to 1,713 um from the pin on
+the south edge, so the pin carried up to 0.349 pF of port wire (``intensity_data[35]``), and the top's
+models missed sign-off's port slacks by up to 0.095 ns at ``intensity_data[0]``, ``[2]``, ``[26]``,
+``[29]`` and ``[35]``. That is the layout cause that the base fixes rule out. Run top-int1 (commit
+b0a8f65) puts the 64 buffers of ``intensity_data`` at their pins, as those of the scan and test ports,
+now at most 29 um away, and lays the top out again from global placement; the partition is unchanged.
+
+======================================  ===========================  ===========================
+Figure                                  top-cg3 (release run rel15)  top-int1
+======================================  ===========================  ===========================
+largest input pin load, func slow       0.349 pF                     under 0.10 pF
+handoff-budgets, ports beyond 0.05 ns   hist_in_valid, rst_n and     hist_in_valid and rst_n
+                                        five intensity inputs
+block power, sign-off                   225.53 mW                    226.15 mW
+idle / full load, standard cells        8.5%                         8.7% (7.78 of 89.44 mW)
+matching / full load                    8.4%                         8.6%
+top setup / hold                        +0.239 / +0.067 ns           +0.418 / +0.032 ns
+flat setup / hold                       +0.333 / +0.041 ns           +0.501 / +0.032 ns
+placed standard cells                   75,868                       75,883
+global route overflow                   15 tracks on 14 edges        19 tracks on 18 edges
+======================================  ===========================  ===========================
+
+The router ended with no violation, and the layout is the same byte for byte when built again in another
+folder (run top-int1 against the trial build). The spare reach (142.23 and 245.67 um), the channels
+(29.76 um), the utilization, scan, reset, IR budget and the mutant proofs are as before (``make
+own-checks``, run own-int1).
+
+The top's hold margin fell to +0.032 ns on one endpoint, frame 1's SRAM input ``A_BIST_ADDR[1]`` at the
+fast corner, from ``u_bist.u_frame_march.bist_addr[1]`` through two inverters that the flow's repair put
+in (``rebuffer6103`` and ``rebuffer6101``); the next endpoint is at +0.064 ns. In top-cg3 the same
+endpoint had +0.296 ns. The flow's hold repair (margin 0.1 ns) read this path at +0.22 ns after the tree
+and +0.14 ns at global routing, both on estimated wires, so it added no delay. With sign-off's extracted
+wires the second inverter, which drives the wire to the SRAM's pin, takes 0.12 ns instead of the 0.26
+and 0.23 ns estimated, and the pin's slew is 0.08 ns instead of 0.12 and 0.11 (timing in the flow's tool
+on the database of each stage, fast corner; run top-int1). A hold buffer on that net by a scripted ECO
+was not tried.
+
 Open
 ----
 

@@ -64,7 +64,7 @@ top-noins,2026-12-24,hacc,final,1e9e738,13,0.286,0.000,0.046,,,,,top tree ignore
 top-bal,2026-12-24,hacc,final,32543a3,13,-0.004,,0.076,,,,,on part-g8; the top's spare gates left in the tree builder's balance; registers at a mean of 3.19 ns in the flow; 28.75 mW; the head's top
 top-d1000s,2026-12-24,hacc,final,ad0c30d,13,0.204,0.000,0.074,,,,,as top-bal with CTS_BUF_DISTANCE 1000; every top slack met; clocks pass; 28.62 mW; block 233.79 mW; idle 11.6% by the power check; the head's top
 pf-head,2026-12-24,hacc,final,c156529,13,,,,,,,,register ranking on the head's layouts (part-g8 with top-d1000s): the top's weight table 0.64 mW and counters 0.56 mW and motion write buffer 0.64 mW take 1.84 of the top's 2.94 mW of flop power at idle; a partition's read bank's SRAM data inputs toggle with the write data (0.51 mW a macro)
-part-t24,2026-12-24,hacc_partition,final,ef3bed1,13,0.745,0.000,0.083,,,,,as part-g8 with a clock tree of inv_2 and inv_4 only; 51.07 mW; mean clock arrival at slow 2.219 ns, later than release 1.2's 2.109 ns; not kept
+part-t24,2026-12-24,hacc_partition,final,ef3bed1,13,0.745,0.000,0.083,,,,,as part-g8 with a clock tree of inv_2 and inv_4 only; 51.07 mW; mean clock arrival at slow 2.219 ns; later than release 1.2's 2.109 ns; not kept
 part-bi1,2026-12-24,hacc_partition,final,091ad01,13,0.831,0.000,0.075,,,,,each bank's SRAM data inputs see the write data only while it is written; 50.05 mW; mean clock arrival at slow 1.901 ns
 top-cg1,2026-12-24,hacc,final,091ad01,13,0.090,0.000,0.059,,,,,top's weight table counters and motion write buffer behind clock gates; on part-g8; own power 25.91 mW; idle 8.05 of 90.33 mW (8.9%) by the power check; rst_n recovery +0.090 ns
 part-bi2,2026-12-25,hacc_partition,final,091ad01,13,0.685,0.000,0.078,,,,,as part-bi1 with a spare gate that finds no early enough net moved to the earliest net with room; 50.04 mW; mean clock arrival at slow 1.928 ns; latest spare flop 2.111 ns (2.697 ns in part-bi1); setup on rst_n to hist_out_data
@@ -81,3 +81,12 @@ eco13f,2026-12-25,hacc,eco,8131890,13,,,,,,,,ECO rehearsal on top-cg3: spare_gat
 top-rec13,2026-12-25,hacc,signoff,8131890,13,0.239,0.000,0.067,,,,,whole sign-off of top-cg3 with --record: 29 checks pass; the routing check's rule search had not finished after 30 minutes beside the own checks and the ECO power session (ERROR); 225.53 mW with the partitions; 21 figures written to runs/signoff.csv
 handoff13,2026-12-25,hacc,handoff,93b64f0,13,,,,,,,,hand-off 1.3 on part-bi2 and top-cg3: check-handoff passes on both levels; LEFs equal to release 1.2's in outline pins and obstructions; antenna data differs at 163 top and 221 partition pins; check-handoff-fails passes
 rel14,2026-12-25,both,signoff,dbb617d,13,0.239,0.000,0.067,,,,,make signoff --release on a clean clone: partition SIGNOFF PASS (30 checks; record 22 of 22); top SIGNOFF FAIL with 30 checks passed (record 23 of 23) and routing ERROR (31 rule markers in the west half; the east half timed out after 30 minutes)
+rt13,2026-12-25,hacc,diagnosis,dbb617d,13,,,,,,,,routing check markers of rel14 in scratch sessions of the router's checker on rel14's database and wires: the 31 west and 16 east markers all show again at 37 um tiles in 20 um boxes and none at 46.3 or 29.1 um; with the flow's own grid none; each checked one a via parted from its wire at a tile's edge; the check failed by its 30-minute time-out
+rel15,2026-12-25,both,signoff,b095afc,13,0.239,0.000,0.067,,,,,make signoff --release on a clean clone of b095afc (patience 3 at the top): SIGNOFF PASS hacc_partition (30 checks; record 22 of 22) and hacc (31 checks; record 23 of 23; routing 7545 s); own checks all pass; exit 0 after 162 min 18 s
+ecof13,2026-12-25,hacc,eco,b095afc,13,,,,,,,,make eco-rehearsal-fails on the rehearsal of the release top (eco13f): every check of the rehearsal failed on its bad input
+hb13,2026-12-25,hacc,handoff,b095afc,13,,,,,,,,make handoff-budgets on part-bi2 and top-cg3: exit 2; beyond 0.05 ns hist_in_valid and rst_n as in release 1.2 and intensity_data[0] [2] [26] [29] [35] from port wires of up to 1713 um (0.349 pF at intensity_data[35])
+ant13,2026-12-25,hacc,antenna,592f28f,13,,,,,,,,make check-antenna-strict on the merged GDS of top-cg3: 0 markers on 31 rules in 55 min; check-antenna-strict-fails fails on its bad inputs as it must
+top-int1,2026-12-25,hacc,final,b0a8f65,13,0.418,0.000,0.032,19 tracks on 18 edges,0,,,top-cg3 with the 64 intensity_data buffers at their pins (at most 29 um); the same byte for byte in two build folders; hold on A_BIST_ADDR[1] of frame 1's SRAM at fast whose wire the flow's estimates overstated; 226.15 mW with the partitions
+own-int1,2026-12-25,hacc,checks,b0a8f65,13,0.501,0.000,0.032,,,,,make own-checks on part-bi2 and top-int1: all pass; flat setup +0.501 hold +0.032 ns; idle 7.78 of 89.44 mW (8.7%); matching 8.6%; 75883 placed cells; IR budget 0.260% and 0.338%; reach 142.23 and 245.67 um
+handoff-int1,2026-12-25,hacc,handoff,b0a8f65,13,,,,,,,,make handoff check-handoff check-handoff-fails handoff-budgets on part-bi2 and top-int1: check-handoff passes with each LEF's outline and pins equal to release 1.2's; check-handoff-fails passes; handoff-budgets exits 2 with only hist_in_valid and rst_n beyond 0.05 ns as in release 1.2; no top input at 0.10 pF or more
+ant-int1,2026-12-25,hacc,antenna,1ccdbd3,13,,,,,,,,make check-antenna-strict on the merged GDS of top-int1: 0 markers on 31 rules; a first try with ANTENNA_DIR given relative stopped as ERROR (KLayout wrote the report under the GDS folder) and the paths were made absolute
