@@ -144,6 +144,22 @@ gates (9 on ``clk``, 1 on ``hclk``), since the gates' regions follow the new pla
 Release 1.3 stays below its goals by more than that: the partition at 50.04 mW against 51.0 mW less
 0.129 mW, and the block at 225.53 mW by sign-off's figures against 232.0 mW less 0.514 mW.
 
+On the head's top (run eco-int1)
+--------------------------------
+
+The top of run top-int1 (the intensity inputs' buffers at their pins) was laid out again, so the
+rehearsal ran once more on it: ``make eco-rehearsal`` (110 s), then the same sign-off run with the
+goals. The rule picked ``spare_gate_03`` on ``clk`` again; the change added one cell (the tiehi's new
+net) and rerouted 2 nets.
+
+- Sign-off: frozen 15 of 15, electrical 19 of 19, parasitics 3 of 3 and clocks 16 of 16 pass. The
+  goals check passed the change's own seven items and stopped as an error on the four locked goals
+  whose figures a partial run does not measure, as in run eco13.
+- Power (``make eco-rehearsal-power``): ``spare_gate_03`` adds 0.467 mW at full load, the other top
+  regions up to 0.364 mW; the largest partition region (``spare_gate_03``) adds 0.129 mW an instance.
+  The block at 226.15 mW by sign-off stays below 232.0 mW less 0.514 mW.
+- The arrival session (``make eco-rehearsal-arrival``) had not ended when this record was written.
+
 What was not checked
 --------------------
 
@@ -164,4 +180,5 @@ What was not checked
   no violation.
 - A partition region's clock arrival, the ``hclk`` region's arrival, and the project's own checks
   (placed cells, spare list, scan shift) on the rehearsal's netlist were not run.
-- ``make eco-rehearsal-fails`` ran on the head's top of run top-d1000s only.
+- ``make eco-rehearsal-fails`` ran on the rehearsals of the tops of runs top-d1000s and top-cg3 (run
+  ecof13), not on that of top-int1.

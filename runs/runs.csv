@@ -90,3 +90,5 @@ top-int1,2026-12-25,hacc,final,b0a8f65,13,0.418,0.000,0.032,19 tracks on 18 edge
 own-int1,2026-12-25,hacc,checks,b0a8f65,13,0.501,0.000,0.032,,,,,make own-checks on part-bi2 and top-int1: all pass; flat setup +0.501 hold +0.032 ns; idle 7.78 of 89.44 mW (8.7%); matching 8.6%; 75883 placed cells; IR budget 0.260% and 0.338%; reach 142.23 and 245.67 um
 handoff-int1,2026-12-25,hacc,handoff,b0a8f65,13,,,,,,,,make handoff check-handoff check-handoff-fails handoff-budgets on part-bi2 and top-int1: check-handoff passes with each LEF's outline and pins equal to release 1.2's; check-handoff-fails passes; handoff-budgets exits 2 with only hist_in_valid and rst_n beyond 0.05 ns as in release 1.2; no top input at 0.10 pF or more
 ant-int1,2026-12-25,hacc,antenna,1ccdbd3,13,,,,,,,,make check-antenna-strict on the merged GDS of top-int1: 0 markers on 31 rules; a first try with ANTENNA_DIR given relative stopped as ERROR (KLayout wrote the report under the GDS folder) and the paths were made absolute
+top-rec-int1,2026-12-25,hacc,signoff,b0a8f65,13,0.418,0.000,0.032,,,,,whole sign-off of top-int1 with --record: 29 checks pass (routing 8499 s; IR 0.277% and 0.240%); SIGNOFF FAIL on levels alone since the partition run read (part-rec13) predates dbb617d's change of rtl/hacc_regs.sv; 21 figures written to runs/signoff.csv; 226.15 mW
+eco-int1,2026-12-25,hacc,eco,1ccdbd3,13,,,,,,,,ECO rehearsal on top-int1: spare_gate_03 to its tiehi; frozen 15/15; electrical 19/19; parasitics and clocks pass; region adds 0.467 mW at full load; largest partition region 0.129 mW an instance

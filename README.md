@@ -27,28 +27,28 @@ Release 1.2 (commit 57fc16f) was the top of release 1.1 changed on Metal1 to Met
 SIGNOFF_FLAGS=--release` on a clean clone beside the locked limits. The limits are release 1.3's, and
 the last column names the check that measures each figure.
 
-| target | limit | release 1.2, run rel13 | release 1.3, runs part-rec13 and top-rec13 | measured by |
+| target | limit | release 1.2, run rel13 | release 1.3 at the head: partition part-rec13, top top-rec-int1 (commit b095afc's top in the record *Release 1.3*) | measured by |
 |---|---|---|---|---|
 | core clock, partition | 8.695 ns | setup +0.766 ns, hold +0.088 ns | setup +0.685 ns (rst_n recovery), hold +0.078 ns | partition sign-off |
-| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns; shift setup +2.601 ns | setup +0.239 ns (rst_n recovery), hold +0.067 ns; shift setup +2.452 ns | top sign-off |
-| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | setup +0.333 ns, hold +0.041 ns; every mode and corner passes | `make own-checks` (*Flat timing and clock trees across the levels*) |
+| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns; shift setup +2.601 ns | setup +0.418 ns (rst_n recovery), hold +0.032 ns (frame 1's `A_BIST_ADDR[1]`, cause in *Power recovery for release 1.3*); shift setup +2.031 ns | top sign-off |
+| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | setup +0.501 ns, hold +0.032 ns; every mode and corner passes (run own-int1) | `make own-checks` (*Flat timing and clock trees across the levels*) |
 | latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | 6, fixed on every beat | bench run `workload` |
 | matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | 3,584 | bench run `workload` |
-| block power at full load, typical corner | 232.0 mW | 239.05 mW | 225.53 mW | top sign-off |
+| block power at full load, typical corner | 232.0 mW | 239.05 mW | 226.15 mW (225.53 mW in b095afc) | top sign-off |
 | partition power at full load, typical corner | 51.0 mW | 51.85 mW (run pb12) | 50.04 mW | partition sign-off |
 | static IR at full load, partition | 0.6% | 0.067% on VDD, 0.026% on VSS | 0.052% | partition sign-off |
-| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | 0.312% | top sign-off |
-| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | VDD 0.259%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | `make own-checks` |
-| idle standard-cell power against full load | at most 11% (15% in release 1.2) | 14.1% | 8.5% (7.60 of 88.83 mW, run pb13) | `make own-checks` |
-| matching-only block power against full load | at most 35% | 10.7% | 8.4% | `make own-checks` |
+| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | 0.277% on VDD, 0.240% on VSS | top sign-off |
+| static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | VDD 0.260%, VSS 0.338%; worst at the supply pins of u_partition2 on both rails | `make own-checks` |
+| idle standard-cell power against full load | at most 11% (15% in release 1.2) | 14.1% | 8.7% (7.78 of 89.44 mW, run own-int1) | `make own-checks` |
+| matching-only block power against full load | at most 35% | 10.7% | 8.6% | `make own-checks` |
 | channels between partitions | at most 30 um | 29.76 um | 29.76 um | `make own-checks` |
 | partition utilization | 53% +/- 1 until the outline froze at RTL freeze, then the frozen outline | 53.9% placed, 54.9% routed | 54.08% placed in the frozen outline (55.0% routed) | floorplan check, partition sign-off |
 | BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone; a failing BIST sets `IRQ_STATUS[4]` and raises `irq` | passes in the netlist simulation of both levels | sign-off gatesim of both levels (bench run `bist`) |
 | partition cells | 30,000 | 7,230 logic cells (*First synthesis and the choice of SAD_ELEMENTS*) | 7,100 logic cells (7,216 after synthesis) | synthesis of the partition |
 | top cells | 32,000 | 20,699 cells after synthesis of the patched RTL | 19,874 cells after synthesis | top sign-off |
-| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,363 of them spare and 17 used by release 1.2 | 75,868, with 42 spare clock gates (10 at the top, 8 a partition), none in use | `make own-checks` (*Placed cells by class*) |
+| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,363 of them spare and 17 used by release 1.2 | 75,883, with 42 spare clock gates (10 at the top, 8 a partition), none in use | `make own-checks` (*Placed cells by class*) |
 | spare groups within reach of every placed logic cell | 150 um (partition), 250 um (top) | 140.79 um with 45 groups, 245.67 um with 112 | 142.23 um and 245.67 um | `make own-checks` (*Spare cells and decap*) |
-| hand-off LEF of each level | outline and pins of release 1.2 | the top's equal to release 1.1's | outline and pins equal to release 1.2's on both levels | `make check-handoff` |
+| hand-off LEF of each level | outline and pins of release 1.2 | the top's equal to release 1.1's | outline and pins equal to release 1.2's on both levels (run handoff-int1) | `make check-handoff` |
 | coverage, lines and branches | 90% | top 99.4% / 99.0% (patched RTL), partition 100% / 100% | top 99.4% / 99.0%, partition 100% / 100% | sign-off |
 | mutants, all / control logic | 26 of 30 / 14 of 20 | top 28 / 18 (patched RTL, survivors proved at commit 57fc16f), partition 30 / 20 | top 28 / 18 (survivors 10, 12, 100, 110 proved by `make prove-mutants`), partition 30 / 20 | sign-off; survivors by `make prove-mutants` |
 
@@ -65,15 +65,23 @@ pins, outlines and spare capacity. Every spare flop is clocked through a spare c
 flop is clocked in functional mode; the top's tree was built again for the smaller root sink set; the
 top's weight table, event counters and motion write buffer are clocked only when they load; and each
 partition bank's SRAM data inputs see the write data only while that bank is written. The block takes
-225.53 mW at full load by sign-off (release 1.2: 239.05 mW), a partition 50.04 mW (51.85 mW), and the
-idle ratio is 8.5% (14.1%). Both levels stay below their power goals by more than one spare region
-adds (0.485 mW at the top, 0.129 mW an instance in a partition), which an ECO rehearsal measured on the
-release's top by metal only, passing sign-off's frozen and electrical checks (run record *Release 1.3:
-the ECO rehearsal*). Three margins are below release 1.2's, with their causes in the run record *Power
-recovery for release 1.3*. Release 1.3 is **not signed off**: in the clean release run (run rel14,
-record *Release 1.3*) the partition gave SIGNOFF PASS, but sign-off's routing check on the top found 31
-rule markers in the die's west half and did not finish the east half within its time-out, so the item
-stands in `signoff/pending`. Release 1.2 remains the last signed-off release.
+226.15 mW at full load by sign-off at the head, 225.53 mW in commit b095afc (release 1.2: 239.05 mW), a
+partition 50.04 mW (51.85 mW), and the idle ratio is 8.7% at the head and 8.5% in b095afc (14.1%). Both levels stay below their power goals by more than one spare region
+adds (0.485 mW at the top, 0.129 mW an instance in a partition), which an ECO rehearsal measured on
+commit b095afc's top by metal only, passing sign-off's frozen and electrical checks (run record *Release 1.3:
+the ECO rehearsal*). Four margins are below release 1.2's, with their causes in the run record *Power
+recovery for release 1.3*. Commit b095afc passed the clean release run (run rel15, record *Release
+1.3*): `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on `hacc_partition` (30 checks) and `hacc`
+(31 checks), with the power goals met, nothing pending and every own check passed. Release 1.3 is not
+final yet: on those layouts `make handoff-budgets` listed five intensity inputs for their port wires, a
+layout cause. The head puts their buffers at their pins (run top-int1): its top's whole sign-off with
+`--record` (run top-rec-int1) passed every check but levels, which refused the partition run that it
+read (from before a change of a partition source); the own checks, the hand-off checks and the ECO
+rehearsal passed, and
+`make handoff-budgets` now lists only `rst_n` and `hist_in_valid`, as in release 1.2. A clean release
+run of the head is still to be run, so release 1.3 is not signed off yet. The top's
+routing check runs with `patience = 3` in `signoff/hacc.toml`, since each of its runs takes about 30
+minutes, the first time-out.
 
 **Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
 interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`), `ID` 0x4843_0101, and a spare `buf_4` at the `scan_in[9]`
@@ -99,13 +107,16 @@ locked in `tb/` and is release 1.3's functional reference. The RTL of release 1.
 fixed in the plan (*Cumbrae-HACC plan*, section Outlines at RTL freeze) and held by the locked die-area
 goals: partition 983.04 x 1,477.98 um, die 4,979.52 x 2,494.80 um = 12,422,906 um2.
 
-**Known limitations.** The top's rst_n budget keeps +0.092 ns at the slow corner (+0.280 ns in release
-1.0), and the partition's hold is +0.088 ns (+0.105 ns); release 1.2 changes neither. Shift-mode setup at
-slow fell from +2.874 to +2.601 ns on the new read-back path of bit 4. The top's mutant survivors (10, 12,
-100 and 111) change nothing that a port, a macro access or a register shows, and `make prove-mutants`
+**Known limitations.** Four margins of the head's layouts are below release 1.2's, each with its cause in
+the run record *Power recovery for release 1.3*: partition setup +0.685 ns (+0.766 ns; `rst_n` recovery
+at the port registers through a chain of 20 buffers), partition hold +0.078 ns (+0.088 ns; between two
+branches of the inverter tree), and top and flat hold +0.032 ns (+0.079 and +0.080 ns), both at frame
+1's SRAM input `A_BIST_ADDR[1]` at the fast corner, where the flow's hold repair read +0.14 ns on
+estimated wires (run top-int1); the next endpoint is at +0.064 ns. The top's mutant survivors (10, 12,
+100 and 110) change nothing that a port, a macro access or a register shows, and `make prove-mutants`
 proves each equal wherever the design uses it. The top's Liberty models give sign-off's port budgets
-within 0.05 ns except for `rst_n` (keep 1.34 ns at the slow corner, or time it flat) and the hold of
-`hist_in_valid`; `scan_in[9]` no longer differs.
+within 0.05 ns except for `rst_n`, a budget that a Liberty model can't express (the integration notes
+say how to time it), and the hold of `hist_in_valid` (run handoff-int1).
 
 ## Building and testing
 
