@@ -67,8 +67,9 @@ top's weight table, event counters and motion write buffer are clocked only when
 partition bank's SRAM data inputs see the write data only while that bank is written. The block takes
 226.15 mW at full load by sign-off at the head, 225.53 mW in commit b095afc (release 1.2: 239.05 mW), a
 partition 50.04 mW (51.85 mW), and the idle ratio is 8.7% at the head and 8.5% in b095afc (14.1%). Both levels stay below their power goals by more than one spare region
-adds (0.485 mW at the top, 0.129 mW an instance in a partition), which an ECO rehearsal measured on
-commit b095afc's top by metal only, passing sign-off's frozen and electrical checks (run record *Release 1.3:
+adds (at the top 0.485 mW in b095afc and 0.467 mW at the head, 0.129 mW an instance in a partition),
+which an ECO rehearsal measured on each of the two tops by metal only, passing sign-off's frozen and
+electrical checks (run record *Release 1.3:
 the ECO rehearsal*). Four margins are below release 1.2's, with their causes in the run record *Power
 recovery for release 1.3*. Commit b095afc passed the clean release run (run rel15, record *Release
 1.3*): `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on `hacc_partition` (30 checks) and `hacc`
