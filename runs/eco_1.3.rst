@@ -158,7 +158,9 @@ net) and rerouted 2 nets.
 - Power (``make eco-rehearsal-power``): ``spare_gate_03`` adds 0.467 mW at full load, the other top
   regions up to 0.364 mW; the largest partition region (``spare_gate_03``) adds 0.129 mW an instance.
   The block at 226.15 mW by sign-off stays below 232.0 mW less 0.514 mW.
-- The arrival session (``make eco-rehearsal-arrival``) had not ended when this record was written.
+- Arrival, late edge (``make eco-rehearsal-arrival``): at slow the region's 17 flops at 2.768 / 2.799 /
+  2.815 ns against 2.694 / 2.797 / 2.936 ns at the 682 registers around them (+0.002 ns between the
+  means), at fast 1.154 / 1.175 / 1.189 ns against 1.147 / 1.204 / 1.266 ns (-0.029 ns).
 
 What was not checked
 --------------------
