@@ -30,6 +30,7 @@
       "rtl/hacc_sram_256x64.sv",
       "rtl/hacc_sram_64x64.sv",
       "rtl/hacc_reset_sync.sv",
+      "rtl/hacc_sync_plain.sv",
       "rtl/hacc_clock_reset.sv",
       "rtl/hacc_ahb_slave.sv",
       "rtl/hacc_bridge_core.sv",

@@ -91,6 +91,7 @@ module hacc #(
   logic         set_ready;
   logic         set_half;
   logic         set_zero;
+  logic         form_hold;
   logic         burst_first;
   logic         burst_took_set;
   logic         burst_half;
@@ -272,6 +273,7 @@ module hacc #(
     .weight            (weight),
     .frame_pulse       (frame_pulse),
     .short_frame_pulse (short_frame_pulse),
+    .form_hold         (form_hold),
     .late_pulse        (late_pulse),
     .noset_pulse       (noset_pulse),
     .matching_busy     (matching_busy),
@@ -338,6 +340,7 @@ module hacc #(
     .set_ready         (set_ready),
     .set_half          (set_half),
     .set_zero          (set_zero),
+    .form_hold         (form_hold),
     .burst_first       (burst_first),
     .burst_took_set    (burst_took_set),
     .burst_half        (burst_half),

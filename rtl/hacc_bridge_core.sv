@@ -38,18 +38,19 @@ module hacc_bridge_core (
   // HANDSHAKE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acknowledge    <= 1'b0;
-      response_error <= 1'b0;
+      acknowledge <= 1'b0;
     end else if (access_valid) begin
-      acknowledge    <= 1'b1;
-      response_error <= access_error;
+      acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
     end
   end
 
+  // The response stays held through a core reset, since an acknowledge already in the hclk
+  // synchronizer can still complete the access.
   always_ff @(posedge clk) begin
     if (access_valid) begin
+      response_error <= access_error;
       response_rdata <= access_rdata;
     end
   end

@@ -21,14 +21,12 @@ module hacc_clock_reset (
   );
 
   // CORE RESET SEEN FROM HCLK
-  // The raw reset clears both flops at once, so a pending access ends at the next hclk edge. A request
-  // raised just as the core leaves reset waits in the core's request synchronizer until it releases.
-  hacc_sync #(
-    .WIDTH (1)
-  ) u_core_ready_sync (
+  // The reset pin is synchronized as data in both directions, so that the AHB state and the request
+  // see its assertion on the same hclk edge. The flops have no reset, so that an access in the first
+  // cycle after an AHB reset sees the core as it is. Either reset lasts long enough to flush them.
+  hacc_sync_plain u_core_ready_sync (
     .clk      (hclk),
-    .rst_n    (rst_n),
-    .data_in  (1'b1),
+    .data_in  (rst_n),
     .data_out (core_ready_hclk)
   );
 

@@ -10,8 +10,8 @@ module hacc_frame_store (
 
   // Intensity write side
   input  logic        frame_start,
-  input  logic        frame_done,
-  input  logic [2:0]  done_tag,
+  input  logic        frame_stored,       // the last word of the newest frame is written
+  input  logic [2:0]  stored_frame_tag,
   input  logic        write_en,
   input  logic [7:0]  write_addr,
   input  logic [63:0] write_data,
@@ -71,49 +71,31 @@ module hacc_frame_store (
   logic [2:0] protect;
   logic [2:0] wanted;
   logic [2:0] free;
-  logic [2:0] free_preferred;
   logic [1:0] free_macro;
   logic [2:0] cur_hit;
   logic [2:0] ref_hit;
   logic [2:0] query_prev_tag;
 
-  // The frame completing now becomes the newest and must not be picked for the next one
-  assign next_newest       = frame_done ? writing_macro : newest_macro;
-  assign next_newest_valid = frame_done | newest_valid;
+  // The frame stored now becomes the newest and must not be picked for the next one
+  assign next_newest       = frame_stored ? writing_macro : newest_macro;
+  assign next_newest_valid = frame_stored | newest_valid;
   assign query_prev_tag    = query_tag - 3'd1;
 
+  // A new frame keeps the newest frame, the frames that a running matching reads and both frames of the
+  // matching that is due. The due matching's tag is set at the edge that takes the last word, before
+  // the next marked word can leave the buffer.
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      protect[m] = (next_newest_valid & (next_newest == 2'(m))) | match_protect[m];
       cur_hit[m] = stored[m] & (stored_tag[m] == query_tag);
       ref_hit[m] = stored[m] & (stored_tag[m] == query_prev_tag);
       wanted[m]  = query_valid & (cur_hit[m] | ref_hit[m]);
+      protect[m] = (next_newest_valid & (next_newest == 2'(m))) | match_protect[m] | wanted[m];
     end
   end
 
-  // Free macro, keeping the frames of a pending matching where possible
-  assign free           = ~protect;
-  assign free_preferred = free & ~wanted;
-  assign free_valid     = |free;
-
-  always_comb begin
-    free_macro = 2'd0;
-    if (free_preferred != 3'd0) begin
-      if (free_preferred[0]) begin
-        free_macro = 2'd0;
-      end else if (free_preferred[1]) begin
-        free_macro = 2'd1;
-      end else begin
-        free_macro = 2'd2;
-      end
-    end else if (free[0]) begin
-      free_macro = 2'd0;
-    end else if (free[1]) begin
-      free_macro = 2'd1;
-    end else begin
-      free_macro = 2'd2;
-    end
-  end
+  assign free       = ~protect;
+  assign free_valid = |free;
+  assign free_macro = free[0] ? 2'd0 : (free[1] ? 2'd1 : 2'd2);
 
   assign query_found     = (cur_hit != 3'd0) & (ref_hit != 3'd0);
   assign query_cur_macro = cur_hit[1] ? 2'd1 : (cur_hit[2] ? 2'd2 : 2'd0);
@@ -134,13 +116,14 @@ module hacc_frame_store (
     end else begin
       newest_macro <= next_newest;
       newest_valid <= next_newest_valid;
+      // Only frames N and N-1 can still be matched, so older ones are forgotten and no tag is reused
       for (int m = 0; m < 3; m++) begin
-        if (frame_done && writing_macro == 2'(m)) begin
+        if (frame_stored && writing_macro == 2'(m)) begin
           stored[m]     <= 1'b1;
-          stored_tag[m] <= done_tag;
+          stored_tag[m] <= stored_frame_tag;
         end else if (frame_start && free_macro == 2'(m)) begin
           stored[m] <= 1'b0;
-        end else if (frame_done && stored_tag[m] == done_tag) begin
+        end else if (frame_stored && stored_tag[m] != stored_frame_tag - 3'd1) begin
           stored[m] <= 1'b0;
         end
       end

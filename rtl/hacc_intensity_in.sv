@@ -1,4 +1,4 @@
-// Intensity input port with a two-entry skid buffer and frame framing.
+// Intensity input port with frame framing at the port and a two-entry skid buffer to the frame store.
 module hacc_intensity_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -10,18 +10,19 @@ module hacc_intensity_in (
   input  logic        intensity_valid,
   output logic        intensity_ready,
   input  logic        free_valid,         // a frame-store macro can take a new frame
+  output logic        frame_done,         // the 256th word of a frame is taken at this edge
+  output logic        frame_discard,      // a marked word taken at this edge ends a frame short
   output logic        frame_start,        // marked word leaves the buffer in this cycle
-  output logic        frame_discard,      // the frame being written ends short in this cycle
   output logic        write_en,
   output logic [7:0]  write_addr,
   output logic [63:0] write_data,
-  output logic        frame_done,         // high with the write of word 255
+  output logic        frame_stored,       // high with the write of word 255
   output logic        frame_pulse,
   output logic        short_frame_pulse
 );
 
   // SKID BUFFER
-  logic [64:0] entry [2];
+  logic [66:0] entry [2];
   logic [1:0]  count;
   logic        head;
   logic        tail;
@@ -32,33 +33,46 @@ module hacc_intensity_in (
   logic        pop_write;
   logic        head_valid;
   logic        head_first;
+  logic        head_keep;
+  logic        head_last;
   logic [63:0] head_data;
   logic [1:0]  count_next;
 
-  // FRAMING
+  // FRAMING AT THE PORT
+  logic        take;
   logic        in_frame;
   logic [7:0]  word_count;
+  logic        keep;
+
+  // FRAME WRITE
+  logic [7:0]  write_count;
 
   assign active     = enable & ~bist_running;
   assign push       = intensity_valid & ready;
   assign head_valid = count != 2'd0;
+  assign head_last  = entry[head][66];
+  assign head_keep  = entry[head][65];
   assign head_first = entry[head][64];
   assign head_data  = entry[head][63:0];
 
+  // A word counts for framing at the edge that takes it, while the block was enabled up to that edge
+  assign take          = push & active;
+  assign frame_done    = take & ~intensity_first & in_frame & (word_count == 8'd255);
+  assign frame_discard = take & intensity_first & in_frame;
+  assign keep          = intensity_first | in_frame;
+
   // A marked word waits for a free macro, every other word leaves at once
-  assign pop           = active & head_valid & (~head_first | free_valid);
-  assign frame_start   = pop & head_first;
-  assign frame_discard = frame_start & in_frame;
-  assign pop_write     = pop & (head_first | in_frame);
+  assign pop         = active & head_valid & (~head_first | free_valid);
+  assign frame_start = pop & head_first;
+  assign pop_write   = pop & head_keep;
 
   assign count_next      = count + {1'b0, push} - {1'b0, pop};
   assign intensity_ready = ready;
-  assign frame_pulse     = frame_done;
 
   // Write path registers load only on a push or a write, each under its own gate
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic        entry_clk;
-    logic [64:0] word;
+    logic [66:0] word;
 
     hacc_clock_gate u_gate (
       .clk       (clk),
@@ -68,7 +82,7 @@ module hacc_intensity_in (
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= {intensity_first, intensity_data};
+      word <= {frame_done, keep, intensity_first, intensity_data};
     end
 
     assign entry[i] = word;
@@ -98,23 +112,20 @@ module hacc_intensity_in (
     if (!rst_n) begin
       in_frame          <= 1'b0;
       word_count        <= 8'd0;
-      write_en          <= 1'b0;
-      frame_done        <= 1'b0;
+      frame_pulse       <= 1'b0;
       short_frame_pulse <= 1'b0;
     end else if (!active) begin
       in_frame          <= 1'b0;
       word_count        <= 8'd0;
-      write_en          <= 1'b0;
-      frame_done        <= 1'b0;
+      frame_pulse       <= 1'b0;
       short_frame_pulse <= 1'b0;
     end else begin
-      write_en          <= pop_write;
-      frame_done        <= pop & ~head_first & in_frame & (word_count == 8'd255);
+      frame_pulse       <= frame_done;
       short_frame_pulse <= frame_discard;
-      if (frame_start) begin
+      if (take & intensity_first) begin
         in_frame   <= 1'b1;
         word_count <= 8'd1;
-      end else if (pop_write) begin
+      end else if (take & in_frame) begin
         word_count <= word_count + 8'd1;
         if (word_count == 8'd255) begin
           in_frame <= 1'b0;
@@ -123,7 +134,25 @@ module hacc_intensity_in (
     end
   end
 
-  // WRITE DATA
+  // FRAME WRITE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_en     <= 1'b0;
+      frame_stored <= 1'b0;
+      write_count  <= 8'd0;
+    end else if (!active) begin
+      write_en     <= 1'b0;
+      frame_stored <= 1'b0;
+      write_count  <= 8'd0;
+    end else begin
+      write_en     <= pop_write;
+      frame_stored <= pop & head_last;
+      if (pop_write) begin
+        write_count <= head_first ? 8'd1 : write_count + 8'd1;
+      end
+    end
+  end
+
   logic write_clk;
 
   hacc_clock_gate u_write_gate (
@@ -134,7 +163,7 @@ module hacc_intensity_in (
   );
 
   always_ff @(posedge write_clk) begin
-    write_addr <= head_first ? 8'd0 : word_count;
+    write_addr <= head_first ? 8'd0 : write_count;
     write_data <= head_data;
   end
 

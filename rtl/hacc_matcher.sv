@@ -38,6 +38,7 @@ module hacc_matcher #(
   // Events and status
   output logic        frame_pulse,
   output logic        short_frame_pulse,
+  output logic        form_hold,          // set N-1 changed at the last edge
   output logic        late_pulse,
   output logic        noset_pulse,
   output logic        matching_busy,
@@ -89,6 +90,7 @@ module hacc_matcher #(
   logic        frame_start;
   logic        frame_discard;
   logic        frame_done;
+  logic        frame_stored;
   logic        write_en;
   logic [7:0]  write_addr;
   logic [63:0] write_data;
@@ -104,18 +106,21 @@ module hacc_matcher #(
     .intensity_valid    (intensity_valid),
     .intensity_ready    (intensity_ready),
     .free_valid         (free_valid),
-    .frame_start        (frame_start),
+    .frame_done         (frame_done),
     .frame_discard      (frame_discard),
+    .frame_start        (frame_start),
     .write_en           (write_en),
     .write_addr         (write_addr),
     .write_data         (write_data),
-    .frame_done         (frame_done),
+    .frame_stored       (frame_stored),
     .frame_pulse        (frame_pulse),
     .short_frame_pulse  (short_frame_pulse)
   );
 
+  assign form_hold = frame_pulse | short_frame_pulse;
+
   // FRAME STORE
-  logic [2:0]  done_tag;
+  logic [2:0]  newest_frame_tag;
   logic        query_valid;
   logic [2:0]  query_tag;
   logic        query_found;
@@ -151,8 +156,8 @@ module hacc_matcher #(
     .enable           (enable),
     .bist_running     (bist_running),
     .frame_start      (frame_start),
-    .frame_done       (frame_done),
-    .done_tag         (done_tag),
+    .frame_stored     (frame_stored),
+    .stored_frame_tag (newest_frame_tag),
     .write_en         (write_en),
     .write_addr       (write_addr),
     .write_data       (write_data),
@@ -207,7 +212,7 @@ module hacc_matcher #(
     .enable           (enable),
     .frame_done       (frame_done),
     .frame_discard    (frame_discard),
-    .done_tag         (done_tag),
+    .newest_frame_tag (newest_frame_tag),
     .query_valid      (query_valid),
     .query_tag        (query_tag),
     .query_found      (query_found),

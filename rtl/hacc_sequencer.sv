@@ -15,6 +15,7 @@ module hacc_sequencer (
   input  logic        set_ready,           // set N-1 complete, valid and unused
   input  logic        set_half,
   input  logic        set_zero,
+  input  logic        form_hold,           // set N-1 changed at the last edge
   output logic        burst_first,
   output logic        burst_took_set,
   output logic        burst_half,
@@ -78,6 +79,7 @@ module hacc_sequencer (
   descriptor_t zone_first;
   descriptor_t zone_first_after;
   descriptor_t descriptor_d;
+  descriptor_t presented;
 
   // QUALIFIER
   // Runs on the free clock because arming counts raw idle cycles between bursts.
@@ -177,9 +179,9 @@ module hacc_sequencer (
     end else begin
       burst_first <= first_beat;
       if (first_beat) begin
-        burst_took_set <= descriptor.set_form;
-        burst_zero     <= descriptor.zero;
-        burst_half     <= descriptor.half;
+        burst_took_set <= presented.set_form;
+        burst_zero     <= presented.zero;
+        burst_half     <= presented.half;
       end
     end
   end
@@ -281,11 +283,24 @@ module hacc_sequencer (
     end
   end
 
-  assign zone_index        = descriptor.index;
-  assign zone_source       = descriptor.source;
-  assign zone_source_valid = descriptor.source_valid;
-  assign zone_weight       = descriptor.weight;
-  assign zone_bank         = descriptor.bank;
+  // A frame that completed or ended short at the last edge changes set N-1 after the zone-0 form was
+  // loaded, so between bursts the weight-0 form stands in for one cycle.
+  always_comb begin
+    presented = descriptor;
+    if (form_hold & ~burst_active) begin
+      presented.set_form     = 1'b0;
+      presented.zero         = 1'b0;
+      presented.weight       = '0;
+      presented.source       = '0;
+      presented.source_valid = 1'b0;
+    end
+  end
+
+  assign zone_index        = presented.index;
+  assign zone_source       = presented.source;
+  assign zone_source_valid = presented.source_valid;
+  assign zone_weight       = presented.weight;
+  assign zone_bank         = presented.bank;
 
   // MOTION STORE READS
   // Group g+1 is read when zone 4g+3 is loaded and lands before zone 4g+4 is needed. The next set's

@@ -4,10 +4,10 @@ module hacc_set_control (
   input  logic       rst_n,
   input  logic       enable,
 
-  // Frames
+  // Frames, each at the edge that takes its last or its ending word
   input  logic       frame_done,
   input  logic       frame_discard,
-  output logic [2:0] done_tag,
+  output logic [2:0] newest_frame_tag,
 
   // Frame store lookup
   output logic       query_valid,
@@ -72,9 +72,10 @@ module hacc_set_control (
   logic       late;
   logic       zero_start;
   logic       discard_start;              // a matching started on a discard's edge
+  logic [1:0] record_kept;                // still set N-1 once the frame completing now is N
 
-  assign wanted_tag = newest_tag - 3'd1;
-  assign done_tag   = next_tag;
+  assign wanted_tag       = newest_tag - 3'd1;
+  assign newest_frame_tag = newest_tag;
 
   // A burst only ever selects set N-1, so an older unused set is free once frame N is complete. The
   // next matching then never waits for the last store writes of the set before it.
@@ -111,6 +112,15 @@ module hacc_set_control (
   assign zero_start       = enable & zero_pending & any_half;
   assign match_start      = enable & pending & query_found & fetch_idle & ~zero_start & any_half & ~late;
   assign match_start_half = free_half;
+
+  // Only set N-1 can be selected, so a completing frame leaves every other set invalid and no tag is
+  // ever matched again eight frames later. A set that starts at this edge already holds its new tag.
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      record_kept[h] = (newest_valid & (record_tag[h] == newest_tag))
+                       | ((match_start | zero_start) & (free_half == 1'(h)));
+    end
+  end
 
   assign set_ready     = |set_match;
   assign set_half      = set_match[newest_set_half] ? newest_set_half : ~newest_set_half;
@@ -157,8 +167,8 @@ module hacc_set_control (
       newest_set_valid <= 1'b0;
       read_valid       <= 1'b0;
       decision_own     <= 1'b0;
-      late_pulse       <= 1'b0;
-      noset_pulse      <= 1'b0;
+      late_pulse       <= late;
+      noset_pulse      <= burst_first & ~burst_took_set & ~decision_own;
     end else begin
       decision_own     <= |target_own;
       decision_tag     <= wanted_tag;
@@ -230,6 +240,14 @@ module hacc_set_control (
 
       // Frame completion
       if (frame_done) begin
+        for (int h = 0; h < 2; h++) begin
+          if (!record_kept[h]) begin
+            record_valid[h] <= 1'b0;
+          end
+        end
+        if (!(newest_valid && zero_tag == newest_tag)) begin
+          zero_pending <= 1'b0;
+        end
         next_tag     <= next_tag + 3'd1;
         newest_tag   <= next_tag;
         newest_valid <= 1'b1;

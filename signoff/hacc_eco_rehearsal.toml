@@ -63,7 +63,7 @@ reason = "the bridge's four-phase request and acknowledge, and the interrupt lev
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "the core reset pin, asynchronous, reaches only the core reset synchronizer and the hclk-side view of the core reset"
+reason = "the core reset pin, asynchronous, reaches only the clear pins of the core reset synchronizer and the data input of the hclk side's two-flop synchronizer of the core reset"
 
 [[crossing]]
 scheme = "qualified"
