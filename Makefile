@@ -21,7 +21,7 @@ all: synth hacc-final
 
 # CONTINUOUS INTEGRATION
 # The README's test command: what every landing must pass.
-test: model-test function-check sim-counters synth layout-check equivalence-check early-check
+test: model-test function-check sim-counters sim-request-reset synth layout-check equivalence-check early-check
 
 # The model's own cases; discovering no test is a failure
 model-test:

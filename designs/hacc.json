@@ -77,7 +77,7 @@
       "+test=beats",
       "+test=intensity",
       "+test=control",
-      "+test=arith",
+      "+test=arith,faults",
       "+test=vectors"
     ]
   },

@@ -194,6 +194,8 @@ module hacc_tb;
 
   // TEST SELECTION
   string test_name = "workload";
+  string run_names;
+  int    split;
   int    seed      = 1;
   int    errors    = 0;
   bit    debug     = 1'b0;
@@ -316,6 +318,7 @@ module hacc_tb;
     int     form;
     bit     late;
     bit     noset;
+    int     mismatches;
     int     set_tag;
     longint first_edge;
     longint set_start;
@@ -364,6 +367,7 @@ module hacc_tb;
   int          next_tag = 0;
   int          newest_tag = -1;
   bit          chain_valid = 1'b0;
+  longint      discard_edge = -1000000;   // edge that took the marker of the last short frame
 
   // sets and the array
   int          set_state   [8];
@@ -424,6 +428,7 @@ module hacc_tb;
     next_tag    = 0;
     newest_tag  = -1;
     chain_valid = 1'b0;
+    discard_edge = -1000000;
     array_tag   = -1;
     pending_tag = -1;
     last_start  = -1000000;
@@ -574,6 +579,10 @@ module hacc_tb;
     set_used[tag % 8] = 1'b0;
     set_invalid[tag % 8] = 1'b0;
     set_held[tag % 8] = 1'b0;
+    // only set N-1 can still be used once frame N is complete
+    for (int i = 0; i < 8; i++)
+      if (i != tag % 8 && i != (tag + 7) % 8)
+        set_invalid[i] = 1'b1;
     count_event(CNT_FRAMES);
     if (debug)
       $display("model: frame %0d complete at edge %0d%s, array on %0d", tag, n, chain_valid ? "" : " (no reference)", array_tag);
@@ -596,9 +605,10 @@ module hacc_tb;
     chain_valid = 1'b1;
   endfunction
 
-  function automatic void frame_discard();
+  function automatic void frame_discard(longint n);
     if (debug)
-      $display("model: short frame of %0d words discarded", word_count);
+      $display("model: short frame of %0d words discarded at edge %0d", word_count, n);
+    discard_edge = n;
     count_event(CNT_SHORT_FRAMES);
     irq_status[3] = 1'b1;
     chain_valid = 1'b0;
@@ -611,7 +621,7 @@ module hacc_tb;
   function automatic void intensity_word(bit first, logic [63:0] word, longint n);
     if (first) begin
       if (framing)
-        frame_discard();
+        frame_discard(n);
       framing = 1'b1;
       word_count = 0;
     end
@@ -628,6 +638,7 @@ module hacc_tb;
 
   function automatic void burst_start(longint n, int id);
     int tag;
+    bit after_frame;
     in_burst = 1'b1;
     burst_beats = 0;
     burst_overrun = 1'b0;
@@ -643,7 +654,13 @@ module hacc_tb;
     tag = newest_tag - 1;
     burst_tag = tag;
     burst_form = FORM_ZERO;
-    if (newest_tag >= 1) begin
+    // The edge after a completion or a discard presents the weight-0 form, whatever the set's state
+    after_frame = (newest_tag >= 0 && n == frame_edge[newest_tag % 8] + 1) || n == discard_edge + 1;
+    if (newest_tag >= 1 && after_frame) begin
+      if (!set_used[tag % 8] && !set_invalid[tag % 8]
+          && (set_state[tag % 8] == SET_READY || set_state[tag % 8] == SET_MATCHING))
+        burst_late = 1'b1;
+    end else if (newest_tag >= 1) begin
       case (set_state[tag % 8])
         SET_ZERO, SET_READY:
           if (!set_used[tag % 8] && !set_invalid[tag % 8]) begin
@@ -681,11 +698,18 @@ module hacc_tb;
     end
   endfunction
 
+  // The burst drops set N-1, its matching if it still runs and any matching of frame N, which is skipped
   function automatic void late_burst(int tag);
     burst_late = 1'b1;
     count_event(CNT_LATE);
     irq_status[2] = 1'b1;
-    abandon_matching(tag);
+    set_used[tag % 8] = 1'b1;
+    if (array_tag == tag || array_tag == tag + 1)
+      abandon_matching(array_tag);
+    else if (pending_tag == tag + 1) begin
+      set_state[pending_tag % 8] = SET_NONE;
+      pending_tag = -1;
+    end
   endfunction
 
   function automatic void burst_beat(logic [383:0] data, logic [511:0] out_data, longint n);
@@ -773,16 +797,7 @@ module hacc_tb;
           fail($sformatf("burst %0d: output fits %s", burst_id, burst_set_ok ? "both forms, so the set decision cannot be seen" : "neither the set nor the weight-0 form"));
         // the set was not presented yet, so the burst is late: it drops the set and the matching of frame N
         burst_form = FORM_ZERO;
-        burst_late = 1'b1;
-        set_used[burst_tag % 8] = 1'b1;
-        count_event(CNT_LATE);
-        irq_status[2] = 1'b1;
-        if (array_tag == burst_tag + 1)
-          abandon_matching(array_tag);
-        else if (pending_tag == burst_tag + 1) begin
-          set_state[pending_tag % 8] = SET_NONE;
-          pending_tag = -1;
-        end
+        late_burst(burst_tag);
       end
     end else if (burst_form == FORM_EITHER) begin
       if (burst_set_ok && !burst_zero_ok) begin
@@ -822,6 +837,7 @@ module hacc_tb;
     record.form = burst_form;
     record.late = burst_late;
     record.noset = burst_noset;
+    record.mismatches = burst_mismatches;
     record.set_tag = burst_tag;
     record.first_edge = burst_first_edge;
     record.set_start = (burst_tag >= 0) ? set_start[burst_tag % 8] : 0;
@@ -856,6 +872,8 @@ module hacc_tb;
   function automatic void model_step(longint n, logic out_valid, logic [511:0] out_data);
     int slot;
     bit qualified;
+    bit disabling;
+    model_event_t disable_event;
     slot = int'(n % RING);
     model_edge = n;
     qualified = (out_valid === 1'b1);
@@ -876,15 +894,22 @@ module hacc_tb;
       return;
     end
 
-    while (model_events.size() > 0 && model_events[0].at_edge <= n)
-      apply_event(model_events.pop_front());
+    // A word or a beat taken at the edge of a disabling write is handled as if the block were still enabled
+    disabling = 1'b0;
+    while (model_events.size() > 0 && model_events[0].at_edge <= n) begin
+      model_event_t item;
+      item = model_events.pop_front();
+      if (item.kind == EVENT_CTRL && !item.a[0] && item.at_edge == n && model_enable) begin
+        disabling = 1'b1;
+        disable_event = item;
+      end else
+        apply_event(item);
+    end
 
     if (array_tag >= 0 && !set_held[array_tag % 8] && n - set_start[array_tag % 8] >= ready_offset(array_tag))
       finish_matching();
 
-    if (ring_take[slot])
-      intensity_word(ring_first[slot], ring_word[slot], n);
-
+    // A frame completed at edge n counts for bursts from edge n+1, so the beat goes before the word
     if (qualified) begin
       if (!ring_valid[slot])
         fail("hist_out_valid with no beat taken six edges before");
@@ -921,6 +946,12 @@ module hacc_tb;
       if (in_burst && burst_gap == BURST_GAP)
         burst_end();
     end
+
+    if (ring_take[slot])
+      intensity_word(ring_first[slot], ring_word[slot], n);
+
+    if (disabling)
+      apply_event(disable_event);
   endfunction
 
   function automatic void push_event(int kind, int a, int b);
@@ -3557,6 +3588,555 @@ module hacc_tb;
     check_counters("arith");
   endtask
 
+  // FRAME, SET AND COUNTER EDGES
+  // Each case starts the stream afresh with every counter and IRQ_STATUS bit cleared, so that a case keeps its own
+  // checks whatever the case before it left. Frames carry no noise, so that a frame sent in parts is one image.
+  string fault_case = "";
+
+  function automatic bit case_selected(string name);
+    return fault_case == "" || fault_case == name;
+  endfunction
+
+  task automatic fresh_case(input string what);
+    test_name = {"faults: ", what};
+    $display("case %s", what);
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, 32'h1);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 7; i++)
+      reg_write(REG_LATE + 12'(4 * i), 32'h0);
+    clear_irq();
+    wait_cycles(40);
+  endtask
+
+  function automatic int scene_x(int k);
+    int sum;
+    sum = 0;
+    for (int i = 0; i <= k; i++)
+      sum += motion_x[i % 10];
+    return sum;
+  endfunction
+
+  function automatic int scene_y(int k);
+    int sum;
+    sum = 0;
+    for (int i = 0; i <= k; i++)
+      sum += motion_y[i % 10];
+    return sum;
+  endfunction
+
+  // Frame k of the scene at a word a cycle, its last word on edge 'last_edge' or as soon as it can be
+  task automatic scene_frame(input int k, input longint last_edge, output longint done);
+    send_words(KIND_TEXTURE, scene_x(k), scene_y(k), 0, seed, 0, FRAME_WORDS, 1'b1, last_edge, 1, done);
+    if (last_edge > 0 && done != last_edge)
+      fail($sformatf("frame %0d: last word taken at edge %0d, planned for %0d", k, done, last_edge));
+  endtask
+
+  // Frame k driven here, words 0 to 254 on the edges from 'first_edge' and word 255 on 'last_edge'. The intensity
+  // source cannot start a frame on the edge after its last word, this can.
+  task automatic driven_frame(input int k, input longint first_edge, input longint last_edge, output longint done);
+    frame_t pix;
+    make_frame(pix, KIND_TEXTURE, scene_x(k), scene_y(k), 0, seed);
+    wait (words_requests.size() == 0);
+    /*verilator unroll_disable*/
+    for (int word = 0; word < FRAME_WORDS; word++) begin
+      longint target;
+      target = (word < FRAME_WORDS - 1) ? first_edge + word : last_edge;
+      while (cycle < target - 1)
+        @(negedge clk);
+      if (cycle != target - 1)
+        fail($sformatf("frame %0d word %0d: slot for edge %0d missed", k, word, target));
+      intensity_valid = 1'b1;
+      intensity_first = (word == 0);
+      intensity_data  = frame_word(pix, word);
+      @(negedge clk);
+      if (!intensity_took)
+        fail($sformatf("frame %0d word %0d not taken at edge %0d", k, word, cycle));
+      intensity_idle();
+    end
+    done = cycle;
+  endtask
+
+  // Marked words on the edges from 'first_edge', each word 0 of scene frame k
+  task automatic markers(input int k, input int count, input longint first_edge);
+    frame_t pix;
+    make_frame(pix, KIND_TEXTURE, scene_x(k), scene_y(k), 0, seed);
+    wait (words_requests.size() == 0);
+    wait_slot(first_edge, "markers");
+    /*verilator unroll_disable*/
+    for (int i = 0; i < count; i++) begin
+      intensity_valid = 1'b1;
+      intensity_first = 1'b1;
+      intensity_data  = frame_word(pix, 0);
+      @(negedge clk);
+      if (!intensity_took)
+        fail($sformatf("marker %0d not taken at edge %0d", i, cycle));
+    end
+    intensity_idle();
+  endtask
+
+  function automatic string outcome_name(int index);
+    string name;
+    if (index < 0)
+      return "not seen";
+    name = (burst_log[index].form == FORM_SET) ? "set form" : burst_log[index].late ? "late" : "no set";
+    if (burst_log[index].mismatches > 0)
+      name = $sformatf("%s expected, %0d beats differ", name, burst_log[index].mismatches);
+    return name;
+  endfunction
+
+  task automatic expect_burst(input int id, input int expected, input string what, output bit late);
+    int index;
+    check_outcome(id, expected, index);
+    late = (index >= 0) && burst_log[index].late;
+    $display("burst %0d, %s: %s", id, what, outcome_name(index));
+  endtask
+
+  // STATUS[4] a few edges after frame k completed at edge 'done'
+  task automatic matching_after(input longint done, input int k);
+    logic [31:0] value;
+    wait_until(done + 8);
+    reg_read(REG_STATUS, value);
+    if (value[4] !== 1'b1)
+      fail($sformatf("STATUS 0x%02h soon after frame %0d, expected its matching running", value[5:0], k));
+  endtask
+
+  // FRAME STORE: NEXT MARKER ON THE EDGE AFTER A FRAME
+  // Frame k+1's marker is taken 'gap' edges after the last word of frame k, and its last word is held so that the
+  // frames complete 3,584 cycles apart. The matching of each frame runs from its completion, and every burst 64
+  // cycles after its frame takes its set.
+  task automatic case_reference(input int gap, input int frames, input int first_id);
+    longint done;
+    longint previous;
+    bit late;
+    fresh_case($sformatf("reference: marker %0d edges after a frame", gap));
+    driven_frame(0, cycle + 4, cycle + 4 + FRAME_WORDS - 1, done);
+    /*verilator unroll_disable*/
+    for (int k = 1; k < frames; k++) begin
+      previous = done;
+      fork
+        driven_frame(k, previous + gap, previous + FRAME_CYCLES, done);
+        if (k >= 2)
+          send_burst(first_id + k - 2, previous + SET_MARGIN, BEATS, COUNT_MIXED);
+        if (k >= 2)
+          matching_after(previous, k - 1);
+      join
+    end
+    fork
+      send_burst(first_id + frames - 2, done + SET_MARGIN, BEATS, COUNT_MIXED);
+      matching_after(done, frames - 1);
+    join
+    /*verilator unroll_disable*/
+    for (int k = 0; k + 1 < frames; k++)
+      expect_burst(first_id + k, EXPECT_SET, $sformatf("%0d cycles after frame %0d", SET_MARGIN, k + 1), late);
+    check_counters($sformatf("frames whose next marker came %0d edges after them", gap));
+  endtask
+
+  // SET RECORDS: A SET MADE EIGHT FRAMES EARLIER
+  // Set 2 stays complete and unused, then frames come every 600 cycles with a burst 20 cycles after each, so that
+  // every second burst is late and the others find no set. Burst 10 pairs with set 10, which was never made, and
+  // must not take set 2.
+  task automatic case_old_set(input int first_id);
+    longint done;
+    longint edges [12];
+    int known;
+    bit late;
+    logic [7:0] random_table [16];
+    fresh_case("old set: set 2 unused while eight more frames pass");
+    for (int i = 0; i < 16; i++)
+      random_table[i] = 8'(1 + random32() % 255);
+    write_weights(random_table);
+    scene_frame(0, 0, edges[0]);
+    scene_frame(1, 0, edges[1]);
+    fork
+      send_burst(first_id, edges[1] + SET_MARGIN, BEATS, COUNT_MIXED);
+      scene_frame(2, edges[1] + FRAME_CYCLES, edges[2]);
+    join
+    fork
+      send_burst(first_id + 1, edges[2] + SET_MARGIN, BEATS, COUNT_MIXED);
+      scene_frame(3, edges[2] + FRAME_CYCLES, edges[3]);
+    join
+    known = 4;
+    fork
+      begin
+        /*verilator unroll_disable*/
+        for (int k = 4; k < 12; k++) begin
+          scene_frame(k, edges[k - 1] + 600, done);
+          edges[k] = done;
+          known = k + 1;
+        end
+      end
+      begin
+        /*verilator unroll_disable*/
+        for (int k = 4; k < 12; k++) begin
+          while (known <= k)
+            @(negedge clk);
+          send_burst(first_id + k - 1, edges[k] + 20, BEATS, COUNT_MIXED);
+        end
+      end
+    join
+    expect_burst(first_id, EXPECT_SET, "after frame 1", late);
+    expect_burst(first_id + 1, EXPECT_SET, "after frame 2", late);
+    /*verilator unroll_disable*/
+    for (int k = 4; k < 12; k++)
+      expect_burst(first_id + k - 1, (k % 2 == 0) ? EXPECT_LATE : EXPECT_NOSET,
+                   $sformatf("20 cycles after frame %0d", k), late);
+    check_counters("set 2 unused while eight more frames passed");
+  endtask
+
+  // FRAME END AND THE FIRST BEAT
+  // Frames 0 and 1 back to back, frame 2 3,584 cycles after frame 1, burst 1's first beat 'offset' edges after
+  // frame 2's last word. On that edge frame 2 does not count yet; from the next edge N = 2, and the descriptor on
+  // the edge after a frame is always the weight-0 form, so burst 1 is then late unless set 1 was presented before
+  // its first beat.
+  task automatic case_frame_end(input int offset, input int first_id);
+    longint done;
+    longint frame1;
+    longint frame2;
+    bit late;
+    int expected;
+    expected = (offset == 0) ? EXPECT_NOSET : (offset == 1) ? EXPECT_LATE : EXPECT_ANY;
+    fresh_case($sformatf("frame end: first beat %0d edges after frame 2", offset));
+    scene_frame(0, 0, done);
+    scene_frame(1, 0, frame1);
+    fork
+      begin
+        send_burst(first_id, frame1 + SET_MARGIN, BEATS, COUNT_MIXED);
+        send_burst(first_id + 1, frame1 + FRAME_CYCLES + offset, BEATS, COUNT_MIXED);
+        expect_burst(first_id + 1, expected, $sformatf("%0d edges after frame 2", offset), late);
+      end
+      begin
+        scene_frame(2, frame1 + FRAME_CYCLES, frame2);
+        scene_frame(3, frame2 + FRAME_CYCLES, done);
+      end
+    join
+    send_burst(first_id + 2, done + SET_MARGIN, BEATS, COUNT_MIXED);
+    // a late burst skips frame 2, so set 2 is never made
+    expect_burst(first_id + 2, late ? EXPECT_NOSET : EXPECT_SET, "after frame 3", late);
+    expect_burst(first_id, EXPECT_SET, "after frame 1", late);
+    check_counters($sformatf("first beat %0d edges after a frame", offset));
+  endtask
+
+  // DISCARD AND THE FIRST BEAT
+  // Set 1 is complete, unused and presented, and frame 2 is being matched, when a marker at edge t-1 and another at
+  // t end a frame of one word short. Every set is invalid from t.
+  task automatic case_discard(input int offset, input int first_id);
+    longint done;
+    longint frame1;
+    longint frame2;
+    longint discard;
+    logic [31:0] value;
+    bit late;
+    fresh_case($sformatf("discard: first beat %0d edges after a short frame ends", offset));
+    scene_frame(0, 0, done);
+    scene_frame(1, 0, frame1);
+    fork
+      send_burst(first_id, frame1 + SET_MARGIN, BEATS, COUNT_MIXED);
+      scene_frame(2, frame1 + FRAME_CYCLES, frame2);
+    join
+    discard = frame2 + 300;
+    fork
+      markers(3, 2, discard - 1);
+      send_burst(first_id + 1, discard + offset, BEATS, COUNT_MIXED);
+    join
+    expect_burst(first_id, EXPECT_SET, "after frame 1", late);
+    expect_burst(first_id + 1, EXPECT_NOSET, $sformatf("%0d edges after a discard", offset), late);
+    reg_read(REG_STATUS, value);
+    if (value[4] !== 1'b0)
+      fail($sformatf("STATUS 0x%02h after a discard, expected the matching abandoned", value[5:0]));
+    check_counters($sformatf("first beat %0d edges after a discard", offset));
+  endtask
+
+  // DESCRIPTOR AFTER A FRAME
+  // Burst 1 is left out, so set 1 is complete, unused and presented while N = 1. Burst 2's first beat comes
+  // 'offset' edges after frame 3's last word: on that edge it takes set 1, from the next edge set 2 or nothing.
+  task automatic case_descriptor(input int offset, input int first_id);
+    longint done;
+    longint frame1;
+    longint frame3;
+    bit late;
+    int expected;
+    expected = (offset == 0) ? EXPECT_SET : (offset == 1) ? EXPECT_LATE : EXPECT_ANY;
+    fresh_case($sformatf("descriptor: first beat %0d edges after frame 3, set 1 unused", offset));
+    scene_frame(0, 0, done);
+    scene_frame(1, 0, frame1);
+    fork
+      begin
+        send_burst(first_id, frame1 + SET_MARGIN, BEATS, COUNT_MIXED);
+        send_burst(first_id + 2, frame1 + 2 * FRAME_CYCLES + offset, BEATS, COUNT_MIXED);
+        expect_burst(first_id + 2, expected, $sformatf("%0d edges after frame 3", offset), late);
+      end
+      begin
+        scene_frame(2, frame1 + FRAME_CYCLES, done);
+        scene_frame(3, done + FRAME_CYCLES, frame3);
+        scene_frame(4, frame3 + FRAME_CYCLES, done);
+      end
+    join
+    // A burst on set 1 at frame 3's edge holds both halves with set 2, and frame 3's matching then waits for
+    // the burst to end, which the model does not follow
+    if (offset == 1 || offset == 2) begin
+      send_burst(first_id + 3, done + SET_MARGIN, BEATS, COUNT_MIXED);
+      expect_burst(first_id + 3, late ? EXPECT_NOSET : EXPECT_SET, "after frame 4", late);
+    end
+    expect_burst(first_id, EXPECT_SET, "after frame 1", late);
+    check_counters($sformatf("first beat %0d edges after a frame, older set unused", offset));
+  endtask
+
+  // MARKER WAITING FOR A MACRO
+  // Frame 3 completes while the matching of frame 2 reads frames 1 and 2, so no macro is free. A marker is taken
+  // into the skid buffer and a second one ends that frame short 'gap' edges later: the discard acts at once and
+  // abandons the matching, which frees its macros, so both words leave the buffer.
+  task automatic case_waiting_marker(input int gap, input bit recovery, input int first_id);
+    longint done;
+    longint frame1;
+    longint frame2;
+    longint discard;
+    logic [31:0] value;
+    int ready_edge;
+    bit late;
+    fresh_case($sformatf("waiting marker: second marker %0d edges after the first, no free macro", gap));
+    scene_frame(0, 0, done);
+    scene_frame(1, 0, frame1);
+    fork
+      send_burst(first_id, frame1 + SET_MARGIN, BEATS, COUNT_MIXED);
+      scene_frame(2, frame1 + FRAME_CYCLES, frame2);
+    join
+    fork
+      send_burst(first_id + 1, frame2 + SET_MARGIN, BEATS, COUNT_MIXED);
+      scene_frame(3, frame2 + 100 + FRAME_WORDS - 1, done);
+    join
+    discard = frame2 + 700;
+    ready_edge = -1;
+    fork
+      if (gap == 1)
+        markers(5, 2, discard - 1);
+      else begin
+        markers(5, 1, discard - gap);
+        markers(5, 1, discard);
+      end
+      send_burst(first_id + 2, discard + 100, BEATS, COUNT_MIXED);
+      begin
+        wait_until(discard + 1);
+        /*verilator unroll_disable*/
+        for (int i = 1; i <= 16 && ready_edge < 0; i++) begin
+          if (intensity_ready === 1'b1)
+            ready_edge = i;
+          @(negedge clk);
+        end
+        if (ready_edge < 0)
+          fail("intensity_ready still low 16 edges after a discard freed the macros");
+      end
+      begin
+        wait_until(discard + 1);
+        reg_read(REG_SHORT_FRAMES, value);
+        if (value !== 32'd1)
+          fail($sformatf("SHORT_FRAMES %0d just after the discard, expected 1", value));
+        reg_read(REG_STATUS, value);
+        if (value[4] !== 1'b0)
+          fail($sformatf("STATUS 0x%02h just after the discard, expected the matching abandoned", value[5:0]));
+        reg_read(REG_IRQ_STATUS, value);
+        if (value[3] !== 1'b1)
+          fail($sformatf("IRQ_STATUS 0x%02h just after the discard, expected bit 3", value));
+      end
+    join
+    expect_burst(first_id, EXPECT_SET, "after frame 1", late);
+    expect_burst(first_id + 1, EXPECT_SET, "after frame 2", late);
+    expect_burst(first_id + 2, EXPECT_NOSET, "100 cycles after the discard", late);
+
+    // the second marker's frame completes as a first frame, and the frames after it are matched as usual
+    if (!recovery) begin
+      check_counters("marker waiting for a macro");
+      return;
+    end
+    send_words(KIND_TEXTURE, scene_x(5), scene_y(5), 0, seed, 1, FRAME_WORDS - 1, 1'b0, 0, 1, frame1);
+    scene_frame(6, 0, frame2);
+    fork
+      send_burst(first_id + 3, frame2 + SET_MARGIN, BEATS, COUNT_MIXED);
+      scene_frame(7, frame2 + FRAME_CYCLES, done);
+    join
+    send_burst(first_id + 4, done + SET_MARGIN, BEATS, COUNT_MIXED);
+    expect_burst(first_id + 3, EXPECT_SET, "zero set after the discard", late);
+    expect_burst(first_id + 4, EXPECT_SET, "first matched set after the discard", late);
+    check_counters("marker waiting for a macro");
+  endtask
+
+  // DISABLING EDGE AND A WORD
+  // A frame's last word, or a marker that ends a frame of ten words, taken 'offset' edges after the edge of a CTRL
+  // write of 0. A word on the write's edge is counted as if the block were still enabled, one on the next edge is
+  // dropped.
+  task automatic case_disable_word(input bit short_end, input int offset);
+    longint done;
+    longint address_hedge;
+    longint access_at;
+    bit found;
+    logic [31:0] rdata;
+    fresh_case($sformatf("disable word: %s %0d edges after a disabling write", short_end ? "marker" : "last word", offset));
+    if (short_end)
+      send_words(KIND_TEXTURE, 0, 0, 0, seed, 0, 10, 1'b1, 0, 1, done);
+    plan_access(cycle + 300, 1'b0, address_hedge, access_at, found);
+    fork
+      issue_access(1'b1, REG_CTRL, 32'h0, address_hedge, access_at, rdata);
+      begin
+        if (short_end)
+          send_words(KIND_TEXTURE, 1, 0, 0, seed, 0, 1, 1'b1, access_at + offset, 1, done);
+        else
+          send_words(KIND_TEXTURE, 1, 0, 0, seed, 0, FRAME_WORDS, 1'b1, access_at + offset, 1, done);
+        if (done != access_at + offset)
+          fail($sformatf("word taken at edge %0d, planned for %0d", done, access_at + offset));
+      end
+    join
+    wait_cycles(20);
+    check_counters($sformatf("%s %0d edges after a disabling write", short_end ? "marker" : "last word", offset));
+  endtask
+
+  // COUNTER EDGES
+  // A read returns the value held before its edge, so a counter that changes at edge e reads new from edge e+1.
+  // FRAMES and SHORT_FRAMES change at t+1 after the word's edge t, NOSET_BURSTS at E+2 after the first beat,
+  // OVERRUN_BURSTS at d+1 after the dropped beat.
+  localparam int EDGE_FRAMES  = 0;
+  localparam int EDGE_SHORT   = 1;
+  localparam int EDGE_NOSET   = 2;
+  localparam int EDGE_OVERRUN = 3;
+
+  task automatic case_counter_edge(input int kind, input int lag, input int id);
+    string names [4] = '{"FRAMES", "SHORT_FRAMES", "NOSET_BURSTS", "OVERRUN_BURSTS"};
+    logic [11:0] addresses [4] = '{REG_FRAMES, REG_SHORT_FRAMES, REG_NOSET, REG_OVERRUN};
+    int changes [4] = '{1, 1, 2, 1};
+    longint done;
+    longint address_hedge;
+    longint access_at;
+    longint event_edge;
+    bit found;
+    logic [31:0] value;
+    fresh_case($sformatf("counter edge: %s read %0d edges after its event", names[kind], lag));
+    if (kind == EDGE_SHORT)
+      send_words(KIND_TEXTURE, 0, 0, 0, seed, 0, 10, 1'b1, 0, 1, done);
+    plan_access(cycle + 300 + ((kind == EDGE_OVERRUN) ? BEATS : 0), 1'b0, address_hedge, access_at, found);
+    event_edge = access_at - lag;
+    fork
+      issue_access(1'b0, addresses[kind], '0, address_hedge, access_at, value);
+      case (kind)
+        EDGE_FRAMES:  send_words(KIND_TEXTURE, 1, 0, 0, seed, 0, FRAME_WORDS, 1'b1, event_edge, 1, done);
+        EDGE_SHORT:   send_words(KIND_TEXTURE, 1, 0, 0, seed, 0, 1, 1'b1, event_edge, 1, done);
+        EDGE_NOSET:   send_burst(id, event_edge, 1, COUNT_RANDOM);
+        default:      send_burst(id, event_edge - BEATS, BEATS + 1, COUNT_RANDOM);
+      endcase
+    join
+    if ((kind == EDGE_FRAMES || kind == EDGE_SHORT) && done != event_edge)
+      fail($sformatf("word taken at edge %0d, planned for %0d", done, event_edge));
+    if (value !== 32'((lag > changes[kind]) ? 1 : 0))
+      fail($sformatf("%s read at edge %0d, %0d edges after its event: %0d, expected %0d (changes %0d edges after the event)",
+                     names[kind], access_at, lag, value, (lag > changes[kind]) ? 1 : 0, changes[kind]));
+    wait_cycles(2 * LATENCY + 2 * BURST_GAP);
+    check_counters($sformatf("%s read %0d edges after its event", names[kind], lag));
+  endtask
+
+  // DISABLING EDGE AND A FIRST BEAT
+  // A burst of one beat 'offset' edges after the edge of a CTRL write of 0, with no frame: the beat on the write's
+  // edge is taken and counted as a burst with no set, one on the next edge is dropped.
+  task automatic case_disable_beat(input int offset, input int id);
+    longint address_hedge;
+    longint access_at;
+    bit found;
+    bit late;
+    logic [31:0] rdata;
+    fresh_case($sformatf("disable beat: first beat %0d edges after a disabling write", offset));
+    plan_access(cycle + 60, 1'b0, address_hedge, access_at, found);
+    fork
+      issue_access(1'b1, REG_CTRL, 32'h0, address_hedge, access_at, rdata);
+      send_burst(id, access_at + offset, 1, COUNT_RANDOM);
+    join
+    wait_cycles(2 * LATENCY + 2 * BURST_GAP);
+    expect_accepted(id, (offset <= 0) ? 1 : 0);
+    if (offset <= 0)
+      expect_burst(id, EXPECT_NOSET, "one beat at a disable", late);
+    check_counters($sformatf("first beat %0d edges after a disabling write", offset));
+  endtask
+
+  // The same with set 1 made: frame 2 completes 'lag' edges before the first beat, which comes 'offset' edges after
+  // the disabling write. With frame 2 3,584 cycles after frame 1, the burst is late for sure on the edge after
+  // frame 2 and may find set 1 presented later. With frame 2 600 cycles after frame 1, set 1 is still being made and
+  // the burst is late. The frames are one still image, so that zone 0 of set 1 reads its own bins at WEIGHT[0].
+  task automatic case_disable_late(input int spacing, input int lag, input int offset, input int first_id);
+    longint done;
+    longint frame1;
+    longint address_hedge;
+    longint access_at;
+    bit found;
+    bit late;
+    bit certain;
+    logic [31:0] rdata;
+    certain = (lag == 1) || (spacing < 2 * ROUND_CYCLES);
+    fresh_case($sformatf("disable late: frame 2 %0d cycles after frame 1 and %0d edges before a first beat %0d edges after a disabling write",
+                         spacing, lag, offset));
+    send_words(KIND_TEXTURE, 0, 0, 0, seed, 0, FRAME_WORDS, 1'b1, 0, 1, done);
+    send_words(KIND_TEXTURE, 0, 0, 0, seed, 0, FRAME_WORDS, 1'b1, 0, 1, frame1);
+    plan_access(frame1 + spacing + lag - offset, 1'b0, address_hedge, access_at, found);
+    fork
+      issue_access(1'b1, REG_CTRL, 32'h0, address_hedge, access_at, rdata);
+      begin
+        send_words(KIND_TEXTURE, 0, 0, 0, seed, 0, FRAME_WORDS, 1'b1, access_at + offset - lag, 1, done);
+        if (done != access_at + offset - lag)
+          fail($sformatf("frame 2 completed at edge %0d, planned for %0d", done, access_at + offset - lag));
+      end
+      begin
+        send_burst(first_id, frame1 + SET_MARGIN, BEATS, COUNT_MAX);
+        send_burst(first_id + 1, access_at + offset, 1, COUNT_RANDOM);
+      end
+    join
+    wait_cycles(2 * LATENCY + 2 * BURST_GAP);
+    expect_burst(first_id, EXPECT_SET, "after frame 1", late);
+    expect_burst(first_id + 1, certain ? EXPECT_LATE : EXPECT_ANY,
+                 $sformatf("one beat %0d edges after frame 2, %0d after a disable", lag, offset), late);
+    check_counters($sformatf("late first beat %0d edges after a disabling write", offset));
+  endtask
+
+  task automatic test_faults();
+    power_on_reset();
+    configure();
+    if (!$value$plusargs("case=%s", fault_case))
+      fault_case = "";
+
+    if (case_selected("reference")) begin
+      case_reference(1, 4, 1000);
+      case_reference(2, 3, 1010);
+      case_reference(3, 3, 1020);
+    end
+    if (case_selected("old_set"))
+      case_old_set(1100);
+    if (case_selected("frame_end"))
+      for (int offset = 0; offset <= 3; offset++)
+        case_frame_end(offset, 1200 + 10 * offset);
+    if (case_selected("discard"))
+      for (int offset = 1; offset <= 3; offset++)
+        case_discard(offset, 1300 + 10 * offset);
+    if (case_selected("descriptor"))
+      for (int offset = 0; offset <= 3; offset++)
+        case_descriptor(offset, 1400 + 10 * offset);
+    if (case_selected("waiting_marker")) begin
+      case_waiting_marker(1, 1'b1, 1500);
+      case_waiting_marker(4, 1'b0, 1510);
+    end
+    if (case_selected("disable_word")) begin
+      for (int offset = -3; offset <= 1; offset++)
+        case_disable_word(1'b0, offset);
+      for (int offset = -1; offset <= 1; offset++)
+        case_disable_word(1'b1, offset);
+    end
+    if (case_selected("counter_edges"))
+      for (int kind = EDGE_FRAMES; kind <= EDGE_OVERRUN; kind++)
+        for (int lag = 1; lag <= 3; lag++)
+          case_counter_edge(kind, lag, 1600 + 10 * kind + lag);
+    if (case_selected("disable_beat")) begin
+      for (int offset = -2; offset <= 1; offset++)
+        case_disable_beat(offset, 1700 + offset);
+      case_disable_late(FRAME_CYCLES, 1, 0, 1710);
+      case_disable_late(FRAME_CYCLES, 5, 0, 1720);
+      case_disable_late(600, 10, 0, 1730);
+      case_disable_late(600, 10, -1, 1740);
+    end
+  endtask
+
   // DIRECTED VECTORS
   // The reference model's scenario from tests/cases, one line a cycle event. Vector edge c is the edge after
   // which the bench's cycle count is c + 1.
@@ -3781,18 +4361,8 @@ module hacc_tb;
     $finish;
   end
 
-  // MAIN
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    debug = $test$plusargs("debug");
-    random_state = mix32(32'(seed) ^ 32'h5EED_0001);
-    if (random_state == 0)
-      random_state = 1;
-    fault_macro = -1;
-    model_reset();
-    intensity_idle();
-    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, clk_period_ns);
+  // TEST SELECTION BY NAME
+  task automatic run_test();
     case (test_name)
       "workload":  test_workload();
       "matching":  test_matching();
@@ -3805,9 +4375,37 @@ module hacc_tb;
       "intensity": test_intensity();
       "control":   test_control();
       "arith":     test_arith();
+      "faults":    test_faults();
       "vectors":   test_vectors();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    random_state = mix32(32'(seed) ^ 32'h5EED_0001);
+    if (random_state == 0)
+      random_state = 1;
+    fault_macro = -1;
+    model_reset();
+    intensity_idle();
+    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, clk_period_ns);
+    // A run may name several tests, separated by commas, which then run one after the other
+    run_names = test_name;
+    while (run_names.len() > 0) begin
+      split = run_names.len();
+      for (int i = 0; i < run_names.len(); i++)
+        if (run_names[i] == ",") begin
+          split = i;
+          break;
+        end
+      test_name = run_names.substr(0, split - 1);
+      run_names = (split < run_names.len()) ? run_names.substr(split + 1, run_names.len() - 1) : "";
+      run_test();
+    end
     wait_cycles(20);
     if (errors == 0)
       $display("BENCH PASS");
