@@ -4,7 +4,7 @@ SIM_SEED ?= 1
 RESET_BENCH_TOP ?= hacc_reset_tb
 RESET_BENCH_FILE ?= tb/hacc_reset_tb.sv
 
-.PHONY: sim-hacc sim-hacc_partition sim-netlist-hacc sim-netlist-hacc_partition sim-reset
+.PHONY: sim-hacc sim-hacc_partition sim-netlist-hacc sim-netlist-hacc_partition sim-reset sim-request-reset
 
 sim-hacc sim-hacc_partition: sim-%:
 	python3 tools/sim.py $* --seed $(SIM_SEED)
@@ -21,3 +21,12 @@ sim-netlist-hacc: build/hacc/synth.v build/hacc_partition/synth.v
 sim-reset:
 	python3 tools/sim.py hacc --seed $(SIM_SEED) --log-dir build/hacc/sim_reset \
 	  --bench $(RESET_BENCH_TOP) $(RESET_BENCH_FILE)
+
+# The slave's request held for one hclk edge at a core reset. It forces a register inside the design, so
+# it is a bench of its own and not a run of the sign-off bench.
+REQUEST_RESET_BENCH_FILE ?= tb/hacc_request_reset_tb.sv
+
+sim-request-reset:
+	python3 tools/sim.py hacc --seed $(SIM_SEED) --log-dir build/hacc/sim_request_reset \
+	  --bench hacc_request_reset_tb $(REQUEST_RESET_BENCH_FILE)
+
