@@ -556,3 +556,64 @@ top top-cg3).
        +0.041 ns hold (release 1.2: +0.026 and +0.080 ns), the hold on an intensity input whose cause
        the record gives
      - passes
+
+Port faults after release 1.3
+-----------------------------
+
+Five faults of the top's RTL were shown at the ports with legal input after release 1.3. Each row gives the
+case, the mend in the RTL and the case of the bench that fails on the RTL before the mend. The partition's RTL
+did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 9 27 24 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+     - status
+   * - P1
+     - The next frame's marker taken on the edge after a frame's 256th word. The frame store chose the new
+       frame's macro while the completing frame moved the newest-frame protection and before its matching
+       was marked as due, so it overwrote the reference, and the frame was never matched.
+     - serious
+     - Frames complete at the edge that takes their last word, so the due matching is marked before the next
+       marker can leave the skid buffer. A new frame never takes a macro of a due matching; it waits.
+     - ``test=faults``, case ``reference`` (marker 1 to 3 edges after the frame)
+     - passes
+   * - P2
+     - A set left unused while eight more frames complete, then burst N-1 with no set of its own. The 3-bit
+       tags matched the old set again, and the burst used its weights.
+     - serious
+     - A completing frame invalidates every set but the new set N-1, and the frame store forgets every frame
+       but N and N-1.
+     - ``test=faults``, case ``old_set``
+     - passes
+   * - P3
+     - ``rst_n`` falling just before an hclk edge while an access waits. The raw reset reached the slave's
+       state and its request as data, so the request could stay high after the ERROR, and the next
+       accesses were done or answered out of turn.
+     - serious
+     - The hclk side sees ``rst_n`` through a two-flop synchronizer, and the core holds the response through
+       the reset.
+     - ``make sim-request-reset`` (request held for one edge)
+     - passes
+   * - P4
+     - A frame end, a discard or a waiting marker one to three edges before a first beat, and a frame word on a
+       disabling edge. Framing ran behind the skid buffer, the pairing one edge later and the descriptor one
+       edge later still.
+     - moderate
+     - Framing, counters, pairing and invalidation act at the edge that takes the word, and the zone-0 form is
+       the weight-0 form on the next edge.
+     - ``test=faults``, cases ``frame_end``, ``discard``, ``descriptor``, ``waiting_marker``,
+       ``disable_word`` and ``counter_edges``
+     - passes
+   * - P5
+     - A first beat on the edge of a disabling write. The no-set and late events were dropped with the
+       disable.
+     - moderate
+     - The events of a first beat are kept in the disabled state.
+     - ``test=faults``, case ``disable_beat``
+     - passes

@@ -169,8 +169,8 @@ Resets
 - ``rst_n`` resets the core. It asserts asynchronously and may be released asynchronously, since the
   block releases it through its own synchronizer.
 - ``hresetn`` resets the AHB side. It follows the AMBA rule of a release synchronous to ``hclk``.
-- Each reset must last at least 10 ``hclk`` cycles (200 ns, 23 ``clk`` cycles) with both clocks
-  running. The two can be asserted and released in any order.
+- Each reset must last at least 10 ``hclk`` cycles and at least 23 ``clk`` cycles, with both clocks
+  running (200 ns at the rated clocks). The two can be asserted and released in any order.
 - After a core reset the block is disabled and the weight table is 0. Software writes ``WEIGHT[0]`` to
   ``WEIGHT[15]`` and ``IRQ_ENABLE``, may run BIST, and then sets ``CTRL.enable``.
 - An AHB reset alone leaves the core running. A register access cut by it may or may not have taken
@@ -282,8 +282,8 @@ level. ``build/handoff/hacc/hacc.scan`` lists each chain's flops from scan input
 BIST
 ====
 
-BIST runs March C- at ``clk`` on all 20 SRAMs in parallel and takes about 5,200 cycles (45 us), set by
-the histogram banks. It is run from the AHB port, as *Cumbrae-HACC ports and registers* gives:
+BIST runs March C- at ``clk`` on all 20 SRAMs in parallel and ends 5,127 cycles (45 us) after the
+starting write when no drain is left, set by the histogram banks. It is run from the AHB port, as *Cumbrae-HACC ports and registers* gives:
 
 1. With the block disabled (``CTRL.enable`` = 0), write ``CTRL`` with ``bist_start`` = 1 and enable
    = 0. BIST starts once the drain after the last beat is over.

@@ -155,9 +155,9 @@ q = b mod 4. Lane l holds bin 32 q + l in both directions. ``hist_in_valid`` is 
 beat and there is no backpressure. A burst is 512 beats with no idle cycle between them, although idle
 cycles inside a burst are allowed as long as fewer than 8 come in a row.
 
-Every taken beat gives one result. If the beat is on ``hist_in_data`` in cycle c, its result is on
-``hist_out_data`` with ``hist_out_valid`` high in cycle c + 6, the fixed latency of the block. Results
-leave in beat order. A dropped beat gives no result and leaves ``hist_out_valid`` low in its slot.
+Every taken beat gives one result. A beat taken at ``clk`` edge t has its result on ``hist_out_data``,
+with ``hist_out_valid`` high, from edge t + 6, the fixed latency of the block. Results leave in beat
+order. A dropped beat gives no result and leaves ``hist_out_valid`` low in its slot.
 ``hist_out_data`` holds its last value while ``hist_out_valid`` is low and is not specified before the
 first result after a reset. Which beats are taken and how a result is computed are given in
 *Cumbrae-HACC plan*, sections Beats and banks and Set rules.
@@ -171,18 +171,26 @@ bits [8 (x mod 8) + 7 : 8 (x mod 8)], 8-bit unsigned. A word is taken at a ``clk
 ``intensity_ready`` is registered and never depends on ``intensity_valid`` in the same cycle. Data and
 ``intensity_first`` matter only in cycles with ``intensity_valid`` high.
 
-- ``intensity_first`` marks word 0. A frame is complete when its 256th word is taken.
+- ``intensity_first`` marks word 0. A frame is complete at the edge that takes its 256th word.
 - Words before the first marker after a reset or an enable are taken and dropped. After a complete
   frame, unmarked words are taken and dropped until the next marker.
-- A marked word that arrives while the current frame holds 1 to 255 words ends that frame short. The
-  short frame is counted in ``SHORT_FRAMES``, sets ``IRQ_STATUS`` bit 3 and is discarded, and the marked
-  word starts a new frame.
+- A marked word taken while the current frame holds 1 to 255 words ends that frame short at that edge.
+  The short frame is counted in ``SHORT_FRAMES``, sets ``IRQ_STATUS`` bit 3 and is discarded, and the
+  marked word starts a new frame.
 - ``FRAMES`` counts complete frames.
+- Framing follows the taken words, not the frame store. A marked word that finds no frame-store macro
+  free waits in the skid buffer, and ``intensity_ready`` stays high until the buffer holds two words. It
+  falls on the edge that takes the second one and rises on the edge after the one at which a macro
+  becomes free, when the marked word leaves the buffer. A marked word that ends a frame short while it
+  waits there still ends it at the edge that takes it.
 
 ``intensity_ready`` is low while the core is in reset (including the synchronizer's cycles after
 ``rst_n`` rises), while the block is disabled, while BIST runs, and while no frame-store macro is free
-for the frame being written. A 2-entry skid buffer keeps it registered. Otherwise it is high, also while
-words are being dropped.
+for the frame being written. A 2-entry skid buffer keeps it registered, so it falls on the edge after
+the one at which a write that clears enable takes effect. A word taken on the write's own edge is
+framed as while the block is enabled, so a frame that it completes or ends short is counted. A word
+taken on the next edge is dropped. Otherwise ``intensity_ready`` is high, also while words are being
+dropped.
 
 AHB-Lite port
 =============
@@ -209,11 +217,15 @@ ERROR     0, ERROR, then 1, ERROR      last two cycles
 
 ``hrdata`` is valid only in the last cycle of an OKAY read.
 
-A valid access takes effect at one ``clk`` edge. The slave raises its request at the second ``hclk`` edge
-after the address phase, and the access takes effect at the third ``clk`` edge after that one (two
-synchronizer edges, then the access cycle). A write changes its register at that edge, and a read
-returns the value held just before it. The bridge takes one access at a time, so two register accesses
-never meet on one edge.
+A valid access takes effect at one ``clk`` edge. The slave raises its request at the first ``hclk`` edge
+at which its synchronized acknowledge reads 0, but not before the second ``hclk`` edge after the one that
+samples the address phase. The access takes effect at the third ``clk`` edge after the request edge (two
+synchronizer edges, then the access cycle). At the rated clocks the acknowledge of the access before can
+still read 1 only when the address phase is in that access's OKAY cycle. The request then rises at the
+second or third ``hclk`` edge after the address phase, and the access takes effect 0 or 2 ``clk`` edges
+later than with the request at the second. A write changes its register at that edge, and a read returns
+the value held just before it. The bridge takes one access at a time, so two register accesses never meet
+on one edge.
 
 Registers
 ---------
@@ -311,26 +323,38 @@ reads 0 and ignores writes.
 - Addresses 0x01C, 0x03C and 0x080 to 0xFFC are unmapped. Unused bits read 0 and ignore writes.
 - A write to ``ID``, ``STATUS``, ``BIST_DONE`` or ``BIST_FAIL`` completes with OKAY and changes nothing.
 - A write to a counter clears it, whatever the data. Counters saturate at 65,535: an event at 65,535
-  leaves the counter there. ``SHORT_BURSTS`` and ``BURSTS`` change at the edge after the one that ends
-  the burst, which is the ninth edge after its last taken beat.
+  leaves the counter there. Each counter changes a fixed number of edges after the edge of its event:
+
+  =================================  ===================================================  =====
+  counter                            event at edge e                                      edge
+  =================================  ===================================================  =====
+  ``FRAMES``                         the frame's 256th word is taken                      e + 1
+  ``SHORT_FRAMES``                   the marked word that ends the frame is taken         e + 1
+  ``OVERRUN_BURSTS``                 the first beat dropped for overrun                   e + 1
+  ``SHORT_BURSTS``, ``BURSTS``       the burst ends (the ninth edge after its last beat)  e + 1
+  ``NOSET_BURSTS``, ``LATE_BURSTS``  the burst's first beat is taken                      e + 2
+  =================================  ===================================================  =====
+
+  The counter's ``IRQ_STATUS`` bit is set on the same edge as the counter changes.
 - ``CTRL.enable`` from 0 to 1 starts the stream afresh, and from 1 to 0 disables the block
   (*Cumbrae-HACC plan*, section Enable, disable and drain). Writing the value it already has changes
   nothing.
 - ``CTRL.bist_start`` acts only when the same write leaves enable at 0 and BIST is not running. BIST then
-  starts once the drain is over. ``STATUS.bist_running`` is high from that write until all 20 macros are
-  done. A write of enable = 1 during BIST is covered under Where requests meet.
+  starts once the drain is over. ``STATUS.bist_running`` is high from that write until the run ends, on
+  the edge after the one at which the last macro's done bit rises. ``STATUS.bist_done`` rises on the
+  edge at which the run ends. A write of enable = 1 during BIST is covered under Where requests meet.
 - ``STATUS.burst_active`` is high from the edge that takes a burst's first beat until the edge that ends
   the burst. ``STATUS.matching_busy`` is high from the edge at which a matching starts until its set is
   complete.
 - ``BIST_DONE`` and ``BIST_FAIL`` clear when BIST starts. Bit 4p + m is macro m of partition p (0 bank A
   lo, 1 bank B lo, 2 bank A hi, 3 bank B hi), bit 16 the motion store and bits 17 to 19 frame-store
   macros 0 to 2.
-- An ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it. Bit 0 is set when the last
-  of the 20 macros is done. Bit 1 is set with every event that ``SHORT_BURSTS`` or ``OVERRUN_BURSTS``
-  counts, bit 2 with ``LATE_BURSTS`` and bit 3 with ``SHORT_FRAMES``, on the edge at which the counter
-  changes and also while it stands at 65,535. Bit 4 is set on the edge that sets bit 0 when any
-  ``BIST_FAIL`` bit is set at that edge. A BIST run that ends with every ``BIST_FAIL`` bit clear sets
-  bit 0 alone.
+- An ``IRQ_STATUS`` bit is set by its event and cleared by writing 1 to it. Bit 0 is set on the edge
+  after the one at which a BIST run ends. Bit 1 is set with every event that ``SHORT_BURSTS`` or
+  ``OVERRUN_BURSTS`` counts, bit 2 with ``LATE_BURSTS`` and bit 3 with ``SHORT_FRAMES``, on the edge at
+  which the counter changes and also while it stands at 65,535. Bit 4 is set on the same edge as bit 0
+  when any ``BIST_FAIL`` bit is set at that edge. A BIST run that ends with every ``BIST_FAIL`` bit clear
+  sets bit 0 alone.
 - Matching reads ``WEIGHT[i]`` once a zone, one zone after the other at the matching's zone rate. A table
   written while matching runs takes effect zone by zone, so one frame can use old entries for some zones
   and new ones for others.
@@ -502,8 +526,8 @@ does. Rows marked *never* are kept apart by the design, and the row says how.
        ``BIST_FAIL``.
      -
    * - ``CTRL`` write of bist_start while BIST runs, and the end of that run
-     - The second bist_start is ignored, as above. ``IRQ_STATUS`` bits 0 and 4 are set once, on the edge at
-       which the run under way ends, and bit 4 follows that run's ``BIST_FAIL``.
+     - The second bist_start is ignored, as above. ``IRQ_STATUS`` bits 0 and 4 are set once, on the edge
+       after the one at which the run under way ends, and bit 4 follows that run's ``BIST_FAIL``.
      -
    * - BIST end with every ``BIST_FAIL`` bit clear
      - ``IRQ_STATUS`` bit 0 is set and bit 4 is not. A bit 4 left set by an earlier run stays set until it
@@ -524,7 +548,13 @@ does. Rows marked *never* are kept apart by the design, and the row says how.
      -
    * - ``CTRL`` write of enable = 0 and a beat, same edge
      - The beat at the write's edge is taken and leaves at the fixed latency. Beats from the next edge are
-       dropped.
+       dropped. A first beat at the write's edge is counted in ``NOSET_BURSTS`` or ``LATE_BURSTS`` like
+       any other that takes the weight-0 form.
+     -
+   * - ``CTRL`` write of enable = 0 and a frame's 256th word, or a marked word that ends a frame short,
+       same edge
+     - The word is framed as while the block is enabled. ``FRAMES`` counts the frame, or ``SHORT_FRAMES``
+       the short frame with ``IRQ_STATUS`` bit 3.
      -
    * - ``WEIGHT[i]`` write and the lookup of entry i by a zone, same edge
      - The zone takes either the old or the new entry, whole. Every zone looked up on a later edge takes
@@ -540,7 +570,8 @@ does. Rows marked *never* are kept apart by the design, and the row says how.
    * - ``IRQ_STATUS`` event and a write of 1 to that bit, same edge
      - The event wins and the bit stays set. Other bits of the same write are cleared.
      -
-   * - BIST end with a ``BIST_FAIL`` bit set and a write of 1 to ``IRQ_STATUS`` bit 4, same edge
+   * - ``IRQ_STATUS`` bit 4 set after a BIST run with a ``BIST_FAIL`` bit set, and a write of 1 to that
+       bit, same edge
      - The event wins as for any other ``IRQ_STATUS`` event, and bits 0 and 4 read 1 after the edge. Other
        bits of the same write are cleared.
      -
@@ -570,10 +601,17 @@ does. Rows marked *never* are kept apart by the design, and the row says how.
      - *Never* on one macro. While no macro is free for the new frame, the write stalls with
        ``intensity_ready`` low.
      -
-   * - AHB access while the core is in reset
-     - Two-cycle ERROR. This covers an access pending when ``rst_n`` falls and an access taken until the
-       ``hclk`` side sees the reset end, 2 to 3 ``hclk`` cycles after ``rst_n`` rises. A write that ends
-       with ERROR leaves no effect, because the reset clears its register.
+   * - AHB access around a core reset (``rst_n``)
+     - The ``hclk`` side sees ``rst_n`` through a two-flop synchronizer, 2 to 3 ``hclk`` edges after each
+       change. An access taken while it sees the reset gets the two-cycle ERROR. An access that waits
+       when ``rst_n`` falls gets the two-cycle ERROR from the edge after the one at which the ``hclk``
+       side sees the reset, 3 to 4 ``hclk`` edges after ``rst_n`` falls, unless the core had already
+       taken it and its acknowledge reaches the ``hclk`` side first. It then completes with OKAY (a read
+       returns the value read, and the reset clears a write's effect). A write that ends with ERROR
+       leaves no effect. An access taken after the ``hclk`` side sees the reset end, while the core is
+       still in its reset synchronizer, is held with wait states and completes once the core is out of
+       reset. The core leaves reset on the second ``clk`` edge after ``rst_n`` rises, which at the rated
+       clocks comes before the ``hclk`` side sees the end.
      -
    * - AHB reset during an access
      - The core side completes the access whole or not at all, and the master sees no response.
@@ -586,6 +624,13 @@ does. Rows marked *never* are kept apart by the design, and the row says how.
    * - first beat of a burst and completion of its set
      - The form presented at the first-beat edge decides the whole burst, and the counters agree with
        it. The burst uses its set only if the set's zone-0 descriptor was presented before that edge.
+     -
+   * - first beat of a burst and a frame's 256th word, or a marked word that ends a frame short, same
+       edge
+     - The burst is decided as if the word came on the next edge. N does not count the frame yet, and a
+       set that the short frame invalidates is still taken if it is presented. A first beat on the next
+       edge sees the new N, or every set invalid, and takes the weight-0 form (*Cumbrae-HACC plan*,
+       section Set rules).
      -
 
 Reset behaviour
@@ -612,7 +657,7 @@ Reset behaviour
      - low, and stays low until the block is enabled
      - no effect
    * - ``hreadyout``, ``hresp``
-     - every access ends with ERROR
+     - ERROR, except as given under Where requests meet
      - ``hreadyout`` high, OKAY, transfers ignored
    * - ``irq``
      - falls once the cleared ``IRQ_STATUS`` has crossed (Interrupt)

@@ -76,8 +76,9 @@ Burst-to-set pairing
 --------------------
 
 Burst k uses set N-1, where N is the newest complete frame at the edge that takes the burst's first beat.
-Under the stream order N = k+1, so burst k takes set k, the motion from frame k-1 to frame k. The pairing
-counts no bursts, so it settles by itself after a reset, an enable or a lost frame.
+A frame whose 256th word is taken at that same edge counts from the next edge, and so does a frame
+ended short there. Under the stream order N = k+1, so burst k takes set k, the motion from frame k-1 to
+frame k. The pairing counts no bursts, so it settles by itself after a reset, an enable or a lost frame.
 
 Set rules
 ---------
@@ -92,7 +93,9 @@ reference model implements exactly these.
   takes one half in the set records like any other set.
 - **Matching start.** Frame j is matched when frames j and j-1 are stored, the array is free and frame j
   is not skipped. Frames are matched in order. If several are waiting, only the newest complete frame
-  with a valid reference is matched and the older ones are skipped.
+  with a valid reference is matched and the older ones are skipped. With the array and a half free, the
+  matching of a frame whose 256th word is taken at edge t starts at edge t+3, where
+  ``STATUS.matching_busy`` rises, because the last word is written to its macro first.
 - **Store half.** Matching writes into a half that holds none of these: a set still being written, the
   set a running burst reads, and set N-1 while it is valid and unused. A burst can only select set N-1,
   so an older unused set is free once frame N is complete, and the next matching never waits for the
@@ -101,6 +104,11 @@ reference model implements exactly these.
 - **Descriptor form.** Between bursts the top presents the zone-0 descriptor of set N-1 (the set form)
   while that set is complete, valid and unused. Otherwise it presents the weight-0 form (weight 0,
   ``source_valid`` 0). The form that the partitions take with the first beat decides the whole burst.
+  On the edge after a frame completes or is ended short the weight-0 form is presented. The set form of
+  the new set N-1 follows on the next edge for a zero set, and otherwise once its zone-0 word has been
+  read, a few edges later.
+- **Older sets.** When a frame completes, every set other than the new set N-1 becomes invalid, since
+  no burst can select it any more.
 - **One burst per set.** A burst that takes the set form marks its set used. A zero set is taken in the
   set form, with all weights 0, and is then used too.
 - **Late burst.** A burst that takes the weight-0 form after the matching of its own set N-1 has
@@ -111,10 +119,11 @@ reference model implements exactly these.
 - **No-set burst.** Any other burst that takes the weight-0 form runs with weight 0 and leaves the array
   and the later frames alone. This covers a set that was skipped, invalidated, already used or never
   made. ``NOSET_BURSTS`` counts the burst.
-- **Discarded frame.** A short intensity frame is discarded. Every set that exists at that moment is
-  invalidated for later bursts, including a set whose matching is still running (that matching is
-  abandoned), and the next complete frame is a first frame. A burst that is already running keeps its
-  decision.
+- **Discarded frame.** A short intensity frame is discarded at the edge that takes the marked word that
+  ends it. Every set that exists at that moment is invalidated for later bursts, including a set whose
+  matching is still running (that matching is abandoned and frees its frame-store macros). A complete
+  frame that waits for the array or a motion-store half is skipped and never matched, and the next
+  complete frame is a first frame. A burst that is already running keeps its decision.
 
 A late frame costs at most two bursts at weight 0 at any n: the late burst itself, and the next one,
 whose set was skipped. Abandoning only on the burst's own frame keeps the second burst from starting the
@@ -241,9 +250,12 @@ motion store       RM_IHPSG13_1P_64x64_c2_bm_bist   1      word = 32 half + zone
   to 3 of the partition are in the lo macros and lanes 4 to 7 in the hi macros. A bank holds 128 zones
   x 32 bins x 16 bits of the partition's quarter.
 - **Frame store.** Each macro holds one 64 x 32 frame of 8-bit pixels. The roles rotate. A new frame is
-  written into a macro that holds neither the newest complete frame nor a frame that a running matching
-  still needs (its current or reference frame, until its last window fetch). If none is free the write
-  waits.
+  written into the lowest-numbered macro that holds none of these: the newest complete frame, a frame
+  that a running matching still needs (its current or reference frame, until its last window fetch), and
+  the two frames of a matching that is due, waiting for the array or a motion-store half. If none is
+  free the marked word waits in the skid buffer. The store keeps frames N and N-1 only, so a frame
+  older than N-1 is forgotten when frame N is written, and a frame tag is never matched again eight
+  frames later.
 - **Motion store.** Two halves of 32 words hold two sets. A zone entry has weight in bits [7:0],
   ``source_valid`` in [8], ox in [10:9] and oy in [12:11] (two's complement, -1 to 1), and zeros in
   [15:13]. Matching writes one entry at a time with the bit mask, through a one-word write buffer. The
@@ -269,11 +281,12 @@ at slow. The modes are ``func`` (BIST included) and ``shift``.
 
 ``clk`` feeds the top's registers and macros and the ``clk`` pin of each partition. ``hclk`` clocks only
 the AHB slave and the request side of the register bridge. Three things cross between the clocks: the
-register bridge's four-phase request and acknowledge, with address and data held while the request is
-up, the interrupt, and the core reset seen by the ``hclk`` side. Each crossing goes through a two-flop
-synchronizer in ``hacc_sync``. Crossing paths keep a maximum delay of at most 8.0 ns (the specification's
-limit), shorter than one ``clk`` period, so held data are settled before the synchronized request is
-seen.
+register bridge's four-phase request and acknowledge, with address and data held while the request is up
+and the response held while the acknowledge crosses, the interrupt, and the core reset. Each crossing
+goes through a two-flop synchronizer. ``rst_n`` enters the ``hclk`` side only at the data input of its
+synchronizer there, and the core side only at the clear pins of the core reset synchronizer. Crossing
+paths keep a maximum delay of at most 8.0 ns (the specification's limit), shorter than one ``clk``
+period, so held data are settled before the synchronized request is seen.
 
 Clock gating is hierarchical, with every gate in ``hacc_clock_gate``:
 
@@ -298,19 +311,25 @@ the partitions' ``rst_n``, so the five beat and zone counters leave reset on the
 resets the ``hclk`` side and is used directly. It is released synchronously to ``hclk``.
 
 - **Core reset alone.** All core state is cleared: registers (the weight table to 0 and the block
-  disabled), counters, and frame, set and bank state. Histogram beats are dropped, ``intensity_ready``
-  is low and every AHB access ends with ERROR. The ``hclk`` side keeps its state.
+  disabled), counters, and frame, set and bank state. The bridge's response and read data are held for
+  an acknowledge still crossing. Histogram beats are dropped, ``intensity_ready`` is low and AHB
+  accesses end with ERROR (*Cumbrae-HACC ports and registers*, section Where requests meet). The
+  ``hclk`` side keeps its state.
 - **AHB reset alone.** The AHB slave and the bridge's request side return to idle. A core-side access
   already under way completes whole or not at all. The core keeps running, bursts and matching included.
 
-Each reset lasts at least 10 ``hclk`` cycles (200 ns, 23 ``clk`` cycles) with both clocks running. The
-length covers the handshake that each reset must clear, with a margin of more than three:
+Each reset lasts at least 10 ``hclk`` cycles and at least 23 ``clk`` cycles, with both clocks running
+(200 ns at the rated clocks). The two counts cover the handshakes that the resets must clear, each with a
+margin of more than two:
 
-- During a core reset the ``hclk`` side sees the reset at once (asynchronous assert), ends a pending
-  access with its two-cycle ERROR and drops the request, within 3 ``hclk`` cycles (60 ns).
+- During a core reset the ``hclk`` side sees the reset 2 to 3 ``hclk`` edges after ``rst_n`` falls, and
+  then ends a waiting access with its two-cycle ERROR and drops the request on one edge, at most 4
+  ``hclk`` edges after ``rst_n`` falls.
 - During an AHB reset the request drops at once. The core side sees it within 3 ``clk`` cycles and drops
-  its acknowledge one cycle later (35 ns), so the acknowledge synchronizer reads 0 when the reset ends
-  and an access in the first cycle after it is taken normally.
+  its acknowledge one cycle later, so the acknowledge synchronizer reads 0 when the reset ends and an
+  access in the first cycle after it is taken normally. With ``clk`` much slower than ``hclk``, a reset
+  of 10 ``hclk`` cycles alone can end with the acknowledge of a cut write still up, and the next read is
+  then answered OKAY with the register's old value.
 
 Scan and BIST
 =============
@@ -323,8 +342,12 @@ gated by ``test_mode`` so that they are constant in ``func``.
 
 BIST runs March C- at ``clk`` on all 20 macros in parallel, with all-0 and all-1 words as the data:
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). That is 10 operations a word, so a
-histogram bank takes 5,120 cycles (45 us), a frame macro 2,560 and the motion store 640, plus a few
-cycles at each ``A_BIST_EN`` change. Each partition's controller runs its four banks and the top's
+histogram bank takes 5,120 cycles (45 us), a frame macro 2,560 and the motion store 640. With no drain,
+and counting the edge at which the ``bist_start`` write takes effect as edge 0, the done bit of a macro
+of N words rises at edge 10 N + 6 (646 for the motion store, 2,566 for a frame macro and 5,126 for a
+bank). The six extra edges are two for the start and two at each ``A_BIST_EN`` change. The run ends at
+edge 5,127, where ``STATUS.bist_running`` falls and ``STATUS.bist_done`` rises, and ``IRQ_STATUS`` bits 0
+and 4 are set on the edge after that one. Each partition's controller runs its four banks and the top's
 controller runs its four macros. Each controller holds ``A_MEN`` and ``A_BIST_MEN`` low for one cycle
 either side of every ``A_BIST_EN`` change, as the macro datasheets require. Every macro has its own done
 and fail status. BIST overwrites every macro, and the next enable starts the stream afresh.
@@ -457,8 +480,10 @@ east   28    ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
 Power plan
 ==========
 
-- **Partition grid.** Metal1 rails, horizontal Metal5 straps over the logic and the macros (crossing the
-  macros' Metal4 supply pins), and vertical TopMetal1 straps that are the partition's supply pins.
+- **Partition grid.** Metal1 rails joined directly to vertical TopMetal1 straps, which are the
+  partition's supply pins. Horizontal Metal5 straps lie over the four banks only, where they cross the
+  banks' upright Metal4 supply pins and join them to TopMetal1. Metal5 straps over the logic stopped the
+  grid builder from making the rail vias, so the logic has none.
 - **Top grid.** A TopMetal1 and TopMetal2 mesh, Metal5 straps over the top macros, and TopMetal2 joined
   to each partition's TopMetal1 pins.
 - **Supply taps.** Six a rail on TopMetal2, three on the north edge and three on the south edge at 1/6,
@@ -648,14 +673,14 @@ Function
 
 Release 1.1 is taped out, and release 1.2 changes only the top ``hacc``. The partitions, the ports and
 the register addresses stay as they are. The block's users asked for an interrupt when BIST finds a
-faulty macro. ``IRQ_STATUS`` bit 4 is set on the edge at which BIST ends (the edge that sets bit 0) when
-any ``BIST_FAIL`` bit is set at that edge, and it is cleared by writing 1 to it. As for bits 0 to 3, the
-event wins over a write of 1 on the same edge. ``IRQ_ENABLE`` bit 4 lets it reach ``irq``. Both bits
-reset to 0 with the core reset and read back at bit 4 of their registers. ``ID`` reads 0x4843_0101, so
-that software can tell the releases apart. This is the block's register map from release 1.2 on, and
-release 1.1 differs only in reading ``ID`` 0x4843_0100 with no bit 4 in ``IRQ_STATUS`` or ``IRQ_ENABLE``.
-*Cumbrae-HACC ports and registers* gives the registers and the cases where a BIST end meets a write or a
-reset (sections Registers and Where requests meet).
+faulty macro. ``IRQ_STATUS`` bit 4 is set on the edge after the one at which BIST ends, the edge that
+sets bit 0, when any ``BIST_FAIL`` bit is set at that edge, and it is cleared by writing 1 to it. As for
+bits 0 to 3, the event wins over a write of 1 on the same edge. ``IRQ_ENABLE`` bit 4 lets it reach
+``irq``. Both bits reset to 0 with the core reset and read back at bit 4 of their registers. ``ID`` reads
+0x4843_0101, so that software can tell the releases apart. This is the block's register map from release
+1.2 on, and release 1.1 differs only in reading ``ID`` 0x4843_0100 with no bit 4 in ``IRQ_STATUS`` or
+``IRQ_ENABLE``. *Cumbrae-HACC ports and registers* gives the registers and the cases where a BIST end
+meets a write or a reset (sections Registers and Where requests meet).
 
 Implementation
 --------------

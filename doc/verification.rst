@@ -6,7 +6,7 @@ accumulated beat, register read and bus response against a reference model that 
 It does not look inside the design, override a parameter, use DPI or write files. The SRAM models that both
 sign-off configurations name carry their own checks on the macro pins (see BIST faults and Macro accesses).
 A run is selected with
-``+test=NAME``, ``+seed=N`` changes the stimulus, and ``+period_ns=`` sets the clk period (8.695 ns by default).
+``+test=NAME`` (several names separated by commas run one after the other), ``+seed=N`` changes the stimulus, and ``+period_ns=`` sets the clk period (8.695 ns by default).
 hclk runs at 20 ns and starts 3.7 ns after clk, so its edges walk across the clk edges.
 
 The bench does not assume a value of ``SAD_ELEMENTS``. The runs that need the matching time measure it from the
@@ -67,7 +67,8 @@ A first beat P+64 or more cycles after the start must find the set complete.
 
 The zone-0 descriptor of set N-1 is read only once frame N is complete, so a burst that starts less than 64
 cycles after its frame may take the weight-0 form although its set is complete. The model accepts either form
-there. The weight-0 form means that the set was not presented yet, so the burst is late: it drops the set and
+there, except on the edge after the frame's 256th word, where the weight-0 form is the only one. A first beat on
+the edge that takes that word is handled before the word, so it pairs with the frame before. The weight-0 form means that the set was not presented yet, so the burst is late: it drops the set and
 the matching of frame N, and frame N is skipped.
 
 The set delay is measured by probes. A probe on set k places frame k+1 early, so that burst k, 64 cycles after
@@ -120,6 +121,39 @@ meeting below is then made on its own edge:
   second edge after the burst ends must show the matching of frame 2 running and no burst.
 * In the ``bist`` run an enable written during BIST reads back, and the stream runs after BIST without a
   fresh enable.
+
+Port edge cases
+---------------
+
+The ``faults`` test places frame ends, markers, first beats and disabling writes on single edges around
+each other. Each case starts a fresh stream with the counters and IRQ_STATUS cleared, checks the burst
+outputs against the model and reads the counters on exact edges. ``+case=NAME`` runs one group.
+
+* ``reference``: the next frame's marker 1, 2 or 3 edges after a frame's 256th word, frames 3,584 cycles
+  apart. Every frame must be matched (STATUS[4] high soon after it) and every burst must take its set.
+* ``old_set``: set 2 left unused while eight more frames pass 600 cycles apart, with late and no-set bursts
+  between them. Burst 10 must take the weight-0 form and count in NOSET_BURSTS.
+* ``frame_end``: a first beat 0 to 3 edges after a frame's 256th word. On that edge the burst pairs with the
+  frame before, on the next edge it is late, and later it is late or takes its set.
+* ``discard``: a first beat 1 to 3 edges after a marked word that ends a one-word frame. The burst has no set.
+* ``descriptor``: set N-1 left unused and presented when frame N+1 completes, and a first beat 0 to 3 edges
+  later. The old set is taken only on the frame's own edge.
+* ``waiting_marker``: two markers while no frame-store macro is free. The second must count in SHORT_FRAMES
+  and set IRQ_STATUS[3] at once, abandon the matching, free the macros and bring ``intensity_ready`` back.
+* ``disable_word``: a frame's 256th word 3 edges before to 1 edge after a disabling write, and a marker that
+  ends a frame 1 edge before to 1 after. A word on the write's edge is counted.
+* ``counter_edges``: FRAMES, SHORT_FRAMES, NOSET_BURSTS and OVERRUN_BURSTS read 1, 2 and 3 edges after
+  their event, which fixes each update edge.
+* ``disable_beat``: a one-beat burst 2 edges before to 1 edge after a disabling write, as a no-set burst and
+  as a late one. A first beat on the write's edge is counted.
+
+The request of the AHB slave at a core reset needs a value forced inside the design, so it has a bench of its
+own (``tb/hacc_request_reset_tb.sv``, ``make sim-request-reset``), which is not a run of the sign-off bench.
+It drops ``rst_n`` 0.05 ns before an hclk edge while an access waits with its request up, and holds the
+request flop at its old value for that one edge, as a slower path into it than into the state register could.
+The access must end with ERROR and no effect, and the next read of ID must return 0x4843_0101 with OKAY. It
+also runs each point without the forced value. It runs on the RTL only, since the netlist has no such
+register name.
 
 BIST faults
 -----------
@@ -346,10 +380,10 @@ model's fault logic adds 10.5 % to every other run. Scaled by those counts the t
      - passes
      - 1.11
      - 3
-   * - ``test=arith``
+   * - ``test=arith,faults``
      - A still scene over 22 frames: truncation (prev 128, weight 255, count 0 gives 127; prev 1, weight 128
        gives 0), saturation of bins fed 4,095 every burst at weight 255, a table of weight 0, a random frame
-       that uses the whole table.
+       that uses the whole table. Then the port edge cases (see Port edge cases).
      - passes
      - 0.64
      - 1.5
@@ -592,6 +626,13 @@ the two points that the check's note leaves out as code that constants switch of
 
 Not covered
 -----------
+
+* The port edge cases run at ``SAD_ELEMENTS`` 13 only.
+* A frame-store tag that could match a frame eight frames older is not reached at the ports: a completing
+  frame clears every stored frame but the one before it, so no case gets there.
+* The frame-store choice while a complete frame waits for a motion-store half is not made in a case.
+* A first beat on the very edge of a marked word that ends a frame short is not placed.
+* A zero set N-1 taken in the set form cannot be told from the weight-0 form at the ports.
 
 * The reference model's vectors are one fixed scenario (generator seed 2024), played against the RTL at its
   default ``SAD_ELEMENTS`` of 13 only.

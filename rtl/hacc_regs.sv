@@ -63,8 +63,8 @@ module hacc_regs (
   end
 
   // INTERRUPT
-  // An event in the same cycle as the clearing write keeps its bit set. Bit 4 is set at the edge at which
-  // BIST ends when any BIST_FAIL bit is set at that edge.
+  // An event in the same cycle as the clearing write keeps its bit set. Bit 4 is set with bit 0, on the
+  // edge after the one at which BIST ends, when any BIST_FAIL bit is set.
   assign irq_event = {bist_finished & (|bist_fail), short_frame_pulse, late_pulse, short_burst_pulse | overrun_pulse, bist_finished};
 
   always_ff @(posedge clk or negedge rst_n) begin

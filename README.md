@@ -117,7 +117,9 @@ estimated wires (run top-int1); the next endpoint is at +0.064 ns. The top's mut
 100 and 110) change nothing that a port, a macro access or a register shows, and `make prove-mutants`
 proves each equal wherever the design uses it. The top's Liberty models give sign-off's port budgets
 within 0.05 ns except for `rst_n`, a budget that a Liberty model can't express (the integration notes
-say how to time it), and the hold of `hist_in_valid` (run handoff-int1).
+say how to time it), and the hold of `hist_in_valid` (run handoff-int1). The requirement names Metal5
+and TopMetal1 for the partition grid, but the partition has Metal5 straps over its banks only, and over
+its logic the Metal1 rails join the TopMetal1 straps directly (*Cumbrae-HACC plan*, section Power plan).
 
 ## Building and testing
 
