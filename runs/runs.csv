@@ -92,3 +92,9 @@ handoff-int1,2026-12-25,hacc,handoff,b0a8f65,13,,,,,,,,make handoff check-handof
 ant-int1,2026-12-25,hacc,antenna,1ccdbd3,13,,,,,,,,make check-antenna-strict on the merged GDS of top-int1: 0 markers on 31 rules; a first try with ANTENNA_DIR given relative stopped as ERROR (KLayout wrote the report under the GDS folder) and the paths were made absolute
 top-rec-int1,2026-12-25,hacc,signoff,b0a8f65,13,0.418,0.000,0.032,,,,,whole sign-off of top-int1 with --record: 29 checks pass (routing 8499 s; IR 0.277% and 0.240%); SIGNOFF FAIL on levels alone since the partition run read (part-rec13) predates dbb617d's change of rtl/hacc_regs.sv; 21 figures written to runs/signoff.csv; 226.15 mW
 eco-int1,2026-12-25,hacc,eco,1ccdbd3,13,,,,,,,,ECO rehearsal on top-int1: spare_gate_03 to its tiehi; frozen 15/15; electrical 19/19; parasitics and clocks pass; region adds 0.467 mW at full load; largest partition region 0.129 mW an instance
+old-pf,2026-12-25,hacc,bench,79cb75e,13,,,,,,,,test=faults of 79cb75e's bench on the RTL of 1463391 (before the mend): each of the nine groups fails with the fault's outcome; hacc_request_reset_tb fails with the request still high after a core reset
+top-pf1,2026-12-25,hacc,final,5d9cceb,13,0.142,0.000,0.003,0,0,54,,top laid out again on the mended RTL (19979 cells after synthesis); on the partition of part-bi2 rebuilt byte for byte; setup on rst_n into the hclk synchronizer; hold on frame 1's A_BIST_ADDR[1] at fast
+t-pf1,2026-12-25,hacc,signoff,5d9cceb,13,0.142,0.000,0.003,,,,,signoff --only crossings structure constrained exceptions slack electrical on top-pf1: all pass; the rst_n crossing into the hclk synchronizer's data input passes the crossings check under scheme reset
+fn-pf1,2026-12-25,hacc,bench,79cb75e,13,,,,,,,,signoff --only lock design bench on the mended RTL: pass; twelve runs (arith with faults) take 42 s in the sign-off simulator
+part-pf1,2026-12-25,hacc_partition,signoff,3a36ab4,13,0.685,0.000,0.078,,,,,whole sign-off of the partition (unchanged layout; bench of the mended top): SIGNOFF PASS 30 checks; record 22 of 22; 50.041 mW
+eco-pf1,2026-12-25,hacc,eco,3a36ab4,13,,,,,,,,ECO rehearsal on top-pf1: spare_gate_03 to its tiehi on Metal1 to Metal3; route check 0 failed; frozen 15/15; electrical 19/19; parasitics and clocks pass (goals of a partial run have no locked figure)
