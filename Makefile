@@ -50,7 +50,8 @@ early-check: hacc_partition-place
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then the project's own checks on
-# the sign-off outputs: scan shift through every chain, the four-state reset check, channels and
+# the sign-off outputs: scan shift through every chain, the four-state reset check, the slave's request
+# at a core reset on the final netlists, channels and
 # utilization, flat timing and the clock trees across the levels, the power ratios, the placed cells by
 # class, the static IR of both levels at 1.25 times full load, the reach of the spare groups and the
 # proofs of the mutants that no port, macro access or register shows. own-checks-fails runs each of
@@ -71,7 +72,7 @@ OWN_INPUTS := SCAN_NETLIST_hacc=build/signoff/hacc/layout/final.v \
 
 own-checks:
 	$(MAKE) --no-print-directory check-scan-hacc $(OWN_INPUTS)
-	$(MAKE) --no-print-directory sim-reset check-channels $(OWN_INPUTS)
+	$(MAKE) --no-print-directory sim-reset sim-request-reset-netlist check-channels $(OWN_INPUTS)
 	$(MAKE) --no-print-directory check-flat-timing check-clock-tree check-power $(OWN_INPUTS)
 	$(MAKE) --no-print-directory placed-cells ir-budget check-spares prove-mutants $(OWN_INPUTS)
 

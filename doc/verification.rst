@@ -152,8 +152,8 @@ own (``tb/hacc_request_reset_tb.sv``, ``make sim-request-reset``), which is not 
 It drops ``rst_n`` 0.05 ns before an hclk edge while an access waits with its request up, and holds the
 request flop at its old value for that one edge, as a slower path into it than into the state register could.
 The access must end with ERROR and no effect, and the next read of ID must return 0x4843_0101 with OKAY. It
-also runs each point without the forced value. It runs on the RTL only, since the netlist has no such
-register name.
+also runs each point without the forced value. ``make sim-request-reset-netlist`` (one of the own checks)
+runs it on the final netlists that sign-off read, forcing the flop's output net there.
 
 BIST faults
 -----------
@@ -385,8 +385,8 @@ model's fault logic adds 10.5 % to every other run. Scaled by those counts the t
        gives 0), saturation of bins fed 4,095 every burst at weight 255, a table of weight 0, a random frame
        that uses the whole table. Then the port edge cases (see Port edge cases).
      - passes
-     - 0.64
-     - 1.5
+     - 5.4
+     - 10
    * - ``test=vectors``
      - The reference model's directed scenario from ``tests/cases``, every output beat and register read
        compared with the model's expected values (see Directed vectors).

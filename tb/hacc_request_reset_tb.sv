@@ -1,3 +1,10 @@
+// The request flop's output: a plain net of the top in the final netlist
+`ifdef NETLIST
+`define REQUEST dut.\u_ahb_slave.request
+`else
+`define REQUEST dut.u_ahb_slave.request
+`endif
+
 module hacc_request_reset_tb;
 
   // The slave's request flop keeps its old value through the one hclk edge at which the core reset first acts,
@@ -154,14 +161,14 @@ module hacc_request_reset_tb;
     fork
       access(1'b1, REG_IRQ_ENABLE, 32'h1F, rdata, resp);
       begin
-        @(posedge dut.u_ahb_slave.request);
+        @(posedge `REQUEST);
         #(HCLK_PERIOD_NS * edges_after - 0.05);
         rst_n = 1'b0;
         if (hold)
-          force dut.u_ahb_slave.request = 1'b1;
+          force `REQUEST = 1'b1;
         #0.1;
         if (hold)
-          release dut.u_ahb_slave.request;
+          release `REQUEST;
         #(300.0 - 0.1);
         rst_n = 1'b1;
       end
@@ -173,7 +180,7 @@ module hacc_request_reset_tb;
       fail("write pending at a core reset answered OKAY, expected ERROR");
     /*verilator unroll_disable*/
     repeat (10) @(posedge hclk);
-    if (dut.u_ahb_slave.request !== 1'b0)
+    if (`REQUEST !== 1'b0)
       fail("request still high with the slave idle after a core reset");
 
     if (write_first) begin
