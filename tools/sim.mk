@@ -4,7 +4,8 @@ SIM_SEED ?= 1
 RESET_BENCH_TOP ?= hacc_reset_tb
 RESET_BENCH_FILE ?= tb/hacc_reset_tb.sv
 
-.PHONY: sim-hacc sim-hacc_partition sim-netlist-hacc sim-netlist-hacc_partition sim-reset sim-request-reset
+.PHONY: sim-hacc sim-hacc_partition sim-netlist-hacc sim-netlist-hacc_partition sim-reset sim-request-reset \
+	sim-request-reset-netlist
 
 sim-hacc sim-hacc_partition: sim-%:
 	python3 tools/sim.py $* --seed $(SIM_SEED)
@@ -29,4 +30,10 @@ REQUEST_RESET_BENCH_FILE ?= tb/hacc_request_reset_tb.sv
 sim-request-reset:
 	python3 tools/sim.py hacc --seed $(SIM_SEED) --log-dir build/hacc/sim_request_reset \
 	  --bench hacc_request_reset_tb $(REQUEST_RESET_BENCH_FILE)
+
+# The same on the final netlists that sign-off read, where the request flop's output is a net of the top
+sim-request-reset-netlist:
+	python3 tools/sim.py hacc --seed $(SIM_SEED) --log-dir build/hacc/sim_request_reset_netlist \
+	  --bench hacc_request_reset_tb $(REQUEST_RESET_BENCH_FILE) --netlist hacc=$(SCAN_NETLIST_hacc) \
+	  --netlist hacc_partition=$(SCAN_NETLIST_hacc_partition) --run +define+NETLIST
 
