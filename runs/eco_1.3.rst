@@ -162,6 +162,26 @@ net) and rerouted 2 nets.
   2.815 ns against 2.694 / 2.797 / 2.936 ns at the 682 registers around them (+0.002 ns between the
   means), at fast 1.154 / 1.175 / 1.189 ns against 1.147 / 1.204 / 1.266 ns (-0.029 ns).
 
+On the top after the port mends (run eco-pf1)
+---------------------------------------------
+
+The top was laid out again on the mended RTL (run top-pf1, run record *Port faults after release 1.3*),
+so the rehearsal ran once more: ``make eco-rehearsal``, then ``signoff run
+signoff/hacc_eco_rehearsal.toml --only frozen,electrical,parasitics,clocks,goals --out
+build/signoff/eco_rehearsal_frozen -j 4``. The rule picked ``spare_gate_03`` on ``clk`` again (17 flops,
+22 tree cells); ``cells_added`` 1, ``cells_removed``, ``cells_moved`` and ``cells_resized`` 0,
+``nets_rerouted`` 2, and the route check ended with 0 failed.
+
+- Sign-off: frozen 15 of 15, electrical 19 of 19, parasitics 3 of 3 and clocks 16 of 16 pass. The
+  goals check passed the change's own seven items and stopped as an error on the four locked goals
+  whose figures a partial run does not measure, as in run eco13.
+- Power (``make eco-rehearsal-power``): ``spare_gate_03`` adds 0.454 mW at full load and at idle, the
+  other top regions up to 0.367 mW; the largest partition region (``spare_gate_03``) adds 0.129 mW an
+  instance. The block at 226.53 mW by sign-off (run top-rec-pf1) stays below 232.0 mW less 0.454 mW.
+- Arrival, late edge (``make eco-rehearsal-arrival``): at slow the region's 17 flops at 2.887 / 2.976 /
+  3.011 ns against 2.886 / 2.984 / 3.120 ns at the 682 registers around them (-0.007 ns between the
+  means), at fast 1.254 / 1.291 / 1.304 ns against 1.274 / 1.314 / 1.367 ns (-0.022 ns).
+
 What was not checked
 --------------------
 
@@ -182,5 +202,5 @@ What was not checked
   no violation.
 - A partition region's clock arrival, the ``hclk`` region's arrival, and the project's own checks
   (placed cells, spare list, scan shift) on the rehearsal's netlist were not run.
-- ``make eco-rehearsal-fails`` ran on the rehearsals of the tops of runs top-d1000s and top-cg3 (run
-  ecof13), not on that of top-int1.
+- ``make eco-rehearsal-fails`` ran on the rehearsals of the tops of runs top-d1000s, top-cg3 (run
+  ecof13) and top-pf1 (run ecof-pf1), not on that of top-int1.

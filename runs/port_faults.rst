@@ -68,9 +68,9 @@ vectors that it writes are the same byte for byte.
 Layout
 ------
 
-The top was laid out again on the mended RTL (run top-pf1). The partition did not
-change and was rebuilt byte for byte from its sources. Sign-off's crossings, structure, constrained,
-exceptions, slack and electrical checks pass on that top (run t-pf1):
+The top was laid out again on the mended RTL (run top-pf1). The partition's sources did not change,
+and its rebuilt layout gave the figures of run part-rec13 again. Sign-off's crossings, structure,
+constrained, exceptions, slack and electrical checks pass on that top (run t-pf1):
 
 ===========================  ======================================  ==================================
 figure                       top-int1                                top-pf1
@@ -87,3 +87,51 @@ delay that every ``rst_n`` path already had, and it is now the worst setup path.
 at frame 1's ``A_BIST_ADDR[1]`` from the BIST address register, whose cause is in the run record *Power
 recovery for release 1.3*: the flow's hold repair judges it on estimated wires, where it reads more than
 its margin, and adds no delay. The next hold endpoints are the motion store's write buffer at +0.059 ns.
+
+Sign-off
+--------
+
+Both levels give SIGNOFF PASS at the head in whole runs, one after the other:
+
+- ``hacc_partition`` (run part-pf1, no ``--record``): 30 checks pass, the record check at 22 of 22
+  items, 50.041 mW, setup +0.685 ns, hold +0.078 ns, the same figures as run part-rec13. Its bench,
+  coverage, mutant and netlist checks ran the new bench with the mended top around the partition.
+- ``hacc`` (run top-rec-pf1, ``--record``): 30 checks pass, among them levels (the partition run above),
+  goals 5 of 5 (226.53 mW against 232.0 mW, latency 6 cycles, a frame every 3,584 cycles) and routing
+  after 4,514 s, with no marker at the rule search's first tile size. Coverage is 99.8% of lines and
+  99.3% of branches. Mutants: 29 of 30 caught over all modules and 18 of 20 in control logic; the
+  survivors 13 (``read_half`` of set control never reset), 100 and 110 (the window's issue flag and its
+  flush) are those that ``make prove-mutants`` proves, which passes. Static IR 0.384% on VDD and 0.263%
+  on VSS. The run wrote its figures into ``runs/signoff.csv``.
+
+The check lines of both runs are in ``runs/signoff_hacc.rst`` and ``runs/signoff_hacc_partition.rst``.
+
+Own checks, hand-off and the ECO rehearsal
+------------------------------------------
+
+- ``make own-checks`` on those layouts (run own-pf1): every check passes. Scan shift through all 13
+  chains; the four-state reset check; the slave's request at a core reset on the final netlists; channels
+  29.76 um and partition utilization 54.08%; flat timing in every mode and corner (setup +0.179 ns, hold
+  +0.003 ns at fast); the clock trees; idle 8.8% (7.92 of 89.83 mW) and matching 8.7% of full load
+  (223.89 mW by the power check); IR budget 0.260% on VDD and 0.338% on VSS; 76,627 placed standard
+  cells (75,883 in run own-int1), 42 spare clock gates, none in use; spare reach 142.23 and 245.67 um;
+  the mutant proofs.
+- Hand-off (run handoff-pf1): ``make handoff check-handoff check-handoff-fails`` pass, each LEF with the
+  outline and pins of release 1.2 (the top's antenna data differs at 166 pins). ``make handoff-budgets``
+  lists ``rst_n`` and the hold of ``hist_in_valid`` as before, and now also the setup of
+  ``intensity_first`` (model 1.091 ns, sign-off 1.860 ns at slow) and the hold of ``intensity_valid``
+  (1.355 against 2.235 ns). ``make handoff-port-path`` shows why: the netlist with the hand-off
+  parasitics gives 1.086 ns from ``intensity_first`` to the matching's write request, through the
+  abandon of a discard at the edge that takes the marker, and the model keeps that path, while
+  sign-off's figure for the port is at the skid buffer's entry register. The models are the more
+  pessimistic by 0.4 to 0.9 ns; the cause is the mended framing, not the layout.
+- ECO rehearsal (run eco-pf1, run record *Release 1.3: the ECO rehearsal*): frozen 15 of 15, electrical
+  19 of 19, parasitics and clocks pass; the region adds 0.454 mW.
+
+Not run
+-------
+
+- A clean release run of the head (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone).
+- The kit's extra DRC rules and the stricter antenna deck on the new top.
+- The port edge cases at a ``SAD_ELEMENTS`` other than 13.
+

@@ -93,8 +93,14 @@ ant-int1,2026-12-25,hacc,antenna,1ccdbd3,13,,,,,,,,make check-antenna-strict on 
 top-rec-int1,2026-12-25,hacc,signoff,b0a8f65,13,0.418,0.000,0.032,,,,,whole sign-off of top-int1 with --record: 29 checks pass (routing 8499 s; IR 0.277% and 0.240%); SIGNOFF FAIL on levels alone since the partition run read (part-rec13) predates dbb617d's change of rtl/hacc_regs.sv; 21 figures written to runs/signoff.csv; 226.15 mW
 eco-int1,2026-12-25,hacc,eco,1ccdbd3,13,,,,,,,,ECO rehearsal on top-int1: spare_gate_03 to its tiehi; frozen 15/15; electrical 19/19; parasitics and clocks pass; region adds 0.467 mW at full load; largest partition region 0.129 mW an instance
 old-pf,2026-12-25,hacc,bench,79cb75e,13,,,,,,,,test=faults of 79cb75e's bench on the RTL of 1463391 (before the mend): each of the nine groups fails with the fault's outcome; hacc_request_reset_tb fails with the request still high after a core reset
-top-pf1,2026-12-25,hacc,final,5d9cceb,13,0.142,0.000,0.003,0,0,54,,top laid out again on the mended RTL (19979 cells after synthesis); on the partition of part-bi2 rebuilt byte for byte; setup on rst_n into the hclk synchronizer; hold on frame 1's A_BIST_ADDR[1] at fast
+top-pf1,2026-12-25,hacc,final,5d9cceb,13,0.142,0.000,0.003,0,0,54,,top laid out again on the mended RTL (19979 cells after synthesis); on the partition rebuilt from its unchanged sources; setup on rst_n into the hclk synchronizer; hold on frame 1's A_BIST_ADDR[1] at fast
 t-pf1,2026-12-25,hacc,signoff,5d9cceb,13,0.142,0.000,0.003,,,,,signoff --only crossings structure constrained exceptions slack electrical on top-pf1: all pass; the rst_n crossing into the hclk synchronizer's data input passes the crossings check under scheme reset
 fn-pf1,2026-12-25,hacc,bench,79cb75e,13,,,,,,,,signoff --only lock design bench on the mended RTL: pass; twelve runs (arith with faults) take 42 s in the sign-off simulator
 part-pf1,2026-12-25,hacc_partition,signoff,3a36ab4,13,0.685,0.000,0.078,,,,,whole sign-off of the partition (unchanged layout; bench of the mended top): SIGNOFF PASS 30 checks; record 22 of 22; 50.041 mW
 eco-pf1,2026-12-25,hacc,eco,3a36ab4,13,,,,,,,,ECO rehearsal on top-pf1: spare_gate_03 to its tiehi on Metal1 to Metal3; route check 0 failed; frozen 15/15; electrical 19/19; parasitics and clocks pass (goals of a partial run have no locked figure)
+ci16,2026-12-25,both,ci,3a36ab4,13,,,,,,,,CI rehearsal on a clean clone (empty HOME; CI=true; SIGNOFF_CORES=6 beside the top's sign-off): .ci/run passed in 12 min 45 s; top mutants 29/30 and 18/20 with survivors 13 100 110
+top-rec-pf1,2026-12-25,hacc,signoff,3a36ab4,13,0.142,0.000,0.003,,0,,548339,whole sign-off of top-pf1 with --record: SIGNOFF PASS 30 checks; levels and goals pass; routing 4514 s with no marker; 226.53 mW; IR 0.384% VDD 0.263% VSS; coverage 99.8/99.3; 21 figures written to runs/signoff.csv
+own-pf1,2026-12-25,both,checks,583fa7f,13,0.179,0.000,0.003,,,,,make own-checks on part-pf1 and top-rec-pf1 outputs: all pass; flat setup +0.179 hold +0.003 ns; idle 7.92 of 89.83 mW (8.8%); matching 8.7%; 76627 placed cells; IR budget 0.260% and 0.338%; reach 142.23/245.67 um; request-at-reset bench on the final netlists passes
+handoff-pf1,2026-12-25,both,handoff,583fa7f,13,,,,,,,,make handoff check-handoff check-handoff-fails: pass (LEF outline and pins equal to release 1.2's; top antenna data differs at 166 pins); handoff-budgets lists rst_n and hist_in_valid hold as before and intensity_first setup and intensity_valid hold where the models are 0.4 to 0.9 ns more pessimistic (the path into the matching's abandon logic)
+eco-pf1-pw,2026-12-25,hacc,power,583fa7f,13,,,,,,,,eco-rehearsal-power and -arrival on eco-pf1: spare_gate_03 adds 0.454 mW; largest partition region 0.129 mW an instance; region mean arrival -0.007 ns (slow) and -0.022 ns (fast) from the 682 registers around it
+ecof-pf1,2026-12-25,hacc,eco,583fa7f,13,,,,,,,,make eco-rehearsal-fails on the rehearsal of top-pf1: every check failed on its bad input

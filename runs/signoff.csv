@@ -7,19 +7,19 @@ hacc,bench_idle_to_ns,31080
 hacc,bench_latency_cycles,6
 hacc,bench_matching_from_ns,38602
 hacc,bench_matching_to_ns,163267
-hacc,cell_area_um2,540673
+hacc,cell_area_um2,548339
 hacc,core_area_um2,1.23733e+07
 hacc,die_area_um2,1.24229e+07
-hacc,excepted_endpoints,1362
+hacc,excepted_endpoints,1358
 hacc,exceptions,17
-hacc,hold_slack_ns,0.031879
+hacc,hold_slack_ns,0.00301
 hacc,max_delays_ns,8
 hacc,period_ns,8.695
-hacc,power_mw,226.146
-hacc,setup_slack_ns,0.417996
-hacc,synth_cells,19874
-hacc,timed_endpoints,21804
-hacc,wire_length_um,2.43306e+06
+hacc,power_mw,226.533
+hacc,setup_slack_ns,0.14176
+hacc,synth_cells,19971
+hacc,timed_endpoints,21863
+hacc,wire_length_um,2.46614e+06
 hacc_partition,bench_frame_cycles,3584
 hacc_partition,bench_full_load_from_ns,543026
 hacc_partition,bench_full_load_to_ns,547523

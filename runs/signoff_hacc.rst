@@ -1,6 +1,50 @@
 Sign-off of hacc
 ================
 
+Top after the port mends (run top-rec-pf1)
+------------------------------------------
+
+``signoff run signoff/hacc.toml -j 8 --record`` on the top of run top-pf1 at commit 3a36ab4 (run record
+*Port faults after release 1.3*) gave SIGNOFF PASS and wrote its 21 figures into ``runs/signoff.csv``.
+The routing check's rule search found no marker at its first tile size, so it ran no second pass. The
+check lines of its log, as it printed them::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 21 s
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  crossings    6 of 6 items passed, 143 s
+    PASS  antenna      1 of 1 items passed, 164 s
+    PASS  electrical   19 of 19 items passed, 177 s
+    PASS  parasitics   3 of 3 items passed, 182 s
+    PASS  slack        48 of 48 items passed, 187 s
+    PASS  corners      12 of 12 items passed, 218 s
+    PASS  placement    3 of 3 items passed, 224 s
+    PASS  clocks       16 of 16 items passed, 331 s
+    PASS  exceptions   3 of 3 items passed, 331 s
+    PASS  constrained  19 of 19 items passed, 331 s
+    PASS  sdc          23 of 23 items passed, 336 s
+    PASS  coverage     3 of 3 items passed, 434 s
+    PASS  bench        16 of 16 items passed, 445 s
+    PASS  rtl          6 of 6 items passed, 698 s
+    PASS  power        4 of 4 items passed, 717 s
+    PASS  grid         7 of 7 items passed, 748 s
+    PASS  gatesim      24 of 24 items passed, 1028 s
+    PASS  lvs          12 of 12 items passed, 1777 s
+    PASS  macros       15 of 15 items passed, 1815 s
+    PASS  drc          3 of 3 items passed, 2035 s
+    PASS  ir           2 of 2 items passed, 2325 s
+    PASS  mutants      2 of 2 items passed, 2345 s
+    PASS  routing      6 of 6 items passed, 4514 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS hacc: 30 passed; not applicable: frozen, rebuilt, faults, record
+
 Release 1.3 (run rel15)
 -----------------------
 

@@ -1,6 +1,50 @@
 Sign-off of hacc_partition
 ==========================
 
+Partition with the bench of the port mends (run part-pf1)
+---------------------------------------------------------
+
+``signoff run signoff/hacc_partition.toml -j 8`` at commit 3a36ab4, on the partition rebuilt from its
+unchanged sources (the figures of run part-rec13 again), with the bench and the top's RTL after the port mends (run record
+*Port faults after release 1.3*), gave SIGNOFF PASS with the record check at 22 of 22 items. The check
+lines of its log, as it printed them::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  structure    6 of 6 items passed, 7 s
+    PASS  placement    3 of 3 items passed, 11 s
+    PASS  crossings    2 of 2 items passed, 19 s
+    PASS  antenna      1 of 1 items passed, 19 s
+    PASS  equiv        6 of 6 items passed, 20 s
+    PASS  grid         7 of 7 items passed, 37 s
+    PASS  parasitics   3 of 3 items passed, 46 s
+    PASS  corners      12 of 12 items passed, 48 s
+    PASS  slack        42 of 42 items passed, 48 s
+    PASS  electrical   19 of 19 items passed, 48 s
+    PASS  constrained  19 of 19 items passed, 149 s
+    PASS  clocks       10 of 10 items passed, 149 s
+    PASS  exceptions   3 of 3 items passed, 158 s
+    PASS  sdc          20 of 20 items passed, 160 s
+    PASS  coverage     3 of 3 items passed, 324 s
+    PASS  macros       7 of 7 items passed, 329 s
+    PASS  lvs          10 of 10 items passed, 352 s
+    PASS  rtl          7 of 7 items passed, 417 s
+    PASS  routing      6 of 6 items passed, 420 s
+    PASS  bench        15 of 15 items passed, 423 s
+    PASS  power        3 of 3 items passed, 470 s
+    PASS  gatesim      24 of 24 items passed, 612 s
+    PASS  ir           2 of 2 items passed, 654 s
+    PASS  drc          3 of 3 items passed, 756 s
+    PASS  mutants      2 of 2 items passed, 776 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS hacc_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Release 1.3 (run rel15)
 -----------------------
 

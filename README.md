@@ -19,38 +19,39 @@ Run records and the run table are in `runs/`.
 
 Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32V_m40C with the
 SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
-are in `runs/`. The delivered design is **release 1.3**: new base layers of both levels (partition run
-part-bi2, top run top-cg3), not yet signed off (section Status). Its figures come from the whole
-sign-off runs part-rec13 and top-rec13, which wrote `runs/signoff.csv`.
+are in `runs/`. The delivered design is **release 1.3** with the mends of five port faults of the top
+(section Status): release 1.3's partition (run part-bi2) and a top laid out again on the mended RTL (run
+top-pf1). Both levels give SIGNOFF PASS at the head in the whole sign-off runs part-pf1 and top-rec-pf1;
+the top's run wrote its figures into `runs/signoff.csv`.
 Release 1.2 (commit 57fc16f) was the top of release 1.1 changed on Metal1 to Metal3 with its spare cells
 (run record *Release 1.2: the metal-only change*); its figures come from run rel13, `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone beside the locked limits. The limits are release 1.3's, and
 the last column names the check that measures each figure.
 
-| target | limit | release 1.2, run rel13 | release 1.3 at the head: partition part-rec13, top top-rec-int1 (commit b095afc's top in the record *Release 1.3*) | measured by |
+| target | limit | release 1.2, run rel13 | head: partition part-pf1, top top-rec-pf1 | measured by |
 |---|---|---|---|---|
 | core clock, partition | 8.695 ns | setup +0.766 ns, hold +0.088 ns | setup +0.685 ns (rst_n recovery), hold +0.078 ns | partition sign-off |
-| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns; shift setup +2.601 ns | setup +0.418 ns (rst_n recovery), hold +0.032 ns (frame 1's `A_BIST_ADDR[1]`, cause in *Power recovery for release 1.3*); shift setup +2.031 ns | top sign-off |
-| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | setup +0.501 ns, hold +0.032 ns; every mode and corner passes (run own-int1) | `make own-checks` (*Flat timing and clock trees across the levels*) |
+| core clock, top (partitions by their views) | 8.695 ns | setup +0.092 ns (rst_n recovery), hold +0.079 ns; shift setup +2.601 ns | setup +0.142 ns (`rst_n` into the hclk side's synchronizer, bounded at 8.0 ns), hold +0.003 ns (frame 1's `A_BIST_ADDR[1]`, cause in *Power recovery for release 1.3*); shift setup +2.294 ns | top sign-off |
+| core clock, flat across the levels | 8.695 ns | setup +0.026 ns, hold +0.080 ns; every mode and corner passes | setup +0.179 ns, hold +0.003 ns; every mode and corner passes (run own-pf1) | `make own-checks` (*Flat timing and clock trees across the levels*) |
 | latency, histogram in to out | at most 8 cycles | 6, fixed on every beat | 6, fixed on every beat | bench run `workload` |
 | matching, a frame every | 3,584 cycles | 3,584 with frames every 3,584 cycles; matching takes 2,048 | 3,584 | bench run `workload` |
-| block power at full load, typical corner | 232.0 mW | 239.05 mW | 226.15 mW (225.53 mW in b095afc) | top sign-off |
+| block power at full load, typical corner | 232.0 mW | 239.05 mW | 226.53 mW | top sign-off |
 | partition power at full load, typical corner | 51.0 mW | 51.85 mW (run pb12) | 50.04 mW | partition sign-off |
 | static IR at full load, partition | 0.6% | 0.067% on VDD, 0.026% on VSS | 0.052% | partition sign-off |
-| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | 0.277% on VDD, 0.240% on VSS | top sign-off |
+| static IR at full load, top | 1.0% | 0.448% on VDD, 0.273% on VSS | 0.384% on VDD, 0.263% on VSS | top sign-off |
 | static IR at 1.25 x full load, top at the partition pins plus partition | 2% per rail | VDD 0.287%, VSS 0.337%; worst at the supply pins of u_partition2 on both rails | VDD 0.260%, VSS 0.338%; worst at the supply pins of u_partition2 on both rails | `make own-checks` |
-| idle standard-cell power against full load | at most 11% (15% in release 1.2) | 14.1% | 8.7% (7.78 of 89.44 mW, run own-int1) | `make own-checks` |
-| matching-only block power against full load | at most 35% | 10.7% | 8.6% | `make own-checks` |
+| idle standard-cell power against full load | at most 11% (15% in release 1.2) | 14.1% | 8.8% (7.92 of 89.83 mW, run own-pf1) | `make own-checks` |
+| matching-only block power against full load | at most 35% | 10.7% | 8.7% | `make own-checks` |
 | channels between partitions | at most 30 um | 29.76 um | 29.76 um | `make own-checks` |
 | partition utilization | 53% +/- 1 until the outline froze at RTL freeze, then the frozen outline | 53.9% placed, 54.9% routed | 54.08% placed in the frozen outline (55.0% routed) | floorplan check, partition sign-off |
 | BIST on every macro in final-netlist simulation | all 20 pass | passes in the netlist simulation of both levels; each macro with one data bit stuck at 0 and at 1, and one macro of each size with an address alias, a stuck address bit, a lost write and a stuck cell, fails alone; a failing BIST sets `IRQ_STATUS[4]` and raises `irq` | passes in the netlist simulation of both levels | sign-off gatesim of both levels (bench run `bist`) |
 | partition cells | 30,000 | 7,230 logic cells (*First synthesis and the choice of SAD_ELEMENTS*) | 7,100 logic cells (7,216 after synthesis) | synthesis of the partition |
-| top cells | 32,000 | 20,699 cells after synthesis of the patched RTL | 19,874 cells after synthesis | top sign-off |
-| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,363 of them spare and 17 used by release 1.2 | 75,883, with 42 spare clock gates (10 at the top, 8 a partition), none in use | `make own-checks` (*Placed cells by class*) |
+| top cells | 32,000 | 20,699 cells after synthesis of the patched RTL | 19,971 cells after synthesis | top sign-off |
+| placed standard cells, top + 4 x partition | about 76,000 planned | 76,447 (30,863 + 4 x 11,396), 4,363 of them spare and 17 used by release 1.2 | 76,627, with 42 spare clock gates (10 at the top, 8 a partition), none in use | `make own-checks` (*Placed cells by class*) |
 | spare groups within reach of every placed logic cell | 150 um (partition), 250 um (top) | 140.79 um with 45 groups, 245.67 um with 112 | 142.23 um and 245.67 um | `make own-checks` (*Spare cells and decap*) |
-| hand-off LEF of each level | outline and pins of release 1.2 | the top's equal to release 1.1's | outline and pins equal to release 1.2's on both levels (run handoff-int1) | `make check-handoff` |
-| coverage, lines and branches | 90% | top 99.4% / 99.0% (patched RTL), partition 100% / 100% | top 99.4% / 99.0%, partition 100% / 100% | sign-off |
-| mutants, all / control logic | 26 of 30 / 14 of 20 | top 28 / 18 (patched RTL, survivors proved at commit 57fc16f), partition 30 / 20 | top 28 / 18 (survivors 10, 12, 100, 110 proved by `make prove-mutants`), partition 30 / 20 | sign-off; survivors by `make prove-mutants` |
+| hand-off LEF of each level | outline and pins of release 1.2 | the top's equal to release 1.1's | outline and pins equal to release 1.2's on both levels (run handoff-pf1) | `make check-handoff` |
+| coverage, lines and branches | 90% | top 99.4% / 99.0% (patched RTL), partition 100% / 100% | top 99.8% / 99.3%, partition 100% / 100% | sign-off |
+| mutants, all / control logic | 26 of 30 / 14 of 20 | top 28 / 18 (patched RTL, survivors proved at commit 57fc16f), partition 30 / 20 | top 29 / 18 (survivors 13, 100, 110 proved by `make prove-mutants`), partition 30 / 20 | sign-off; survivors by `make prove-mutants` |
 
 Release 1.2 was a metal-only change: no cell added, removed, moved or resized, 45 nets rerouted, and only
 Metal1 to Metal3 and their vias changed against release 1.1, as its sign-off's frozen check held in run
@@ -65,24 +66,30 @@ pins, outlines and spare capacity. Every spare flop is clocked through a spare c
 flop is clocked in functional mode; the top's tree was built again for the smaller root sink set; the
 top's weight table, event counters and motion write buffer are clocked only when they load; and each
 partition bank's SRAM data inputs see the write data only while that bank is written. The block takes
-226.15 mW at full load by sign-off at the head, 225.53 mW in commit b095afc (release 1.2: 239.05 mW), a
-partition 50.04 mW (51.85 mW), and the idle ratio is 8.7% at the head and 8.5% in b095afc (14.1%). Both levels stay below their power goals by more than one spare region
-adds (at the top 0.485 mW in b095afc and 0.467 mW at the head, 0.129 mW an instance in a partition),
-which an ECO rehearsal measured on each of the two tops by metal only, passing sign-off's frozen and
-electrical checks (run record *Release 1.3:
-the ECO rehearsal*). Four margins are below release 1.2's, with their causes in the run record *Power
-recovery for release 1.3*. Commit b095afc passed the clean release run (run rel15, record *Release
-1.3*): `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS on `hacc_partition` (30 checks) and `hacc`
-(31 checks), with the power goals met, nothing pending and every own check passed. Release 1.3 is not
-final yet: on those layouts `make handoff-budgets` listed five intensity inputs for their port wires, a
-layout cause. The head puts their buffers at their pins (run top-int1): its top's whole sign-off with
-`--record` (run top-rec-int1) passed every check but levels, which refused the partition run that it
-read (from before a change of a partition source); the own checks, the hand-off checks and the ECO
-rehearsal passed, and
-`make handoff-budgets` now lists only `rst_n` and `hist_in_valid`, as in release 1.2. A clean release
-run of the head is still to be run, so release 1.3 is not signed off yet. The top's
-routing check runs with `patience = 3` in `signoff/hacc.toml`, since each of its runs takes about 30
-minutes, the first time-out.
+226.53 mW at full load by sign-off at the head (release 1.2: 239.05 mW), a partition 50.04 mW
+(51.85 mW), and the idle ratio is 8.8% (14.1%). Both levels stay below their power goals by more than one
+spare region adds (0.454 mW at the top, 0.129 mW an instance in a partition), which an ECO rehearsal
+measured on the head's top by metal only, passing sign-off's frozen and electrical checks (run eco-pf1,
+run record *Release 1.3: the ECO rehearsal*). Four margins are below release 1.2's, with their causes in
+the run records. Commit b095afc passed a clean release run (run rel15, record *Release 1.3*); its
+intensity input buffers were then moved to their pins (run top-int1).
+
+**Port faults after release 1.3.** Five faults of the top's RTL, each shown at the ports with legal
+input, are mended (run record *Port faults after release 1.3*, design review rows P1 to P5). Intensity
+framing, the counters, the burst-to-set pairing and set invalidation act at the edge that takes a word,
+not behind the skid buffer; a new frame never takes a macro of a matching that is due; a completing frame
+invalidates every set but set N-1 and the frame store keeps frames N and N-1 only, so no 3-bit tag is
+matched eight frames later; the hclk side sees `rst_n` through a two-flop synchronizer; and a first beat
+on a disabling edge is counted. The bench's `faults` test and the bench `tb/hacc_request_reset_tb.sv`
+fail on the RTL before the mend and pass after it, on the RTL and on the final netlists (sign-off's
+netlist simulation of the bench, and `make sim-request-reset-netlist` among the own checks). The
+top was laid out again (run top-pf1), and at the head both levels give SIGNOFF PASS in whole runs:
+`hacc_partition` 30 checks (run part-pf1), `hacc` 30 checks with the routing check after 4,514 s and the
+power goal met at 226.53 mW (run top-rec-pf1). Every own check passes on those layouts (run own-pf1),
+hand-off passes `check-handoff` (run handoff-pf1), and nothing is pending in `signoff/pending`. A clean
+release run of the head (`make signoff SIGNOFF_FLAGS=--release` on a clean clone) has not been run. The
+top's routing check runs with `patience = 3` in `signoff/hacc.toml`, since a run of its rule search can
+take about 30 minutes, the first time-out.
 
 **Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
 interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`), `ID` 0x4843_0101, and a spare `buf_4` at the `scan_in[9]`
@@ -95,8 +102,9 @@ the reference model and the bench hold release 1.2's register map, and `make sig
 `signoff/pending`. The top's DRC runs without the kit's extra rules, as a release run does for a design
 of over 10,000 cells.
 
-The project's own checks cover scan shift through all 13 chains, the four-state reset check, channels
-and utilization, flat timing and the clock trees across the levels at every mode and corner, the power
+The project's own checks cover scan shift through all 13 chains, the four-state reset check, the
+slave's request at a core reset on the final netlists (which failed on the RTL before its mend, run
+old-pf), channels and utilization, flat timing and the clock trees across the levels at every mode and corner, the power
 ratios, the placed cells by class, the static IR of both levels at 1.25 times full load, the reach of the
 spare groups and the proofs of the mutants that no port shows; each was seen to fail on its bad inputs
 (`make own-checks-fails`). At commit 57fc16f the ECO's route checks were seen to fail on their bad inputs
@@ -109,17 +117,21 @@ fixed in the plan (*Cumbrae-HACC plan*, section Outlines at RTL freeze) and held
 goals: partition 983.04 x 1,477.98 um, die 4,979.52 x 2,494.80 um = 12,422,906 um2.
 
 **Known limitations.** Four margins of the head's layouts are below release 1.2's, each with its cause in
-the run record *Power recovery for release 1.3*: partition setup +0.685 ns (+0.766 ns; `rst_n` recovery
-at the port registers through a chain of 20 buffers), partition hold +0.078 ns (+0.088 ns; between two
-branches of the inverter tree), and top and flat hold +0.032 ns (+0.079 and +0.080 ns), both at frame
-1's SRAM input `A_BIST_ADDR[1]` at the fast corner, where the flow's hold repair read +0.14 ns on
-estimated wires (run top-int1); the next endpoint is at +0.064 ns. The top's mutant survivors (10, 12,
-100 and 110) change nothing that a port, a macro access or a register shows, and `make prove-mutants`
-proves each equal wherever the design uses it. The top's Liberty models give sign-off's port budgets
-within 0.05 ns except for `rst_n`, a budget that a Liberty model can't express (the integration notes
-say how to time it), and the hold of `hist_in_valid` (run handoff-int1). The requirement names Metal5
-and TopMetal1 for the partition grid, but the partition has Metal5 straps over its banks only, and over
-its logic the Metal1 rails join the TopMetal1 straps directly (*Cumbrae-HACC plan*, section Power plan).
+the run records: partition setup +0.685 ns (+0.766 ns; `rst_n` recovery at the port registers through a
+chain of 20 buffers), partition hold +0.078 ns (+0.088 ns; between two branches of the inverter tree),
+and top and flat hold +0.003 ns (+0.079 and +0.080 ns), at frame 1's SRAM input `A_BIST_ADDR[1]` at the
+fast corner, where the flow's hold repair judges the path on estimated wires and adds no delay (*Power
+recovery for release 1.3*); the next hold endpoint is at +0.059 ns. The top's setup margin is +0.142 ns
+on the 8.0 ns bound of `rst_n` into the hclk side's synchronizer (*Port faults after release 1.3*). The
+top's mutant survivors (13, 100 and 110) change nothing that a port, a macro access or a register shows,
+and `make prove-mutants` proves each equal wherever the design uses it. The top's Liberty models give
+sign-off's port budgets within 0.05 ns except for `rst_n`, a budget that a Liberty model can't express
+(the integration notes say how to time it), the hold of `hist_in_valid`, and the setup of
+`intensity_first` and hold of `intensity_valid`, where the models are 0.4 to 0.9 ns more pessimistic than
+sign-off's figure at the port registers because they keep the path from these ports into the matching's
+abandon logic (run handoff-pf1). The requirement names Metal5 and TopMetal1 for the partition grid, but
+the partition has Metal5 straps over its banks only, and over its logic the Metal1 rails join the
+TopMetal1 straps directly (*Cumbrae-HACC plan*, section Power plan).
 
 ## Building and testing
 
@@ -127,8 +139,8 @@ The test command, which continuous integration calls, is
 
     make test
 
-It runs the reference model's cases, `signoff run --only lock,design,bench,coverage` on both levels
-(with the partition's mutants), synthesis of both levels, the partition through placement with the
+It runs the reference model's cases, `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the counter bench and the slave's request bench at a core reset, synthesis of both levels, the partition through placement with the
 stage check and the floorplan and scan check (each of these checks is also run on a bad input that it
 must reject), the equivalence proof of the placed partition against the RTL, and `signoff run --early`
 on both levels.
