@@ -128,10 +128,22 @@ Own checks, hand-off and the ECO rehearsal
 - ECO rehearsal (run eco-pf1, run record *Release 1.3: the ECO rehearsal*): frozen 15 of 15, electrical
   19 of 19, parasitics and clocks pass; the region adds 0.454 mW.
 
+Clean release run (run rel16)
+-----------------------------
+
+A clone of commit 6554a91 beside the locked limits, with its build folder empty at the start, an empty
+HOME and only the kit and flow paths set, ran ``make signoff SIGNOFF_FLAGS=--release``. It exited 0 after
+104 min 35 s:
+
+- ``hacc_partition``: SIGNOFF PASS, 30 checks, record 22 of 22;
+- ``hacc``: SIGNOFF PASS, 31 checks, record 23 of 23, goals 5 of 5, routing after 4,930 s;
+- every own check passed, with the figures of run own-pf1.
+
+Both levels' final DEF equal those of runs top-pf1 and part-pf1 byte for byte.
+
 Not run
 -------
 
-- A clean release run of the head (``make signoff SIGNOFF_FLAGS=--release`` on a clean clone).
-- The kit's extra DRC rules and the stricter antenna deck on the new top.
+- The kit's extra DRC rules on the new top. The stricter antenna deck found 0 markers on 31 rules in
+  the new top's merged GDS (``make check-antenna-strict``, run ant-pf1).
 - The port edge cases at a ``SAD_ELEMENTS`` other than 13.
-

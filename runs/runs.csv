@@ -104,3 +104,6 @@ own-pf1,2026-12-25,both,checks,583fa7f,13,0.179,0.000,0.003,,,,,make own-checks 
 handoff-pf1,2026-12-25,both,handoff,583fa7f,13,,,,,,,,make handoff check-handoff check-handoff-fails: pass (LEF outline and pins equal to release 1.2's; top antenna data differs at 166 pins); handoff-budgets lists rst_n and hist_in_valid hold as before and intensity_first setup and intensity_valid hold where the models are 0.4 to 0.9 ns more pessimistic (the path into the matching's abandon logic)
 eco-pf1-pw,2026-12-25,hacc,power,583fa7f,13,,,,,,,,eco-rehearsal-power and -arrival on eco-pf1: spare_gate_03 adds 0.454 mW; largest partition region 0.129 mW an instance; region mean arrival -0.007 ns (slow) and -0.022 ns (fast) from the 682 registers around it
 ecof-pf1,2026-12-25,hacc,eco,583fa7f,13,,,,,,,,make eco-rehearsal-fails on the rehearsal of top-pf1: every check failed on its bad input
+ci17,2026-12-25,both,ci,6554a91,13,,,,,,,,CI rehearsal on a clean clone (empty HOME; CI=true; SIGNOFF_CORES=6 beside the release run): .ci/run passed in 13 min 41 s
+ant-pf1,2026-12-25,hacc,antenna,6554a91,13,,,,,,,,make check-antenna-strict on the merged GDS of top-pf1: 0 markers on 31 rules in 41 min
+rel16,2026-12-25,both,signoff,6554a91,13,0.142,0.000,0.003,,0,,,make signoff --release on a clean clone: SIGNOFF PASS hacc_partition (30 checks; record 22 of 22) and hacc (31 checks; record 23 of 23; routing 4930 s); every own check passed; 104 min 35 s; both final DEF equal to part-pf1 and top-pf1 byte for byte

@@ -1,6 +1,54 @@
 Sign-off of hacc
 ================
 
+Clean release run after the port mends (run rel16)
+--------------------------------------------------
+
+``signoff run signoff/hacc.toml -j 8 --release``, in ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of
+commit 6554a91 beside the locked limits (run record *Port faults after release 1.3*), gave SIGNOFF PASS with the
+record check at 23 of 23 items. The check lines of its log::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    7 of 7 items passed, 21 s
+    PASS  antenna      1 of 1 items passed, 114 s
+    PASS  placement    3 of 3 items passed, 144 s
+    PASS  equiv        6 of 6 items passed, 150 s
+    PASS  parasitics   3 of 3 items passed, 340 s
+    PASS  electrical   19 of 19 items passed, 341 s
+    PASS  slack        48 of 48 items passed, 343 s
+    PASS  corners      12 of 12 items passed, 346 s
+    PASS  grid         7 of 7 items passed, 534 s
+    PASS  clocks       16 of 16 items passed, 669 s
+    PASS  constrained  19 of 19 items passed, 670 s
+    PASS  exceptions   3 of 3 items passed, 671 s
+    PASS  sdc          23 of 23 items passed, 691 s
+    PASS  crossings    6 of 6 items passed, 698 s
+    PASS  bench        16 of 16 items passed, 700 s
+    PASS  coverage     3 of 3 items passed, 931 s
+    PASS  power        4 of 4 items passed, 979 s
+    PASS  drc          3 of 3 items passed, 2056 s
+    PASS  rtl          6 of 6 items passed, 2077 s
+    PASS  macros       15 of 15 items passed, 2079 s
+    PASS  gatesim      24 of 24 items passed, 2110 s
+    PASS  lvs          12 of 12 items passed, 2643 s
+    PASS  mutants      2 of 2 items passed, 2759 s
+    PASS  ir           2 of 2 items passed, 2799 s
+    PASS  routing      6 of 6 items passed, 4930 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS hacc: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS scan shift (exit 0, log build/checks/scan/hacc/sim.log)
+    PASS hacc default (exit 0, log build/hacc/sim_reset/default.log)
+    PASS hacc defineNETLIST (exit 0, log build/hacc/sim_request_reset_netlist/defineNETLIST.log)
+    PASS flat timing func slow_1p08V_125C setup: worst slack 0.179 ns, total negative slack 0.000 ns
+    PASS flat timing func slow_1p08V_125C hold: worst slack 0.079 ns, total negative slack 0.000 ns
+
 Top after the port mends (run top-rec-pf1)
 ------------------------------------------
 

@@ -1,6 +1,13 @@
 Sign-off of hacc_partition
 ==========================
 
+Clean release run after the port mends (run rel16)
+--------------------------------------------------
+
+``signoff run signoff/hacc_partition.toml -j 8 --release``, in ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+clone of commit 6554a91 beside the locked limits, gave SIGNOFF PASS with 30 checks and the record check at 22 of
+22 items, the figures of run part-pf1.
+
 Partition with the bench of the port mends (run part-pf1)
 ---------------------------------------------------------
 

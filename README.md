@@ -21,8 +21,9 @@ Figures at the slow corner (slow_1p08V_125C) with 5% OCV, hold also at fast_1p32
 SRAMs' fast_1p32V_m55C views. "Sign-off" means the `signoff` command on that level; the run records
 are in `runs/`. The delivered design is **release 1.3** with the mends of five port faults of the top
 (section Status): release 1.3's partition (run part-bi2) and a top laid out again on the mended RTL (run
-top-pf1). Both levels give SIGNOFF PASS at the head in the whole sign-off runs part-pf1 and top-rec-pf1;
-the top's run wrote its figures into `runs/signoff.csv`.
+top-pf1). Both levels give SIGNOFF PASS at the head in the whole sign-off runs part-pf1 and top-rec-pf1,
+whose top run wrote its figures into `runs/signoff.csv`, and at the release bars in the clean release run
+rel16.
 Release 1.2 (commit 57fc16f) was the top of release 1.1 changed on Metal1 to Metal3 with its spare cells
 (run record *Release 1.2: the metal-only change*); its figures come from run rel13, `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone beside the locked limits. The limits are release 1.3's, and
@@ -87,7 +88,10 @@ top was laid out again (run top-pf1), and at the head both levels give SIGNOFF P
 `hacc_partition` 30 checks (run part-pf1), `hacc` 30 checks with the routing check after 4,514 s and the
 power goal met at 226.53 mW (run top-rec-pf1). Every own check passes on those layouts (run own-pf1),
 hand-off passes `check-handoff` (run handoff-pf1), and nothing is pending in `signoff/pending`. A clean
-release run of the head (`make signoff SIGNOFF_FLAGS=--release` on a clean clone) has not been run. The
+release run of commit 6554a91 (`make signoff SIGNOFF_FLAGS=--release` on a clean clone beside the locked
+limits, run rel16) exited 0 after 105 minutes: SIGNOFF PASS on both levels at the release bars (records
+22 of 22 and 23 of 23) and every own check passed, with both final DEF equal byte for byte to those of
+runs part-pf1 and top-pf1. The
 top's routing check runs with `patience = 3` in `signoff/hacc.toml`, since a run of its rule search can
 take about 30 minutes, the first time-out.
 
