@@ -4091,6 +4091,61 @@ module hacc_tb;
     check_counters($sformatf("late first beat %0d edges after a disabling write", offset));
   endtask
 
+  // ARMING AFTER AN ENABLE OR THE END OF BIST
+  // The input is armed after 8 consecutive cycles with hist_in_valid low once the block is enabled and BIST idle. With
+  // an enabling write at edge A and no beat since, the cycles after edges A to A+7 are idle, so a first beat at A+9 is
+  // the first that can be taken, and a beat at A+1 to A+8 is dropped with the rest of its burst. The end of BIST at
+  // edge E, with the enable already written, acts as an enabling write at E. Each burst is one beat, taken or dropped.
+  task automatic case_enable_arming(input int offset, input int id);
+    longint address_hedge;
+    longint access_at;
+    bit found;
+    bit late;
+    logic [31:0] rdata;
+    fresh_case($sformatf("arming: one beat %0d edges after an enabling write", offset));
+    reg_write(REG_CTRL, 32'h0);
+    wait_cycles(20);
+    plan_access(cycle + 60, 1'b0, address_hedge, access_at, found);
+    fork
+      issue_access(1'b1, REG_CTRL, 32'h1, address_hedge, access_at, rdata);
+      send_burst(id, access_at + offset, 1, COUNT_RANDOM);
+    join
+    wait_cycles(2 * LATENCY + 2 * BURST_GAP);
+    expect_accepted(id, (offset > BURST_GAP) ? 1 : 0);
+    if (offset > BURST_GAP)
+      expect_burst(id, EXPECT_NOSET, "one beat after the input is armed", late);
+    check_counters($sformatf("one beat %0d edges after an enabling write", offset));
+  endtask
+
+  // BIST started by a CTRL write of bist_start at edge S with no drain ends at edge S + 5,127 (Cumbrae-HACC plan,
+  // section BIST). The enable is written while BIST runs.
+  localparam int BIST_RUN_EDGES = 5127;
+
+  task automatic case_bist_arming(input int offset, input int id);
+    longint address_hedge;
+    longint start_at;
+    longint end_at;
+    bit found;
+    bit late;
+    logic [31:0] rdata;
+    fresh_case($sformatf("arming: one beat %0d edges after the end of BIST with the enable written during it", offset));
+    reg_write(REG_CTRL, 32'h0);
+    wait_cycles(20);
+    plan_access(cycle + 60, 1'b0, address_hedge, start_at, found);
+    issue_access(1'b1, REG_CTRL, 32'h2, address_hedge, start_at, rdata);
+    end_at = start_at + BIST_RUN_EDGES;
+    reg_write(REG_CTRL, 32'h1);
+    reg_expect(REG_STATUS, 32'h3, "STATUS with the enable written during BIST");
+    send_burst(id, end_at + offset, 1, COUNT_RANDOM);
+    push_event_at(end_at + 1, EVENT_IRQ_SET, 1, 0);
+    wait_cycles(2 * LATENCY + 2 * BURST_GAP);
+    reg_expect(REG_STATUS, 32'h5, "STATUS after BIST with the enable written during it");
+    expect_accepted(id, (offset > BURST_GAP) ? 1 : 0);
+    if (offset > BURST_GAP)
+      expect_burst(id, EXPECT_NOSET, "one beat after the input is armed", late);
+    check_counters($sformatf("one beat %0d edges after the end of BIST", offset));
+  endtask
+
   task automatic test_faults();
     power_on_reset();
     configure();
@@ -4134,6 +4189,12 @@ module hacc_tb;
       case_disable_late(FRAME_CYCLES, 5, 0, 1720);
       case_disable_late(600, 10, 0, 1730);
       case_disable_late(600, 10, -1, 1740);
+    end
+    if (case_selected("arming")) begin
+      for (int offset = 0; offset <= BURST_GAP + 1; offset++)
+        case_enable_arming(offset, 1800 + offset);
+      for (int offset = BURST_GAP - 1; offset <= BURST_GAP + 1; offset++)
+        case_bist_arming(offset, 1900 + offset);
     end
   endtask
 
