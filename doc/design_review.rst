@@ -28,8 +28,11 @@ plan, and the status names the run that covers each row.
        marked invalid.
      - ``beats`` bench run (core resets of 200 ns at beats 0, 1, 3, 200 and 511, short bursts of 1,
        3, 200 and 511 beats), ``first`` run (overrun and the minimum gap), ``control`` run (disable
-       in a burst), wrapper assertion on one access a macro a cycle
-     - passes on the RTL (run record *Testbench on the RTL*)
+       in a burst), ``faults`` run case ``arming`` (one beat 0 to 9 edges after an enabling write and 7
+       to 9 edges after the end of BIST: only the beat after 8 idle cycles is taken), wrapper assertion
+       on one access a macro a cycle; an enable or the end of BIST while a burst still arrives has no
+       case
+     - passes on the RTL (run record *Testbench on the RTL*; case ``arming``: run fn31)
    * - R2
      - A core reset after 100 of 256 intensity words. The front end resumes at word 100, which is stored
        as word 0, and every later frame is out of phase. A reset between frame k+1 and burst k also moves

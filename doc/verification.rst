@@ -146,6 +146,10 @@ outputs against the model and reads the counters on exact edges. ``+case=NAME`` 
   their event, which fixes each update edge.
 * ``disable_beat``: a one-beat burst 2 edges before to 1 edge after a disabling write, as a no-set burst and
   as a late one. A first beat on the write's edge is counted.
+* ``arming``: a one-beat burst 0 to 9 edges after an enabling write, and 7 to 9 edges after the end of a BIST
+  run during which the enable was written (edge 5,127 after the ``bist_start`` write). The input is armed
+  by 8 idle cycles after the enabling edge, so only the beat 9 edges after it may be taken, and is counted
+  as a burst with no set.
 
 The request of the AHB slave at a core reset needs a value forced inside the design, so it has a bench of its
 own (``tb/hacc_request_reset_tb.sv``, ``make sim-request-reset``), which is not a run of the sign-off bench.
@@ -284,7 +288,9 @@ times are older (four runs at a time, before the bench waited on events, see bel
 which is one run with its compile, with the stuck-bit step. The ``bist`` times in the table predate the step
 with address, write and cell faults, which doubles the run's simulator instructions (1.91 times), and the
 model's fault logic adds 10.5 % to every other run. Scaled by those counts the twelve runs would take about
-11.4 s in Verilator, an estimate that no quiet run has measured.
+11.4 s in Verilator, an estimate that no quiet run has measured. The times of ``test=arith,faults`` are
+later, with every port edge case including ``arming``: the walltime of its bench check in run fn31, and one
+four-state run of it alone with its compile.
 
 .. list-table::
    :header-rows: 1
@@ -385,8 +391,8 @@ model's fault logic adds 10.5 % to every other run. Scaled by those counts the t
        gives 0), saturation of bins fed 4,095 every burst at weight 255, a table of weight 0, a random frame
        that uses the whole table. Then the port edge cases (see Port edge cases).
      - passes
-     - 5.4
-     - 10
+     - 4.6
+     - 6.7
    * - ``test=vectors``
      - The reference model's directed scenario from ``tests/cases``, every output beat and register read
        compared with the model's expected values (see Directed vectors).
@@ -633,6 +639,9 @@ Not covered
 * The frame-store choice while a complete frame waits for a motion-store half is not made in a case.
 * A first beat on the very edge of a marked word that ends a frame short is not placed.
 * A zero set N-1 taken in the set form cannot be told from the weight-0 form at the ports.
+* An enable, or the end of BIST, while a burst still arrives is not placed. The ``arming`` case keeps
+  ``hist_in_valid`` low from the enabling edge to its beat, so the count of idle cycles is never restarted by
+  a beat before the input is armed.
 
 * The reference model's vectors are one fixed scenario (generator seed 2024), played against the RTL at its
   default ``SAD_ELEMENTS`` of 13 only.

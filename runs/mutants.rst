@@ -220,6 +220,39 @@ final_hacc_1 and final_hacc_2 (survivor) and finished in final_hacc_3 (``Network
 The top's survivors are 12 (all modules), 100 and 111 (control logic), and 10 in two runs of three, each
 with its proof above. The partition has none.
 
+The arming count left full while disabled
+-----------------------------------------
+
+One change of the sequencer passed every run of the bench: in the branch that clears the qualifier while
+the block is disabled or BIST runs (``rtl/hacc_sequencer.sv``, line 98), ``idle_count <= '1`` in place of
+``idle_count <= '0``. The count of idle cycles then stands at 7 whenever ``run`` is low, so the input arms
+on the first idle cycle after an enable or the end of BIST, not after 8. A burst whose first beat comes 2
+to 8 edges after the enabling edge is taken, where the specification drops it with the rest of its burst
+(*Cumbrae-HACC plan*, section Beats and banks).
+
+No earlier run could show it. Every burst came more than 8 cycles after an enable or the end of BIST, or
+kept ``hist_in_valid`` high across it, which restarts the count in both versions. All twelve runs of the
+bench pass with the change, in a scratch checkout of commit c6f661c with the one line changed (run mut31-old,
+four-state simulator, seed 1).
+
+The ``faults`` test now has the case ``arming`` (*Verification*, section Port edge
+cases): a one-beat burst 0 to 9 edges after an enabling write, and 7 to 9 edges after the end of a BIST
+run with the enable written during it. Only the beat 9 edges after the enabling edge, or after the end of
+BIST, may be taken. The case was written from the specification's rule and its edge 5,127 for the end of
+BIST, and passes on the RTL in both simulators (run fn31 for Verilator, run sim31 for the four-state
+simulator, where all twelve runs pass). With the changed line it fails at nine points, every enable offset
+from 2 to 8 and the BIST offsets 7 and 8 (run mut31, ``+test=arith,faults``)::
+
+    BENCH ERROR at 2393782704 ns, cycle 275274 (faults: arming: one beat 2 edges after an enabling write): burst 1802: 1 beats accepted, expected 0
+    BENCH ERROR ... (faults: arming: one beat 7 edges after the end of BIST with the enable written during it): burst 1907: 1 beats accepted, expected 0
+
+To repeat it, copy ``rtl/hacc_sequencer.sv`` with the line changed and give the copy to the simulation
+script in place of the module's file:
+``python3 tools/sim.py hacc --run "+test=faults +case=arming" --netlist hacc_sequencer=COPY``. The
+BENCH ERROR lines print the time in picoseconds under the label ns. The counter and IRQ_STATUS checks do
+not fail on the change, because the bench infers beat qualification from ``hist_out_valid``; only the
+per-burst count of accepted beats does.
+
 Not done
 --------
 

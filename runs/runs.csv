@@ -107,3 +107,8 @@ ecof-pf1,2026-12-25,hacc,eco,583fa7f,13,,,,,,,,make eco-rehearsal-fails on the r
 ci17,2026-12-25,both,ci,6554a91,13,,,,,,,,CI rehearsal on a clean clone (empty HOME; CI=true; SIGNOFF_CORES=6 beside the release run): .ci/run passed in 13 min 41 s
 ant-pf1,2026-12-25,hacc,antenna,6554a91,13,,,,,,,,make check-antenna-strict on the merged GDS of top-pf1: 0 markers on 31 rules in 41 min
 rel16,2026-12-25,both,signoff,6554a91,13,0.142,0.000,0.003,,0,,,make signoff --release on a clean clone: SIGNOFF PASS hacc_partition (30 checks; record 22 of 22) and hacc (31 checks; record 23 of 23; routing 4930 s); every own check passed; 104 min 35 s; both final DEF equal to part-pf1 and top-pf1 byte for byte
+fn31,2026-12-26,hacc,bench,d6b0b17,13,,,,,,,,signoff --only lock design bench with the arming case: pass (16 of 16); test=arith,faults walltime 4.6 s
+sim31,2026-12-26,hacc,bench,d6b0b17,13,,,,,,,,four-state simulator seed 1: all twelve bench runs pass on the RTL with the arming case; test=arith,faults alone 6.7 s with its compile
+mut31-old,2026-12-26,hacc,bench,c6f661c,13,,,,,,,,four-state simulator seed 1: all twelve bench runs of c6f661c pass with rtl/hacc_sequencer.sv line 98 changed to idle_count <= '1 (the arming count left full while disabled)
+mut31,2026-12-26,hacc,bench,d6b0b17,13,,,,,,,,test=arith,faults with the same change: fails at nine points of the arming case (enable offsets 2 to 8; BIST-end offsets 7 and 8); the other cases pass
+part-rec31,2026-12-26,hacc_partition,signoff,d6b0b17,13,0.685,0.000,0.078,,,,,whole sign-off of the partition with --record (bench with the arming case; layout rebuilt from the committed sources): SIGNOFF PASS 29 checks; 50.041 mW; runs/signoff.csv unchanged

@@ -95,6 +95,12 @@ runs part-pf1 and top-pf1. The
 top's routing check runs with `patience = 3` in `signoff/hacc.toml`, since a run of its rule search can
 take about 30 minutes, the first time-out.
 
+**Arming case.** A change that left the sequencer's idle count at 7 while the block is disabled passed
+every bench run, since no run sent a beat within 8 cycles of an enable or the end of BIST. The bench's
+`faults` test now has the case `arming`, which places one beat 0 to 9 edges after an enabling write and 7
+to 9 edges after the end of BIST, and fails on that change at nine points (run record *Surviving mutants of
+the top*, runs mut31-old and mut31). The RTL is unchanged.
+
 **Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
 interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`), `ID` 0x4843_0101, and a spare `buf_4` at the `scan_in[9]`
 pin, which now carries 0.028 pF instead of 0.27 pF. Release 1.2 is rebuilt from commit 57fc16f. The
