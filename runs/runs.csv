@@ -112,3 +112,5 @@ sim31,2026-12-26,hacc,bench,d6b0b17,13,,,,,,,,four-state simulator seed 1: all t
 mut31-old,2026-12-26,hacc,bench,c6f661c,13,,,,,,,,four-state simulator seed 1: all twelve bench runs of c6f661c pass with rtl/hacc_sequencer.sv line 98 changed to idle_count <= '1 (the arming count left full while disabled)
 mut31,2026-12-26,hacc,bench,d6b0b17,13,,,,,,,,test=arith,faults with the same change: fails at nine points of the arming case (enable offsets 2 to 8; BIST-end offsets 7 and 8); the other cases pass
 part-rec31,2026-12-26,hacc_partition,signoff,d6b0b17,13,0.685,0.000,0.078,,,,,whole sign-off of the partition with --record (bench with the arming case; layout rebuilt from the committed sources): SIGNOFF PASS 29 checks; 50.041 mW; runs/signoff.csv unchanged
+ci18,2026-12-26,both,ci,f7ba3bf,13,,,,,,,,CI rehearsal on a clean clone (empty HOME; CI=true; SIGNOFF_CORES=4 beside the top's sign-off): .ci/run passed in 14 min 15 s; top mutants 29/30 and 18/20 with survivors 13 100 110
+top-rec31,2026-12-26,hacc,signoff,d6b0b17,13,0.142,0.000,0.003,,0,,548339,whole sign-off with --record (bench with the arming case; layout rebuilt from the committed sources): SIGNOFF PASS 30 checks; levels and goals pass; routing 4531 s; 226.53 mW; IR 0.384% VDD 0.263% VSS; coverage 99.8/99.3; mutants 29/30 and 18/20 (survivors 13 100 110); runs/signoff.csv unchanged

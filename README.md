@@ -99,7 +99,10 @@ take about 30 minutes, the first time-out.
 every bench run, since no run sent a beat within 8 cycles of an enable or the end of BIST. The bench's
 `faults` test now has the case `arming`, which places one beat 0 to 9 edges after an enabling write and 7
 to 9 edges after the end of BIST, and fails on that change at nine points (run record *Surviving mutants of
-the top*, runs mut31-old and mut31). The RTL is unchanged.
+the top*, runs mut31-old and mut31). The RTL is unchanged. With the case, both levels give SIGNOFF PASS
+in whole runs at commit d6b0b17 on layouts rebuilt from the committed sources: `hacc_partition` 29
+checks (run part-rec31) and `hacc` 30 checks with the routing check after 4,531 s (run top-rec31), every
+recorded figure as before (top mutants 29 of 30 and 18 of 20, with survivors 13, 100 and 110).
 
 **Release 1.2** changes the top with the spare cells of release 1.1, on metal only: a BIST-failure
 interrupt (`IRQ_STATUS[4]`, `IRQ_ENABLE[4]`), `ID` 0x4843_0101, and a spare `buf_4` at the `scan_in[9]`
